@@ -1,0 +1,419 @@
+// ==========================================================================
+// granule_check.v
+// Tag word read-ahead and granule compare
+// ==========================================================================
+
+module granule_check #(
+    parameter RING = 8
+) (
+    input  wire          clk,
+    input  wire          rst_n,
+
+    input  wire [6:0]    write_pointer,
+    output reg  [6:0]    check_pointer,
+    output reg  [63:0]   check_select,
+    output reg  [63:0]   ahead_select,
+    input  wire [1:0]    ahead_kind,
+    input  wire          ahead_check,
+    input  wire [1:0]    ahead_granules,
+    input  wire          ahead_end,
+    input  wire          ahead_last,
+
+    input  wire          write_valid,
+    input  wire [5:0]    write_slot,
+    input  wire [1:0]    write_kind,
+    input  wire          write_check,
+    input  wire [1:0]    write_granules,
+    input  wire          write_check_end,
+    input  wire          write_last,
+    output wire          result_valid,
+    output reg  [1:0]    result_action,
+
+    output wire [3:0]    compare_pointer,
+    input  wire          compare_present,
+    input  wire [3:0]    compare_tag,
+    input  wire [5:0]    compare_position,
+
+    output reg  [3:0]    reader_pointer,
+    input  wire          reader_present,
+    input  wire          reader_checked,
+    input  wire [36:0]   reader_line,
+    input  wire [5:0]    reader_position,
+    input  wire [19:0]   reader_beats,
+    input  wire [5:0]    reader_ring_base,
+    input  wire [7:0]    slot_first_valid,
+    input  wire [47:0]   slot_first_entry,
+
+    output wire [5:0]    lookup_entry,
+    output wire [36:0]   lookup_line,
+    output wire          lookup_half,
+    input  wire          lookup_hit,
+    output wire          read_valid,
+    output wire [5:0]    read_entry,
+    output wire [2:0]    read_word,
+    input  wire          read_grant,
+    input  wire [63:0]   read_data,
+
+    output reg           check_release_valid,
+    output reg  [5:0]    check_release_entry,
+
+    output reg           cancel_valid,
+    output reg  [2:0]    cancel_slot,
+    output reg  [13:0]   cancel_from,
+    input  wire          cancel_ready,
+
+    output reg           fault_valid,
+    output reg  [2:0]    fault_slot,
+    output reg  [19:0]   fault_offset,
+    output reg  [3:0]    fault_tag
+);
+
+    localparam [1:0] KIND_PASS = 2'd0;
+    localparam [1:0] KIND_NULL = 2'd1;
+    localparam [1:0] KIND_DROP = 2'd2;
+
+    localparam [5:0] RING_STEP = RING - 1;
+
+    // ======================================================================
+    // Compare state
+    // ======================================================================
+
+    reg          loaded;
+    reg  [3:0]   desc_pointer;
+    reg  [3:0]   desc_tag;
+    reg  [5:0]   position;
+    reg  [13:0]  line_index;
+    reg  [19:1]  beat_offset;
+    reg          faulted;
+    reg          finished;
+
+    // Ahead of the end of a packet the view shows the next slot, so that
+    // its state loads with the last beat and no cycle is lost.
+    assign compare_pointer = loaded ? desc_pointer + 4'd1 : desc_pointer;
+
+    // ======================================================================
+    // Word queue
+    // ======================================================================
+
+    reg  [1:0]   queue_valid;
+    reg  [1:0]   queue_pending;
+    reg  [3:0]   queue_tag0;
+    reg  [3:0]   queue_tag1;
+    reg  [5:0]   queue_entry0;
+    reg  [5:0]   queue_entry1;
+    reg  [63:0]  queue_data0;
+    reg  [63:0]  queue_data1;
+
+    wire [3:0]   head_distance = desc_pointer - queue_tag0;
+    wire         head_current  = queue_valid[0] && (head_distance == 4'd0);
+    wire         head_stale    = queue_valid[0] && (head_distance != 4'd0) && !head_distance[3];
+
+    // A word read in the last cycle is taken straight from the bank output.
+    wire [63:0]  head_word     = queue_pending[0] ? read_data : queue_data0;
+
+    // ======================================================================
+    // Beat under check
+    // ======================================================================
+
+    // The flags of the beat at the check pointer are held in registers and
+    // the next slot is read ahead, so the compare starts from flops and not
+    // from a 64:1 select. A slot written in this cycle is taken from the
+    // write bus.
+    reg  [5:0]   ahead_pointer;
+    reg  [1:0]   check_kind;
+    reg          check_check;
+    reg  [1:0]   check_granules;
+    reg          check_end;
+    reg          check_last;
+
+    wire         write_current = write_valid && (write_slot == check_pointer[5:0]);
+    wire         write_ahead   = write_valid && (write_slot == ahead_pointer);
+    wire         step;
+
+    always @(posedge clk) begin
+        if (step && write_ahead) begin
+            check_kind     <= write_kind;
+            check_check    <= write_check;
+            check_granules <= write_granules;
+            check_end      <= write_check_end;
+            check_last     <= write_last;
+        end else if (step) begin
+            check_kind     <= ahead_kind;
+            check_check    <= ahead_check;
+            check_granules <= ahead_granules;
+            check_end      <= ahead_end;
+            check_last     <= ahead_last;
+        end else if (write_current) begin
+            check_kind     <= write_kind;
+            check_check    <= write_check;
+            check_granules <= write_granules;
+            check_end      <= write_check_end;
+            check_last     <= write_last;
+        end
+    end
+
+    // ======================================================================
+    // Compare
+    // ======================================================================
+
+    wire         beat_ready  = (check_pointer != write_pointer);
+    wire         need_word   = check_check && !finished;
+    wire         cancel_busy = cancel_valid && !cancel_ready;
+    assign       step        = beat_ready && loaded && (!need_word || (head_current && !cancel_busy));
+
+    wire [2:0]   pair        = position[2:0];
+    wire [3:0]   found0      = head_word[{pair, 3'b000} +: 4];
+    wire [3:0]   found1      = head_word[{pair, 3'b100} +: 4];
+    wire         fault0      = check_granules[0] && (found0 != desc_tag);
+    wire         fault1      = check_granules[1] && (found1 != desc_tag);
+    wire         fault       = need_word && (fault0 || fault1);
+    wire         finish      = need_word && (fault || check_end);
+    wire         word_done   = need_word && (pair == 3'd7);
+    wire         line_done   = word_done && (position[5:3] == 3'd7);
+
+    // The pop ignores the compare result, which arrives late. A word left
+    // behind by a fault is dropped as stale once the next descriptor starts.
+    wire         pop         = (step && need_word && (check_end || word_done)) || head_stale;
+
+    always @(*) begin
+        if (faulted)
+            result_action = KIND_DROP;
+        else if (check_kind != KIND_PASS)
+            result_action = check_kind;
+        else if (fault)
+            result_action = KIND_NULL;
+        else
+            result_action = KIND_PASS;
+    end
+
+    assign result_valid = step;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            check_pointer <= 7'd0;
+            ahead_pointer <= 6'd1;
+            check_select  <= 64'd1;
+            ahead_select  <= 64'd2;
+        end else if (step) begin
+            check_pointer <= check_pointer + 7'd1;
+            ahead_pointer <= ahead_pointer + 6'd1;
+            check_select  <= {check_select[62:0], check_select[63]};
+            ahead_select  <= {ahead_select[62:0], ahead_select[63]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            loaded       <= 1'b0;
+            desc_pointer <= 4'd0;
+            faulted      <= 1'b0;
+            finished     <= 1'b0;
+        end else begin
+            if (step && need_word) begin
+                position    <= position + 6'd1;
+                beat_offset <= beat_offset + 19'd1;
+                if (line_done)
+                    line_index <= line_index + 14'd1;
+            end
+
+            if (step && finish) begin
+                finished <= 1'b1;
+                faulted  <= fault;
+            end
+
+            if (step && check_last) begin
+                desc_pointer <= desc_pointer + 4'd1;
+                loaded       <= compare_present;
+            end else if (!loaded) begin
+                loaded       <= compare_present;
+            end
+
+            // next descriptor
+            if ((step && check_last) || !loaded) begin
+                desc_tag    <= compare_tag;
+                position    <= compare_position;
+                line_index  <= 14'd0;
+                beat_offset <= 19'd0;
+                faulted     <= 1'b0;
+                finished    <= 1'b0;
+            end
+        end
+    end
+
+    // ======================================================================
+    // Releases, cancel and fault record
+    // ======================================================================
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            check_release_valid <= 1'b0;
+            cancel_valid        <= 1'b0;
+            fault_valid         <= 1'b0;
+        end else begin
+            check_release_valid <= step && (finish || line_done);
+            fault_valid         <= step && fault;
+            if (step && finish)
+                cancel_valid <= 1'b1;
+            else if (cancel_ready)
+                cancel_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        check_release_entry <= queue_entry0;
+        if (step && need_word) begin
+            cancel_slot <= desc_pointer[2:0];
+            cancel_from <= line_index + 14'd1;
+        end
+        fault_slot   <= desc_pointer[2:0];
+        fault_offset <= {beat_offset, !fault0};
+        fault_tag    <= fault0 ? found0 : found1;
+    end
+
+    // ======================================================================
+    // Reader
+    // ======================================================================
+
+    reg          reader_loaded;
+    reg  [19:0]  reader_left;
+    reg  [2:0]   reader_offset;
+    reg  [2:0]   reader_word;
+    reg  [36:0]  reader_line_q;
+    reg  [5:0]   reader_entry;
+    reg  [5:0]   reader_ring_first;
+    reg  [5:0]   reader_ring_last;
+    reg          hit_q;
+    reg          hit_fresh;
+
+    wire [3:0]   reader_lag     = desc_pointer - reader_pointer;
+    wire         reader_behind  = (reader_lag != 4'd0) && !reader_lag[3];
+    wire         reader_abandon = reader_behind || ((reader_lag == 4'd0) && loaded && finished);
+    wire         reader_first   = slot_first_valid[reader_pointer[2:0]];
+    wire [5:0]   first_entry    = slot_first_entry[reader_pointer[2:0]*6 +: 6];
+
+    wire         reader_skip    = !reader_loaded && reader_present && (reader_abandon || !reader_checked);
+    wire         reader_load    = !reader_loaded && reader_present && !reader_abandon && reader_checked && reader_first;
+    wire         reader_drop    = reader_loaded && reader_abandon;
+
+    wire [3:0]   covered        = 4'd8 - {1'b0, reader_offset};
+    wire         last_word      = (reader_left[19:4] == 16'd0) && (reader_left[3:0] <= covered);
+    wire         push           = read_grant;
+    wire         next_line      = (reader_word == 3'd7);
+    wire [5:0]   entry_after    = (reader_entry == reader_ring_last) ? reader_ring_first : reader_entry + 6'd1;
+
+    assign read_valid   = reader_loaded && !reader_abandon && !cancel_valid && hit_q && hit_fresh && !queue_valid[1];
+    assign read_entry   = reader_entry;
+    assign read_word    = reader_word;
+    assign lookup_entry = reader_entry;
+    assign lookup_line  = reader_line_q;
+    assign lookup_half  = reader_word[2];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reader_pointer <= 4'd0;
+            reader_loaded  <= 1'b0;
+            hit_q          <= 1'b0;
+            hit_fresh      <= 1'b0;
+        end else begin
+            hit_q     <= lookup_hit;
+            hit_fresh <= reader_loaded && !reader_drop && !(push && (last_word || (reader_word[1:0] == 2'd3)));
+
+            if (reader_skip || reader_drop || (push && last_word)) begin
+                reader_pointer <= reader_pointer + 4'd1;
+                reader_loaded  <= 1'b0;
+            end else if (reader_load) begin
+                reader_loaded  <= 1'b1;
+            end
+        end
+    end
+
+    // While idle the position registers follow the view in every cycle, so
+    // their load does not wait for the start decision.
+    always @(posedge clk) begin
+        if (!reader_loaded) begin
+            reader_left       <= reader_beats;
+            reader_offset     <= reader_position[2:0];
+            reader_word       <= reader_position[5:3];
+            reader_line_q     <= reader_line;
+            reader_entry      <= first_entry;
+            reader_ring_first <= reader_ring_base;
+            reader_ring_last  <= reader_ring_base + RING_STEP;
+        end else if (push) begin
+            reader_left   <= reader_left - {16'd0, covered};
+            reader_offset <= 3'd0;
+            reader_word   <= reader_word + 3'd1;
+            if (next_line) begin
+                reader_line_q <= reader_line_q + 37'd1;
+                reader_entry  <= entry_after;
+            end
+        end
+    end
+
+    // ======================================================================
+    // Word queue update
+    // ======================================================================
+
+    wire [63:0]  data0_now = queue_pending[0] ? read_data : queue_data0;
+    wire [63:0]  data1_now = queue_pending[1] ? read_data : queue_data1;
+
+    reg  [1:0]   valid_next;
+    reg  [1:0]   pending_next;
+    reg  [3:0]   tag0_next;
+    reg  [3:0]   tag1_next;
+    reg  [5:0]   entry0_next;
+    reg  [5:0]   entry1_next;
+    reg  [63:0]  data0_next;
+    reg  [63:0]  data1_next;
+
+    always @(*) begin
+        valid_next   = queue_valid;
+        pending_next = 2'b00;
+        tag0_next    = queue_tag0;
+        tag1_next    = queue_tag1;
+        entry0_next  = queue_entry0;
+        entry1_next  = queue_entry1;
+        data0_next   = data0_now;
+        data1_next   = data1_now;
+
+        if (pop) begin
+            valid_next  = {1'b0, queue_valid[1]};
+            tag0_next   = queue_tag1;
+            entry0_next = queue_entry1;
+            data0_next  = data1_now;
+        end
+
+        if (push) begin
+            if (!valid_next[0]) begin
+                valid_next[0]   = 1'b1;
+                pending_next[0] = 1'b1;
+                tag0_next       = reader_pointer;
+                entry0_next     = reader_entry;
+            end else begin
+                valid_next[1]   = 1'b1;
+                pending_next[1] = 1'b1;
+                tag1_next       = reader_pointer;
+                entry1_next     = reader_entry;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            queue_valid   <= 2'b00;
+            queue_pending <= 2'b00;
+        end else begin
+            queue_valid   <= valid_next;
+            queue_pending <= pending_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        queue_tag0   <= tag0_next;
+        queue_tag1   <= tag1_next;
+        queue_entry0 <= entry0_next;
+        queue_entry1 <= entry1_next;
+        queue_data0  <= data0_next;
+        queue_data1  <= data1_next;
+    end
+
+endmodule

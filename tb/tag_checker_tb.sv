@@ -1,0 +1,2073 @@
+// ==========================================================================
+// tag_checker_tb.sv
+// Self-checking top-level testbench of the tag checker
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+package tag_checker_tb_pkg;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import tag_checker_model_pkg::*;
+
+    // ======================================================================
+    // Types
+    // ======================================================================
+
+    // Descriptors that need no tag line point here, and no request may.
+    localparam longint POISON_LINE_LO = 64'h10_0000_0000;      // byte address 2**47
+    localparam longint POISON_LINE_HI = POISON_LINE_LO + 64'h10_0000;
+
+    // stall pattern of one ready or valid, in events per thousand cycles
+    typedef struct packed {
+        int single_pm;
+        int long_pm;
+        int long_max;
+    } stall_t;
+
+    localparam stall_t NO_STALL = '{single_pm: 0, long_pm: 0, long_max: 2};
+
+    typedef struct {
+        logic [127:0] raw;
+        int           order;
+        bit           over_limit;
+    } desc_item_t;
+
+    // A packet's first beat waits for its descriptor's acceptance plus lead
+    // cycles; a negative lead sends it at once.
+    typedef struct {
+        beat_t beat;
+        int    serial;
+        int    lead;
+        bit    first;
+    } source_beat_t;
+
+    // ======================================================================
+    // Traffic queues and generators
+    // ======================================================================
+
+    // These live in a class because Verilator inlines every call of a module
+    // function, which made the bench's C++ too large to compile quickly.
+    class bench_traffic;
+        tag_checker_model model;
+        int               errors;
+        desc_item_t       desc_fifo [8][$];
+        int               desc_sequence;
+        int               desc_presented [8];
+        int               desc_completed [8];
+        int               desc_posted [8];
+        longint           desc_accept_cycle [8][$];
+        logic [15:0]      next_id [8];
+        source_beat_t     src_q [8][$];
+        logic [47:0]      next_free_addr;
+
+        function new(tag_checker_model model);
+            this.model = model;
+            errors = 0;
+            desc_sequence = 0;
+            next_free_addr = 48'h0000_4000_0000;
+            for (int k = 0; k < 8; k++) begin
+                desc_presented[k] = 0;
+                desc_completed[k] = 0;
+                desc_posted[k] = 0;
+                next_id[k] = 16'($urandom);
+            end
+        endfunction
+
+        function void fail(string text);
+            errors++;
+            $display("BENCH ERROR: %s", text);
+            if (errors >= 20) begin
+                $display("BENCH FAIL");
+                $finish;
+            end
+        endfunction
+
+        // Returns the stall cycles left, counting this one, so the interface is
+        // ready or valid when the result is zero.
+        function int stall_next(int left, stall_t knob);
+            int draw;
+            if (left > 0)
+                return left - 1;
+            draw = $urandom_range(999);
+            if (draw < knob.long_pm)
+                return $urandom_range(knob.long_max, 2);
+            if (draw < knob.long_pm + knob.single_pm)
+                return 1;
+            return 0;
+        endfunction
+
+        function logic [255:0] random_data();
+            logic [255:0] data;
+            for (int w = 0; w < 8; w++)
+                data[32*w +: 32] = $urandom;
+            return data;
+        endfunction
+
+        function stall_t random_stall(int level);
+            stall_t knob;
+            knob.single_pm = $urandom_range(level);
+            knob.long_pm   = $urandom_range(level / 8);
+            knob.long_max  = $urandom_range(40, 2);
+            return knob;
+        endfunction
+
+        function int outstanding(int port);
+            return desc_presented[port] - desc_completed[port];
+        endfunction
+
+        function bit desc_eligible(int port);
+            if (desc_fifo[port].size() == 0)
+                return 0;
+            return desc_fifo[port][0].over_limit || outstanding(port) < 8;
+        endfunction
+
+        function bit source_gate(int port, longint cycle);
+            source_beat_t head;
+            head = src_q[port][0];
+            if (!head.first || head.lead < 0)
+                return 1;
+            if (desc_accept_cycle[port].size() <= head.serial)
+                return 0;
+            return cycle >= desc_accept_cycle[port][head.serial] + head.lead;
+        endfunction
+
+        // Fresh memory, line aligned, with a random gap before it and a spare
+        // line after it for unaligned starts. Lines that were ever fetched are
+        // skipped, because a predicted line may still hold their old tags.
+        function logic [47:0] take_region(longint bytes);
+            logic [47:0] addr;
+            bit          clash;
+            do begin
+                next_free_addr = next_free_addr + 48'(($urandom_range(3, 1)) * 2048);
+                addr = next_free_addr;
+                next_free_addr = next_free_addr + 48'((bytes + 2048 + 2047) / 2048 * 2048);
+                clash = 0;
+                for (logic [36:0] line = addr[47:11]; line < next_free_addr[47:11]; line++)
+                    for (int k = 0; k < 8; k++)
+                        if (model.lines.requested.exists({3'(k), line}))
+                            clash = 1;
+            end while (clash);
+            return addr;
+        endfunction
+
+        function logic [3:0] other_tag(logic [3:0] tag);
+            return tag ^ 4'($urandom_range(15, 1));
+        endfunction
+
+        function int beats_for(longint len);
+            return int'((len + 31) / 32);
+        endfunction
+
+        function int post(int port, logic [47:0] addr, logic [3:0] tag, longint len, int ctx,
+                          bit over_limit = 0);
+            descriptor_t d;
+            desc_item_t  item;
+            d.addr = addr;
+            d.tag  = tag;
+            d.len  = 24'(len);
+            d.ctx  = 4'(ctx);
+            d.port = 3'(port);
+            d.id   = next_id[port];
+            next_id[port]++;
+            item.raw        = pack_descriptor(d, $urandom);
+            item.order      = desc_sequence++;
+            item.over_limit = over_limit;
+            desc_fifo[port].push_back(item);
+            desc_posted[port]++;
+            return desc_posted[port] - 1;
+        endfunction
+
+        // keep_mode 0: all bytes; 1: bytes within the length; 2: random
+        function void push_packet(int port, int serial, int beats, int lead,
+                                  int keep_mode = 0, longint len = 0);
+            for (int i = 0; i < beats; i++) begin
+                source_beat_t item;
+                longint       left;
+                item.beat.data = random_data();
+                item.beat.keep = '1;
+                item.beat.last = i == beats - 1;
+                if (keep_mode == 1) begin
+                    left = len - 32 * longint'(i);
+                    if (left > 0 && left < 32)
+                        item.beat.keep = (32'h1 << left) - 1;
+                end else if (keep_mode == 2) begin
+                    case ($urandom_range(3))
+                        0:       item.beat.keep = '0;
+                        1:       item.beat.keep = 32'h0000_FFFF;
+                        2:       item.beat.keep = 32'hFFFF_0000;
+                        default: item.beat.keep = $urandom;
+                    endcase
+                end
+                item.serial = serial;
+                item.lead   = lead;
+                item.first  = i == 0;
+                src_q[port].push_back(item);
+            end
+        endfunction
+
+        // descriptor and packet of the expected length, memory tagged to match
+        function int transfer(int port, logic [47:0] addr, logic [3:0] tag, longint len, int ctx,
+                              int lead = 16, int beats = -1, int keep_mode = 0);
+            int serial;
+            if (beats < 0)
+                beats = beats_for(len);
+            serial = post(port, addr, tag, len, ctx);
+            push_packet(port, serial, beats, lead, keep_mode, len);
+            return serial;
+        endfunction
+
+        function void tag_memory(logic [47:0] addr, longint len, logic [3:0] tag);
+            model.tags.set_range(addr, 32 * longint'(beats_for(len)), tag);
+        endfunction
+
+        // one granule, by beat and granule index, given a wrong tag
+        function void poke_fault(logic [47:0] addr, logic [3:0] tag, int beat, int granule);
+            model.tags.set_granule((longint'(addr) + 32 * beat + 16 * granule) >> 4, other_tag(tag));
+        endfunction
+
+        // Mostly clean transfers, with faults and each kind of error mixed in.
+        function void random_transfer(int port, int lead_max = 40);
+            int           kind;
+            longint       len;
+            logic [47:0]  addr;
+            logic [3:0]   tag;
+            int           beats;
+            int           serial;
+            int           keep_mode;
+            int           lead;
+            kind = $urandom_range(99);
+            len  = ($urandom_range(3) == 0) ? longint'($urandom_range(4000, 1)) : 32 * longint'($urandom_range(96, 1));
+            addr = take_region(len + 64) + 48'(32 * $urandom_range(63));
+            tag  = 4'($urandom);
+            keep_mode = ($urandom_range(4) == 0) ? 2 : 1;
+            lead = ($urandom_range(3) == 0) ? -1 : int'($urandom_range(lead_max));
+            beats = beats_for(len);
+            tag_memory(addr, len, tag);
+            if (kind < 12) begin
+                poke_fault(addr, tag, $urandom_range(beats - 1), $urandom_range(1));
+            end else if (kind < 18 && beats > 1) begin
+                beats = $urandom_range(beats - 1, 1);
+            end else if (kind < 24) begin
+                beats = beats + $urandom_range(4, 1);
+            end else if (kind < 26) begin
+                addr = 48'(POISON_LINE_LO << 11) + 48'(32 * $urandom_range(60000));
+                len = 0;
+                beats = $urandom_range(3, 1);
+            end else if (kind < 29) begin
+                addr = 48'(POISON_LINE_LO << 11) + 48'(32 * $urandom_range(60000) + 16 * $urandom_range(1, 0) + 4 * $urandom_range(3, 1));
+            end
+            serial = post(port, addr, tag, len, $urandom_range(15));
+            push_packet(port, serial, beats, lead, keep_mode, len);
+        endfunction
+    endclass
+
+endpackage
+
+module tag_checker_tb;
+
+    import tag_checker_model_pkg::*;
+    import tag_checker_tb_pkg::*;
+
+    // ======================================================================
+    // Constants
+    // ======================================================================
+
+    localparam int      QUIET_CYCLES    = 1024;
+    localparam int      RESET_SETTLE    = 64;
+    localparam int      RESIDENT_LIMIT  = 9;
+    localparam int      FABRIC_LATENCY  = 64;          // 60 ns in clk cycles
+
+    // ======================================================================
+    // Clocks and resets
+    // ======================================================================
+
+    logic    clk     = 1'b0;
+    logic    pclk    = 1'b0;
+    logic    rst_n   = 1'b0;
+    logic    presetn = 1'b0;
+    real     clk_period_ns = 0.9375;
+    longint  cycle   = 0;
+
+    // Edges are placed on a running target so that the 1 ps rounding of
+    // each half period does not accumulate.
+    initial begin : clock_core
+        real edge_at;
+        void'($value$plusargs("period_ns=%f", clk_period_ns));
+        edge_at = 0.0;
+        forever begin
+            edge_at = edge_at + clk_period_ns / 2.0;
+            #(edge_at - $realtime);
+            clk = ~clk;
+        end
+    end
+
+    // pclk starts off the clk grid, since the two are asynchronous
+    initial begin : clock_apb
+        #1.313;
+        forever begin
+            #5.0;
+            pclk = ~pclk;
+        end
+    end
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    // ======================================================================
+    // DUT
+    // ======================================================================
+
+    logic          scan_en   = 1'b0;
+    logic          test_mode = 1'b0;
+    logic [26:0]   scan_in   = '0;
+    logic [26:0]   scan_out;
+
+    logic [255:0]  s_tdata  [8] = '{default: '0};
+    logic [31:0]   s_tkeep  [8] = '{default: '0};
+    logic          s_tlast  [8] = '{default: 1'b0};
+    logic          s_tvalid [8] = '{default: 1'b0};
+    logic          s_tready [8];
+    logic [255:0]  m_tdata  [8];
+    logic [31:0]   m_tkeep  [8];
+    logic          m_tlast  [8];
+    logic          m_tvalid [8];
+    logic          m_tready [8] = '{default: 1'b0};
+
+    logic          tr_req_valid;
+    logic [47:0]   tr_req_addr;
+    logic [8:0]    tr_req_id;
+    logic          tr_req_ready  = 1'b0;
+    logic          tr_rsp_valid  = 1'b0;
+    logic [8:0]    tr_rsp_id     = '0;
+    logic [255:0]  tr_rsp_data   = '0;
+    logic          tr_rsp_ready;
+
+    logic          desc_valid    = 1'b0;
+    logic [127:0]  desc_data     = '0;
+    logic          desc_ready;
+    logic          cpl_valid;
+    logic [47:0]   cpl_data;
+    logic          cpl_ready     = 1'b0;
+
+    logic [11:0]   apb_paddr     = '0;
+    logic          apb_psel      = 1'b0;
+    logic          apb_penable   = 1'b0;
+    logic          apb_pwrite    = 1'b0;
+    logic [31:0]   apb_pwdata    = '0;
+    logic [31:0]   apb_prdata;
+    logic          apb_pready;
+    logic          apb_pslverr;
+    logic          apb_irq;
+
+    tag_checker dut (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .pclk              (pclk),
+        .presetn           (presetn),
+        .scan_en           (scan_en),
+        .test_mode         (test_mode),
+        .scan_in           (scan_in),
+        .scan_out          (scan_out),
+
+        .s0_axis_tdata   (s_tdata[0]),
+        .s0_axis_tkeep   (s_tkeep[0]),
+        .s0_axis_tlast   (s_tlast[0]),
+        .s0_axis_tvalid  (s_tvalid[0]),
+        .s0_axis_tready  (s_tready[0]),
+        .m0_axis_tdata   (m_tdata[0]),
+        .m0_axis_tkeep   (m_tkeep[0]),
+        .m0_axis_tlast   (m_tlast[0]),
+        .m0_axis_tvalid  (m_tvalid[0]),
+        .m0_axis_tready  (m_tready[0]),
+
+        .s1_axis_tdata   (s_tdata[1]),
+        .s1_axis_tkeep   (s_tkeep[1]),
+        .s1_axis_tlast   (s_tlast[1]),
+        .s1_axis_tvalid  (s_tvalid[1]),
+        .s1_axis_tready  (s_tready[1]),
+        .m1_axis_tdata   (m_tdata[1]),
+        .m1_axis_tkeep   (m_tkeep[1]),
+        .m1_axis_tlast   (m_tlast[1]),
+        .m1_axis_tvalid  (m_tvalid[1]),
+        .m1_axis_tready  (m_tready[1]),
+
+        .s2_axis_tdata   (s_tdata[2]),
+        .s2_axis_tkeep   (s_tkeep[2]),
+        .s2_axis_tlast   (s_tlast[2]),
+        .s2_axis_tvalid  (s_tvalid[2]),
+        .s2_axis_tready  (s_tready[2]),
+        .m2_axis_tdata   (m_tdata[2]),
+        .m2_axis_tkeep   (m_tkeep[2]),
+        .m2_axis_tlast   (m_tlast[2]),
+        .m2_axis_tvalid  (m_tvalid[2]),
+        .m2_axis_tready  (m_tready[2]),
+
+        .s3_axis_tdata   (s_tdata[3]),
+        .s3_axis_tkeep   (s_tkeep[3]),
+        .s3_axis_tlast   (s_tlast[3]),
+        .s3_axis_tvalid  (s_tvalid[3]),
+        .s3_axis_tready  (s_tready[3]),
+        .m3_axis_tdata   (m_tdata[3]),
+        .m3_axis_tkeep   (m_tkeep[3]),
+        .m3_axis_tlast   (m_tlast[3]),
+        .m3_axis_tvalid  (m_tvalid[3]),
+        .m3_axis_tready  (m_tready[3]),
+
+        .s4_axis_tdata   (s_tdata[4]),
+        .s4_axis_tkeep   (s_tkeep[4]),
+        .s4_axis_tlast   (s_tlast[4]),
+        .s4_axis_tvalid  (s_tvalid[4]),
+        .s4_axis_tready  (s_tready[4]),
+        .m4_axis_tdata   (m_tdata[4]),
+        .m4_axis_tkeep   (m_tkeep[4]),
+        .m4_axis_tlast   (m_tlast[4]),
+        .m4_axis_tvalid  (m_tvalid[4]),
+        .m4_axis_tready  (m_tready[4]),
+
+        .s5_axis_tdata   (s_tdata[5]),
+        .s5_axis_tkeep   (s_tkeep[5]),
+        .s5_axis_tlast   (s_tlast[5]),
+        .s5_axis_tvalid  (s_tvalid[5]),
+        .s5_axis_tready  (s_tready[5]),
+        .m5_axis_tdata   (m_tdata[5]),
+        .m5_axis_tkeep   (m_tkeep[5]),
+        .m5_axis_tlast   (m_tlast[5]),
+        .m5_axis_tvalid  (m_tvalid[5]),
+        .m5_axis_tready  (m_tready[5]),
+
+        .s6_axis_tdata   (s_tdata[6]),
+        .s6_axis_tkeep   (s_tkeep[6]),
+        .s6_axis_tlast   (s_tlast[6]),
+        .s6_axis_tvalid  (s_tvalid[6]),
+        .s6_axis_tready  (s_tready[6]),
+        .m6_axis_tdata   (m_tdata[6]),
+        .m6_axis_tkeep   (m_tkeep[6]),
+        .m6_axis_tlast   (m_tlast[6]),
+        .m6_axis_tvalid  (m_tvalid[6]),
+        .m6_axis_tready  (m_tready[6]),
+
+        .s7_axis_tdata   (s_tdata[7]),
+        .s7_axis_tkeep   (s_tkeep[7]),
+        .s7_axis_tlast   (s_tlast[7]),
+        .s7_axis_tvalid  (s_tvalid[7]),
+        .s7_axis_tready  (s_tready[7]),
+        .m7_axis_tdata   (m_tdata[7]),
+        .m7_axis_tkeep   (m_tkeep[7]),
+        .m7_axis_tlast   (m_tlast[7]),
+        .m7_axis_tvalid  (m_tvalid[7]),
+        .m7_axis_tready  (m_tready[7]),
+
+        .tr_req_valid      (tr_req_valid),
+        .tr_req_addr       (tr_req_addr),
+        .tr_req_id         (tr_req_id),
+        .tr_req_ready      (tr_req_ready),
+        .tr_rsp_valid      (tr_rsp_valid),
+        .tr_rsp_id         (tr_rsp_id),
+        .tr_rsp_data       (tr_rsp_data),
+        .tr_rsp_ready      (tr_rsp_ready),
+
+        .desc_valid        (desc_valid),
+        .desc_data         (desc_data),
+        .desc_ready        (desc_ready),
+        .cpl_valid         (cpl_valid),
+        .cpl_data          (cpl_data),
+        .cpl_ready         (cpl_ready),
+
+        .apb_paddr         (apb_paddr),
+        .apb_psel          (apb_psel),
+        .apb_penable       (apb_penable),
+        .apb_pwrite        (apb_pwrite),
+        .apb_pwdata        (apb_pwdata),
+        .apb_prdata        (apb_prdata),
+        .apb_pready        (apb_pready),
+        .apb_pslverr       (apb_pslverr),
+        .apb_irq           (apb_irq)
+    );
+
+    // ======================================================================
+    // Run state, knobs and error reporting
+    // ======================================================================
+
+    tag_checker_model model;
+    bench_traffic     traffic;
+    string   test_name;
+    int      seed = 1;
+
+    stall_t  m_stall [8] = '{default: NO_STALL};
+    stall_t  in_gap [8]  = '{default: NO_STALL};
+    stall_t  cpl_stall = NO_STALL;
+    stall_t  req_stall = NO_STALL;
+    bit      m_hold [8]  = '{default: 1'b0};
+
+    bit      checking       = 0;
+    bit      flush          = 0;
+    bit      ignore_outputs = 0;
+    bit      core_in_reset  = 1;
+    int      reset_epoch    = 0;
+    longint  core_release_cycle = 0;
+    bit      over_limit_sent = 0;
+
+    function automatic void fail(string text);
+        traffic.fail($sformatf("[cycle %0d] %s", cycle, text));
+    endfunction
+
+    // ======================================================================
+    // Descriptor producer
+    // ======================================================================
+
+    bit          desc_ordered  = 0;
+    int          desc_turn     = 0;
+    int          desc_low_run = 0;
+
+    always @(posedge clk) begin : descriptor_producer
+        int pick;
+        int oldest;
+        if (flush) begin
+            desc_valid <= 1'b0;
+            foreach (traffic.desc_fifo[k]) begin
+                traffic.desc_fifo[k].delete();
+                traffic.desc_accept_cycle[k].delete();
+                traffic.desc_presented[k] = 0;
+                traffic.desc_posted[k] = 0;
+            end
+        end else begin
+            if (desc_valid && desc_ready) begin
+                void'(model.take_descriptor(desc_data));
+                traffic.desc_accept_cycle[desc_data[94:92]].push_back(cycle);
+            end
+
+            // under the eight-outstanding rule desc_ready falls only in reset
+            if (checking && !core_in_reset && cycle > core_release_cycle + RESET_SETTLE && !over_limit_sent
+                    && desc_valid && !desc_ready) begin
+                desc_low_run++;
+                if (desc_low_run == 5)
+                    fail("desc_ready held low with every port within eight outstanding descriptors");
+            end else begin
+                desc_low_run = 0;
+            end
+            if (!desc_valid || desc_ready) begin
+                pick = -1;
+                if (desc_ordered) begin
+                    oldest = -1;
+                    for (int k = 0; k < 8; k++)
+                        if (traffic.desc_fifo[k].size() != 0 && (oldest < 0 || traffic.desc_fifo[k][0].order < traffic.desc_fifo[oldest][0].order))
+                            oldest = k;
+                    if (oldest >= 0 && traffic.desc_eligible(oldest))
+                        pick = oldest;
+                end else begin
+                    for (int n = 0; n < 8 && pick < 0; n++)
+                        if (traffic.desc_eligible((desc_turn + n) % 8))
+                            pick = (desc_turn + n) % 8;
+                end
+                if (pick >= 0) begin
+                    desc_item_t item;
+                    item = traffic.desc_fifo[pick].pop_front();
+                    if (item.over_limit)
+                        over_limit_sent = 1;
+                    desc_valid <= 1'b1;
+                    desc_data  <= item.raw;
+                    traffic.desc_presented[pick]++;
+                    desc_turn = (pick + 1) % 8;
+                end else begin
+                    desc_valid <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ======================================================================
+    // Stream sources
+    // ======================================================================
+
+    int           in_left [8]  = '{default: 0};
+    longint       in_count [8] = '{default: 0};
+
+    always @(posedge clk) begin : stream_sources
+        for (int k = 0; k < 8; k++) begin
+            if (flush) begin
+                traffic.src_q[k].delete();
+                s_tvalid[k] <= 1'b0;
+            end else begin
+                if (s_tvalid[k] && s_tready[k]) begin
+                    model.take_beat(k, '{data: s_tdata[k], keep: s_tkeep[k], last: s_tlast[k]}, cycle);
+                    in_count[k]++;
+                end
+                in_left[k] = traffic.stall_next(in_left[k], in_gap[k]);
+                if (!s_tvalid[k] || s_tready[k]) begin
+                    if (traffic.src_q[k].size() != 0 && in_left[k] == 0 && traffic.source_gate(k, cycle)) begin
+                        source_beat_t item;
+                        item = traffic.src_q[k].pop_front();
+                        s_tvalid[k] <= 1'b1;
+                        s_tdata[k]  <= item.beat.data;
+                        s_tkeep[k]  <= item.beat.keep;
+                        s_tlast[k]  <= item.beat.last;
+                    end else begin
+                        s_tvalid[k] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    // ======================================================================
+    // Stream sinks
+    // ======================================================================
+
+    int      m_left [8]           = '{default: 0};
+    longint  out_count [8]        = '{default: 0};
+    longint  last_stall [8]       = '{default: 0};
+    bit      m_was_stalled [8]    = '{default: 1'b0};
+    beat_t   m_held_beat [8]      = '{default: '0};
+    bit      previous_counted [8] = '{default: 1'b0};
+    longint  previous_out [8]     = '{default: 0};
+    int      resident_max   = 0;
+    longint  resident_beats = 0;
+    int      first_latency [int];
+
+    // +latency_notes prints the first slow resident beats
+    bit      latency_notes = 0;
+    int      slow_reports  = 0;
+
+    initial
+        latency_notes = $test$plusargs("latency_notes");
+
+    always @(posedge clk) begin : stream_sinks
+        for (int k = 0; k < 8; k++) begin
+            beat_t          seen;
+            expected_beat_t expected;
+            int             latency;
+            bit             counted;
+            seen = '{data: m_tdata[k], keep: m_tkeep[k], last: m_tlast[k]};
+
+            // valid held and beat stable while stalled
+            if (checking && !ignore_outputs && m_was_stalled[k]) begin
+                if (m_tvalid[k] !== 1'b1)
+                    fail($sformatf("m%0d_axis_tvalid fell before tready", k));
+                else if (seen !== m_held_beat[k])
+                    fail($sformatf("m%0d_axis beat changed while stalled", k));
+            end
+            m_was_stalled[k] = m_tvalid[k] === 1'b1 && !m_tready[k];
+            m_held_beat[k]   = seen;
+
+            if (m_tvalid[k] === 1'b1 && m_tready[k] && checking && !ignore_outputs) begin
+                out_count[k]++;
+                if (model.ports[k].out_q.size() == 0) begin
+                    fail($sformatf("m%0d_axis: unexpected beat %s", k, beat_text(seen)));
+                end else begin
+                    expected = model.ports[k].out_q.pop_front();
+                    model.ports[k].out_taken++;
+                    if (seen !== expected.beat)
+                        fail($sformatf("m%0d_axis: descriptor %0d beat %0d is %s, expected %s", k,
+                                       expected.serial, expected.index, beat_text(seen), beat_text(expected.beat)));
+                    latency = int'(cycle - expected.in_cycle);
+                    if (expected.index == 0)
+                        first_latency[k * 65536 + expected.serial] = latency;
+                    // A beat counts only if nothing queued ahead of it: the
+                    // previous beat had left, or counted itself.
+                    counted = expected.resident && last_stall[k] < expected.in_cycle
+                              && (previous_counted[k] || previous_out[k] <= expected.in_cycle);
+                    previous_counted[k] = counted;
+                    previous_out[k] = cycle;
+                    if (counted) begin
+                        resident_beats++;
+                        if (latency > resident_max)
+                            resident_max = latency;
+                        if (latency > RESIDENT_LIMIT && latency_notes && slow_reports < 8) begin
+                            slow_reports++;
+                            $display("note: resident beat %0d of descriptor %0d on port %0d took %0d cycles (cycle %0d)",
+                                     expected.index, expected.serial, k, latency, cycle);
+                        end
+                    end
+                end
+            end
+
+            m_left[k] = traffic.stall_next(m_left[k], m_stall[k]);
+            if (m_hold[k] || m_left[k] != 0) begin
+                m_tready[k] <= 1'b0;
+                last_stall[k] = cycle + 1;
+            end else begin
+                m_tready[k] <= 1'b1;
+            end
+        end
+    end
+
+    // ======================================================================
+    // Completion sink
+    // ======================================================================
+
+    int           cpl_left = 0;
+    bit           cpl_was_stalled = 0;
+    logic [47:0]  cpl_held = '0;
+    longint       cpl_count = 0;
+
+    always @(posedge clk) begin : completion_sink
+        completion_t    seen;
+        expected_cpl_t  expected;
+        int             port;
+
+        if (flush) begin
+            foreach (traffic.desc_completed[k])
+                traffic.desc_completed[k] = 0;
+        end
+
+        if (checking && !ignore_outputs && cpl_was_stalled) begin
+            if (cpl_valid !== 1'b1)
+                fail("cpl_valid fell before cpl_ready");
+            else if (cpl_data !== cpl_held)
+                fail("cpl_data changed while stalled");
+        end
+        cpl_was_stalled = cpl_valid === 1'b1 && !cpl_ready;
+        cpl_held        = cpl_data;
+
+        if (cpl_valid === 1'b1 && cpl_ready && checking && !ignore_outputs) begin
+            seen = unpack_completion(cpl_data);
+            port = int'(seen.port);
+            cpl_count++;
+            if (cpl_data[47:46] != 2'b00)
+                fail($sformatf("cpl_data[47:46] = %0d", cpl_data[47:46]));
+            if (model.ports[port].cpl_q.size() == 0) begin
+                fail($sformatf("unexpected completion %s", completion_text(seen)));
+            end else begin
+                expected = model.ports[port].cpl_q.pop_front();
+                if (cpl_data !== pack_completion(expected.cpl))
+                    fail($sformatf("completion %s, expected %s", completion_text(seen), completion_text(expected.cpl)));
+                if (model.ports[port].out_taken < expected.out_end)
+                    fail($sformatf("completion %s left before its last output beat", completion_text(seen)));
+                model.completion_left(expected.cpl);
+            end
+            traffic.desc_completed[port]++;
+        end
+
+        cpl_left = traffic.stall_next(cpl_left, cpl_stall);
+        cpl_ready <= cpl_left == 0;
+    end
+
+    // ======================================================================
+    // Tag-read fabric
+    // ======================================================================
+
+    typedef struct {
+        int           key;
+        logic [8:0]   id;
+        logic [36:0]  line;
+        logic [255:0] half_data [2];
+        longint       ready_at;
+        int           next_half;
+        int           epoch;
+    } fabric_request_t;
+
+    typedef struct {
+        logic [8:0]   id;
+        logic [255:0] data;
+    } spurious_t;
+
+    fabric_request_t fab_q [$];
+    spurious_t       fab_spurious [$];
+    bit              fab_busy [512] = '{default: 1'b0};
+    int              fab_key = 0;
+    int              fab_latency = FABRIC_LATENCY;
+    int              fab_jitter  = 0;
+    int              fab_gap_min = 0;
+    int              fab_gap_max = 0;
+    bit              fab_hold_all = 0;
+    bit              fab_hold_port [8] = '{default: 1'b0};
+    bit              fab_hold_line [logic [36:0]];
+    int              fab_shown_key = -1;
+    int              req_left = 0;
+    bit              req_was_stalled = 0;
+    logic [56:0]     req_held = '0;
+    int              rsp_low_run = 0;
+    longint          request_count = 0;
+    longint          stale_beats = 0;
+    longint          spurious_beats = 0;
+    longint          interleaved = 0;
+
+    function automatic bit fabric_held(fabric_request_t request);
+        return fab_hold_all || fab_hold_port[request.id[8:6]] || fab_hold_line.exists(request.line);
+    endfunction
+
+    always @(posedge clk) begin : fabric
+        int candidates [$];
+        int found;
+
+        // request pins
+        if (checking && req_was_stalled) begin
+            if (tr_req_valid !== 1'b1)
+                fail("tr_req_valid fell before tr_req_ready");
+            else if ({tr_req_addr, tr_req_id} !== req_held)
+                fail("tr_req changed while stalled");
+        end
+        req_was_stalled = tr_req_valid === 1'b1 && !tr_req_ready;
+        req_held        = {tr_req_addr, tr_req_id};
+
+        if (tr_req_valid === 1'b1 && tr_req_ready && checking) begin
+            fabric_request_t request;
+            request.key       = fab_key++;
+            request.id        = tr_req_id;
+            request.line      = tr_req_addr[47:11];
+            request.half_data[0] = model.tags.half_line(request.line, 0);
+            request.half_data[1] = model.tags.half_line(request.line, 1);
+            request.ready_at  = cycle + fab_latency + $urandom_range(fab_jitter, 0);
+            request.next_half = 0;
+            request.epoch     = core_in_reset ? -1 : reset_epoch;
+            request_count++;
+            if (tr_req_addr[10:0] != 11'd0)
+                fail($sformatf("tr_req_addr %h is not 2 KB aligned", tr_req_addr));
+            if (fab_busy[tr_req_id])
+                fail($sformatf("tr_req_id %h reused while its response is outstanding", tr_req_id));
+            if (!core_in_reset && cycle - core_release_cycle < QUIET_CYCLES)
+                fail($sformatf("tag request %0d cycles after the core reset", cycle - core_release_cycle));
+            if (longint'(request.line) >= POISON_LINE_LO && longint'(request.line) < POISON_LINE_HI)
+                fail($sformatf("tag line %h fetched for a descriptor that needs none", request.line));
+            fab_busy[tr_req_id] = 1;
+            model.lines.record_request(int'(tr_req_id[8:6]), request.line, cycle);
+            fab_q.push_back(request);
+        end
+        req_left = traffic.stall_next(req_left, req_stall);
+        tr_req_ready <= req_left == 0;
+
+        // tr_rsp_ready may fall for single cycles only
+        if (checking && !core_in_reset && cycle > core_release_cycle + RESET_SETTLE && tr_rsp_ready !== 1'b1) begin
+            rsp_low_run++;
+            if (rsp_low_run == 2)
+                fail("tr_rsp_ready low for two cycles in a row");
+        end else begin
+            rsp_low_run = 0;
+        end
+
+        // response pins
+        if (tr_rsp_valid && tr_rsp_ready === 1'b1) begin
+            if (fab_shown_key < 0) begin
+                spurious_beats++;
+                model.count_dropped(1);
+            end else begin
+                found = -1;
+                foreach (fab_q[n])
+                    if (fab_q[n].key == fab_shown_key)
+                        found = n;
+                if (fab_q[found].epoch != reset_epoch) begin
+                    stale_beats++;
+                    model.count_dropped(1);
+                end else begin
+                    model.lines.record_delivery(int'(fab_q[found].id[8:6]), fab_q[found].line, fab_q[found].next_half, cycle);
+                end
+                fab_q[found].next_half++;
+                if (fab_q[found].next_half == 2) begin
+                    fab_busy[fab_q[found].id] = 0;
+                    fab_q.delete(found);
+                end else begin
+                    fab_q[found].ready_at = cycle + $urandom_range(fab_gap_max, fab_gap_min);
+                end
+            end
+        end
+
+        if (!tr_rsp_valid || tr_rsp_ready === 1'b1) begin
+            candidates.delete();
+            if (!fab_hold_all && !core_in_reset && fab_spurious.size() != 0) begin
+                spurious_t beat;
+                beat = fab_spurious.pop_front();
+                tr_rsp_valid  <= 1'b1;
+                tr_rsp_id     <= beat.id;
+                tr_rsp_data   <= beat.data;
+                fab_shown_key = -1;
+            end else begin
+                foreach (fab_q[n])
+                    if (fab_q[n].ready_at <= cycle && !fabric_held(fab_q[n]) && !core_in_reset)
+                        candidates.push_back(n);
+                if (candidates.size() != 0) begin
+                    found = candidates[$urandom_range(candidates.size() - 1)];
+                    foreach (fab_q[n])
+                        if (n != found && fab_q[n].next_half == 1)
+                            interleaved++;
+                    tr_rsp_valid  <= 1'b1;
+                    tr_rsp_id     <= fab_q[found].id;
+                    tr_rsp_data   <= fab_q[found].half_data[fab_q[found].next_half];
+                    fab_shown_key = fab_q[found].key;
+                end else begin
+                    tr_rsp_valid  <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ======================================================================
+    // Reset behaviour at the pins
+    // ======================================================================
+
+    int reset_low_cycles = 0;
+
+    always @(posedge clk) begin : reset_checks
+        if (rst_n)
+            reset_low_cycles = 0;
+        else
+            reset_low_cycles++;
+        if (reset_low_cycles > 16 && checking) begin
+            for (int k = 0; k < 8; k++) begin
+                if (s_tready[k] !== 1'b0)
+                    fail($sformatf("s%0d_axis_tready high in core reset", k));
+                if (m_tvalid[k] !== 1'b0)
+                    fail($sformatf("m%0d_axis_tvalid high in core reset", k));
+            end
+            if (desc_ready !== 1'b0)
+                fail("desc_ready high in core reset");
+            if (tr_rsp_ready !== 1'b0)
+                fail("tr_rsp_ready high in core reset");
+            if (tr_req_valid !== 1'b0)
+                fail("tr_req_valid high in core reset");
+            if (cpl_valid !== 1'b0)
+                fail("cpl_valid high in core reset");
+        end
+    end
+
+    // ======================================================================
+    // Pin trace for debugging (+trace_from=N +trace_to=M, in cycles)
+    // ======================================================================
+
+    longint trace_from = -1;
+    longint trace_to   = -1;
+
+    initial begin
+        void'($value$plusargs("trace_from=%d", trace_from));
+        void'($value$plusargs("trace_to=%d", trace_to));
+    end
+
+    always @(posedge clk) begin : pin_trace
+        if (cycle >= trace_from && cycle <= trace_to)
+            $display("cycle %0d rst_n %b desc %b/%b req %b/%b %h rsp %b/%b %h cpl %b/%b s0 %b/%b m0 %b/%b",
+                     cycle, rst_n, desc_valid, desc_ready, tr_req_valid, tr_req_ready, tr_req_id,
+                     tr_rsp_valid, tr_rsp_ready, tr_rsp_id, cpl_valid, cpl_ready,
+                     s_tvalid[0], s_tready[0], m_tvalid[0], m_tready[0]);
+    end
+
+    // ======================================================================
+    // APB master
+    // ======================================================================
+
+    // Drives on the falling edge and samples 1 ns later, so the result does
+    // not depend on whether apb_pready is registered.
+    // With at_once set, the setup phase starts in the current cycle, which
+    // must then be just after a falling edge.
+    task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, input bit at_once = 0);
+        int waited;
+        waited = 0;
+        if (!at_once)
+            @(negedge pclk);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = write;
+        apb_paddr   = addr;
+        apb_pwdata  = wdata;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        #1;
+        while (apb_pready !== 1'b1 && waited < 2000) begin
+            @(negedge pclk);
+            #1;
+            waited++;
+        end
+        if (waited >= 2000)
+            fail($sformatf("APB access to %h never completed", addr));
+        rdata = apb_prdata;
+        error = apb_pslverr === 1'b1;
+        @(posedge pclk);
+        #0.5;
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b0;
+    endtask
+
+    task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input bit check_error = 1);
+        logic [31:0] unused;
+        bit          error;
+        apb_access(1'b1, addr, data, unused, error);
+        if (check_error && error != !model.mapped(addr))
+            fail($sformatf("write of %h: pslverr = %0b", addr, error));
+        if (!error)
+            model.write(addr, data);
+    endtask
+
+    task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+        bit error;
+        apb_access(1'b0, addr, 32'h0, data, error);
+        if (error)
+            fail($sformatf("read of %h: pslverr", addr));
+    endtask
+
+    task automatic reg_check(input logic [11:0] addr);
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [31:0] care;
+        bit          error;
+        bit          expected_error;
+        apb_access(1'b0, addr, 32'h0, data, error);
+        model.read(addr, expected, care, expected_error);
+        if (error != expected_error)
+            fail($sformatf("read of %h: pslverr = %0b, expected %0b", addr, error, expected_error));
+        else if ((data & care) !== (expected & care))
+            fail($sformatf("read of %h = %h, expected %h (mask %h)", addr, data, expected, care));
+    endtask
+
+    // ======================================================================
+    // Waits and measuring windows
+    // ======================================================================
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_quiet_end();
+        while (cycle < core_release_cycle + QUIET_CYCLES + 40)
+            @(posedge clk);
+    endtask
+
+    function automatic bit bench_idle();
+        if (desc_valid || !model.idle() || fab_q.size() != 0 || fab_spurious.size() != 0 || tr_rsp_valid)
+            return 0;
+        for (int k = 0; k < 8; k++)
+            if (traffic.desc_fifo[k].size() != 0 || traffic.src_q[k].size() != 0 || s_tvalid[k] || traffic.outstanding(k) != 0)
+                return 0;
+        return 1;
+    endfunction
+
+    task automatic wait_idle(int limit = 20000);
+        int waited;
+        waited = 0;
+        while (!bench_idle() && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!bench_idle()) begin
+            fail($sformatf("traffic did not drain in %0d cycles", limit));
+            for (int k = 0; k < 8; k++)
+                $display("  port %0d: queued desc %0d, outstanding %0d, source beats %0d, model desc %0d beats %0d out %0d cpl %0d",
+                         k, traffic.desc_fifo[k].size(), traffic.outstanding(k), traffic.src_q[k].size(), model.ports[k].desc_q.size(),
+                         model.ports[k].beat_q.size(), model.ports[k].out_q.size(), model.ports[k].cpl_q.size());
+            $display("  fabric requests %0d, held all %0b", fab_q.size(), fab_hold_all);
+        end
+        wait_cycles(40);
+    endtask
+
+    task automatic wait_until_fetched(int port, logic [47:0] addr, longint len, int limit = 4000);
+        logic [36:0] first_line;
+        logic [36:0] last_line;
+        int          waited;
+        bit          done;
+        first_line = addr[47:11];
+        last_line  = 37'((longint'(addr) + len - 1) >> 11);
+        waited = 0;
+        done = 0;
+        while (!done && waited < limit) begin
+            @(posedge clk);
+            waited++;
+            done = 1;
+            for (logic [36:0] line = first_line; line <= last_line; line++)
+                for (int half = 0; half < 2; half++)
+                    if (!model.lines.resident(port, line, half, cycle))
+                        done = 0;
+        end
+        if (!done)
+            fail($sformatf("tag lines of %h on port %0d were never fetched", addr, port));
+    endtask
+
+    // beats delivered per port over a window, as a share of the cycles
+    longint window_start_cycle = 0;
+    longint window_start_count [8] = '{default: 0};
+
+    task automatic window_open();
+        window_start_cycle = cycle;
+        for (int k = 0; k < 8; k++)
+            window_start_count[k] = out_count[k];
+    endtask
+
+    function automatic real window_share(int port);
+        return real'(out_count[port] - window_start_count[port]) / real'(cycle - window_start_cycle);
+    endfunction
+
+    // ======================================================================
+    // Stall patterns
+    // ======================================================================
+
+    task automatic stall_everything(int level);
+        for (int k = 0; k < 8; k++) begin
+            m_stall[k] = traffic.random_stall(level);
+            in_gap[k]  = traffic.random_stall(level);
+        end
+        cpl_stall = traffic.random_stall(level);
+        req_stall = traffic.random_stall(level);
+    endtask
+
+    task automatic stall_nothing();
+        for (int k = 0; k < 8; k++) begin
+            m_stall[k] = NO_STALL;
+            in_gap[k]  = NO_STALL;
+        end
+        cpl_stall = NO_STALL;
+        req_stall = NO_STALL;
+    endtask
+
+    // ======================================================================
+    // Resets
+    // ======================================================================
+
+    task automatic core_reset_assert();
+        int waited;
+        fab_hold_all = 1;
+        waited = 0;
+        while (tr_rsp_valid && waited < 200) begin
+            @(posedge clk);
+            waited++;
+        end
+        #0.3;
+        rst_n          = 1'b0;
+        core_in_reset  = 1'b1;
+        ignore_outputs = 1'b1;
+        flush          = 1'b1;
+        reset_epoch++;
+        model.core_reset();
+        wait_cycles(3);
+        flush = 1'b0;
+        model.core_reset();
+        for (int k = 0; k < 8; k++)
+            m_was_stalled[k] = 0;
+        cpl_was_stalled = 0;
+    endtask
+
+    task automatic core_reset_release();
+        @(negedge clk);
+        rst_n              = 1'b1;
+        core_in_reset      = 1'b0;
+        ignore_outputs     = 1'b0;
+        core_release_cycle = cycle;
+        fab_hold_all       = 1'b0;
+    endtask
+
+    // ======================================================================
+    // Run: workload
+    // ======================================================================
+
+    // Eight ports at full rate, 4 KB descriptors posted up to eight ahead of
+    // their data, 60 ns fabric latency.
+    //   aggregate_gbps: 32 bytes per beat accepted at m{k}_axis over all
+    //     ports, in a window of 4096 clk cycles that opens once every port
+    //     has delivered 256 beats, divided by the window's length in ns.
+    //   port_gbps: the same for the port with the fewest beats.
+    //   resident_latency_cycles: largest count of clk edges from a beat's
+    //     acceptance at s{k}_axis to its acceptance at m{k}_axis, over beats
+    //     whose half-line response was accepted at tr_rsp at least 16 cycles
+    //     before the beat, with m{k}_axis_tready high all the while and no
+    //     slower beat queued ahead.
+    //   steady_start_ns, steady_end_ns: the window, for the power activity.
+    task automatic run_workload();
+        localparam int DESCRIPTORS = 44;
+        localparam int WINDOW      = 4096;
+        real           aggregate;
+        real           lowest;
+        logic [47:0]   addr;
+        logic [3:0]    tag;
+        int            serial;
+        bit            warm;
+
+        // The first packets wait until their lines are in, so that no beat
+        // queues behind a cold miss for the rest of the run.
+        wait_quiet_end();
+        for (int k = 0; k < 8; k++)
+            for (int j = 0; j < DESCRIPTORS; j++) begin
+                addr = 48'h0100_0000_0000 + 48'(k) * 48'h0010_0000_0000 + 48'(j) * 48'h1000;
+                tag  = 4'($urandom);
+                traffic.tag_memory(addr, 4096, tag);
+                serial = traffic.post(k, addr, tag, 4096, j % 2);
+            end
+        for (int k = 0; k < 8; k++)
+            wait_until_fetched(k, 48'h0100_0000_0000 + 48'(k) * 48'h0010_0000_0000, 8192);
+        for (int k = 0; k < 8; k++)
+            for (int j = 0; j < DESCRIPTORS; j++)
+                traffic.push_packet(k, j, 128, 16);
+
+        warm = 0;
+        while (!warm) begin
+            @(posedge clk);
+            warm = 1;
+            for (int k = 0; k < 8; k++)
+                if (out_count[k] < 256)
+                    warm = 0;
+        end
+        window_open();
+        $display("FIGURE steady_start_ns %0.1f", $realtime);
+        wait_cycles(WINDOW);
+        $display("FIGURE steady_end_ns %0.1f", $realtime);
+        aggregate = 0.0;
+        lowest    = 1.0;
+        for (int k = 0; k < 8; k++) begin
+            aggregate += window_share(k);
+            if (window_share(k) < lowest)
+                lowest = window_share(k);
+        end
+        wait_idle();
+
+        $display("FIGURE aggregate_gbps %0.2f", aggregate * 32.0 / clk_period_ns);
+        $display("FIGURE port_gbps %0.2f", lowest * 32.0 / clk_period_ns);
+        $display("FIGURE resident_latency_cycles %0d", resident_max);
+        $display("workload: %0d resident beats timed", resident_beats);
+        if (resident_beats == 0)
+            fail("no resident beat was timed");
+    endtask
+
+    // ======================================================================
+    // Run: faults
+    // ======================================================================
+
+    task automatic run_faults();
+        logic [47:0] addr;
+        logic [3:0]  tag;
+        int          serial;
+
+        wait_quiet_end();
+
+        // granule 0 and 1 of the first beat, later beats, the tlast beat
+        addr = traffic.take_region(1024); tag = 4'h3;
+        traffic.tag_memory(addr, 1024, tag); traffic.poke_fault(addr, tag, 0, 0);
+        serial = traffic.transfer(0, addr, tag, 1024, 0);
+        addr = traffic.take_region(1024); tag = 4'h0;
+        traffic.tag_memory(addr, 1024, tag); traffic.poke_fault(addr, tag, 0, 1);
+        serial = traffic.transfer(1, addr, tag, 1024, 1);
+        addr = traffic.take_region(1024); tag = 4'hF;
+        traffic.tag_memory(addr, 1024, tag); traffic.poke_fault(addr, tag, 5, 0);
+        serial = traffic.transfer(2, addr, tag, 1024, 2);
+        addr = traffic.take_region(320); tag = 4'h9;
+        traffic.tag_memory(addr, 320, tag); traffic.poke_fault(addr, tag, 9, 1);
+        serial = traffic.transfer(3, addr, tag, 320, 3);
+
+        // a granule without tkeep is not checked
+        addr = traffic.take_region(512); tag = 4'h6;
+        traffic.tag_memory(addr, 512, tag); traffic.poke_fault(addr, tag, 3, 0); traffic.poke_fault(addr, tag, 6, 1);
+        serial = traffic.post(4, addr, tag, 512, 4);
+        traffic.push_packet(4, serial, 16, 16);
+        traffic.src_q[4][3].beat.keep = 32'hFFFF_0000;
+
+        // a late fault in the fourth line, offset 501
+        addr = traffic.take_region(8192); tag = 4'hA;
+        traffic.tag_memory(addr, 8192, tag); traffic.poke_fault(addr, tag, 250, 1);
+        serial = traffic.transfer(5, addr, tag, 8192, 5);
+
+        // 40 KB, twenty lines through an eight-entry ring, late fault
+        addr = traffic.take_region(40960); tag = 4'h2;
+        traffic.tag_memory(addr, 40960, tag); traffic.poke_fault(addr, tag, 1200, 1);
+        serial = traffic.transfer(7, addr, tag, 40960, 6);
+
+        // an early fault while the same descriptor still allocates lines
+        addr = traffic.take_region(40960); tag = 4'h8;
+        traffic.tag_memory(addr, 40960, tag); traffic.poke_fault(addr, tag, 3, 0);
+        serial = traffic.transfer(0, addr, tag, 40960, 5, -1);
+        addr = traffic.take_region(40960); tag = 4'h9;
+        traffic.tag_memory(addr, 40960, tag);
+        serial = traffic.transfer(0, addr, tag, 40960, 5, -1);
+
+        // back-to-back faulting and clean descriptors on one context
+        for (int j = 0; j < 6; j++) begin
+            addr = traffic.take_region(2048) + 48'(32 * $urandom_range(31)); tag = 4'($urandom);
+            traffic.tag_memory(addr, 1536, tag);
+            if (j % 2 == 0)
+                traffic.poke_fault(addr, tag, $urandom_range(47), $urandom_range(1));
+            serial = traffic.transfer(6, addr, tag, 1536, 7, -1);
+        end
+        wait_idle();
+
+        // Faults early in five-line descriptors while later lines are still in
+        // flight with interleaved, spread responses; later descriptors of the
+        // same context then reuse the cancelled entries.
+        fab_jitter  = 300;
+        fab_gap_min = 0;
+        fab_gap_max = 60;
+        for (int k = 0; k < 8; k++) begin
+            for (int j = 0; j < 4; j++) begin
+                addr = traffic.take_region(10240) + 48'h400; tag = 4'($urandom);
+                traffic.tag_memory(addr, 8192, tag);
+                traffic.poke_fault(addr, tag, $urandom_range(20), $urandom_range(1));
+                serial = traffic.transfer(k, addr, tag, 8192, 2, -1);
+            end
+            for (int j = 0; j < 10; j++) begin
+                addr = traffic.take_region(2048); tag = 4'($urandom);
+                traffic.tag_memory(addr, 2048, tag);
+                if (j == 6)
+                    traffic.poke_fault(addr, tag, 40, 1);
+                serial = traffic.transfer(k, addr, tag, 2048, 2, -1);
+            end
+        end
+        wait_idle(40000);
+        $display("faults: %0d response beats sent between the two beats of another ID", interleaved);
+        if (interleaved == 0)
+            fail("no tag responses were interleaved");
+    endtask
+
+    // ======================================================================
+    // Run: errors
+    // ======================================================================
+
+    task automatic run_errors();
+        logic [47:0] addr;
+        logic [47:0] poison;
+        logic [3:0]  tag;
+        int          serial;
+
+        poison = 48'(POISON_LINE_LO << 11);
+        wait_quiet_end();
+
+        // length too short, alone and behind a fault
+        addr = traffic.take_region(256); tag = 4'h1; traffic.tag_memory(addr, 256, tag);
+        serial = traffic.transfer(0, addr, tag, 256, 0, 16, 5);
+        addr = traffic.take_region(256); tag = 4'h2; traffic.tag_memory(addr, 256, tag); traffic.poke_fault(addr, tag, 2, 1);
+        serial = traffic.transfer(0, addr, tag, 256, 0, 16, 5);
+        addr = traffic.take_region(256); tag = 4'h3; traffic.tag_memory(addr, 256, tag); traffic.poke_fault(addr, tag, 4, 0);
+        serial = traffic.transfer(0, addr, tag, 256, 0, 16, 5);
+
+        // length too long, with partial last beats and a late tag fault
+        addr = traffic.take_region(256); tag = 4'h4; traffic.tag_memory(addr, 256, tag);
+        serial = traffic.transfer(1, addr, tag, 128, 1, 16, 7);
+        addr = traffic.take_region(256); tag = 4'h5; traffic.tag_memory(addr, 256, tag);
+        serial = traffic.transfer(1, addr, tag, 100, 1, 16, 5, 1);
+        addr = traffic.take_region(256); tag = 4'h6; traffic.tag_memory(addr, 256, tag); traffic.poke_fault(addr, tag, 2, 0);
+        serial = traffic.transfer(1, addr, tag, 128, 1, 16, 7);
+        addr = traffic.take_region(256); tag = 4'h7; traffic.tag_memory(addr, 128, tag); traffic.poke_fault(addr, tag, 4, 0);
+        serial = traffic.transfer(1, addr, tag, 128, 1, 16, 6);
+
+        // length 0
+        serial = traffic.transfer(2, poison + 48'h100, 4'h8, 0, 2, 16, 3);
+        serial = traffic.transfer(2, poison + 48'h200, 4'h9, 0, 2, 16, 1);
+        addr = traffic.take_region(512); tag = 4'hB; traffic.tag_memory(addr, 512, tag);
+        serial = traffic.transfer(2, addr, tag, 512, 2);
+
+        // misaligned pointers
+        serial = traffic.transfer(3, poison + 48'h1010, 4'hC, 256, 3, 16, 4);
+        serial = traffic.transfer(3, poison + 48'h2004, 4'hD, 64, 3, 16, 1);
+        serial = traffic.transfer(3, poison + 48'h3008, 4'hE, 32, 3, 16, 3);
+        addr = traffic.take_region(512); tag = 4'hB; traffic.tag_memory(addr, 512, tag);
+        serial = traffic.transfer(3, addr, tag, 512, 3);
+
+        // contexts 0 .. 15; the upper ones share context 0's state
+        for (int c = 0; c < 16; c++) begin
+            addr = traffic.take_region(3072) + 48'(32 * $urandom_range(15)); tag = 4'($urandom);
+            traffic.tag_memory(addr, 3000, tag);
+            if (c % 5 == 4)
+                traffic.poke_fault(addr, tag, $urandom_range(90), $urandom_range(1));
+            serial = traffic.transfer(6 + c % 2, addr, tag, 3000, c, 4, -1, 1);
+        end
+        wait_idle();
+
+        // check disabled on port 4, tag 5 unchecked on port 5
+        reg_write(REG_CHECK_EN, 32'h0000_00EF);
+        reg_write(REG_TAG_MASK + 12'h14, 32'h0000_0020);
+        wait_cycles(40);
+        for (int j = 0; j < 3; j++) begin
+            addr = poison + 48'h8000 + 48'(j) * 48'h1000; tag = 4'h5;
+            serial = traffic.transfer(4, addr, tag, 1024, j, 16, 32 - 10 * j);
+            serial = traffic.transfer(5, addr, tag, 1024, j, 16, 32 + 2 * j);
+        end
+        addr = traffic.take_region(1024); tag = 4'h4; traffic.tag_memory(addr, 1024, tag); traffic.poke_fault(addr, tag, 7, 1);
+        serial = traffic.transfer(5, addr, tag, 1024, 3);
+        addr = traffic.take_region(1024); tag = 4'h5; traffic.tag_memory(addr, 1024, tag); traffic.poke_fault(addr, tag, 7, 1);
+        serial = traffic.transfer(4, addr, tag, 1024, 3);
+        wait_idle();
+
+        // back to checking
+        reg_write(REG_CHECK_EN, 32'h0000_00FF);
+        reg_write(REG_TAG_MASK + 12'h14, 32'h0000_0000);
+        wait_cycles(40);
+        for (int k = 4; k < 6; k++) begin
+            addr = traffic.take_region(1024); tag = 4'h5; traffic.tag_memory(addr, 1024, tag); traffic.poke_fault(addr, tag, 9, 0);
+            serial = traffic.transfer(k, addr, tag, 1024, 3);
+        end
+        wait_idle();
+    endtask
+
+    // ======================================================================
+    // Run: stalls
+    // ======================================================================
+
+    task automatic run_stalls();
+        wait_quiet_end();
+        for (int k = 0; k < 8; k++) begin
+            m_stall[k] = '{single_pm: 250, long_pm: 20, long_max: 40};
+            in_gap[k]  = '{single_pm: 150, long_pm: 10, long_max: 12};
+        end
+        cpl_stall  = '{single_pm: 300, long_pm: 30, long_max: 60};
+        req_stall  = '{single_pm: 250, long_pm: 20, long_max: 80};
+        fab_jitter = 80;
+        fab_gap_max = 8;
+        for (int j = 0; j < 14; j++)
+            for (int k = 0; k < 8; k++)
+                traffic.random_transfer(k);
+        wait_idle(40000);
+        stall_nothing();
+    endtask
+
+    // ======================================================================
+    // Run: bursts
+    // ======================================================================
+
+    task automatic run_bursts();
+        logic [47:0] addr;
+        logic [3:0]  tag;
+        int          serial;
+        bit          ready;
+        real         share;
+        longint      base_count [8];
+
+        wait_quiet_end();
+
+        // eight descriptors back to back to one port, request channel stalled
+        req_stall = '{single_pm: 100, long_pm: 30, long_max: 300};
+        for (int round = 0; round < 3; round++) begin
+            for (int j = 0; j < 8; j++) begin
+                addr = traffic.take_region(1024); tag = 4'($urandom); traffic.tag_memory(addr, 1024, tag);
+                if (j == 5)
+                    traffic.poke_fault(addr, tag, 20, 0);
+                serial = traffic.post(2, addr, tag, 1024, j);
+            end
+            for (int j = 0; j < 8; j++)
+                traffic.push_packet(2, traffic.desc_posted[2] - 8 + j, 32, -1);
+            wait_idle();
+        end
+        req_stall = NO_STALL;
+
+        // one output held low while the others stream
+        for (int k = 0; k < 8; k++)
+            for (int j = 0; j < 12; j++) begin
+                addr = traffic.take_region(4096); tag = 4'($urandom); traffic.tag_memory(addr, 4096, tag);
+                serial = traffic.transfer(k, addr, tag, 4096, j % 2, (j == 0) ? 160 : 16);
+            end
+        m_hold[3] = 1;
+        ready = 0;
+        while (!ready) begin
+            @(posedge clk);
+            ready = out_count[0] >= 200 && out_count[7] >= 200;
+        end
+        window_open();
+        wait_cycles(1024);
+        for (int k = 0; k < 8; k++) begin
+            share = window_share(k);
+            if (k != 3 && share < 0.99)
+                fail($sformatf("port %0d ran at %0.3f of full rate while port 3 was held", k, share));
+            if (k == 3 && out_count[3] != window_start_count[3])
+                fail("port 3 delivered beats with tready low");
+        end
+        m_hold[3] = 0;
+        wait_idle();
+
+        // Eight 4 KB descriptors posted port by port. The window opens after
+        // the cold start, once every port has two descriptors out.
+        for (int k = 0; k < 8; k++)
+            base_count[k] = out_count[k];
+        desc_ordered = 1;
+        for (int k = 0; k < 8; k++)
+            for (int j = 0; j < 8; j++) begin
+                addr = traffic.take_region(4096); tag = 4'($urandom); traffic.tag_memory(addr, 4096, tag);
+                serial = traffic.transfer(k, addr, tag, 4096, j % 4, 100);
+            end
+        ready = 0;
+        while (!ready) begin
+            @(posedge clk);
+            ready = 1;
+            for (int k = 0; k < 8; k++)
+                if (out_count[k] - base_count[k] < 256)
+                    ready = 0;
+        end
+        desc_ordered = 0;
+        window_open();
+        wait_cycles(512);
+        share = 0.0;
+        for (int k = 0; k < 8; k++)
+            share += window_share(k) / 8.0;
+        if (share < 0.99)
+            fail($sformatf("port-by-port posting ran at %0.3f of full rate", share));
+        $display("bursts: port-by-port posting at %0.3f of full rate", share);
+        wait_idle();
+
+        // a ninth descriptor blocks the channel until its port frees a slot
+        m_hold[5] = 1;
+        for (int j = 0; j < 9; j++) begin
+            addr = traffic.take_region(1024); tag = 4'($urandom); traffic.tag_memory(addr, 1024, tag);
+            serial = traffic.post(5, addr, tag, 1024, j % 3, j == 8);
+            traffic.push_packet(5, serial, 32, 0);
+        end
+        for (int j = 0; j < 4; j++) begin
+            addr = traffic.take_region(1024); tag = 4'($urandom); traffic.tag_memory(addr, 1024, tag);
+            serial = traffic.transfer(6, addr, tag, 1024, 0, 0);
+        end
+        wait_cycles(600);
+        m_hold[5] = 0;
+        wait_idle();
+    endtask
+
+    // ======================================================================
+    // Run: fills
+    // ======================================================================
+
+    task automatic run_fills();
+        logic [47:0] addr_a;
+        logic [47:0] addr;
+        logic [3:0]  tag_a;
+        logic [3:0]  tag;
+        int          serial_a;
+        int          serial;
+
+        wait_quiet_end();
+
+        // A burst of fills for port 2 (and port 3) while port 2 checks a
+        // resident four-line descriptor word by word.
+        for (int round = 0; round < 2; round++) begin
+            addr_a = traffic.take_region(8192); tag_a = 4'($urandom);
+            traffic.tag_memory(addr_a, 8192, tag_a);
+            traffic.poke_fault(addr_a, tag_a, 200, 1);
+            serial_a = traffic.post(2, addr_a, tag_a, 8192, 0);
+            wait_until_fetched(2, addr_a, 8192);
+            fab_hold_port[2] = 1;
+            fab_hold_port[3] = 1;
+            for (int j = 1; j < 7; j++) begin
+                addr = traffic.take_region(2048); tag = 4'($urandom); traffic.tag_memory(addr, 2048, tag);
+                serial = traffic.post(2, addr, tag, 2048, j);
+                addr = traffic.take_region(2048); tag = 4'($urandom); traffic.tag_memory(addr, 2048, tag);
+                serial = traffic.transfer(3, addr, tag, 2048, j, 0);
+            end
+            wait_cycles(200);
+            resident_max = 0;
+            resident_beats = 0;
+            traffic.push_packet(2, serial_a, 256, -1);
+            wait_cycles(12 + 7 * round);
+            fab_hold_port[2] = 0;
+            fab_hold_port[3] = 0;
+            for (int j = 1; j < 7; j++)
+                traffic.push_packet(2, serial_a + j, 64, 60);
+            wait_idle();
+            $display("fills: round %0d, %0d resident beats, longest %0d cycles", round, resident_beats, resident_max);
+            if (resident_max > RESIDENT_LIMIT)
+                fail($sformatf("resident beats took %0d cycles during fills", resident_max));
+            if (resident_beats < 200)
+                fail("too few resident beats were timed during fills");
+        end
+
+        // a new context's first line fills late, its data already waiting
+        addr = traffic.take_region(2048); tag = 4'h7; traffic.tag_memory(addr, 2048, tag);
+        traffic.poke_fault(addr, tag, 50, 0);
+        fab_hold_line[addr[47:11]] = 1;
+        serial = traffic.transfer(4, addr, tag, 2048, 6, -1);
+        wait_cycles(300);
+        fab_hold_line.delete();
+        wait_idle();
+
+        // ring entries reused with their upper half arriving late
+        fab_gap_min = 60;
+        fab_gap_max = 120;
+        for (int j = 0; j < 12; j++) begin
+            addr = traffic.take_region(2048); tag = 4'($urandom); traffic.tag_memory(addr, 2048, tag);
+            if (j % 4 == 3)
+                traffic.poke_fault(addr, tag, 33 + j, j % 2);
+            serial = traffic.transfer(4, addr, tag, 2048, 6, -1);
+            addr = traffic.take_region(4096) + 48'h200; tag = 4'($urandom); traffic.tag_memory(addr, 2048, tag);
+            serial = traffic.transfer(5, addr, tag, 2048, 6, -1);
+        end
+        wait_idle();
+        fab_gap_min = 0;
+        fab_gap_max = 0;
+    endtask
+
+    // ======================================================================
+    // Run: core_reset
+    // ======================================================================
+
+    task automatic run_core_reset();
+        logic [47:0] addr;
+        logic [3:0]  tag;
+        logic [31:0] data;
+        int          serial;
+        bit          error;
+        longint      stale_before;
+
+        wait_quiet_end();
+        reg_write(REG_DROPPED_RSP, 32'h0);
+        reg_write(REG_CHECK_EN, 32'h0000_007F);
+        wait_cycles(40);
+
+        // traffic with fetches in flight, then the reset
+        fab_latency = 400;
+        for (int k = 0; k < 8; k++)
+            for (int j = 0; j < 6; j++) begin
+                addr = traffic.take_region(4096); tag = 4'($urandom); traffic.tag_memory(addr, 4096, tag);
+                if (j == 2)
+                    traffic.poke_fault(addr, tag, 70, 1);
+                serial = traffic.transfer(k, addr, tag, 4096, j % 3, -1);
+            end
+        wait_cycles(300);
+        if (fab_q.size() == 0)
+            fail("no tag read was in flight at the core reset");
+        $display("core_reset: %0d tag reads in flight", fab_q.size());
+        core_reset_assert();
+        wait_cycles(20);
+
+        // accesses during the core reset fail and change nothing
+        apb_access(1'b0, REG_ID, 32'h0, data, error);
+        if (!error || data !== 32'h0)
+            fail($sformatf("read in core reset: pslverr %0b, data %h", error, data));
+        apb_access(1'b1, REG_TAG_MASK, 32'h0000_FFFF, data, error);
+        if (!error)
+            fail("write in core reset completed without pslverr");
+
+        // traffic waiting for the first cycle after the reset
+        fab_latency = FABRIC_LATENCY;
+        for (int k = 0; k < 8; k++) begin
+            addr = traffic.take_region(2048); tag = 4'($urandom); traffic.tag_memory(addr, 2048, tag);
+            if (k == 5)
+                traffic.poke_fault(addr, tag, 3, 0);
+            serial = traffic.transfer(k, addr, tag, 2048, 0, -1);
+        end
+        wait_cycles(8);
+        stale_before = stale_beats;
+        core_reset_release();
+
+        // an access in the first pclk cycle after the reset
+        apb_access(1'b0, REG_STATUS, 32'h0, data, error);
+        if (error && data !== 32'h0)
+            fail("read with pslverr returned data");
+        if (!error && data[0] !== 1'b1)
+            fail("STATUS does not show the quiet window just after the core reset");
+        wait_cycles(RESET_SETTLE);
+        reg_check(REG_CHECK_EN);
+        reg_check(REG_TAG_MASK);
+
+        wait_idle(6000);
+        if (stale_beats == stale_before)
+            fail("no stale response was returned after the core reset");
+        $display("core_reset: %0d stale response beats", stale_beats - stale_before);
+        wait_cycles(100);
+        reg_check(REG_DROPPED_RSP);
+        reg_check(REG_STATUS);
+        reg_check(REG_FAULT_COUNT);
+        reg_check(REG_FAULT_DATA0);
+        reg_check(REG_FAULT_DATA1);
+
+        // normal traffic again
+        for (int k = 0; k < 8; k++)
+            for (int j = 0; j < 3; j++) begin
+                addr = traffic.take_region(2048); tag = 4'($urandom); traffic.tag_memory(addr, 2048, tag);
+                if (j == 1)
+                    traffic.poke_fault(addr, tag, 9, 1);
+                serial = traffic.transfer(k, addr, tag, 2048, j);
+            end
+        wait_idle();
+        reg_check(REG_FAULT_COUNT);
+    endtask
+
+    // ======================================================================
+    // Run: apb_reset
+    // ======================================================================
+
+    task automatic run_apb_reset();
+        logic [47:0] addr;
+        logic [3:0]  tag;
+        logic [31:0] data;
+        int          serial;
+        bit          error;
+
+        wait_quiet_end();
+        reg_write(REG_CHECK_EN, 32'h0000_00F7);
+        reg_write(REG_TAG_MASK + 12'h04, 32'h0000_8001);
+        wait_cycles(40);
+
+        // long traffic, with faults, unchecked port 3 and masked tags on port 1
+        fab_jitter = 40;
+        for (int j = 0; j < 10; j++)
+            for (int k = 0; k < 8; k++) begin
+                addr = traffic.take_region(2048); tag = 4'($urandom); traffic.tag_memory(addr, 2048, tag);
+                if (j % 4 == 1)
+                    traffic.poke_fault(addr, tag, 17 + j, k % 2);
+                serial = traffic.transfer(k, addr, tag, 2048, j % 4, (j == 0) ? -1 : 16);
+            end
+        wait_cycles(1500);
+
+        @(negedge pclk);
+        #2.1;
+        presetn = 1'b0;
+        repeat (4) @(posedge pclk);
+        // an access in the first pclk cycle after the reset
+        @(negedge pclk);
+        presetn = 1'b1;
+        apb_access(1'b0, REG_CHECK_EN, 32'h0, data, error, 1);
+        if (error || data !== 32'h0000_00F7)
+            fail($sformatf("CHECK_EN just after the APB reset: pslverr %0b, data %h", error, data));
+        reg_check(REG_TAG_MASK + 12'h04);
+        wait_idle();
+        reg_check(REG_FAULT_COUNT);
+        reg_check(REG_FAULT_DATA0);
+        reg_check(REG_FAULT_DATA1);
+        repeat (4) @(posedge pclk);
+        if (apb_irq !== (model.fault_log.size() != 0))
+            fail($sformatf("apb_irq = %b with %0d fault records", apb_irq, model.fault_log.size()));
+    endtask
+
+    // ======================================================================
+    // Run: predictor
+    // ======================================================================
+
+    task automatic run_predictor();
+        logic [47:0] addr;
+        logic [47:0] base;
+        logic [3:0]  tag;
+        logic [3:0]  new_tag;
+        logic [31:0] data;
+        int          serial;
+        int          waited;
+        int          predicted;
+        longint      posted_at;
+        logic [3:0]  stride_tag [12];
+        logic [36:0] predicted_line;
+        logic [47:0] jump_addr [10];
+        logic [3:0]  jump_tag [10];
+
+        wait_quiet_end();
+
+        // regular stride, one line per descriptor: from the fifth on, the
+        // line must have been requested before its descriptor was posted
+        // every line is tagged before the first fetch, since a predicted
+        // line keeps the tags it was fetched with
+        base = traffic.take_region(48'h10_0000);
+        for (int j = 0; j < 12; j++) begin
+            stride_tag[j] = 4'($urandom);
+            traffic.tag_memory(base + 48'(j) * 48'h800, 1024, stride_tag[j]);
+        end
+        for (int j = 0; j < 10; j++) begin
+            jump_addr[j] = base + 48'h2_0000 + 48'(j) * 48'h1800 + ((j % 3 == 2) ? 48'h8_0000 : 48'h0);
+            jump_tag[j]  = 4'($urandom);
+            traffic.tag_memory(jump_addr[j], 2048, jump_tag[j]);
+        end
+        traffic.tag_memory(base + 48'h1_0000, 1024, 4'h2);
+        traffic.poke_fault(jump_addr[7], jump_tag[7], 12, 1);
+
+        // regular stride, one line per descriptor: from the fifth on, the
+        // line must have been requested before its descriptor was posted
+        predicted = 0;
+        posted_at = cycle;
+        for (int j = 0; j < 12; j++) begin
+            addr = base + 48'(j) * 48'h800;
+            if (j >= 4 && model.lines.requested_since(0, addr[47:11], posted_at))
+                predicted++;
+            posted_at = cycle;
+            serial = traffic.transfer(0, addr, stride_tag[j], 1024, 2);
+            wait_idle();
+            wait_cycles(60);
+        end
+        if (predicted < 8)
+            fail($sformatf("only %0d of 8 regular-stride lines were predicted", predicted));
+
+        // mispredictions: the stride breaks, also with the predicted line in flight
+        serial = traffic.transfer(0, base + 48'h1_0000, 4'h2, 1024, 2);
+        wait_idle();
+        fab_latency = 300;
+        for (int j = 0; j < 10; j++) begin
+            serial = traffic.transfer(0, jump_addr[j], jump_tag[j], 2048, 2, (j < 4) ? 16 : -1);
+            if (j < 4)
+                wait_idle();
+        end
+        wait_idle();
+        fab_latency = FABRIC_LATENCY;
+
+        // many lines through one context's ring
+        fab_jitter = 100;
+        for (int j = 0; j < 40; j++) begin
+            addr = traffic.take_region(2048 * 5) + 48'(2048 * $urandom_range(4)); tag = 4'($urandom);
+            traffic.tag_memory(addr, 2048, tag);
+            if (j % 9 == 4)
+                traffic.poke_fault(addr, tag, $urandom_range(63), $urandom_range(1));
+            serial = traffic.transfer(1, addr, tag, 2048, 3, -1);
+        end
+        wait_idle();
+        fab_jitter = 0;
+
+        // DISCARD after retagging, the predicted line resident on port 5 and
+        // still in flight on port 6
+        for (int k = 5; k < 7; k++) begin
+            base = traffic.take_region(2048 * 12);
+            tag = 4'h3;
+            traffic.tag_memory(base, 2048 * 12, tag);
+            predicted_line = 37'(base[47:11] + 6);
+            if (k == 6)
+                fab_hold_line[predicted_line] = 1;
+            posted_at = cycle;
+            for (int j = 0; j < 6; j++) begin
+                serial = traffic.transfer(k, base + 48'(j) * 48'h800, tag, 2048, 1);
+                wait_until_fetched(k, base + 48'(j) * 48'h800, 2048);
+            end
+            waited = 0;
+            while (!model.lines.requested_since(k, predicted_line, posted_at) && waited < 2000) begin
+                @(posedge clk);
+                waited++;
+            end
+            if (waited >= 2000)
+                fail($sformatf("port %0d did not predict line %h", k, predicted_line));
+            if (k == 5)
+                wait_until_fetched(k, {predicted_line, 11'h0}, 2048);
+            while (!model.idle() || traffic.outstanding(k) != 0)
+                @(posedge clk);
+
+            new_tag = 4'hC;
+            traffic.tag_memory({predicted_line, 11'h0}, 2048, new_tag);
+            reg_write(REG_DISCARD, 32'h1 << k);
+            waited = 0;
+            data = 32'hFFFF_FFFF;
+            while (data[k] && waited < 20) begin
+                reg_read(REG_DISCARD, data);
+                waited++;
+            end
+            if (data[k])
+                fail($sformatf("DISCARD bit %0d never cleared", k));
+            fab_hold_line.delete();
+            wait_idle();
+            serial = traffic.transfer(k, {predicted_line, 11'h0}, new_tag, 2048, 1);
+            wait_idle();
+        end
+
+        // cold miss: descriptor and data together on an idle port
+        addr = traffic.take_region(2048); tag = 4'h9; traffic.tag_memory(addr, 2048, tag);
+        serial = traffic.transfer(7, addr, tag, 2048, 5, -1);
+        wait_idle();
+        if (!first_latency.exists(7 * 65536 + serial))
+            fail("cold-miss beat was not timed");
+        else
+            $display("FIGURE cold_miss_cycles %0d", first_latency[7 * 65536 + serial]);
+    endtask
+
+    // ======================================================================
+    // Run: registers
+    // ======================================================================
+
+    task automatic run_registers();
+        logic [47:0] addr;
+        logic [3:0]  tag;
+        logic [31:0] data;
+        int          serial;
+        int          waited;
+        bit          error;
+        logic [11:0] unmapped [8];
+
+        // the quiet window shows in STATUS
+        wait_cycles(RESET_SETTLE);
+        reg_read(REG_STATUS, data);
+        if (data[0] !== 1'b1)
+            fail("STATUS bit 0 low just after the core reset");
+
+        // reset values
+        reg_check(REG_ID);
+        reg_check(REG_CHECK_EN);
+        reg_check(REG_DISCARD);
+        reg_check(REG_DROPPED_RSP);
+        for (int k = 0; k < 8; k++)
+            reg_check(REG_TAG_MASK + 12'(4 * k));
+        reg_check(REG_FAULT_COUNT);
+        reg_check(REG_FAULT_DATA0);
+        reg_check(REG_FAULT_DATA1);
+
+        // read-write registers and read-only ones
+        reg_write(REG_CHECK_EN, 32'hFFFF_FF5A);
+        reg_check(REG_CHECK_EN);
+        reg_write(REG_CHECK_EN, 32'h0000_00FF);
+        reg_check(REG_CHECK_EN);
+        for (int k = 0; k < 8; k++) begin
+            reg_write(REG_TAG_MASK + 12'(4 * k), $urandom);
+            reg_check(REG_TAG_MASK + 12'(4 * k));
+        end
+        for (int k = 0; k < 8; k++) begin
+            reg_write(REG_TAG_MASK + 12'(4 * k), 32'h0);
+            reg_check(REG_TAG_MASK + 12'(4 * k));
+        end
+        reg_write(REG_ID, 32'h0, 0);
+        reg_check(REG_ID);
+        reg_write(REG_FAULT_COUNT, 32'h1F, 0);
+        reg_check(REG_FAULT_COUNT);
+
+        // unmapped addresses
+        unmapped = '{12'h014, 12'h018, 12'h01C, 12'h050, 12'h07C, 12'h100, 12'h800, 12'hFFC};
+        foreach (unmapped[n]) begin
+            reg_check(unmapped[n]);
+            reg_write(unmapped[n], 32'hFFFF_FFFF);
+        end
+        reg_check(REG_CHECK_EN);
+
+        // the quiet window ends
+        waited = 0;
+        data = 32'h1;
+        while (data[0] && waited < 400) begin
+            reg_read(REG_STATUS, data);
+            waited++;
+        end
+        if (data[0])
+            fail("STATUS bit 0 never cleared");
+        else if (cycle < core_release_cycle + QUIET_CYCLES)
+            fail($sformatf("quiet window ended after %0d cycles", cycle - core_release_cycle));
+        wait_quiet_end();
+
+        // seventeen failing descriptors: sixteen records and the overflow
+        cpl_stall = '{single_pm: 300, long_pm: 20, long_max: 30};
+        for (int j = 0; j < 17; j++) begin
+            addr = traffic.take_region(1024); tag = 4'($urandom); traffic.tag_memory(addr, 1024, tag);
+            case (j % 4)
+                0: begin
+                    traffic.poke_fault(addr, tag, $urandom_range(31), $urandom_range(1));
+                    serial = traffic.transfer(j % 8, addr, tag, 1024, 0);
+                end
+                1: serial = traffic.transfer(j % 8, addr, tag, 1024, 0, 16, 20);
+                2: serial = traffic.transfer(j % 8, addr, tag, 1024, 0, 16, 40);
+                default: serial = traffic.transfer(j % 8, 48'(POISON_LINE_LO << 11) + 48'h10, tag, 1024, 0, 16, 3);
+            endcase
+            addr = traffic.take_region(1024); tag = 4'($urandom); traffic.tag_memory(addr, 1024, tag);
+            serial = traffic.transfer((j + 3) % 8, addr, tag, 1024, 1);
+        end
+        wait_idle();
+        cpl_stall = NO_STALL;
+        repeat (6) @(posedge pclk);
+        if (apb_irq !== 1'b1)
+            fail("apb_irq low with a full fault log");
+        reg_check(REG_FAULT_COUNT);
+        for (int n = 0; n < 17; n++) begin
+            reg_check(REG_FAULT_DATA0);
+            reg_check(REG_FAULT_DATA1);
+            reg_write(REG_FAULT_POP, 32'h0);
+            reg_check(REG_FAULT_COUNT);
+        end
+        repeat (6) @(posedge pclk);
+        if (apb_irq !== 1'b0)
+            fail("apb_irq high with an empty fault log");
+        reg_check(REG_FAULT_DATA0);
+
+        // a record arriving after the log was emptied raises apb_irq again
+        addr = traffic.take_region(1024); tag = 4'h1; traffic.tag_memory(addr, 1024, tag); traffic.poke_fault(addr, tag, 1, 1);
+        serial = traffic.transfer(2, addr, tag, 1024, 0);
+        wait_idle();
+        repeat (6) @(posedge pclk);
+        if (apb_irq !== 1'b1)
+            fail("apb_irq low with one fault record");
+        reg_check(REG_FAULT_COUNT);
+        reg_check(REG_FAULT_DATA0);
+        reg_check(REG_FAULT_DATA1);
+
+        // responses to IDs with no beat due are dropped and counted
+        for (int n = 0; n < 5; n++)
+            fab_spurious.push_back('{id: {3'(n % 2 ? 3 : 0), 6'(10 + 40 * (n % 2))}, data: traffic.random_data()});
+        wait_idle();
+        reg_check(REG_DROPPED_RSP);
+        reg_write(REG_DROPPED_RSP, 32'h0);
+        reg_check(REG_DROPPED_RSP);
+
+        // traffic after the spurious responses is unaffected
+        for (int k = 0; k < 8; k++) begin
+            addr = traffic.take_region(2048); tag = 4'($urandom); traffic.tag_memory(addr, 2048, tag);
+            serial = traffic.transfer(k, addr, tag, 2048, k);
+        end
+        wait_idle();
+
+        // DISCARD of every port
+        reg_write(REG_DISCARD, 32'h0000_00FF);
+        waited = 0;
+        data = 32'hFF;
+        while (data[7:0] != 8'h0 && waited < 20) begin
+            reg_read(REG_DISCARD, data);
+            waited++;
+        end
+        if (data[7:0] != 8'h0)
+            fail($sformatf("DISCARD stayed at %h", data));
+        reg_check(REG_DISCARD);
+    endtask
+
+    // ======================================================================
+    // Run: random
+    // ======================================================================
+
+    task automatic run_random();
+        logic [31:0] value;
+        wait_quiet_end();
+        for (int phase = 0; phase < 3; phase++) begin
+            stall_everything(phase == 1 ? 400 : 150);
+            fab_jitter  = $urandom_range(200);
+            fab_gap_max = $urandom_range(30);
+            for (int j = 0; j < 8; j++)
+                for (int k = 0; k < 8; k++)
+                    if ($urandom_range(3) != 0)
+                        traffic.random_transfer(k, 60);
+
+            // discards racing with claims of predicted lines
+            for (int n = 0; n < 3; n++) begin
+                wait_cycles($urandom_range(300, 50));
+                reg_write(REG_DISCARD, $urandom & 32'h0000_00FF);
+            end
+            wait_idle(40000);
+            stall_nothing();
+            value = {24'h0, 8'($urandom)} | 32'h0000_00C3;
+            reg_write(REG_CHECK_EN, value);
+            reg_write(REG_TAG_MASK + 12'(4 * $urandom_range(7)), $urandom & 32'h0000_0F0F);
+            wait_cycles(40);
+        end
+        reg_check(REG_FAULT_COUNT);
+    endtask
+
+    // ======================================================================
+    // Main
+    // ======================================================================
+
+    initial begin : main
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        model = new(seed);
+        traffic = new(model);
+        $display("run %s, seed %0d", test_name, seed);
+
+        // reset both domains
+        rst_n   = 1'b0;
+        presetn = 1'b0;
+        wait_cycles(20);
+        @(negedge pclk);
+        presetn = 1'b1;
+        core_reset_release();
+        wait_cycles(8);
+        checking = 1;
+
+        case (test_name)
+            "workload":   run_workload();
+            "faults":     run_faults();
+            "errors":     run_errors();
+            "stalls":     run_stalls();
+            "bursts":     run_bursts();
+            "fills":      run_fills();
+            "core_reset": run_core_reset();
+            "apb_reset":  run_apb_reset();
+            "predictor":  run_predictor();
+            "registers":  run_registers();
+            "random":     run_random();
+            default:      fail($sformatf("unknown run %s", test_name));
+        endcase
+
+        wait_idle();
+        if (!model.idle())
+            fail("model still expects traffic");
+        $display("run %s: %0d descriptors, %0d beats in, %0d beats out, %0d tag requests, %0d completions",
+                 test_name, traffic.desc_sequence, in_count.sum(), out_count.sum(), request_count, cpl_count);
+        if (cpl_count == 0 && test_name != "registers")
+            fail("no completion was seen");
+        if (traffic.errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    end
+
+    // Runs are sized to finish in about 20 us of simulated time.
+    initial begin : watchdog
+        #(200_000.0);
+        fail("watchdog expired");
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule

@@ -480,24 +480,28 @@ module stride_predictor #(
                 slot_ctx[fetch_slot]   <= fetch_ctx;
             end
 
-            if (claim_fire) begin
-                slot_first_valid[active_slot]           <= 1'b1;
-                slot_first_entry[active_slot*6 +: 6]    <= selected_pending_entry;
-            end
+            if (claim_fire)
+                slot_first_valid[active_slot] <= 1'b1;
 
-            if (alloc_fire && line_index == 14'd0) begin
-                slot_first_valid[active_slot]           <= 1'b1;
-                slot_first_entry[active_slot*6 +: 6]    <= cursor_entry;
+            if (alloc_fire && line_index == 14'd0)
+                slot_first_valid[active_slot] <= 1'b1;
+
+            // First entry by constant slot index, since a variable part-select write is lost in netlist simulation
+            for (s = 0; s < 8; s = s + 1) begin
+                if (claim_fire && active_slot == s)
+                    slot_first_entry[s*6 +: 6] <= selected_pending_entry;
+                if (alloc_fire && line_index == 14'd0 && active_slot == s)
+                    slot_first_entry[s*6 +: 6] <= cursor_entry;
+                if (finish_fire && line_index == 14'd0 && active_slot == s)
+                    slot_first_entry[s*6 +: 6] <= 6'd0;
             end
 
             // A descriptor that ends without lines reports entry 0.
             if (finish_fire) begin
                 slot_count[active_slot]      <= line_index;
                 slot_last_entry[active_slot] <= last_entry;
-                if (line_index == 14'd0) begin
-                    slot_first_valid[active_slot]        <= 1'b1;
-                    slot_first_entry[active_slot*6 +: 6] <= 6'd0;
-                end
+                if (line_index == 14'd0)
+                    slot_first_valid[active_slot] <= 1'b1;
             end
 
             if (cancel_take)

@@ -36,11 +36,13 @@ package tag_checker_tb_pkg;
     } desc_item_t;
 
     // A packet's first beat waits for its descriptor's acceptance plus lead
-    // cycles; a negative lead sends it at once.
+    // cycles; a negative lead sends it at once. A beat also waits gap idle
+    // cycles after the port's previous beat was accepted.
     typedef struct {
         beat_t beat;
         int    serial;
         int    lead;
+        int    gap;
         bit    first;
     } source_beat_t;
 
@@ -61,6 +63,7 @@ package tag_checker_tb_pkg;
         longint           desc_accept_cycle [8][$];
         logic [15:0]      next_id [8];
         source_beat_t     src_q [8][$];
+        longint           last_accept [8];
         logic [47:0]      next_free_addr;
 
         function new(tag_checker_model model);
@@ -72,6 +75,7 @@ package tag_checker_tb_pkg;
                 desc_presented[k] = 0;
                 desc_completed[k] = 0;
                 desc_posted[k] = 0;
+                last_accept[k] = 0;
                 next_id[k] = 16'($urandom);
             end
         endfunction
@@ -127,6 +131,8 @@ package tag_checker_tb_pkg;
         function bit source_gate(int port, longint cycle);
             source_beat_t head;
             head = src_q[port][0];
+            if (cycle < last_accept[port] + head.gap)
+                return 0;
             if (!head.first || head.lead < 0)
                 return 1;
             if (desc_accept_cycle[port].size() <= head.serial)
@@ -182,7 +188,7 @@ package tag_checker_tb_pkg;
 
         // keep_mode 0: all bytes; 1: bytes within the length; 2: random
         function void push_packet(int port, int serial, int beats, int lead,
-                                  int keep_mode = 0, longint len = 0);
+                                  int keep_mode = 0, longint len = 0, int gap = 0);
             for (int i = 0; i < beats; i++) begin
                 source_beat_t item;
                 longint       left;
@@ -203,6 +209,7 @@ package tag_checker_tb_pkg;
                 end
                 item.serial = serial;
                 item.lead   = lead;
+                item.gap    = (i == 0) ? gap : 0;
                 item.first  = i == 0;
                 src_q[port].push_back(item);
             end
@@ -593,6 +600,7 @@ module tag_checker_tb;
             end else begin
                 if (s_tvalid[k] && s_tready[k]) begin
                     model.take_beat(k, '{data: s_tdata[k], keep: s_tkeep[k], last: s_tlast[k]}, cycle);
+                    traffic.last_accept[k] = cycle;
                     in_count[k]++;
                 end
                 in_left[k] = traffic.stall_next(in_left[k], in_gap[k]);
@@ -775,6 +783,7 @@ module tag_checker_tb;
     bit              fab_hold_all = 0;
     bit              fab_hold_port [8] = '{default: 1'b0};
     bit              fab_hold_line [logic [36:0]];
+    int              req_entry [logic [39:0]];      // {port, line}: entry of its latest request
     int              fab_shown_key = -1;
     int              req_left = 0;
     bit              req_was_stalled = 0;
@@ -823,6 +832,7 @@ module tag_checker_tb;
             if (longint'(request.line) >= POISON_LINE_LO && longint'(request.line) < POISON_LINE_HI)
                 fail($sformatf("tag line %h fetched for a descriptor that needs none", request.line));
             fab_busy[tr_req_id] = 1;
+            req_entry[{tr_req_id[8:6], tr_req_addr[47:11]}] = int'(tr_req_id[5:0]);
             model.lines.record_request(int'(tr_req_id[8:6]), request.line, cycle);
             fab_q.push_back(request);
         end
@@ -1051,6 +1061,17 @@ module tag_checker_tb;
         wait_cycles(40);
     endtask
 
+    task automatic wait_for_request(int port, logic [36:0] line, longint since, int limit = 2000);
+        int waited;
+        waited = 0;
+        while (!model.lines.requested_since(port, line, since) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= limit)
+            fail($sformatf("line %h was not requested on port %0d", line, port));
+    endtask
+
     task automatic wait_until_fetched(int port, logic [47:0] addr, longint len, int limit = 4000);
         logic [36:0] first_line;
         logic [36:0] last_line;
@@ -1224,6 +1245,13 @@ module tag_checker_tb;
         logic [47:0] addr;
         logic [3:0]  tag;
         int          serial;
+        logic [47:0] next_addr;
+        logic [3:0]  next_tag;
+        int          next_serial;
+        logic [36:0] first_line;
+        longint      posted_at;
+        longint      length [2];
+        logic [47:0] start [2];
 
         wait_quiet_end();
 
@@ -1301,6 +1329,58 @@ module tag_checker_tb;
         $display("faults: %0d response beats sent between the two beats of another ID", interleaved);
         if (interleaved == 0)
             fail("no tag responses were interleaved");
+
+        // A fault in line 0 of a four-line descriptor whose later lines are
+        // requested and held in the fabric, and at once a six-line descriptor
+        // of the same context, whose last lines come round to the cancelled
+        // entries while their responses drain. The second descriptor has
+        // other tags, so a late beat landing in a reused entry shows.
+        fab_jitter = 0;
+        for (int round = 0; round < 4; round++) begin
+            fab_gap_min = (round % 2 == 1) ? 40 : 0;
+            fab_gap_max = (round % 2 == 1) ? 120 : 0;
+            addr = traffic.take_region(4 * 2048); tag = 4'($urandom);
+            traffic.tag_memory(addr, 4 * 2048, tag);
+            traffic.poke_fault(addr, tag, 2 + 5 * round, round % 2);
+            next_addr = traffic.take_region(6 * 2048); next_tag = traffic.other_tag(tag);
+            traffic.tag_memory(next_addr, 6 * 2048, next_tag);
+            first_line = addr[47:11];
+            for (int n = 1; n < 4; n++)
+                fab_hold_line[first_line + 37'(n)] = 1;
+
+            posted_at   = cycle;
+            serial      = traffic.post(3, addr, tag, 4 * 2048, 4);
+            next_serial = traffic.post(3, next_addr, next_tag, 6 * 2048, 4);
+            wait_for_request(3, first_line + 37'd3, posted_at);
+            traffic.push_packet(3, serial, 256, -1);
+            traffic.push_packet(3, next_serial, 384, -1, 0, 0, round);
+            wait_cycles(100 + 60 * round);
+            fab_hold_line.delete();
+            wait_idle();
+        end
+        fab_gap_min = 0;
+        fab_gap_max = 0;
+
+        // Two descriptors of one context back to back on the same line: the
+        // two halves of a line, the same bytes, the second's line being the
+        // first's second line, and being its first line. Faults in the first
+        // descriptor, then in the second, from round 4 on.
+        for (int round = 0; round < 8; round++) begin
+            addr = traffic.take_region(3 * 2048); tag = 4'($urandom);
+            traffic.tag_memory(addr, 3 * 2048, tag);
+            case (round % 4)
+                0:       begin start = '{addr, addr + 48'h400};          length = '{1024, 1024}; end
+                1:       begin start = '{addr, addr};                    length = '{1024, 1024}; end
+                2:       begin start = '{addr + 48'h400, addr + 48'hA00}; length = '{2048, 1024}; end
+                default: begin start = '{addr + 48'h600, addr + 48'h100}; length = '{1024, 512};  end
+            endcase
+            if (round >= 4)
+                traffic.poke_fault(start[round / 6], tag, $urandom_range(traffic.beats_for(length[round / 6]) - 1), $urandom_range(1));
+            serial = traffic.transfer(4, start[0], tag, length[0], 1, -1);
+            serial = traffic.transfer(4, start[1], tag, length[1], 1, -1);
+        end
+        wait_idle();
+        reg_check(REG_DROPPED_RSP);
     endtask
 
     // ======================================================================
@@ -1585,6 +1665,11 @@ module tag_checker_tb;
         int          serial;
         bit          error;
         longint      stale_before;
+        logic [3:0]  new_tag;
+        longint      posted_at;
+        logic [36:0] stale_line;
+        logic [36:0] fresh_line;
+        int          stale_entry [2];
 
         wait_quiet_end();
         reg_write(REG_DROPPED_RSP, 32'h0);
@@ -1658,6 +1743,53 @@ module tag_checker_tb;
             end
         wait_idle();
         reg_check(REG_FAULT_COUNT);
+
+        // ------------------------------------------------------------------
+        // Stale responses after a core reset
+        // ------------------------------------------------------------------
+
+        // Both lines of a fresh context's first descriptor are held in the
+        // fabric across a core reset and returned inside the quiet window,
+        // early in the first round and late in the second. The first
+        // descriptor after the reset fetches other lines with other tags
+        // into the same entries, and DROPPED_RSP counts exactly four beats.
+        for (int round = 0; round < 2; round++) begin
+            addr = traffic.take_region(3 * 2048) + 48'h400; tag = 4'($urandom);
+            traffic.tag_memory(addr, 2048, tag);
+            stale_line = addr[47:11];
+            fab_hold_line[stale_line] = 1;
+            fab_hold_line[stale_line + 37'd1] = 1;
+            posted_at = cycle;
+            serial = traffic.post(1, addr, tag, 2048, 5 + round);
+            wait_for_request(1, stale_line + 37'd1, posted_at);
+            stale_entry[0] = req_entry[{3'd1, stale_line}];
+            stale_entry[1] = req_entry[{3'd1, stale_line + 37'd1}];
+            core_reset_assert();
+            wait_cycles(20);
+
+            addr = traffic.take_region(3 * 2048) + 48'h400; new_tag = traffic.other_tag(tag);
+            traffic.tag_memory(addr, 2048, new_tag);
+            if (round == 1)
+                traffic.poke_fault(addr, new_tag, 40, 1);
+            fresh_line = addr[47:11];
+            serial = traffic.transfer(1, addr, new_tag, 2048, 5 + round, -1);
+            wait_cycles(8);
+            stale_before = stale_beats;
+            core_reset_release();
+
+            wait_cycles((round == 0) ? 10 : 990);
+            fab_hold_line.delete();
+            while (stale_beats < stale_before + 4 && cycle < core_release_cycle + QUIET_CYCLES)
+                @(posedge clk);
+            if (stale_beats != stale_before + 4)
+                fail($sformatf("%0d of 4 stale beats returned in the quiet window", stale_beats - stale_before));
+            wait_idle(6000);
+            if (req_entry[{3'd1, fresh_line}] != stale_entry[0] || req_entry[{3'd1, fresh_line + 37'd1}] != stale_entry[1])
+                fail($sformatf("lines after the reset went to entries %0d and %0d, the stale ones were %0d and %0d",
+                               req_entry[{3'd1, fresh_line}], req_entry[{3'd1, fresh_line + 37'd1}],
+                               stale_entry[0], stale_entry[1]));
+            reg_check(REG_DROPPED_RSP);
+        end
     endtask
 
     // ======================================================================
@@ -1725,6 +1857,19 @@ module tag_checker_tb;
         logic [36:0] predicted_line;
         logic [47:0] jump_addr [10];
         logic [3:0]  jump_tag [10];
+        logic [36:0] shared_line;
+        logic [36:0] line_x;
+        logic [36:0] line_z;
+        logic [3:0]  tag_d0;
+        logic [3:0]  tag_b;
+        int          serial_d0;
+        int          serial_d1;
+        int          serial_b;
+        int          serial_c;
+        int          offset_b;
+        longint      length_b;
+        int          held_entry;
+        longint      retag_at;
 
         wait_quiet_end();
 
@@ -1827,6 +1972,108 @@ module tag_checker_tb;
             serial = traffic.transfer(k, {predicted_line, 11'h0}, new_tag, 2048, 1);
             wait_idle();
         end
+
+        // ------------------------------------------------------------------
+        // Check walks on during a cancel (port 0, context 0)
+        // ------------------------------------------------------------------
+
+        // D0 (two lines) faults on its first beat. D1 follows at once and its
+        // last two lines are D0's lines, which the ring of 8 brings back to
+        // D0's entries. D0's lines are retagged once D0 has fetched them, so a
+        // D1 beat checked against D0's copy gives a false fault. The two
+        // one-beat descriptors ahead fix the stride (-3, then -9 and -6), so
+        // that no prediction takes a ring entry between D0 and D1.
+        for (int gap = 0; gap < 4; gap++) begin
+            base = traffic.take_region(24 * 2048);
+            shared_line = 37'(base[47:11] + 8);
+            tag    = 4'($urandom);
+            tag_d0 = traffic.other_tag(tag);
+            model.tags.set_range(base + 48'(17 * 2048), 4 * 2048, 4'h5);
+            model.tags.set_range(base + 48'(2 * 2048 + 2016), 6 * 2048 + 32, tag);
+            model.tags.set_range({shared_line, 11'h000}, 2016, traffic.other_tag(tag));
+            model.tags.set_range({shared_line + 37'd1, 11'h000}, 2048, traffic.other_tag(tag));
+            if (gap % 2 == 1)
+                fab_hold_line[shared_line + 37'd1] = 1;
+
+            posted_at = cycle;
+            serial    = traffic.transfer(0, base + 48'(20 * 2048), 4'h5, 32, 0, -1);
+            serial    = traffic.transfer(0, base + 48'(17 * 2048), 4'h5, 32, 0, -1);
+            serial_d0 = traffic.post(0, {shared_line, 11'h7E0}, tag_d0, 64, 0);
+            serial_d1 = traffic.post(0, base + 48'(2 * 2048 + 2016), tag, 12384, 0);
+            wait_for_request(0, shared_line + 37'd1, posted_at);
+            held_entry = req_entry[{3'd0, shared_line + 37'd1}];
+
+            retag_at = cycle;
+            model.tags.set_range({shared_line, 11'h000}, 2016, tag);
+            model.tags.set_range({shared_line + 37'd1, 11'h000}, 2048, tag);
+            traffic.push_packet(0, serial_d0, 2, -1);
+            traffic.push_packet(0, serial_d1, 387, -1, 0, 0, gap);
+
+            // in odd rounds D0's second line is still in flight at the cancel
+            if (gap % 2 == 1) begin
+                wait_cycles(150);
+                fab_hold_line.delete();
+            end
+            wait_idle();
+            if (!model.lines.requested_since(0, shared_line + 37'd1, retag_at)
+                    || req_entry[{3'd0, shared_line + 37'd1}] != held_entry)
+                fail($sformatf("gap %0d: D1 did not refetch line %h into D0's entry %0d (entry %0d)", gap,
+                               shared_line + 37'd1, held_entry, req_entry[{3'd0, shared_line + 37'd1}]));
+        end
+
+        // ------------------------------------------------------------------
+        // Word register kept across a release (port 2, context 0)
+        // ------------------------------------------------------------------
+
+        // A reads tag word 1 of line X. B (seven lines) faults on its first
+        // beat, so its lines are cancelled, and C then reads word 1 of line Z
+        // in the entry that A used. Z's tags differ from X's in that word.
+        // C's logical tag is Z's tag in even rounds and X's tag in odd ones.
+        // The one-beat descriptors ahead fix the stride as above.
+        for (int round = 0; round < 4; round++) begin
+            base   = traffic.take_region(32 * 2048);
+            line_x = 37'(base[47:11] + 20);
+            line_z = 37'(base[47:11] + 2);
+            tag     = 4'($urandom);
+            new_tag = traffic.other_tag(tag);
+            tag_b   = 4'($urandom);
+            offset_b = (round < 2) ? 0 : 2016;
+            length_b = (round < 2) ? 6 * 2048 + 32 : 5 * 2048 + 64;
+            model.tags.set_range(base + 48'(27 * 2048), 4 * 2048, 4'h5);
+            model.tags.set_range({line_x, 11'h000}, 2048, tag);
+            model.tags.set_range(base + 48'(10 * 2048), 7 * 2048, tag_b);
+            traffic.poke_fault(base + 48'(10 * 2048 + offset_b), tag_b, 0, round % 2);
+            model.tags.set_range({line_z, 11'h000}, 2048, new_tag);
+
+            posted_at = cycle;
+            serial   = traffic.transfer(2, base + 48'(30 * 2048), 4'h5, 32, 0, -1);
+            serial   = traffic.transfer(2, base + 48'(27 * 2048), 4'h5, 32, 0, -1);
+            serial   = traffic.transfer(2, {line_x, 11'h100}, tag, 32, 0, -1);
+            serial_b = traffic.post(2, base + 48'(10 * 2048 + offset_b), tag_b, length_b, 0);
+            serial_c = traffic.post(2, {line_z, 11'h100}, (round % 2 == 0) ? new_tag : tag, 32, 0);
+
+            // B's packet waits until all seven of its lines are allocated
+            wait_for_request(2, 37'(base[47:11] + 16), posted_at);
+            traffic.push_packet(2, serial_b, traffic.beats_for(length_b), -1);
+            traffic.push_packet(2, serial_c, 1, -1);
+            wait_idle();
+            if (!model.lines.requested_since(2, line_z, posted_at)
+                    || req_entry[{3'd2, line_z}] != req_entry[{3'd2, line_x}])
+                fail($sformatf("round %0d: line Z %h went to entry %0d, not to A's entry %0d", round, line_z,
+                               req_entry[{3'd2, line_z}], req_entry[{3'd2, line_x}]));
+        end
+
+        // later traffic on both ports
+        for (int j = 0; j < 4; j++)
+            for (int k = 0; k < 4; k += 2) begin
+                addr = traffic.take_region(3 * 2048) + 48'(32 * $urandom_range(63)); tag = 4'($urandom);
+                traffic.tag_memory(addr, 4096, tag);
+                if (j == 2)
+                    traffic.poke_fault(addr, tag, $urandom_range(127), $urandom_range(1));
+                serial = traffic.transfer(k, addr, tag, 4096, 0, -1);
+            end
+        wait_idle();
+        reg_check(REG_DROPPED_RSP);
 
         // cold miss: descriptor and data together on an idle port
         addr = traffic.take_region(2048); tag = 4'h9; traffic.tag_memory(addr, 2048, tag);

@@ -1,0 +1,87 @@
+# ==========================================================================
+# tag_checker.mk
+# Synthesis, placement and placed checks of the top level
+# ==========================================================================
+
+include flow/tag_checker/sources.mk
+
+TAG_CHECKER_CONFIG  := $(CURDIR)/flow/tag_checker/config.mk
+TAG_CHECKER_WORK    := $(CURDIR)/build/tag_checker
+TAG_CHECKER_RESULTS := $(TAG_CHECKER_WORK)/results/asap7/tag_checker/base
+TAG_CHECKER_SYNTH   := build/tag_checker/results/asap7/tag_checker/base/1_2_yosys.v
+TAG_CHECKER_PLACED  := build/tag_checker/results/asap7/tag_checker/base/3_place.odb
+TAG_CHECKER_VIEWS   := build/stream_checker/views
+
+# The platform sets DONT_USE_CELLS with '=', so DFFHQx4 (no scan twin) is
+# added on the command line. The flow runs in a clean environment, so that
+# settings exported by other levels cannot reach it.
+TAG_CHECKER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TAG_CHECKER_ORFS = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$(PDK_ROOT)" \
+    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(TAG_CHECKER_CONFIG) WORK_HOME=$(TAG_CHECKER_WORK) NUM_CORES=4 \
+    PARTITION_VIEWS=$(CURDIR)/$(TAG_CHECKER_VIEWS) DONT_USE_CELLS="$(TAG_CHECKER_DONT_USE)"
+
+.PHONY: tag_checker-synth tag_checker-place tag_checker-check tag_checker-congestion tag_checker-hash
+
+# --------------------------------------------------------------------------
+# Input hashes
+# --------------------------------------------------------------------------
+
+# Each stamp holds the hashes of its stage's inputs and is rewritten only
+# when they change, so that a stage reruns on content and never on dates.
+TAG_CHECKER_SYNTH_INPUTS = $(TAG_CHECKER_RTL:%=rtl/%.v) constraints/tag_checker.sdc \
+                           flow/tag_checker/config.mk flow/tag_checker/sources.mk flow/tag_checker.mk \
+                           flow/tag_checker/keep_registers.tcl \
+                           $(TAG_CHECKER_VIEWS)/stream_checker_slow.lib $(TAG_CHECKER_VIEWS)/stream_checker_fast.lib
+
+TAG_CHECKER_PLACE_INPUTS = $(TAG_CHECKER_SYNTH) $(TAG_CHECKER_VIEWS)/stream_checker.lef \
+                           $(sort $(wildcard flow/tag_checker/*.tcl flow/common/*.tcl)) \
+                           flow/tag_checker/pin_order.txt
+
+build/tag_checker/synth.stamp: tag_checker-hash stream_checker-views
+	@mkdir -p $(@D)
+	@sha256sum $(TAG_CHECKER_SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/tag_checker/place.stamp: $(TAG_CHECKER_SYNTH) tag_checker-hash
+	@sha256sum $(TAG_CHECKER_SYNTH_INPUTS) $(TAG_CHECKER_PLACE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+$(TAG_CHECKER_SYNTH): build/tag_checker/synth.stamp
+	rm -f $(TAG_CHECKER_RESULTS)/clock_period.txt
+	$(TAG_CHECKER_ORFS) clean_synth
+	$(TAG_CHECKER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+tag_checker-synth: $(TAG_CHECKER_SYNTH)
+
+# --------------------------------------------------------------------------
+# Floorplan and placement
+# --------------------------------------------------------------------------
+
+$(TAG_CHECKER_PLACED): build/tag_checker/place.stamp
+	$(TAG_CHECKER_ORFS) clean_floorplan clean_place
+	$(TAG_CHECKER_ORFS) do-floorplan
+	$(TAG_CHECKER_ORFS) do-place
+	$(TAG_CHECKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/placed_report.tcl RUN_LOG_NAME_STEM=placed_report \
+	    PLACED_DB=$(CURDIR)/$(TAG_CHECKER_PLACED) PLACED_REPORT_DIR=$(TAG_CHECKER_WORK)/reports/placed
+	$(TAG_CHECKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tag_checker/picture.tcl RUN_LOG_NAME_STEM=picture \
+	    PLACED_DB=$(CURDIR)/$(TAG_CHECKER_PLACED) PICTURE=$(TAG_CHECKER_WORK)/reports/placed/tag_checker_placed.png
+	$(TAG_CHECKER_ORFS) elapsed
+
+tag_checker-place: $(TAG_CHECKER_PLACED)
+
+# Global route of the placed top, for the usage of the band
+tag_checker-congestion: $(TAG_CHECKER_PLACED)
+	$(TAG_CHECKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tag_checker/band_congestion.tcl RUN_LOG_NAME_STEM=band_congestion
+
+# --------------------------------------------------------------------------
+# Floorplan and scan targets
+# --------------------------------------------------------------------------
+
+tag_checker-check: $(TAG_CHECKER_PLACED)
+	$(TAG_CHECKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	    CHECK_DB=$(CURDIR)/$(TAG_CHECKER_PLACED) CHECK_TARGETS=$(CURDIR)/flow/tag_checker/targets.tcl

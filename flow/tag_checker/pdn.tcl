@@ -1,0 +1,45 @@
+# ==========================================================================
+# pdn.tcl
+# Top-level power grid, M1 to M9
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Supplies
+# --------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Core grid
+# --------------------------------------------------------------------------
+
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins {M9}
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M7 straps are single minimum-width wires, because a wider wire needs
+# 0.072 um of space and would reach a reserved track. VDD sits on track
+# 32n+2 (centre 0.144 + 2.048n um) and VSS on 32n+18, both middle tracks of
+# their group of four. pdngen takes the offset to a strap's centre, counted
+# from the core's west edge.
+set core_x    [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set m7_offset [expr {0.144 + 2.048 * ceil(($core_x + 0.016 - 0.144) / 2.048) - $core_x}]
+add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.992 -pitch 2.048 -offset $m7_offset
+
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# Vias at the default cut pitch break the M8-M9 wire rules.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# The partitions' M6 pins are joined to the M7 straps after pdngen, by
+# partition_vias.tcl.

@@ -96,6 +96,16 @@ set_input_delay  {*}$core_arrival -min 0   $test_inputs
 set_output_delay {*}$core_arrival -max 375 $test_outputs
 set_output_delay {*}$core_arrival -min 0   $test_outputs
 
+# Flow only: scan_en and test_mode switch only in shift mode, whose clock is
+# 5 ns, so the flow times their paths over five core cycles (4.69 ns) instead
+# of one. Sign-off reads no such exception: it holds both low in this mode and
+# times shift at 5 ns in its own mode. Every functional bench run asserts that
+# both stay low.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_multicycle_path 5 -setup -from [get_ports {scan_en test_mode}]
+    set_multicycle_path 4 -hold  -from [get_ports {scan_en test_mode}]
+}
+
 # APB3
 set apb_inputs  [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]

@@ -287,6 +287,11 @@ module tag_checker_tb;
     localparam int      RESIDENT_LIMIT  = 9;
     localparam int      FABRIC_LATENCY  = 64;          // 60 ns in clk cycles
 
+    // The merge order between ports is free, but no port may starve. A
+    // completion that is ready at its port may see at most this many
+    // completions of other ports leave before it.
+    localparam int      CPL_OVERTAKE_LIMIT = 40;
+
     // ======================================================================
     // Clocks and resets
     // ======================================================================
@@ -710,6 +715,15 @@ module tag_checker_tb;
     bit           cpl_was_stalled = 0;
     logic [47:0]  cpl_held = '0;
     longint       cpl_count = 0;
+    int           overtaken [8] = '{default: 0};
+    int           overtaken_max = 0;
+
+    // the head completion has its last output beat and its input tlast
+    function automatic bit completion_ready(int port);
+        if (model.ports[port].cpl_q.size() == 0)
+            return 0;
+        return model.ports[port].out_taken >= model.ports[port].cpl_q[0].out_end;
+    endfunction
 
     always @(posedge clk) begin : completion_sink
         completion_t    seen;
@@ -717,8 +731,10 @@ module tag_checker_tb;
         int             port;
 
         if (flush) begin
-            foreach (traffic.desc_completed[k])
+            foreach (traffic.desc_completed[k]) begin
                 traffic.desc_completed[k] = 0;
+                overtaken[k] = 0;
+            end
         end
 
         if (checking && !ignore_outputs && cpl_was_stalled) begin
@@ -747,6 +763,19 @@ module tag_checker_tb;
                 model.completion_left(expected.cpl);
             end
             traffic.desc_completed[port]++;
+
+            // starvation
+            for (int k = 0; k < 8; k++) begin
+                if (k != port && completion_ready(k)) begin
+                    overtaken[k]++;
+                    if (overtaken[k] > overtaken_max)
+                        overtaken_max = overtaken[k];
+                    if (overtaken[k] == CPL_OVERTAKE_LIMIT + 1)
+                        fail($sformatf("a ready completion of port %0d waited behind %0d completions of other ports",
+                                       k, overtaken[k]));
+                end
+            end
+            overtaken[port] = 0;
         end
 
         cpl_left = traffic.stall_next(cpl_left, cpl_stall);
@@ -785,6 +814,8 @@ module tag_checker_tb;
     bit              fab_hold_line [logic [36:0]];
     int              req_entry [logic [39:0]];      // {port, line}: entry of its latest request
     int              fab_shown_key = -1;
+    longint          req_line_log [8][$];
+    longint          req_cycle_log [8][$];
     int              req_left = 0;
     bit              req_was_stalled = 0;
     logic [56:0]     req_held = '0;
@@ -832,6 +863,8 @@ module tag_checker_tb;
             if (longint'(request.line) >= POISON_LINE_LO && longint'(request.line) < POISON_LINE_HI)
                 fail($sformatf("tag line %h fetched for a descriptor that needs none", request.line));
             fab_busy[tr_req_id] = 1;
+            req_line_log[tr_req_id[8:6]].push_back(longint'(tr_req_addr[47:11]));
+            req_cycle_log[tr_req_id[8:6]].push_back(cycle);
             req_entry[{tr_req_id[8:6], tr_req_addr[47:11]}] = int'(tr_req_id[5:0]);
             model.lines.record_request(int'(tr_req_id[8:6]), request.line, cycle);
             fab_q.push_back(request);
@@ -1380,7 +1413,103 @@ module tag_checker_tb;
             serial = traffic.transfer(4, start[1], tag, length[1], 1, -1);
         end
         wait_idle();
+        run_cancel_sweep();
         reg_check(REG_DROPPED_RSP);
+    endtask
+
+    // Waits until every line of the sweep's descriptors is resident
+    task automatic wait_sweep_fetched(logic [47:0] addr [8][8], longint lengths [8], output bit done);
+        int          waited;
+        logic [36:0] last_line;
+        waited = 0;
+        done = 0;
+        while (!done && waited < 4000) begin
+            @(posedge clk);
+            waited++;
+            done = 1;
+            for (int k = 0; k < 8; k++)
+                for (int c = 0; c < 8; c++) begin
+                    last_line = 37'((longint'(addr[k][c]) + lengths[c] - 1) >> 11);
+                    for (logic [36:0] line = addr[k][c][47:11]; line <= last_line; line++)
+                        if (!model.lines.resident(k, line, 1, cycle))
+                            done = 0;
+                end
+        end
+    endtask
+
+    // Every context of every port gets one five-line descriptor per round
+    // that ends on its first beat, by a tag fault or an early tlast, so its
+    // last four lines are cancelled. The lines are resident before the data
+    // comes, and the eight one-beat packets of a port follow back to back,
+    // so each cancel arrives while the previous one is still releasing. A
+    // ring advances five entries a round, which releases every entry by
+    // cancel within eight rounds and reuses each again two rounds later. An
+    // entry that is never freed stops its ring, and the sweep then fails.
+    task automatic run_cancel_sweep();
+        logic [47:0] addr [8][8];
+        longint      lengths [8];
+        logic [3:0]  tag;
+        int          serial [8][8];
+        bit          done;
+
+        for (int round = 0; round < 10; round++) begin
+            for (int k = 0; k < 8; k++)
+                for (int c = 0; c < 8; c++) begin
+                    lengths[c] = 5 * 2048;
+                    addr[k][c] = traffic.take_region(lengths[c]);
+                    tag = 4'($urandom);
+                    traffic.tag_memory(addr[k][c], 32, tag);
+                    if ((round + c + k) % 2 == 0)
+                        traffic.poke_fault(addr[k][c], tag, 0, (round + c) % 4 / 2);
+                    serial[k][c] = traffic.post(k, addr[k][c], tag, lengths[c], c);
+                end
+            wait_sweep_fetched(addr, lengths, done);
+            if (!done) begin
+                fail($sformatf("cancel sweep round %0d: tag lines were never fetched", round));
+                return;
+            end
+            for (int k = 0; k < 8; k++)
+                for (int c = 0; c < 8; c++)
+                    traffic.push_packet(k, serial[k][c], 1, -1);
+            wait_idle(6000);
+            if (traffic.errors != 0)
+                return;
+        end
+
+        // Two one-beat descriptors, then one that crosses into a second line
+        // and needs three tag words there, repeated, with every line resident
+        // before the data. The two short ones complete back to back, so the
+        // long one's first beat comes while their cancels are still being
+        // taken. Its second line must stay wanted until its last beat is
+        // checked.
+        for (int round = 0; round < 6; round++) begin
+            for (int k = 0; k < 8; k++)
+                for (int c = 0; c < 8; c++) begin
+                    if (c % 3 == 2) begin
+                        addr[k][c] = traffic.take_region(2 * 2048) + 48'(2048 - 32 * (1 + round % 3));
+                        lengths[c] = 32 * (1 + round % 3) + 768;
+                    end else begin
+                        addr[k][c] = traffic.take_region(2048) + 48'(32 * $urandom_range(63));
+                        lengths[c] = 32;
+                    end
+                    tag = 4'($urandom);
+                    traffic.tag_memory(addr[k][c], lengths[c], tag);
+                    if (round % 2 == 1 && c == 4)
+                        traffic.poke_fault(addr[k][c], tag, 0, 1);
+                    serial[k][c] = traffic.post(k, addr[k][c], tag, lengths[c], c);
+                end
+            wait_sweep_fetched(addr, lengths, done);
+            if (!done) begin
+                fail($sformatf("short descriptors, round %0d: tag lines were never fetched", round));
+                return;
+            end
+            for (int k = 0; k < 8; k++)
+                for (int c = 0; c < 8; c++)
+                    traffic.push_packet(k, serial[k][c], traffic.beats_for(lengths[c]), -1);
+            wait_idle(6000);
+            if (traffic.errors != 0)
+                return;
+        end
     endtask
 
     // ======================================================================
@@ -1565,6 +1694,24 @@ module tag_checker_tb;
             fail($sformatf("port-by-port posting ran at %0.3f of full rate", share));
         $display("bursts: port-by-port posting at %0.3f of full rate", share);
         wait_idle();
+
+        // Every port completes one-beat unchecked descriptors faster than a
+        // throttled completion channel takes them, so the chain alone
+        // decides which port waits. The starvation bound is checked by the
+        // completion sink.
+        for (int k = 0; k < 8; k++)
+            reg_write(REG_TAG_MASK + 12'(4 * k), 32'h0000_0001);
+        wait_cycles(40);
+        cpl_stall = '{single_pm: 700, long_pm: 0, long_max: 2};
+        for (int j = 0; j < 64; j++)
+            for (int k = 0; k < 8; k++)
+                serial = traffic.transfer(k, 48'(POISON_LINE_LO << 11) + 48'(4096 * j), 4'h0, 32, j % 8, 0);
+        wait_idle();
+        cpl_stall = NO_STALL;
+        $display("bursts: a ready completion waited behind at most %0d of other ports", overtaken_max);
+        for (int k = 0; k < 8; k++)
+            reg_write(REG_TAG_MASK + 12'(4 * k), 32'h0);
+        wait_cycles(40);
 
         // a ninth descriptor blocks the channel until its port frees a slot
         m_hold[5] = 1;
@@ -1843,6 +1990,162 @@ module tag_checker_tb;
     // Run: predictor
     // ======================================================================
 
+    // Stride history of one context as the specification defines it. It
+    // holds only while every descriptor is allowed to finish before the next
+    // one of its port is posted, so that the next ring entry is always free.
+    typedef struct {
+        bit      last_valid;
+        longint  last_line;
+        bit      stride_valid;
+        longint  stride;
+        bit      pending_valid;
+        longint  pending_line;
+    } history_t;
+
+    history_t history [8][8];
+    longint   expected_lines [8][$];
+
+    // Appends the lines that a descriptor must request to its port's list.
+    // The fetcher takes a port's descriptors one at a time, so the list of
+    // a port is in posting order.
+    function automatic void history_step(int port, int stream, longint first_line, longint last_line);
+        history_t state;
+        longint   stride;
+        bit       repeated;
+        state = history[port][stream];
+        if (!state.pending_valid || state.pending_line != first_line)
+            expected_lines[port].push_back(first_line);
+        for (longint line = first_line + 1; line <= last_line; line++)
+            expected_lines[port].push_back(line);
+        state.pending_valid = 0;
+
+        repeated = 0;
+        stride   = 0;
+        if (state.last_valid) begin
+            stride   = first_line - state.last_line;
+            repeated = state.stride_valid && stride == state.stride;
+            state.stride       = stride;
+            state.stride_valid = 1;
+        end
+        state.last_line  = first_line;
+        state.last_valid = 1;
+
+        if (repeated && stride != 0) begin
+            expected_lines[port].push_back(first_line + stride);
+            state.pending_valid = 1;
+            state.pending_line  = first_line + stride;
+        end
+        history[port][stream] = state;
+    endfunction
+
+    // requests of the port since a cycle against expected_lines
+    function automatic void history_compare(int port, longint since, string step);
+        longint seen [$];
+        string  text;
+        bit     same;
+        foreach (req_cycle_log[port][n])
+            if (req_cycle_log[port][n] >= since)
+                seen.push_back(req_line_log[port][n]);
+        same = seen.size() == expected_lines[port].size();
+        foreach (seen[n])
+            if (same && seen[n] != expected_lines[port][n])
+                same = 0;
+        if (!same) begin
+            text = "";
+            foreach (seen[n])
+                text = {text, $sformatf(" %h", seen[n])};
+            text = {text, " instead of"};
+            foreach (expected_lines[port][n])
+                text = {text, $sformatf(" %h", expected_lines[port][n])};
+            fail($sformatf("%s, port %0d requested%s", step, port, text));
+        end
+    endfunction
+
+    // One descriptor of two beats on every context of every port, then the
+    // requests of each port are compared.
+    task automatic history_round(longint first_line [8][8], string step);
+        longint since;
+        int     serial;
+        since = cycle;
+        for (int k = 0; k < 8; k++) begin
+            expected_lines[k].delete();
+            for (int c = 0; c < 8; c++) begin
+                history_step(k, c, first_line[k][c], first_line[k][c]);
+                serial = traffic.transfer(k, 48'(first_line[k][c] << 11), 4'(k + c + 3), 64, c);
+            end
+        end
+        wait_idle();
+        for (int k = 0; k < 8; k++)
+            history_compare(k, since, step);
+    endtask
+
+    // Each context has its own stride of 1 to 4 lines, negative on half the
+    // contexts of odd ports. After the stride repeats once, every descriptor
+    // must find its line predicted. The jump J = 0x10000 + stride is a new
+    // stride, so the step after it is not predicted either, whatever width
+    // the stride is held in. In the last eight rounds DISCARD is written for
+    // one port, and only that port may fetch its predicted lines again.
+    task automatic run_stride_history();
+        longint      first_line [8][8];
+        longint      stride [8][8];
+        longint      start [8][8];
+        logic [31:0] data;
+        int          waited;
+
+        for (int k = 0; k < 8; k++)
+            for (int c = 0; c < 8; c++) begin
+                history[k][c] = '{default: 0};
+                stride[k][c]  = longint'((k + c) % 4 + 1) * ((k % 2 == 1 && c % 2 == 1) ? -1 : 1);
+                start[k][c]   = longint'(48'h0200_0000_0000 + 48'(k) * 48'h0010_0000_0000 + 48'(c) * 48'h1_0000_0000) / 2048 + 64;
+            end
+
+        // every line that a step or a prediction can touch, tagged up front
+        for (int k = 0; k < 8; k++)
+            for (int c = 0; c < 8; c++) begin
+                for (int n = 0; n < 6; n++)
+                    traffic.tag_memory(48'((start[k][c] + n * stride[k][c]) << 11), 64, 4'(k + c + 3));
+                for (int n = 0; n < 12; n++)
+                    traffic.tag_memory(48'((start[k][c] + (5 + n) * stride[k][c] + 65536) << 11), 64, 4'(k + c + 3));
+            end
+
+        for (int n = 0; n < 5; n++) begin
+            for (int k = 0; k < 8; k++)
+                for (int c = 0; c < 8; c++)
+                    first_line[k][c] = start[k][c] + n * stride[k][c];
+            history_round(first_line, $sformatf("stride step %0d", n));
+        end
+        for (int k = 0; k < 8; k++)
+            for (int c = 0; c < 8; c++)
+                start[k][c] = start[k][c] + 5 * stride[k][c] + 65536;
+        for (int n = 0; n < 3; n++) begin
+            for (int k = 0; k < 8; k++)
+                for (int c = 0; c < 8; c++)
+                    first_line[k][c] = start[k][c] + n * stride[k][c];
+            history_round(first_line, $sformatf("step %0d after the jump", n));
+        end
+
+        for (int port = 0; port < 8; port++) begin
+            reg_write(REG_DISCARD, 32'h1 << port);
+            waited = 0;
+            data = 32'hFFFF_FFFF;
+            while (data[port] && waited < 20) begin
+                reg_read(REG_DISCARD, data);
+                waited++;
+            end
+            if (data[port])
+                fail($sformatf("DISCARD bit %0d never cleared", port));
+            for (int c = 0; c < 8; c++)
+                history[port][c].pending_valid = 0;
+            for (int k = 0; k < 8; k++)
+                for (int c = 0; c < 8; c++)
+                    first_line[k][c] = start[k][c] + (3 + port) * stride[k][c];
+            history_round(first_line, $sformatf("DISCARD of port %0d", port));
+        end
+
+        reg_write(REG_DISCARD, 32'h0000_00FF);
+        wait_cycles(400);
+    endtask
+
     task automatic run_predictor();
         logic [47:0] addr;
         logic [47:0] base;
@@ -1872,6 +2175,7 @@ module tag_checker_tb;
         longint      retag_at;
 
         wait_quiet_end();
+        run_stride_history();
 
         // regular stride, one line per descriptor: from the fifth on, the
         // line must have been requested before its descriptor was posted
@@ -2300,6 +2604,7 @@ module tag_checker_tb;
             fail("model still expects traffic");
         $display("run %s: %0d descriptors, %0d beats in, %0d beats out, %0d tag requests, %0d completions",
                  test_name, traffic.desc_sequence, in_count.sum(), out_count.sum(), request_count, cpl_count);
+        $display("run %s: a ready completion waited behind at most %0d of other ports", test_name, overtaken_max);
         if (cpl_count == 0 && test_name != "registers")
             fail("no completion was seen");
         if (traffic.errors == 0)

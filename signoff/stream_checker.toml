@@ -24,6 +24,50 @@ name = "shift"
 sdc  = ["constraints/stream_checker_shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Port budgets of the partition, derived from the top's
+# --------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["s_axis_*", "m_axis_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.460]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = ["port_id*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = ["scan_en", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.7375]
+output_ns = [0.0, 0.7375]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 

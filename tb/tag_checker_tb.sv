@@ -337,6 +337,12 @@ module tag_checker_tb;
     logic [26:0]   scan_in   = '0;
     logic [26:0]   scan_out;
 
+    // Test controls held low in every functional run, which the flow's
+    // multicycle on their paths relies on
+    always @(posedge clk)
+        if (scan_en !== 1'b0 || test_mode !== 1'b0)
+            $error("test controls not low: scan_en %b test_mode %b", scan_en, test_mode);
+
     logic [255:0]  s_tdata  [8] = '{default: '0};
     logic [31:0]   s_tkeep  [8] = '{default: '0};
     logic          s_tlast  [8] = '{default: 1'b0};

@@ -10,7 +10,8 @@ alone. The reviewers worked concrete cases through it step
 by step, recomputed its budgets, and reported only faults that they could show
 with a failing case. Findings R1 to R14 come from the first review of the plan,
 and S1 to S5 from a second review of the revised plan. Every finding was fixed
-in the plan and in the design definition.
+in the plan and in the design definition. M1 to M3 are counterexamples found
+by the protocol models, and T1 is a finding of the placement runs.
 
 Severity is graded as follows. A serious finding loses or corrupts data, hangs
 a port or misses a limit. A moderate finding erodes a margin or leaves a
@@ -20,8 +21,11 @@ requirement unmeasured. A minor finding is an error in the documents alone.
 2 Findings
 ==========
 
-The findings are listed below with the test or run that covers each. Bench runs
-are named by their ``+test`` name. The other checks are named by what they are.
+The findings are listed below with the test or run that covers each and its
+state. Bench runs are named by their ``+test`` name and pass on the RTL at the
+landed commit. The Murphi models are named by their file and pass under ``make
+model``. The other checks are named by what they are, and "not run yet" marks
+those that have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +47,8 @@ are named by their ``+test`` name. The other checks are named by what they are.
        straight from the pin through a buffer tree, on a budgeted path.
        Outgoing readies come from flops, with a one-entry skid at each input
        register.
-     - ``stalls``. Sign-off timing at both levels.
+     - ``stalls`` (random and single-cycle stalls on every incoming ready),
+       passes. Sign-off timing at both levels, not run yet.
    * - R2
      - serious
      - With valid and ready registered on both sides of the top-partition
@@ -54,7 +59,9 @@ are named by their ``+test`` name. The other checks are named by what they are.
      - Credit flow control on every channel between the top and a partition
        (8 descriptor, 4 request and 2 completion credits). Responses need
        none, because a partition accepts every response beat.
-     - ``bursts``, with assertions that no buffer overflows.
+     - ``bursts`` (eight descriptors back to back to one port with the
+       request channel stalled, and a ninth that blocks the channel),
+       passes.
    * - R3
      - serious
      - The check relied on each bank holding its last read word. The kit's
@@ -65,7 +72,8 @@ are named by their ``+test`` name. The other checks are named by what they are.
      - The current and next tag word are kept in flops. A bank output is used
        only in the cycle after its read, and a word is read only from a filled
        half. The wrapper models follow the kit's read behaviour.
-     - ``fills``. ``make model`` (check pipeline model).
+     - ``fills`` (fill bursts during a resident descriptor, upper halves
+       late), passes. ``check_pipeline.m``, passes.
    * - R4
      - serious
      - A single "discard" state cannot follow a two-beat response. If a
@@ -74,8 +82,9 @@ are named by their ``+test`` name. The other checks are named by what they are.
        beats, an entry cancelled while half filled waited for ever.
      - Each entry keeps ``wanted`` and beats ``due`` apart. An entry is reused
        only when it is not wanted and no beat is due.
-     - ``faults`` (a fault with fetches in flight and interleaved responses).
-       ``make model`` (fetch model, cancellation in both half states).
+     - ``faults`` (faults with later lines in flight and interleaved
+       responses, cancelled entries reused while their responses drain),
+       passes. ``tag_fetch.m`` (cancellation in both half states), passes.
    * - R5
      - serious
      - A core reset alone in mid-traffic. Entry 0 was requested for line X,
@@ -84,8 +93,9 @@ are named by their ``+test`` name. The other checks are named by what they are.
      - After a core reset the top sends no tag request for ``RSP_TIMEOUT``
        (1,024 cycles) and accepts, drops and counts every response in that
        time. ``STATUS`` bit 0 shows the window.
-     - ``core_reset``. ``make model`` (fetch model with reset and stale
-       responses).
+     - ``core_reset`` (reads in flight at the reset, stale responses in the
+       quiet window, ``DROPPED_RSP`` exactly 4), passes. ``tag_fetch.m``
+       (core reset with stale responses), passes.
    * - R6
      - serious
      - One descriptor channel for all ports. A port whose queue was full held
@@ -93,25 +103,28 @@ are named by their ``+test`` name. The other checks are named by what they are.
        by port gave about 91 GB/s, a third of the target.
      - Eight-descriptor queues, and the interface rule that a producer keeps
        at most eight descriptors outstanding per port until their completions.
-     - ``bursts`` (one port's output held low while the others run).
-       ``workload`` with port-by-port posting.
+     - ``bursts`` (one port's output held low while the others run, and
+       port-by-port posting of 4 KB descriptors), passes. ``workload``,
+       273.07 GB/s.
    * - R7
      - moderate
      - The 64-beat retire buffer must cover the whole fetch loop. About 16
        cycles go to the design's own registers, so a descriptor that arrives
        with its data covers about 45 ns of fabric latency, not 60 ns.
-     - The specification gives the loop counted in cycles. 60 ns is covered
-       when descriptors precede their data by 16 cycles or the line was
+     - The specification gives the loop counted in cycles. The built loop
+       takes 37 cycles of the design's own, so 60 ns is covered when
+       descriptors precede their data by 37 cycles (34.7 ns) or the line was
        predicted.
-     - ``predictor`` (cold-miss stall). ``workload`` at 60 ns latency with
-       descriptors ahead of their data.
+     - ``predictor`` (cold miss on port 7), measured 101 cycles at 60 ns,
+       37 of them the design's own. ``workload`` at 60 ns with descriptors
+       ahead of their data, passes.
    * - R8
      - minor
      - A resident beat takes six cycles, not five, because the register
        file's read data comes a cycle after its read.
      - Pipeline table corrected.
-     - ``workload`` (``resident_latency_cycles``, held to 9 by the sign-off
-       goal).
+     - ``workload`` (``resident_latency_cycles`` = 5 from acceptance to
+       acceptance, goal 9), passes.
    * - R9
      - moderate
      - ``scan_en`` and ``test_mode`` registered at the boundary are scan flops
@@ -119,7 +132,8 @@ are named by their ``+test`` name. The other checks are named by what they are.
        enables follow it, and gated registers lose bits.
      - The test controls pass from the top's ports to the partitions through
        buffers only, and are timed in each mode.
-     - Scan shift simulation through every chain at both levels.
+     - Scan shift simulation through every chain at both levels, not run
+       yet (chains not stitched).
    * - R10
      - serious
      - The partition's macros draw 14 mW in 0.0118 mm2 (1.2 W/mm2), and the
@@ -129,16 +143,15 @@ are named by their ``+test`` name. The other checks are named by what they are.
      - Bump pads of 16 um on a 40 um grid per supply, each fed as points over
        the pad. The 2% limit is split into 0.3% in the partition and 1.7% in
        the top.
-     - ``signoff`` ir at both levels. The IR sum script (both drops add to at
-       most 2%).
+     - ``signoff`` ir at both levels and the IR sum script, not run yet.
    * - R11
      - serious
      - Insertion budgets of 250 ps in the top and 330 ps in the partition make
        580 ps, and the 5% late derate makes 609 ps, above the 595 ps limit.
      - Budgets of 190 ps (top) and 320 ps (partition) at the slow corner,
        536 ps with the derate.
-     - Skew and insertion script over both levels at every corner.
-       ``signoff`` clocks at both levels.
+     - Skew and insertion script over both levels and ``signoff`` clocks,
+       not run yet (no clock tree).
    * - R12
      - moderate
      - On M6 and M7 a wire wider than 0.032 um needs 0.072 um of space.
@@ -148,8 +161,9 @@ are named by their ``+test`` name. The other checks are named by what they are.
      - Supply pins and straps on these layers are built from minimum-width
        wires on free tracks. Double-spaced clock wires take the middle free
        track. The rule report checks spacing to the reserved tracks.
-     - Rule report from both routed databases. ``signoff`` routing and drc at
-       both levels.
+     - Placed-design check (no pin or supply wire on a reserved track),
+       passes at the partition. Rule report and ``signoff`` routing and drc,
+       not run yet.
    * - R13
      - moderate
      - A cell count fixed at synthesis leaves out hold and repair cells.
@@ -158,8 +172,9 @@ are named by their ``+test`` name. The other checks are named by what they are.
      - The size is judged as placed cells. The macros' clock pins hang on the
        register tree. ``NUM_CONTEXTS`` is set from the synthesized count plus
        the expected repair cells and corrected at the first placed run.
-     - Placed-design check, with the placed-cell count of both levels at the
-       first placement and after the clock tree recorded in ``runs/``.
+     - Placed counts: 38,645 cells (partition run 6) and 33,270 (top run 4),
+       far above the estimates. ``NUM_CONTEXTS`` not corrected yet. Counts
+       after the clock tree, not run yet.
    * - R14
      - moderate
      - In a 36 um band with completions wired straight to the west end, 941
@@ -167,8 +182,8 @@ are named by their ``+test`` name. The other checks are named by what they are.
      - Completions merge in a registered chain, configuration uses one common
        write bus, and the partitions' scan chains are concatenated along the
        row. The west cut falls to about 570 wires (43%).
-     - Global-route congestion of the top, with its map kept in ``runs/``.
-       ``signoff`` routing at the top.
+     - Global route of top run 4: 302 nets at the west cut (12%), no
+       overflow. ``signoff`` routing at the top, not run yet.
    * - S1
      - serious
      - Predicted tags out of date. Context 0 sees descriptors for 0x0000,
@@ -180,8 +195,9 @@ are named by their ``+test`` name. The other checks are named by what they are.
        releases every predicted line, those in flight included. Software must
        write it after changing tags and before submitting a descriptor that
        depends on them.
-     - ``predictor`` (retag after a prediction, with discard). ``registers``
-       (``DISCARD`` read-back).
+     - ``predictor`` (discard after retagging, the predicted line resident on
+       one port and in flight on another), ``registers`` (discard of every
+       port), ``random`` (discards racing claims), all pass.
    * - S2
      - serious
      - The entries of mispredicted lines were never released, so the
@@ -189,8 +205,8 @@ are named by their ``+test`` name. The other checks are named by what they are.
      - Predicted entries are marked. The context's next descriptor claims the
        entry if its first line matches and releases it otherwise. A discard
        releases them as well.
-     - ``predictor`` (mispredictions). ``make model`` (fetch model with
-       misprediction).
+     - ``predictor`` (mispredictions with the line resident and in flight),
+       passes. ``tag_fetch.m`` (misprediction release), passes.
    * - S3
      - serious
      - An asynchronous reset assertion reached the synchronous-reset flops at
@@ -199,8 +215,9 @@ are named by their ``+test`` name. The other checks are named by what they are.
      - ``reset_sync`` holds two flops with asynchronous assertion followed by
        two plain flops, so assertion and release both reach the logic on a
        clock edge and are timed. The ``pclk`` domain has the same.
-     - ``core_reset`` and ``apb_reset`` (resets in mid-traffic). Four-state
-       reset simulation. ``signoff`` timing and crossings at the top.
+     - ``core_reset`` and ``apb_reset`` (resets in mid-traffic), pass.
+       Four-state reset simulation and ``signoff`` timing and crossings, not
+       run yet.
    * - S4
      - serious
      - Fill bursts blocked resident beats beyond the nine-cycle limit and
@@ -209,21 +226,57 @@ are named by their ``+test`` name. The other checks are named by what they are.
      - The response router never sends a partition beats in two consecutive
        cycles (back-pressure through ``tr_rsp_ready``), so the check always
        gets every other bank cycle.
-     - ``fills`` (back-to-back responses to one port). ``workload``
-       (``resident_latency_cycles``).
+     - ``fills`` (longest resident beat 6 cycles during a fill burst),
+       passes. ``workload`` (5 cycles), passes.
    * - S5
      - moderate
      - A descriptor can name a context that does not exist (4-bit field,
        ``NUM_CONTEXTS`` 4 to 12).
      - A context of ``NUM_CONTEXTS`` or more is mapped to context 0, with the
        check unchanged.
-     - ``errors`` (contexts 0 to 15).
+     - ``errors`` (contexts 0 to 15), passes.
+   * - M1
+     - serious
+     - The check walked on to the next descriptor while its cancel was still
+       releasing, and checked a beat against a cancelled entry that still
+       held the same line.
+     - The check starts on the next descriptor only when the cancel's
+       releases are done.
+     - ``tag_fetch.m``, passes. ``predictor`` (check walks on during a
+       cancel), passes.
+   * - M2
+     - serious
+     - A word register kept a word across the release of its entry, and a
+       beat of the line fetched next into that entry was compared with it.
+     - The word registers of an entry are cleared at its release.
+     - ``check_pipeline.m``, passes. ``predictor`` (word register kept
+       across a release), passes.
+   * - M3
+     - serious
+     - With requests restarting at once after a core reset, a stale response
+       filled an entry fetched again after the reset.
+     - The quiet window of R5, as built.
+     - ``tag_fetch.m``, passes. ``core_reset`` (stale responses after a core
+       reset), passes.
+   * - T1
+     - moderate
+     - The flow timed ``scan_en`` and ``test_mode`` at the functional period.
+       Repair stalled at -84 ps on SE pins (partition run 5), and the top read
+       -313 ps across its 640 um ``scan_en`` tree.
+     - The partition builds its own scan-enable tree, and the flow's
+       constraints time the test controls over five core cycles. Sign-off
+       holds them low in the functional mode and times shift at 5 ns.
+     - Partition run 6: -6.5 ps, all on SE pins, still open. Top with the
+       fix and ``signoff`` timing in shift mode, not run yet.
 
 
 3 Status
 ========
 
-All nineteen fixes are part of the design definition. The covering runs are
-recorded in ``runs/`` as they are made, and a finding counts as closed only
-when its covering run has passed. Later changes to the architecture get the
-same review and are added to this table.
+All fixes are part of the design and the RTL. A finding counts as closed only
+when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
+are closed by the bench and the models. R1 and S3 still need sign-off runs.
+R7 is measured and its fix restated with the built loop. R9 to R14 and T1 wait
+for scan stitching, the clock tree, routing and sign-off, and R13 also needs
+the choice of ``NUM_CONTEXTS``. Later changes to the architecture get the same
+review and are added to this table.

@@ -12,16 +12,19 @@ which it reads over one fabric tag-read channel. The ports, formats and
 registers are specified in the interface specification, and the design and its
 budgets in the specification.
 
-The physical figures of the block are listed below. Until the first placed and
-routed runs they are estimates.
+The physical figures of the block are listed below. The outlines come from the
+placed runs (partition placement run 6, top placement run 4). Neither level has
+been routed yet.
 
 =======================  ========================================================
 Item                     Value
 =======================  ========================================================
-Top outline              728 x 208 um (estimate)
-Partition outline        70 x 168 um (estimate), eight in one row
+Top outline              850.554 x 243.000 um (run 4), to be rederived as
+                         856.224 x 244.620 um for the run 6 partition
+Partition outline        85.104 x 204.390 um (run 6), eight in one row
 Signal layers            M1 to M7 in the top, M1 to M6 in the partition
 Supply straps            M5 in the partition, M7 to M9 in the top
+Supply pins              M6 in the partition, M9 in the top
 Supplies                 ``VDD``, ``VSS``
 Clocks                   ``clk`` 937.5 ps, ``pclk`` 10 ns, asynchronous
 Timing corners           SS (0.63 V, 100 C) for setup, SS and FF for hold,
@@ -33,30 +36,42 @@ Timing corners           SS (0.63 V, 100 C) for setup, SS and FF for hold,
 ================
 
 The Makefile builds every view from a clean checkout and the installed tools.
-The views of both levels are listed below.
+The flow runs so far reach placement, so only some of the views exist. The
+views of both levels and their state are listed below.
 
-==============  =========  =====================================================
-View            Levels     Contents
-==============  =========  =====================================================
-GDS             both       routed layout, the top with the eight partitions
-                           placed
-LEF abstract    both       outline, pins and obstructions. The partition's
-                           reserved M6 tracks are drawn as obstructions, so the
-                           top leaves them empty.
-Liberty         both       one file per corner, slow (SS) and fast (FF)
-Netlist         both       final netlist with scan, Verilog
-SPEF            both       parasitics extracted from the routed layout, per
-                           corner
-SDC             both       constraints of the functional and the shift mode
-Pin order       both       side, layer and order of every pin
-==============  =========  =====================================================
+==============  =========  ==================================  ================
+View            Levels     Contents                            State
+==============  =========  ==================================  ================
+GDS             both       routed layout, the top with the     not built yet
+                           eight partitions placed
+LEF abstract    partition  outline, pins and obstructions,     built from the
+                           with each reserved M6 track drawn   placed database
+                           as an obstruction of its own
+LEF abstract    top        as above                            not built yet
+Liberty         partition  one file per corner, slow (SS) and  built from the
+                           fast (FF)                           placed database
+Liberty         top        as above                            not built yet
+Netlist         both       synthesized netlist, Verilog        built
+Netlist         both       final netlist with stitched scan    not built yet
+SPEF            both       parasitics of the routed layout,    not built yet
+                           per corner
+SDC             both       functional and shift mode           in the
+                                                               repository
+Pin order       both       side, layer and order of every pin  in the
+                                                               repository
+==============  =========  ==================================  ================
 
-The partition's LEF and Liberty are written to
+The partition's views are written by ``make stream_checker-views`` to
 ``build/stream_checker/views/`` (``stream_checker.lef``,
-``stream_checker_slow.lib`` and ``stream_checker_fast.lib``), and the top's to
-``build/tag_checker/views/``. Each GDS stays with its routed database at
-``build/LEVEL/results/asap7/LEVEL/base/6_final.gds``. The constraints are
-``constraints/LEVEL.sdc`` and ``constraints/LEVEL_shift.sdc``.
+``stream_checker_slow.lib`` and ``stream_checker_fast.lib``). They come from the
+placed database with placement parasitics, so every arc in the Liberty views is
+an estimate until they are written again from the routed database. Because the
+placed partition has no routing yet, its abstract obstructs every layer that it
+uses in full. The synthesized netlists are
+``build/LEVEL/results/asap7/LEVEL/base/1_2_yosys.v``, and each GDS will stay
+with its routed database at ``build/LEVEL/results/asap7/LEVEL/base/6_final.gds``.
+The constraints are ``constraints/LEVEL.sdc`` and ``constraints/LEVEL_shift.sdc``,
+and the pin orders ``flow/LEVEL/pin_order.txt``.
 
 Each Liberty view is written in a session with one corner only, and from an SDC
 without a driving cell on the clock port. With several corners loaded, every
@@ -81,8 +96,9 @@ west        ``desc_*``, ``cpl_*``, ``apb_*``, ``pclk``, ``presetn``,
             ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 ==========  ==================================================================
 
-The partition has its stream pins on the south edge and all other pins on the
-north edge, its clock pin at the centre of the north edge. The top connects the
+The partition has its 582 stream pins on the south edge and its 535 other pins
+on the north edge, on M5 and M3, with its clock pin at the centre of the north
+edge. The top connects the
 stream pins to its own south pins over the 4 um gap below the row.
 
 
@@ -101,20 +117,43 @@ over the rest of the top          M7              every fourth track, 0.256 um
                                                   pitch
 ================================  ==============  ===============================
 
-Between two reserved tracks only minimum-width (0.032 um) wires fit, because a
-wider wire on M6 or M7 needs 0.072 um of space. A chip wire on a reserved track
-must therefore be of minimum width. The reserved M6 tracks are those drawn as
-obstructions in the partition abstract. The reserved M7 tracks are every fourth
-track of the top's M7 track grid, and the top abstract leaves them open.
+The reserved tracks are tracks 0, 4, 8 and so on of each level's track grid on
+the layer, counted from the first track of the grid. Between two reserved
+tracks only minimum-width (0.032 um) wires fit, because a wider wire on M6 or
+M7 needs 0.072 um of space. A chip wire on a reserved track must therefore be
+of minimum width. The reserved M6 tracks are those drawn as obstructions in the
+partition abstract. The reserved M7 tracks are every fourth track of the top's
+M7 track grid, and the top abstract will leave them open.
+
+The supplies use the free tracks as below. No supply wire or pin lies on a
+reserved track, which the placed-design check confirms for the placed
+partition.
+
+=========  =====  ========================================================
+Level      Layer  Supply wires
+=========  =====  ========================================================
+partition  M6     supply pins of 0.032 um, VDD on track 4j + 1 and VSS on
+                  track 4j + 3, one pair every 2.56 um, joined to M5 by
+                  VIA56
+top        M7     single straps of 0.032 um, VDD on track 32n + 2 and VSS
+                  on track 32n + 18, 2.048 um pitch
+top        M8     straps of 1.6 um at a 10 um pitch
+top        M9     straps of 1.6 um at a 20 um pitch, the top's supply pins
+=========  =====  ========================================================
+
+Each partition pin crosses the top's M7 straps of its net at single VIA67 cuts,
+3,120 to 3,198 per net and partition.
 
 
 5 Bump map
 ==========
 
-The top is fed through bump pads of 16 x 16 um on M9, each supply on its own
-40 um grid. The two grids are offset by 20 um in both directions, so the pads of
+The top is to be fed through bump pads of 16 x 16 um on M9, each supply on its
+own 40 um grid. The pads are not drawn yet, and the placed top brings its
+supplies out as its M9 straps. The two grids are offset by 20 um in both directions, so the pads of
 the two supplies form a checkerboard. Pad centres are given below, in um from
-the lower-left corner of the top.
+the lower-left corner of the top, for the 728 x 208 um outline of the plan. The
+map must be redrawn for the built outline before the IR drop is run.
 
 ======  ===================  ==================  =====
 Supply  x centres            y centres           Pads
@@ -137,7 +176,8 @@ must land on these pads, because the top's share assumes feeds at this spacing.
 top's tree runs along the band to each partition's clock pin, and the
 partition's tree takes it to the registers. The latency from the ``clk`` pin to
 the registers is budgeted at 510 ps at the slow corner, 536 ps with the late
-derate, against a limit of 595 ps (estimate until the clock tree is built).
+derate, against a limit of 595 ps. No clock tree has been built yet, so these
+figures are estimates.
 Skew over all registers of both levels stays within 100 ps. The port budgets
 are counted from the mean clock arrival at the port registers, so the chip must
 time its side of each port against that arrival and not against the ``clk``
@@ -146,7 +186,10 @@ pin. ``pclk`` enters on the west edge.
 ``rst_n`` and ``presetn`` are independent. Each is asserted asynchronously and
 released inside through its own reset synchronizer. The clock must run while
 its reset is asserted, and each reset must be held for at least 16 cycles of its
-clock. A core reset alone ends all traffic. Descriptors accepted before it get
+clock. The core holds its synchronized reset for at least 32 cycles, and
+``desc_ready`` rises 38 cycles and ``tr_rsp_ready`` 41 cycles after ``rst_n``
+rises. APB accesses end with ``apb_pslverr`` = 1 until about 40 ``clk`` cycles
+after ``rst_n`` rises. A core reset alone ends all traffic. Descriptors accepted before it get
 no completion, and each producer must start again at a packet boundary with new
 descriptors. After the release, tag-line fetches wait 1,024 cycles, so checked
 traffic can stall for that long. An APB reset alone leaves traffic and the
@@ -165,8 +208,11 @@ completion is accepted at ``cpl_*``. Under this rule ``desc_ready`` is low only
 in reset and for a cycle or two while a descriptor is registered. If the rule is
 broken, a port's ninth descriptor waits at the head of the common channel and
 blocks the other ports until that port frees a slot. Nothing is lost, but the
-throughput of all ports falls. For full rate, descriptors should precede their data
-by at least 16 cycles (15 ns).
+throughput of all ports falls. The design's own registers take 37 cycles of the
+fetch loop, so the 64-beat retire buffer covers a fabric latency of 60 ns only
+when descriptors precede their data by at least 37 cycles (34.7 ns) or the
+line was predicted. Descriptors shorter than about 8 beats run below full rate,
+because the predictor takes at least 6 to 8 cycles for each descriptor.
 
 7.2 Tag-read fabric
 -------------------
@@ -197,10 +243,10 @@ sequence below for every port k whose streams may cover the retagged memory.
 4. Wait until ``DISCARD`` bit k reads 0.
 5. Submit the descriptors that depend on the new tags.
 
-Step 2 is needed because a write to a bit that still reads 1 is merged with the
-earlier command, which may have taken effect before the tags changed. Note that
-descriptors submitted before step 3 may be checked against either the old or
-the new tags.
+A write to a bit that still reads 1 queues exactly one more discard, which is
+sent after the current one is done, so step 2 only keeps the sequence simple to
+follow. Note that descriptors submitted before step 3 may be checked against
+either the old or the new tags.
 
 7.4 Configuration and faults
 ----------------------------
@@ -216,9 +262,10 @@ holds 16 records, and bit 8 of ``FAULT_COUNT`` shows that a fault was lost.
 ======
 
 The block has 27 scan chains (``scan_in[26:0]``, ``scan_out[26:0]``). Chains 0
-to 23 run through the eight partitions in row order, chains 24 and 25 hold the
-top's ``clk`` flops and chain 26 its ``pclk`` flops. The longest chain holds
-about 2,170 flops (estimate). In shift mode ``scan_en`` is 1 and both clocks run
+to 23 run through the eight partitions in row order, about 3,630 flops each.
+Chains 24 and 25 hold the top's ``clk`` flops and chain 26 its ``pclk`` flops,
+so the longest chain holds up to about 4,700 flops. The chains are not stitched
+yet and ``scan_out`` is tied low. In shift mode ``scan_en`` is 1 and both clocks run
 at 5 ns, and every port is timed to 2 ns of that period. ``test_mode`` bypasses
 the reset synchronizers, so that the tester drives ``rst_n`` and ``presetn``
 directly, and turns on every clock gate. In functional use ``scan_en`` and

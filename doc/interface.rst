@@ -109,8 +109,10 @@ distributor registers a descriptor. It is low for longer only when the producer
 breaks the rule of section 4. ``tr_rsp_ready`` can fall for single cycles at
 any time because of the response spacing of section 7.
 
-The APB slave follows APB3. ``apb_pready`` can add wait states while an access
-crosses to the ``clk`` domain, and the number of wait states is not fixed.
+The APB slave follows APB3. An access is started by ``apb_psel`` alone, and
+``apb_penable`` is not used to start one. ``apb_pready`` adds wait states while
+an access crosses to the ``clk`` domain, and the number of wait states is not
+fixed.
 
 
 4 Descriptor
@@ -253,7 +255,7 @@ in ``DROPPED_RSP``.
 
 The registers are 32-bit words at the byte addresses below, on the APB. All of
 them live in the ``clk`` domain, so a reset of the APB domain alone leaves them
-unchanged.
+unchanged. The decode uses ``apb_paddr[11:2]`` and ignores ``apb_paddr[1:0]``.
 
 =============  ===============  ==========  ============  =====================
 Address        Name             Access      Reset         Contents
@@ -290,30 +292,44 @@ The access rules are listed below.
 ===================================  ==========================================
 Access                               Outcome
 ===================================  ==========================================
-unmapped address, or ``apb_paddr``   ``apb_pslverr`` = 1, a read returns 0, a
-bits 1:0 not 0                       write has no effect
+unmapped address                     ``apb_pslverr`` = 1, a read returns 0, a
+                                     write has no effect
+``apb_paddr[1:0]`` not 0             ignored, the access goes to the word
 any access while the core is in      ``apb_pslverr`` = 1, a read returns 0, a
-reset                                write has no effect
+reset, and until about 40 ``clk``    write has no effect
+cycles after ``rst_n`` rises
 write to a read-only register        no effect, no error
 read of ``FAULT_POP``                returns 0, no error
-unused bits                          read 0, writes ignored
+reserved bits                        read 0, writes ignored
 ===================================  ==========================================
+
+``CHECK_EN`` and ``TAG_MASK_k``. A write to ``CHECK_EN`` sends all eight
+enables to the partitions on the configuration bus, and a write to
+``TAG_MASK_k`` sends the mask of port k. The bus carries one setting per cycle,
+and a setting written again before it has been sent is sent with the last value
+written.
 
 ``DISCARD``. Writing 1 to bit k while it reads 0 sets it and sends one discard
 command to partition k. Partition k then releases every predicted tag line,
 those still in flight included, and bit k reads 1 until it has done so. Writing
-0 has no effect, and so does writing 1 to a bit that already reads 1. The
-software rule for this register is given in section 7.3 of the integration notes.
+0 has no effect. Writing 1 to a bit that still reads 1 queues exactly one more
+discard, which is sent when the current one is done, and the bit reads 1 until
+the queued discard is done as well. Further writes while a discard is queued
+add nothing. The software rule for this register is given in section 7.3 of
+the integration notes.
 
 ``DROPPED_RSP`` counts every response beat dropped in the quiet window after a
-core reset or for an entry with no beat due. The count stops at 0xFFFF, and any
-write clears it.
+core reset or for an entry with no beat due. The count saturates at 0xFFFF.
+Any write clears it, and the drops counted in the cycle of the clear are kept
+as the new count. Beats inside the response router or on the response bus when
+a core reset hits are lost without being counted.
 
 Fault log. Every completion with a non-zero status is recorded as it is
 accepted at ``cpl_*``, in that order, up to 16 records. A fault that finds the
 log full is lost and sets the overflow bit (``FAULT_COUNT`` bit 8). A write to
-``FAULT_POP`` removes the oldest record and has no effect on an empty log. The
-pop that empties the log also clears the overflow bit. ``FAULT_DATA0`` and
+``FAULT_POP`` removes the oldest record. A pop that leaves the log empty, or a
+pop on an empty log, clears the overflow bit and has no other effect.
+``FAULT_DATA0`` and
 ``FAULT_DATA1`` read 0 when the log is empty. ``apb_irq`` is high while the log
 is not empty, as seen in the ``pclk`` domain a few ``pclk`` cycles after the
 change.
@@ -353,14 +369,18 @@ released with a beat due
 An APB write to ``DISCARD``     The clear is applied first, so the write sets
 and the partition's done pulse  the bit again and sends a new command.
 in one cycle
-An APB write to                 The clear wins and the drop in that cycle is
-``DROPPED_RSP`` and a dropped   not counted.
+An APB write of 1 to a          Exactly one more discard is queued and sent
+``DISCARD`` bit that reads 1    after the current one is done.
+An APB write to                 The count restarts from the drops of that
+``DROPPED_RSP`` and a dropped   cycle, which are kept.
 beat in one cycle
 A ``FAULT_POP`` write and a     The pop is applied first. With a full log the
 new fault in one cycle          new record is kept and overflow is not set.
 An APB write to ``CHECK_EN``    As in section 8, a descriptor accepted after
 or ``TAG_MASK_k`` and a         the write completes sees the new value, one
 descriptor for port k           accepted during it either value.
+Two APB writes to one setting   The last value written reaches the partition.
+before it has been sent
 Completions of several ports    All are kept (two completion credits per
 ready in one cycle              partition). The merge order between ports is
                                 free, and each port's completions stay in
@@ -378,6 +398,12 @@ different IDs                   lower half first.
 A discard and a descriptor of   Lines predicted before the discard took effect
 the same port                   are released. A descriptor accepted after bit k
                                 reads 0 never uses them.
+An APB reset during an access   The access may or may not take effect, and it
+                                never takes effect twice.
+A core reset during an access   The access ends with ``apb_pslverr`` = 1. The
+                                core serves no request until it has seen the
+                                request low, so an access that the APB side
+                                dropped is never performed.
 ==============================  ===============================================
 
 
@@ -404,8 +430,20 @@ Ports                                      ``rst_n`` low        ``presetn`` low
                                            log is synchronized
 =========================================  ===================  ===============
 
-The clock must run during reset, and each reset must be held for the time given
-in section 6.1 of the specification.
+The clock must run during reset, and each reset must be held for at least 16
+cycles of its clock. The core holds its synchronized reset for at least 32
+cycles and then leaves reset unit by unit along the row. The ports leave reset
+at the times below, counted in ``clk`` cycles from the rising edge of ``rst_n``.
+A producer must not rely on these times and must hold its transfer until it is
+accepted.
+
+===================================================  ===============
+Event                                                ``clk`` cycles
+===================================================  ===============
+``desc_ready`` rises                                 38
+``tr_rsp_ready`` rises                               41
+APB accesses stop ending with ``apb_pslverr`` = 1    about 40
+===================================================  ===============
 
 
 11 Partition ports
@@ -475,10 +513,28 @@ Address   Setting              Reset     Effect of a write
                                          ignored
 ========  ===================  ========  =======================================
 
-Address 3 is not used, and a write to it has no effect. The partition starts
+Address 3 is not used, and a write to it has no effect. A write to address 0
+or 1 takes effect at the next descriptor that the partition takes in, because
+the enable and the mask are sampled then. The partition starts
 with 2 completion credits and 4 request credits, and the
 top with 8 descriptor credits per partition. Credit pulses last one cycle.
 ``trsp_valid`` is never high in two consecutive cycles. While the registered
 ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, no valid,
 credit or pulse is driven, and every queue and state is emptied. The credits
 restart at their initial counts.
+
+The partition's port budgets are external delays counted from the mean clock
+arrival at its port registers, as at the top. They are derived in section 8 of
+the specification and are listed below.
+
+=========================================================  ========
+Ports                                                      Budget
+=========================================================  ========
+``s_axis_*`` inputs and ``m_axis_tready``                  445 ps
+``m_axis_*`` outputs and ``s_axis_tready``                 460 ps
+channels to and from the top (``desc_*``, ``cpl_*``,       737.5 ps
+``treq_*``, ``trsp_*``, ``cfg_*``, ``stat_*``, ``rst_n``)
+``scan_in``, ``scan_out``                                  737.5 ps
+``scan_en``, ``test_mode``                                 600 ps
+``port_id``                                                0 ps
+=========================================================  ========

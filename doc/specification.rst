@@ -29,9 +29,10 @@ in which the tag of a memory request names the buffer entry directly and one
 flag per entry records that its data has arrived. Beats wait in a 64-beat
 retire buffer while their tag line is fetched, and leave in arrival order.
 
-The main figures of the design are listed below. Figures marked (estimate)
-are made before synthesis and will be replaced by synthesis and placement
-results.
+The main figures of the design are listed below. Measured figures name the run
+that produced them. The bench figures come from the bench at the landed
+commit, and the physical figures from partition placement run 6 and top
+placement run 4. Figures marked (estimate) come from the plan.
 
 =========================  ====================================================
 Item                       Value
@@ -40,17 +41,27 @@ Technology                 ASAP7, 7.5-track cells, OpenROAD-flow-scripts
 Core clock ``clk``         937.5 ps (1.0667 GHz, one eighth of 8533 MT/s)
 APB clock ``pclk``         10 ns, asynchronous to ``clk``
 Stream ports               8 inputs and 8 outputs, AXI4-Stream, 256 bits
-Throughput                 34.1 GB/s per port, 273 GB/s for eight
-Resident-beat latency      6 cycles, ports included (limit 9)
+Throughput                 273.07 GB/s for eight ports, 34.13 GB/s on the
+                           slowest (bench, ``workload``)
+Resident-beat latency      5 cycles from acceptance at ``s{k}_axis`` to
+                           acceptance at ``m{k}_axis`` (bench, limit 9)
+Cold-miss first beat       101 cycles at 60 ns fabric latency (bench)
 Tag-line store             64 entries of 512 bits per partition
 Retire buffer              64 beats of 256 bits per partition
 Stream contexts            ``NUM_CONTEXTS`` = 8 per partition (legal 4 to 12)
 Macros                     4 ``fakeram7_128x64`` and 4 ``fakeregfile_64x64``
                            per partition, 64 in all
-Placed cells               24,000 per partition, 13,000 in the top, 205,000
-                           in all (estimate)
-Outline                    partition 70 x 168 um, top 728 x 208 um (estimate)
+Placed cells, partition    38,645 (placement run 6), 24,000 (estimate)
+Placed cells, top          33,270 (placement run 4), 13,000 (estimate)
+Placed cells, total        342,430 (8 partitions and the top), 205,000
+                           (estimate)
+Outline, partition         85.104 x 204.390 um (placement run 6)
+Outline, top               850.554 x 243.000 um (placement run 4)
 =========================  ====================================================
+
+Placed-cell counts exclude tap cells and macros. The partition is about 38,600
+placed cells at ``NUM_CONTEXTS`` = 8, well above the 24,000 of the
+requirement. Section 11 gives the breakdown.
 
 1.1 Levels, clocks and modes
 ----------------------------
@@ -127,6 +138,17 @@ partition at its south edge. Flow control between the levels uses credits, with
 8 descriptor credits, 4 request credits and 2 completion credits per partition.
 Responses need no credit because a partition accepts every response beat.
 
+The buses along the row are staged. The descriptor bus and the configuration
+write bus have one register stage above each partition, moving east from the
+west end. Each partition's request lane is registered above the partition and
+once per partition position on its way to the arbiter, which sits between
+ports 3 and 4. Response beats for ports 0 to 3 enter the row at stage 3 and
+move west, and those for ports 4 to 7 enter at stage 4 and move east, one
+partition width per cycle. Completions move west along a registered chain with
+one merge stage per partition. Stage k serves its own partition once per 7 - k
+grants of the chain, so that every port gets an equal share when all are busy.
+Tag requests also get a second boundary register inside the partition.
+
 2.2 Tag-line store
 ------------------
 
@@ -159,14 +181,18 @@ is recorded as none and the predictor moves on. Otherwise the descriptor needs
 lines L0 = addr >> 11 to Ln = (addr + len - 1) >> 11. Each line is fetched into
 the context's next ring entry, waiting while that entry is not free or no
 request credit is left. The slot records its first entry, and the predictor
-keeps a count of the lines allocated for each slot.
+keeps a count of the lines allocated for each slot. The predictor takes at least 6 to 8
+cycles for each descriptor, so descriptors shorter than about 8 beats run below
+full rate.
 
 When every line of a descriptor is allocated, the context is updated. The
-stride is L0 minus the previous descriptor's L0, signed and in lines. The
-confidence rises when the stride repeats and is reset otherwise. When the
-confidence is at least 1, the stride is not zero and the context's next ring
-entry is free, one predicted line P = L0 + stride is fetched with its entry
-marked as predicted. A context holds at most one pending prediction.
+stride is L0 minus the previous descriptor's L0, signed and in lines, and is
+held as a 16-bit signed number. A larger difference never predicts, and a
+context's first descriptor has no stride. The confidence is 1 when the latest
+stride repeats the one before it and 0 otherwise. When the confidence is 1, the
+stride is not zero and the context's next ring entry is free at that moment,
+one predicted line P = L0 + stride is fetched with its entry marked as
+predicted. A context holds at most one pending prediction.
 
 A prediction that turns out wrong must release its entry, or the context's ring
 stops and the port hangs. The context's next descriptor therefore settles it.
@@ -177,8 +203,10 @@ skipped, and the descriptor's lines are fetched into the following entries.
 The check sends one cancel request for every checked descriptor when it has
 finished with it, naming the first line index that it no longer needs. The
 predictor stops allocating for that slot and releases the slot's entries from
-that index on. After a normal end the range is usually empty. After a fault or
-a length error it holds the lines that will never be read.
+that index on, one per cycle. After a normal end the range is usually empty.
+After a fault or a length error it holds the lines that will never be read. A
+cancelled descriptor makes no context update and no prediction, and a pending
+prediction that it did not claim stays pending.
 
 2.4 Check
 ---------
@@ -189,10 +217,18 @@ crossing of the descriptor. The check reads tag words at least one word ahead
 of the compare, never from a half that is not filled, and uses a bank output
 only in the cycle after its read, because the kit's macros change their output
 on every enabled cycle and drive X when not enabled. A word covers 16 granules,
-that is 8 beats, and is kept in a word register for the later beats. The last
-beat checked in a line releases its entry. Each beat gets one result (pass,
-fault with granule and allocation tag, or skip). Beats of a faulted descriptor
-after the fault are not checked and are dropped at the output.
+that is 8 beats, and is kept in a word register for the later beats. Each beat
+gets one result (pass, fault with granule and allocation tag, or skip). Beats
+of a faulted descriptor after the fault are not checked and are dropped at the
+output.
+
+Every beat of a checked descriptor within its length waits for its tag word,
+even a beat whose tkeep is all zero. The line is then always resident before
+the check releases it. The check releases a line when it leaves it. At the end
+of a descriptor it releases the current line and sends the cancel from the next
+line index, and it does not start on the next descriptor's lines until the
+releases of that cancel are done. A word register that holds a word of a
+released entry is cleared with the release.
 
 2.5 Discard command
 -------------------
@@ -204,12 +240,13 @@ that memory to 7 and submits a descriptor with tag 7. Without a discard, the
 resident line gives a false fault, or an old pointer with tag 3 passes.
 
 Writing 1 to bit k of the ``DISCARD`` register sends a discard command to
-partition k. The partition releases every entry marked as predicted at once,
-those still being fetched included, and forgets its pending predictions. Beats
-that still arrive for such an entry are dropped because it is no longer wanted.
-The partition pulses ``stat_discard_done`` in the next cycle, and bit k reads 1
-until that pulse has reached the register. The software rule that goes with the
-command is given in the integration notes, section 7.3.
+partition k. The partition holds its fetcher for one cycle, releases every
+entry marked as predicted one cycle later, those still being fetched included,
+and forgets its pending predictions. It pulses ``stat_discard_done`` one cycle
+after the release. A claim therefore never crosses a discard. Beats that still
+arrive for a released entry are dropped because it is no longer wanted. Bit k
+reads 1 until the done pulse has reached the register. The software rule that
+goes with the command is given in the integration notes, section 7.3.
 
 2.6 Context mapping
 -------------------
@@ -219,6 +256,34 @@ exist. A value of ``NUM_CONTEXTS`` or more is mapped to context 0. The check
 is unchanged, and only the ring and the stride history that the descriptor
 uses are those of context 0.
 
+2.7 Behaviour at the ports
+--------------------------
+
+The RTL settled the points below, which the plan left open.
+
+=====================================  ========================================
+Point                                  Behaviour
+=====================================  ========================================
+MISALIGNED                             MISALIGNED applies to every descriptor,
+                                       checked or not, and wins over length 0.
+Completion timing                      A completion also waits until the fetch
+                                       side has finished with its slot and no
+                                       cancel for the slot is pending.
+Output hold                            ``m_axis_tready`` holds the output
+                                       register and a 2-entry output skid. The
+                                       retire-buffer read is decided from
+                                       registered occupancy only.
+Completion merge order                 Stage k of the chain serves its own
+                                       partition once per 7 - k grants, so
+                                       ports share evenly.
+Fault log overflow                     A pop that leaves the log empty, or a
+                                       pop on an empty log, clears the
+                                       overflow bit.
+Beats in flight at a core reset        Beats inside the router or on the
+                                       response bus when a reset hits are lost
+                                       without being counted.
+=====================================  ========================================
+
 
 3 Pipelines
 ===========
@@ -227,9 +292,8 @@ uses are those of context 0.
 --------------------------
 
 A beat whose tag line is already in the store follows the pipeline below,
-counted from the input register to the output register. It crosses the
-subsystem in 6 cycles, within the limit of 9 cycles, ports included. One beat
-per cycle is sustained while lines are resident or fetched ahead.
+counted from the input register to the output register. One beat per cycle is
+sustained while lines are resident or fetched ahead.
 
 =====  ========================================================================
 Cycle  Stage
@@ -242,6 +306,12 @@ Cycle  Stage
 5      retire buffer read data
 6      output register (the beat is presented at the port)
 =====  ========================================================================
+
+The bench measures 5 cycles from the acceptance of a beat at ``s{k}_axis`` to
+its acceptance at ``m{k}_axis`` in the ``workload`` run, which is the six
+stages above with the output ready high. The limit is 9 cycles, ports
+included. During a burst of fills the longest resident beat took 6 cycles
+(``fills`` run).
 
 3.2 Bank sharing and response spacing
 -------------------------------------
@@ -259,40 +329,21 @@ make a resident beat wait 16 cycles.
 --------------
 
 The retire buffer must cover the whole loop from a descriptor's arrival to the
-check of its first beat, not only the fabric latency. The loop is counted below
-from a descriptor and its first beat arriving at the pins in cycle 0. L is the
-fabric latency in cycles from the acceptance of a request to the first response
-beat at the pins. The count follows the planned register stages (estimate).
+check of its first beat, not only the fabric latency. The plan counted 16
+register stages of the design's own on this loop. The built design has more,
+among them the staged descriptor, request and response buses of section 2.1
+and the second request boundary register in the partition.
 
-========  =====================================================================
-Cycle     Stage
-========  =====================================================================
-1         descriptor register at the pins (top)
-2         distributor broadcast register
-3         partition descriptor register
-4         descriptor queue slot written
-5         entry allocated, request pulse from the predictor
-6         partition request register
-7         request FIFO in the top
-8         round-robin selection
-9         ``tr_req`` output register, request on the pins
-L + 10    response register at the pins
-L + 11    router broadcast register
-L + 12    partition response register
-L + 13    bank write, first half filled
-L + 14    bank read of the first word
-L + 15    compare and result register
-L + 16    retire decision, first retire-buffer slot freed
-========  =====================================================================
-
-The design's own registers take 16 cycles of the loop. The retire buffer holds
-64 beats, so a descriptor that arrives together with its data covers
-64 - 16 = 48 cycles, or 45.0 ns, of fabric latency without stalling the input.
-A fabric latency of 60 ns is 64 cycles. It is covered when the descriptor
-precedes its data by at least 16 cycles (15 ns), as a DMA engine's descriptors do,
-or when the line was predicted. Otherwise the input stalls once per cold miss
-for about L - 48 cycles, 16 cycles at 60 ns (estimate). The ``predictor`` bench
-run measures this stall, and its figure replaces the estimate.
+The ``predictor`` bench run measures a cold miss on port 7, the partition
+farthest from the descriptor pins, with a fabric latency of 64 cycles (60 ns)
+and the descriptor arriving together with its data. The first beat leaves 101
+cycles after it arrived, so the design's own registers take 37 cycles of the
+loop. The retire buffer holds 64 beats, so a descriptor that arrives with its
+data covers only 64 - 37 = 27 cycles (25.3 ns) of fabric latency without
+stalling the input. A fabric latency of 60 ns is covered when the descriptor
+precedes its data by at least 37 cycles (34.7 ns) or when the line was
+predicted. Otherwise the input of a long packet stalls for about 101 - 64 = 37
+cycles once per cold miss.
 
 3.4 Throughput
 --------------
@@ -301,7 +352,9 @@ A port carries 32 bytes per cycle, 32 B x 1.0667 GHz = 34.13 GB/s, and the
 eight ports carry 273.07 GB/s. The sign-off goals are at least 34.0 GB/s for
 the slowest port and at least 273.0 GB/s in all. The aggregate goal therefore
 allows one lost beat in about 4,100 over the eight ports, and the port goal one
-in about 256 on the slowest port.
+in about 256 on the slowest port. The ``workload`` run measured 273.07 GB/s and
+34.13 GB/s over a steady window of 4,096 cycles (1,621.4 ns to 5,461.4 ns), so
+no beat was lost in that window.
 
 The tag-read channel is lightly loaded at full rate. A line serves 64 beats, so
 a port streaming through memory needs one request per 64 cycles and two
@@ -329,7 +382,8 @@ Field          Bits   Meaning
 =============  =====  =========================================================
 
 The events that change the state are listed below. Allocation, claim, release,
-discard and a check release may all act in one cycle on different entries.
+discard and a check release may all act in one cycle on different entries. An
+allocation overrides every other update of the same entry in its cycle.
 
 ===================  ===========================  =============================
 Event                Condition                    Effect
@@ -364,28 +418,12 @@ effect, and the half written is never read.
 -------------------
 
 The fetch protocol and the check's use of the entry state are model-checked in
-Murphi before their RTL is trusted. ``make model`` runs both models outside CI.
-
-=============================  ================================================
-Model                          Contents
-=============================  ================================================
-``models/tag_fetch.m``         messages between predictor, store and fabric:
-                               allocation, fetch, two-beat responses with
-                               interleaving, cancellation in both half states,
-                               misprediction release, reuse, core reset with
-                               stale responses. A message that a state does not
-                               expect is an error.
-``models/check_pipeline.m``    the check pipeline cycle by cycle with its
-                               tables: fills taking the banks, reads ahead from
-                               filled halves only, macro output used only in
-                               the cycle after a read
-=============================  ================================================
-
-Both models check ownership (a written half belongs to the entry's current
-line), data (a compared word is that of the beat's line), order (halves and
-beats in order) and freedom from deadlock. The target is that each model
-completes in under five minutes with no error at the smallest size at which
-requests collide. Every counterexample found becomes a bench case.
+Murphi (``models/tag_fetch.m`` and ``models/check_pipeline.m``, run by ``make
+model``). Each model found one or more orderings that the plan allowed and that
+corrupt a check. The fixes are the rules of sections 2.4 and 6.2 that the check
+waits for its cancel's releases, that a word register is cleared with its
+entry, and that no request leaves during the quiet window after a core reset.
+Section 13.2 describes the models and their counterexamples.
 
 
 5 Errors and faults
@@ -454,11 +492,28 @@ so that the tester controls reset.
 
 Below the synchronizer every register has a synchronous active-low reset,
 because the ASAP7 scan flops have no asynchronous reset. The clock must run
-while reset is asserted. The top registers the synchronized core reset to each
-partition, which registers it once more inside. A reset must be held for at
-least 16 cycles of its clock so that it passes these stages. Large data
-registers whose contents do not matter after reset are not reset. Control state
-always is.
+while reset is asserted. A reset must be held at the pin for at least 16 cycles
+of its clock. Large data registers whose contents do not matter after reset are
+not reset. Control state always is.
+
+The synchronized core reset is held inside for at least 32 cycles, which also
+lasts more than two ``pclk`` periods, so the APB side always sees a core reset.
+The units then leave reset in a fixed order, because each copy of the reset is
+registered on its way along the row. The release reaches the west-end units one
+cycle after the hold ends, the centre units four cycles after it and partition
+k after k + 1 cycles, before the partition registers it once more inside. The
+measured exit times at the pins are given below (bench, ``core_reset`` and
+``registers`` runs), counted in ``clk`` cycles from the release of ``rst_n``.
+
+==============================================  ================
+Event                                           Cycles after
+                                                ``rst_n`` rises
+==============================================  ================
+``desc_ready`` rises                            38
+``tr_rsp_ready`` rises                          41
+APB accesses stop ending with ``apb_pslverr``   about 40
+``STATUS`` bit 0 falls (quiet window ends)      at least 1,024
+==============================================  ================
 
 The port states while each domain is in reset are given in section 10 of the
 interface specification. In short, no port accepts a transfer while the logic
@@ -469,11 +524,15 @@ behind it is in reset, and no valid is driven.
 
 A core reset ends all traffic. Every queue, entry, retire buffer, credit count
 and pending completion is cleared, and descriptors that were accepted before
-the reset get no completion. ``CHECK_EN``, ``TAG_MASK_k``, ``DISCARD``,
-``DROPPED_RSP`` and the fault log return to their reset values, and
-``apb_irq`` falls once the empty log has been synchronized to ``pclk``. APB
-accesses during the reset complete at once with ``apb_pslverr`` = 1. The APB
-domain itself keeps running.
+the reset get no completion. Beats inside the response router or on the
+response bus when the reset hits are lost without being counted.
+``CHECK_EN``, ``TAG_MASK_k``, ``DISCARD``, ``DROPPED_RSP`` and the fault log
+return to their reset values, and ``apb_irq`` falls once the empty log has been
+synchronized to ``pclk``. APB accesses during the reset complete at once with
+``apb_pslverr`` = 1, and so do accesses until about 3 ``pclk`` cycles after the
+core runs again. The APB domain itself keeps running. After a core reset the
+core side of the register file serves an APB request only once it has seen the
+request low, so that an access dropped by the APB side is never performed.
 
 The fabric may still return responses to fetches sent before the reset.
 After the release, the top therefore sends no tag request for ``RSP_TIMEOUT``
@@ -489,21 +548,20 @@ stalls when the buffer is full.
 
 An APB reset clears only the ``pclk`` domain: the APB slave, its side of the
 four-phase handshake and the ``apb_irq`` synchronizer. All registers live in
-the ``clk`` domain and keep their values, and traffic continues unchanged. A
-write that is crossing to the ``clk`` domain when ``presetn`` falls either
-takes effect once or not at all, and either outcome is allowed. The handshake
-restarts cleanly from a reset of either side, and a request is never applied
-twice. After the release, ``apb_irq`` rises again within a few ``pclk`` cycles
-if the fault log holds records.
+the ``clk`` domain and keep their values, and traffic continues unchanged. An
+access cut by an APB reset may or may not take effect, and either outcome is
+allowed. The handshake restarts cleanly from a reset of either side, and a
+request is never applied twice. The two synchronizers that carry the core's
+acknowledge and reset state to ``pclk`` are not reset, so that they show the
+core's real state as soon as the APB reset ends. After the release, ``apb_irq``
+rises again within a few ``pclk`` cycles if the fault log holds records.
 
 6.4 First access after a reset
 ------------------------------
 
 The table below gives what an access sees in the first cycle after each reset
-is released at its pin. The delay from release to the first ready is a few
-cycles (the four synchronizer stages and, in a partition, its two reset
-registers). It is not part of the interface, and a producer must hold its
-transfer until it is accepted.
+is released at its pin. A producer must hold its transfer until it is accepted,
+and the delays of section 6.1 are not part of the interface.
 
 ===========  =======================  =========================================
 Reset        Access                   Outcome
@@ -515,10 +573,9 @@ Reset        Access                   Outcome
                                       port's first descriptor after the reset.
 ``rst_n``    response beat on         held while ``tr_rsp_ready`` is low, then
              ``tr_rsp_*``             accepted, dropped and counted
-``rst_n``    APB access in the        completes with ``apb_pslverr`` = 1 while
-             first ``pclk`` cycle     the ``pclk`` side has not yet seen the
-                                      release, else normally with reset values.
-                                      Either outcome is allowed.
+``rst_n``    APB access in the        completes with ``apb_pslverr`` = 1 and
+             first ``pclk`` cycle     read data 0, as every access does until
+                                      about 40 ``clk`` cycles after the release
 ``presetn``  APB access in the        waits (``apb_pready`` low) until the
              first ``pclk`` cycle     slave leaves reset, then completes
                                       normally and reads the values from
@@ -541,7 +598,8 @@ double spacing. On a layer with reserved tracks a clock wire takes the middle
 free track between two reserved tracks, which gives it that spacing.
 
 Insertion delay is budgeted at the slow corner as below. Skew over every
-register of both levels must stay within 100 ps at every corner.
+register of both levels must stay within 100 ps at every corner. No clock tree
+has been built yet, so every figure in this table is an estimate.
 
 ===========================================  ========
 Item                                         Delay
@@ -558,7 +616,8 @@ Margin                                       59 ps
 the crossings. Signals cross between the domains through ``sync_bit``
 (two flops) or through the four-phase handshake of the register file.
 Register banks with a common enable are gated through ``clock_gate``, an ICG
-cell whose test enable is ``scan_en`` or ``test_mode``.
+cell whose test enable is ``scan_en`` or ``test_mode``. The placed partition
+holds 154 clock gates and the placed top 132.
 
 
 8 Timing budgets
@@ -594,7 +653,8 @@ full port budget with no timing exception.
 
 The partition budgets are set so that each path across a level boundary fits
 one cycle. The table below lists the external delays of the partition's own
-ports and what is left inside on the same terms.
+ports (``constraints/stream_checker.sdc``) and what is left inside on the same
+terms.
 
 =====================================  ========  ===========
 Partition ports                        Budget    Left inside
@@ -602,18 +662,53 @@ Partition ports                        Budget    Left inside
 stream inputs, ``m_axis_tready``       445 ps    464.5 ps
 stream outputs, ``s_axis_tready``      460 ps    449.5 ps
 channels to and from the top (north)   737.5 ps  172 ps
+``scan_in``, ``scan_out``              737.5 ps  172 ps
 ``scan_en``, ``test_mode``             600 ps    309.5 ps
+``port_id`` (tied at the top)          0 ps      909.5 ps
 =====================================  ========  ===========
 
 The stream budgets are the top's 420 ps plus its port buffer (25 ps in, 38 ps
 out) and 4 um of wire. A channel path runs from a register on one side over the
 band wire to a register on the other. The partition keeps 200 ps of it for its
 port buffer, setup or clock-to-output, the uncertainty and the wire to a
-register near the edge. The top gets the other 737.5 ps, because its band wires run up to
-700 um from the west end or the north centre to the far partition.
+register near the edge. The top gets the other 737.5 ps, because its band wires
+run up to 700 um from the west end or the north centre to the far partition.
+The scan chain ends run from partition to partition through the top and are
+timed as channels.
+
+``scan_en`` and ``test_mode`` switch only in shift mode, whose period is 5 ns.
+The flow's constraints therefore time paths from them over five core cycles
+(4.69 ns), as a multicycle path of 5 for setup and 4 for hold. Sign-off reads
+no such exception. It holds both controls low in the functional mode and times
+them at 5 ns in the shift mode. Every functional bench run checks that both
+stay low.
 
 SLVT cells may make up at most 25% of the cells at each level. LVT cells are
 not restricted.
+
+8.1 Results at placement
+------------------------
+
+The timing of the placed designs is listed below, with ideal clocks and
+placement parasitics. Hold is repaired only after the clock tree.
+
+===================================  ==================  ===================
+Check                                Partition, run 6    Top, run 4
+===================================  ==================  ===================
+Setup WNS at SS, functional paths    at least +29 ps     +18.8 ps (test
+                                                         controls low)
+Setup WNS at SS, all paths           -6.5 ps (all on     -313 ps (test
+                                     ``scan_en`` to SE   controls free at
+                                     pins)               the functional
+                                                         period)
+Hold WNS at FF                       -15.8 ps            not reported
+SLVT share                           5.9%                0%
+===================================  ==================  ===================
+
+The top's -313 ps comes from the ``scan_en`` tree across 640 um, timed at one
+core cycle. Top run 4 was made before the five-cycle exception and before the
+scan-enable tree of the partition flow existed, and the top flow has no such
+tree yet. The partition's -6.5 ps remains with both in place.
 
 
 9 Floorplan
@@ -622,54 +717,77 @@ not restricted.
 9.1 Partition
 -------------
 
-The partition's area is estimated below at the starting utilization of 53%,
-with utilization counted over cells and macros.
+The partition outline is derived by ``flow/stream_checker/outline.tcl`` from the
+synthesized netlist. Plain flops are counted at the size of their scan twins,
+because they are swapped right after the floorplan. The core area is that cell
+area plus the macros divided by the starting utilization of 53%, the aspect is
+1:2.4 and the core stays 1.08 um inside the die on every side. The table below
+gives the figures of placement run 6.
 
-================================================  ==================
-Item                                              Area
-================================================  ==================
-6,500 scan flops at 0.36 um2                      2,340 um2
-17,500 other cells at 0.085 um2                   1,490 um2
-Cells, rounded up                                 3,900 um2
-4 ``fakeram7_128x64`` (16.72 x 21.60 um)          1,445 um2
-4 ``fakeregfile_64x64`` (8.36 x 28.00 um)         936 um2
-Cells and macros                                  6,280 um2
-Core at 53%                                       11,850 um2
-Outline 70 x 168 um (1:2.4)                       11,760 um2 (53.4%)
-================================================  ==================
+=================================================  ===================
+Item                                               Value
+=================================================  ===================
+Die                                                85.104 x 204.390 um
+                                                   (1:2.40)
+Core, 82.944 x 202.230 um                          16,773.8 um2
+Standard cells after placement                     6,671.6 um2
+4 ``fakeram7_128x64`` and 4 ``fakeregfile_64x64``  2,380.9 um2
+Cells and macros                                   9,052.5 um2
+Utilization after placement                        54.0%
+=================================================  ===================
 
-All figures in this table are estimates. The padding of one site on each side of
-cells with five or more signal pins adds about 190 um2 if every scan flop is
-padded, which the first placement must confirm.
+The plan's estimate was 70 x 168 um, from 24,000 placed cells. The padding of
+one site on each side of cells with five or more signal pins binds the detailed
+placer only.
 
 The wide stream data stays in the south half and the wide tag data in the north
 half. The four retire-buffer macros stand at the west and east core edges of
 the south half, two on each side, with their pins facing inward. The stream
-registers and the retire control sit in the 53 um between them. The four tag
-banks stand at the west and east edges of the north half, two on each side,
-pins inward, with the fill, check, predictor and descriptor logic in the 37 um
-between them. Only beat addresses and check results cross between the halves.
+registers and the retire control sit between them. The four tag banks stand at
+the west and east edges of the north half, two on each side, pins inward, with
+the fill, check, predictor and descriptor logic between them. Each macro pair
+keeps a channel of 5.4 um (20 rows) to the north or south core edge for the
+boundary registers, and no standard cell is placed within 2 um of a macro. Only
+beat addresses and check results cross between the halves.
 
-The pin counts of the partition are given below. Both edges use vertical M5
-tracks at a 0.048 um pitch, 1,458 tracks over the 70 um width.
+The pin counts of the partition are given below. Both edges use vertical M5 and
+M3 tracks. There are 1,773 M5 tracks at a 0.048 um pitch over the 85.104 um
+width.
 
 =====  ==================================================  =====  =========
 Edge   Pins                                                Count  M5 tracks
 =====  ==================================================  =====  =========
-south  stream input and output                             582    40%
-north  descriptor, completion, requests, responses,        535    37%
+south  stream input and output                             582    33%
+north  descriptor, completion, requests, responses,        535    30%
        configuration, status, clock, reset, test
 =====  ==================================================  =====  =========
 
 9.2 Top
 -------
 
-The top is a 3.5:1 rectangle with the eight partitions in one row. Its height
-is the 4 um gap under the row, the 168 um partitions and a 36 um band along the
-north edge, 208 um in all, so its width is 3.5 x 208 = 728 um. The row takes
-8 x 70 um of partitions and nine 10 um channels, 650 um, which leaves an end
-region of 39 um at each end. The channels stay within the 12 um limit. These
-figures are estimates that follow the partition's outline.
+The top is a 3.5:1 rectangle with the eight partitions in one row. The outline
+is derived by ``flow/tag_checker/outline.tcl`` from the partition abstract. The
+height is the 4.032 um strip under the row, the partition height and a band of
+at least 36 um along the north edge, rounded up to whole rows. The width is 3.5
+times the height, on whole sites, and the end regions take what the row leaves.
+The table below gives the figures of placement run 4.
+
+=============================================  =====================
+Item                                           Value
+=============================================  =====================
+Partition abstract used                        84.510 x 202.770 um
+Die                                            850.554 x 243.000 um
+                                               (3.50:1)
+Band                                           36.2 um
+Channels between partitions (7)                10.1 um
+End regions                                    52 um
+Utilization with the partitions                69.3%
+=============================================  =====================
+
+Note that top run 4 read an earlier partition abstract of 84.510 x 202.770 um,
+not that of partition run 6. The same script gives 856.224 x 244.620 um for
+the run 6 partition, with end regions of about 52.7 um, and the top must be
+placed again on it. The channels stay within the 12 um limit.
 
 The tag-request arbiter and the response router sit in the band at the north
 centre, beside the tag-read pins. The descriptor distributor, the end of the
@@ -680,7 +798,7 @@ south edge under their partition, in port order from the west, on M5 and M7.
 The band carries the response bus and the descriptor bus along the full width,
 the completion chain, the configuration write bus, the scan chains and each
 partition's request wires to the centre. Its busiest cut lies between ports 0
-and 1, where the wires below cross.
+and 1. The plan counted the wires below at that cut.
 
 ===============================================================  =====
 Group                                                            Wires
@@ -697,9 +815,11 @@ Total                                                            557
 ===============================================================  =====
 
 A 36 um band has 750 horizontal M4 tracks and 562 M6 tracks, 1,312 in all. The
-count of about 560 wires takes 42% of these tracks and stays within the 570
-wires (43%) allowed for in the floorplan (estimate). Wired straight to the west end, the
-completions alone would have raised the cut to about 941 wires (72%).
+floorplan allowed for 570 wires (43%). The global route of top run 4 found 302
+nets crossing the west cut, 12% of the band's horizontal tracks, with no
+overflow. Band usage was 24% on M2, 28% on M4 and 21% on M6. Wired straight to
+the west end, the completions alone would have raised the cut to about 941
+wires (72%).
 
 9.3 Layers and reserved tracks
 ------------------------------
@@ -721,19 +841,28 @@ most 0.224 - 2 x 0.072 = 0.080 um wide. The next width that the rules allow is
 0.16 um, so only minimum-width wires fit. The partition's M6 supply pins and
 the top's M7 straps are therefore built from minimum-width wires on free
 tracks. These rules are scripted from the installed kit's LEF at build time and
-checked by the rule report on both routed databases.
+are to be checked by the rule report on both routed databases.
 
 
 10 Power
 ========
 
-The partition's grid has rails on M1 and M2 and straps on M5. The M5 straps
-over each macro join its M4 supply pins, and the partition's supply pins are on
-M6. The top adds straps on M7, M8 and M9 and is fed at bump pads of 16 um on a
-40 um grid per supply, each given to sign-off as points over its pad. The bump
-map is stated in the integration notes, section 5. Each partition supply
-crosses from M7 to M6 through single vias, so each supply needs several hundred
-such crossings.
+The partition's grid has rails on M1 and M2 and straps on M5 (0.12 um wide at
+a 5.4 um pitch). Over each macro, M5 straps at a 2.7 um pitch join its M4
+supply pins. The partition's supply pins are M6 wires of 0.032 um on free
+tracks, VDD on track 4j + 1 and VSS on track 4j + 3 of a group of four, with
+one pair every 2.56 um. They are joined to the M5 straps by VIA56 cuts drawn by
+``flow/stream_checker/supply_pins.tcl``, because pdngen builds no via to a
+minimum-width M6 wire.
+
+The top adds straps on M7, M8 and M9. The M7 straps are single minimum-width
+wires on tracks 32n + 2 (VDD) and 32n + 18 (VSS), at a 2.048 um pitch. The M8
+straps are 1.6 um wide at a 10 um pitch and the M9 straps 1.6 um wide at a
+20 um pitch. Each partition supply crosses from M7 to M6 through single VIA67
+cuts, placed by ``flow/tag_checker/partition_vias.tcl`` at every crossing on
+the same net, 3,120 to 3,198 per net and partition. The top is to be fed at
+bump pads of 16 um on a 40 um grid per supply, each given to sign-off as points
+over its pad. The bump map is stated in the integration notes, section 5.
 
 Sign-off takes 1.5 mW for each ``fakeram7_128x64`` and 2.0 mW for each
 ``fakeregfile_64x64``. The partition's macros thus draw 14 mW in 0.0118 mm2,
@@ -754,86 +883,288 @@ total      2.0%    14.0 mV
 =======
 
 The size is counted as placed cells, with scan, clock tree and repair buffers
-included. The estimate below assumes 6,500 scan flops and 17,500 other cells
-per partition.
+included and tap cells and macros left out. The placed counts and the plan's
+estimates are given below. No clock tree has been built, so its buffers and
+the hold repair are not yet included.
 
-===============  ================
-Level            Placed cells
-===============  ================
-partition        24,000 (estimate)
-top              13,000 (estimate)
-total (8 + top)  205,000 (estimate)
-===============  ================
+===============  ==========================  ================
+Level            Placed cells                Plan (estimate)
+===============  ==========================  ================
+partition        38,645 (placement run 6)    24,000
+top              33,270 (placement run 4)    13,000
+total (8 + top)  342,430                     205,000
+===============  ==========================  ================
 
-Hold repair at the macro inputs (about 3,000 cells) and at the scan flops
-(about 1,800) is not visible at synthesis and could bring a partition near
-28,800 placed cells and the whole near 243,000. ``NUM_CONTEXTS`` is therefore
-set within 4 to 12 from the synthesized count plus the expected repair cells,
-so that the partition's placed count comes nearest 24,000, and is corrected at
-the first placed run. Throughput does not depend on it.
+The placed partition holds 40,974 instances, made up as listed below.
+
+=========================  ========
+Kind                       Count
+=========================  ========
+flops (all scan)           10,899
+clock gates                154
+buffers                    2,838
+inverters                  4,577
+other logic                20,177
+tap cells                  2,321
+macros                     8
+=========================  ========
+
+The placed top holds 9,402 flops, 8,515 buffers, 6,758 inverters and 132 clock
+gates besides the eight partitions and 17,889 tap cells. Its synthesis gave
+25,748 cells.
+
+The partition synthesizes to 38,678 cells and 7,991.8 um2 including the macros
+(ORFS Yosys with the slang frontend, ``NUM_CONTEXTS`` = 8). The split by unit
+comes from a separate Yosys run with ABC on the LVT SS library and is listed
+below.
+
+========================  ======  =====
+Unit                      Cells   Flops
+========================  ======  =====
+``tag_line_store``        8,525   2,819
+``stride_predictor``      5,163   1,480
+``retire_buffer``         4,814   2,624
+``stream_output``         3,749   981
+``descriptor_queue``      3,202   1,116
+``granule_check``         2,259   491
+``stream_input``          1,691   617
+``completion_builder``    1,116   276
+``stream_checker`` top    570     499
+========================  ======  =====
+
+The partition is about 38,600 placed cells at ``NUM_CONTEXTS`` = 8, some 14,600
+above the 24,000 of the requirement. Only the stream contexts scale with the
+parameter. A generic synthesis of ``stride_predictor`` gives 5,434 cells at 8
+contexts and 4,094 at 4, so ``NUM_CONTEXTS`` = 4 would remove about 1,340
+cells. It is therefore the legal value nearest 24,000, although the partition
+would still be about 37,300 cells. The change has not been made yet.
+Throughput does not depend on the parameter, but with 4 contexts each ring has
+16 entries and fewer streams keep their own stride history.
 
 
 12 Scan
 =======
 
 Every flop is on a scan chain except the reset synchronizers' stages, which
-``test_mode`` bypasses. Chains do not mix clock domains, hold about 2,000 flops
-each and never end on a synchronizer's first stage. The partition has 24 chains
-of about 270 flops. The top concatenates them along the row through
-``u_port0`` to ``u_port7`` into 24 chains of about 2,170 flops, on
-``scan_in[23:0]``. Its own ``clk`` flops form two chains (``scan_in[25:24]``)
-and its ``pclk`` flops one (``scan_in[26]``). All chain lengths are estimates. A
-load of the longest chain takes about 11 us at 200 MHz. ``scan_en`` and
-``test_mode`` reach the partitions through buffers only, because a boundary
-register on them would itself be a scan flop and would load chain data during
-shift.
+``test_mode`` bypasses. The placement flow replaces every plain flop by its
+scan twin, and all 10,899 flops of the placed partition are scan flops. The
+chains are not stitched yet, so ``scan_out`` is tied low in the RTL and the
+chains are left open.
+
+Chains do not mix clock domains and never end on a synchronizer's first stage.
+The partition has 24 chains, about 454 flops each at the placed count. The top
+concatenates them along the row through ``u_port0`` to ``u_port7`` into 24
+chains of about 3,630 flops, on ``scan_in[23:0]``. Its own ``clk`` flops form
+two chains (``scan_in[25:24]``) and its ``pclk`` flops one (``scan_in[26]``).
+With 9,402 flops in the placed top, each of the two ``clk`` chains holds up to
+about 4,700 flops, so a load takes up to about 24 us at 200 MHz. The plan
+assumed chains of about 2,000 flops. ``scan_en`` and ``test_mode`` reach the
+partitions through buffers only, because a boundary register on them would
+itself be a scan flop and would load chain data during shift. The partition
+flow builds its own scan-enable tree on the global placement
+(``flow/common/scan_enable_tree.tcl``).
 
 
 13 Verification
 ===============
 
+13.1 Testbench
+--------------
+
 A reference model (``model/tag_checker_model.sv``) and the self-checking
 testbench (``tb/tag_checker_tb.sv``) are written from this specification. The
 bench runs one test per ``+test=NAME`` and ends a passing run with
-``BENCH PASS``. Its runs are listed below.
+``BENCH PASS``. Every run has a watchdog, compares every output beat,
+completion and register read with the model, and holds ``scan_en`` and
+``test_mode`` low. The runs are listed below. On the RTL at the landed
+commit all 11 runs pass in about 15 s in Verilator.
 
 ==============  ===============================================================
 Run             Covers
 ==============  ===============================================================
 ``workload``    all eight ports at full rate, 60 ns fabric latency,
-                descriptors ahead of their data, port-by-port posting. Prints
+                descriptors ahead of their data. Prints
                 ``FIGURE aggregate_gbps``, ``FIGURE port_gbps`` and
                 ``FIGURE resident_latency_cycles``, and gives the activity for
                 power.
-``faults``      tag faults at every position, with fetches in flight and
-                interleaved responses
-``errors``      length errors, misaligned pointers, unchecked descriptors,
-                contexts 0 to 15
+``faults``      tag faults in both granules of the first beat, later beats and
+                the tlast beat, granules without tkeep, late faults through an
+                eight-entry ring, faults while the same descriptor still
+                allocates lines, faults with later lines in flight and
+                interleaved responses, and a fault whose cancelled entries are
+                reused by the next descriptor while their responses drain
+``errors``      length too short and too long, partial last beats, length 0,
+                misaligned pointers, contexts 0 to 15, check disabled and tags
+                masked
 ``stalls``      random ready stalls, single cycles included, on
                 ``tr_req_ready``, every ``m{k}_axis_tready`` and ``cpl_ready``
-``bursts``      descriptor bursts to one port, long request stalls, one port's
-                output held low while the others run
-``fills``       fills to other entries during the beats of one word, late fills
-                of a new context, back-to-back responses to one port
-``core_reset``  core reset in mid-traffic with reads in flight and returned
-                after the reset, traffic in the first cycle after it
+``bursts``      eight descriptors back to back to one port with the request
+                channel stalled, one port's output held low while the others
+                run, port-by-port posting of 4 KB descriptors, and a ninth
+                descriptor that blocks the channel
+``fills``       fill bursts to one port during a resident four-line
+                descriptor, late first fills of a new context, ring entries
+                reused with their upper half late
+``core_reset``  core reset in mid-traffic with reads in flight, accesses
+                during the reset, traffic waiting for the first cycle after
+                it, an access in the first ``pclk`` cycle, and stale responses
+                returned in the quiet window
 ``apb_reset``   APB reset alone in mid-traffic and mid-access, access in the
-                first cycle after it
-``predictor``   strides, mispredictions, reuse, discard, cold-miss stall
-``registers``   every register, reset values, access errors, fault log
-``random``      random traffic, errors and stalls over all ports
+                first ``pclk`` cycle after it, ``apb_irq`` after the reset
+``predictor``   regular strides, mispredictions with the predicted line
+                resident and in flight, many lines through one ring, discard
+                after retagging, the two check-side counterexample cases of
+                section 13.2, and the cold-miss stall
+``registers``   reset values, every register, unmapped addresses, the quiet
+                window, 17 faults into the log with overflow and ``apb_irq``,
+                dropped responses, discard of every port
+``random``      random traffic, errors and stalls over all ports, with
+                discards racing claims of predicted lines
 ==============  ===============================================================
 
-Sign-off runs at both levels (timing, clocks, ir, routing, drc, lvs and the
-other checks of the ``signoff`` command). The project's own scripts cover the
-rest: a scan shift simulation through every chain, a four-state reset
-simulation in which no control output is unknown after reset, flat timing
-across both levels, skew and insertion over both levels, the SLVT share, the
-sum of the two levels' IR drops, the rule report and the placed-design check.
-``make model`` runs the two Murphi models.
-
 The goals held by sign-off are at least 34.0 GB/s per port and 273.0 GB/s in
-all from the workload, and a resident latency of at most 9 cycles.
+all from the workload, and a resident latency of at most 9 cycles. The bench
+results are listed below.
+
+================================  ==========================  ============
+Figure                            Run                         Result
+================================  ==========================  ============
+aggregate throughput              ``workload``                273.07 GB/s
+slowest port                      ``workload``                34.13 GB/s
+resident latency                  ``workload``                5 cycles
+longest resident beat in fills    ``fills``                   6 cycles
+cold-miss first beat, 60 ns       ``predictor``               101 cycles
+``desc_ready`` after reset        ``core_reset``              38 cycles
+``tr_rsp_ready`` after reset      ``core_reset``              41 cycles
+================================  ==========================  ============
+
+13.2 Protocol models
+--------------------
+
+The fetch protocol and the check's use of the entry state are model-checked in
+Murphi with rumur. ``make model`` builds and runs both models outside CI with 4
+threads and fails a model that runs past 300 s. ``make model-mutants`` sets
+each of the three switches below false in a copy of its model, which must then
+fail. The two models are described below. Both pass.
+
+=============================  ================================================
+Model                          Contents
+=============================  ================================================
+``models/tag_fetch.m``         messages between predictor, store, check and
+                               fabric for one context: allocation, fetch,
+                               two-beat responses with interleaving, claim
+                               and misprediction release, discard,
+                               cancellation in both half states, reuse, core
+                               reset with stale responses. A beat that the
+                               entry does not expect is an error.
+``models/check_pipeline.m``    the check pipeline cycle by cycle with its
+                               tables: fills taking the banks, reads one beat
+                               ahead from filled halves only, two word
+                               registers, the macro output used only in the
+                               cycle after a read, releases and allocation in
+                               ring order
+=============================  ================================================
+
+The sizes, run times and state counts are listed below.
+
+====================  =============================================  ==========  ======
+Model                 Size                                           States      Time
+====================  =============================================  ==========  ======
+``tag_fetch``         2 entries, 2 slots, 3 lines, 2 lines per       5,508,485   90 s
+                      descriptor, 2 request credits, 1 core reset
+``check_pipeline``    2 entries, 2 lines of 4 words, check queue     766,319     111 s
+                      of 3 beats
+====================  =============================================  ==========  ======
+
+The models check ownership (a filled half of a wanted entry holds its line),
+data (a checked or compared word is that of the beat's line), order (the two
+beats of one response in order, no fetch ID reused while its response is
+outstanding) and deadlock (every descriptor completes and every entry drains,
+and every queued beat is checked).
+
+Their writer had to decide the points below. Line addresses wrap modulo 3 in
+``tag_fetch`` so that a stride can repeat within three lines. Descriptor slots
+are renumbered from the oldest in place of ring pointers. A check read changes
+no state, so it is modelled as an assertion on the word. The fault or early end
+of a descriptor is a free choice of the check at each line. The quiet window is
+modelled as lasting until the fabric has drained, which stands for the 1,024
+cycles of ``RSP_TIMEOUT``. In ``check_pipeline`` the fill, the allocation and
+the next input beat are free choices in every cycle.
+
+The models leave out the beat data, tkeep and length events, more than one
+context, the stride arithmetic beyond equality, descriptor queues longer than
+two, response timing, credits at the top, and the APB side. ``tag_fetch`` does
+not model the bank timing, and ``check_pipeline`` does not model cancellation
+or predictions.
+
+The models found the three counterexamples below, each against a rule that the
+plan had left open. Each is fixed in the RTL and reproduced by a bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Counterexample
+     - Fix (model switch)
+     - Bench case
+   * - M1
+     - The check walks on to the next descriptor while its cancel is still
+       releasing. A line of the next descriptor matches a cancelled entry
+       that is still wanted and is checked against the old copy.
+     - The check starts on the next descriptor only when the releases of its
+       cancel are done (``CHECK_WAITS_FOR_CANCEL`` in ``tag_fetch``).
+     - ``predictor``, check walks on during a cancel (port 0, context 0)
+   * - M2
+     - A word register keeps a word of an entry across its release. The entry
+       is fetched again for another line, and a beat of that line is
+       compared with the stale word.
+     - The word registers of an entry are cleared when it is released
+       (``CLEAR_ON_RELEASE`` in ``check_pipeline``).
+     - ``predictor``, word register kept across a release (port 2,
+       context 0)
+   * - M3
+     - Without the quiet window, a response to a fetch sent before a core
+       reset lands in the same entry fetched again after it.
+     - No request leaves and every response is dropped for 1,024 cycles
+       after a core reset (``QUIET_WINDOW`` in ``tag_fetch``).
+     - ``core_reset``, stale responses after a core reset
+
+13.3 Coverage and mutants
+-------------------------
+
+Sign-off measured the coverage and the mutant score of the bench on the RTL.
+The coverage was taken before the counterexample cases of section 13.2 were
+added. The figures are listed below.
+
+===================================  ==============  ==========  ========
+Figure                               Check           Result      Bar
+===================================  ==============  ==========  ========
+line coverage                        ``coverage``    99.0%
+branch coverage                      ``coverage``    98.9%
+mutants caught, all modules          ``mutants``     24 of 30    26
+mutants caught, control logic        ``mutants``     17 of 20    14
+===================================  ==============  ==========  ========
+
+The bar over all modules is not met. The surviving mutants are being answered
+with better tests, and these figures will be updated.
+
+13.4 Not run yet
+----------------
+
+The checks below have not been run on the design. No level has been signed
+off.
+
+* Gate-level simulation of the bench on either netlist.
+* The scan shift simulation through every chain, which needs stitched chains.
+* The four-state reset simulation.
+* Clock tree synthesis, and with it the skew and insertion check over both
+  levels, hold repair and the placed-cell counts after the clock tree.
+* Routing of either level, and the rule report on the routed databases.
+* Sign-off of either level (timing with extracted parasitics, crossings,
+  equivalence, routing, DRC and LVS).
+* Static IR drop at either level, and the sum of the two levels' drops.
+* Flat timing across both levels.
 
 
 14 References

@@ -102,3 +102,6 @@ stream_checker-views: stream_checker-place
 	$(STREAM_CHECKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
 	    CORNERS=fast VIEW_DB=$(CURDIR)/$(STREAM_CHECKER_PLACED) VIEW_DIR=$(STREAM_CHECKER_VIEWS) \
 	    VIEW_SDC=$(STREAM_CHECKER_VIEWS)/stream_checker_views.sdc
+	$(STREAM_CHECKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_typical \
+	    CORNERS=typical VIEW_DB=$(CURDIR)/$(STREAM_CHECKER_PLACED) VIEW_DIR=$(STREAM_CHECKER_VIEWS) \
+	    VIEW_SDC=$(STREAM_CHECKER_VIEWS)/stream_checker_views.sdc

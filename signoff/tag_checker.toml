@@ -32,7 +32,7 @@ sdc  = ["constraints/tag_checker_shift.sdc"]
 name = "stream_checker"
 lef  = "build/stream_checker/views/stream_checker.lef"
 gds  = "build/stream_checker/results/asap7/stream_checker/base/6_final.gds"
-lib  = { slow = "build/stream_checker/views/stream_checker_slow.lib", fast = "build/stream_checker/views/stream_checker_fast.lib" }
+lib  = { slow = "build/stream_checker/views/stream_checker_slow.lib", typical = "build/stream_checker/views/stream_checker_typical.lib", fast = "build/stream_checker/views/stream_checker_fast.lib" }
 
 [[macro]]
 name  = "fakeram7_128x64"

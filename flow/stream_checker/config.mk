@@ -41,6 +41,9 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Typical view only, for the hand-off Liberty that sign-off reads at TT
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # The fakeregfile has no GDS either.
 export GDS_ALLOW_EMPTY = fake.*
 

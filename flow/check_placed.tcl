@@ -54,9 +54,27 @@ set core_yc [expr {([$core yMin] + [$core yMax]) / 2}]
 # Flow settings
 # --------------------------------------------------------------------------
 
-set starting [setting STARTING_UTILIZATION]
-if {$starting ne "" && $starting != $target(starting_utilization)} {
-    miss settings "STARTING_UTILIZATION is $starting, not $target(starting_utilization)"
+# The top takes its outline from the partition's size and has no starting
+# utilization, but its row, channels and band come from settings of its own.
+if {[info exists target(starting_utilization)]} {
+    set starting [setting STARTING_UTILIZATION]
+    if {$starting ne "" && $starting != $target(starting_utilization)} {
+        miss settings "STARTING_UTILIZATION is $starting, not $target(starting_utilization)"
+    }
+}
+if {[info exists target(row_order)]} {
+    set partition_y [setting TOP_PARTITION_Y]
+    if {$partition_y ne "" && $partition_y != $target(row_y)} {
+        miss settings "TOP_PARTITION_Y is $partition_y, not $target(row_y)"
+    }
+    set channel_width [setting TOP_CHANNEL_WIDTH]
+    if {$channel_width ne "" && $channel_width > $target(channel_max)} {
+        miss settings "TOP_CHANNEL_WIDTH is $channel_width um, over $target(channel_max) um"
+    }
+    set band_height [setting TOP_BAND_HEIGHT]
+    if {$band_height ne "" && $band_height < $target(band_height)} {
+        miss settings "TOP_BAND_HEIGHT is $band_height um, under $target(band_height) um"
+    }
 }
 set aspect [setting OUTLINE_ASPECT]
 if {$aspect ne "" && $aspect != $target(aspect)} {
@@ -107,10 +125,16 @@ foreach inst [$block getInsts] {
         miss placement "[$inst getName] is not placed"
     }
 }
+# A level with a starting utilization may lose a point of it in placement.
+if {[info exists target(starting_utilization)]} {
+    set utilization_min [expr {$target(starting_utilization) - 0.01}]
+} else {
+    set utilization_min $target(utilization_min)
+}
 set utilization [expr {$area / ([microns [$core dx]] * [microns [$core dy]])}]
-if {$utilization < $target(starting_utilization) - 0.01 || $utilization > $target(utilization_max)} {
+if {$utilization < $utilization_min || $utilization > $target(utilization_max)} {
     miss utilization [format "%.1f%%, outside %.0f%% to %.0f%%" [expr {100 * $utilization}] \
-                          [expr {100 * $target(starting_utilization)}] [expr {100 * $target(utilization_max)}]]
+                          [expr {100 * $utilization_min}] [expr {100 * $target(utilization_max)}]]
 } else {
     pass utilization [format "%.1f%% of the core" [expr {100 * $utilization}]]
 }
@@ -138,34 +162,39 @@ foreach inst $macros {
         miss macros "$name lies outside the core"
     }
 
-    # Planned half, and flush with the west or the east core edge
-    set half [dict get $target(macro_half) $master]
-    if {($half eq "south" && [$box yMax] > $core_yc) || ($half eq "north" && [$box yMin] < $core_yc)} {
-        miss macros "$name is not in the $half half"
-    }
-    if {[$box xMin] == [$core xMin]} {
-        set side west
-    } elseif {[$box xMax] == [$core xMax]} {
-        set side east
-    } else {
-        set side none
-        miss macros "$name is against neither the west nor the east core edge"
-    }
-
-    # Pins facing inward: their mean lies on the side of the core's centre
-    set sum 0
-    set pins 0
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
-            set pin_box [$iterm getBBox]
-            incr sum [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-            incr pins
+    # A level with a partition row is held to the row rules below instead.
+    if {![info exists target(row_order)]} {
+        # Planned half, and flush with the west or the east core edge
+        set half [dict get $target(macro_half) $master]
+        if {($half eq "south" && [$box yMax] > $core_yc) || ($half eq "north" && [$box yMin] < $core_yc)} {
+            miss macros "$name is not in the $half half"
         }
-    }
-    set pin_x [expr {$sum / max(1, $pins)}]
-    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {($side eq "west" && $pin_x <= $centre_x) || ($side eq "east" && $pin_x >= $centre_x)} {
-        miss orientation "$name ([$inst getOrient]) on the $side edge has its pins facing outward"
+        if {[$box xMin] == [$core xMin]} {
+            set side west
+        } elseif {[$box xMax] == [$core xMax]} {
+            set side east
+        } else {
+            set side none
+            miss macros "$name is against neither the west nor the east core edge"
+        }
+
+        # Pins facing inward: their mean lies on the side of the core's centre
+        set sum 0
+        set pins 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+                set pin_box [$iterm getBBox]
+                incr sum [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                incr pins
+            }
+        }
+        set pin_x [expr {$sum / max(1, $pins)}]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {($side eq "west" && $pin_x <= $centre_x) || ($side eq "east" && $pin_x >= $centre_x)} {
+            miss orientation "$name ([$inst getOrient]) on the $side edge has its pins facing outward"
+        }
+    } elseif {[$inst getOrient] ne $target(macro_orient)} {
+        miss orientation "$name is placed [$inst getOrient], not $target(macro_orient)"
     }
 
     foreach other $macros {
@@ -185,9 +214,65 @@ foreach inst $macros {
         }
     }
 }
-pass macros "[llength $macros] macros in their halves against the core edges"
-pass orientation "every macro's pins face the centre"
+
+if {[info exists target(row_order)]} {
+    pass macros "[llength $macros] macros fixed in the core, none overlapping"
+    pass orientation "every macro placed $target(macro_orient)"
+} else {
+    pass macros "[llength $macros] macros in their halves against the core edges"
+    pass orientation "every macro's pins face the centre"
+}
 pass keepout "no cell within $target(macro_keepout) um of a macro"
+
+# --------------------------------------------------------------------------
+# Partition row, channels and band
+# --------------------------------------------------------------------------
+
+# Without any macro only the count above is reported.
+if {[info exists target(row_order)] && [llength $macros]} {
+    set row_bottom [expr {[$die yMin] + [ord::microns_to_dbu $target(row_y)]}]
+    set row {}
+    foreach inst $macros {
+        if {[[$inst getBBox] yMin] != $row_bottom} {
+            miss row [format "%s stands at %.3f um, not in the row at %.3f um" [$inst getName] \
+                          [microns [expr {[[$inst getBBox] yMin] - [$die yMin]}]] $target(row_y)]
+        }
+        lappend row [list [$inst getName] [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]]
+    }
+    set row [lsort -integer -index 1 $row]
+
+    set order [lmap item $row {lindex $item 0}]
+    if {$order ne $target(row_order)} {
+        miss row "the row runs [join $order { }] from west to east, not [join $target(row_order) { }]"
+    }
+
+    set west_end [microns [expr {[lindex $row 0 1] - [$die xMin]}]]
+    set east_end [microns [expr {[$die xMax] - [lindex $row end 2]}]]
+    if {min($west_end, $east_end) < $target(end_width)} {
+        miss row [format "end regions of %.3f and %.3f um, under %.1f um" $west_end $east_end $target(end_width)]
+    }
+    pass row [format "%d partitions at %.3f um in port order, end regions %.3f and %.3f um" \
+                  [llength $row] $target(row_y) $west_end $east_end]
+
+    set widest 0.0
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+        set width [microns [expr {[lindex $east 1] - [lindex $west 2]}]]
+        set widest [expr {max($widest, $width)}]
+        if {$width > $target(channel_max)} {
+            miss channels [format "%.3f um between %s and %s, over %.1f um" \
+                               $width [lindex $west 0] [lindex $east 0] $target(channel_max)]
+        }
+    }
+    pass channels [format "channels up to %.3f um" $widest]
+
+    set row_top [tcl::mathfunc::max {*}[lmap item $row {lindex $item 3}]]
+    set band [microns [expr {[$die yMax] - $row_top}]]
+    if {$band < $target(band_height)} {
+        miss band [format "%.3f um above the row, under %.1f um" $band $target(band_height)]
+    } else {
+        pass band [format "%.3f um above the row" $band]
+    }
+}
 
 # --------------------------------------------------------------------------
 # Pins
@@ -332,15 +417,36 @@ proc driven_by_enable {net} {
     return 1
 }
 
+# The first two stages of a reset synchronizer keep their asynchronous
+# reset and stay off the chains, because test_mode bypasses them. They are
+# found by name and by an asynchronous reset pin on the master, never by
+# master alone.
+proc scan_exempt {inst} {
+    if {![info exists ::target(scan_exempt_instances)] || [[$inst getMaster] findMTerm RESETN] eq "NULL"} {
+        return 0
+    }
+    foreach prefix $::target(scan_exempt_instances) {
+        if {[string first "$prefix." [$inst getName]] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_flops 0
 set open_inputs 0
+set exempt {}
 foreach inst $cells {
     set master_name [[$inst getMaster] getName]
     if {![is_register_master $master_name]} {
         continue
     }
     if {![is_scan_master $master_name]} {
-        miss scan "[$inst getName] ($master_name) is no scan flop"
+        if {[scan_exempt $inst]} {
+            lappend exempt [$inst getName]
+        } else {
+            miss scan "[$inst getName] ($master_name) is no scan flop"
+        }
         continue
     }
     incr scan_flops
@@ -350,6 +456,12 @@ foreach inst $cells {
     if {[[$inst findITerm SI] getNet] eq "NULL"} {
         incr open_inputs
     }
+}
+if {[info exists target(scan_exempt_count)] && [llength $exempt] != $target(scan_exempt_count)} {
+    miss scan "[llength $exempt] synchronizer flops left plain, not $target(scan_exempt_count): [join [lsort $exempt] { }]"
+}
+if {[llength $exempt]} {
+    puts "note  scan: [llength $exempt] synchronizer flops left plain: [join [lsort $exempt] { }]"
 }
 pass scan "$scan_flops scan flops, SE from $target(scan_enable)"
 
@@ -426,26 +538,47 @@ if {$target(scan_stitched)} {
 # Routing layers
 # --------------------------------------------------------------------------
 
+# Supply pins and wires may also use the layers above the signal layers
+# where the level has them (the top's M8 and M9 grid).
+if {[info exists target(supply_upper_layers)]} {
+    set supply_upper $target(supply_upper_layers)
+} else {
+    set supply_upper {}
+}
 set top_level [[$tech findLayer $target(max_routing_layer)] getRoutingLevel]
+
+proc layer_allowed {layer supply} {
+    if {[$layer getRoutingLevel] <= $::top_level} {
+        return 1
+    }
+    return [expr {$supply && [$layer getName] in $::supply_upper}]
+}
+
 foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+            if {![layer_allowed [$box getTechLayer] $supply]} {
                 miss layers "[$bterm getName] has a pin on [[$box getTechLayer] getName]"
             }
         }
     }
 }
 foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_level} {
+            if {![$box isVia] && ![layer_allowed [$box getTechLayer] $supply]} {
                 miss layers "[$net getName] has a wire on [[$box getTechLayer] getName]"
             }
         }
     }
 }
-pass layers "pins and supply wires up to $target(max_routing_layer)"
+if {[llength $supply_upper]} {
+    pass layers "signal pins up to $target(max_routing_layer), supply pins and wires also on [join $supply_upper /]"
+} else {
+    pass layers "pins and supply wires up to $target(max_routing_layer)"
+}
 
 # --------------------------------------------------------------------------
 # Verdict

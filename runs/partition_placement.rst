@@ -1,5 +1,5 @@
 =====================================
-Partition placement, runs P1 to P6
+Partition placement, runs P1 to P7
 =====================================
 
 These runs took ``stream_checker`` from its first synthesis to a placed
@@ -62,6 +62,7 @@ P3   new RTL                                     -10.3     -7.3        -15.7    
 P4   new RTL                                     -42.7     -135.7      -15.8      6,577       40,617
 P5   new RTL, stopped in repair                  -83.7     -368        -          -           -
 P6   own scan enable tree                        -6.5      -6.0        -15.8      6,672       40,974
+P7   test controls over five cycles in the flow  +14.8     0.0         -15.9      6,655       40,921
 ===  ==========================================  ========  ==========  =========  ==========  ==========
 
 Not checked in these runs: clock tree, routing, hold repair (the -16 ps at

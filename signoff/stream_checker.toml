@@ -40,6 +40,7 @@ name      = ["port_id*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.0]
+against   = "pin"
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
 

@@ -1,0 +1,121 @@
+=========
+Run table
+=========
+
+Every run that decided something is listed below, newest last at each level.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and
+28 ps of setup uncertainty. Hold is at the fast corner before the clock tree.
+No run has reached global routing as a flow stage, so overflow is the
+congestion of a global route made on the placed database where one was made,
+and no run has a DRC count yet. The records beside this table give the cause
+and fix of each step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 22 10 10 9 9 6 12 10
+
+   * - run
+     - level
+     - change
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - DRC
+     - cell area (um2)
+     - cells
+   * - P1
+     - stream_checker
+     - first placement
+     - placed
+     - -136.1
+     - -638.1
+     - -15.6
+     - n/a
+     - 6,606
+     - 38,911
+   * - P2
+     - stream_checker
+     - repair after placement
+     - placed
+     - -19.6
+     - -23.6
+     - -15.9
+     - n/a
+     - 6,522
+     - 37,919
+   * - P5
+     - stream_checker
+     - new RTL
+     - stopped in repair
+     - -83.7
+     - -368
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - P6
+     - stream_checker
+     - own scan enable tree
+     - placed
+     - -6.5
+     - -6.0
+     - -15.8
+     - n/a
+     - 6,672
+     - 38,645
+   * - P7
+     - stream_checker
+     - test controls over shift cycles
+     - placed, views
+     - +14.8
+     - 0.0
+     - -15.9
+     - n/a
+     - 6,655
+     - 38,592
+   * - T1
+     - tag_checker
+     - planned partition outline
+     - stopped in global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - T3
+     - tag_checker
+     - views of a placed partition
+     - placed
+     - -28.6 (func)
+     - n/a
+     - +1.8
+     - n/a
+     - n/a
+     - 33,107
+   * - T4
+     - tag_checker
+     - registers kept as written
+     - placed, global route (overflow 0)
+     - +18.8 (func)
+     - 0.0 (func)
+     - +1.8
+     - n/a
+     - 5,771
+     - 33,270
+   * - T5
+     - tag_checker
+     - test controls over shift cycles, P7's views
+     - TOP_T5_STAGE
+     - TOP_T5_WNS
+     - TOP_T5_TNS
+     - TOP_T5_HOLD
+     - n/a
+     - TOP_T5_AREA
+     - TOP_T5_CELLS
+
+Cells count placed standard cells without taps and macros; cell area includes
+the taps. The partition's runs are recorded in ``partition_placement.rst``,
+the top's in ``top_placement.rst`` and the bench's mutant runs in
+``bench_mutants.rst``. P7 and T5 were made from commit f72c1c7.

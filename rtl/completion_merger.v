@@ -99,12 +99,14 @@ module completion_merger (
                 .gated_clk   (local_clk1)
             );
 
+            // Bits 47:46 of a completion are zero by its format, and the
+            // partition drives them from no register, so none is kept here.
             always @(posedge local_clk0) begin
-                local_entry0 <= part_cpl_data[port*48 +: 48];
+                local_entry0 <= {2'b00, part_cpl_data[port*48 +: 46]};
             end
 
             always @(posedge local_clk1) begin
-                local_entry1 <= part_cpl_data[port*48 +: 48];
+                local_entry1 <= {2'b00, part_cpl_data[port*48 +: 46]};
             end
 
             assign part_cpl_credit[port]   = credit_q;

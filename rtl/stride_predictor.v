@@ -488,11 +488,11 @@ module stride_predictor #(
 
             // First entry by constant slot index, since a variable part-select write is lost in netlist simulation
             for (s = 0; s < 8; s = s + 1) begin
-                if (claim_fire && active_slot == s)
+                if (claim_fire && active_slot == s[2:0])
                     slot_first_entry[s*6 +: 6] <= selected_pending_entry;
-                if (alloc_fire && line_index == 14'd0 && active_slot == s)
+                if (alloc_fire && line_index == 14'd0 && active_slot == s[2:0])
                     slot_first_entry[s*6 +: 6] <= cursor_entry;
-                if (finish_fire && line_index == 14'd0 && active_slot == s)
+                if (finish_fire && line_index == 14'd0 && active_slot == s[2:0])
                     slot_first_entry[s*6 +: 6] <= 6'd0;
             end
 

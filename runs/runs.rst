@@ -107,15 +107,16 @@ and fix of each step.
    * - T5
      - tag_checker
      - test controls over shift cycles, P7's views
-     - TOP_T5_STAGE
-     - TOP_T5_WNS
-     - TOP_T5_TNS
-     - TOP_T5_HOLD
+     - placed
+     - +38.2
+     - 0.0
+     - +1.7
      - n/a
-     - TOP_T5_AREA
-     - TOP_T5_CELLS
+     - 5,727
+     - 33,033
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
 the top's in ``top_placement.rst`` and the bench's mutant runs in
-``bench_mutants.rst``. P7 and T5 were made from commit f72c1c7.
+``bench_mutants.rst``. P7 was made from commit f72c1c7 and T5 from commit
+e97f010, on P7's views. T1 to T4 ran on working trees between commits.

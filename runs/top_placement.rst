@@ -1,5 +1,5 @@
 ===============================
-Top placement, runs T1 to T4
+Top placement, runs T1 to T5
 ===============================
 
 These runs placed ``tag_checker`` with the eight partitions as hard macros
@@ -41,7 +41,12 @@ paths) but read -313 ps with the test controls free, through eleven BUFx12f
 stages from the ``scan_en`` pin to ``u_port6`` and ``u_port7``, about 640 um
 away. Sign-off never times that path in one core period, since ``scan_en``
 is constant in the functional mode and switches only at 5 ns in shift. The
-flow constraints now time the test controls over five core cycles (T5).
+flow constraints now time the test controls over five core cycles.
+
+T5 placed the top on the views of partition run P7 with that change. Setup
+met at every endpoint (+38.2 ps, TNS 0), hold at the fast corner +1.7 ps, and
+the placed-design check passed with channels up to 10.368 um, a band of
+36.198 um and end regions of 51.408 um. The run took 1,185 s and 2.4 GB.
 
 Global routing of T4's database showed no overflow. The band along the north
 edge was used to 24% on M2, 28% on M4 and 21% on M6, and 302 nets crossed the
@@ -57,8 +62,9 @@ T1   planned outline, early RTL          stopped     -           -           -  
 T2   planned outline                     -399        -1,651      +78         -0.7       32,683
 T3   placed partition P1                 -730        -2,865      -28.6       +1.8       33,107
 T4   placed partition, 84.5 x 202.8 um   -313.2      -1,283      +18.8       +1.8       33,270
+T5   placed partition P7                 +38.2       0.0         +38.2       +1.7       33,033
 ===  ==================================  ==========  ==========  ==========  =========  ========
 
-Cells exclude the 17,889 taps and the eight partitions. Not run: clock tree,
-routing, IR drop, DRC, and the placed-design check with rules for the top
-level (it reports 239 misses that come from partition-level rules).
+Cells exclude the taps (17,245 in T5) and the eight partitions. In T5 the
+flow times the test controls over five cycles, so its "free" figures equal
+the functional ones. Not run: clock tree, routing, IR drop and DRC.

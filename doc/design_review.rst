@@ -162,8 +162,8 @@ those that have not been run.
        wires on free tracks. Double-spaced clock wires take the middle free
        track. The rule report checks spacing to the reserved tracks.
      - Placed-design check (no pin or supply wire on a reserved track),
-       passes at the partition. Rule report and ``signoff`` routing and drc,
-       not run yet.
+       passes at both levels (runs P7 and T5). Rule report and ``signoff``
+       routing and drc, not run yet.
    * - R13
      - moderate
      - A cell count fixed at synthesis leaves out hold and repair cells.
@@ -172,8 +172,8 @@ those that have not been run.
      - The size is judged as placed cells. The macros' clock pins hang on the
        register tree. ``NUM_CONTEXTS`` is set from the synthesized count plus
        the expected repair cells and corrected at the first placed run.
-     - Placed counts: 38,645 cells (partition run 6) and 33,270 (top run 4),
-       far above the estimates. ``NUM_CONTEXTS`` not corrected yet. Counts
+     - Placed counts: 38,592 cells (partition run P7) and 33,033 (top run
+       T5), far above the estimates. ``NUM_CONTEXTS`` not corrected yet. Counts
        after the clock tree, not run yet.
    * - R14
      - moderate
@@ -182,8 +182,9 @@ those that have not been run.
      - Completions merge in a registered chain, configuration uses one common
        write bus, and the partitions' scan chains are concatenated along the
        row. The west cut falls to about 570 wires (43%).
-     - Global route of top run 4: 302 nets at the west cut (12%), no
-       overflow. ``signoff`` routing at the top, not run yet.
+     - Global route of top run T4: 302 nets at the west cut (12%), no
+       overflow. Run T5 not globally routed. ``signoff`` routing at the top,
+       not run yet.
    * - S1
      - serious
      - Predicted tags out of date. Context 0 sees descriptors for 0x0000,
@@ -261,13 +262,13 @@ those that have not been run.
    * - T1
      - moderate
      - The flow timed ``scan_en`` and ``test_mode`` at the functional period.
-       Repair stalled at -84 ps on SE pins (partition run 5), and the top read
-       -313 ps across its 640 um ``scan_en`` tree.
+       Repair stalled at -84 ps on SE pins (partition run P5), and top run T4
+       read -313 ps across its 640 um ``scan_en`` tree.
      - The partition builds its own scan-enable tree, and the flow's
        constraints time the test controls over five core cycles. Sign-off
        holds them low in the functional mode and times shift at 5 ns.
-     - Partition run 6: -6.5 ps, all on SE pins, still open. Top with the
-       fix and ``signoff`` timing in shift mode, not run yet.
+     - Partition run P7, +14.8 ps with TNS 0, passes. Top run T5, +38.2 ps
+       with TNS 0, passes. ``signoff`` timing in shift mode, not run yet.
 
 
 3 Status
@@ -276,7 +277,8 @@ those that have not been run.
 All fixes are part of the design and the RTL. A finding counts as closed only
 when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
-R7 is measured and its fix restated with the built loop. R9 to R14 and T1 wait
-for scan stitching, the clock tree, routing and sign-off, and R13 also needs
-the choice of ``NUM_CONTEXTS``. Later changes to the architecture get the same
+R7 is measured and its fix restated with the built loop. R9 to R14 wait for
+scan stitching, the clock tree, routing and sign-off, and R13 also needs the
+choice of ``NUM_CONTEXTS``. T1 is met at placement at both levels and waits for
+sign-off timing in the shift mode. Later changes to the architecture get the same
 review and are added to this table.

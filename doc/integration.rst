@@ -13,15 +13,14 @@ registers are specified in the interface specification, and the design and its
 budgets in the specification.
 
 The physical figures of the block are listed below. The outlines come from the
-placed runs (partition placement run 6, top placement run 4). Neither level has
-been routed yet.
+placed runs (partition placement run P7, top placement run T5 on the views of
+P7). Neither level has been routed yet.
 
 =======================  ========================================================
 Item                     Value
 =======================  ========================================================
-Top outline              850.554 x 243.000 um (run 4), to be rederived as
-                         856.224 x 244.620 um for the run 6 partition
-Partition outline        85.104 x 204.390 um (run 6), eight in one row
+Top outline              856.224 x 244.620 um (run T5)
+Partition outline        85.104 x 204.390 um (run P7), eight in one row
 Signal layers            M1 to M7 in the top, M1 to M6 in the partition
 Supply straps            M5 in the partition, M7 to M9 in the top
 Supply pins              M6 in the partition, M9 in the top
@@ -45,11 +44,13 @@ View            Levels     Contents                            State
 GDS             both       routed layout, the top with the     not built yet
                            eight partitions placed
 LEF abstract    partition  outline, pins and obstructions,     built from the
-                           with each reserved M6 track drawn   placed database
-                           as an obstruction of its own
+                           with each of the 799 reserved M6    placed database
+                           tracks drawn as an obstruction of   of run P7
+                           its own
 LEF abstract    top        as above                            not built yet
-Liberty         partition  one file per corner, slow (SS) and  built from the
-                           fast (FF)                           placed database
+Liberty         partition  one file per corner, slow (SS),     built from the
+                           typical (TT) and fast (FF)          placed database
+                                                               of run P7
 Liberty         top        as above                            not built yet
 Netlist         both       synthesized netlist, Verilog        built
 Netlist         both       final netlist with stitched scan    not built yet
@@ -63,7 +64,8 @@ Pin order       both       side, layer and order of every pin  in the
 
 The partition's views are written by ``make stream_checker-views`` to
 ``build/stream_checker/views/`` (``stream_checker.lef``,
-``stream_checker_slow.lib`` and ``stream_checker_fast.lib``). They come from the
+``stream_checker_slow.lib``, ``stream_checker_typical.lib`` and
+``stream_checker_fast.lib``). They come from the
 placed database with placement parasitics, so every arc in the Liberty views is
 an estimate until they are written again from the routed database. Because the
 placed partition has no routing yet, its abstract obstructs every layer that it
@@ -126,8 +128,8 @@ partition abstract. The reserved M7 tracks are every fourth track of the top's
 M7 track grid, and the top abstract will leave them open.
 
 The supplies use the free tracks as below. No supply wire or pin lies on a
-reserved track, which the placed-design check confirms for the placed
-partition.
+reserved track, which the placed-design check confirms at both levels (runs P7
+and T5).
 
 =========  =====  ========================================================
 Level      Layer  Supply wires
@@ -153,7 +155,8 @@ own 40 um grid. The pads are not drawn yet, and the placed top brings its
 supplies out as its M9 straps. The two grids are offset by 20 um in both directions, so the pads of
 the two supplies form a checkerboard. Pad centres are given below, in um from
 the lower-left corner of the top, for the 728 x 208 um outline of the plan. The
-map must be redrawn for the built outline before the IR drop is run.
+map must be redrawn for the built outline of 856.224 x 244.620 um before the IR
+drop is run.
 
 ======  ===================  ==================  =====
 Supply  x centres            y centres           Pads

@@ -524,8 +524,9 @@ credit or pulse is driven, and every queue and state is emptied. The credits
 restart at their initial counts.
 
 The partition's port budgets are external delays counted from the mean clock
-arrival at its port registers, as at the top. They are derived in section 8 of
-the specification and are listed below.
+arrival at its port registers, as at the top. ``port_id`` is the exception. It
+is tied at the top and timed from the clock pin's edge with zero delay. The
+budgets are derived in section 8 of the specification and are listed below.
 
 =========================================================  ========
 Ports                                                      Budget

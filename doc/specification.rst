@@ -31,8 +31,9 @@ retire buffer while their tag line is fetched, and leave in arrival order.
 
 The main figures of the design are listed below. Measured figures name the run
 that produced them. The bench figures come from the bench at the landed
-commit, and the physical figures from partition placement run 6 and top
-placement run 4. Figures marked (estimate) come from the plan.
+commit, and the physical figures from partition placement run P7 (commit
+f72c1c7) and top placement run T5 (commit e97f010, on the views of P7).
+Figures marked (estimate) come from the plan.
 
 =========================  ====================================================
 Item                       Value
@@ -51,12 +52,12 @@ Retire buffer              64 beats of 256 bits per partition
 Stream contexts            ``NUM_CONTEXTS`` = 8 per partition (legal 4 to 12)
 Macros                     4 ``fakeram7_128x64`` and 4 ``fakeregfile_64x64``
                            per partition, 64 in all
-Placed cells, partition    38,645 (placement run 6), 24,000 (estimate)
-Placed cells, top          33,270 (placement run 4), 13,000 (estimate)
-Placed cells, total        342,430 (8 partitions and the top), 205,000
+Placed cells, partition    38,592 (placement run P7), 24,000 (estimate)
+Placed cells, top          33,033 (placement run T5), 13,000 (estimate)
+Placed cells, total        341,769 (8 partitions and the top), 205,000
                            (estimate)
-Outline, partition         85.104 x 204.390 um (placement run 6)
-Outline, top               850.554 x 243.000 um (placement run 4)
+Outline, partition         85.104 x 204.390 um (placement run P7)
+Outline, top               856.224 x 244.620 um (placement run T5)
 =========================  ====================================================
 
 Placed-cell counts exclude tap cells and macros. The partition is about 38,600
@@ -282,6 +283,12 @@ Fault log overflow                     A pop that leaves the log empty, or a
 Beats in flight at a core reset        Beats inside the router or on the
                                        response bus when a reset hits are lost
                                        without being counted.
+Completion bits 47:46                  The top ties ``cpl_data[47:46]`` to 0
+                                       and keeps no register for them.
+                                       Registers there would be fed from no
+                                       flop in the partitions, and they left
+                                       32 endpoints unconstrained in the early
+                                       sign-off check.
 =====================================  ========================================
 
 
@@ -674,7 +681,9 @@ port buffer, setup or clock-to-output, the uncertainty and the wire to a
 register near the edge. The top gets the other 737.5 ps, because its band wires
 run up to 700 um from the west end or the north centre to the far partition.
 The scan chain ends run from partition to partition through the top and are
-timed as channels.
+timed as channels. ``port_id`` is tied at the top and never switches. It is
+timed from the clock pin's edge with zero delay, because sign-off does not
+accept a zero budget counted from the mean arrival.
 
 ``scan_en`` and ``test_mode`` switch only in shift mode, whose period is 5 ns.
 The flow's constraints therefore time paths from them over five core cycles
@@ -690,25 +699,26 @@ not restricted.
 ------------------------
 
 The timing of the placed designs is listed below, with ideal clocks and
-placement parasitics. Hold is repaired only after the clock tree.
+placement parasitics. Both runs time the test controls over five core cycles.
+Hold is repaired only after the clock tree.
 
 ===================================  ==================  ===================
-Check                                Partition, run 6    Top, run 4
+Check                                Partition, run P7   Top, run T5
 ===================================  ==================  ===================
-Setup WNS at SS, functional paths    at least +29 ps     +18.8 ps (test
-                                                         controls low)
-Setup WNS at SS, all paths           -6.5 ps (all on     -313 ps (test
-                                     ``scan_en`` to SE   controls free at
-                                     pins)               the functional
-                                                         period)
-Hold WNS at FF                       -15.8 ps            not reported
-SLVT share                           5.9%                0%
+Setup WNS at SS                      +14.8 ps            +38.2 ps
+Setup TNS at SS                      0                   0
+Hold WNS at SS                       +10.9 ps            +17.2 ps
+Hold WNS at FF                       -15.9 ps            +1.7 ps
+SLVT share                           5.3%                0%
 ===================================  ==================  ===================
 
-The top's -313 ps comes from the ``scan_en`` tree across 640 um, timed at one
-core cycle. Top run 4 was made before the five-cycle exception and before the
-scan-enable tree of the partition flow existed, and the top flow has no such
-tree yet. The partition's -6.5 ps remains with both in place.
+The partition's worst setup path ends on the ``treq_line`` output channel. Its
+hold misses at the FF corner sit at the data inputs of the fakeram macros and
+are left to the hold repair after the clock tree.
+
+Two later changes are not in the placed databases of P7 and T5. The
+partition's ``port_id`` is now timed from the clock pin's edge, and the top
+keeps no register for completion bits 47:46 (section 2.7).
 
 
 9 Floorplan
@@ -722,7 +732,7 @@ synthesized netlist. Plain flops are counted at the size of their scan twins,
 because they are swapped right after the floorplan. The core area is that cell
 area plus the macros divided by the starting utilization of 53%, the aspect is
 1:2.4 and the core stays 1.08 um inside the die on every side. The table below
-gives the figures of placement run 6.
+gives the figures of placement run P7.
 
 =================================================  ===================
 Item                                               Value
@@ -730,10 +740,10 @@ Item                                               Value
 Die                                                85.104 x 204.390 um
                                                    (1:2.40)
 Core, 82.944 x 202.230 um                          16,773.8 um2
-Standard cells after placement                     6,671.6 um2
+Standard cells after placement, taps included      6,655.2 um2
 4 ``fakeram7_128x64`` and 4 ``fakeregfile_64x64``  2,380.9 um2
-Cells and macros                                   9,052.5 um2
-Utilization after placement                        54.0%
+Cells and macros                                   9,036.1 um2
+Utilization after placement                        53.9%
 =================================================  ===================
 
 The plan's estimate was 70 x 168 um, from 24,000 placed cells. The padding of
@@ -770,24 +780,27 @@ is derived by ``flow/tag_checker/outline.tcl`` from the partition abstract. The
 height is the 4.032 um strip under the row, the partition height and a band of
 at least 36 um along the north edge, rounded up to whole rows. The width is 3.5
 times the height, on whole sites, and the end regions take what the row leaves.
-The table below gives the figures of placement run 4.
+The table below gives the figures of placement run T5.
 
 =============================================  =====================
 Item                                           Value
 =============================================  =====================
-Partition abstract used                        84.510 x 202.770 um
-Die                                            850.554 x 243.000 um
+Partition abstract used                        85.104 x 204.390 um
+                                               (run P7)
+Die                                            856.224 x 244.620 um
                                                (3.50:1)
-Band                                           36.2 um
-Channels between partitions (7)                10.1 um
-End regions                                    52 um
-Utilization with the partitions                69.3%
+Core                                           208,776.3 um2
+Band                                           36.198 um
+Channels between partitions (7)                10.368 um
+End regions                                    51.408 um
+Utilization with the partitions                69.4%
 =============================================  =====================
 
-Note that top run 4 read an earlier partition abstract of 84.510 x 202.770 um,
-not that of partition run 6. The same script gives 856.224 x 244.620 um for
-the run 6 partition, with end regions of about 52.7 um, and the top must be
-placed again on it. The channels stay within the 12 um limit.
+The height is 4.032 + 204.390 + 36.198 = 244.620 um. Of the 856.224 um width,
+the eight partitions take 680.832 um, the seven channels 72.576 um and the two
+end regions 102.816 um. The channels stay within the 12 um limit. The
+placed-design check of run T5 confirms the row in port order, the channels,
+the band and the end regions.
 
 The tag-request arbiter and the response router sit in the band at the north
 centre, beside the tag-read pins. The descriptor distributor, the end of the
@@ -815,9 +828,10 @@ Total                                                            557
 ===============================================================  =====
 
 A 36 um band has 750 horizontal M4 tracks and 562 M6 tracks, 1,312 in all. The
-floorplan allowed for 570 wires (43%). The global route of top run 4 found 302
-nets crossing the west cut, 12% of the band's horizontal tracks, with no
-overflow. Band usage was 24% on M2, 28% on M4 and 21% on M6. Wired straight to
+floorplan allowed for 570 wires (43%). The global route of top placement run
+T4 found 302 nets crossing the west cut, 12% of the band's horizontal tracks,
+with no overflow. Band usage was 24% on M2, 28% on M4 and 21% on M6. Run T5
+has not been globally routed. Wired straight to
 the west end, the completions alone would have raised the cut to about 941
 wires (72%).
 
@@ -890,28 +904,28 @@ the hold repair are not yet included.
 ===============  ==========================  ================
 Level            Placed cells                Plan (estimate)
 ===============  ==========================  ================
-partition        38,645 (placement run 6)    24,000
-top              33,270 (placement run 4)    13,000
-total (8 + top)  342,430                     205,000
+partition        38,592 (placement run P7)   24,000
+top              33,033 (placement run T5)   13,000
+total (8 + top)  341,769                     205,000
 ===============  ==========================  ================
 
-The placed partition holds 40,974 instances, made up as listed below.
+The placed partition holds 40,921 instances, made up as listed below.
 
 =========================  ========
 Kind                       Count
 =========================  ========
 flops (all scan)           10,899
 clock gates                154
-buffers                    2,838
+buffers                    2,785
 inverters                  4,577
 other logic                20,177
 tap cells                  2,321
 macros                     8
 =========================  ========
 
-The placed top holds 9,402 flops, 8,515 buffers, 6,758 inverters and 132 clock
-gates besides the eight partitions and 17,889 tap cells. Its synthesis gave
-25,748 cells.
+The placed top holds 50,286 instances: 9,402 flops, 132 clock gates, 8,278
+buffers, 6,758 inverters, 8,463 other cells, 17,245 tap cells and the eight
+partitions. Its synthesis gave 25,748 cells.
 
 The partition synthesizes to 38,678 cells and 7,991.8 um2 including the macros
 (ORFS Yosys with the slang frontend, ``NUM_CONTEXTS`` = 8). The split by unit
@@ -954,7 +968,9 @@ chains are left open.
 Chains do not mix clock domains and never end on a synchronizer's first stage.
 The partition has 24 chains, about 454 flops each at the placed count. The top
 concatenates them along the row through ``u_port0`` to ``u_port7`` into 24
-chains of about 3,630 flops, on ``scan_in[23:0]``. Its own ``clk`` flops form
+chains of about 3,630 flops, on ``scan_in[23:0]``. In the placed top the two
+asynchronous stages of each reset synchronizer stay plain flops, and the
+placed-design check allows exactly these four. The top's own ``clk`` flops form
 two chains (``scan_in[25:24]``) and its ``pclk`` flops one (``scan_in[26]``).
 With 9,402 flops in the placed top, each of the two ``clk`` chains holds up to
 about 4,700 flops, so a load takes up to about 24 us at 200 MHz. The plan
@@ -976,8 +992,10 @@ testbench (``tb/tag_checker_tb.sv``) are written from this specification. The
 bench runs one test per ``+test=NAME`` and ends a passing run with
 ``BENCH PASS``. Every run has a watchdog, compares every output beat,
 completion and register read with the model, and holds ``scan_en`` and
-``test_mode`` low. The runs are listed below. On the RTL at the landed
-commit all 11 runs pass in about 15 s in Verilator.
+``test_mode`` low with an assertion that they stay low, which the flow's
+five-cycle exception on the test controls relies on. The runs are listed
+below. On the RTL at the landed commit all 11 runs pass in about 22 s of
+simulation in Verilator.
 
 ==============  ===============================================================
 Run             Covers
@@ -991,8 +1009,9 @@ Run             Covers
                 the tlast beat, granules without tkeep, late faults through an
                 eight-entry ring, faults while the same descriptor still
                 allocates lines, faults with later lines in flight and
-                interleaved responses, and a fault whose cancelled entries are
-                reused by the next descriptor while their responses drain
+                interleaved responses, a fault whose cancelled entries are
+                reused by the next descriptor while their responses drain, and
+                cancels that wrap every ring on every context of every port
 ``errors``      length too short and too long, partial last beats, length 0,
                 misaligned pointers, contexts 0 to 15, check disabled and tags
                 masked
@@ -1000,8 +1019,9 @@ Run             Covers
                 ``tr_req_ready``, every ``m{k}_axis_tready`` and ``cpl_ready``
 ``bursts``      eight descriptors back to back to one port with the request
                 channel stalled, one port's output held low while the others
-                run, port-by-port posting of 4 KB descriptors, and a ninth
-                descriptor that blocks the channel
+                run, port-by-port posting of 4 KB descriptors, a ninth
+                descriptor that blocks the channel, and a bound of 40
+                completions of other ports overtaking a ready completion
 ``fills``       fill bursts to one port during a resident four-line
                 descriptor, late first fills of a new context, ring entries
                 reused with their upper half late
@@ -1011,10 +1031,12 @@ Run             Covers
                 returned in the quiet window
 ``apb_reset``   APB reset alone in mid-traffic and mid-access, access in the
                 first ``pclk`` cycle after it, ``apb_irq`` after the reset
-``predictor``   regular strides, mispredictions with the predicted line
+``predictor``   regular strides, the tag requests of every port checked
+                against the stride rule, mispredictions with the predicted line
                 resident and in flight, many lines through one ring, discard
-                after retagging, the two check-side counterexample cases of
-                section 13.2, and the cold-miss stall
+                after retagging, ``DISCARD`` of each port alone (only that
+                port fetches again), the two check-side counterexample cases
+                of section 13.2, and the cold-miss stall
 ``registers``   reset values, every register, unmapped addresses, the quiet
                 window, 17 faults into the log with overflow and ``apb_irq``,
                 dropped responses, discard of every port
@@ -1133,27 +1155,40 @@ plan had left open. Each is fixed in the RTL and reproduced by a bench case.
 13.3 Coverage and mutants
 -------------------------
 
-Sign-off measured the coverage and the mutant score of the bench on the RTL.
-The coverage was taken before the counterexample cases of section 13.2 were
-added. The figures are listed below.
+Sign-off measured the coverage of the bench on the RTL at commit f72c1c7 and
+its mutant score at commit 1c432ef. The figures are listed below.
 
 ===================================  ==============  ==========  ========
 Figure                               Check           Result      Bar
 ===================================  ==============  ==========  ========
 line coverage                        ``coverage``    99.0%
 branch coverage                      ``coverage``    98.9%
-mutants caught, all modules          ``mutants``     24 of 30    26
-mutants caught, control logic        ``mutants``     17 of 20    14
+mutants caught, all modules          ``mutants``     28 of 30    26
+mutants caught, control logic        ``mutants``     20 of 20    14
 ===================================  ==============  ==========  ========
 
-The bar over all modules is not met. The surviving mutants are being answered
-with better tests, and these figures will be updated.
+Both bars are met. Mutants 22 and 28 survive, both on the reset value of
+``slot_count`` in the stride predictor. The count is written when a
+descriptor's fetch finishes, before any cancel can read it, so neither is
+expected to change an output. The prover did not show them equivalent within
+its time, so they are counted as survivors.
 
 13.4 Not run yet
 ----------------
 
-The checks below have not been run on the design. No level has been signed
-off.
+No level has been signed off. Only the early checks of sign-off
+(``signoff --early``) have been run, and they pass as listed below.
+
+=========  =====================================  ==============================
+Level      Input                                  Checks passed
+=========  =====================================  ==============================
+partition  placed database of run P7              lock, placement (taps), sdc,
+                                                  constrained, exceptions
+top        synthesized netlist at commit 1c432ef  lock, sdc, constrained,
+                                                  exceptions
+=========  =====================================  ==============================
+
+The checks below have not been run on the design.
 
 * Gate-level simulation of the bench on either netlist.
 * The scan shift simulation through every chain, which needs stitched chains.

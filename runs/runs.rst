@@ -119,4 +119,6 @@ Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
 the top's in ``top_placement.rst`` and the bench's mutant runs in
 ``bench_mutants.rst``. P7 was made from commit f72c1c7 and T5 from commit
-e97f010, on P7's views. T1 to T4 ran on working trees between commits.
+e97f010, on P7's views. T1 to T4 ran on working trees between commits. The CI
+run of ``make check`` on a clean checkout of commit 55f824f placed the
+partition again and gave P7's figures in every digit.

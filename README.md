@@ -18,8 +18,9 @@ The table gives each target of the specification against the measured figure and
 placement P7 was made from commit f72c1c7 and the top's placement T5 from commit e97f010, on P7's views. Two later commits
 change what they were made from: the partition's tied `port_id` is timed from the clock pin's edge (the same as before a
 clock tree exists), and the top keeps no register for the completion's reserved bits 47:46 (32 constant flops fewer). The
-bench, coverage, mutant and early sign-off figures come from commit 1c432ef. Timing at placement uses ideal clocks and
-placement parasitics at SS with 5% OCV.
+bench, coverage, mutant and early sign-off figures come from commit 1c432ef. The CI run of `make check` on a clean
+checkout of commit 55f824f placed the partition again with figures equal to P7's in every digit. Timing at placement uses
+ideal clocks and placement parasitics at SS with 5% OCV.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -80,8 +81,8 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with its sla
 | `make stream_checker-place`, `make stream_checker-views` | the partition through placement, and its abstract LEF and Liberty views |
 | `make tag_checker-place` | the top through placement, on the partition's views |
 
-CI runs `.ci/run`, which installs missing Debian packages and calls `make check`. It takes about 45 minutes, most of it in
-the partition's placement and the mutant runs. `build/` is a scratch folder that every run fills from the committed files.
+CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
+checkout with an empty HOME it took 26 minutes, most of it in the partition's placement and the mutant runs. `build/` is a scratch folder that every run fills from the committed files.
 
 ## Layout of the repository
 

@@ -4,7 +4,7 @@
 // ==========================================================================
 
 module descriptor_queue #(
-    parameter NUM_CONTEXTS = 8,
+    parameter NUM_CONTEXTS = 4,
     parameter RING         = 8
 ) (
     input  wire          clk,

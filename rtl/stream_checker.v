@@ -4,7 +4,7 @@
 // ==========================================================================
 
 module stream_checker #(
-    parameter NUM_CONTEXTS = 8
+    parameter NUM_CONTEXTS = 4
 ) (
     input  wire          clk,
     input  wire          rst_n,

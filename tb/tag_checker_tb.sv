@@ -13,6 +13,20 @@ package tag_checker_tb_pkg;
     import tag_checker_model_pkg::*;
 
     // ======================================================================
+    // Partition sizes
+    // ======================================================================
+
+    // Must match NUM_CONTEXTS of stream_checker, which the bench cannot read.
+    localparam int NUM_CONTEXTS = 4;
+    localparam int ENTRIES      = 64;
+    localparam int RING         = ENTRIES / NUM_CONTEXTS;
+
+    // context whose ring and stride history a descriptor field selects
+    function automatic int context_of(int field);
+        return (field < NUM_CONTEXTS) ? field : 0;
+    endfunction
+
+    // ======================================================================
     // Types
     // ======================================================================
 
@@ -1320,7 +1334,7 @@ module tag_checker_tb;
         traffic.tag_memory(addr, 8192, tag); traffic.poke_fault(addr, tag, 250, 1);
         serial = traffic.transfer(5, addr, tag, 8192, 5);
 
-        // 40 KB, twenty lines through an eight-entry ring, late fault
+        // 40 KB, twenty lines through one ring, late fault
         addr = traffic.take_region(40960); tag = 4'h2;
         traffic.tag_memory(addr, 40960, tag); traffic.poke_fault(addr, tag, 1200, 1);
         serial = traffic.transfer(7, addr, tag, 40960, 6);
@@ -1370,10 +1384,11 @@ module tag_checker_tb;
             fail("no tag responses were interleaved");
 
         // A fault in line 0 of a four-line descriptor whose later lines are
-        // requested and held in the fabric, and at once a six-line descriptor
-        // of the same context, whose last lines come round to the cancelled
-        // entries while their responses drain. The second descriptor has
-        // other tags, so a late beat landing in a reused entry shows.
+        // requested and held in the fabric, and at once a descriptor of
+        // RING - 2 lines on the same context, whose last lines come round to
+        // the cancelled entries while their responses drain. The second
+        // descriptor has other tags, so a late beat landing in a reused entry
+        // shows. Field 4 selects context 0 when NUM_CONTEXTS is 4.
         fab_jitter = 0;
         for (int round = 0; round < 4; round++) begin
             fab_gap_min = (round % 2 == 1) ? 40 : 0;
@@ -1381,18 +1396,18 @@ module tag_checker_tb;
             addr = traffic.take_region(4 * 2048); tag = 4'($urandom);
             traffic.tag_memory(addr, 4 * 2048, tag);
             traffic.poke_fault(addr, tag, 2 + 5 * round, round % 2);
-            next_addr = traffic.take_region(6 * 2048); next_tag = traffic.other_tag(tag);
-            traffic.tag_memory(next_addr, 6 * 2048, next_tag);
+            next_addr = traffic.take_region((RING - 2) * 2048); next_tag = traffic.other_tag(tag);
+            traffic.tag_memory(next_addr, (RING - 2) * 2048, next_tag);
             first_line = addr[47:11];
             for (int n = 1; n < 4; n++)
                 fab_hold_line[first_line + 37'(n)] = 1;
 
             posted_at   = cycle;
             serial      = traffic.post(3, addr, tag, 4 * 2048, 4);
-            next_serial = traffic.post(3, next_addr, next_tag, 6 * 2048, 4);
+            next_serial = traffic.post(3, next_addr, next_tag, (RING - 2) * 2048, 4);
             wait_for_request(3, first_line + 37'd3, posted_at);
             traffic.push_packet(3, serial, 256, -1);
-            traffic.push_packet(3, next_serial, 384, -1, 0, 0, round);
+            traffic.push_packet(3, next_serial, (RING - 2) * 64, -1, 0, 0, round);
             wait_cycles(100 + 60 * round);
             fab_hold_line.delete();
             wait_idle();
@@ -1434,23 +1449,34 @@ module tag_checker_tb;
             waited++;
             done = 1;
             for (int k = 0; k < 8; k++)
-                for (int c = 0; c < 8; c++) begin
-                    last_line = 37'((longint'(addr[k][c]) + lengths[c] - 1) >> 11);
-                    for (logic [36:0] line = addr[k][c][47:11]; line <= last_line; line++)
+                for (int slot = 0; slot < 8; slot++) begin
+                    last_line = 37'((longint'(addr[k][slot]) + lengths[slot] - 1) >> 11);
+                    for (logic [36:0] line = addr[k][slot][47:11]; line <= last_line; line++)
                         if (!model.lines.resident(k, line, 1, cycle))
                             done = 0;
                 end
         end
     endtask
 
-    // Every context of every port gets one five-line descriptor per round
-    // that ends on its first beat, by a tag fault or an early tlast, so its
-    // last four lines are cancelled. The lines are resident before the data
-    // comes, and the eight one-beat packets of a port follow back to back,
-    // so each cancel arrives while the previous one is still releasing. A
-    // ring advances five entries a round, which releases every entry by
-    // cancel within eight rounds and reuses each again two rounds later. An
-    // entry that is never freed stops its ring, and the sweep then fails.
+    // The eight descriptors of a port go round the contexts. A later pass
+    // over context 0 uses a field of NUM_CONTEXTS or more, which must select
+    // context 0 as well.
+    function automatic int sweep_field(int slot);
+        if (slot >= NUM_CONTEXTS && slot % NUM_CONTEXTS == 0)
+            return 16 - slot;
+        return slot % NUM_CONTEXTS;
+    endfunction
+
+    // Every port gets eight five-line descriptors per round, spread over
+    // the contexts, that end on their first beat by a tag fault or an early
+    // tlast, so their last four lines are cancelled. With four contexts a
+    // ring takes two descriptors (ten entries of its sixteen) a round. The
+    // lines are resident before the data comes, and the eight one-beat
+    // packets of a port follow back to back, so each cancel arrives while
+    // the previous one is still releasing. A ring advances five entries per
+    // descriptor, which releases every entry by cancel within four rounds
+    // and reuses each in the next round or the one after. An entry that is
+    // never freed stops its ring, and the sweep then fails.
     task automatic run_cancel_sweep();
         logic [47:0] addr [8][8];
         longint      lengths [8];
@@ -1460,14 +1486,14 @@ module tag_checker_tb;
 
         for (int round = 0; round < 10; round++) begin
             for (int k = 0; k < 8; k++)
-                for (int c = 0; c < 8; c++) begin
-                    lengths[c] = 5 * 2048;
-                    addr[k][c] = traffic.take_region(lengths[c]);
+                for (int slot = 0; slot < 8; slot++) begin
+                    lengths[slot] = 5 * 2048;
+                    addr[k][slot] = traffic.take_region(lengths[slot]);
                     tag = 4'($urandom);
-                    traffic.tag_memory(addr[k][c], 32, tag);
-                    if ((round + c + k) % 2 == 0)
-                        traffic.poke_fault(addr[k][c], tag, 0, (round + c) % 4 / 2);
-                    serial[k][c] = traffic.post(k, addr[k][c], tag, lengths[c], c);
+                    traffic.tag_memory(addr[k][slot], 32, tag);
+                    if ((round + slot + k) % 2 == 0)
+                        traffic.poke_fault(addr[k][slot], tag, 0, (round + slot) % 4 / 2);
+                    serial[k][slot] = traffic.post(k, addr[k][slot], tag, lengths[slot], sweep_field(slot));
                 end
             wait_sweep_fetched(addr, lengths, done);
             if (!done) begin
@@ -1475,8 +1501,8 @@ module tag_checker_tb;
                 return;
             end
             for (int k = 0; k < 8; k++)
-                for (int c = 0; c < 8; c++)
-                    traffic.push_packet(k, serial[k][c], 1, -1);
+                for (int slot = 0; slot < 8; slot++)
+                    traffic.push_packet(k, serial[k][slot], 1, -1);
             wait_idle(6000);
             if (traffic.errors != 0)
                 return;
@@ -1490,19 +1516,19 @@ module tag_checker_tb;
         // checked.
         for (int round = 0; round < 6; round++) begin
             for (int k = 0; k < 8; k++)
-                for (int c = 0; c < 8; c++) begin
-                    if (c % 3 == 2) begin
-                        addr[k][c] = traffic.take_region(2 * 2048) + 48'(2048 - 32 * (1 + round % 3));
-                        lengths[c] = 32 * (1 + round % 3) + 768;
+                for (int slot = 0; slot < 8; slot++) begin
+                    if (slot % 3 == 2) begin
+                        addr[k][slot] = traffic.take_region(2 * 2048) + 48'(2048 - 32 * (1 + round % 3));
+                        lengths[slot] = 32 * (1 + round % 3) + 768;
                     end else begin
-                        addr[k][c] = traffic.take_region(2048) + 48'(32 * $urandom_range(63));
-                        lengths[c] = 32;
+                        addr[k][slot] = traffic.take_region(2048) + 48'(32 * $urandom_range(63));
+                        lengths[slot] = 32;
                     end
                     tag = 4'($urandom);
-                    traffic.tag_memory(addr[k][c], lengths[c], tag);
-                    if (round % 2 == 1 && c == 4)
-                        traffic.poke_fault(addr[k][c], tag, 0, 1);
-                    serial[k][c] = traffic.post(k, addr[k][c], tag, lengths[c], c);
+                    traffic.tag_memory(addr[k][slot], lengths[slot], tag);
+                    if (round % 2 == 1 && slot == 4)
+                        traffic.poke_fault(addr[k][slot], tag, 0, 1);
+                    serial[k][slot] = traffic.post(k, addr[k][slot], tag, lengths[slot], sweep_field(slot));
                 end
             wait_sweep_fetched(addr, lengths, done);
             if (!done) begin
@@ -1510,8 +1536,8 @@ module tag_checker_tb;
                 return;
             end
             for (int k = 0; k < 8; k++)
-                for (int c = 0; c < 8; c++)
-                    traffic.push_packet(k, serial[k][c], traffic.beats_for(lengths[c]), -1);
+                for (int slot = 0; slot < 8; slot++)
+                    traffic.push_packet(k, serial[k][slot], traffic.beats_for(lengths[slot]), -1);
             wait_idle(6000);
             if (traffic.errors != 0)
                 return;
@@ -1794,7 +1820,7 @@ module tag_checker_tb;
         // ring entries reused with their upper half arriving late
         fab_gap_min = 60;
         fab_gap_max = 120;
-        for (int j = 0; j < 12; j++) begin
+        for (int j = 0; j < RING + 4; j++) begin
             addr = traffic.take_region(2048); tag = 4'($urandom); traffic.tag_memory(addr, 2048, tag);
             if (j % 4 == 3)
                 traffic.poke_fault(addr, tag, 33 + j, j % 2);
@@ -1823,6 +1849,7 @@ module tag_checker_tb;
         logic [36:0] stale_line;
         logic [36:0] fresh_line;
         int          stale_entry [2];
+        int          field;
 
         wait_quiet_end();
         reg_write(REG_DROPPED_RSP, 32'h0);
@@ -1906,14 +1933,18 @@ module tag_checker_tb;
         // early in the first round and late in the second. The first
         // descriptor after the reset fetches other lines with other tags
         // into the same entries, and DROPPED_RSP counts exactly four beats.
+        // The top context has not been used on port 1 since the first reset.
+        // The second round uses context 0 through a field above the top one,
+        // and the first round's reset has made context 0 fresh again.
         for (int round = 0; round < 2; round++) begin
+            field = (round == 0) ? NUM_CONTEXTS - 1 : NUM_CONTEXTS + 1;
             addr = traffic.take_region(3 * 2048) + 48'h400; tag = 4'($urandom);
             traffic.tag_memory(addr, 2048, tag);
             stale_line = addr[47:11];
             fab_hold_line[stale_line] = 1;
             fab_hold_line[stale_line + 37'd1] = 1;
             posted_at = cycle;
-            serial = traffic.post(1, addr, tag, 2048, 5 + round);
+            serial = traffic.post(1, addr, tag, 2048, field);
             wait_for_request(1, stale_line + 37'd1, posted_at);
             stale_entry[0] = req_entry[{3'd1, stale_line}];
             stale_entry[1] = req_entry[{3'd1, stale_line + 37'd1}];
@@ -1925,7 +1956,7 @@ module tag_checker_tb;
             if (round == 1)
                 traffic.poke_fault(addr, new_tag, 40, 1);
             fresh_line = addr[47:11];
-            serial = traffic.transfer(1, addr, new_tag, 2048, 5 + round, -1);
+            serial = traffic.transfer(1, addr, new_tag, 2048, field, -1);
             wait_cycles(8);
             stale_before = stale_beats;
             core_reset_release();
@@ -1997,8 +2028,10 @@ module tag_checker_tb;
     // ======================================================================
 
     // Stride history of one context as the specification defines it. It
-    // holds only while every descriptor is allowed to finish before the next
-    // one of its port is posted, so that the next ring entry is always free.
+    // holds only while the context's next ring entry is free whenever a
+    // prediction is due, which the rounds below keep by leaving each ring
+    // far from full. A difference that does not fit 16 bits signed is held
+    // as no stride, so neither it nor the next one can predict.
     typedef struct {
         bit      last_valid;
         longint  last_line;
@@ -2008,17 +2041,18 @@ module tag_checker_tb;
         longint  pending_line;
     } history_t;
 
-    history_t history [8][8];
+    history_t history [8][NUM_CONTEXTS];
     longint   expected_lines [8][$];
 
     // Appends the lines that a descriptor must request to its port's list.
     // The fetcher takes a port's descriptors one at a time, so the list of
     // a port is in posting order.
-    function automatic void history_step(int port, int stream, longint first_line, longint last_line);
+    function automatic void history_step(int port, int context_index, longint first_line, longint last_line);
         history_t state;
         longint   stride;
+        bit       fits;
         bit       repeated;
-        state = history[port][stream];
+        state = history[port][context_index];
         if (!state.pending_valid || state.pending_line != first_line)
             expected_lines[port].push_back(first_line);
         for (longint line = first_line + 1; line <= last_line; line++)
@@ -2029,9 +2063,10 @@ module tag_checker_tb;
         stride   = 0;
         if (state.last_valid) begin
             stride   = first_line - state.last_line;
-            repeated = state.stride_valid && stride == state.stride;
+            fits     = stride >= -32768 && stride <= 32767;
+            repeated = state.stride_valid && fits && stride == state.stride;
             state.stride       = stride;
-            state.stride_valid = 1;
+            state.stride_valid = fits;
         end
         state.last_line  = first_line;
         state.last_valid = 1;
@@ -2041,7 +2076,7 @@ module tag_checker_tb;
             state.pending_valid = 1;
             state.pending_line  = first_line + stride;
         end
-        history[port][stream] = state;
+        history[port][context_index] = state;
     endfunction
 
     // requests of the port since a cycle against expected_lines
@@ -2067,7 +2102,7 @@ module tag_checker_tb;
         end
     endfunction
 
-    // One descriptor of two beats on every context of every port, then the
+    // One descriptor of two beats on every stream of every port, then the
     // requests of each port are compared.
     task automatic history_round(longint first_line [8][8], string step);
         longint since;
@@ -2076,7 +2111,7 @@ module tag_checker_tb;
         for (int k = 0; k < 8; k++) begin
             expected_lines[k].delete();
             for (int c = 0; c < 8; c++) begin
-                history_step(k, c, first_line[k][c], first_line[k][c]);
+                history_step(k, context_of(c), first_line[k][c], first_line[k][c]);
                 serial = traffic.transfer(k, 48'(first_line[k][c] << 11), 4'(k + c + 3), 64, c);
             end
         end
@@ -2085,12 +2120,15 @@ module tag_checker_tb;
             history_compare(k, since, step);
     endtask
 
-    // Each context has its own stride of 1 to 4 lines, negative on half the
-    // contexts of odd ports. After the stride repeats once, every descriptor
-    // must find its line predicted. The jump J = 0x10000 + stride is a new
-    // stride, so the step after it is not predicted either, whatever width
-    // the stride is held in. In the last eight rounds DISCARD is written for
-    // one port, and only that port may fetch its predicted lines again.
+    // Stream c uses context field c and has its own stride of 1 to 4 lines,
+    // negative on half the streams of odd ports. On a context of its own,
+    // after the stride repeats once, every descriptor must find its line
+    // predicted. Streams from NUM_CONTEXTS up share context 0 with stream 0,
+    // and their first lines lie 2**21 lines apart, so context 0 must never
+    // predict. The jump J = 0x10000 + stride is a new stride, so the step
+    // after it is not predicted either. In the last eight rounds DISCARD is
+    // written for one port, and only that port may fetch its predicted
+    // lines again.
     task automatic run_stride_history();
         longint      first_line [8][8];
         longint      stride [8][8];
@@ -2099,8 +2137,10 @@ module tag_checker_tb;
         int          waited;
 
         for (int k = 0; k < 8; k++)
-            for (int c = 0; c < 8; c++) begin
+            for (int c = 0; c < NUM_CONTEXTS; c++)
                 history[k][c] = '{default: 0};
+        for (int k = 0; k < 8; k++)
+            for (int c = 0; c < 8; c++) begin
                 stride[k][c]  = longint'((k + c) % 4 + 1) * ((k % 2 == 1 && c % 2 == 1) ? -1 : 1);
                 start[k][c]   = longint'(48'h0200_0000_0000 + 48'(k) * 48'h0010_0000_0000 + 48'(c) * 48'h1_0000_0000) / 2048 + 64;
             end
@@ -2140,7 +2180,7 @@ module tag_checker_tb;
             end
             if (data[port])
                 fail($sformatf("DISCARD bit %0d never cleared", port));
-            for (int c = 0; c < 8; c++)
+            for (int c = 0; c < NUM_CONTEXTS; c++)
                 history[port][c].pending_valid = 0;
             for (int k = 0; k < 8; k++)
                 for (int c = 0; c < 8; c++)
@@ -2177,6 +2217,8 @@ module tag_checker_tb;
         int          serial_c;
         int          offset_b;
         longint      length_b;
+        longint      length_d1;
+        int          line_b;
         int          held_entry;
         longint      retag_at;
 
@@ -2287,29 +2329,31 @@ module tag_checker_tb;
         // Check walks on during a cancel (port 0, context 0)
         // ------------------------------------------------------------------
 
-        // D0 (two lines) faults on its first beat. D1 follows at once and its
-        // last two lines are D0's lines, which the ring of 8 brings back to
-        // D0's entries. D0's lines are retagged once D0 has fetched them, so a
-        // D1 beat checked against D0's copy gives a false fault. The two
-        // one-beat descriptors ahead fix the stride (-3, then -9 and -6), so
-        // that no prediction takes a ring entry between D0 and D1.
+        // D0 (two lines) faults on its first beat. D1 follows at once and
+        // spans RING lines, so that its last two are D0's lines and the ring
+        // brings them back to D0's entries. D0's lines are retagged once D0
+        // has fetched them, so a D1 beat checked against D0's copy gives a
+        // false fault. The two one-beat descriptors ahead fix the stride (-3,
+        // then -9 and 2 - RING), so that no prediction takes a ring entry
+        // between D0 and D1.
+        length_d1 = (RING - 2) * 2048 + 96;
         for (int gap = 0; gap < 4; gap++) begin
-            base = traffic.take_region(24 * 2048);
-            shared_line = 37'(base[47:11] + 8);
+            base = traffic.take_region((RING + 16) * 2048);
+            shared_line = 37'(base[47:11] + RING);
             tag    = 4'($urandom);
             tag_d0 = traffic.other_tag(tag);
-            model.tags.set_range(base + 48'(17 * 2048), 4 * 2048, 4'h5);
-            model.tags.set_range(base + 48'(2 * 2048 + 2016), 6 * 2048 + 32, tag);
+            model.tags.set_range(base + 48'((RING + 9) * 2048), 4 * 2048, 4'h5);
+            model.tags.set_range(base + 48'(2 * 2048 + 2016), (RING - 2) * 2048 + 32, tag);
             model.tags.set_range({shared_line, 11'h000}, 2016, traffic.other_tag(tag));
             model.tags.set_range({shared_line + 37'd1, 11'h000}, 2048, traffic.other_tag(tag));
             if (gap % 2 == 1)
                 fab_hold_line[shared_line + 37'd1] = 1;
 
             posted_at = cycle;
-            serial    = traffic.transfer(0, base + 48'(20 * 2048), 4'h5, 32, 0, -1);
-            serial    = traffic.transfer(0, base + 48'(17 * 2048), 4'h5, 32, 0, -1);
+            serial    = traffic.transfer(0, base + 48'((RING + 12) * 2048), 4'h5, 32, 0, -1);
+            serial    = traffic.transfer(0, base + 48'((RING + 9) * 2048), 4'h5, 32, 0, -1);
             serial_d0 = traffic.post(0, {shared_line, 11'h7E0}, tag_d0, 64, 0);
-            serial_d1 = traffic.post(0, base + 48'(2 * 2048 + 2016), tag, 12384, 0);
+            serial_d1 = traffic.post(0, base + 48'(2 * 2048 + 2016), tag, length_d1, 0);
             wait_for_request(0, shared_line + 37'd1, posted_at);
             held_entry = req_entry[{3'd0, shared_line + 37'd1}];
 
@@ -2317,7 +2361,7 @@ module tag_checker_tb;
             model.tags.set_range({shared_line, 11'h000}, 2016, tag);
             model.tags.set_range({shared_line + 37'd1, 11'h000}, 2048, tag);
             traffic.push_packet(0, serial_d0, 2, -1);
-            traffic.push_packet(0, serial_d1, 387, -1, 0, 0, gap);
+            traffic.push_packet(0, serial_d1, traffic.beats_for(length_d1), -1, 0, 0, gap);
 
             // in odd rounds D0's second line is still in flight at the cancel
             if (gap % 2 == 1) begin
@@ -2335,35 +2379,37 @@ module tag_checker_tb;
         // Word register kept across a release (port 2, context 0)
         // ------------------------------------------------------------------
 
-        // A reads tag word 1 of line X. B (seven lines) faults on its first
-        // beat, so its lines are cancelled, and C then reads word 1 of line Z
-        // in the entry that A used. Z's tags differ from X's in that word.
-        // C's logical tag is Z's tag in even rounds and X's tag in odd ones.
-        // The one-beat descriptors ahead fix the stride as above.
+        // A reads tag word 1 of line X. B fills the rest of the ring (RING - 1
+        // lines) and faults on its first beat, so its lines are cancelled, and
+        // C then reads word 1 of line Z in the entry that A used. Z's tags
+        // differ from X's in that word. C's logical tag is Z's tag in even
+        // rounds and X's tag in odd ones. The one-beat descriptors ahead fix
+        // the stride as above (-3, then -7, -(RING + 2) and -8).
+        line_b = 10;
         for (int round = 0; round < 4; round++) begin
-            base   = traffic.take_region(32 * 2048);
-            line_x = 37'(base[47:11] + 20);
+            base   = traffic.take_region((RING + 24) * 2048);
+            line_x = 37'(base[47:11] + line_b + RING + 2);
             line_z = 37'(base[47:11] + 2);
             tag     = 4'($urandom);
             new_tag = traffic.other_tag(tag);
             tag_b   = 4'($urandom);
             offset_b = (round < 2) ? 0 : 2016;
-            length_b = (round < 2) ? 6 * 2048 + 32 : 5 * 2048 + 64;
-            model.tags.set_range(base + 48'(27 * 2048), 4 * 2048, 4'h5);
+            length_b = (round < 2) ? (RING - 2) * 2048 + 32 : (RING - 3) * 2048 + 64;
+            model.tags.set_range({line_x + 37'd7, 11'h000}, 4 * 2048, 4'h5);
             model.tags.set_range({line_x, 11'h000}, 2048, tag);
-            model.tags.set_range(base + 48'(10 * 2048), 7 * 2048, tag_b);
-            traffic.poke_fault(base + 48'(10 * 2048 + offset_b), tag_b, 0, round % 2);
+            model.tags.set_range(base + 48'(line_b * 2048), (RING - 1) * 2048, tag_b);
+            traffic.poke_fault(base + 48'(line_b * 2048 + offset_b), tag_b, 0, round % 2);
             model.tags.set_range({line_z, 11'h000}, 2048, new_tag);
 
             posted_at = cycle;
-            serial   = traffic.transfer(2, base + 48'(30 * 2048), 4'h5, 32, 0, -1);
-            serial   = traffic.transfer(2, base + 48'(27 * 2048), 4'h5, 32, 0, -1);
+            serial   = traffic.transfer(2, {line_x + 37'd10, 11'h000}, 4'h5, 32, 0, -1);
+            serial   = traffic.transfer(2, {line_x + 37'd7, 11'h000}, 4'h5, 32, 0, -1);
             serial   = traffic.transfer(2, {line_x, 11'h100}, tag, 32, 0, -1);
-            serial_b = traffic.post(2, base + 48'(10 * 2048 + offset_b), tag_b, length_b, 0);
+            serial_b = traffic.post(2, base + 48'(line_b * 2048 + offset_b), tag_b, length_b, 0);
             serial_c = traffic.post(2, {line_z, 11'h100}, (round % 2 == 0) ? new_tag : tag, 32, 0);
 
-            // B's packet waits until all seven of its lines are allocated
-            wait_for_request(2, 37'(base[47:11] + 16), posted_at);
+            // B's packet waits until all of its lines are allocated
+            wait_for_request(2, 37'(base[47:11] + line_b + RING - 2), posted_at);
             traffic.push_packet(2, serial_b, traffic.beats_for(length_b), -1);
             traffic.push_packet(2, serial_c, 1, -1);
             wait_idle();

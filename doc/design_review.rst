@@ -172,9 +172,10 @@ those that have not been run.
      - The size is judged as placed cells. The macros' clock pins hang on the
        register tree. ``NUM_CONTEXTS`` is set from the synthesized count plus
        the expected repair cells and corrected at the first placed run.
-     - Placed counts: 38,592 cells (partition run P7) and 33,033 (top run
-       T5), far above the estimates. ``NUM_CONTEXTS`` not corrected yet. Counts
-       after the clock tree, not run yet.
+     - Placed counts: 38,592 cells at 8 contexts (partition run P7), then
+       ``NUM_CONTEXTS`` corrected to 4, the legal value nearest the estimate,
+       with 37,908 cells (partition run P9). Top 33,033 (top run T5, on the
+       8-context views). Both far above the estimates. Counts after the clock tree, not run yet.
    * - R14
      - moderate
      - In a 36 um band with completions wired straight to the west end, 941
@@ -267,7 +268,7 @@ those that have not been run.
      - The partition builds its own scan-enable tree, and the flow's
        constraints time the test controls over five core cycles. Sign-off
        holds them low in the functional mode and times shift at 5 ns.
-     - Partition run P7, +14.8 ps with TNS 0, passes. Top run T5, +38.2 ps
+     - Partition run P9, +5.8 ps with TNS 0, passes. Top run T5, +38.2 ps
        with TNS 0, passes. ``signoff`` timing in shift mode, not run yet.
 
 
@@ -278,7 +279,6 @@ All fixes are part of the design and the RTL. A finding counts as closed only
 when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
 R7 is measured and its fix restated with the built loop. R9 to R14 wait for
-scan stitching, the clock tree, routing and sign-off, and R13 also needs the
-choice of ``NUM_CONTEXTS``. T1 is met at placement at both levels and waits for
-sign-off timing in the shift mode. Later changes to the architecture get the same
-review and are added to this table.
+scan stitching, the clock tree, routing and sign-off. T1 is met at placement
+at both levels and waits for sign-off timing in the shift mode. Later changes
+to the architecture get the same review and are added to this table.

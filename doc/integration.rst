@@ -13,14 +13,15 @@ registers are specified in the interface specification, and the design and its
 budgets in the specification.
 
 The physical figures of the block are listed below. The outlines come from the
-placed runs (partition placement run P7, top placement run T5 on the views of
-P7). Neither level has been routed yet.
+placed runs (partition placement run P9 at four contexts, top placement run
+T5 on the views of the 8-context partition of run P7). Neither level has been
+routed yet.
 
 =======================  ========================================================
 Item                     Value
 =======================  ========================================================
 Top outline              856.224 x 244.620 um (run T5)
-Partition outline        85.104 x 204.390 um (run P7), eight in one row
+Partition outline        84.024 x 201.690 um (run P9), eight in one row
 Signal layers            M1 to M7 in the top, M1 to M6 in the partition
 Supply straps            M5 in the partition, M7 to M9 in the top
 Supply pins              M6 in the partition, M9 in the top
@@ -44,13 +45,13 @@ View            Levels     Contents                            State
 GDS             both       routed layout, the top with the     not built yet
                            eight partitions placed
 LEF abstract    partition  outline, pins and obstructions,     built from the
-                           with each of the 799 reserved M6    placed database
-                           tracks drawn as an obstruction of   of run P7
+                           with each of the 788 reserved M6    placed database
+                           tracks drawn as an obstruction of   of run P9
                            its own
 LEF abstract    top        as above                            not built yet
 Liberty         partition  one file per corner, slow (SS),     built from the
                            typical (TT) and fast (FF)          placed database
-                                                               of run P7
+                                                               of run P9
 Liberty         top        as above                            not built yet
 Netlist         both       synthesized netlist, Verilog        built
 Netlist         both       final netlist with stitched scan    not built yet
@@ -265,7 +266,7 @@ holds 16 records, and bit 8 of ``FAULT_COUNT`` shows that a fault was lost.
 ======
 
 The block has 27 scan chains (``scan_in[26:0]``, ``scan_out[26:0]``). Chains 0
-to 23 run through the eight partitions in row order, about 3,630 flops each.
+to 23 run through the eight partitions in row order, about 3,490 flops each.
 Chains 24 and 25 hold the top's ``clk`` flops and chain 26 its ``pclk`` flops,
 so the longest chain holds up to about 4,700 flops. The chains are not stitched
 yet and ``scan_out`` is tied low. In shift mode ``scan_en`` is 1 and both clocks run

@@ -145,7 +145,11 @@ port's ninth descriptor waits at the head of the common channel and holds
 ``desc_ready`` low for all ports until that port frees a slot. Nothing is lost.
 
 The context field only selects the stride history and the ring of tag-line
-entries used for prefetching, so its value never changes a check result.
+entries used for prefetching, so its value never changes a check result. Each
+partition has four contexts (``NUM_CONTEXTS`` = 4) with a ring of 16 entries
+each, so context values 4 to 15 share context 0. Streams that share a
+context also share its stride history, so a strided stream is predicted best
+on a context of its own.
 
 
 5 Beats and outcomes

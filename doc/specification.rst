@@ -31,9 +31,11 @@ retire buffer while their tag line is fetched, and leave in arrival order.
 
 The main figures of the design are listed below. Measured figures name the run
 that produced them. The bench figures come from the bench at the landed
-commit, and the physical figures from partition placement run P7 (commit
-f72c1c7) and top placement run T5 (commit e97f010, on the views of P7).
-Figures marked (estimate) come from the plan.
+commit. The physical figures come from partition placement run P9 and top
+placement run T6, both made at ``NUM_CONTEXTS`` = 4 from the sources of commit
+f105e34, the top on the views of run P9. Sections 9.2 to 11 still give some top
+figures of run T5, made on the 8-context partition, and name that run. Figures
+marked (estimate) come from the plan.
 
 =========================  ====================================================
 Item                       Value
@@ -49,19 +51,19 @@ Resident-beat latency      5 cycles from acceptance at ``s{k}_axis`` to
 Cold-miss first beat       101 cycles at 60 ns fabric latency (bench)
 Tag-line store             64 entries of 512 bits per partition
 Retire buffer              64 beats of 256 bits per partition
-Stream contexts            ``NUM_CONTEXTS`` = 8 per partition (legal 4 to 12)
+Stream contexts            ``NUM_CONTEXTS`` = 4 per partition (legal 4 to 12)
 Macros                     4 ``fakeram7_128x64`` and 4 ``fakeregfile_64x64``
                            per partition, 64 in all
-Placed cells, partition    38,592 (placement run P7), 24,000 (estimate)
-Placed cells, top          33,033 (placement run T5), 13,000 (estimate)
-Placed cells, total        341,769 (8 partitions and the top), 205,000
-                           (estimate)
-Outline, partition         85.104 x 204.390 um (placement run P7)
-Outline, top               856.224 x 244.620 um (placement run T5)
+Placed cells, partition    37,908 (placement run P9), 24,000 (estimate)
+Placed cells, top          32,722 (placement run T6), 13,000 (estimate)
+Placed cells, total        335,986 (8 partitions of run P9 and the top of
+                           run T6), 205,000 (estimate)
+Outline, partition         84.024 x 201.690 um (placement run P9)
+Outline, top               846.774 x 241.920 um (placement run T6)
 =========================  ====================================================
 
-Placed-cell counts exclude tap cells and macros. The partition is about 38,600
-placed cells at ``NUM_CONTEXTS`` = 8, well above the 24,000 of the
+Placed-cell counts exclude tap cells and macros. The partition is about 37,900
+placed cells at ``NUM_CONTEXTS`` = 4, well above the 24,000 of the
 requirement. Section 11 gives the breakdown.
 
 1.1 Levels, clocks and modes
@@ -168,8 +170,8 @@ gives the ring size for the legal range.
 =================  ========  ==============
 ``NUM_CONTEXTS``   ``RING``  Unused entries
 =================  ========  ==============
-4                  16        0
-8 (default)        8         0
+4 (default)        16        0
+8                  8         0
 12                 5         4
 =================  ========  ==============
 
@@ -703,22 +705,23 @@ placement parasitics. Both runs time the test controls over five core cycles.
 Hold is repaired only after the clock tree.
 
 ===================================  ==================  ===================
-Check                                Partition, run P7   Top, run T5
+Check                                Partition, run P9   Top, run T6
 ===================================  ==================  ===================
-Setup WNS at SS                      +14.8 ps            +38.2 ps
+Setup WNS at SS                      +5.8 ps             +24.2 ps
 Setup TNS at SS                      0                   0
-Hold WNS at SS                       +10.9 ps            +17.2 ps
-Hold WNS at FF                       -15.9 ps            +1.7 ps
-SLVT share                           5.3%                0%
+Hold WNS at SS                       +11.1 ps            +17.4 ps
+Hold WNS at FF                       -15.8 ps            +1.8 ps
+SLVT share                           3.1%                0%
 ===================================  ==================  ===================
 
-The partition's worst setup path ends on the ``treq_line`` output channel. Its
-hold misses at the FF corner sit at the data inputs of the fakeram macros and
-are left to the hold repair after the clock tree.
+The partition's worst setup path runs from the output of a tag bank through
+the compare to a result flop of the retire buffer. Its hold misses at the FF
+corner sit at the data inputs of the fakeram macros and are left to the hold
+repair after the clock tree.
 
-Two later changes are not in the placed databases of P7 and T5. The
-partition's ``port_id`` is now timed from the clock pin's edge, and the top
-keeps no register for completion bits 47:46 (section 2.7).
+Runs P9 and T6 contain two changes made after run T5. The partition's
+``port_id`` is timed from the clock pin's edge, and the top keeps no register
+for completion bits 47:46 (section 2.7).
 
 
 9 Floorplan
@@ -732,18 +735,18 @@ synthesized netlist. Plain flops are counted at the size of their scan twins,
 because they are swapped right after the floorplan. The core area is that cell
 area plus the macros divided by the starting utilization of 53%, the aspect is
 1:2.4 and the core stays 1.08 um inside the die on every side. The table below
-gives the figures of placement run P7.
+gives the figures of placement run P9.
 
 =================================================  ===================
 Item                                               Value
 =================================================  ===================
-Die                                                85.104 x 204.390 um
+Die                                                84.024 x 201.690 um
                                                    (1:2.40)
-Core, 82.944 x 202.230 um                          16,773.8 um2
-Standard cells after placement, taps included      6,655.2 um2
+Core, 81.864 x 199.530 um                          16,334.3 um2
+Standard cells after placement, taps included      6,441.8 um2
 4 ``fakeram7_128x64`` and 4 ``fakeregfile_64x64``  2,380.9 um2
-Cells and macros                                   9,036.1 um2
-Utilization after placement                        53.9%
+Cells and macros                                   8,822.7 um2
+Utilization after placement                        54.0%
 =================================================  ===================
 
 The plan's estimate was 70 x 168 um, from 24,000 placed cells. The padding of
@@ -761,14 +764,14 @@ boundary registers, and no standard cell is placed within 2 um of a macro. Only
 beat addresses and check results cross between the halves.
 
 The pin counts of the partition are given below. Both edges use vertical M5 and
-M3 tracks. There are 1,773 M5 tracks at a 0.048 um pitch over the 85.104 um
+M3 tracks. There are 1,750 M5 tracks at a 0.048 um pitch over the 84.024 um
 width.
 
 =====  ==================================================  =====  =========
 Edge   Pins                                                Count  M5 tracks
 =====  ==================================================  =====  =========
 south  stream input and output                             582    33%
-north  descriptor, completion, requests, responses,        535    30%
+north  descriptor, completion, requests, responses,        535    31%
        configuration, status, clock, reset, test
 =====  ==================================================  =====  =========
 
@@ -904,22 +907,22 @@ the hold repair are not yet included.
 ===============  ==========================  ================
 Level            Placed cells                Plan (estimate)
 ===============  ==========================  ================
-partition        38,592 (placement run P7)   24,000
-top              33,033 (placement run T5)   13,000
-total (8 + top)  341,769                     205,000
+partition        37,908 (placement run P9)   24,000
+top              32,722 (placement run T6)   13,000
+total (8 + top)  335,986                     205,000
 ===============  ==========================  ================
 
-The placed partition holds 40,921 instances, made up as listed below.
+The placed partition holds 40,202 instances, made up as listed below.
 
 =========================  ========
 Kind                       Count
 =========================  ========
-flops (all scan)           10,899
-clock gates                154
-buffers                    2,785
-inverters                  4,577
-other logic                20,177
-tap cells                  2,321
+flops (all scan)           10,468
+clock gates                146
+buffers                    2,849
+inverters                  4,641
+other logic                19,804
+tap cells                  2,286
 macros                     8
 =========================  ========
 
@@ -927,10 +930,10 @@ The placed top holds 50,286 instances: 9,402 flops, 132 clock gates, 8,278
 buffers, 6,758 inverters, 8,463 other cells, 17,245 tap cells and the eight
 partitions. Its synthesis gave 25,748 cells.
 
-The partition synthesizes to 38,678 cells and 7,991.8 um2 including the macros
-(ORFS Yosys with the slang frontend, ``NUM_CONTEXTS`` = 8). The split by unit
-comes from a separate Yosys run with ABC on the LVT SS library and is listed
-below.
+The partition synthesizes to 37,559 cells and 7,810.1 um2 including the macros
+(ORFS Yosys with the slang frontend, ``NUM_CONTEXTS`` = 4). The split by unit
+below comes from an earlier Yosys run with ABC on the LVT SS library, made at
+``NUM_CONTEXTS`` = 8.
 
 ========================  ======  =====
 Unit                      Cells   Flops
@@ -946,14 +949,16 @@ Unit                      Cells   Flops
 ``stream_checker`` top    570     499
 ========================  ======  =====
 
-The partition is about 38,600 placed cells at ``NUM_CONTEXTS`` = 8, some 14,600
-above the 24,000 of the requirement. Only the stream contexts scale with the
-parameter. A generic synthesis of ``stride_predictor`` gives 5,434 cells at 8
-contexts and 4,094 at 4, so ``NUM_CONTEXTS`` = 4 would remove about 1,340
-cells. It is therefore the legal value nearest 24,000, although the partition
-would still be about 37,300 cells. The change has not been made yet.
-Throughput does not depend on the parameter, but with 4 contexts each ring has
-16 entries and fewer streams keep their own stride history.
+``NUM_CONTEXTS`` is set by the size. Within its legal range of 4 to 12 it
+takes the value that brings the partition's placed count nearest 24,000 cells,
+and only the stream contexts scale with it. The partition placed 38,592 cells
+at 8 contexts (run P7) and places 37,908 at 4 (run P9), so 4 is the legal value
+nearest the target. The partition is still about 13,900 cells above the
+requirement. A generic synthesis of ``stride_predictor`` gave 5,434 cells at 8
+contexts and 4,094 at 4, an expected saving of about 1,340 cells, but the
+placed difference is only 684. Throughput does not depend on the parameter.
+With 4 contexts each ring has 16 entries, and fewer streams keep their own
+stride history.
 
 
 12 Scan
@@ -961,14 +966,14 @@ Throughput does not depend on the parameter, but with 4 contexts each ring has
 
 Every flop is on a scan chain except the reset synchronizers' stages, which
 ``test_mode`` bypasses. The placement flow replaces every plain flop by its
-scan twin, and all 10,899 flops of the placed partition are scan flops. The
+scan twin, and all 10,468 flops of the placed partition are scan flops. The
 chains are not stitched yet, so ``scan_out`` is tied low in the RTL and the
 chains are left open.
 
 Chains do not mix clock domains and never end on a synchronizer's first stage.
-The partition has 24 chains, about 454 flops each at the placed count. The top
+The partition has 24 chains, about 436 flops each at the placed count. The top
 concatenates them along the row through ``u_port0`` to ``u_port7`` into 24
-chains of about 3,630 flops, on ``scan_in[23:0]``. In the placed top the two
+chains of about 3,490 flops, on ``scan_in[23:0]``. In the placed top the two
 asynchronous stages of each reset synchronizer stay plain flops, and the
 placed-design check allows exactly these four. The top's own ``clk`` flops form
 two chains (``scan_in[25:24]``) and its ``pclk`` flops one (``scan_in[26]``).
@@ -1006,8 +1011,8 @@ Run             Covers
                 ``FIGURE resident_latency_cycles``, and gives the activity for
                 power.
 ``faults``      tag faults in both granules of the first beat, later beats and
-                the tlast beat, granules without tkeep, late faults through an
-                eight-entry ring, faults while the same descriptor still
+                the tlast beat, granules without tkeep, late faults after
+                twenty lines through one ring, faults while the same descriptor still
                 allocates lines, faults with later lines in flight and
                 interleaved responses, a fault whose cancelled entries are
                 reused by the next descriptor while their responses drain, and
@@ -1155,8 +1160,9 @@ plan had left open. Each is fixed in the RTL and reproduced by a bench case.
 13.3 Coverage and mutants
 -------------------------
 
-Sign-off measured the coverage of the bench on the RTL at commit f72c1c7 and
-its mutant score at commit 1c432ef. The figures are listed below.
+Sign-off measured the coverage of the bench on the RTL at commit f72c1c7, at
+8 contexts, and its mutant score on the sources of commit f105e34, at 4
+contexts. The figures are listed below.
 
 ===================================  ==============  ==========  ========
 Figure                               Check           Result      Bar
@@ -1167,8 +1173,9 @@ mutants caught, all modules          ``mutants``     28 of 30    26
 mutants caught, control logic        ``mutants``     20 of 20    14
 ===================================  ==============  ==========  ========
 
-Both bars are met. Mutants 22 and 28 survive, both on the reset value of
-``slot_count`` in the stride predictor. The count is written when a
+Both bars are met. Mutants 22 and 29 survive, both on ``slot_count`` in the
+stride predictor (at 8 contexts the survivors were 22 and 28, on its reset
+value). The count is written when a
 descriptor's fetch finishes, before any cancel can read it, so neither is
 expected to change an output. The prover did not show them equivalent within
 its time, so they are counted as survivors.
@@ -1182,9 +1189,9 @@ No level has been signed off. Only the early checks of sign-off
 =========  =====================================  ==============================
 Level      Input                                  Checks passed
 =========  =====================================  ==============================
-partition  placed database of run P7              lock, placement (taps), sdc,
+partition  placed database of run P9              lock, placement (taps), sdc,
                                                   constrained, exceptions
-top        synthesized netlist at commit 1c432ef  lock, sdc, constrained,
+top        synthesized netlist of run T6          lock, sdc, constrained,
                                                   exceptions
 =========  =====================================  ==============================
 

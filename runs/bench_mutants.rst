@@ -50,3 +50,7 @@ predictor (mutants 22 and 28). The count is written when a descriptor's
 fetch finishes, before any cancel can read it, so neither is expected to
 change an output, but the prover did not finish on them. They stay listed as
 survivors.
+
+At four stream contexts, with the bench's cases laid out for rings of 16
+entries, the mutant run on the sources of commit f105e34 again caught 28 of
+30 and 20 of 20. Its survivors are 22 and 29, both on ``slot_count``.

@@ -1,5 +1,5 @@
 =====================================
-Partition placement, runs P1 to P7
+Partition placement, runs P1 to P9
 =====================================
 
 These runs took ``stream_checker`` from its first synthesis to a placed
@@ -66,6 +66,60 @@ P7   test controls over five cycles in the flow  +14.8     0.0         -15.9    
 ===  ==========================================  ========  ==========  =========  ==========  ==========
 
 Not checked in these runs: clock tree, routing, hold repair (the -16 ps at
-the fast corner sit at the fakeram data inputs before the clock tree), the
-padding rule on the final database, and the partition's size against the
-plan's 24,000 cells (it holds about 38,600 at ``NUM_CONTEXTS`` = 8).
+the fast corner sit at the fakeram data inputs before the clock tree) and the
+padding rule on the final database.
+
+4 Four stream contexts (P9)
+===========================
+
+``NUM_CONTEXTS`` is chosen within its legal range of 4 to 12 so that the
+partition's placed cell count comes nearest the plan's 24,000. P7 placed
+38,592 cells at 8 contexts. P9 was made at 4 contexts from the state after
+commit f739945 and places 37,908, so 4 is the legal value nearest the target.
+The partition still holds about 13,900 cells more than the estimate. Only the
+stride predictor's contexts scale with the parameter. A generic synthesis of
+that unit had predicted about 1,340 cells fewer, but the placed difference is
+684. Each context now owns a ring of 16 entries, and a context field of 4 to
+15 selects context 0. The bench figures do not change (273.07 GB/s in all,
+34.13 GB/s on the slowest port, 5 cycles of resident latency).
+
+The outline derived from the smaller netlist is 84.024 x 201.690 um, against
+85.104 x 204.390 um in P7, at the same aspect of 2.40. Setup is met with less
+margin than in P7. The worst path now runs from a tag bank output through the
+compare to a retire-buffer result flop:
+
+.. code-block:: text
+
+   Startpoint: u_tag_line_store.g_bank[3].u_bank.u_ram
+   Endpoint: u_retire_buffer.g_slot[44].action_q[0]$_DFFE_PP_
+                                     5.83   slack (MET)
+
+Hold at the fast corner is -15.8 ps, again at the fakeram data inputs before
+the clock tree. The abstract LEF and the slow, typical and fast Liberty views
+were written from P9, with 788 reserved M6 tracks as obstructions.
+
+The following table compares P7 and P9.
+
+========================================  ===================  ===================
+Figure                                    P7, 8 contexts       P9, 4 contexts
+========================================  ===================  ===================
+die (um)                                  85.104 x 204.390     84.024 x 201.690
+core area (um2)                           16,773.8             16,334.3
+cell area, taps included (um2)            6,655.2              6,441.8
+utilization                               53.9%                54.0%
+placed instances                          40,921               40,202
+flops (all scan)                          10,899               10,468
+clock gates                               154                  146
+buffers                                   2,785                2,849
+inverters                                 4,577                4,641
+other logic                               20,177               19,804
+tap cells                                 2,321                2,286
+cells without taps and macros             38,592               37,908
+SLVT share                                5.3%                 3.1%
+setup WNS at SS (ps)                      +14.8                +5.8
+setup TNS at SS (ns)                      0.0                  0.0
+hold WNS at SS (ps)                       +10.9                +11.1
+hold WNS at FF (ps)                       -15.9                -15.8
+========================================  ===================  ===================
+
+Not checked in P9: the clock tree, routing and hold repair.

@@ -74,6 +74,16 @@ and fix of each step.
      - n/a
      - 6,655
      - 38,592
+   * - P9
+     - stream_checker
+     - ``NUM_CONTEXTS`` 8 to 4
+     - placed, views
+     - +5.8
+     - 0.0
+     - -15.8
+     - n/a
+     - 6,442
+     - 37,908
    * - T1
      - tag_checker
      - planned partition outline
@@ -114,6 +124,16 @@ and fix of each step.
      - n/a
      - 5,727
      - 33,033
+   * - T6
+     - tag_checker
+     - views of P9 (4 contexts)
+     - placed
+     - +24.2
+     - 0.0
+     - +1.8
+     - n/a
+     - 5,692
+     - 32,722
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -121,4 +141,6 @@ the top's in ``top_placement.rst`` and the bench's mutant runs in
 ``bench_mutants.rst``. P7 was made from commit f72c1c7 and T5 from commit
 e97f010, on P7's views. T1 to T4 ran on working trees between commits. The CI
 run of ``make check`` on a clean checkout of commit 55f824f placed the
-partition again and gave P7's figures in every digit.
+partition again and gave P7's figures in every digit. P7 and T5 are the
+8-context runs. P9 was made from the working tree after commit f739945 with
+``NUM_CONTEXTS`` set to 4, and it is the reference run of the partition.

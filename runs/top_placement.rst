@@ -1,5 +1,5 @@
 ===============================
-Top placement, runs T1 to T5
+Top placement, runs T1 to T6
 ===============================
 
 These runs placed ``tag_checker`` with the eight partitions as hard macros
@@ -52,6 +52,15 @@ Global routing of T4's database showed no overflow. The band along the north
 edge was used to 24% on M2, 28% on M4 and 21% on M6, and 302 nets crossed the
 west cut, 12% of the band's horizontal tracks.
 
+T6 placed the top on the views of partition run P9, at four stream contexts.
+Global placement swung between overflow 0.44 and 0.66 for about 2,900
+iterations before it converged, and the run took 2,317 s. Setup met at
+every endpoint (+24.2 ps, TNS 0) and hold at the fast corner is +1.8 ps. The
+placed-design check passed every target but one: the clock pin lies 0.117 um
+from the centre of the north edge, against a tolerance of one M7 pitch
+(0.064 um). It stays listed until the pin placement or the tolerance is
+settled.
+
 The following table gives the figures.
 
 ===  ==================================  ==========  ==========  ==========  =========  ========
@@ -63,8 +72,9 @@ T2   planned outline                     -399        -1,651      +78         -0.
 T3   placed partition P1                 -730        -2,865      -28.6       +1.8       33,107
 T4   placed partition, 84.5 x 202.8 um   -313.2      -1,283      +18.8       +1.8       33,270
 T5   placed partition P7                 +38.2       0.0         +38.2       +1.7       33,033
+T6   placed partition P9                 +24.2       0.0         +24.2       +1.8       32,722
 ===  ==================================  ==========  ==========  ==========  =========  ========
 
-Cells exclude the taps (17,245 in T5) and the eight partitions. In T5 the
+Cells exclude the taps (17,245 in T5, 17,738 in T6) and the eight partitions. In T5 the
 flow times the test controls over five cycles, so its "free" figures equal
 the functional ones. Not run: clock tree, routing, IR drop and DRC.

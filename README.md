@@ -15,29 +15,26 @@ routing, GDS and every sign-off check after placement are still open (see below 
 ## Targets and results
 
 The table gives each target of the specification against the measured figure and the run that made it. The partition's
-placement P7 was made from commit f72c1c7 and the top's placement T5 from commit e97f010, on P7's views. Two later commits
-change what they were made from: the partition's tied `port_id` is timed from the clock pin's edge (the same as before a
-clock tree exists), and the top keeps no register for the completion's reserved bits 47:46 (32 constant flops fewer). The
-bench, coverage, mutant and early sign-off figures come from commit 1c432ef. The CI run of `make check` on a clean
-checkout of commit 55f824f placed the partition again with figures equal to P7's in every digit. Timing at placement uses
-ideal clocks and placement parasitics at SS with 5% OCV.
+placement P9 and the top's placement T6, on P9's views, were made from the sources of commit f105e34, at `NUM_CONTEXTS`
+= 4, as were the bench, mutant and early sign-off figures. Coverage was measured at commit f72c1c7, at 8 contexts. Timing
+at placement uses ideal clocks and placement parasitics at SS with 5% OCV.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Aggregate stream throughput | at least 273 GB/s | 273.07 GB/s | bench `workload` |
 | Throughput of the slowest port | at least 34 GB/s | 34.13 GB/s | bench `workload` |
 | Resident-beat latency, ports included | at most 9 cycles | 5 cycles | bench `workload` |
-| Setup at SS, partition, placed, ideal clocks | WNS within 5% of 937.5 ps | +14.8 ps, TNS 0 | partition placement P7 |
-| Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +38.2 ps, TNS 0 | top placement T5 |
-| Placed cells, partition | about 24,000 | 38,592 | partition placement P7 |
-| Placed cells, top | about 13,000 | 33,033 | top placement T5 |
-| Placed cells, all | about 205,000 | 341,769 | P7 and T5 |
-| SLVT share | at most 25% of cells a level | 5.3% (partition), 0% (top) | P7, T5 |
-| Partition starting utilization | 53% | 53.9% | partition placement P7 |
-| Partition aspect | 1:2.4 | 85.104 x 204.390 um (2.40) | partition placement P7 |
-| Top aspect | 3.5:1 | 856.224 x 244.620 um (3.50) | top placement T5 |
-| Channels between partitions | at most 12 um | 10.368 um | top placement T5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | mutants at 1c432ef |
+| Setup at SS, partition, placed, ideal clocks | WNS within 5% of 937.5 ps | +5.8 ps, TNS 0 | partition placement P9 |
+| Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +24.2 ps, TNS 0 | top placement T6 |
+| Placed cells, partition | about 24,000 | 37,908 | partition placement P9 |
+| Placed cells, top | about 13,000 | 32,722 | top placement T6 |
+| Placed cells, all | about 205,000 | 335,986 | P9 and T6 |
+| SLVT share | at most 25% of cells a level | 3.1% (partition), 0% (top) | P9, T6 |
+| Partition starting utilization | 53% | 54.0% | partition placement P9 |
+| Partition aspect | 1:2.4 | 84.024 x 201.690 um (2.40) | partition placement P9 |
+| Top aspect | 3.5:1 | 846.774 x 241.920 um (3.50) | top placement T6 |
+| Channels between partitions | at most 12 um | 10.152 um | top placement T6 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | mutants at f105e34 |
 | RTL coverage | 90% of lines and branches | 99.0% of lines, 98.9% of branches | coverage at f72c1c7 |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
 | Clock skew, insertion delay | at most 100 ps, 595 ps | not measured, no clock tree yet | |
@@ -53,19 +50,19 @@ Closed in this state of the repository:
 - reference model and self-checking top-level testbench, eleven runs, all passing on the RTL
 - RTL of both levels at full size, with SRAMs, clock gates and synchronizers behind wrappers
 - constraints by mode (`func`, `shift`) for both levels
+- `NUM_CONTEXTS` = 4, the legal value that brings the partition's placed count nearest the plan's 24,000 cells
 - synthesis, scan replacement, floorplan, macro and pin placement, power grid, padding and reserved tracks, and placement
-  of both levels, with setup met at SS at both, and the placed-design checks of both levels
+  of both levels, with setup met at SS at both, and the placed-design check of the partition
 
 Open, each listed in `signoff/pending`:
-- `NUM_CONTEXTS` is still 8. The partition holds about 38,600 placed cells against the plan's 24,000, so 4 is the value
-  nearest the target. It is not set yet because the bench's directed cases for the protocol models' counterexamples are
-  laid out for rings of eight entries.
 - scan chain stitching and the scan shift simulation, the four-state reset simulation
 - clock trees, routing, ECO stage, GDS and hand-off views beyond the partition's placed abstract and Liberty
 - every sign-off check after placement, flat timing, skew and insertion, IR drop and the rule report
-- the cell counts: the top holds about 33,000 placed cells against the plan's 13,000, and all levels together about
-  342,000 against 205,000
-- hold at the fast corner before the clock tree: -15.9 ps in the partition at the fakeram data inputs, to be repaired
+- the cell counts: the partition holds about 37,900 placed cells at 4 contexts against the plan's 24,000, the top about
+  32,700 against 13,000, and all levels together about 336,000 against 205,000
+- the top's placed-design check: in T6 the clock pin lies 0.117 um from the centre of the north edge, more than the check's
+  one M7 track pitch (0.064 um); every other target of the top passes
+- hold at the fast corner before the clock tree: -15.8 ps in the partition at the fakeram data inputs, to be repaired
   after the tree
 
 ## Building and testing
@@ -82,7 +79,8 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with its sla
 | `make tag_checker-place` | the top through placement, on the partition's views |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout with an empty HOME it took 26 minutes, most of it in the partition's placement and the mutant runs. `build/` is a scratch folder that every run fills from the committed files.
+checkout of commit 55f824f, with an empty HOME, it took 26 minutes, most of it in the partition's placement and the mutant
+runs. `build/` is a scratch folder that every run fills from the committed files.
 
 ## Layout of the repository
 

@@ -81,12 +81,12 @@ set_input_delay  {*}$core_arrival -min 0     $channel_inputs
 set_output_delay {*}$core_arrival -max 737.5 $channel_outputs
 set_output_delay {*}$core_arrival -min 0     $channel_outputs
 
-# port_id is tied to constants at the top and never switches, so it is timed
-# from the clock pin's edge with no delay rather than from the mean arrival.
-# It feeds the port compare of the configuration write combinationally, and a
-# zero delay keeps that path timed without an exception.
-set_input_delay  -clock clk -max 0 [get_ports {port_id[*]}]
-set_input_delay  -clock clk -min 0 [get_ports {port_id[*]}]
+# port_id is tied to constants at the top and never switches. It feeds the
+# port compare of the configuration write combinationally, so it keeps only
+# 100 ps outside. Timed from the clock pin's edge, as before, it asked for
+# 216 ps of hold delay at FF behind the 230 ps tree.
+set_input_delay  {*}$core_arrival -max 100 [get_ports {port_id[*]}]
+set_input_delay  {*}$core_arrival -min 0   [get_ports {port_id[*]}]
 
 # Test controls and chains. scan_en and test_mode pass from the top's pins
 # (375 ps outside) through buffers along the band (225 ps), so 600 ps are

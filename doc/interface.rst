@@ -528,9 +528,8 @@ credit or pulse is driven, and every queue and state is emptied. The credits
 restart at their initial counts.
 
 The partition's port budgets are external delays counted from the mean clock
-arrival at its port registers, as at the top. ``port_id`` is the exception. It
-is tied at the top and timed from the clock pin's edge with zero delay. The
-budgets are derived in section 8 of the specification and are listed below.
+arrival at its port registers, as at the top. The budgets are derived in
+section 8 of the specification and are listed below.
 
 =========================================================  ========
 Ports                                                      Budget
@@ -541,5 +540,5 @@ channels to and from the top (``desc_*``, ``cpl_*``,       737.5 ps
 ``treq_*``, ``trsp_*``, ``cfg_*``, ``stat_*``, ``rst_n``)
 ``scan_in``, ``scan_out``                                  737.5 ps
 ``scan_en``, ``test_mode``                                 600 ps
-``port_id``                                                0 ps
+``port_id``                                                100 ps
 =========================================================  ========

@@ -673,7 +673,7 @@ stream outputs, ``s_axis_tready``      460 ps    449.5 ps
 channels to and from the top (north)   737.5 ps  172 ps
 ``scan_in``, ``scan_out``              737.5 ps  172 ps
 ``scan_en``, ``test_mode``             600 ps    309.5 ps
-``port_id`` (tied at the top)          0 ps      909.5 ps
+``port_id`` (tied at the top)          100 ps    809.5 ps
 =====================================  ========  ===========
 
 The stream budgets are the top's 420 ps plus its port buffer (25 ps in, 38 ps
@@ -683,9 +683,11 @@ port buffer, setup or clock-to-output, the uncertainty and the wire to a
 register near the edge. The top gets the other 737.5 ps, because its band wires
 run up to 700 um from the west end or the north centre to the far partition.
 The scan chain ends run from partition to partition through the top and are
-timed as channels. ``port_id`` is tied at the top and never switches. It is
-timed from the clock pin's edge with zero delay, because sign-off does not
-accept a zero budget counted from the mean arrival.
+timed as channels. ``port_id`` is tied at the top and never switches. It feeds
+the port compare of the configuration write combinationally, so it keeps only
+100 ps outside. Timed from the clock pin's edge with zero delay, as in runs P9
+and T6, it asked for 216 ps of hold delay at FF behind the partition's clock
+tree.
 
 ``scan_en`` and ``test_mode`` switch only in shift mode, whose period is 5 ns.
 The flow's constraints therefore time paths from them over five core cycles

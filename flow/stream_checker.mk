@@ -19,6 +19,9 @@ STREAM_CHECKER_ORFS = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOM
     DESIGN_CONFIG=$(STREAM_CHECKER_CONFIG) WORK_HOME=$(STREAM_CHECKER_WORK) NUM_CORES=8 \
     DONT_USE_CELLS="$(STREAM_CHECKER_DONT_USE)"
 
+# The clock tree and later stages add their settings to the same config.
+STREAM_CHECKER_ROUTE_ORFS = $(STREAM_CHECKER_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/stream_checker/route.mk
+
 # --------------------------------------------------------------------------
 # Input hashes
 # --------------------------------------------------------------------------
@@ -31,16 +34,33 @@ STREAM_CHECKER_RTL := $(filter-out $(STREAM_CHECKER_TOP_ONLY:%=rtl/%.v),$(sort $
 
 stream_checker_hash = $(firstword $(shell cat $(1) /dev/null | sha256sum))
 
-STREAM_CHECKER_SYNTH_HASH := $(call stream_checker_hash,$(STREAM_CHECKER_RTL) \
-    constraints/stream_checker.sdc flow/stream_checker/config.mk flow/stream_checker.mk)
+STREAM_CHECKER_PLACE_SCRIPTS := $(addprefix flow/stream_checker/,outline.tcl floorplan.tcl post_floorplan.tcl \
+                                    pdn.tcl supply_pins.tcl pin_order.txt) \
+                                $(addprefix flow/common/,padding.tcl pin_order.tcl place_repair.tcl placed_report.tcl \
+                                    reserve_tracks.tcl scan_enable_tree.tcl scan_replace.tcl scan_twin.tcl tracks.tcl)
+STREAM_CHECKER_ROUTE_SCRIPTS := flow/stream_checker/route.mk \
+                                $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
+                                    macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl)
+STREAM_CHECKER_FINAL_SCRIPTS := flow/common/eco.tcl
+STREAM_CHECKER_VIEW_SCRIPTS  := flow/common/write_views.tcl
+
+# Each stage's hash covers the previous stage's and its own inputs.
+STREAM_CHECKER_SYNTH_HASH := $(firstword $(shell echo "$(STREAM_CHECKER_DONT_USE)" \
+    $(call stream_checker_hash,$(STREAM_CHECKER_RTL) constraints/stream_checker.sdc flow/stream_checker/config.mk) \
+    | sha256sum))
 STREAM_CHECKER_PLACE_HASH := $(firstword $(shell echo $(STREAM_CHECKER_SYNTH_HASH) \
-    $(call stream_checker_hash,$(sort $(wildcard flow/stream_checker/*.tcl flow/common/*.tcl)) \
-    flow/stream_checker/pin_order.txt) | sha256sum))
+    $(call stream_checker_hash,$(STREAM_CHECKER_PLACE_SCRIPTS)) | sha256sum))
+STREAM_CHECKER_ROUTE_HASH := $(firstword $(shell echo $(STREAM_CHECKER_PLACE_HASH) \
+    $(call stream_checker_hash,$(STREAM_CHECKER_ROUTE_SCRIPTS)) | sha256sum))
+STREAM_CHECKER_FINAL_HASH := $(firstword $(shell echo $(STREAM_CHECKER_ROUTE_HASH) \
+    $(call stream_checker_hash,$(STREAM_CHECKER_FINAL_SCRIPTS)) | sha256sum))
+STREAM_CHECKER_VIEW_HASH  := $(firstword $(shell echo $(STREAM_CHECKER_FINAL_HASH) \
+    $(call stream_checker_hash,$(STREAM_CHECKER_VIEW_SCRIPTS)) | sha256sum))
 
 # True when the stamp $(1) holds the hash $(2)
 stream_checker_current = [ "$$(cat $(STREAM_CHECKER_WORK)/$(1).stamp 2>/dev/null)" = "$(2)" ]
 
-.PHONY: stream_checker-synth stream_checker-place stream_checker-check stream_checker-views
+.PHONY: stream_checker-synth stream_checker-place stream_checker-check stream_checker-route stream_checker-final stream_checker-views
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -87,21 +107,57 @@ stream_checker-check: stream_checker-place
 	    CHECK_DB=$(CURDIR)/$(STREAM_CHECKER_PLACED) CHECK_TARGETS=$(CURDIR)/flow/stream_checker/targets.tcl
 
 # --------------------------------------------------------------------------
+# Clock tree and routing, then ECO, finishing and GDS
+# --------------------------------------------------------------------------
+
+STREAM_CHECKER_FINAL := $(STREAM_CHECKER_RESULTS)/6_final.odb
+
+stream_checker-route: stream_checker-place
+	@if $(call stream_checker_current,route,$(STREAM_CHECKER_ROUTE_HASH)); then \
+	    echo "stream_checker: routing is current"; \
+	else \
+	    rm -f $(STREAM_CHECKER_WORK)/route.stamp && \
+	    $(STREAM_CHECKER_ROUTE_ORFS) clean_cts clean_route clean_finish && \
+	    $(STREAM_CHECKER_ROUTE_ORFS) do-cts && \
+	    $(STREAM_CHECKER_ROUTE_ORFS) do-route && \
+	    cp $(STREAM_CHECKER_RESULTS)/5_route.odb $(STREAM_CHECKER_WORK)/routed.odb && \
+	    cp $(STREAM_CHECKER_RESULTS)/5_route.sdc $(STREAM_CHECKER_WORK)/routed.sdc && \
+	    echo $(STREAM_CHECKER_ROUTE_HASH) > $(STREAM_CHECKER_WORK)/route.stamp; \
+	fi
+
+# The ECO works on a copy of the routed database, so that it can be redone
+# without routing again.
+stream_checker-final: stream_checker-route
+	@if $(call stream_checker_current,final,$(STREAM_CHECKER_FINAL_HASH)); then \
+	    echo "stream_checker: final database is current"; \
+	else \
+	    rm -f $(STREAM_CHECKER_WORK)/final.stamp && \
+	    cp $(STREAM_CHECKER_WORK)/routed.odb $(STREAM_CHECKER_RESULTS)/5_route.odb && \
+	    cp $(STREAM_CHECKER_WORK)/routed.sdc $(STREAM_CHECKER_RESULTS)/5_route.sdc && \
+	    $(STREAM_CHECKER_ROUTE_ORFS) clean_finish && \
+	    $(STREAM_CHECKER_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    $(STREAM_CHECKER_ROUTE_ORFS) do-finish && \
+	    $(STREAM_CHECKER_ROUTE_ORFS) do-gds && \
+	    echo $(STREAM_CHECKER_FINAL_HASH) > $(STREAM_CHECKER_WORK)/final.stamp; \
+	fi
+
+# --------------------------------------------------------------------------
 # Views for the top level
 # --------------------------------------------------------------------------
 
 # Each Liberty view is written in a session with one corner loaded, from an
 # SDC without set_driving_cell. With both corners loaded the fast view takes
 # the slow clock-to-output, and the driving cell would count into every arc.
-stream_checker-views: stream_checker-place
-	@mkdir -p $(STREAM_CHECKER_VIEWS)
-	grep -v set_driving_cell constraints/stream_checker.sdc > $(STREAM_CHECKER_VIEWS)/stream_checker_views.sdc
-	$(STREAM_CHECKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
-	    CORNERS=slow VIEW_DB=$(CURDIR)/$(STREAM_CHECKER_PLACED) VIEW_DIR=$(STREAM_CHECKER_VIEWS) \
-	    VIEW_SDC=$(STREAM_CHECKER_VIEWS)/stream_checker_views.sdc
-	$(STREAM_CHECKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
-	    CORNERS=fast VIEW_DB=$(CURDIR)/$(STREAM_CHECKER_PLACED) VIEW_DIR=$(STREAM_CHECKER_VIEWS) \
-	    VIEW_SDC=$(STREAM_CHECKER_VIEWS)/stream_checker_views.sdc
-	$(STREAM_CHECKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_typical \
-	    CORNERS=typical VIEW_DB=$(CURDIR)/$(STREAM_CHECKER_PLACED) VIEW_DIR=$(STREAM_CHECKER_VIEWS) \
-	    VIEW_SDC=$(STREAM_CHECKER_VIEWS)/stream_checker_views.sdc
+stream_checker-views: stream_checker-final
+	@if $(call stream_checker_current,views,$(STREAM_CHECKER_VIEW_HASH)); then \
+	    echo "stream_checker: views are current"; \
+	else \
+	    rm -f $(STREAM_CHECKER_WORK)/views.stamp && mkdir -p $(STREAM_CHECKER_VIEWS) && \
+	    grep -v set_driving_cell constraints/stream_checker.sdc > $(STREAM_CHECKER_VIEWS)/stream_checker_views.sdc && \
+	    for corner in slow fast typical; do \
+	        $(STREAM_CHECKER_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	            CORNERS=$$corner VIEW_DB=$(STREAM_CHECKER_FINAL) VIEW_SPEF=$(STREAM_CHECKER_RESULTS)/6_final.spef \
+	            VIEW_DIR=$(STREAM_CHECKER_VIEWS) VIEW_SDC=$(STREAM_CHECKER_VIEWS)/stream_checker_views.sdc || exit 1; \
+	    done && \
+	    echo $(STREAM_CHECKER_VIEW_HASH) > $(STREAM_CHECKER_WORK)/views.stamp; \
+	fi

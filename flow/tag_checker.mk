@@ -10,6 +10,7 @@ TAG_CHECKER_WORK    := $(CURDIR)/build/tag_checker
 TAG_CHECKER_RESULTS := $(TAG_CHECKER_WORK)/results/asap7/tag_checker/base
 TAG_CHECKER_SYNTH   := build/tag_checker/results/asap7/tag_checker/base/1_2_yosys.v
 TAG_CHECKER_PLACED  := build/tag_checker/results/asap7/tag_checker/base/3_place.odb
+TAG_CHECKER_FINAL   := build/tag_checker/results/asap7/tag_checker/base/6_final.odb
 TAG_CHECKER_VIEWS   := build/stream_checker/views
 
 # The platform sets DONT_USE_CELLS with '=', so DFFHQx4 (no scan twin) is
@@ -21,7 +22,10 @@ TAG_CHECKER_ORFS = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOME)"
     DESIGN_CONFIG=$(TAG_CHECKER_CONFIG) WORK_HOME=$(TAG_CHECKER_WORK) NUM_CORES=4 \
     PARTITION_VIEWS=$(CURDIR)/$(TAG_CHECKER_VIEWS) DONT_USE_CELLS="$(TAG_CHECKER_DONT_USE)"
 
-.PHONY: tag_checker-synth tag_checker-place tag_checker-check tag_checker-congestion tag_checker-hash
+# The clock tree and later stages add their settings to the same config.
+TAG_CHECKER_ROUTE_ORFS = $(TAG_CHECKER_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tag_checker/route.mk
+
+.PHONY: tag_checker-synth tag_checker-place tag_checker-check tag_checker-congestion tag_checker-hash tag_checker-route
 
 # --------------------------------------------------------------------------
 # Input hashes
@@ -35,8 +39,15 @@ TAG_CHECKER_SYNTH_INPUTS = $(TAG_CHECKER_RTL:%=rtl/%.v) constraints/tag_checker.
                            $(TAG_CHECKER_VIEWS)/stream_checker_slow.lib $(TAG_CHECKER_VIEWS)/stream_checker_fast.lib
 
 TAG_CHECKER_PLACE_INPUTS = $(TAG_CHECKER_SYNTH) $(TAG_CHECKER_VIEWS)/stream_checker.lef \
-                           $(sort $(wildcard flow/tag_checker/*.tcl flow/common/*.tcl)) \
-                           flow/tag_checker/pin_order.txt
+                           $(addprefix flow/tag_checker/,outline.tcl floorplan.tcl pdn.tcl partition_vias.tcl \
+                               layer_rc.tcl picture.tcl pin_order.txt) \
+                           $(addprefix flow/common/,padding.tcl pin_order.tcl place_repair.tcl placed_report.tcl \
+                               reserve_tracks.tcl scan_replace.tcl scan_twin.tcl tracks.tcl)
+
+TAG_CHECKER_ROUTE_INPUTS = $(TAG_CHECKER_PLACED) $(TAG_CHECKER_VIEWS)/stream_checker_slow_latency.txt \
+                           $(addprefix flow/tag_checker/,route.mk clock_split.tcl clock_trunk.tcl clock_balance.tcl) \
+                           $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
+                               macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl)
 
 build/tag_checker/synth.stamp: tag_checker-hash stream_checker-views
 	@mkdir -p $(@D)
@@ -45,6 +56,10 @@ build/tag_checker/synth.stamp: tag_checker-hash stream_checker-views
 
 build/tag_checker/place.stamp: $(TAG_CHECKER_SYNTH) tag_checker-hash
 	@sha256sum $(TAG_CHECKER_SYNTH_INPUTS) $(TAG_CHECKER_PLACE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/tag_checker/route.stamp: $(TAG_CHECKER_PLACED) tag_checker-hash
+	@sha256sum $(TAG_CHECKER_SYNTH_INPUTS) $(TAG_CHECKER_PLACE_INPUTS) $(TAG_CHECKER_ROUTE_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # --------------------------------------------------------------------------
@@ -85,3 +100,17 @@ tag_checker-congestion: $(TAG_CHECKER_PLACED)
 tag_checker-check: $(TAG_CHECKER_PLACED)
 	$(TAG_CHECKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
 	    CHECK_DB=$(CURDIR)/$(TAG_CHECKER_PLACED) CHECK_TARGETS=$(CURDIR)/flow/tag_checker/targets.tcl
+
+# --------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# --------------------------------------------------------------------------
+
+$(TAG_CHECKER_FINAL): build/tag_checker/route.stamp
+	$(TAG_CHECKER_ROUTE_ORFS) clean_cts clean_route clean_finish
+	$(TAG_CHECKER_ROUTE_ORFS) do-cts
+	$(TAG_CHECKER_ROUTE_ORFS) do-route
+	$(TAG_CHECKER_ROUTE_ORFS) do-finish
+	$(TAG_CHECKER_ROUTE_ORFS) do-gds
+	$(TAG_CHECKER_ORFS) elapsed
+
+tag_checker-route: $(TAG_CHECKER_FINAL)

@@ -38,9 +38,8 @@ load_ff   = 5
 [[timing.port]]
 name      = ["port_id*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-against   = "pin"
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
 

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ==========================================================================
 
-include  = "signoff/tag_checker.limits.toml"
+include  = ["signoff/tag_checker.limits.toml", "signoff/tag_checker.bumps.toml"]
 design   = "designs/tag_checker.json"
 patience = 4
 

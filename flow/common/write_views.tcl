@@ -14,20 +14,36 @@ set corner $::env(CORNERS)
 set name   $::env(DESIGN_NAME)
 
 read_db $::env(VIEW_DB)
-read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed level is timed on its tree and its extracted parasitics, a placed
+# one on ideal clocks and placement estimates.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    read_spef $::env(VIEW_SPEF)
+} else {
+    read_sdc $::env(VIEW_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# Mean clock latency to the registers, which the top's own registers are
+# balanced to
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    set file [open [file join $::env(VIEW_DIR) ${name}_${corner}_latency.txt] w]
+    puts $file [mean_clock_arrival clk]
+    close $file
+}
 
 # The model takes the source latency into every arc, so none is set.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner -cell_name $name \
     [file join $::env(VIEW_DIR) ${name}_$corner.lib]
 
-# The placed level has no routing yet, so every layer it uses is obstructed
-# whole, which keeps the top's wires off the tracks that its own routing
-# will take. Each reserved track is then listed as an obstruction of its own,
-# so that the top can keep it open for the chip. Each session writes the
-# same LEF.
+# Every layer that the level uses is obstructed whole, which keeps the top's
+# wires off it. Each reserved track is then listed as an obstruction of its
+# own, so that the top can keep it open for the chip. Each session writes
+# the same LEF.
 set lef_path [file join $::env(VIEW_DIR) $name.lef]
 write_abstract_lef -bloat_occupied_layers $lef_path
 

@@ -1,0 +1,40 @@
+# ==========================================================================
+# route.mk
+# Clock tree, routing and finishing settings of the partition
+# ==========================================================================
+
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# Chains of about 450 flops, one clock
+export SCAN_CHAINS = clk 0 24
+
+export MACRO_CLOCK_MASTERS = fake*
+export CLOCK_WIRE_LAYER    = M5
+export CTS_BUF_LIST        = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CLOCK_NDR_SPACING   = M5:M6 *2
+
+# The tree's repair runs in POST_CTS_TCL, after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE         = $(PROJECT_DIR)/constraints/stream_checker.sdc
+export PRE_CTS_TCL            = $(COMMON_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/post_cts.tcl
+
+# Flat timing reads hold inside a block up to 6 ps worse than the block
+# alone. A larger margin costs a buffer on most of the 10,900 scan inputs,
+# whose slack with ideal clocks is 15 to 20 ps at FF.
+export HOLD_SLACK_MARGIN  = 6
+export SETUP_SLACK_MARGIN = 5
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+export FASTROUTE_TCL         = $(COMMON_FLOW_DIR)/fastroute.tcl
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_FLOW_DIR)/padding.tcl
+export SKIP_REPORT_METRICS   = 1

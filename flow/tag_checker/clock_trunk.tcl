@@ -1,0 +1,97 @@
+# ==========================================================================
+# clock_trunk.tcl
+# Balanced clock trunk to the partitions
+# ==========================================================================
+
+# The tree builder took the partitions' pins and the top's own subtree as
+# nine sinks of one cluster and strung them on one chain of long-wire
+# buffers, 2 ns deep. Its cells on that level are removed and a binary tree
+# is built instead: a root under the clock pin, then one buffer over each
+# half of the row and one over each pair of partitions, so that every
+# partition pin sees the same buffers and lengths of wire.
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
+set port   [$block findBTerm clk]
+set root_net [$port getNet]
+
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend partitions [list $inst [lindex [[$inst findITerm clk] getAvgXY] 1]]
+    }
+}
+set partitions [lsort -integer -index 1 $partitions]
+if {[llength $partitions] != 8} {
+    error "clock_trunk: [llength $partitions] partitions, the trunk is built for 8"
+}
+set split [$block findInst clock_core_split]
+
+# Cells between the clock pin and the nine sinks
+set removed 0
+set doomed  {}
+set pending [list $root_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || $inst eq $split} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+        }
+        lappend doomed $inst
+    }
+}
+foreach inst [lsort -unique $doomed] {
+    set output_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL" && [llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
+        odb::dbNet_destroy $output_net
+    }
+    incr removed
+}
+foreach iterm [concat [lmap entry $partitions {[lindex $entry 0] findITerm clk}] [list [$split findITerm A]]] {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+proc trunk_buffer {block master name x y input} {
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Buffers stand in the band, 4 um above the partitions' clock pins.
+set pin_y [lindex [[[lindex $partitions 0 0] findITerm clk] getAvgXY] 2]
+set y     [expr {$pin_y + 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set xs    [lmap entry $partitions {lindex $entry 1}]
+set port_x [[$port getBBox] xMin]
+
+set trunk [trunk_buffer $block $master clock_trunk_root [expr {$port_x}] [expr {$y + 20000}] $root_net]
+[$split findITerm A] connect $trunk
+for {set half 0} {$half < 2} {incr half} {
+    set quarter_x [expr {([lindex $xs [expr {4 * $half + 1}]] + [lindex $xs [expr {4 * $half + 2}]]) / 2}]
+    set half_net [trunk_buffer $block $master clock_trunk_half$half $quarter_x $y $trunk]
+    for {set pair 0} {$pair < 2} {incr pair} {
+        set first [expr {4 * $half + 2 * $pair}]
+        set pair_x [expr {([lindex $xs $first] + [lindex $xs [expr {$first + 1}]]) / 2}]
+        set pair_net [trunk_buffer $block $master clock_trunk_pair[expr {2 * $half + $pair}] $pair_x $y $half_net]
+        foreach index [list $first [expr {$first + 1}]] {
+            [[lindex $partitions $index 0] findITerm clk] connect $pair_net
+        }
+    }
+}
+puts "Clock trunk: $removed cells of the tree removed, 7 trunk buffers placed"

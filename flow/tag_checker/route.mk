@@ -1,0 +1,57 @@
+# ==========================================================================
+# route.mk
+# Clock tree, routing and finishing settings of the top level
+# ==========================================================================
+
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+# Chains 0 to 23 run through the eight partitions, 24 and 25 hold the top's
+# clk registers and 26 its pclk registers.
+export SCAN_CHAINS     = clk 24 2 pclk 26 1
+export SCAN_PARTITIONS = stream_checker 24
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+export MACRO_CLOCK_MASTERS = fake*
+export CLOCK_WIRE_LAYER    = M6
+export CLOCK_NDR_SPACING   = M6:M7 *2
+
+# The tree builder reads the partitions' insertion delay from their views
+# and delayed every other sink by about 11 ns to meet it. It builds the tree
+# without that. The trunk to the partitions is then rebuilt, and the top's
+# registers are delayed to the partitions' internal arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                  -buf_list "BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L"
+
+export LEVEL_PRE_CTS_TCL       = $(HOOKS)/clock_split.tcl
+export CLOCK_SPLIT_CELL        = BUFx12f_ASAP7_75t_L
+export LEVEL_POST_CTS_TCL      = $(HOOKS)/clock_trunk.tcl $(HOOKS)/clock_balance.tcl
+export CLOCK_TRUNK_CELL        = BUFx12f_ASAP7_75t_L
+export PARTITION_LATENCY_FILE  = $(PARTITION_VIEWS)/stream_checker_slow_latency.txt
+export CLOCK_BALANCE_CELL      = BUFx4f_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 10
+export CLOCK_BALANCE_MAX_CELLS = 60
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE         = $(PROJECT_DIR)/constraints/tag_checker.sdc
+export PRE_CTS_TCL            = $(COMMON)/pre_cts.tcl
+export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+
+export HOLD_SLACK_MARGIN  = 6
+export SETUP_SLACK_MARGIN = 5
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+export FASTROUTE_TCL         = $(COMMON)/fastroute.tcl
+export MIN_CLK_ROUTING_LAYER = M6
+export MAX_CLK_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON)/padding.tcl
+export SKIP_REPORT_METRICS   = 1

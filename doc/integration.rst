@@ -180,8 +180,9 @@ must land on these pads, because the top's share assumes feeds at this spacing.
 top's tree runs along the band to each partition's clock pin, and the
 partition's tree takes it to the registers. The latency from the ``clk`` pin to
 the registers is budgeted at 510 ps at the slow corner, 536 ps with the late
-derate, against a limit of 595 ps. No clock tree has been built yet, so these
-figures are estimates.
+derate, against a limit of 595 ps. The partition's own tree measured 377.8 ps
+at SS on placement parasitics and 460.7 ps on global-route parasitics, so the
+top keeps less than its 190 ps budget (specification section 7).
 Skew over all registers of both levels stays within 100 ps. The port budgets
 are counted from the mean clock arrival at the port registers, so the chip must
 time its side of each port against that arrival and not against the ``clk``

@@ -606,9 +606,8 @@ leaf drivers run on M5 and M6 in the partition and on M6 and M7 in the top, at
 double spacing. On a layer with reserved tracks a clock wire takes the middle
 free track between two reserved tracks, which gives it that spacing.
 
-Insertion delay is budgeted at the slow corner as below. Skew over every
-register of both levels must stay within 100 ps at every corner. No clock tree
-has been built yet, so every figure in this table is an estimate.
+Insertion delay is budgeted at the slow corner as below, and skew over every
+register of both levels must stay within 100 ps at every corner.
 
 ===========================================  ========
 Item                                         Delay
@@ -620,6 +619,43 @@ Sum with the 5% late derate                  536 ps
 Limit                                        595 ps
 Margin                                       59 ps
 ===========================================  ========
+
+In the partition the tree builder works from the clock pin with BUFx12f, BUFx8
+and BUFx4f buffers. The macros' clock pins are taken off the clock before the
+tree and joined afterwards to the nearest leaf net of the ungated tree, never
+behind a clock gate. The constraints are read again on the built tree, so that
+the port budgets count from its mean arrival, and setup and hold are repaired
+then with a hold margin of 6 ps. Nets that drive only clock buffers get double
+spacing on M5 and M6, and the global router keeps them on those layers. The
+table below gives the partition's tree in run P10 at its clock-tree and
+global-route stages, measured by ``make clock-tree-partition`` on the SS, TT
+and FF corners. The global route stretches the leaf nets of the retire
+buffer's gated slot clocks, whose double spacing the router dropped for
+congestion, and the skew at SS goes over the limit there.
+
+===================================  =============  =============
+Partition tree, run P10              Insertion      Skew
+===================================  =============  =============
+Clock tree, placement parasitics     377.8 ps (SS)  67.8 ps (SS)
+                                     291 ps (TT)    54 ps (TT)
+                                     244 ps (FF)    47 ps (FF)
+Global route parasitics              460.7 ps (SS)  166.2 ps (SS)
+===================================  =============  =============
+
+In the top the tree builder read the partitions' insertion delay from their
+views and delayed every other sink by about 11 ns to meet it, and strung the
+partition pins on one chain of long-wire buffers. The top's tree is therefore
+built in three steps. Before the tree, the top's own registers and clock gates
+move behind one buffer (``clock_core_split``) under the clock pin, and the tree
+builder works without the views' insertion delay. After it, the level that
+feeds the partitions is replaced by a binary trunk of seven buffers in the band
+(a root, one buffer over each half of the row and one over each pair of
+partitions), so that every partition pin sees the same buffers and wire.
+Delay cells are then added, one at a time, ahead of ``clock_core_split`` or
+ahead of both halves of the trunk, until the mean arrival at the top's own
+registers lies within 10 ps of the partitions' pin arrival plus their mean
+internal latency, which the partition's views record. The top has been taken
+through these steps only on views of the placed partition.
 
 ``pclk`` enters on the west edge and clocks only the APB slave and its side of
 the crossings. Signals cross between the domains through ``sync_bit``
@@ -903,8 +939,9 @@ total      2.0%    14.0 mV
 
 The size is counted as placed cells, with scan, clock tree and repair buffers
 included and tap cells and macros left out. The placed counts and the plan's
-estimates are given below. No clock tree has been built, so its buffers and
-the hold repair are not yet included.
+estimates are given below. The counts are from placement. The partition's
+clock tree in run P10 adds 1,167 clock buffers, 26 delay buffers and 316 hold
+buffers, about 1,500 cells or 4%, which the table leaves out.
 
 ===============  ==========================  ================
 Level            Placed cells                Plan (estimate)
@@ -968,23 +1005,41 @@ stride history.
 
 Every flop is on a scan chain except the reset synchronizers' stages, which
 ``test_mode`` bypasses. The placement flow replaces every plain flop by its
-scan twin, and all 10,468 flops of the placed partition are scan flops. The
-chains are not stitched yet, so ``scan_out`` is tied low in the RTL and the
-chains are left open.
+scan twin, and the chains are stitched after the clock tree
+(``flow/common/scan_stitch.tcl``), so that they can follow it. ``scan_out`` is
+tied low in the RTL and driven by the last flop of each chain in the netlist.
+
+Flops on one leaf net of the clock tree follow each other on a chain, so that
+most scan paths see no clock skew and need no hold buffer. The leaves are dealt
+into strips of about equal flop count, one strip a chain, along the edge that
+holds the scan pins (north in the partition, west in the top). Each chain runs
+away from that edge in one half of its strip and back in the other, so that
+both of its ends lie near its pins. Stitched in location order without regard
+to the leaves, 2,407 scan inputs of the partition missed hold at FF after the
+tree, against 237 with the leaves kept together. ASAP7's scan flops have only
+an inverted output, so every stage inverts, and the shift simulation allows
+for each chain's parity.
 
 Chains do not mix clock domains and never end on a synchronizer's first stage.
-The partition has 24 chains, about 436 flops each at the placed count. The top
-concatenates them along the row through ``u_port0`` to ``u_port7`` into 24
-chains of about 3,490 flops, on ``scan_in[23:0]``. In the placed top the two
-asynchronous stages of each reset synchronizer stay plain flops, and the
-placed-design check allows exactly these four. The top's own ``clk`` flops form
-two chains (``scan_in[25:24]``) and its ``pclk`` flops one (``scan_in[26]``).
-With 9,402 flops in the placed top, each of the two ``clk`` chains holds up to
-about 4,700 flops, so a load takes up to about 24 us at 200 MHz. The plan
-assumed chains of about 2,000 flops. ``scan_en`` and ``test_mode`` reach the
-partitions through buffers only, because a boundary register on them would
-itself be a scan flop and would load chain data during shift. The partition
-flow builds its own scan-enable tree on the global placement
+A synchronizer's second stage always follows its first stage on the chain, so
+that the first stage drives nothing else. The chains are listed below for the
+placed flop counts of runs P10 and T6.
+
+================================  ======  ================  ======================
+Chains                            Count   Flops each        Pins
+================================  ======  ================  ======================
+partition                         24      421 to 448        ``scan_in[23:0]``
+top, through the eight            24      about 3,490       ``scan_in[23:0]``
+partitions west to east
+top, own ``clk`` flops            2       about 4,660       ``scan_in[25:24]``
+top, own ``pclk`` flops           1       73                ``scan_in[26]``
+================================  ======  ================  ======================
+
+The plan assumed chains of about 2,000 flops. At this size a load of the
+longest chain takes about 23 us at 200 MHz. ``scan_en`` and ``test_mode``
+reach the partitions through buffers only, because a boundary register on
+them would itself be a scan flop and would load chain data during shift. The
+partition flow builds its own scan-enable tree on the global placement
 (``flow/common/scan_enable_tree.tcl``).
 
 

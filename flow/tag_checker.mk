@@ -15,11 +15,12 @@ TAG_CHECKER_VIEWS   := build/stream_checker/views
 
 # The platform sets DONT_USE_CELLS with '=', so DFFHQx4 (no scan twin) is
 # added on the command line. The flow runs in a clean environment, so that
-# settings exported by other levels cannot reach it.
+# settings exported by other levels cannot reach it, and on 8 threads, so
+# that runs repeat exactly.
 TAG_CHECKER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TAG_CHECKER_ORFS = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$(PDK_ROOT)" \
     $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(TAG_CHECKER_CONFIG) WORK_HOME=$(TAG_CHECKER_WORK) NUM_CORES=4 \
+    DESIGN_CONFIG=$(TAG_CHECKER_CONFIG) WORK_HOME=$(TAG_CHECKER_WORK) NUM_CORES=8 \
     PARTITION_VIEWS=$(CURDIR)/$(TAG_CHECKER_VIEWS) DONT_USE_CELLS="$(TAG_CHECKER_DONT_USE)"
 
 # The clock tree and later stages add their settings to the same config.

@@ -1,0 +1,110 @@
+=========================================
+Clock tree and routing, runs P10 and T7
+=========================================
+
+Run P10 takes the partition of run P9 through the clock tree, routing, the
+ECO stage and GDS (``make stream_checker-final``), all on 8 threads. Run T7 is
+a trial of the top's clock tree and routing scripts on views written from the
+placed partition of P10 (``build/scratch``, not a make target), because the
+routed partition was not ready. Its figures are not the top's final ones.
+The experiments before both runs were made in scratch sessions on the placed
+databases of the older 8-context build, and each is named as such.
+
+1 Scan inputs and the order of the chains
+=========================================
+
+Chains stitched by location before the tree gave 8,898 hold violations at FF
+after it with the 15 ps margin, nearly all on scan inputs. With ideal clocks
+the scan inputs have 15 to 20 ps of hold slack, so the skew between two
+neighbouring flops on different leaves is enough to break them:
+
+.. code-block:: text
+
+   scan inputs by hold slack at FF after the tree (8-context partition)
+   stitched by location        2,407 below 0 ps    8,492 at or above
+   stitched by clock leaf        237 below 0 ps   10,662 at or above
+
+The chains are now stitched after the tree, leaf by leaf, and the hold margin
+is 6 ps. Cut into 24 chains in one sequence, their ends fell anywhere in the
+partition and ``scan_out[0]`` missed setup by 199 ps in functional mode. Each
+chain now runs down one half of its strip and back up the other, so that both
+ends lie at the north edge, and the worst ``scan_out`` path estimated at
+placement misses by 43 ps, which repair takes.
+
+2 Hold at the ``port_id`` inputs
+================================
+
+``port_id`` was timed from the clock pin's edge with zero delay. Behind the
+230 ps tree every path from it needed 216 ps of hold delay at FF:
+
+.. code-block:: text
+
+   Startpoint: port_id[0] (input port clocked by clk)
+   Endpoint: u_completion_builder.cpl_data[16]$_DFFE_PP_
+                 -216.30   slack (VIOLATED)
+
+It is now timed from the mean arrival with 100 ps outside, which keeps the
+port compare of the configuration write timed (specification section 8).
+This changed the SDC, so P10 synthesized and placed again. The placement
+equals P9's (84.024 x 201.690 um, 37,908 cells, setup +5.8 ps).
+
+3 Macro clock pins
+==================
+
+The first scratch tree hung a retire-buffer macro on a leaf behind the clock
+gate of the stream input registers (``clknet_leaf_10_u_stream_input.pin_clk``),
+which would clock the macro only while that gate is open.
+``flow/common/macro_clock_attach.tcl`` now takes only leaves whose buffers
+reach the clock pin through buffers. In P10 the 12 macro clock pins hang on
+leaves of the ungated tree, 2.5 to 15.2 um from their drivers.
+
+4 The top's clock tree
+======================
+
+Three faults of the stock tree builder were met on the top:
+
+* It read the partitions' insertion delay from their views
+  (``max_clock_tree_path``) and delayed every other sink by about 11 ns to
+  meet it. The tree is now built with ``-no_insertion_delay``.
+* It took the eight partition pins and the top's own subtree as nine sinks of
+  one cluster and strung them on one chain of long-wire buffers, 2 ns deep
+  (``wire13648/Y`` alone 608 ps). ``flow/tag_checker/clock_trunk.tcl`` removes
+  that level and builds a binary trunk of seven buffers, so that every
+  partition pin sees the same buffers and lengths of wire.
+* A view written from the placed partition gives the clock pin the whole
+  unbuffered clock net (2,270.7 fF at SS), and the trunk then took 3.36 ns to
+  the pin. Views written from the routed partition have the tree's root
+  buffer behind the pin. T7 patched the scratch views' pin to 1 fF.
+
+``flow/tag_checker/clock_balance.tcl`` then compares the mean arrival at the
+top's own registers with the partition pins' arrival plus the partition's mean
+internal latency, written with the views, and adds one delay cell at a time to
+whichever side is early. With the patched scratch views it took seven cells
+and ended 10 ps apart.
+
+The top's own chains first ran in vertical strips, and chain 25 ended 700 um
+from its pin on the west edge (``scan_out[25]`` -454 ps). The top's chains now
+run in horizontal strips from the west edge and back.
+
+5 Routing
+=========
+
+Global routing of P10 had no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              336797        144051           42.77%             0 /  0 /  0
+   M3              501097        238871           47.67%             0 /  0 /  0
+   M4              383003         88332           23.06%             0 /  0 /  0
+   M5              395182         70771           17.91%             0 /  0 /  0
+   M6              216784          8228            3.80%             0 /  0 /  0
+   Total wirelength: 399638 um
+
+The router dropped the double-spacing rule of some congested clock nets
+(``GRT-0273``, for example ``clknet_0_u_retire_buffer.g_slot[60].slot_clk``).
+The repair after global routing ran for over 40 minutes and moved setup from
+-23.0 to -19.6 ps on the channel input registers, so it was stopped, and the
+stage is skipped (``SKIP_INCREMENTAL_REPAIR``). The last violations go to the
+ECO stage on the routed database (``flow/common/eco.tcl``). The first
+detailed-routing pass took about 50 minutes on 8 threads and 15 GB.

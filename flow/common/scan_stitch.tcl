@@ -94,11 +94,26 @@ proc stitch_center {inst} {
 }
 
 # Flops on one clock leaf net follow each other, so that most scan paths
-# see no skew and need no hold buffer. The leaves are dealt into vertical
-# strips of about equal flop count, one strip a chain, west to east. Each
-# chain runs down the west half of its strip and up the east half, so that
-# both its ends lie at the north edge, where the scan pins are.
-proc stitch_order {flops count} {
+# see no skew and need no hold buffer. The leaves are dealt into strips of
+# about equal flop count, one strip a chain, across the edge that holds the
+# scan pins. Each chain runs away from that edge in one half of its strip
+# and back in the other, so that both its ends lie at the edge.
+proc stitch_order {flops count edge} {
+    # Across is the coordinate along the pin edge, away the distance from it.
+    if {$edge eq "north"} {
+        set across 1
+        set away   2
+        set outward -decreasing
+        set inward  -increasing
+    } elseif {$edge eq "west"} {
+        set across 2
+        set away   1
+        set outward -increasing
+        set inward  -decreasing
+    } else {
+        error "scan_stitch: scan pins on the $edge edge are not handled"
+    }
+
     set leaves [dict create]
     foreach inst $flops {
         dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[stitch_center $inst]]
@@ -118,7 +133,7 @@ proc stitch_order {flops count} {
     set strips [lrepeat $count {}]
     set total  [llength $flops]
     set dealt  0
-    foreach group [lsort -integer -index 1 $groups] {
+    foreach group [lsort -integer -index $across $groups] {
         set strip [expr {min($count - 1, $dealt * $count / $total)}]
         lset strips $strip [concat [lindex $strips $strip] [list $group]]
         incr dealt [llength [lindex $group 0]]
@@ -126,18 +141,13 @@ proc stitch_order {flops count} {
 
     set chains {}
     foreach strip $strips {
-        set half [expr {[llength $strip] / 2}]
-        set west [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-        set east [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+        set half  [expr {[llength $strip] / 2}]
         set chain {}
-        foreach group $west {
-            foreach member [lsort -integer -decreasing -index 2 [lindex $group 0]] {
-                lappend chain [lindex $member 0]
-            }
-        }
-        foreach group $east {
-            foreach member [lsort -integer -increasing -index 2 [lindex $group 0]] {
-                lappend chain [lindex $member 0]
+        foreach part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] order [list $outward $inward] {
+            foreach group [lsort -integer $order -index $away $part] {
+                foreach member [lsort -integer $order -index $away [lindex $group 0]] {
+                    lappend chain [lindex $member 0]
+                }
             }
         }
         lappend chains $chain
@@ -219,7 +229,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     if {![dict exists $flops_by_clock $clock]} {
         error "scan_stitch: no scan flops on clock $clock"
     }
-    set chains [stitch_order [dict get $flops_by_clock $clock] $count]
+    set chains [stitch_order [dict get $flops_by_clock $clock] $count $::env(SCAN_PIN_EDGE)]
     dict unset flops_by_clock $clock
 
     for {set index 0} {$index < $count} {incr index} {

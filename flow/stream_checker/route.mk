@@ -10,6 +10,7 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # --------------------------------------------------------------------------
 
 # Chains of about 450 flops, one clock
+export SCAN_PIN_EDGE = north
 export SCAN_CHAINS = clk 0 24
 
 export MACRO_CLOCK_MASTERS = fake*
@@ -38,3 +39,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 export MAX_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_FLOW_DIR)/padding.tcl
 export SKIP_REPORT_METRICS   = 1
+
+# Repair after global routing took over 40 minutes on the partition and
+# moved setup by 4 ps, so the routed database goes to the ECO stage instead.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -11,6 +11,7 @@ include $(dir $(DESIGN_CONFIG))config.mk
 
 # Chains 0 to 23 run through the eight partitions, 24 and 25 hold the top's
 # clk registers and 26 its pclk registers.
+export SCAN_PIN_EDGE = west
 export SCAN_CHAINS     = clk 24 2 pclk 26 1
 export SCAN_PARTITIONS = stream_checker 24
 
@@ -55,3 +56,7 @@ export MIN_CLK_ROUTING_LAYER = M6
 export MAX_CLK_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(COMMON)/padding.tcl
 export SKIP_REPORT_METRICS   = 1
+
+# Repair after global routing took over 40 minutes on the partition and
+# moved setup by 4 ps, so the routed database goes to the ECO stage instead.
+export SKIP_INCREMENTAL_REPAIR = 1

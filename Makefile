@@ -9,7 +9,7 @@ export PDK_ROOT  ?= /opt/pdk
 
 SIGNOFF_CORES := 8
 
-.PHONY: all check bench mutants early placed clean
+.PHONY: all check bench mutants coverage early placed signoff signoff-summary signoff-summary-fault handoff clean
 
 all: check
 
@@ -20,6 +20,11 @@ all: check
 include flow/stream_checker.mk
 include flow/tag_checker.mk
 include models/model.mk
+include checks/scan_shift.mk
+include checks/reset_sim.mk
+include checks/timing.mk
+include checks/layout.mk
+include checks/bumps.mk
 
 # --------------------------------------------------------------------------
 # Checks run on every landing
@@ -33,6 +38,9 @@ bench:
 mutants:
 	signoff run signoff/tag_checker.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
+coverage:
+	signoff run signoff/tag_checker.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
+
 # constraints and taps of each level before routing
 early: stream_checker-place tag_checker-synth
 	signoff run signoff/stream_checker.toml --early $(STREAM_CHECKER_PLACED) -j $(SIGNOFF_CORES) --out build/signoff/early-stream_checker
@@ -41,7 +49,52 @@ early: stream_checker-place tag_checker-synth
 # floorplan and scan targets of the placed partition
 placed: stream_checker-check
 
-check: bench mutants placed early
+check: bench mutants coverage placed early reset-sim reset-sim-fault signoff-summary-fault
+
+# --------------------------------------------------------------------------
+# Whole sign-off of both levels
+# --------------------------------------------------------------------------
+
+# Both levels are built to GDS and signed off, the partition first, since
+# the top reads its power and views. Each own check then runs, and the
+# summary holds every miss against signoff/pending. A failed step does not
+# stop the rest, so that every figure is measured.
+SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top reset-sim reset-sim-gates flat-timing clock-tree \
+                      rule-report layout-figures ir-sum bumps
+
+signoff: handoff tag_checker-route
+	-signoff run signoff/stream_checker.toml -j $(SIGNOFF_CORES) --out build/signoff/stream_checker
+	-signoff run signoff/tag_checker.toml -j $(SIGNOFF_CORES) --out build/signoff/tag_checker
+	-$(MAKE) -k $(subst bumps,bumps-check,$(SIGNOFF_OWN_CHECKS))
+	$(MAKE) signoff-summary
+
+signoff-summary:
+	python3 checks/signoff_summary.py --pending signoff/pending \
+	    --signoff stream_checker=build/signoff/stream_checker/report.json \
+	              tag_checker=build/signoff/tag_checker/report.json \
+	    --check $(foreach name,$(SIGNOFF_OWN_CHECKS),$(name)=build/checks/$(name)/result.txt)
+
+# --------------------------------------------------------------------------
+# Hand-off views of the partition
+# --------------------------------------------------------------------------
+
+HANDOFF := build/handoff/stream_checker
+HANDOFF_FILES := $(STREAM_CHECKER_RESULTS)/6_final.gds $(STREAM_CHECKER_RESULTS)/6_final.v \
+                 $(STREAM_CHECKER_RESULTS)/6_final.spef $(STREAM_CHECKER_RESULTS)/6_final.sdc \
+                 $(STREAM_CHECKER_VIEWS)/stream_checker.lef $(STREAM_CHECKER_VIEWS)/stream_checker_slow.lib \
+                 $(STREAM_CHECKER_VIEWS)/stream_checker_typical.lib $(STREAM_CHECKER_VIEWS)/stream_checker_fast.lib \
+                 flow/stream_checker/pin_order.txt
+
+handoff: stream_checker-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for file in $(HANDOFF_FILES); do test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
+	cp $(HANDOFF_FILES) $(HANDOFF)/
+	cd $(HANDOFF) && for name in gds v spef sdc; do mv 6_final.$$name stream_checker.$$name; done
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+
+# The summary must fail on a missing report and on an unlisted miss.
+signoff-summary-fault:
+	bash tests/cases/summary_faults.sh
 
 clean:
 	rm -rf build/*

@@ -132,8 +132,10 @@ those that have not been run.
        enables follow it, and gated registers lose bits.
      - The test controls pass from the top's ports to the partitions through
        buffers only, and are timed in each mode.
-     - Scan shift simulation through every chain at both levels, not run
-       yet (chains not stitched).
+     - Scan shift simulation through every chain at both levels
+       (``make scan-shift-partition``, ``scan-shift-top``): passes on stitched
+       netlists of scratch sessions, fails on a chain with a flop cut off.
+       On the final netlists, not run yet (no routed database).
    * - R10
      - serious
      - The partition's macros draw 14 mW in 0.0118 mm2 (1.2 W/mm2), and the
@@ -143,15 +145,20 @@ those that have not been run.
      - Bump pads of 16 um on a 40 um grid per supply, each fed as points over
        the pad. The 2% limit is split into 0.3% in the partition and 1.7% in
        the top.
-     - ``signoff`` ir at both levels and the IR sum script, not run yet.
+     - Bump feed points for sign-off generated from the top's straps
+       (``make bumps``, 126 pads a supply). ``signoff`` ir at both levels and
+       the IR sum script (``make ir-sum``), not run yet (no routed database).
    * - R11
      - serious
      - Insertion budgets of 250 ps in the top and 330 ps in the partition make
        580 ps, and the 5% late derate makes 609 ps, above the 595 ps limit.
      - Budgets of 190 ps (top) and 320 ps (partition) at the slow corner,
        536 ps with the derate.
-     - Skew and insertion script over both levels and ``signoff`` clocks,
-       not run yet (no clock tree).
+     - Skew and insertion script (``make clock-tree``). The partition's tree
+       alone in run P10: 377.8 ps of insertion and 67.8 ps of skew at SS on
+       placement parasitics, 460.7 ps and 166.2 ps on global-route
+       parasitics, both over budget. Over both levels and ``signoff`` clocks,
+       not run yet (no routed top).
    * - R12
      - moderate
      - On M6 and M7 a wire wider than 0.032 um needs 0.072 um of space.
@@ -162,8 +169,9 @@ those that have not been run.
        wires on free tracks. Double-spaced clock wires take the middle free
        track. The rule report checks spacing to the reserved tracks.
      - Placed-design check (no pin or supply wire on a reserved track),
-       passes at both levels (runs P7 and T5). Rule report and ``signoff``
-       routing and drc, not run yet.
+       passes at both levels (runs P7 and T5). Rule report
+       (``make rule-report``) written and seen to fail on planted faults.
+       On the routed databases, and ``signoff`` routing and drc, not run yet.
    * - R13
      - moderate
      - A cell count fixed at synthesis leaves out hold and repair cells.
@@ -175,7 +183,9 @@ those that have not been run.
      - Placed counts: 38,592 cells at 8 contexts (partition run P7), then
        ``NUM_CONTEXTS`` corrected to 4, the legal value nearest the estimate,
        with 37,908 cells (partition run P9). Top 33,033 (top run T5, on the
-       8-context views). Both far above the estimates. Counts after the clock tree, not run yet.
+       8-context views). Both far above the estimates. The partition's clock
+       tree in run P10 adds about 1,500 tree and hold buffers. Counts after
+       routing, not run yet.
    * - R14
      - moderate
      - In a 36 um band with completions wired straight to the west end, 941
@@ -279,6 +289,6 @@ All fixes are part of the design and the RTL. A finding counts as closed only
 when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
 R7 is measured and its fix restated with the built loop. R9 to R14 wait for
-scan stitching, the clock tree, routing and sign-off. T1 is met at placement
+routing and sign-off, and R11 is over budget in the partition's tree. T1 is met at placement
 at both levels and waits for sign-off timing in the shift mode. Later changes
 to the architecture get the same review and are added to this table.

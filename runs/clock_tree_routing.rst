@@ -108,3 +108,27 @@ The repair after global routing ran for over 40 minutes and moved setup from
 stage is skipped (``SKIP_INCREMENTAL_REPAIR``). The last violations go to the
 ECO stage on the routed database (``flow/common/eco.tcl``). The first
 detailed-routing pass took about 50 minutes on 8 threads and 15 GB.
+
+6 Trial T7 of the top
+=====================
+
+T7 ran the top from synthesis through the clock tree in a scratch folder, on
+views written from the placed partition of P10 with the clock pin's
+capacitance set to 1 fF and an internal latency of 300 ps. The chains, the
+trunk and the balance worked as intended:
+
+.. code-block:: text
+
+   Scan stitching: 9298 flops on chains 24:4624 25:4601 26:73 0:8x 1:8x ... 23:8x
+   Clock trunk: 12 cells of the tree removed, 7 trunk buffers placed
+   Clock balance: top registers at 521.9 ps, partition registers at 502.2 ps
+   Clock balance: top registers at 571.1 ps, partition registers at 580.9 ps
+
+Setup then missed by 309.4 ps at ``u_port7/m_axis_tready``, and hold repair
+stopped at the buffer limit after 10,385 buffers with 218.2 ps still missing
+at ``u_tag_request_arbiter.lane[7].request_hop[0].data_q[21]``. Both come from
+the views: a placed partition has no tree, so its Liberty carries none of the
+partition's internal latency in its arcs, and every path out of a partition
+looks about 300 ps early against the balanced top registers. The trial says
+nothing about the top's timing on the routed partition's views, which has not
+been run.

@@ -5,9 +5,10 @@ Run table
 Every run that decided something is listed below, newest last at each level.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and
 28 ps of setup uncertainty. Hold is at the fast corner before the clock tree.
-No run has reached global routing as a flow stage, so overflow is the
-congestion of a global route made on the placed database where one was made,
-and no run has a DRC count yet. The records beside this table give the cause
+Only P10 has reached global routing as a flow stage. For the others overflow
+is the congestion of a global route made on the placed database where one was
+made, and no run has a DRC count yet. From P10 on, timing is given after the
+clock tree with propagated clocks, and hold at the fast corner. The records beside this table give the cause
 and fix of each step.
 
 .. list-table::
@@ -134,6 +135,26 @@ and fix of each step.
      - n/a
      - 5,692
      - 32,722
+   * - P10
+     - stream_checker
+     - ``port_id`` from the mean arrival; clock tree, chains, global route
+     - global route (overflow 0); detailed routing not ended
+     - +5.0 (tree, placement RC)
+     - 0.0
+     - -17.3 (tree)
+     - n/a
+     - n/a
+     - about 39,400
+   * - T7
+     - tag_checker
+     - trial of the top's tree on views of the placed P10 (scratch)
+     - stopped in hold repair after the tree
+     - -309.4 (tree)
+     - n/a
+     - -218.2
+     - n/a
+     - n/a
+     - n/a
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -144,3 +165,9 @@ run of ``make check`` on a clean checkout of commit 55f824f placed the
 partition again and gave P7's figures in every digit. P7 and T5 are the
 8-context runs. P9 was made from the working tree after commit f739945 with
 ``NUM_CONTEXTS`` set to 4, and it is the reference run of the partition.
+P10 was made through ``make stream_checker-route`` from the sources of commit
+bf67c9a, and its placement equals P9's. Its first detailed-routing pass ended
+with 18,459 violations after 53 minutes, and the run was still routing when
+this table was written. T7 was a scratch trial whose views lacked the
+partition's tree, so its hold figures say nothing about the top. P10 and T7
+are recorded in ``clock_tree_routing.rst``.

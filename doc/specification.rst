@@ -1237,34 +1237,55 @@ descriptor's fetch finishes, before any cancel can read it, so neither is
 expected to change an output. The prover did not show them equivalent within
 its time, so they are counted as survivors.
 
-13.4 Not run yet
+13.4 Scan shift simulation
+--------------------------
+
+Two checks take the stitched netlists: ``make scan-shift-partition`` the
+partition's, and ``make scan-shift-top`` the top's together with the
+partition's for its eight instances. Each check first traces every chain from
+``scan_out[k]`` back to ``scan_in[k]`` through buffers, inverters and, at the
+top, chain k of each partition. It fails on a chain that does not close, a flop
+on two chains, a scan flop on no chain or a chain with flops on two clocks.
+A chain with an odd number of flops returns its data inverted.
+
+The check then simulates shift with ``scan_en``, ``test_mode`` and both resets
+high, and with ``clk`` and ``pclk`` running in phase at 5 ns. A random
+sequence, 64 cycles longer than the longest chain, enters every ``scan_in`` at
+once, and every ``scan_out`` must return its own sequence after exactly the
+traced number of flops, inverted where the chain inverts. The cell models are
+written by Yosys from the kit's Liberty at run time, with an own model of the
+integrated clock gate, and the macros use the models in ``macros/``. The
+partition runs in Icarus with four states, and the top in Verilator with the
+partition built once as a block. Hold on the chains is timed by sign-off in
+shift mode. ``make scan-shift-fault`` ties low the scan input of one flop of
+partition chain 5, its scan enable, and the scan input of one flop of top
+chain 24, and the check fails on each.
+
+The final netlists did not exist yet. The runs below are on stand-in netlists
+written from P10's clock-tree and global-route databases, and on the placed
+top of run T6 stitched by the same script in a scratch session, before the
+script grouped flops by clock leaf.
+
+===========================  ======  =======  ===========  ======  ======
+Netlist                      Chains  Flops    Lengths      Cycles  Result
+===========================  ======  =======  ===========  ======  ======
+partition, P10 global route  24      10,468   421 to 448   960     pass
+top, T6 stitched (scratch)   27      93,142   73 to 4,663  9,390   pass
+===========================  ======  =======  ===========  ======  ======
+
+
+13.5 Not run yet
 ----------------
 
-No level has been signed off. Only the early checks of sign-off
-(``signoff --early``) have been run, and they pass as listed below.
-
-=========  =====================================  ==============================
-Level      Input                                  Checks passed
-=========  =====================================  ==============================
-partition  placed database of run P9              lock, placement (taps), sdc,
-                                                  constrained, exceptions
-top        synthesized netlist of run T6          lock, sdc, constrained,
-                                                  exceptions
-=========  =====================================  ==============================
-
-The checks below have not been run on the design.
-
-* Gate-level simulation of the bench on either netlist.
-* The scan shift simulation through every chain, which needs stitched chains.
-* The four-state reset simulation.
-* Clock tree synthesis, and with it the skew and insertion check over both
-  levels, hold repair and the placed-cell counts after the clock tree.
-* Routing of either level, and the rule report on the routed databases.
-* Sign-off of either level (timing with extracted parasitics, crossings,
-  equivalence, routing, DRC and LVS).
-* Static IR drop at either level, and the sum of the two levels' drops.
-* Flat timing across both levels.
-
+No level has been signed off, and no level has a routed database. The
+partition's detailed routing (run P10) had not ended when this document was
+written. The own checks after layout (``make signoff``) are written, and each
+is seen to fail on a bad input, but they have run only on stand-in inputs:
+scan shift and reset simulation of the final netlists, flat timing, clock skew
+and insertion over both levels, the rule report, the layout figures and the IR
+sum. The checks of sign-off after placement (timing with extracted parasitics,
+crossings, equivalence, gate-level simulation, power, IR, routing, DRC and
+LVS) have not been run on either level.
 
 14 References
 =============

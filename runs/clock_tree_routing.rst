@@ -132,3 +132,25 @@ partition's internal latency in its arcs, and every path out of a partition
 looks about 300 ps early against the balanced top registers. The trial says
 nothing about the top's timing on the routed partition's views, which has not
 been run.
+
+7 Timing of P10 on global-route parasitics
+==========================================
+
+``make flat-timing-partition`` and ``make clock-tree-partition`` were run on a
+netlist and parasitics written from P10's global-route database, as a preview
+of the routed partition:
+
+.. code-block:: text
+
+   CHECK clock-tree-partition FAIL insertion 460.7 ps (clk SS, limit 595), skew 166.2 ps (clk SS, limit 100)
+     u_retire_buffer.g_slot[17].keep_q[14]$_DFF_P_/CLK against u_tag_line_store.g_line[60].line_q[18]$_DFF_P_/CLK
+   CHECK flat-timing-partition FAIL setup WNS -202.7 ps (func SS), hold WNS -89.5 ps (func FF)
+     setup: u_stream_input.write_pointer[0]$_SDFFE_PN0P_/QN to u_retire_buffer.g_slot[58].u_slot_gate.u_icg/ENA
+     hold:  u_retire_buffer.g_slot[41].keep_q[14]$_DFF_P_/QN to u_retire_buffer.g_slot[31].keep_q[29]$_DFF_P_/SI
+
+The late end of the skew is a register behind a slot clock gate of the retire
+buffer, whose leaf net carries 99 ps of wire and a 328 ps slew. The worst
+setup path ends at the enable of such a gate: the tree clocks the gate early,
+by the depth of the subtree behind it, and the enable comes from a late
+register through the slot decode. At placement, with ideal clocks, these
+paths met. They are the first cause to take up once the partition is routed.

@@ -269,7 +269,7 @@ def read_model_pins(paths):
 # --------------------------------------------------------------------------
 
 class Connectivity:
-    """Nets of a module with their drivers and loads.
+    """Nets of a module with their drivers.
 
     cell_pins maps a cell name to {pin: (direction, width)}. A cell that is
     missing from it is an error unless the instance has no connections.
@@ -282,15 +282,12 @@ class Connectivity:
             self.union(left, right)
 
         self.drivers = {}
-        self.loads = {}
         self.unknown_cells = set()
 
         for name, direction in module.directions.items():
-            for bit in module.bits(name):
-                if direction == "input":
+            if direction == "input":
+                for bit in module.bits(name):
                     self.drivers.setdefault(self.find(bit), []).append(("port", bit))
-                else:
-                    self.loads.setdefault(self.find(bit), []).append(("port", bit))
 
         for inst in module.instances:
             pins = cell_pins.get(inst.cell)
@@ -304,11 +301,11 @@ class Connectivity:
                 direction, width = pins[pin]
                 if bits and len(bits) != width:
                     raise NetlistError("%s.%s connects %d bits to %d" % (inst.name, pin, len(bits), width))
+                if direction != "output":
+                    continue
                 for offset, bit in enumerate(bits):
-                    index = width - 1 - offset
-                    pin_bit = pin if width == 1 else "%s[%d]" % (pin, index)
-                    table = self.drivers if direction == "output" else self.loads
-                    table.setdefault(self.find(bit), []).append((inst, pin_bit))
+                    pin_bit = pin if width == 1 else "%s[%d]" % (pin, width - 1 - offset)
+                    self.drivers.setdefault(self.find(bit), []).append((inst, pin_bit))
 
     def find(self, bit):
         root = self.parent.get(bit, bit)

@@ -475,8 +475,8 @@ def run(args, out):
 
     closed = [chain.flops for chain in chains if chain.closed]
     flops = sum(chain.flops for chain in chains)
-    figures = "%d chains, %d flops on them, longest %d, shortest %d, %d cycles simulated" % (
-        len(chains), flops, max(closed) if closed else 0, min(closed) if closed else 0, cycles)
+    figures = "%s: %d chains, %d flops on them, longest %d, shortest %d, %d cycles simulated" % (
+        args.netlist, len(chains), flops, max(closed) if closed else 0, min(closed) if closed else 0, cycles)
     if errors:
         return False, "%s; faults: %d, the first: %s" % (figures, len(errors), errors[0])
     return True, figures + ", every scan_out returned its sequence at the chain length"

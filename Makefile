@@ -9,7 +9,7 @@ export PDK_ROOT  ?= /opt/pdk
 
 SIGNOFF_CORES := 8
 
-.PHONY: all check bench mutants coverage early placed signoff signoff-summary signoff-summary-fault handoff clean
+.PHONY: all check bench mutants coverage early early-top placed signoff signoff-summary signoff-summary-fault handoff clean
 
 all: check
 
@@ -42,8 +42,12 @@ coverage:
 	signoff run signoff/tag_checker.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
 
 # constraints and taps of each level before routing
-early: stream_checker-place tag_checker-synth
+# The top is synthesized on the views of the routed partition, so its early
+# check needs the partition's whole flow and stays out of CI.
+early: stream_checker-place
 	signoff run signoff/stream_checker.toml --early $(STREAM_CHECKER_PLACED) -j $(SIGNOFF_CORES) --out build/signoff/early-stream_checker
+
+early-top: tag_checker-synth
 	signoff run signoff/tag_checker.toml --early $(TAG_CHECKER_SYNTH) -j $(SIGNOFF_CORES) --out build/signoff/early-tag_checker
 
 # floorplan and scan targets of the placed partition

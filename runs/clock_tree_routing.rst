@@ -106,8 +106,16 @@ The router dropped the double-spacing rule of some congested clock nets
 The repair after global routing ran for over 40 minutes and moved setup from
 -23.0 to -19.6 ps on the channel input registers, so it was stopped, and the
 stage is skipped (``SKIP_INCREMENTAL_REPAIR``). The last violations go to the
-ECO stage on the routed database (``flow/common/eco.tcl``). The first
-detailed-routing pass took about 50 minutes on 8 threads and 15 GB.
+ECO stage on the routed database (``flow/common/eco.tcl``). Detailed routing
+is slow on this partition, and most of its violations sit on M2:
+
+.. code-block:: text
+
+   pass 0   18,459 violations   53 min   peak 17.2 GB   (M2: eolKeepOut 4,602, Recheck 3,357, Short 1,634)
+   pass 1    2,221 violations   73 min   peak 19.0 GB
+
+The run was still routing when this record was written, so P10 has no routed
+database, GDS or sign-off run yet.
 
 6 Trial T7 of the top
 =====================

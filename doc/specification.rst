@@ -90,6 +90,13 @@ The ports, the descriptor and completion formats, the tag-read channel and the
 registers are specified in the interface specification. This document covers
 the design behind them.
 
+The RTL is frozen at commit f105e34, the last change to ``rtl/``. The clock
+tree and routing runs since then called for a change of constraints alone
+(``port_id``, section 8). A later change to the RTL needs a reason from a
+report, a review or a failing test, named in its commit. The retire buffer's
+slot clock-gate enables, which miss setup on global-route parasitics behind
+the tree (section 7), are the first candidate.
+
 
 2 Function
 ==========

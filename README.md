@@ -97,8 +97,9 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with its sla
 | `make tag_checker-place`, `make tag_checker-route` | the top through placement, and through routing and GDS, on the partition's views |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit 55f824f, with an empty HOME, it took 26 minutes, most of it in the partition's placement and the mutant
-runs. `build/` is a scratch folder that every run fills from the committed files.
+checkout of commit f4567a5, with an empty HOME, it took 24 minutes, most of it in the partition's placement and the mutant
+runs, and placed the partition again with P9's 37,908 cells. `build/` is a scratch folder that every run fills from the
+committed files.
 
 ## Layout of the repository
 

@@ -114,8 +114,14 @@ is slow on this partition, and most of its violations sit on M2:
    pass 0   18,459 violations   53 min   peak 17.2 GB   (M2: eolKeepOut 4,602, Recheck 3,357, Short 1,634)
    pass 1    2,221 violations   73 min   peak 19.0 GB
 
-The run was still routing when this record was written, so P10 has no routed
-database, GDS or sign-off run yet.
+   pass 2    1,486 violations
+   pass 3       35 violations
+   pass 4        5 violations
+   pass 5        5 violations
+   pass 6        0 violations   4 h 25 min in all, peak 19.5 GB
+
+The routed partition has 313,707 um of signal wire (M2 65,005, M3 141,853,
+M4 67,750, M5 33,721, M6 5,375 um) and 500,933 vias.
 
 6 Trial T7 of the top
 =====================
@@ -162,3 +168,37 @@ setup path ends at the enable of such a gate: the tree clocks the gate early,
 by the depth of the subtree behind it, and the enable comes from a late
 register through the slot decode. At placement, with ideal clocks, these
 paths met. They are the first cause to take up once the partition is routed.
+
+8 The routed partition and the ECO stage
+========================================
+
+The routed database of P10 (``build/stream_checker/routed.odb``) holds 43,723
+cells without fill, taps and macros: 1,194 clock and delay buffers and 4,023
+hold buffers among them, and 3.2% SLVT. The rule report passes on it:
+
+.. code-block:: text
+
+   CHECK rule-report-p10 PASS 0 exceptions in 4 rule and layer counts of stream_checker
+   reserved tracks M6          7,274 shapes checked   0 exceptions   (788 reserved tracks)
+   reserved track spacing M6   7,274 shapes checked   0 exceptions
+   wide wire spacing M6        no wire wider than 0.032 um
+   padding, rows               5,706 padded cells     0 exceptions
+
+``make stream_checker-final`` then ran the ECO stage. With parasitics
+extracted from the routed wires, at the slow and fast corners together:
+
+.. code-block:: text
+
+   ECO: routed setup slack 29.3 ps, hold slack -58.8 ps
+   [INFO RSZ-0046] Found 1174 endpoints with hold violations.
+       final |  3 |  0 |  0 | +0.2% | -44.034 | -1533.371 | u_tag_line_store.g_line[10].line_q[13]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Hold repair inserted no buffer and left 44.0 ps missing at a scan input, and
+the incremental global route then stopped on congestion, so the stage failed
+and wrote nothing. Its count of added cells also reads negative
+(-55,786), because the fill cells it removes are counted. Both are open. The
+partition was finished without the ECO stage by hand (``do-finish do-gds``
+with ``flow/stream_checker/route.mk``) to see the routed figures, and that
+result is not a make target.

@@ -5,9 +5,9 @@ Run table
 Every run that decided something is listed below, newest last at each level.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and
 28 ps of setup uncertainty. Hold is at the fast corner before the clock tree.
-Only P10 has reached global routing as a flow stage. For the others overflow
-is the congestion of a global route made on the placed database where one was
-made, and no run has a DRC count yet. From P10 on, timing is given after the
+Only P10 has reached routing as a flow stage. For the others overflow is the
+congestion of a global route made on the placed database where one was made.
+DRC counts the detailed router's violations. From P10 on, timing is given after the
 clock tree with propagated clocks, and hold at the fast corner. The records beside this table give the cause
 and fix of each step.
 
@@ -138,13 +138,13 @@ and fix of each step.
    * - P10
      - stream_checker
      - ``port_id`` from the mean arrival; clock tree, chains, global route
-     - global route (overflow 0); detailed routing not ended
-     - +5.0 (tree, placement RC)
+     - routed, 0 router violations; ECO stage failed
+     - +29.3 (routed, extracted)
      - 0.0
-     - -17.3 (tree)
+     - -58.8 (routed, extracted)
+     - 0
      - n/a
-     - n/a
-     - about 39,400
+     - 43,723
    * - T7
      - tag_checker
      - trial of the top's tree on views of the placed P10 (scratch)
@@ -166,8 +166,8 @@ partition again and gave P7's figures in every digit. P7 and T5 are the
 8-context runs. P9 was made from the working tree after commit f739945 with
 ``NUM_CONTEXTS`` set to 4, and it is the reference run of the partition.
 P10 was made through ``make stream_checker-route`` from the sources of commit
-bf67c9a, and its placement equals P9's. Its first detailed-routing pass ended
-with 18,459 violations after 53 minutes, and the run was still routing when
-this table was written. T7 was a scratch trial whose views lacked the
+bf67c9a, and its placement equals P9's. Detailed routing took 4 h 25 min to
+reach 0 violations. The ECO stage stopped on a congested incremental global
+route, so P10 has no final database from make. T7 was a scratch trial whose views lacked the
 partition's tree, so its hold figures say nothing about the top. P10 and T7
 are recorded in ``clock_tree_routing.rst``.

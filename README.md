@@ -10,9 +10,9 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
 **Status: not signed off.** Both levels are synthesized at full size and placed on their designed floorplans. The partition
-has its clock tree, scan chains and global route (run P10); its detailed routing had not ended when this state was
-committed, so no level has a routed database, GDS or sign-off run yet (see below and `signoff/pending`). The RTL is frozen
-at commit f105e34.
+is routed with its clock tree and scan chains (run P10, 0 router violations, rule report clean), but its ECO stage failed,
+so make gives no final database or GDS yet, and no level has had a sign-off run (see below and `signoff/pending`). The RTL
+is frozen at commit f105e34.
 
 ## Targets and results
 
@@ -44,12 +44,15 @@ placement uses ideal clocks and placement parasitics at SS with 5% OCV. The cloc
 | Partition insertion delay at SS | 320 ps budget, 595 ps with the top | 377.8 ps (placement parasitics), 460.7 ps (global route) | P10 |
 | Clock skew, partition alone, SS | at most 100 ps over both levels | 67.8 ps (placement parasitics), 166.2 ps (global route) | P10 |
 | Global-route overflow, partition | none | none; M2 42.8%, M3 47.7% | P10 |
+| Detailed routing, partition | no violation | 0 after 4 h 25 min | P10 |
+| Routed slack, partition, extracted (SS and FF) | not negative | setup +29.3 ps, hold -58.8 ps (ECO left -44.0 ps) | P10 ECO stage |
+| Placed cells, partition, routed | about 24,000 | 43,723 (1,194 clock and 4,023 hold buffers) | P10 routed |
 | Scan chains | about 2,000 flops | 421 to 448 (partition), about 3,490 and 4,660 (top) | P10, trial T7 |
 | Scan shift simulation | every chain returns its sequence | pass on stitched stand-in netlists of both levels | scratch netlists |
 | Four-state reset simulation | no control output unknown after reset | pass on the top's RTL | `make reset-sim` |
 | Static IR drop | at most 2% per rail (0.3% partition, 1.7% top) | not analysed yet | |
 | Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | constrained; timed only at placement | |
-| Manufacturability rule report | zero exceptions | not run, no routed database yet | |
+| Manufacturability rule report | zero exceptions | 0 in the routed partition; top not routed | `rule-report-p10` on P10 |
 
 ## Closed and open
 
@@ -70,8 +73,9 @@ Closed in this state of the repository:
   timing, clock skew and insertion, rule report, layout figures, IR sum and the bump feed points
 
 Open, each listed in `signoff/pending`:
-- detailed routing of the partition (P10) had not ended, so the ECO stage, GDS, views of the routed partition and every
-  sign-off check after placement are open at both levels, and the own checks have run only on stand-in inputs
+- the ECO stage of P10: its hold repair left 44.0 ps missing at a scan input, and its incremental global route stopped on
+  congestion (GRT-0116), so GDS and views from make, and every sign-off check after placement, are open at both levels;
+  the own checks have run only on stand-in inputs, except the rule report on the routed partition
 - the top's clock tree and routing have run only as trial T7, on views of the placed partition
 - the partition's skew on global-route parasitics (166.2 ps at SS) and its insertion delay (460.7 ps), both over budget
 - the cell counts: the partition holds about 37,900 placed cells at 4 contexts against the plan's 24,000, the top about

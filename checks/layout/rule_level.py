@@ -241,7 +241,7 @@ def check_padding(block, classes, row):
     for row_y, entries in rows.items():
         entries.sort(key=lambda entry: entry[0])
         starts = [entry[0] for entry in entries]
-        for position, entry in enumerate(entries):
+        for entry in entries:
             xl, xh, name, kind, y = entry
             if not kind.padded:
                 continue

@@ -202,3 +202,36 @@ and wrote nothing. Its count of added cells also reads negative
 partition was finished without the ECO stage by hand (``do-finish do-gds``
 with ``flow/stream_checker/route.mk``) to see the routed figures, and that
 result is not a make target.
+
+9 The routed partition finished by hand
+=======================================
+
+The own checks were run on the partition finished without the ECO stage. The
+picture below shows it routed, with the grid and the reserved-track
+obstructions left out (``flow/common/routed_picture.tcl``). The logic crowds
+the middle of the core and the fill takes both sides of the middle third,
+which is where the router spent its hours.
+
+.. image:: stream_checker_routed.png
+
+.. code-block:: text
+
+   CHECK scan-shift-partition PASS 6_final.v: 24 chains, 10468 flops on them, longest 448, shortest 421,
+         960 cycles simulated, every scan_out returned its sequence at the chain length
+   CHECK clock-tree-partition FAIL insertion 406.1 ps (clk SS, limit 595), skew 142.4 ps (clk SS, limit 100)
+         SS  max 406.1  min 263.7  skew 142.4    TT  316.8 / 192.9 / 123.9    FF  270.4 / 154.0 / 116.4
+   CHECK flat-timing-partition FAIL setup WNS -105.0 ps (func SS), hold WNS -64.6 ps (func FF)
+         setup  u_stream_input.write_pointer[0]$_SDFFE_PN0P_/QN -> u_retire_buffer.g_slot[58].u_slot_gate.u_icg/ENA
+         hold   scan_in[21] -> u_tag_line_store.g_line[16].line_q[21]$_DFF_P_/SI   (-58.4 ps at SS)
+   CHECK reset-sim-gates FAIL 450 errors in 450 clk samples, 450 on scan_out (unknown bits 4ffbe4)
+
+The flow reported setup met (+29.3 ps) where the flat check finds -105.0 ps.
+OpenSTA in the flow passes no clock edge through an integrated clock gate
+whose enable is held, and so leaves the gate's enable path untimed, while the
+flat check and sign-off time it. The slot clock gates of the retire buffer are
+clocked early by the depth of the subtree behind them, and their enables come
+from late registers through the slot decode. The fix belongs in the RTL
+(enables one cycle earlier) or in the tree (gates moved down to their
+registers' level), and it is the first item for the next run. The hold misses
+are scan inputs fed straight from ``scan_in`` and from neighbouring chains,
+which the flow's repair gave up on within its margin.

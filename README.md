@@ -9,6 +9,8 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
+The routed partition of run P10 is shown in `runs/stream_checker_routed.png`.
+
 **Status: not signed off.** Both levels are synthesized at full size and placed on their designed floorplans. The partition
 is routed with its clock tree and scan chains (run P10, 0 router violations, rule report clean), but its ECO stage failed,
 so make gives no final database or GDS yet, and no level has had a sign-off run (see below and `signoff/pending`). The RTL
@@ -41,12 +43,15 @@ placement uses ideal clocks and placement parasitics at SS with 5% OCV. The cloc
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | mutants at f105e34 |
 | RTL coverage | 90% of lines and branches | 99.0% of lines, 98.9% of branches | `make coverage`, RTL of f105e34 |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
-| Partition insertion delay at SS | 320 ps budget, 595 ps with the top | 377.8 ps (placement parasitics), 460.7 ps (global route) | P10 |
-| Clock skew, partition alone, SS | at most 100 ps over both levels | 67.8 ps (placement parasitics), 166.2 ps (global route) | P10 |
+| Partition insertion delay at SS | 320 ps budget, 595 ps with the top | 377.8 ps (placement parasitics), 460.7 ps (global route), 406.1 ps (routed) | P10 |
+| Clock skew, partition alone, SS | at most 100 ps over both levels | 67.8 ps (placement parasitics), 166.2 ps (global route), 142.4 ps (routed) | P10 |
 | Global-route overflow, partition | none | none; M2 42.8%, M3 47.7% | P10 |
 | Detailed routing, partition | no violation | 0 after 4 h 25 min | P10 |
 | Routed slack, partition, extracted (SS and FF) | not negative | setup +29.3 ps, hold -58.8 ps (ECO left -44.0 ps) | P10 ECO stage |
 | Placed cells, partition, routed | about 24,000 | 43,723 (1,194 clock and 4,023 hold buffers) | P10 routed |
+| Partition timing, flat check, extracted | not negative | setup -105.0 ps (SS, slot clock-gate enable), hold -64.6 ps (FF) | P10 finished by hand |
+| Partition clock, extracted | skew at most 100 ps | insertion 406.1 ps, skew 142.4 ps (SS); skew 116.4 ps (FF) | P10 finished by hand |
+| Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 421 to 448 flops | P10 finished by hand |
 | Scan chains | about 2,000 flops | 421 to 448 (partition), about 3,490 and 4,660 (top) | P10, trial T7 |
 | Scan shift simulation | every chain returns its sequence | pass on stitched stand-in netlists of both levels | scratch netlists |
 | Four-state reset simulation | no control output unknown after reset | pass on the top's RTL | `make reset-sim` |

@@ -1268,14 +1268,17 @@ shift mode. ``make scan-shift-fault`` ties low the scan input of one flop of
 partition chain 5, its scan enable, and the scan input of one flop of top
 chain 24, and the check fails on each.
 
-The final netlists did not exist yet. The runs below are on stand-in netlists
-written from P10's clock-tree and global-route databases, and on the placed
-top of run T6 stitched by the same script in a scratch session, before the
-script grouped flops by clock leaf.
+Make gave no final netlist yet, because the ECO stage of P10 failed. The runs
+below are on P10 routed and finished without that stage, on a netlist written
+from its global-route database, and on the placed top of run T6 stitched by
+the same script in a scratch session, before the script grouped flops by
+clock leaf.
 
 ===========================  ======  =======  ===========  ======  ======
 Netlist                      Chains  Flops    Lengths      Cycles  Result
 ===========================  ======  =======  ===========  ======  ======
+partition, P10 routed,       24      10,468   421 to 448   960     pass
+finished without the ECO
 partition, P10 global route  24      10,468   421 to 448   960     pass
 top, T6 stitched (scratch)   27      93,142   73 to 4,663  9,390   pass
 ===========================  ======  =======  ===========  ======  ======
@@ -1284,9 +1287,9 @@ top, T6 stitched (scratch)   27      93,142   73 to 4,663  9,390   pass
 13.5 Not run yet
 ----------------
 
-No level has been signed off, and no level has a routed database. The
-partition's detailed routing (run P10) had not ended when this document was
-written. The own checks after layout (``make signoff``) are written, and each
+No level has been signed off. The partition is routed (run P10), but its ECO
+stage failed, so make gives no final database of it, and the top is not
+routed. The own checks after layout (``make signoff``) are written, and each
 is seen to fail on a bad input, but they have run only on stand-in inputs:
 scan shift and reset simulation of the final netlists, flat timing, clock skew
 and insertion over both levels, the rule report, the layout figures and the IR

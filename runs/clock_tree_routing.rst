@@ -235,3 +235,25 @@ from late registers through the slot decode. The fix belongs in the RTL
 registers' level), and it is the first item for the next run. The hold misses
 are scan inputs fed straight from ``scan_in`` and from neighbouring chains,
 which the flow's repair gave up on within its margin.
+
+10 Sign-off timing of the partition finished by hand
+=====================================================
+
+``signoff run signoff/stream_checker.toml --only timing`` on the same
+database (``--out build/signoff/p10-timing``, 15 minutes on 4 jobs) agrees
+with the flat check. Corners, parasitics, the SDC, constraint coverage and the
+exceptions pass. The failures are:
+
+.. code-block:: text
+
+   slack       setup/func/SS  -0.10498 ns  write_pointer[0] -> g_slot[58].u_slot_gate.u_icg/ENA, 68 of 21670 endpoints
+               hold/func/FF   -0.064559 ns g_slot[17].keep_q[9]/QN -> g_slot[17].keep_q[23]/SI, 354 of 21670 endpoints
+               hold/func/SS   -0.054974 ns scan_in[21] -> g_line[16].line_q[21]/SI, 28 endpoints
+   clocks      slew/func/TT   255.44 ps (at most 60) at g_slot[17].keep_q[14]/CLK, 82 of 10468 pins
+   electrical  slew/func/SS   345 pins over, worst 0.8345 ns at g_slot[45].keep_q[9]/D (at most 0.32)
+               port_buffers   27 scan ports meet logic with no buffer
+
+Every failure but the scan ports sits in the retire buffer's slot registers
+and their clock gates, which the picture shows at the crowded middle of the
+core. The scan ports need a buffer each, which the flow's port buffering
+skips for ports added by the scan plan.

@@ -255,5 +255,5 @@ exceptions pass. The failures are:
 
 Every failure but the scan ports sits in the retire buffer's slot registers
 and their clock gates, which the picture shows at the crowded middle of the
-core. The scan ports need a buffer each, which the flow's port buffering
-skips for ports added by the scan plan.
+core. The scan ports need a buffer each: the chains are stitched after the flow
+buffers its ports, when these ports were still unread or tied.

@@ -50,6 +50,7 @@ placement uses ideal clocks and placement parasitics at SS with 5% OCV. The cloc
 | Routed slack, partition, extracted (SS and FF) | not negative | setup +29.3 ps, hold -58.8 ps (ECO left -44.0 ps) | P10 ECO stage |
 | Placed cells, partition, routed | about 24,000 | 43,723 (1,194 clock and 4,023 hold buffers) | P10 routed |
 | Partition timing, flat check, extracted | not negative | setup -105.0 ps (SS, slot clock-gate enable), hold -64.6 ps (FF) | P10 finished by hand |
+| Partition sign-off timing group | SIGNOFF PASS | setup -105.0 ps, hold -64.6 ps, clock-pin slew 255 ps (TT), 345 slew misses, 27 unbuffered scan ports; corners, parasitics, SDC, constraints and exceptions pass | `signoff run --only timing`, P10 finished by hand |
 | Partition clock, extracted | skew at most 100 ps | insertion 406.1 ps, skew 142.4 ps (SS); skew 116.4 ps (FF) | P10 finished by hand |
 | Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 421 to 448 flops | P10 finished by hand |
 | Scan chains | about 2,000 flops | 421 to 448 (partition), about 3,490 and 4,660 (top) | P10, trial T7 |

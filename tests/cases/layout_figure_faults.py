@@ -1,11 +1,9 @@
 # ==========================================================================
 # layout_figure_faults.py
-# Partition over the SLVT cap, top with a wide channel
+# Bad partition and top databases for the figures
 # ==========================================================================
 
-# Runs in `openroad -python` on one good database and writes a bad copy.
-# --slvt swaps 30% of the partition's cells to their SLVT twins, --channel
-# moves the east-most partition 4 um further east.
+# Runs in `openroad -python` and writes a bad copy of a good database.
 
 import argparse
 import os

@@ -3,9 +3,9 @@
 # Sign-off reports whose IR drops break the sum
 # ==========================================================================
 
-# Writes, in the folder given, the ir part of sign-off's report.json for
-# both levels as that command words it: over/ with a VDD sum of 2.04% of
-# the supply, and no_ir/ with a partition report whose ir check was not run.
+# The ir part of sign-off's report.json, worded as that command words it.
+# The drops in over/ add up to 2.04% on VDD, and in no_ir/ the partition's
+# ir check was not run.
 
 import json
 import os

@@ -41,7 +41,7 @@ STREAM_CHECKER_PLACE_SCRIPTS := $(addprefix flow/stream_checker/,outline.tcl flo
 STREAM_CHECKER_ROUTE_SCRIPTS := flow/stream_checker/route.mk \
                                 $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
                                     macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl)
-STREAM_CHECKER_FINAL_SCRIPTS := flow/common/eco.tcl
+STREAM_CHECKER_FINAL_SCRIPTS := flow/common/eco.tcl flow/common/port_buffers.tcl
 STREAM_CHECKER_VIEW_SCRIPTS  := flow/common/write_views.tcl
 
 # Each stage's hash covers the previous stage's and its own inputs.

@@ -46,9 +46,10 @@ TAG_CHECKER_PLACE_INPUTS = $(TAG_CHECKER_SYNTH) $(TAG_CHECKER_VIEWS)/stream_chec
                                reserve_tracks.tcl scan_replace.tcl scan_twin.tcl tracks.tcl)
 
 TAG_CHECKER_ROUTE_INPUTS = $(TAG_CHECKER_PLACED) $(TAG_CHECKER_VIEWS)/stream_checker_slow_latency.txt \
-                           $(addprefix flow/tag_checker/,route.mk clock_split.tcl clock_trunk.tcl clock_balance.tcl) \
+                           $(addprefix flow/tag_checker/,route.mk clock_split.tcl clock_trunk.tcl clock_balance.tcl \
+                               port_buffers_hook.tcl pre_global_route.tcl) \
                            $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
-                               macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl)
+                               macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl port_buffers.tcl eco.tcl padding.tcl)
 
 build/tag_checker/synth.stamp: tag_checker-hash stream_checker-views
 	@mkdir -p $(@D)
@@ -103,13 +104,17 @@ tag_checker-check: $(TAG_CHECKER_PLACED)
 	    CHECK_DB=$(CURDIR)/$(TAG_CHECKER_PLACED) CHECK_TARGETS=$(CURDIR)/flow/tag_checker/targets.tcl
 
 # --------------------------------------------------------------------------
-# Clock tree, routing and GDS
+# Clock tree, routing, ECO and GDS
 # --------------------------------------------------------------------------
+
+# The ECO stage repairs the routed database in place (5_route.odb), as at
+# the partition.
 
 $(TAG_CHECKER_FINAL): build/tag_checker/route.stamp
 	$(TAG_CHECKER_ROUTE_ORFS) clean_cts clean_route clean_finish
 	$(TAG_CHECKER_ROUTE_ORFS) do-cts
 	$(TAG_CHECKER_ROUTE_ORFS) do-route
+	$(TAG_CHECKER_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(TAG_CHECKER_ROUTE_ORFS) do-finish
 	$(TAG_CHECKER_ROUTE_ORFS) do-gds
 	$(TAG_CHECKER_ORFS) elapsed

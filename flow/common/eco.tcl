@@ -1,6 +1,6 @@
 # ==========================================================================
 # eco.tcl
-# Timing repair on the routed database
+# Port buffers and timing repair on the routed database
 # ==========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -9,28 +9,102 @@ load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 source [file join $::env(COMMON_FLOW_DIR) padding.tcl]
+source [file join $::env(COMMON_FLOW_DIR) port_buffers.tcl]
 
-# Extracted parasitics of the routed wires, as sign-off sees them
+# Extracted parasitics of the routed wires. The extractor alone annotates
+# nothing in the timer: its SPEF is read back, once for each corner. Nets
+# that the ECO adds carry their pins' load only until the end of the stage.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set hold_slack  [worst_slack -min]
-set setup_slack [worst_slack -max]
-puts [format "ECO: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
-if {$hold_slack >= 0 && $setup_slack >= 0} {
-    puts "ECO: nothing to repair"
-    exit
+proc eco_extract {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    report_parasitic_annotation
 }
+eco_extract
 
-# Cells that exist before the repair stay where they are.
+proc eco_worst {corner delay} {
+    set path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
+    return [get_property $path slack]
+}
+proc eco_report {label} {
+    foreach corner {slow fast} {
+        puts [format "ECO: %s, %s corner: setup slack %.1f ps, hold slack %.1f ps" $label $corner \
+                  [eco_worst $corner max] [eco_worst $corner min]]
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout
+}
+eco_report routed
+
 set block [ord::get_db_block]
+
+# Fill is taken out first, so that the counts below hold logic cells only.
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-
-remove_fillers
 global_route -start_incremental
+
+# Ports stitched into the scan chains after the flow buffered its ports
+set port_buffers [port_buffers_insert [list clk]]
+puts "ECO: $port_buffers port buffers added"
+
+# Slew and capacitance first, then setup and hold
+repair_design_helper
 repair_timing_helper
+
+# Hold repair leaves some endpoints behind (RSZ-0064), mostly flops at input
+# ports whose clock arrives after the mean. Each left gets delay buffers on
+# its own pin, one at a time, until it meets the margin at both corners or
+# the setup margin would go.
+set delay_cell BUFx2_ASAP7_75t_R
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set delay_count 0
+for {set round 0} {$round < 6} {incr round} {
+    # Path ends die at the next timing query, so names are taken first.
+    set pins {}
+    foreach corner {slow fast} {
+        set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 2000 \
+                       -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.01}]]
+        foreach path $paths {
+            set name [get_full_name [get_property $path endpoint]]
+            if {[lsearch -exact $pins $name] < 0} {
+                lappend pins $name
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        break
+    }
+    set changed 0
+    foreach name $pins {
+        if {[catch {get_pins $name} pin] || [llength $pin] != 1} {
+            puts "ECO: hold at $name left, not a cell pin"
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup < $setup_margin + 30} {
+            puts "ECO: hold at $name left, setup slack [format %.1f $setup] ps"
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $pin]]
+        insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $name] \
+            -buffer_name eco_hold_${delay_count} -net_name eco_hold_net_${delay_count}
+        incr delay_count
+        incr changed
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+puts "ECO: $delay_count hold delay cells added at remaining endpoints"
+
+# Cells that existed before the repair stay where they are.
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -46,10 +120,17 @@ foreach inst [$block getInsts] {
 # Nets whose pins were added, resized or moved lose their wires and are
 # routed again.
 set touched {}
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        continue
+    if {[dict exists $before $name]} {
+        if {[dict get $before $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        incr resized
+    } else {
+        incr added
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -58,19 +139,38 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set removed 0
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-global_route -end_incremental
+puts "ECO: $added cells added, $resized resized, $removed removed, [dict size $touched] nets rerouted"
+
+# The routed partition is crowded, so the incremental global route may end
+# with overflow; the detailed router resolves it, and its violations are
+# counted below.
+global_route -end_incremental -allow_congestion
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "ECO: $violations router violations after the ECO"
+if {$violations > 0} {
+    error "ECO: the detailed route ends with $violations violations"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# Slack as the next stages see it, from a fresh extraction
+eco_extract
+eco_report "after the ECO"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

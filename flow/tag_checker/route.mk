@@ -32,7 +32,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 
 export LEVEL_PRE_CTS_TCL       = $(HOOKS)/clock_split.tcl
 export CLOCK_SPLIT_CELL        = BUFx12f_ASAP7_75t_L
-export LEVEL_POST_CTS_TCL      = $(HOOKS)/clock_trunk.tcl $(HOOKS)/clock_balance.tcl
+export LEVEL_POST_CTS_TCL      = $(HOOKS)/clock_trunk.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/port_buffers_hook.tcl
 export CLOCK_TRUNK_CELL        = BUFx12f_ASAP7_75t_L
 export PARTITION_LATENCY_FILE  = $(PARTITION_VIEWS)/stream_checker_slow_latency.txt
 export CLOCK_BALANCE_CELL      = BUFx4f_ASAP7_75t_L
@@ -54,7 +54,7 @@ export SETUP_SLACK_MARGIN = 5
 export FASTROUTE_TCL         = $(COMMON)/fastroute.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_CLK_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL  = $(COMMON)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(HOOKS)/pre_global_route.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # Repair after global routing took over 40 minutes on the partition and

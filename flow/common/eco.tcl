@@ -1,6 +1,6 @@
 # ==========================================================================
 # eco.tcl
-# Port buffers and timing repair on the routed database
+# Timing repair on the routed database
 # ==========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -40,6 +40,45 @@ proc eco_report {label} {
 eco_report routed
 
 set block [ord::get_db_block]
+
+# A detailed route on a routed database reroutes every net, not only the
+# changed ones: on the routed partition (P10) its first pass had reached
+# 680,192 violations and 20 GB after 12 minutes, where the whole route had
+# taken 4 h 25 min. So by default the stage only swaps threshold voltages,
+# which keeps every cell's footprint and pins and so the routing as it is,
+# and hold, slew and port buffers are left to the stages before routing.
+# ECO_ROUTING = 1 adds buffers and resized cells and routes again.
+if {![info exists ::env(ECO_ROUTING)] || !$::env(ECO_ROUTING)} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            error "ECO: $name was added, though the stage only swaps threshold voltages"
+        }
+        set before [dict get $masters $name]
+        set after [[$inst getMaster] getName]
+        if {$before ne $after} {
+            # ASAP7 names a cell's threshold in its suffix (_L, _R, _SL).
+            if {[regsub {_(L|R|SL)$} $before {}] ne [regsub {_(L|R|SL)$} $after {}]} {
+                error "ECO: $name changed from $before to $after, not only its threshold voltage"
+            }
+            incr swapped
+        }
+    }
+    if {[dict size $masters] != [llength [$block getInsts]]} {
+        error "ECO: the cell count changed, though the stage only swaps threshold voltages"
+    }
+    puts "ECO: $swapped cells swapped to another threshold voltage, no cell added, routing unchanged"
+    eco_report "after the threshold swaps"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+    exit
+}
 
 # Fill is taken out first, so that the counts below hold logic cells only.
 remove_fillers

@@ -57,6 +57,6 @@ export MAX_CLK_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(HOOKS)/pre_global_route.tcl
 export SKIP_REPORT_METRICS   = 1
 
-# Repair after global routing took over 40 minutes on the partition and
-# moved setup by 4 ps, so the routed database goes to the ECO stage instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired after global routing, on its parasitics, because the
+# ECO stage after detailed routing only swaps threshold voltages: a detailed
+# route on a routed database reroutes every net.

@@ -53,7 +53,12 @@ if {![info exists ::env(ECO_ROUTING)] || !$::env(ECO_ROUTING)} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    # The global router follows every master swap, and without its grid the
+    # swap crashes the tool (grt::GlobalRouter::addDirtyNet), so the grid is
+    # set up around the repair. Only guides change; no wire is touched.
+    global_route -start_incremental
     repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    global_route -end_incremental -allow_congestion
     set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]

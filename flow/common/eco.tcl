@@ -57,7 +57,8 @@ if {![info exists ::env(ECO_ROUTING)] || !$::env(ECO_ROUTING)} {
     # swap crashes the tool (grt::GlobalRouter::addDirtyNet), so the grid is
     # set up around the repair. Only guides change; no wire is touched.
     global_route -start_incremental
-    repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_size_down -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
     global_route -end_incremental -allow_congestion
     set swapped 0
     foreach inst [$block getInsts] {

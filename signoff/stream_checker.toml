@@ -87,4 +87,13 @@ model = ["macros/fakeregfile_64x64.v"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain flops after floorplan and the chains are stitched at placement"
+reason = "scan flops replace the plain flops after floorplan and the chains are stitched on the clock tree"
+
+# --------------------------------------------------------------------------
+# Allowed structures
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cpl_data[46]", "cpl_data[47]"]
+reason = "completion bits 47:46 are defined as 0 (interface, section 6) and are registered as constants"

@@ -60,4 +60,4 @@ reason = "asynchronous reset pins, each released through its own reset synchroni
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain flops after floorplan and the chains are stitched at placement"
+reason = "scan flops replace the plain flops after floorplan and the chains are stitched on the clock tree"

@@ -41,6 +41,20 @@ eco_report routed
 
 set block [ord::get_db_block]
 
+# Signal and clock nets with two or more terminals and no wire
+proc eco_unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # A detailed route on a routed database reroutes every net, not only the
 # changed ones: on the routed partition (P10) its first pass had reached
 # 680,192 violations and 20 GB after 12 minutes, where the whole route had
@@ -55,11 +69,12 @@ if {![info exists ::env(ECO_ROUTING)] || !$::env(ECO_ROUTING)} {
     }
     # The global router follows every master swap, and without its grid the
     # swap crashes the tool (grt::GlobalRouter::addDirtyNet), so the grid is
-    # set up around the repair. Only guides change; no wire is touched.
+    # set up before the repair. The incremental route is never ended: ending
+    # it destroyed the wires of the 829 nets it took again.
     global_route -start_incremental
+    set unrouted_before [eco_unrouted_nets]
     repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
         -skip_buffering -skip_size_down -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-    global_route -end_incremental -allow_congestion
     set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -79,7 +94,11 @@ if {![info exists ::env(ECO_ROUTING)] || !$::env(ECO_ROUTING)} {
     if {[dict size $masters] != [llength [$block getInsts]]} {
         error "ECO: the cell count changed, though the stage only swaps threshold voltages"
     }
-    puts "ECO: $swapped cells swapped to another threshold voltage, no cell added, routing unchanged"
+    set unrouted_after [eco_unrouted_nets]
+    if {$unrouted_after != $unrouted_before} {
+        error "ECO: $unrouted_after nets without wires after the swaps, $unrouted_before before"
+    }
+    puts "ECO: $swapped cells swapped to another threshold voltage, no cell added, $unrouted_after nets without wires"
     eco_report "after the threshold swaps"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

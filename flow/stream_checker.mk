@@ -41,7 +41,7 @@ STREAM_CHECKER_PLACE_SCRIPTS := $(addprefix flow/stream_checker/,outline.tcl flo
 STREAM_CHECKER_ROUTE_SCRIPTS := flow/stream_checker/route.mk \
                                 $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
                                     macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl)
-STREAM_CHECKER_FINAL_SCRIPTS := flow/common/eco.tcl flow/common/port_buffers.tcl
+STREAM_CHECKER_FINAL_SCRIPTS := flow/common/eco.tcl flow/common/eco_swaps.py flow/common/port_buffers.tcl
 STREAM_CHECKER_VIEW_SCRIPTS  := flow/common/write_views.tcl
 
 # Each stage's hash covers the previous stage's and its own inputs.
@@ -136,6 +136,8 @@ stream_checker-final: stream_checker-route
 	    cp $(STREAM_CHECKER_WORK)/routed.sdc $(STREAM_CHECKER_RESULTS)/5_route.sdc && \
 	    $(STREAM_CHECKER_ROUTE_ORFS) clean_finish && \
 	    $(STREAM_CHECKER_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    openroad -python -exit flow/common/eco_swaps.py $(STREAM_CHECKER_RESULTS)/5_route.odb \
+	        $(STREAM_CHECKER_RESULTS)/5_4_eco_swaps.txt && \
 	    $(STREAM_CHECKER_ROUTE_ORFS) do-finish && \
 	    $(STREAM_CHECKER_ROUTE_ORFS) do-gds && \
 	    echo $(STREAM_CHECKER_FINAL_HASH) > $(STREAM_CHECKER_WORK)/final.stamp; \

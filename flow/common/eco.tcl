@@ -41,20 +41,6 @@ eco_report routed
 
 set block [ord::get_db_block]
 
-# Signal and clock nets with two or more terminals and no wire
-proc eco_unrouted_nets {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-            incr count
-        }
-    }
-    return $count
-}
-
 # A detailed route on a routed database reroutes every net, not only the
 # changed ones: on the routed partition (P10) its first pass had reached
 # 680,192 violations and 20 GB after 12 minutes, where the whole route had
@@ -62,19 +48,23 @@ proc eco_unrouted_nets {} {
 # which keeps every cell's footprint and pins and so the routing as it is,
 # and hold, slew and port buffers are left to the stages before routing.
 # ECO_ROUTING = 1 adds buffers and resized cells and routes again.
+set swaps_path [file join $::env(RESULTS_DIR) 5_4_eco_swaps.txt]
+close [open $swaps_path w]
 if {![info exists ::env(ECO_ROUTING)] || !$::env(ECO_ROUTING)} {
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    # The global router follows every master swap, and without its grid the
-    # swap crashes the tool (grt::GlobalRouter::addDirtyNet), so the grid is
-    # set up before the repair. The incremental route is never ended: ending
-    # it destroyed the wires of the 829 nets it took again.
+    # The swaps are chosen here and made on the database by eco_swaps.py,
+    # outside this session. Here the global router must follow every master
+    # swap, and without its grid a swap crashes the tool
+    # (grt::GlobalRouter::addDirtyNet); with its grid, each net that a swap
+    # touches loses its wires (829 nets on P10, which sign-off's LVS found
+    # open). The odb module alone swaps a master and keeps the wires.
     global_route -start_incremental
-    set unrouted_before [eco_unrouted_nets]
     repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
         -skip_buffering -skip_size_down -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    set swaps [open $swaps_path w]
     set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -88,20 +78,16 @@ if {![info exists ::env(ECO_ROUTING)] || !$::env(ECO_ROUTING)} {
             if {[regsub {_(L|R|SL)$} $before {}] ne [regsub {_(L|R|SL)$} $after {}]} {
                 error "ECO: $name changed from $before to $after, not only its threshold voltage"
             }
+            puts $swaps "$name $before $after"
             incr swapped
         }
     }
+    close $swaps
     if {[dict size $masters] != [llength [$block getInsts]]} {
         error "ECO: the cell count changed, though the stage only swaps threshold voltages"
     }
-    set unrouted_after [eco_unrouted_nets]
-    if {$unrouted_after != $unrouted_before} {
-        error "ECO: $unrouted_after nets without wires after the swaps, $unrouted_before before"
-    }
-    puts "ECO: $swapped cells swapped to another threshold voltage, no cell added, $unrouted_after nets without wires"
+    puts "ECO: $swapped cells to swap to another threshold voltage, no cell added"
     eco_report "after the threshold swaps"
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
     exit
 }
 

@@ -54,7 +54,12 @@ export SETUP_SLACK_MARGIN = 5
 export FASTROUTE_TCL         = $(COMMON)/fastroute.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_CLK_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL  = $(HOOKS)/pre_global_route.tcl
+# Global routing keeps the capacity and layers set at floorplan (the
+# platform's file: a quarter held back, clock nets from M4). Held to M6 and
+# M7 by FASTROUTE_TCL before global routing, the gated clock roots of the
+# fault log overflowed single gcells eightfold (usage 204 of 26) and the
+# overflow did not clear.
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON)/padding.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # Timing is repaired after global routing, on its parasitics, because the

@@ -226,15 +226,13 @@ which is where the router spent its hours.
    CHECK reset-sim-gates FAIL 450 errors in 450 clk samples, 450 on scan_out (unknown bits 4ffbe4)
 
 The flow reported setup met (+29.3 ps) where the flat check finds -105.0 ps.
-OpenSTA in the flow passes no clock edge through an integrated clock gate
-whose enable is held, and so leaves the gate's enable path untimed, while the
-flat check and sign-off time it. The slot clock gates of the retire buffer are
-clocked early by the depth of the subtree behind them, and their enables come
-from late registers through the slot decode. The fix belongs in the RTL
-(enables one cycle earlier) or in the tree (gates moved down to their
-registers' level), and it is the first item for the next run. The hold misses
-are scan inputs fed straight from ``scan_in`` and from neighbouring chains,
-which the flow's repair gave up on within its margin.
+Section 11 gives the cause: the ECO stage extracted the routed wires but
+annotated none of them in its timer, so it timed every net by its pin loads
+alone. The enable of ``g_slot[58]``'s clock gate, 21 um from its driver in
+the placement, was routed over about 200 um around the crowded middle and
+carries 25 fF, and its AND3x1 driver takes 204 ps into it. The hold misses are
+scan inputs fed straight from ``scan_in`` and from neighbouring chains, which
+the flow's repair gave up on within its margin.
 
 10 Sign-off timing of the partition finished by hand
 =====================================================
@@ -257,3 +255,100 @@ Every failure but the scan ports sits in the retire buffer's slot registers
 and their clock gates, which the picture shows at the crowded middle of the
 core. The scan ports need a buffer each: the chains are stitched after the flow
 buffers its ports, when these ports were still unread or tied.
+
+11 The ECO stage on extracted parasitics
+=======================================
+
+``extract_parasitics`` alone annotates nothing in OpenROAD's timer: after it,
+``report_parasitic_annotation`` counted 44,941 unannotated drivers, so the
+stage's +29.3 ps of setup and -58.8 ps of hold were pin-load figures. The stage
+now writes the extracted SPEF and reads it back for each corner (621 drivers
+left unannotated, all constants and ports). On P10 it then reads what sign-off
+read, in every digit:
+
+.. code-block:: text
+
+   ECO: routed, slow corner: setup slack -105.0 ps, hold slack -43.5 ps
+   ECO: routed, fast corner: setup slack 63.5 ps, hold slack -64.6 ps
+
+A first round that added port buffers, repair and hold delay cells (539 cells
+added, 357 resized, 1,774 nets to route again) ran ``detailed_route`` on the
+routed database. The router took every net again, not only the changed ones:
+its first pass had reached 680,192 violations and 20 GB after 12 minutes. In
+a test with only 277 nets unrouted, the first 10% of the first pass took 4
+minutes, the pace of P10's whole first pass (53 minutes). On this partition a routing ECO is therefore a whole detailed
+route, which took 4 h 25 min for P10. The stage was stopped.
+
+The stage now only swaps threshold voltages unless ``ECO_ROUTING`` is set. A
+swap keeps the cell's footprint and pins, so the routing stays as it is; the
+stage stops if any cell is added or changes more than its threshold suffix.
+The swaps are chosen in the timing session and made on the database by
+``flow/common/eco_swaps.py`` through the odb module alone. In the timing
+session a master swap without the global router's grid crashed the tool
+(``grt::GlobalRouter::addDirtyNet``), and with the grid set up every net that
+a swap touched lost its wires, whether or not the incremental route was ended:
+829 nets, which sign-off's LVS found open (``trsp_data[85]``: ``hold7837/A``
+does not reach the port). ``eco_swaps.py`` checks that each swap keeps the
+cell's size and only changes its threshold suffix, and that no net loses its
+wires; it stopped on a size change and on a stale master in its fault runs.
+The repair runs without last-gasp sizing, which had upsized one gate. On P10:
+
+.. code-block:: text
+
+   ECO: 414 cells swapped to another threshold voltage, no cell added, routing unchanged
+   ECO: after the threshold swaps, slow corner: setup slack 5.0 ps, hold slack -43.5 ps
+   ECO: after the threshold swaps, fast corner: setup slack 73.2 ps, hold slack -64.6 ps
+
+Hold, slew and the scan-port buffers must therefore be settled before
+detailed routing: the top now repairs after global routing, and the partition
+will in its next run.
+
+12 Placement and capacity trials P11, P11b and P11c
+===================================================
+
+Three trials of the partition were taken from placement to global routing in
+a separate working tree, to find why P10's detailed route took 4 h 25 min.
+Each had the ECO and port-buffer changes above, the scan ports buffered after
+stitching, and ``FASTROUTE_TCL`` read at floorplan and again before global
+routing (the stock global route stage reads it only at floorplan, so P10 was
+routed with the platform's file: a quarter of each layer held back, clock nets
+on M4 to M6). All three held the clock nets above the leaf drivers to M5 and
+M6, and placed at ``PLACE_DENSITY`` 0.56, just above the cells' 51% of the
+free area, where P10 used 0.62.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - capacity held back
+     - global route
+   * - P10
+     - 0.25 on M2 to M6
+     - overflow cleared after 12 extra iterations
+   * - P11
+     - 0.45 on M2, 0.35 on M3, 0.25 above
+     - overflow left after 30 extra iterations (239 gcells at the 25th), a
+       second round started; stopped
+   * - P11b
+     - 0.35 on M2, 0.30 on M3, 0.25 above
+     - 391 to 495 gcells over at the 10th to 15th iteration, spread over
+       x 7 to 75 um, y 34 to 177 um; stopped
+   * - P11c
+     - 0.25 on M2 to M6
+     - 447 gcells over at the 10th iteration and 593 at the 25th, 80% of them
+       within x 30 to 50 um, y 20 to 80 um; a second round started; stopped
+
+The cells spread over the whole core at 0.56 (P10 left the sides of the
+middle third to fill), and placement timing stayed as in P9 (setup +4.6 ps,
+3.1% SLVT, 37,888 cells in P11c; HPWL 159,921 um against 154,935). But the
+overflow gathers where the retire buffer's side arrays sit: 64 slots of 38
+registers, each slot behind its own clock gate with a two-level subtree, the
+38 write nets broadcast to all 64 slots, and two one-hot AND-OR read trees over
+them. The congestion reports list those slot clocks, slot enables and
+``write_keep`` bits in nearly every overflowing gcell, and the global router
+gave up the double spacing of the slot clock roots (GRT-0273). Neither a lower
+density nor less capacity on M2 and M3 relieves that spot, and P11 to P11c
+also moved the slot clock roots from M4 to M6 to M5 and M6. The next partition
+run needs the retire buffer's side arrays spread out by a region of their own
+at a lower density, or built another way, before detailed routing is tried
+again. P11 to P11c were scratch runs and are not in the committed flow.

@@ -155,6 +155,46 @@ and fix of each step.
      - n/a
      - n/a
      - n/a
+   * - P10 final
+     - stream_checker
+     - ECO stage on extracted parasitics, threshold swaps only (414 cells)
+     - GDS and views through make; signoff run
+     - +5.4 (signoff, SS)
+     - 0.0
+     - -64.6 (signoff, FF)
+     - 0
+     - 7,038
+     - 43,723
+   * - P11
+     - stream_checker
+     - density 0.56; 0.45 and 0.35 of M2 and M3 held back; clock nets on M5 and M6 (scratch)
+     - stopped in global routing, overflow over the retire buffer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - P11b
+     - stream_checker
+     - as P11 with 0.35 and 0.30 (scratch)
+     - stopped in global routing, overflow over most of the core
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - P11c
+     - stream_checker
+     - as P11 with 0.25 on every layer (scratch)
+     - stopped in global routing, overflow over the retire buffer
+     - +4.6 (placed)
+     - 0.0
+     - -15.9 (placed)
+     - n/a
+     - n/a
+     - 37,888
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -170,4 +210,10 @@ bf67c9a, and its placement equals P9's. Detailed routing took 4 h 25 min to
 reach 0 violations. The ECO stage stopped on a congested incremental global
 route, so P10 has no final database from make. T7 was a scratch trial whose views lacked the
 partition's tree, so its hold figures say nothing about the top. P10 and T7
-are recorded in ``clock_tree_routing.rst``.
+are recorded in ``clock_tree_routing.rst``. "P10 final" is P10's routed
+database carried through the ECO stage, finishing, GDS and views by ``make
+stream_checker-views`` from the sources of commit 4196c84, with the figures of
+its recorded ``signoff run`` (``signoff run signoff/stream_checker.toml
+--record``). P11 to
+P11c ran from placement to global routing in a separate working tree and are
+recorded in section 12 of ``clock_tree_routing.rst``.

@@ -48,7 +48,9 @@ those that have not been run.
        Outgoing readies come from flops, with a one-entry skid at each input
        register.
      - ``stalls`` (random and single-cycle stalls on every incoming ready),
-       passes. Sign-off timing at both levels, not run yet.
+       passes. Sign-off timing of the partition (run P10): setup met at
+       every corner, hold open (-64.6 ps at FF, at scan paths). At the top,
+       not run yet.
    * - R2
      - serious
      - With valid and ready registered on both sides of the top-partition
@@ -135,7 +137,8 @@ those that have not been run.
      - Scan shift simulation through every chain at both levels
        (``make scan-shift-partition``, ``scan-shift-top``): passes on stitched
        netlists of scratch sessions, fails on a chain with a flop cut off.
-       On the final netlists, not run yet (no routed database).
+       On the partition's final netlist (run P10), passes. On the top's
+       final netlist, not run yet (no routed top).
    * - R10
      - serious
      - The partition's macros draw 14 mW in 0.0118 mm2 (1.2 W/mm2), and the
@@ -146,8 +149,10 @@ those that have not been run.
        the pad. The 2% limit is split into 0.3% in the partition and 1.7% in
        the top.
      - Bump feed points for sign-off generated from the top's straps
-       (``make bumps``, 126 pads a supply). ``signoff`` ir at both levels and
-       the IR sum script (``make ir-sum``), not run yet (no routed database).
+       (``make bumps``, 126 pads a supply). ``signoff`` ir of the partition
+       (run P10): 1.22% on VDD and 1.16% on VSS, over its 0.3% share. At the
+       top and the IR sum script (``make ir-sum``), not run yet (no routed
+       top).
    * - R11
      - serious
      - Insertion budgets of 250 ps in the top and 330 ps in the partition make
@@ -157,8 +162,9 @@ those that have not been run.
      - Skew and insertion script (``make clock-tree``). The partition's tree
        alone in run P10: 377.8 ps of insertion and 67.8 ps of skew at SS on
        placement parasitics, 460.7 ps and 166.2 ps on global-route
-       parasitics, both over budget. Over both levels and ``signoff`` clocks,
-       not run yet (no routed top).
+       parasitics, both over budget. Routed and final (run P10,
+       ``make clock-tree-partition``): 406.1 ps and 142.4 ps at SS, over
+       budget. Over both levels, not run yet (no routed top).
    * - R12
      - moderate
      - On M6 and M7 a wire wider than 0.032 um needs 0.072 um of space.
@@ -171,7 +177,8 @@ those that have not been run.
      - Placed-design check (no pin or supply wire on a reserved track),
        passes at both levels (runs P7 and T5). Rule report
        (``make rule-report``) written and seen to fail on planted faults.
-       On the routed databases, and ``signoff`` routing and drc, not run yet.
+       On the final partition (run P10): 0 exceptions, and ``signoff``
+       routing and drc pass. On the top, not run yet (no routed top).
    * - R13
      - moderate
      - A cell count fixed at synthesis leaves out hold and repair cells.
@@ -184,8 +191,8 @@ those that have not been run.
        ``NUM_CONTEXTS`` corrected to 4, the legal value nearest the estimate,
        with 37,908 cells (partition run P9). Top 33,033 (top run T5, on the
        8-context views). Both far above the estimates. The partition's clock
-       tree in run P10 adds about 1,500 tree and hold buffers. Counts after
-       routing, not run yet.
+       tree in run P10 adds about 1,500 tree and hold buffers. Routed: 43,723
+       cells in the partition (run P10). The top after routing, not run yet.
    * - R14
      - moderate
      - In a 36 um band with completions wired straight to the west end, 941
@@ -194,8 +201,9 @@ those that have not been run.
        write bus, and the partitions' scan chains are concatenated along the
        row. The west cut falls to about 570 wires (43%).
      - Global route of top run T4: 302 nets at the west cut (12%), no
-       overflow. Run T5 not globally routed. ``signoff`` routing at the top,
-       not run yet.
+       overflow. Run T5 not globally routed. Run T8 (on P10's views): no
+       overflow after the global route's extra iterations, M2 16.1%, M4
+       19.7%, M6 17.6% used. ``signoff`` routing at the top, not run yet.
    * - S1
      - serious
      - Predicted tags out of date. Context 0 sees descriptors for 0x0000,
@@ -279,7 +287,10 @@ those that have not been run.
        constraints time the test controls over five core cycles. Sign-off
        holds them low in the functional mode and times shift at 5 ns.
      - Partition run P9, +5.8 ps with TNS 0, passes. Top run T5, +38.2 ps
-       with TNS 0, passes. ``signoff`` timing in shift mode, not run yet.
+       with TNS 0, passes. ``signoff`` timing in shift mode on the final
+       partition (run P10): setup +2.53 ns at SS, hold -55.0 ps at SS and
+       -64.6 ps at FF on the same scan paths as in the functional mode. At
+       the top, not run yet.
 
 
 3 Status
@@ -289,6 +300,7 @@ All fixes are part of the design and the RTL. A finding counts as closed only
 when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
 R7 is measured and its fix restated with the built loop. R9 to R14 wait for
-routing and sign-off, and R11 is over budget in the partition's tree. T1 is met at placement
+the routed top and its sign-off; R10 (the partition's IR drop) and R11 (the
+partition's tree) are over budget in the final partition. T1 is met at placement
 at both levels and waits for sign-off timing in the shift mode. Later changes
 to the architecture get the same review and are added to this table.

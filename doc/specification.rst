@@ -1268,15 +1268,16 @@ shift mode. ``make scan-shift-fault`` ties low the scan input of one flop of
 partition chain 5, its scan enable, and the scan input of one flop of top
 chain 24, and the check fails on each.
 
-Make gave no final netlist yet, because the ECO stage of P10 failed. The runs
-below are on P10 routed and finished without that stage, on a netlist written
-from its global-route database, and on the placed top of run T6 stitched by
-the same script in a scratch session, before the script grouped flops by
-clock leaf.
+The partition's final netlist from make (run P10, ECO stage and finishing at
+commit 4196c84) passes. The earlier runs were on P10 finished by hand without
+the ECO stage, on a netlist written from its global-route database, and on the
+placed top of run T6 stitched by the same script in a scratch session, before
+the script grouped flops by clock leaf.
 
 ===========================  ======  =======  ===========  ======  ======
 Netlist                      Chains  Flops    Lengths      Cycles  Result
 ===========================  ======  =======  ===========  ======  ======
+partition, P10 final (make)  24      10,468   421 to 448   960     pass
 partition, P10 routed,       24      10,468   421 to 448   960     pass
 finished without the ECO
 partition, P10 global route  24      10,468   421 to 448   960     pass
@@ -1287,15 +1288,17 @@ top, T6 stitched (scratch)   27      93,142   73 to 4,663  9,390   pass
 13.5 Not run yet
 ----------------
 
-No level has been signed off. The partition is routed (run P10), but its ECO
-stage failed, so make gives no final database of it, and the top is not
-routed. The own checks after layout (``make signoff``) are written, and each
-is seen to fail on a bad input, but they have run only on stand-in inputs:
-scan shift and reset simulation of the final netlists, flat timing, clock skew
-and insertion over both levels, the rule report, the layout figures and the IR
-sum. The checks of sign-off after placement (timing with extracted parasitics,
-crossings, equivalence, gate-level simulation, power, IR, routing, DRC and
-LVS) have not been run on either level.
+No level has been signed off. The partition (run P10) goes through make to
+its final database, GDS and views, and its recorded sign-off run passes every
+check but four: hold (-64.6 ps at FF), clock-pin slew (255 ps at TT), the
+electrical limits (345 slew misses, 27 unbuffered scan ports) and IR drop
+(1.22% against its 0.3% share). On its final netlist the scan shift simulation
+and the rule report pass; the gate-level reset simulation leaves 15 of 24
+``scan_out`` bits unknown; flat timing of the partition alone meets setup and
+misses hold by 64.6 ps; its skew is 142.4 ps at SS. The top is placed and has
+its clock tree on P10's views (run T8), but its routing had not ended when
+these figures were taken, so its sign-off run, flat timing and clock figures
+over both levels, the layout figures and the IR sum have not been run.
 
 14 References
 =============

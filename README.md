@@ -11,19 +11,24 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 
 The routed partition of run P10 is shown in `runs/stream_checker_routed.png`.
 
-**Status: not signed off.** Both levels are synthesized at full size and placed on their designed floorplans. The partition
-is routed with its clock tree and scan chains (run P10, 0 router violations, rule report clean), but its ECO stage failed,
-so make gives no final database or GDS yet, and no level has had a sign-off run (see below and `signoff/pending`). The RTL
-is frozen at commit f105e34.
+**Status: not signed off.** The partition (run P10) goes through `make` to its final database, GDS and hand-off views,
+and its recorded `signoff run` ends with 24 checks passed, DRC, LVS, equivalence, gate-level simulation and crossings
+among them, and four open: hold (-64.6 ps at FF), clock-pin slew (255 ps at TT behind the retire buffer's slot clock
+gates), electrical (345 slew misses and 27 unbuffered scan ports) and IR drop (1.22% against the partition's 0.3%). The
+top level (run T8, on P10's views) is placed, has its clock tree and is being routed; it has no sign-off verdict yet. The
+RTL is frozen at commit f105e34. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured figure and the run that made it. The partition's
 placement P9 and the top's placement T6, on P9's views, were made from the sources of commit f105e34, at `NUM_CONTEXTS`
 = 4, as were the bench, mutant and early sign-off figures. Run P10 is P9 with `port_id` timed from the mean arrival
-(commit bf67c9a); its placement equals P9's. Coverage was measured on the RTL of f105e34 by `make coverage`. Timing at
-placement uses ideal clocks and placement parasitics at SS with 5% OCV. The clock figures of P10 were measured by
-`make clock-tree-partition` on netlists and parasitics written from its clock-tree and global-route databases.
+(commit bf67c9a); its placement equals P9's and it was routed from those sources. Its ECO stage, finishing, GDS and views
+were made by `make stream_checker-views` from the sources of commit 4196c84, and the figures marked "signoff" come from
+`signoff run signoff/stream_checker.toml --record` on that result (the figures are in `runs/signoff.csv`). The own
+checks on the final partition (`make scan-shift-partition reset-sim-gates flat-timing-partition clock-tree-partition`
+and `rule_report.py` on the partition alone) ran on the same result. Coverage was measured on the RTL of f105e34 by `make
+coverage`. Timing at placement uses ideal clocks and placement parasitics at SS with 5% OCV.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -32,33 +37,30 @@ placement uses ideal clocks and placement parasitics at SS with 5% OCV. The cloc
 | Resident-beat latency, ports included | at most 9 cycles | 5 cycles | bench `workload` |
 | Setup at SS, partition, placed, ideal clocks | WNS within 5% of 937.5 ps | +5.8 ps, TNS 0 | partition placement P9 (= P10) |
 | Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +24.2 ps, TNS 0 | top placement T6 |
-| Placed cells, partition | about 24,000 | 37,908, and about 1,500 tree and hold buffers | P9, P10 clock tree |
+| Placed cells, partition | about 24,000 | 37,908 placed, 43,723 routed (with 1,194 clock and 4,023 hold buffers) | P9, P10 |
 | Placed cells, top | about 13,000 | 32,722 | top placement T6 |
 | Placed cells, all | about 205,000 | 335,986 | P9 and T6 |
 | SLVT share | at most 25% of cells a level | 3.1% (partition), 0% (top) | P9, T6 |
-| Partition starting utilization | 53% | 54.0% | partition placement P9 |
+| Partition starting utilization | 53% | 54.0% (58.1% routed) | P9, P10 signoff |
 | Partition aspect | 1:2.4 | 84.024 x 201.690 um (2.40) | partition placement P9 |
 | Top aspect | 3.5:1 | 846.774 x 241.920 um (3.50) | top placement T6 |
 | Channels between partitions | at most 12 um | 10.152 um | top placement T6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | mutants at f105e34 |
-| RTL coverage | 90% of lines and branches | 99.0% of lines, 98.9% of branches | `make coverage`, RTL of f105e34 |
+| RTL coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | P10 signoff (`coverage`) |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
-| Partition insertion delay at SS | 320 ps budget, 595 ps with the top | 377.8 ps (placement parasitics), 460.7 ps (global route), 406.1 ps (routed) | P10 |
-| Clock skew, partition alone, SS | at most 100 ps over both levels | 67.8 ps (placement parasitics), 166.2 ps (global route), 142.4 ps (routed) | P10 |
 | Global-route overflow, partition | none | none; M2 42.8%, M3 47.7% | P10 |
-| Detailed routing, partition | no violation | 0 after 4 h 25 min | P10 |
-| Routed slack, partition, extracted (SS and FF) | not negative | setup +29.3 ps, hold -58.8 ps (ECO left -44.0 ps) | P10 ECO stage |
-| Placed cells, partition, routed | about 24,000 | 43,723 (1,194 clock and 4,023 hold buffers) | P10 routed |
-| Partition timing, flat check, extracted | not negative | setup -105.0 ps (SS, slot clock-gate enable), hold -64.6 ps (FF) | P10 finished by hand |
-| Partition sign-off timing group | SIGNOFF PASS | setup -105.0 ps, hold -64.6 ps, clock-pin slew 255 ps (TT), 345 slew misses, 27 unbuffered scan ports; corners, parasitics, SDC, constraints and exceptions pass | `signoff run --only timing`, P10 finished by hand |
-| Partition clock, extracted | skew at most 100 ps | insertion 406.1 ps, skew 142.4 ps (SS); skew 116.4 ps (FF) | P10 finished by hand |
-| Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 421 to 448 flops | P10 finished by hand |
+| Detailed routing, partition | no violation | 0 after 4 h 25 min; 0 DRC violations at sign-off | P10, P10 signoff |
+| Partition setup, extracted | not negative | +5.4 ps (SS), +63.3 ps (TT), +85.9 ps (FF) | P10 signoff |
+| Partition hold, extracted | not negative | -55.0 ps (SS), -57.0 ps (TT), -64.6 ps (FF) | P10 signoff |
+| Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | insertion 406.1 ps, skew 142.4 ps (SS); mean arrival 284 ps | `clock-tree-partition`, P10 signoff |
+| Clock-pin slew at TT | at most 60 ps | 255.4 ps at 82 slot registers of the retire buffer | P10 signoff |
+| Partition static IR drop | 0.3% of the 2% | 1.22% (VDD), 1.16% (VSS), at a retire-buffer regfile | P10 signoff |
+| Partition power | | 62.1 mW (49.6 mW in the macros) | P10 signoff |
+| Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 421 to 448 flops | `scan-shift-partition` on P10 |
 | Scan chains | about 2,000 flops | 421 to 448 (partition), about 3,490 and 4,660 (top) | P10, trial T7 |
-| Scan shift simulation | every chain returns its sequence | pass on stitched stand-in netlists of both levels | scratch netlists |
-| Four-state reset simulation | no control output unknown after reset | pass on the top's RTL | `make reset-sim` |
-| Static IR drop | at most 2% per rail (0.3% partition, 1.7% top) | not analysed yet | |
-| Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | constrained; timed only at placement | |
-| Manufacturability rule report | zero exceptions | 0 in the routed partition; top not routed | `rule-report-p10` on P10 |
+| Four-state reset simulation | no control output unknown after reset | pass on the top's RTL; on P10's netlist 15 of 24 `scan_out` bits stay unknown | `make reset-sim`, `reset-sim-gates` |
+| Manufacturability rule report | zero exceptions | 0 in the final partition; top not routed | `rule-report-partition` on P10 |
+| Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition: met in setup, hold misses at scan and channel inputs (within the -64.6 ps above) | P10 signoff |
 
 ## Closed and open
 
@@ -72,23 +74,37 @@ Closed in this state of the repository:
 - `NUM_CONTEXTS` = 4, the legal value that brings the partition's placed count nearest the plan's 24,000 cells
 - synthesis, scan replacement, floorplan, macro and pin placement, power grid, padding and reserved tracks, and placement
   of both levels, with setup met at SS at both, and the placed-design check of the partition
-- the flow after placement for both levels: scan chains stitched on the clock tree, macro clocks on the ungated register
-  tree, the SDC read again on the tree, clock trunk rules and layers, the top's trunk and balance, an ECO stage, finishing,
-  GDS and hand-off views (`make handoff`), and `make signoff` with the project's own checks and their summary
+- the partition through `make` to GDS and views: scan chains stitched on the clock tree, macro clocks on the ungated
+  register tree, the SDC read again on the tree, routing, and an ECO stage that times the routed database on its extracted
+  parasitics and repairs setup by threshold swaps alone (`flow/common/eco.tcl`, `flow/common/eco_swaps.py`); setup met at
+  every corner, and 24 sign-off checks pass, DRC, LVS, equivalence, gate-level simulation, crossings, power and coverage
+  among them
 - the project's own checks, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, flat
-  timing, clock skew and insertion, rule report, layout figures, IR sum and the bump feed points
+  timing, clock skew and insertion, rule report, layout figures, IR sum and the bump feed points; on the final partition
+  the scan shift simulation and the rule report pass
+- the bump feed points, generated from the top placed on P10's views (846.774 x 241.920 um)
 
-Open, each listed in `signoff/pending`:
-- the ECO stage of P10: its hold repair left 44.0 ps missing at a scan input, and its incremental global route stopped on
-  congestion (GRT-0116), so GDS and views from make, and every sign-off check after placement, are open at both levels;
-  the own checks have run only on stand-in inputs, except the rule report on the routed partition
-- the top's clock tree and routing have run only as trial T7, on views of the placed partition
-- the partition's skew on global-route parasitics (166.2 ps at SS) and its insertion delay (460.7 ps), both over budget
+Open, each listed in `signoff/pending` with its figure:
+- partition hold: -64.6 ps at FF (493 endpoints), mostly scan paths between the retire buffer's slot registers, and scan
+  and channel inputs. Hold buffers need a new route, and a detailed route on the routed partition reroutes every net
+  (`runs/clock_tree_routing.rst`, section 11), so the ECO stage swaps thresholds only and the next partition run must
+  repair hold, slew and the scan-port buffers after global routing, before the detailed route
+- partition clock: skew 142.4 ps and insertion 406.1 ps at SS, and clock-pin slew 255 ps at TT, behind the retire
+  buffer's slot clock gates
+- partition electrical: 345 slew misses and 27 scan ports without a buffer (the chains are stitched after the flow
+  buffers its ports; the scripts now buffer them after stitching, for the next run)
+- partition IR drop: 1.22% against its 0.3% share
+- partition routability: the retire buffer's side arrays (64 slots of 38 registers behind their own clock gates) make a
+  spot that took the detailed router 4 h 25 min; lower placement density and less capacity on M2 and M3 did not relieve
+  it at global routing (trials P11 to P11c)
+- the top level: routed in run T8 on P10's views; no sign-off run yet
 - the cell counts: the partition holds about 37,900 placed cells at 4 contexts against the plan's 24,000, the top about
   32,700 against 13,000, and all levels together about 336,000 against 205,000; chains are longer than 2,000 flops
 - the top's placed-design check: in T6 the clock pin lies 0.117 um from the centre of the north edge, more than the check's
   one M7 track pitch (0.064 um)
 - `scan_out` is unknown after reset at gate level, where most chains end on data flops without reset
+- the global-route congestion map of the top as a picture: OpenROAD's routing heat map stays empty in a batch session
+  (GUI-0072), so only the router's layer table is recorded
 
 ## Building and testing
 

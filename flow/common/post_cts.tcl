@@ -12,6 +12,11 @@ source $::env(LEVEL_SDC_FILE)
 source [file join $::env(COMMON_FLOW_DIR) scan_stitch.tcl]
 source [file join $::env(COMMON_FLOW_DIR) macro_clock_attach.tcl]
 
+# The chains end on ports that the flow left unbuffered at floorplan, when
+# they were still unread or tied. The clock ports keep their trees.
+source [file join $::env(COMMON_FLOW_DIR) port_buffers.tcl]
+puts "Port buffers: [port_buffers_insert $::env(CLOCK_PORTS)] added"
+
 estimate_parasitics -placement
 if {[info exists ::env(LEVEL_POST_CTS_TCL)]} {
     foreach script $::env(LEVEL_POST_CTS_TCL) {

@@ -14,6 +14,7 @@ export SCAN_PIN_EDGE = north
 export SCAN_CHAINS = clk 0 24
 
 export MACRO_CLOCK_MASTERS = fake*
+export CLOCK_PORTS         = clk
 export CLOCK_WIRE_LAYER    = M5
 export CTS_BUF_LIST        = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CLOCK_NDR_SPACING   = M5:M6 *2
@@ -40,6 +41,8 @@ export MAX_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_FLOW_DIR)/padding.tcl
 export SKIP_REPORT_METRICS   = 1
 
-# Repair after global routing took over 40 minutes on the partition and
-# moved setup by 4 ps, so the routed database goes to the ECO stage instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing, slew and hold are repaired after global routing, on its
+# parasitics, because the ECO stage after detailed routing only swaps
+# threshold voltages: a detailed route on a routed database reroutes every
+# net. P10 skipped this repair (40 minutes for 4 ps of setup) and was left
+# with 345 slew misses and -64.6 ps of hold at sign-off.

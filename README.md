@@ -119,13 +119,19 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with its sla
 | `make signoff` | both levels to GDS, `signoff run` in full on `stream_checker` and then `tag_checker`, the project's own checks, and a summary held against `signoff/pending` |
 | `make handoff` | the partition's GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC and pin order in `build/handoff/` |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
-| `make stream_checker-place`, `-route`, `-final`, `-views` | the partition through placement, clock tree and routing, ECO and GDS, and its views |
+| `make stream_checker-place`, `-route`, `-final`, `-views` | the partition through placement, clock tree and routing, ECO and GDS, and its views; the ECO stage only swaps threshold voltages (`ECO_ROUTING=1` adds cells and routes again) |
 | `make tag_checker-place`, `make tag_checker-route` | the top through placement, and through routing and GDS, on the partition's views |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit f4567a5, with an empty HOME, it took 24 minutes, most of it in the partition's placement and the mutant
-runs, and placed the partition again with P9's 37,908 cells. `build/` is a scratch folder that every run fills from the
-committed files.
+checkout of commit 5e092c6, with an empty HOME, it passed in 19 minutes, most of it in the partition's placement and the
+mutant runs. The later commits change documents and the flow after placement, which `make check` does not run.
+`build/` is a scratch folder that every run fills from the
+committed files. `runs/signoff.csv` is written by `signoff run signoff/stream_checker.toml --record` and holds the figures
+that the `record` check compares later runs with.
+
+The flow of commit c2e948b differs from the one that made P10: the new scan ports are buffered right after stitching, and
+the partition repairs timing, slew and hold after global routing. `make stream_checker-route` therefore routes the
+partition again, and the top follows from its views.
 
 ## Layout of the repository
 

@@ -124,7 +124,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with its sla
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
 checkout of commit 5e092c6, with an empty HOME, it passed in 19 minutes, most of it in the partition's placement and the
-mutant runs. The later commits change documents and the flow after placement, which `make check` does not run.
+mutant runs, and placed the partition again with P9's 37,908 cells and +5.8 ps. The later commits change documents and the flow after placement, which `make check` does not run.
 `build/` is a scratch folder that every run fills from the
 committed files. `runs/signoff.csv` is written by `signoff run signoff/stream_checker.toml --record` and holds the figures
 that the `record` check compares later runs with.

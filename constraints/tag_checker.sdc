@@ -104,6 +104,18 @@ set_output_delay {*}$core_arrival -min 0   $test_outputs
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set_multicycle_path 5 -setup -from [get_ports {scan_en test_mode}]
     set_multicycle_path 4 -hold  -from [get_ports {scan_en test_mode}]
+
+    # The clk-to-pclk bound below would override the shift budget on the
+    # paths from the test controls to the APB registers, which T8 missed by
+    # 337 to 366 ps after the tree. In shift mode these registers take the
+    # test clock like every other, and sign-off times that mode on its own.
+    set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
+
+    # Chain data leaves on scan_out only in shift mode. Each chain ends in
+    # the east partition and returns about 800 um to its west pin, which T8
+    # missed by 1.65 ns after the tree at the functional period.
+    set_multicycle_path 5 -setup -to [get_ports {scan_out[*]}]
+    set_multicycle_path 4 -hold  -to [get_ports {scan_out[*]}]
 }
 
 # APB3

@@ -1296,7 +1296,7 @@ electrical limits (345 slew misses, 27 unbuffered scan ports) and IR drop
 and the rule report pass; the gate-level reset simulation leaves 15 of 24
 ``scan_out`` bits unknown; flat timing of the partition alone meets setup and
 misses hold by 64.6 ps; its skew is 142.4 ps at SS. The top is placed and has
-its clock tree on P10's views (run T8), but its routing had not ended when
+its clock tree on P10's views (run T8), but its detailed route was stopped unfinished when
 these figures were taken, so its sign-off run, flat timing and clock figures
 over both levels, the layout figures and the IR sum have not been run.
 

@@ -352,3 +352,71 @@ also moved the slot clock roots from M4 to M6 to M5 and M6. The next partition
 run needs the retire buffer's side arrays spread out by a region of their own
 at a lower density, or built another way, before detailed routing is tried
 again. P11 to P11c were scratch runs and are not in the committed flow.
+
+13 The top on P10's views (T8)
+==============================
+
+T8 is the top level synthesized and placed on the views that ``make
+stream_checker-views`` wrote from P10's final database (mean clock arrival
+259.3 ps at SS, 162.4 ps at FF), through ``make tag_checker-route``. The
+placement was made twice, the second time because a make file had changed,
+and both gave the same database (``3_5_place_dp.odb``, sha1 d7382a28...):
+32,672 cells, 69.2% utilization, setup +99.6 ps at SS with ideal clocks.
+
+Clock tree: 908 of the top's sinks behind ``clock_core_split``, 13 cells of
+the stock tree replaced by the 7-buffer trunk to the partitions, and 6 delay
+cells that bring the top's registers to 566.5 ps against 563.9 ps at the
+partitions' registers (slow corner, placement parasitics). 320 trunk nets
+carry double spacing. The repair after the tree inserted 9,023 hold buffers
+and left hold at -7.7 ps at ``u_port0/m_axis_tready`` (RSZ-0064). Setup after the tree, on placement parasitics (421 endpoints miss):
+
+.. code-block:: text
+
+   u_port7/scan_out[*] -> scan_out[*]              24 endpoints  -1,651 ps   chains return ~800 um to the west pins
+   scan_en, test_mode -> APB registers (pclk)      113 endpoints  -280 to -366 ps   clk-to-pclk bound of 937.5 ps
+   tr_rsp_data[*] -> u_tag_response_router.pin_data 256 endpoints  -34 ps   port budget of 610 ps
+
+The first two are constraint faults of the flow's SDC, not of the design: the
+flow leaves the test controls free so that shift paths get hold repair, and
+so it times the chains' return to ``scan_out`` at the functional period, and
+the test controls into the APB registers under the clk-to-pclk bound, which
+overrides their five-cycle shift budget. Sign-off holds both controls low in
+the functional mode. The flow-only exceptions for both were added to
+``constraints/tag_checker.sdc`` after T8.
+
+Global route: held to M6 and M7 by ``FASTROUTE_TCL`` (first attempt), the
+fault log's gated clock roots overflowed single gcells eightfold (usage 204
+of 26) and the overflow did not clear; the attempt was stopped and the global
+route now keeps the floorplan's settings. So routed, the overflow cleared in
+the extra iterations:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage
+   M2      1864469    300690   16.13%
+   M3      2383645    243985   10.24%
+   M4      1759843    347340   19.74%
+   M5      1738250     70283    4.04%
+   M6      1251396    220013   17.58%
+   M7       833748      3776    0.45%
+
+The repair after the global route buffered 57 nets (439 buffers), resized
+380 cells and left setup at -373.2 ps (``scan_out[4]``, 147 endpoints), all
+but a few of them the two constraint faults above; hold repair then started on
+4,256 endpoints.
+
+The hold repair after the global route inserted 2,857 buffers and left
+-27.8 ps at ``u_port1/m_axis_tready`` (RSZ-0064). The detailed route's first
+pass stood at 43,675 violations halfway, after 25 minutes, when the session's
+time ran out and the run was stopped. T8 has no routed database.
+
+14 P12: the committed flow on P10's placement (stopped)
+========================================================
+
+The flow of commit c2e948b (scan ports buffered after stitching, repair after
+the global route) was started on P10's placement in a separate working tree.
+The tree stage buffered 50 ports and inserted 2,943 hold buffers (4,023 in
+P10), leaving -11.1 ps at ``trsp_data_q[165]``. The global route had no
+overflow (M2 42.8%, M3 47.9%, as P10). The repair after it found 622 setup
+endpoints on global-route parasitics and stood at -30.5 ps when the run was
+stopped with T8; no hold or detailed-route figures exist.

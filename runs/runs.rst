@@ -195,6 +195,16 @@ and fix of each step.
      - n/a
      - n/a
      - 37,888
+   * - T8
+     - tag_checker
+     - on P10's views; port buffers, repair after global routing
+     - stopped in the detailed route (43,675 violations halfway through the first pass)
+     - -373.2 (global route)
+     - n/a
+     - -27.8 (global route)
+     - n/a
+     - n/a
+     - 32,672 placed
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,

@@ -15,7 +15,8 @@ The routed partition of run P10 is shown in `runs/stream_checker_routed.png`.
 and its recorded `signoff run` ends with 24 checks passed, DRC, LVS, equivalence, gate-level simulation and crossings
 among them, and four open: hold (-64.6 ps at FF), clock-pin slew (255 ps at TT behind the retire buffer's slot clock
 gates), electrical (345 slew misses and 27 unbuffered scan ports) and IR drop (1.22% against the partition's 0.3%). The
-top level (run T8, on P10's views) is placed, has its clock tree and is being routed; it has no sign-off verdict yet. The
+top level (run T8, on P10's views) was placed, given its clock tree and globally routed; its detailed route was stopped
+halfway through the first pass when the session's time ran out, so it has no routed database and no sign-off verdict. The
 RTL is frozen at commit f105e34. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -97,7 +98,9 @@ Open, each listed in `signoff/pending` with its figure:
 - partition routability: the retire buffer's side arrays (64 slots of 38 registers behind their own clock gates) make a
   spot that took the detailed router 4 h 25 min; lower placement density and less capacity on M2 and M3 did not relieve
   it at global routing (trials P11 to P11c)
-- the top level: routed in run T8 on P10's views; no sign-off run yet
+- the top level: run T8 on P10's views stopped in its detailed route; no routed database and no sign-off run. Its flow
+  SDC timed the chains' return to `scan_out` and the test controls into the APB registers at the functional period
+  (-1.65 ns and -0.37 ns after the tree); flow-only exceptions for both were added after T8
 - the cell counts: the partition holds about 37,900 placed cells at 4 contexts against the plan's 24,000, the top about
   32,700 against 13,000, and all levels together about 336,000 against 205,000; chains are longer than 2,000 flops
 - the top's placed-design check: in T6 the clock pin lies 0.117 um from the centre of the north edge, more than the check's

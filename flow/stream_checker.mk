@@ -35,7 +35,7 @@ STREAM_CHECKER_RTL := $(filter-out $(STREAM_CHECKER_TOP_ONLY:%=rtl/%.v),$(sort $
 stream_checker_hash = $(firstword $(shell cat $(1) /dev/null | sha256sum))
 
 STREAM_CHECKER_PLACE_SCRIPTS := $(addprefix flow/stream_checker/,outline.tcl floorplan.tcl post_floorplan.tcl \
-                                    pdn.tcl supply_pins.tcl pin_order.txt) \
+                                    pdn.tcl supply_pins.tcl pin_order.txt slot_blockage.tcl slot_blockage_remove.tcl) \
                                 $(addprefix flow/common/,padding.tcl pin_order.tcl place_repair.tcl placed_report.tcl \
                                     reserve_tracks.tcl scan_enable_tree.tcl scan_replace.tcl scan_twin.tcl tracks.tcl)
 STREAM_CHECKER_ROUTE_SCRIPTS := flow/stream_checker/route.mk \

@@ -93,6 +93,14 @@ export MAX_ROUTING_LAYER = M6
 
 export PLACE_DENSITY = 0.62
 
+# The retire buffer's side arrays sit in this box (x0 y0 x1 y1, um) in the
+# placement P9, and made the detailed router's hotspot (4 h 25 min in P10).
+# A partial blockage there lets the global placer fill only part of the
+# box, and is removed before legalization.
+export SLOT_BLOCKAGE_BOX      = 20 15 60 85
+export SLOT_BLOCKAGE_DENSITY  = 60
+export POST_GLOBAL_PLACE_TCL  = $(PARTITION_FLOW_DIR)/slot_blockage_remove.tcl
+
 # The scan enable tree is rebuilt on the global placement, and setup is
 # repaired before legalization. The padding binds the detailed placer only.
 export PRE_RESIZE_TCL       = $(COMMON_FLOW_DIR)/scan_enable_tree.tcl

@@ -41,8 +41,10 @@ export MAX_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_FLOW_DIR)/padding.tcl
 export SKIP_REPORT_METRICS   = 1
 
-# Timing, slew and hold are repaired after global routing, on its
-# parasitics, because the ECO stage after detailed routing only swaps
-# threshold voltages: a detailed route on a routed database reroutes every
-# net. P10 skipped this repair (40 minutes for 4 ps of setup) and was left
-# with 345 slew misses and -64.6 ps of hold at sign-off.
+# The repair after global routing stays off. In run P13 it took setup from
+# -272.9 to -30.5 ps in 77 minutes, by removing 686 buffers and resizing 755
+# cells, and the incremental global route after it then stopped on
+# congestion (GRT-0232), so the stage wrote no database. Hold, slew and the
+# last setup misses are therefore left to the tree stage's repair and to the
+# ECO stage, which only swaps threshold voltages on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1

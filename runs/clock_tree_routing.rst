@@ -420,3 +420,77 @@ P10), leaving -11.1 ps at ``trsp_data_q[165]``. The global route had no
 overflow (M2 42.8%, M3 47.9%, as P10). The repair after it found 622 setup
 endpoints on global-route parasitics and stood at -30.5 ps when the run was
 stopped with T8; no hold or detailed-route figures exist.
+
+15 P13 and P13b: the partition on a new build machine, and the side arrays spread
+==================================================================================
+
+P13 is ``make stream_checker-route`` from the sources of commit 02d4e9b, on a
+build machine with an empty ``build/``. Synthesis and placement took 7 min 18 s
+and gave P9's placement again (37,908 cells, setup +5.8 ps, hold -15.8 ps at
+FF with ideal clocks). The tree stage repeated P12 in every figure: 50 port
+buffers, 2,943 hold buffers, hold left at -11.1 ps at ``trsp_data_q[165]``.
+The global route cleared its overflow after 14 extra iterations (M2 42.8%, M3
+47.9%, M4 23.5%, M5 18.2%, M6 3.8%). The repair after it then ran for 77
+minutes:
+
+.. code-block:: text
+
+   repair_timing -setup_margin 5 -hold_margin 6 -repair_tns 100
+   iter     0   WNS -272.948 ps  TNS -21,276 ps   u_retire_buffer.g_slot[28].u_slot_gate.u_icg/ENA
+   iter  1885   WNS  -30.537 ps  TNS    -364 ps   u_descriptor_queue.g_slot[7].beats_q[11]/SI
+                686 buffers removed, 755 cells resized, 9 buffers inserted
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The worst path from iteration 1,000 on is the first flop of a chain, fed from
+``scan_in[0]`` through its port buffer. With placement parasitics after the
+tree it has +25.5 ps: the port's input delay takes 737.5 ps of the period
+after 349.9 ps of source latency, the port buffer drives 16.1 fF, and the
+flop's clock arrives at 285.4 ps. On the global route's parasitics the wire
+to the flop costs the rest. The incremental global route after the repair
+stopped on congestion, so the stage wrote no database and P13 has no routed
+result. The repair after global routing is off again in the committed flow
+(``SKIP_INCREMENTAL_REPAIR`` in ``flow/stream_checker/route.mk``), as in P10.
+
+P13b is the committed flow of commit 6923ae6 run in a separate working tree
+on 6 threads, which gave the same placed database as 8 threads (sha1
+ac8f3940). It adds a partial placement blockage at 60% over the box where
+P9 put the retire buffer's slot registers (x 20 to 60 um, y 15 to 85 um),
+created after the floorplan and removed after global placement, since the
+detailed placer reads any placement blockage as a hard one (a first try
+that kept it failed its placement check with 161 taps outside their rows).
+The slot registers and clock gates, counted per 10 x 20 um bin, spread by a
+third:
+
+.. code-block:: text
+
+   slot registers and gates (2,688)   x 5/50/95%          y 5/50/95%          densest bin
+   P9, P13                            26.8 / 41.2 / 58.7  22.9 / 48.9 / 77.2  275
+   P13b                               22.8 / 43.2 / 66.0  28.6 / 58.6 / 88.6  181
+
+The picture shows P13b placed (``flow/common/routed_picture.tcl`` on the
+placed database): the lower half of the core, where the side arrays sit
+between the four regfiles, is visibly sparser than the upper half.
+
+.. image:: stream_checker_p13b_placed.png
+
+Placement moved setup at SS from +5.8 to +0.4 ps (HPWL 160,486 um against
+154,935) and left the cell count as in P9 (37,916 cells, 3.1% SLVT); the
+placed-design check passes (``make stream_checker-check``). The tree stage
+inserted 3,128 hold buffers and left -14.0 ps at ``trsp_data_q[62]``. The
+global route again needed 14 extra iterations and ended without overflow, at
+46.1% on M2 and 48.3% on M3. The detailed route's first pass was shorter and
+ended with fewer violations than P10's:
+
+.. code-block:: text
+
+   run    threads   pass 0 violations   pass 0 time   peak memory
+   P10    8         18,459              53 min        17.2 GB
+   P13b   6         16,589              24 min        15.9 GB
+                    (M2: eolKeepOut 4,398, Recheck 2,880, Short 1,729)
+
+The clock layers in ``flow/stream_checker/route.mk`` (``MIN_CLK_ROUTING_LAYER``
+M5, ``FASTROUTE_TCL``) do not reach the global router: the flow sources the
+router's layer file only at the floorplan, which runs on
+``flow/stream_checker/config.mk``, and the floorplan logs of P13 and P13b show
+the platform's file sourced there, with clock nets on M4 to M6 and a quarter
+of every layer held back. P10, P13 and P13b were routed so.

@@ -205,6 +205,26 @@ and fix of each step.
      - n/a
      - n/a
      - 32,672 placed
+   * - P13
+     - stream_checker
+     - the flow of commit 02d4e9b by make on a new machine: P9's placement, repair after global routing
+     - stopped in the incremental global route after the repair (GRT-0232)
+     - -30.5 (global route, after repair)
+     - -0.36
+     - -11.1 (tree)
+     - n/a
+     - 6,442 (placed)
+     - 37,908 placed
+   * - P13b
+     - stream_checker
+     - partial blockage at 60% over the side arrays in global placement, no repair after global routing (6 threads)
+     - detailed route started: 16,589 violations after pass 0 (24 min)
+     - +0.4 (placed)
+     - 0.0
+     - -14.0 (tree)
+     - 16,589 (pass 0)
+     - 6,445 (placed)
+     - 37,916 placed
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -226,4 +246,5 @@ stream_checker-views`` from the sources of commit 4196c84, with the figures of
 its recorded ``signoff run`` (``signoff run signoff/stream_checker.toml
 --record``). P11 to
 P11c ran from placement to global routing in a separate working tree and are
-recorded in section 12 of ``clock_tree_routing.rst``.
+recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
+section 15.

@@ -16,8 +16,13 @@ and its recorded `signoff run` ends with 24 checks passed, DRC, LVS, equivalence
 among them, and four open: hold (-64.6 ps at FF), clock-pin slew (255 ps at TT behind the retire buffer's slot clock
 gates), electrical (345 slew misses and 27 unbuffered scan ports) and IR drop (1.22% against the partition's 0.3%). The
 top level (run T8, on P10's views) was placed, given its clock tree and globally routed; its detailed route was stopped
-halfway through the first pass when the session's time ran out, so it has no routed database and no sign-off verdict. The
-RTL is frozen at commit f105e34. Open items are listed below and in `signoff/pending`.
+halfway through the first pass when the session's time ran out, so it has no routed database and no sign-off verdict.
+On a new build machine, run P13 (`make stream_checker-route` at commit 02d4e9b) placed the partition again as P9 and
+stopped after global routing: the repair after the global route left setup at -30.5 ps and its incremental route stopped
+on congestion (GRT-0232). That repair is off again, and the partition's global placement now keeps a partial blockage
+over the retire buffer's side arrays; with it, run P13b's detailed route ended its first pass with 16,589 violations in
+24 minutes on 6 threads, against P10's 18,459 in 53 minutes on 8, and was stopped there. P10's figures below are still the partition's last
+routed ones. The RTL is frozen at commit f105e34. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,16 +34,18 @@ were made by `make stream_checker-views` from the sources of commit 4196c84, and
 `signoff run signoff/stream_checker.toml --record` on that result (the figures are in `runs/signoff.csv`). The own
 checks on the final partition (`make scan-shift-partition reset-sim-gates flat-timing-partition clock-tree-partition`
 and `rule_report.py` on the partition alone) ran on the same result. Coverage was measured on the RTL of f105e34 by `make
-coverage`. Timing at placement uses ideal clocks and placement parasitics at SS with 5% OCV.
+coverage`. P13 was made by `make stream_checker-route` from the sources of commit 02d4e9b, and P13b with the
+flow settings of commit 6923ae6 in a separate working tree; both are described in `runs/clock_tree_routing.rst`,
+section 15. Timing at placement uses ideal clocks and placement parasitics at SS with 5% OCV.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Aggregate stream throughput | at least 273 GB/s | 273.07 GB/s | bench `workload` |
 | Throughput of the slowest port | at least 34 GB/s | 34.13 GB/s | bench `workload` |
 | Resident-beat latency, ports included | at most 9 cycles | 5 cycles | bench `workload` |
-| Setup at SS, partition, placed, ideal clocks | WNS within 5% of 937.5 ps | +5.8 ps, TNS 0 | partition placement P9 (= P10) |
+| Setup at SS, partition, placed, ideal clocks | WNS within 5% of 937.5 ps | +0.4 ps, TNS 0 (+5.8 ps without the side arrays' blockage) | P13b (P9 = P10 = P13) |
 | Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +24.2 ps, TNS 0 | top placement T6 |
-| Placed cells, partition | about 24,000 | 37,908 placed, 43,723 routed (with 1,194 clock and 4,023 hold buffers) | P9, P10 |
+| Placed cells, partition | about 24,000 | 37,916 placed (37,908 in P9), 43,723 routed (with 1,194 clock and 4,023 hold buffers) | P13b, P9, P10 |
 | Placed cells, top | about 13,000 | 32,722 | top placement T6 |
 | Placed cells, all | about 205,000 | 335,986 | P9 and T6 |
 | SLVT share | at most 25% of cells a level | 3.1% (partition), 0% (top) | P9, T6 |
@@ -49,8 +56,8 @@ coverage`. Timing at placement uses ideal clocks and placement parasitics at SS 
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | mutants at f105e34 |
 | RTL coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | P10 signoff (`coverage`) |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
-| Global-route overflow, partition | none | none; M2 42.8%, M3 47.7% | P10 |
-| Detailed routing, partition | no violation | 0 after 4 h 25 min; 0 DRC violations at sign-off | P10, P10 signoff |
+| Global-route overflow, partition | none | none; M2 42.8%, M3 47.7% (P10); none after 14 extra iterations, M2 46.1%, M3 48.3% (P13b) | P10, P13b |
+| Detailed routing, partition | no violation | 0 after 4 h 25 min; 0 DRC violations at sign-off (P10); 16,589 after the first pass, stopped (P13b) | P10, P10 signoff, P13b |
 | Partition setup, extracted | not negative | +5.4 ps (SS), +63.3 ps (TT), +85.9 ps (FF) | P10 signoff |
 | Partition hold, extracted | not negative | -55.0 ps (SS), -57.0 ps (TT), -64.6 ps (FF) | P10 signoff |
 | Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | insertion 406.1 ps, skew 142.4 ps (SS); mean arrival 284 ps | `clock-tree-partition`, P10 signoff |
@@ -88,8 +95,10 @@ Closed in this state of the repository:
 Open, each listed in `signoff/pending` with its figure:
 - partition hold: -64.6 ps at FF (493 endpoints), mostly scan paths between the retire buffer's slot registers, and scan
   and channel inputs. Hold buffers need a new route, and a detailed route on the routed partition reroutes every net
-  (`runs/clock_tree_routing.rst`, section 11), so the ECO stage swaps thresholds only and the next partition run must
-  repair hold, slew and the scan-port buffers after global routing, before the detailed route
+  (`runs/clock_tree_routing.rst`, section 11), so the ECO stage swaps thresholds only. The repair after global routing,
+  which was to settle hold and slew before the detailed route, stopped on congestion in its incremental route in P13
+  (`runs/clock_tree_routing.rst`, section 15) and is off, so hold rests on the tree stage's repair (-11.1 ps left there
+  with estimated wires in P13, -14.0 ps in P13b)
 - partition clock: skew 142.4 ps and insertion 406.1 ps at SS, and clock-pin slew 255 ps at TT, behind the retire
   buffer's slot clock gates
 - partition electrical: 345 slew misses and 27 scan ports without a buffer (the chains are stitched after the flow
@@ -97,7 +106,9 @@ Open, each listed in `signoff/pending` with its figure:
 - partition IR drop: 1.22% against its 0.3% share
 - partition routability: the retire buffer's side arrays (64 slots of 38 registers behind their own clock gates) make a
   spot that took the detailed router 4 h 25 min; lower placement density and less capacity on M2 and M3 did not relieve
-  it at global routing (trials P11 to P11c)
+  it at global routing (trials P11 to P11c). A partial placement blockage at 60% over them spreads them by a third
+  (densest 10 x 20 um bin 181 registers against 275) and halved the first detailed-route pass (P13b); whether it routes
+  to zero violations, and in what time, is not known, since P13b was stopped after that pass
 - the top level: run T8 on P10's views stopped in its detailed route; no routed database and no sign-off run. Its flow
   SDC timed the chains' return to `scan_out` and the test controls into the APB registers at the functional period
   (-1.65 ns and -0.37 ns after the tree); flow-only exceptions for both were added after T8
@@ -126,15 +137,18 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with its sla
 | `make tag_checker-place`, `make tag_checker-route` | the top through placement, and through routing and GDS, on the partition's views |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit 5e092c6, with an empty HOME, it passed in 19 minutes, most of it in the partition's placement and the
-mutant runs, and placed the partition again with P9's 37,908 cells and +5.8 ps. The later commits change documents and the flow after placement, which `make check` does not run.
+checkout of commit 6923ae6, with an empty HOME, it passed in 11 minutes and placed the partition with the side arrays'
+blockage as P13b: 37,916 cells and +0.4 ps. The later commits change documents only.
 `build/` is a scratch folder that every run fills from the
 committed files. `runs/signoff.csv` is written by `signoff run signoff/stream_checker.toml --record` and holds the figures
 that the `record` check compares later runs with.
 
-The flow of commit c2e948b differs from the one that made P10: the new scan ports are buffered right after stitching, and
-the partition repairs timing, slew and hold after global routing. `make stream_checker-route` therefore routes the
-partition again, and the top follows from its views.
+The flow of commit 6923ae6 differs from the one that made P10: the new scan ports are buffered right after stitching, and
+a partial blockage over the retire buffer's side arrays binds the global placer. The clock layers M5 and M6 that
+`flow/stream_checker/route.mk` names for the global router do not reach it: the flow reads the router's layer file only
+at the floorplan, where the platform's own file holds clock nets to M4 to M6 and a quarter of each layer back, so P10,
+P13 and P13b were all routed so. `make stream_checker-route` therefore places and routes the partition again, and the top
+follows from its views.
 
 ## Layout of the repository
 

@@ -483,10 +483,10 @@ ended with fewer violations than P10's:
 
 .. code-block:: text
 
-   run    threads   pass 0 violations   pass 0 time   peak memory
-   P10    8         18,459              53 min        17.2 GB
-   P13b   6         16,589              24 min        15.9 GB
-                    (M2: eolKeepOut 4,398, Recheck 2,880, Short 1,729)
+   run    threads   pass 0 violations   time     pass 1 violations   time     peak memory
+   P10    8         18,459              53 min   2,221               73 min   19.0 GB
+   P13b   6         16,589              24 min   1,755               32 min   17.3 GB
+                    (pass 0 on M2: eolKeepOut 4,398, Recheck 2,880, Short 1,729)
 
 The clock layers in ``flow/stream_checker/route.mk`` (``MIN_CLK_ROUTING_LAYER``
 M5, ``FASTROUTE_TCL``) do not reach the global router: the flow sources the
@@ -494,3 +494,9 @@ router's layer file only at the floorplan, which runs on
 ``flow/stream_checker/config.mk``, and the floorplan logs of P13 and P13b show
 the platform's file sourced there, with clock nets on M4 to M6 and a quarter
 of every layer held back. P10, P13 and P13b were routed so.
+
+The comparison is not clean: P13b carries 3,128 hold buffers from the tree
+stage where P10 carried 4,023, its ports have their scan buffers, and it ran
+on 6 threads where P10 ran on 8; part of the gain may come from the fewer
+cells. P13b was stopped in its third pass when the session's time ran out,
+so it has no routed database.

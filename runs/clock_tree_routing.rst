@@ -486,6 +486,7 @@ ended with fewer violations than P10's:
    run    threads   pass 0 violations   time     pass 1 violations   time     peak memory
    P10    8         18,459              53 min   2,221               73 min   19.0 GB
    P13b   6         16,589              24 min   1,755               32 min   17.3 GB
+   pass 2: P10 1,486 violations; P13b 1,194 in 22 min (P13b stopped at half of pass 3, 910)
                     (pass 0 on M2: eolKeepOut 4,398, Recheck 2,880, Short 1,729)
 
 The clock layers in ``flow/stream_checker/route.mk`` (``MIN_CLK_ROUTING_LAYER``
@@ -498,5 +499,6 @@ of every layer held back. P10, P13 and P13b were routed so.
 The comparison is not clean: P13b carries 3,128 hold buffers from the tree
 stage where P10 carried 4,023, its ports have their scan buffers, and it ran
 on 6 threads where P10 ran on 8; part of the gain may come from the fewer
-cells. P13b was stopped in its third pass when the session's time ran out,
+cells. P13b was stopped halfway through its fourth pass (pass 3, 910 violations),
+1 h 35 min into the detailed route, when the session's time ran out,
 so it has no routed database.

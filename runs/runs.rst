@@ -218,11 +218,11 @@ and fix of each step.
    * - P13b
      - stream_checker
      - partial blockage at 60% over the side arrays in global placement, no repair after global routing (6 threads)
-     - detailed route stopped in pass 2: 16,589 violations after pass 0 (24 min), 1,755 after pass 1 (32 min)
+     - detailed route stopped in pass 3: 16,589 violations after pass 0 (24 min), 1,755 after pass 1 (32 min), 1,194 after pass 2 (22 min)
      - +0.4 (placed)
      - 0.0
      - -14.0 (tree)
-     - 1,755 (pass 1)
+     - 1,194 (pass 2)
      - 6,445 (placed)
      - 37,916 placed
 

@@ -22,7 +22,7 @@ stopped after global routing: the repair after the global route left setup at -3
 on congestion (GRT-0232). That repair is off again, and the partition's global placement now keeps a partial blockage
 over the retire buffer's side arrays; with it, run P13b's detailed route ended its first pass with 16,589 violations in
 24 minutes on 6 threads, against P10's 18,459 in 53 minutes on 8, and its second with 1,755 in 32 minutes,
-against P10's 2,221 in 73; it was stopped in the third pass. P10's figures below are still the partition's last
+against P10's 2,221 in 73; it was stopped in its fourth pass at 910 violations. P10's figures below are still the partition's last
 routed ones. The RTL is frozen at commit f105e34. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -58,7 +58,7 @@ section 15. Timing at placement uses ideal clocks and placement parasitics at SS
 | RTL coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | P10 signoff (`coverage`) |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
 | Global-route overflow, partition | none | none; M2 42.8%, M3 47.7% (P10); none after 14 extra iterations, M2 46.1%, M3 48.3% (P13b) | P10, P13b |
-| Detailed routing, partition | no violation | 0 after 4 h 25 min; 0 DRC violations at sign-off (P10); 16,589 after the first pass and 1,755 after the second, stopped (P13b) | P10, P10 signoff, P13b |
+| Detailed routing, partition | no violation | 0 after 4 h 25 min; 0 DRC violations at sign-off (P10); 16,589 after the first pass, 1,755 after the second and 1,194 after the third, stopped (P13b) | P10, P10 signoff, P13b |
 | Partition setup, extracted | not negative | +5.4 ps (SS), +63.3 ps (TT), +85.9 ps (FF) | P10 signoff |
 | Partition hold, extracted | not negative | -55.0 ps (SS), -57.0 ps (TT), -64.6 ps (FF) | P10 signoff |
 | Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | insertion 406.1 ps, skew 142.4 ps (SS); mean arrival 284 ps | `clock-tree-partition`, P10 signoff |
@@ -109,7 +109,7 @@ Open, each listed in `signoff/pending` with its figure:
   spot that took the detailed router 4 h 25 min; lower placement density and less capacity on M2 and M3 did not relieve
   it at global routing (trials P11 to P11c). A partial placement blockage at 60% over them spreads them by a third
   (densest 10 x 20 um bin 181 registers against 275) and halved the first two detailed-route passes (P13b); whether it routes
-  to zero violations, and in what time, is not known, since P13b was stopped in its third pass
+  to zero violations, and in what time, is not known, since P13b was stopped in its fourth pass
 - the top level: run T8 on P10's views stopped in its detailed route; no routed database and no sign-off run. Its flow
   SDC timed the chains' return to `scan_out` and the test controls into the APB registers at the functional period
   (-1.65 ns and -0.37 ns after the tree); flow-only exceptions for both were added after T8

@@ -196,6 +196,37 @@ proc stitch_keep_synchronizers {block chain} {
     return $ordered
 }
 
+# A chain ends on a flop with a synchronous reset, so that scan_out is
+# known after reset in the functional mode. Of the chain's reset flops,
+# the one nearest its last flop is moved to its end, so that the return to
+# the scan pin stays short; a synchronizer's stages stay in place. A chain
+# without such a flop keeps its order.
+proc stitch_end_on_reset {chain} {
+    lassign [stitch_center [lindex $chain end]] end_x end_y
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+        set inst [lindex $chain $index]
+        set name [$inst getName]
+        if {![string match {*$_SDFF*} $name] || [regexp {_sync\.} $name]} {
+            continue
+        }
+        lassign [stitch_center $inst] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best < 0 || $distance <= $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    if {$best < 0 || $best == [llength $chain] - 1} {
+        return $chain
+    }
+    set inst [lindex $chain $best]
+    puts [format "Scan stitching: %s moved to the chain's end, %.1f um from the old end" \
+              [$inst getName] [ord::dbu_to_microns $best_distance]]
+    return [concat [lreplace $chain $best $best] [list $inst]]
+}
+
 # --------------------------------------------------------------------------
 # Scan flops by clock
 # --------------------------------------------------------------------------
@@ -233,7 +264,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     dict unset flops_by_clock $clock
 
     for {set index 0} {$index < $count} {incr index} {
-        set chain  [stitch_keep_synchronizers $block [lindex $chains $index]]
+        set chain  [stitch_end_on_reset [stitch_keep_synchronizers $block [lindex $chains $index]]]
         set number [expr {$first + $index}]
         set net    [stitch_port_net $block "scan_in\[$number\]"]
         foreach inst $chain {

@@ -39,6 +39,7 @@ export FASTROUTE_TCL         = $(COMMON_FLOW_DIR)/fastroute.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_FLOW_DIR)/padding.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/grt_hold.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # The repair after global routing stays off. In run P13 it took setup from
@@ -47,4 +48,8 @@ export SKIP_REPORT_METRICS   = 1
 # congestion (GRT-0232), so the stage wrote no database. Hold, slew and the
 # last setup misses are therefore left to the tree stage's repair and to the
 # ECO stage, which only swaps threshold voltages on the routed database.
+# Hold alone is repaired on the global route's parasitics by
+# POST_GLOBAL_ROUTE_TCL (grt_hold.tcl): on P14's global route it took hold
+# at FF from -79.8 to -15.2 ps with 296 buffers in 66 s, and its
+# incremental global route completed.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -41,7 +41,7 @@ STREAM_CHECKER_PLACE_SCRIPTS := $(addprefix flow/stream_checker/,outline.tcl flo
 STREAM_CHECKER_ROUTE_SCRIPTS := flow/stream_checker/route.mk \
                                 $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
                                     macro_clock_attach.tcl port_buffers.tcl clock_ndr.tcl fastroute.tcl grt_hold.tcl)
-STREAM_CHECKER_FINAL_SCRIPTS := flow/common/eco.tcl flow/common/eco_swaps.py
+STREAM_CHECKER_FINAL_SCRIPTS := flow/common/eco.tcl flow/common/eco_swaps.py flow/common/port_net_names.py
 STREAM_CHECKER_VIEW_SCRIPTS  := flow/common/write_views.tcl
 
 # Each stage's hash covers the previous stage's and its own inputs.
@@ -138,6 +138,7 @@ stream_checker-final: stream_checker-route
 	    $(STREAM_CHECKER_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	    openroad -python -exit flow/common/eco_swaps.py $(STREAM_CHECKER_RESULTS)/5_route.odb \
 	        $(STREAM_CHECKER_RESULTS)/5_4_eco_swaps.txt && \
+	    openroad -python -exit flow/common/port_net_names.py $(STREAM_CHECKER_RESULTS)/5_route.odb && \
 	    $(STREAM_CHECKER_ROUTE_ORFS) do-finish && \
 	    $(STREAM_CHECKER_ROUTE_ORFS) do-gds && \
 	    echo $(STREAM_CHECKER_FINAL_HASH) > $(STREAM_CHECKER_WORK)/final.stamp; \

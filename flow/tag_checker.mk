@@ -48,7 +48,8 @@ TAG_CHECKER_PLACE_INPUTS = $(TAG_CHECKER_SYNTH) $(TAG_CHECKER_VIEWS)/stream_chec
 TAG_CHECKER_ROUTE_INPUTS = $(TAG_CHECKER_PLACED) $(TAG_CHECKER_VIEWS)/stream_checker_slow_latency.txt \
                            $(addprefix flow/tag_checker/,route.mk clock_split.tcl clock_trunk.tcl clock_balance.tcl) \
                            $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
-                               macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl port_buffers.tcl eco.tcl eco_swaps.py padding.tcl)
+                               macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl port_buffers.tcl eco.tcl eco_swaps.py \
+                               port_net_names.py padding.tcl)
 
 build/tag_checker/synth.stamp: tag_checker-hash stream_checker-views
 	@mkdir -p $(@D)
@@ -115,6 +116,7 @@ $(TAG_CHECKER_FINAL): build/tag_checker/route.stamp
 	$(TAG_CHECKER_ROUTE_ORFS) do-route
 	$(TAG_CHECKER_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	openroad -python -exit flow/common/eco_swaps.py $(TAG_CHECKER_RESULTS)/5_route.odb $(TAG_CHECKER_RESULTS)/5_4_eco_swaps.txt
+	openroad -python -exit flow/common/port_net_names.py $(TAG_CHECKER_RESULTS)/5_route.odb
 	$(TAG_CHECKER_ROUTE_ORFS) do-finish
 	$(TAG_CHECKER_ROUTE_ORFS) do-gds
 	$(TAG_CHECKER_ORFS) elapsed

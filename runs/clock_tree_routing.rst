@@ -502,3 +502,160 @@ on 6 threads where P10 ran on 8; part of the gain may come from the fewer
 cells. P13b was stopped halfway through its fourth pass (pass 3, 910 violations),
 1 h 35 min into the detailed route, when the session's time ran out,
 so it has no routed database.
+
+16 P14, P15 and P15b: slot clock roots at global routing, hold before the detailed route, chain ends
+=====================================================================================================
+
+P14 is ``make stream_checker-route`` from the sources of commit f04554f on a
+new build machine with an empty ``build/``. It gave P13b's placed database
+again (sha1 ac8f3940) on 8 threads, the same tree stage (44,409 cells after
+it, -14.0 ps of hold left at ``trsp_data_q[62]`` with placement parasitics)
+and the same global route (no overflow after 14 extra iterations, M2 46.1%,
+M3 48.3%). Its detailed route repeated P13b's passes in every figure shown,
+16,589 and 1,755 violations after passes 0 and 1, so the detailed route does
+not depend on the thread count here. It reached 0 violations in its eighth
+pass, after 3 h 17 min, with a second detailed route of 8 threads (P15b)
+sharing the machine from its third pass on:
+
+.. code-block:: text
+
+   pass          0        1       2       3    4    5    6    7
+   violations    16,589   1,755   1,194   32   16   15   15   0
+   minutes       37       56      49      28   3    4    3    10
+   peak 18.3 GB; 324,740 um of wire, 501,343 vias
+   passes 5 and 6: 10 spacing, 3 end-of-line keep-out and 2 short violations on M2 to M4 at about
+   (44.6, 156 to 160) um, signal wires against the supply vias' landing pads
+
+The ECO stage on P14's extracted parasitics found setup at -44.8 ps (SS) and
+hold at -44.3 ps (SS) and -52.4 ps (FF), and swapped 57 cells to a faster
+threshold voltage, which left setup at +5.1 ps (SS) and hold as it was. The
+design has 44,409 cells without taps, fillers and macros, as after the tree.
+
+The first sign-off run on P14's final database failed structure and
+equivalence: the written netlist drove ``scan_in[*]`` from two sides, left
+the inputs of 24 hold buffers undriven, and looped ``cpl_data[46]`` and
+``cpl_data[47]`` through their port buffers. The database was connected
+right; the names were wrong. ``port_buffers.tcl`` moves a port to a new net
+and leaves the port's old net, which still carries the port's name, inside
+the block, and the netlist writer names a net by its name, so the inside net
+reads as the port. The final stage now gives each port's net the port's
+name (``flow/common/port_net_names.py``, commit 2a0c007), which renames 50
+nets of P14 and changes no wire; it stops on a database where one net holds
+two ports (made by hand from P14's, it stopped so). P10 had no scan port
+buffers and was not affected.
+
+Hold at the tree stage and at the global route
+----------------------------------------------
+
+On P14's tree database with placement parasitics, the SDC read again and the
+fast corner, the 201 worst hold endpoints are all registers behind channel
+inputs (``trsp_data_q`` 100, ``desc_addr_q`` 46, ``desc_len_q`` 19,
+``cfg_data_q`` 14 and others), worst -37.7 ps. These inputs count from the
+mean clock arrival with a minimum delay of 0, and their registers sit on
+leaves of the register tree that arrive up to 27 ps after the mean at FF
+(register arrivals at FF: 176.9 to 235.0 ps, mean 207.7 ps). Their setup
+slack at SS is about 38 ps, which a chain of hold buffers that covers 37 ps at
+FF would use up, so the tree stage's repair stops there (RSZ-0064).
+
+On P14's global route (``estimate_parasitics -global_routing``) hold is
+worse, -79.8 ps at FF and -70.2 ps at SS, and the worst paths are scan paths
+between the retire buffer's slot registers:
+
+.. code-block:: text
+
+   u_retire_buffer.g_slot[21].keep_q[10] -> u_retire_buffer.g_slot[4].check_end_q/SI   (FF, global-route parasitics)
+   capture clock: ... u_slot_gate.u_icg/GCLK 153.7  clkbuf_0_..g_slot[4].slot_clk/Y 170.0
+                  clkbuf_2_3__f_..g_slot[4].slot_clk/Y 280.3   (+110.3 ps)
+   slack -79.8 ps
+
+The 110 ps are the wire from the slot's first clock buffer to one of its four
+leaf buffers. That net (``clknet_0_u_retire_buffer.g_slot[4].slot_clk``) has
+four sinks within 22 x 34 um, but 37.8 fF of wire: its global-route guides
+run in steps of M4 and M5 down to about (14, 19) um, well outside its sinks,
+round the congested middle of the core. Clock nets may use M4 to M6 there
+(the platform's layer file, section 15).
+
+P15: the clock layers held to M5 and M6 (stopped)
+-------------------------------------------------
+
+P15 set ``FASTROUTE_TCL`` and the clock layers M5 to M6 in
+``flow/stream_checker/config.mk``, where the floorplan reads them (in a
+separate working tree). Placement was P14's in every reported figure. The
+global route did not converge: after 30 extra iterations the router
+dropped the double spacing from 24 slot clock roots and began another 30,
+then dropped it from one more net and began a third round; the run was
+stopped there. M5 carries the supply straps (every 5.4 um, every 2.7 um
+over the macros) and M6 the 788 reserved tracks and the supply pins, so M5
+and M6 alone did not hold the slot clock roots with double spacing over the
+retire buffer. The change was not kept.
+
+Hold repair on the global route's parasitics
+--------------------------------------------
+
+``flow/common/grt_hold.tcl`` (``POST_GLOBAL_ROUTE_TCL``) repairs hold alone
+after the global route, with the tree stage's margins, and routes the new
+buffers incrementally. Run on P14's global-routed database as a separate
+step, it took hold at FF from -79.8 to -15.2 ps with 296 buffers in 66 s, and
+its incremental global route completed. The setup repair after global
+routing stays off (P13).
+
+P15b: the committed flow of commit 4ab5699
+------------------------------------------
+
+P15b is the flow of commit 4ab5699 (the hold stage above, and chains that end
+on a reset flop) run by ``make stream_checker-route`` in a separate working
+tree, on P14's synthesis and placement (same input hashes). Each chain now
+ends on the reset flop nearest its old last flop, so that ``scan_out`` is
+known after reset; 20 of the 24 chains changed their end, by 1.1 to 104.5 um
+(median about 30 um). The tree stage left 44,432 cells (23 more than P14)
+and setup at -4.1 ps at ``scan_out[0]`` (4 endpoints; +5.1 ps in P14): the
+longer returns from the moved flops to the scan pins. The repair's message
+"Inserted N hold buffers" reads 3,128 in P14 and 4,610 in P15b for designs
+that differ by 23 cells, so it does not give the number of buffers left in
+the design; this record gives cell counts instead.
+
+The global route cleared its overflow after 12 extra iterations (31.1% of
+all resources used). The hold stage found 611 endpoints, worst -77.5 ps,
+and its repair reached -13.9 ps with 363 buffers; after the incremental
+route and a new estimate one slot scan path stood at -81.6 ps
+(``u_retire_buffer.g_slot[38].kind_q[1]/SI``), and every other endpoint at
+-18.8 ps or better, almost all of them channel-input registers:
+
+.. code-block:: text
+
+   hold at FF, global-route parasitics, 201 worst endpoints
+   P14 (no hold stage)    worst -79.8 ps   slot scan and data paths, channel inputs
+   P15b (hold stage)      worst -81.6 ps   one slot scan path; next -18.8 ps
+                          trsp_data_q 97, desc_addr_q 38, desc_len_q 18, cfg_data_q 14, others 34
+
+P15b was in its detailed route when this record was written.
+
+T9: the top on views of P14's tree (scratch, stopped)
+-----------------------------------------------------
+
+T9 is the top level through ``make tag_checker-route`` in a separate working
+tree, on partition views written from P14's tree database with placement
+parasitics (mean register arrival 302.0 ps at SS, 198.6 ps at FF), so that
+the top could start before the partition's detailed route ended. Its tree
+stage stopped: the hold repair reached the maximum buffer count (RSZ-0060)
+after 10,393 buffers with -212.6 ps left at
+``u_tag_response_router.stage[0].data_q[34]/SI``; 6,146 endpoints missed
+hold before it. Read on the database before the repair, most misses are the
+partitions' input pins (``s_axis_tdata`` and ``trsp_data`` of every port,
+-109 to -133 ps at FF), then the tag request arbiter's lanes, the fault log
+and the response router's stages. The worst scan path runs from a
+completion merger register whose clock arrives at 293 ps to a response
+router stage register at 680 ps (FF): the stage's clock gate hangs on a
+leaf buffer with 188 ps of delay, and the tree after the gate adds 220 ps
+over registers spread across 190 um of the band and the channels.
+
+The top's tree builder runs with ``-no_insertion_delay`` (section 13), so it
+does not balance the gated subtrees against the ungated registers. T9c left
+the partitions' clock pins off the tree for the trunk script and let the
+builder read insertion delay: the top's registers then arrived at 729.7 ps
+at SS (533.3 ps in T9), the balance step added 6 delay cells to the
+partitions, and the hold repair again stopped at the maximum buffer count
+(10,444 buffers, -123.8 ps left, 6,478 endpoints before it). Neither change
+was kept. T9's views differ from the final ones (placement parasitics, no
+extracted wires), so its hold figures are not the top's; T8 on P10's views
+finished the same repair with 9,023 buffers.

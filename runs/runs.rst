@@ -225,6 +225,56 @@ and fix of each step.
      - 1,194 (pass 2)
      - 6,445 (placed)
      - 37,916 placed
+   * - P14
+     - stream_checker
+     - the flow of commit f04554f by make on a new machine (P13b's settings); final stage of commit 2a0c007
+     - routed, 0 violations after 8 passes (3 h 17 min); ECO (57 threshold swaps), GDS, views; signoff run
+     - +3.8 (signoff, SS)
+     - 0.0
+     - -52.4 (signoff, FF)
+     - 0
+     - 7,162
+     - 44,409
+   * - P15
+     - stream_checker
+     - clock nets above the leaf drivers held to M5 and M6 at the floorplan (scratch)
+     - stopped in global routing, no convergence after three rounds of extra iterations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - P15b
+     - stream_checker
+     - hold repair on global-route parasitics, chains ending on reset flops (flow of commit 2a0c007)
+     - in the detailed route when this table was written
+     - -4.1 (tree)
+     - n/a
+     - -81.6 (global route, one path; next -18.8)
+     - n/a
+     - n/a
+     - 44,432 (tree)
+   * - T9
+     - tag_checker
+     - on views written from P14's tree database with placement parasitics (scratch)
+     - stopped in the tree stage: hold repair at the buffer limit (RSZ-0060, 10,393 buffers)
+     - -52.3 (tree)
+     - n/a
+     - -212.6 (tree)
+     - n/a
+     - n/a
+     - n/a
+   * - T9c
+     - tag_checker
+     - as T9, tree builder with insertion delay, partition pins left to the trunk (scratch)
+     - stopped as T9 (10,444 buffers)
+     - -224.9 (tree)
+     - n/a
+     - -123.8 (tree)
+     - n/a
+     - n/a
+     - n/a
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -247,4 +297,4 @@ its recorded ``signoff run`` (``signoff run signoff/stream_checker.toml
 --record``). P11 to
 P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
-section 15.
+section 15, and P14, P15, P15b, T9 and T9c in its section 16.

@@ -544,6 +544,30 @@ nets of P14 and changes no wire; it stops on a database where one net holds
 two ports (made by hand from P14's, it stopped so). P10 had no scan port
 buffers and was not affected.
 
+With the final stage of commit 2a0c007 on the same routed database (ECO,
+finishing, GDS and views by ``make stream_checker-views``), the recorded
+sign-off run (``signoff run signoff/stream_checker.toml --record``) ended so:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7      PASS  equiv       6 of 6      PASS  electrical 13 of 13
+   PASS  lvs          7 of 7      PASS  drc         3 of 3      PASS  gatesim    22 of 22
+   OPEN  slack       30 of 36     hold -44.3 ps SS (130 endpoints), -47.3 ps TT (425), -52.4 ps FF (531),
+                                  worst u_stride_predictor.slot_first_entry[9]/QN -> u_retire_buffer.g_slot[4].check_q/SI
+   OPEN  clocks       8 of 10     clock-pin slew 90.6 ps at TT (34 of 10,468 pins), worst u_granule_check.ahead_pointer[4]
+   OPEN  ir           0 of 2      1.22% VDD, 1.16% VSS at u_retire_buffer.g_data[3].u_data.u_regfile (78.8, 52.4 um)
+   SIGNOFF OPEN stream_checker (not signed off): 24 passed; open: ir, slack, clocks
+   setup +3.8 ps SS, +51.3 ps TT, +74.4 ps FF; power 62.3 mW; utilization 58.4%; skew 124.1 ps
+
+The project's own checks on it: the scan shift simulation passes (24 chains,
+422 to 454 flops), the rule report passes (0 exceptions), flat timing misses
+hold (-52.4 ps FF, -44.3 ps SS, -35.1 ps at the boundary; setup +3.7 ps), the
+clock check reads 389.9 ps of insertion and 135.1 ps of skew at SS, and the
+gate-level reset simulation finds 16 of 24 ``scan_out`` bits unknown after
+reset (mask efbe86). Against P10, hold at FF improved from -64.6 to -52.4 ps
+and the clock-pin slew from 255.4 to 90.6 ps, and the 345 slew misses are
+gone.
+
 Hold at the tree stage and at the global route
 ----------------------------------------------
 
@@ -628,7 +652,18 @@ route and a new estimate one slot scan path stood at -81.6 ps
    P15b (hold stage)      worst -81.6 ps   one slot scan path; next -18.8 ps
                           trsp_data_q 97, desc_addr_q 38, desc_len_q 18, cfg_data_q 14, others 34
 
-P15b was in its detailed route when this record was written.
+P15b's detailed route reached 0 violations in its seventh pass, after
+3 h 29 min on a machine shared with P14's detailed route and sign-off and with
+T10:
+
+.. code-block:: text
+
+   pass          0        1       2       3    4   5   6
+   violations    16,316   2,055   1,424   34   5   5   0
+   minutes       47       64      55      30   2   0   4
+   peak 19.5 GB; 326,561 um of wire, 503,332 vias
+
+PP15BFINAL
 
 T9: the top on views of P14's tree (scratch, stopped)
 -----------------------------------------------------
@@ -659,3 +694,18 @@ partitions, and the hold repair again stopped at the maximum buffer count
 was kept. T9's views differ from the final ones (placement parasitics, no
 extracted wires), so its hold figures are not the top's; T8 on P10's views
 finished the same repair with 9,023 buffers.
+
+T10: the top on P14's final views
+---------------------------------
+
+T10 is the top through placement by ``make tag_checker-place`` and through the
+tree stage and global route by the flow's own steps, in a working tree of
+commit f04554f on P14's final views (mean register arrival 261.7 ps at SS,
+162.2 ps at FF). Placement gave 32,626 cells with no SLVT cell. The balance
+step put 5 delay cells ahead of the top's registers (556.0 ps against the
+partitions' 563.7 ps at SS). The tree stage's hold repair started from 4,915
+endpoints and left -0.3 ps at ``u_port0/m_axis_tready`` (the repair's count
+reads 9,715 buffers); setup after it stood at -74.5 ps at
+``u_register_file.apb_prdata[6]`` (8 endpoints). So T9's failure came from its
+views, not from the top's flow. The repair after global routing started on
+359 setup endpoints at -217.1 ps. TTT10END

@@ -275,6 +275,16 @@ and fix of each step.
      - n/a
      - n/a
      - n/a
+   * - T10
+     - tag_checker
+     - on P14's final views, flow of commit f04554f
+     - tree stage done; repair after global routing running when this table was written
+     - -74.5 (tree)
+     - n/a
+     - -0.3 (tree)
+     - n/a
+     - n/a
+     - 32,626 placed
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -297,4 +307,4 @@ its recorded ``signoff run`` (``signoff run signoff/stream_checker.toml
 --record``). P11 to
 P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
-section 15, and P14, P15, P15b, T9 and T9c in its section 16.
+section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16.

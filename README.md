@@ -13,15 +13,15 @@ The routed partition of run P14 is shown in `runs/stream_checker_p14_routed.png`
 
 **Status: not signed off.** The partition (run P14, `make stream_checker-route` and `make stream_checker-views` on a new
 build machine) routes to zero violations and goes through `make` to its final database, GDS and hand-off views. Its
-recorded `signoff run` passes 23 checks, DRC, LVS, equivalence, gate-level simulation, crossings and electrical among
-them, and leaves three open: hold (-52.4 ps at FF, -44.3 ps at SS), clock-pin slew (90.6 ps at TT at 34 pins, limit 60)
+recorded `signoff run` ends SIGNOFF OPEN: 24 checks pass, DRC, LVS, structure, equivalence, gate-level simulation,
+crossings and electrical among them, and three stay open on `signoff/pending`: hold (-52.4 ps at FF, -44.3 ps at SS), clock-pin slew (90.6 ps at TT at 34 pins, limit 60)
 and IR drop (1.22% against the partition's 0.3%). The first sign-off run on P14 found the written netlist wrong at the
 50 ports that the flow buffers after scan stitching (their nets were named wrong, the database was right); the final
 stage now names each port's net after its port (commit 2a0c007). The hold repair on the global route's parasitics and
 chains that end on reset flops (commit 4ab5699) came after P14; run P15b, the committed flow, was still in its detailed
 route when these figures were written. The top level has no routed database and no sign-off verdict: trial T9, on
-views written from P14's tree before its route ended, stopped in the tree stage's hold repair at the tool's buffer limit,
-and run T10 on P14's final views had not reached its global route. The RTL is frozen at commit f105e34. Open items are
+views written from P14's tree before its route ended, stopped in the tree stage's hold repair at the tool's buffer limit;
+run T10 on P14's final views passed its tree stage and had not finished its global route. The RTL is frozen at commit f105e34. Open items are
 listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -60,7 +60,7 @@ parasitics at SS with 5% OCV.
 | Detailed routing, partition | no violation | 0 after 8 passes and 3 h 17 min; 0 DRC violations at sign-off | P14, P14 signoff |
 | Partition setup, extracted | not negative | +3.8 ps (SS), +51.3 ps (TT), +74.4 ps (FF) | P14 signoff |
 | Partition hold, extracted | not negative | -44.3 ps (SS, 130 endpoints), -47.3 ps (TT), -52.4 ps (FF, 531 endpoints) | P14 signoff |
-| Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | insertion 406.1 ps, skew 142.4 ps (SS); mean arrival 284 ps | `clock-tree-partition`, P10 signoff |
+| Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | insertion 389.9 ps, skew 135.1 ps (SS), between a retire-buffer slot register and a descriptor-queue register; 124.1 ps at sign-off | `clock-tree-partition` on P14, P14 signoff |
 | Clock-pin slew at TT | at most 60 ps | 90.6 ps, 34 of 10,468 register clock pins over | P14 signoff |
 | Partition static IR drop | 0.3% of the 2% | 1.22% (VDD), 1.16% (VSS), at a retire-buffer regfile | P14 signoff |
 | Partition power | | 62.3 mW (49.6 mW in the macros) | P14 signoff |
@@ -104,7 +104,8 @@ Open, each listed in `signoff/pending` with its figure:
   -15.2 ps as a separate step; in P15b, after its incremental route, one slot scan path stood at -81.6 ps and the rest at
   -18.8 ps or better (`runs/clock_tree_routing.rst`, section 16). Holding the clock nets to M5 and M6 from the floorplan,
   which would keep them off the congested layers, did not converge at global routing (P15)
-- partition clock: clock-pin slew at TT 90.6 ps at 34 pins (limit 60); skew 124.1 ps at sign-off (limit 100)
+- partition clock: clock-pin slew at TT 90.6 ps at 34 pins (limit 60); skew 135.1 ps and insertion 389.9 ps at SS
+  (`clock-tree-partition`; the sign-off run reads 124.1 ps of skew), against 100 ps and the partition's 320 ps
 - partition IR drop: 1.22% against its 0.3% share
 - partition detailed route: P14 took 3 h 17 min (P10: 4 h 25 min), with another detailed route sharing the machine for
   most of it
@@ -113,8 +114,9 @@ Open, each listed in `signoff/pending` with its figure:
   buffer limit (RSZ-0060) after 10,393 buffers with -212.6 ps left; before it, 6,146 endpoints missed hold, most of them
   the partitions' input pins (-109 to -133 ps at FF) and scan paths from registers on the ungated tree to the response
   router's gated stages (up to 387 ps of skew at FF). The top's tree builder does not balance gated subtrees
-  (`-no_insertion_delay`), and letting it do so (T9c) stopped the same way. T10, on P14's final views, was placing when
-  these figures were written
+  (`-no_insertion_delay`), and letting it do so (T9c) stopped the same way. T10, on P14's final views (flow of commit
+  f04554f), finished its tree stage with hold at -0.3 ps after repair (4,915 endpoints before it) and setup at -74.5 ps
+  at `u_register_file.apb_prdata[6]`, and was in its repair after global routing when these figures were written
 - the cell counts: the partition holds 37,916 placed cells at 4 contexts against the plan's 24,000 (44,409 routed), the
   top about 32,700 against 13,000, and all levels together about 336,000 against 205,000; the top's chains are longer
   than 2,000 flops

@@ -663,7 +663,10 @@ T10:
    minutes       47       64      55      30   2   0   4
    peak 19.5 GB; 326,561 um of wire, 503,332 vias
 
-PP15BFINAL
+Its ECO stage found hold at -36.2 ps (SS) and -53.1 ps (FF) on extracted
+parasitics, against P14's -44.3 and -52.4 ps, and setup at -54.1 ps (SS),
+which 63 threshold swaps brought to +5.3 ps. Its sign-off run had not ended
+when this record was written.
 
 T9: the top on views of P14's tree (scratch, stopped)
 -----------------------------------------------------
@@ -708,4 +711,5 @@ endpoints and left -0.3 ps at ``u_port0/m_axis_tready`` (the repair's count
 reads 9,715 buffers); setup after it stood at -74.5 ps at
 ``u_register_file.apb_prdata[6]`` (8 endpoints). So T9's failure came from its
 views, not from the top's flow. The repair after global routing started on
-359 setup endpoints at -217.1 ps. TTT10END
+359 setup endpoints at -217.1 ps.The run was stopped with the session,
+before its detailed route.

@@ -197,7 +197,10 @@ proc stitch_keep_synchronizers {block chain} {
 }
 
 # A chain ends on a flop with a synchronous reset, so that scan_out is
-# known after reset in the functional mode. Of the chain's reset flops,
+# known after reset in the functional mode. Only a reset that acts whatever
+# the enable counts ($_SDFF_, $_SDFFE_): in run P15b six chains ended on
+# $_SDFFCE_ flops, whose reset waits for the enable, and their scan_out
+# stayed unknown. Of the chain's reset flops,
 # the one nearest its last flop is moved to its end, so that the return to
 # the scan pin stays short; a synchronizer's stages stay in place. A chain
 # without such a flop keeps its order.
@@ -208,7 +211,7 @@ proc stitch_end_on_reset {chain} {
     for {set index 0} {$index < [llength $chain]} {incr index} {
         set inst [lindex $chain $index]
         set name [$inst getName]
-        if {![string match {*$_SDFF*} $name] || [regexp {_sync\.} $name]} {
+        if {!([string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]) || [regexp {_sync\.} $name]} {
             continue
         }
         lassign [stitch_center $inst] x y

@@ -122,8 +122,9 @@ Open, each listed in `signoff/pending` with its figure:
   than 2,000 flops
 - the top's placed-design check: in T6 the clock pin lies 0.117 um from the centre of the north edge, more than the check's
   one M7 track pitch (0.064 um)
-- `scan_out` is unknown after reset at gate level on P14 (16 of 24 bits), where those chains end on data flops without
-  reset; the chains of commit 4ab5699 end on reset flops, not yet checked at gate level
+- `scan_out` is unknown after reset at gate level: 16 of 24 bits on P14, where those chains end on flops without reset,
+  and 7 on P15b, whose chains end on reset flops, six of them on flops whose reset waits for their enable
+  (`$_SDFFCE_`); the stitching now passes over those, which no run has checked yet
 - the global-route congestion map of the top as a picture: OpenROAD's routing heat map stays empty in a batch session
   (GUI-0072), so only the router's layer table is recorded
 

@@ -18,7 +18,7 @@ crossings and electrical among them, and three stay open on `signoff/pending`: h
 and IR drop (1.22% against the partition's 0.3%). The first sign-off run on P14 found the written netlist wrong at the
 50 ports that the flow buffers after scan stitching (their nets were named wrong, the database was right); the final
 stage now names each port's net after its port (commit 2a0c007). The hold repair on the global route's parasitics and
-chains that end on reset flops (commit 4ab5699) came after P14; run P15b, the committed flow, was still in its detailed
+chains that end on reset flops (commit 4ab5699) came after P14; run P15b, the flow of commit 2a0c007, was still in its detailed
 route when these figures were written. The top level has no routed database and no sign-off verdict: trial T9, on
 views written from P14's tree before its route ended, stopped in the tree stage's hold repair at the tool's buffer limit;
 run T10 on P14's final views passed its tree stage and had not finished its global route. The RTL is frozen at commit f105e34. Open items are
@@ -146,14 +146,15 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with its sla
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
 checkout of commit 2a0c007, with an empty HOME, it passed in 27.5 minutes on a machine shared with two detailed routes
-and a sign-off run (11 minutes on an idle machine at commit 6923ae6).
+and a sign-off run (11 minutes on an idle machine at commit 6923ae6). The later commits change the stitching of the
+chains' ends, which `make check` does not reach, and documents.
 `build/` is a scratch folder that every run fills from the
 committed files. `runs/signoff.csv` is written by `signoff run signoff/stream_checker.toml --record` and holds the figures
 that the `record` check compares later runs with.
 
-The flow of commit 2a0c007 differs from the one that made P14 in three places: hold is repaired on the global route's
-parasitics before the detailed route, each chain ends on a flop with reset, and the final stage names each port's net
-after its port. The clock layers M5 and M6 that `flow/stream_checker/route.mk` names for the global router do not reach
+The current flow differs from the one that made P14 in three places: hold is repaired on the global route's
+parasitics before the detailed route, each chain ends on a flop whose reset acts whatever its enable, and the final
+stage names each port's net after its port. The clock layers M5 and M6 that `flow/stream_checker/route.mk` names for the global router do not reach
 it: the flow reads the router's layer file only at the floorplan, where the platform's own file holds clock nets to M4 to
 M6 and a quarter of each layer back, so P10 to P14 were all routed so; set at the floorplan (P15), M5 and M6 alone did not
 hold the slot clock roots. `make signoff` therefore routes the partition again, and the top follows from its views.

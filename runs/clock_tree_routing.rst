@@ -665,8 +665,33 @@ T10:
 
 Its ECO stage found hold at -36.2 ps (SS) and -53.1 ps (FF) on extracted
 parasitics, against P14's -44.3 and -52.4 ps, and setup at -54.1 ps (SS),
-which 63 threshold swaps brought to +5.3 ps. Its sign-off run had not ended
-when this record was written.
+which 63 threshold swaps brought to +5.3 ps. Its sign-off run (not recorded;
+the working tree held the pending list and record of commit 4ab5699) against
+P14's recorded one:
+
+.. code-block:: text
+
+                     P14                    P15b
+   hold SS           -44.3 ps, 130 endp.    -36.2 ps, 18 endp.  (0.12 ns in all, 1.23 in P14)
+   hold TT           -47.3 ps, 425          -44.4 ps, 229
+   hold FF           -52.4 ps, 531          -53.1 ps, 377       (3.79 ns in all, 7.14 in P14)
+   setup SS          +3.8 ps                +8.7 ps
+   clock skew        124.1 ps               117.9 ps
+   clock-pin slew    90.6 ps TT, 34 pins    90.4 ps TT, 34 pins
+   slew at SS        none over              1 pin, 0.3216 ns against 0.32 ns
+   IR drop           1.22% / 1.16%          1.22% / 1.16%
+   cells             44,409                 44,795
+   wire              324,740 um             326,561 um
+   verdict           SIGNOFF OPEN, 24 pass  23 pass; open ir, slack, clocks, electrical; record against P10's file
+
+The hold stage halved the hold misses by count and total, but not the worst
+path: the slot scan path into ``u_retire_buffer.g_slot[38].kind_q[1]/SI``,
+whose clock branch the incremental global route lengthened after the repair
+(-81.6 ps on global-route parasitics), is the worst at every corner. The gate-level reset simulation on P15b
+finds 7 of 24 ``scan_out`` bits unknown (mask fc0800; 16 in P14): six chains
+end on ``$_SDFFCE_`` flops, whose reset waits for the enable, and one on a
+flop without reset. The stitching now passes over ``$_SDFFCE_`` flops (commit
+e2eaf22); no run has used it yet.
 
 T9: the top on views of P14's tree (scratch, stopped)
 -----------------------------------------------------

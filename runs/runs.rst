@@ -248,13 +248,13 @@ and fix of each step.
    * - P15b
      - stream_checker
      - hold repair on global-route parasitics, chains ending on reset flops (flow of commit 2a0c007)
-     - in the detailed route when this table was written
-     - -4.1 (tree)
+     - routed, 0 violations after 7 passes (3 h 29 min); ECO (63 swaps), GDS, views; signoff run (not recorded)
+     - +8.7 (signoff, SS)
+     - 0.0
+     - -53.1 (signoff, FF)
+     - 0
      - n/a
-     - -81.6 (global route, one path; next -18.8)
-     - n/a
-     - n/a
-     - 44,432 (tree)
+     - 44,795
    * - T9
      - tag_checker
      - on views written from P14's tree database with placement parasitics (scratch)

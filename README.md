@@ -18,8 +18,10 @@ crossings and electrical among them, and three stay open on `signoff/pending`: h
 and IR drop (1.22% against the partition's 0.3%). The first sign-off run on P14 found the written netlist wrong at the
 50 ports that the flow buffers after scan stitching (their nets were named wrong, the database was right); the final
 stage now names each port's net after its port (commit 2a0c007). The hold repair on the global route's parasitics and
-chains that end on reset flops (commit 4ab5699) came after P14; run P15b, the flow of commit 2a0c007, was still in its detailed
-route when these figures were written. The top level has no routed database and no sign-off verdict: trial T9, on
+chains that end on reset flops (commit 4ab5699) came after P14. Run P15b, the flow of commit 2a0c007 in a separate
+working tree, routed to zero violations, and its sign-off run (not recorded) leaves the same three open plus one pin
+over the slew limit by 1.6 ps: hold misses at 18 endpoints at SS against P14's 130 and at 377 at FF against 531, with
+the worst path at -53.1 ps FF, one slot scan path whose clock root the global route rerouted after the hold repair. The top level has no routed database and no sign-off verdict: trial T9, on
 views written from P14's tree before its route ended, stopped in the tree stage's hold repair at the tool's buffer limit;
 run T10 on P14's final views passed its tree stage and had not finished its global route. The RTL is frozen at commit f105e34. Open items are
 listed below and in `signoff/pending`.

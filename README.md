@@ -91,8 +91,8 @@ Closed in this state of the repository:
   checks pass but hold, clock-pin slew and IR drop: DRC, LVS, structure, equivalence, gate-level simulation, crossings,
   electrical, power and coverage among them
 - hold repaired alone on the global route's parasitics before the detailed route (`flow/common/grt_hold.tcl`, commit
-  4ab5699), and chains that end on a flop with reset (commit 4ab5699); both are in the flow after P14 and are judged
-  only at the global route so far (run P15b)
+  4ab5699), and chains that end on a flop with reset (commit 4ab5699); both are in the flow after P14, and run P15b took
+  them through sign-off (hold misses at SS from 130 to 18 endpoints; `scan_out` unknown bits from 16 to 7)
 - the project's own checks, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, flat
   timing, clock skew and insertion, rule report, layout figures, IR sum and the bump feed points; on the final partition
   the scan shift simulation and the rule report pass
@@ -104,7 +104,8 @@ Open, each listed in `signoff/pending` with its figure:
   and registers behind channel inputs, whose setup leaves no room for more hold delay. The ECO stage swaps thresholds
   only. The hold repair on the global route's parasitics (commit 4ab5699) took P14's global-route hold from -79.8 to
   -15.2 ps as a separate step; in P15b, after its incremental route, one slot scan path stood at -81.6 ps and the rest at
-  -18.8 ps or better (`runs/clock_tree_routing.rst`, section 16). Holding the clock nets to M5 and M6 from the floorplan,
+  -18.8 ps or better, and at sign-off it missed hold at 377 endpoints at FF (531 in P14) with the same worst path at
+  -53.1 ps (`runs/clock_tree_routing.rst`, section 16). Holding the clock nets to M5 and M6 from the floorplan,
   which would keep them off the congested layers, did not converge at global routing (P15)
 - partition clock: clock-pin slew at TT 90.6 ps at 34 pins (limit 60); skew 135.1 ps and insertion 389.9 ps at SS
   (`clock-tree-partition`; the sign-off run reads 124.1 ps of skew), against 100 ps and the partition's 320 ps

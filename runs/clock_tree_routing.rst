@@ -736,5 +736,6 @@ endpoints and left -0.3 ps at ``u_port0/m_axis_tready`` (the repair's count
 reads 9,715 buffers); setup after it stood at -74.5 ps at
 ``u_register_file.apb_prdata[6]`` (8 endpoints). So T9's failure came from its
 views, not from the top's flow. The repair after global routing started on
-359 setup endpoints at -217.1 ps.The run was stopped with the session,
-before its detailed route.
+359 setup endpoints at -217.1 ps, and was repairing hold (-57.4 ps at a
+response router stage register) when this record was written; the run goes
+no further than the global route.

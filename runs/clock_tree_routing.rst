@@ -691,7 +691,11 @@ whose clock branch the incremental global route lengthened after the repair
 finds 7 of 24 ``scan_out`` bits unknown (mask fc0800; 16 in P14): six chains
 end on ``$_SDFFCE_`` flops, whose reset waits for the enable, and one on a
 flop without reset. The stitching now passes over ``$_SDFFCE_`` flops (commit
-e2eaf22); no run has used it yet.
+e2eaf22); no run has used it yet. The other own checks on P15b: the scan shift simulation
+passes (24 chains, 422 to 454 flops), flat timing reads setup +6.6 ps and hold
+-53.1 ps (FF), -36.2 ps (SS) and -19.1 ps at the boundary (-35.1 ps in P14),
+and the clock check 384.6 ps of insertion and 127.1 ps of skew at SS, the
+skew again at ``g_slot[38]``.
 
 T9: the top on views of P14's tree (scratch, stopped)
 -----------------------------------------------------

@@ -148,9 +148,9 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with its sla
 | `make tag_checker-place`, `make tag_checker-route` | the top through placement, and through routing and GDS, on the partition's views |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit 2a0c007, with an empty HOME, it passed in 27.5 minutes on a machine shared with two detailed routes
-and a sign-off run (11 minutes on an idle machine at commit 6923ae6). The later commits change the stitching of the
-chains' ends, which `make check` does not reach, and documents.
+checkout of commit 715e5cc, with an empty HOME, it passed in 17 minutes on a machine shared with the top's global route
+(27.5 minutes at commit 2a0c007 beside two detailed routes; 11 minutes on an idle machine at commit 6923ae6). The later
+commits change documents only.
 `build/` is a scratch folder that every run fills from the
 committed files. `runs/signoff.csv` is written by `signoff run signoff/stream_checker.toml --record` and holds the figures
 that the `record` check compares later runs with.

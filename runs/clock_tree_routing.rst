@@ -740,6 +740,12 @@ endpoints and left -0.3 ps at ``u_port0/m_axis_tready`` (the repair's count
 reads 9,715 buffers); setup after it stood at -74.5 ps at
 ``u_register_file.apb_prdata[6]`` (8 endpoints). So T9's failure came from its
 views, not from the top's flow. The repair after global routing started on
-359 setup endpoints at -217.1 ps, and was repairing hold (-57.4 ps at a
-response router stage register) when this record was written; the run goes
-no further than the global route.
+359 setup endpoints at -217.1 ps. Its first global route had no overflow
+(12.2% of all resources used). The repair after it ran for 59 minutes: setup
+stayed at -217.1 ps at ``u_register_file.apb_prdata[6]`` (16 endpoints left,
+777 cells resized, 633 buffers added), and hold went from 2,549 endpoints to
+-3.0 ps at ``u_port5/m_axis_tready`` with 182 buffers. The incremental global
+route after it then ended with congestion (GRT-0116), as the partition's did
+in P13, so T10 wrote no global-routed database. The top's flow keeps the
+repair after global routing; the partition's answer, a hold-only stage after
+the global route (``grt_hold.tcl``), is not yet in the top's flow.

@@ -278,7 +278,7 @@ and fix of each step.
    * - T10
      - tag_checker
      - on P14's final views, flow of commit f04554f
-     - tree stage done; in the repair after global routing when this table was written
+     - tree stage done; stopped in the incremental global route after the repair (GRT-0116)
      - -74.5 (tree)
      - n/a
      - -0.3 (tree)

@@ -23,7 +23,8 @@ working tree, routed to zero violations, and its sign-off run (not recorded) lea
 over the slew limit by 1.6 ps: hold misses at 18 endpoints at SS against P14's 130 and at 377 at FF against 531, with
 the worst path at -53.1 ps FF, one slot scan path whose clock root the global route rerouted after the hold repair. The top level has no routed database and no sign-off verdict: trial T9, on
 views written from P14's tree before its route ended, stopped in the tree stage's hold repair at the tool's buffer limit;
-run T10 on P14's final views passed its tree stage and had not finished its global route. The RTL is frozen at commit f105e34. Open items are
+run T10 on P14's final views passed its tree stage and stopped in the incremental global route after the repair that
+follows it (GRT-0116). The RTL is frozen at commit f105e34. Open items are
 listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -119,7 +120,9 @@ Open, each listed in `signoff/pending` with its figure:
   router's gated stages (up to 387 ps of skew at FF). The top's tree builder does not balance gated subtrees
   (`-no_insertion_delay`), and letting it do so (T9c) stopped the same way. T10, on P14's final views (flow of commit
   f04554f), finished its tree stage with hold at -0.3 ps after repair (4,915 endpoints before it) and setup at -74.5 ps
-  at `u_register_file.apb_prdata[6]`, and was in its repair after global routing when these figures were written
+  at `u_register_file.apb_prdata[6]`; its global route had no overflow, but after the 59-minute repair that follows it
+  (setup still -217.1 ps at that register) the incremental global route ended with congestion (GRT-0116), so it wrote no
+  database. The top's flow still repairs setup after global routing, which the partition's flow no longer does
 - the cell counts: the partition holds 37,916 placed cells at 4 contexts against the plan's 24,000 (44,409 routed), the
   top about 32,700 against 13,000, and all levels together about 336,000 against 205,000; the top's chains are longer
   than 2,000 flops

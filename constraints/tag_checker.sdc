@@ -88,13 +88,31 @@ set_output_delay {*}$core_arrival -min 0   $queue_outputs
 # exception, because a late ready would repeat or lose a transfer.
 
 # Test controls and chains. The flow leaves scan_en and test_mode free, so
-# that it repairs shift and capture paths with the functional ones.
-set test_inputs  [get_ports {scan_en test_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+# that it repairs shift and capture paths with the functional ones. Chain 26
+# holds the pclk registers (SCAN_CHAINS in the flow's route settings), so its
+# ports are timed against pclk. Timed against clk, scan_in[26] made a clk to
+# pclk crossing whose bound counted the reference pin's 732 ps of latency,
+# and T10 read -212 ps at u_register_file.apb_prdata[6]/SI after the tree.
+# The ports of a collection but the one named
+proc tag_checker_except {ports name} {
+    set kept {}
+    foreach port $ports {
+        if {[get_property $port full_name] ne $name} {
+            lappend kept $port
+        }
+    }
+    return $kept
+}
+set test_inputs  [tag_checker_except [get_ports {scan_en test_mode scan_in[*]}] {scan_in[26]}]
+set test_outputs [tag_checker_except [get_ports {scan_out[*]}] {scan_out[26]}]
 set_input_delay  {*}$core_arrival -max 375 $test_inputs
 set_input_delay  {*}$core_arrival -min 0   $test_inputs
 set_output_delay {*}$core_arrival -max 375 $test_outputs
 set_output_delay {*}$core_arrival -min 0   $test_outputs
+set_input_delay  {*}$apb_arrival  -max 375 [get_ports {scan_in[26]}]
+set_input_delay  {*}$apb_arrival  -min 0   [get_ports {scan_in[26]}]
+set_output_delay {*}$apb_arrival  -max 375 [get_ports {scan_out[26]}]
+set_output_delay {*}$apb_arrival  -min 0   [get_ports {scan_out[26]}]
 
 # Flow only: scan_en and test_mode switch only in shift mode, whose clock is
 # 5 ns, so the flow times their paths over five core cycles (4.69 ns) instead

@@ -52,27 +52,40 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk]
 set apb_arrival  [at_mean_arrival pclk]
 
-# Every clk port, test chains included
+# The ports of a collection but the one named
+proc tag_checker_except {ports name} {
+    set kept {}
+    foreach port $ports {
+        if {[get_property $port full_name] ne $name} {
+            lappend kept $port
+        }
+    }
+    return $kept
+}
+
+# Every clk port, test chains included but for chain 26 (pclk)
 set core_inputs [get_ports {
     tr_req_ready tr_rsp_valid tr_rsp_id[*] tr_rsp_data[*]
     s*_axis_tdata[*] s*_axis_tkeep[*] s*_axis_tlast s*_axis_tvalid m*_axis_tready
     desc_valid desc_data[*] cpl_ready
     scan_en test_mode scan_in[*]
 }]
+set core_inputs [tag_checker_except $core_inputs {scan_in[26]}]
 set core_outputs [get_ports {
     tr_req_valid tr_req_addr[*] tr_req_id[*] tr_rsp_ready
     m*_axis_tdata[*] m*_axis_tkeep[*] m*_axis_tlast m*_axis_tvalid s*_axis_tready
     desc_ready cpl_valid cpl_data[*]
     scan_out[*]
 }]
+set core_outputs [tag_checker_except $core_outputs {scan_out[26]}]
 set_input_delay  {*}$core_arrival -max 2000 $core_inputs
 set_input_delay  {*}$core_arrival -min 0    $core_inputs
 set_output_delay {*}$core_arrival -max 2000 $core_outputs
 set_output_delay {*}$core_arrival -min 0    $core_outputs
 
-# APB3
-set apb_inputs  [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+# APB3, and chain 26, which holds the pclk registers
+set apb_inputs  [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[26]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq scan_out[26]}]
 set_input_delay  {*}$apb_arrival -max 2000 $apb_inputs
 set_input_delay  {*}$apb_arrival -min 0    $apb_inputs
 set_output_delay {*}$apb_arrival -max 2000 $apb_outputs

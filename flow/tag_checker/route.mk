@@ -65,4 +65,10 @@ export SKIP_REPORT_METRICS   = 1
 
 # Timing is repaired after global routing, on its parasitics, because the
 # ECO stage after detailed routing only swaps threshold voltages: a detailed
-# route on a routed database reroutes every net.
+# route on a routed database reroutes every net. The stock repair there
+# (T10: 59 minutes, 777 buffers removed) left congestion that the
+# incremental global route could not clear (GRT-0116), so it stays off and
+# POST_GLOBAL_ROUTE_TCL repairs setup by sizing alone and then hold, as at
+# the partition.
+export POST_GLOBAL_ROUTE_TCL   = $(HOOKS)/grt_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -59,7 +59,10 @@ proc free_tracks {layer_name reserved} {
 
 # Places each {pin target} pair in turn on the next layer of the list, on the
 # first free track at or past its target, so that the list keeps its order.
-proc place_pin_list {pairs layer_names edge reserved} {
+# With nearest set, a pin takes the free track nearest its target, on either
+# side (the clock pin: first at or past the centre, it lay 0.117 um east of
+# it in T6 and T10, over one M7 pitch).
+proc place_pin_list {pairs layer_names edge reserved {nearest 0}} {
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
     set die   [$block getDieArea]
@@ -80,6 +83,11 @@ proc place_pin_list {pairs layer_names edge reserved} {
         set index $next($name)
         while {$index < [llength $tracks($name)] && [lindex $tracks($name) $index] < $target_dbu} {
             incr index
+        }
+        if {$nearest && $index > $next($name) &&
+            ($index >= [llength $tracks($name)] ||
+             $target_dbu - [lindex $tracks($name) [expr {$index - 1}]] < [lindex $tracks($name) $index] - $target_dbu)} {
+            incr index -1
         }
         if {$index >= [llength $tracks($name)]} {
             utl::error FLW 905 "No free $name track left for $pin"
@@ -144,7 +152,7 @@ foreach section [read_pin_order $::env(PIN_ORDER_FILE)] {
             set first  [dict get $section first]
             set west_start [expr {$centre - ([llength $first] + 1) * $pin_step}]
             place_pin_list [spaced_pairs $first $west_start $pin_step] $layers north $reserved_m7
-            place_pin_list [list [dict get $section centre] $centre] [lrange $layers end end] north $reserved_m7
+            place_pin_list [list [dict get $section centre] $centre] [lrange $layers end end] north $reserved_m7 1
             place_pin_list [spaced_pairs [dict get $section second] [expr {$centre + $pin_step}] $pin_step] \
                 $layers north $reserved_m7
         }

@@ -7,12 +7,29 @@
 # resized 633 cells in 59 minutes; the incremental global route after it
 # then ended with congestion (GRT-0116) and the stage wrote no database.
 # Here setup is repaired by sizing and threshold swaps only, which leave the
-# nets as they are, and the partition's hold-only repair (grt_hold.tcl)
-# follows and routes the changes incrementally.
+# nets as they are, and hold is repaired after it, as at the partition
+# (grt_hold.tcl).
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 puts "GRT setup: before repair, worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 puts "GRT setup: after repair, worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
-source [file join $::env(COMMON_FLOW_DIR) grt_hold.tcl]
+puts "GRT hold: before repair, worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# In T11 the incremental global route after these repairs (2,318 cells
+# resized, 1,178 hold buffers) left 16 gcells over capacity by one track
+# each, round the response router under the clock root, and stopped
+# (GRT-0116); the first global route had cleared the same area in its extra
+# iterations. So the whole design is routed globally again, with the same
+# iterations as the first route.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+estimate_parasitics -global_routing
+puts "GRT repair: after the second global route, worst setup\
+      [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+      worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+write_guides $::env(RESULTS_DIR)/route.guide

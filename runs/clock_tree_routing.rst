@@ -749,3 +749,108 @@ route after it then ended with congestion (GRT-0116), as the partition's did
 in P13, so T10 wrote no global-routed database. The top's flow keeps the
 repair after global routing; the partition's answer, a hold-only stage after
 the global route (``grt_hold.tcl``), is not yet in the top's flow.
+
+17 T11 and T12: the top to routing; hold at the channel inputs
+===============================================================
+
+The runs below were made on a new session's machine, whose build folder
+still held P14's partition and T10's top. The top's runs use P14's final
+views, kept apart from the partition's build folder, which P16 reused.
+
+The chain 26 constraint
+-----------------------
+
+The -217.1 ps of T10 at ``u_register_file.apb_prdata[6]/SI`` is a
+constraint error, not a slow path. The SDC timed every ``scan_in`` port
+against ``clk``, but chain 26 holds the ``pclk`` registers, so the path from
+``scan_in[26]`` was a ``clk`` to ``pclk`` crossing. Its one-period bound
+(``set_max_delay 937.5 -ignore_clock_latency``) dropped the clock latency
+but not the reference register's 732 ps arrival that the input delay
+starts from. Read on T10's tree database with placement parasitics, the
+path stood at -212.0 ps. Both modes' SDCs now time ``scan_in[26]`` and
+``scan_out[26]`` against ``pclk`` (commit 1b4a0e5). On the same database the
+path then meets setup, and hold at its ``SI`` pin is -13.3 ps before repair.
+
+The top's clock pin
+-------------------
+
+The floorplan put the clock pin on the first free M7 track at or past the
+centre of the north edge, 0.117 um east of it. It now takes the nearest
+free track on either side (commit a7ebc08). A floorplan-only run on T10's
+netlist put it 0.011 um west of the centre. No routed top has used it yet:
+T11 and T12 start from T10's placement.
+
+T11: setup by sizing, hold, incremental global route (stopped)
+--------------------------------------------------------------
+
+T11 is the top's tree stage and global route with the settings of commit
+1b4a0e5, from T10's placement, on 6 threads. Its tree stage ended with
+setup at -44.3 ps at ``u_tag_request_arbiter.u_backup_gate.u_icg/ENA`` (T10:
+-74.5 ps at the chain 26 path). The tree stage's hold repair started from
+4,931 endpoints and added 9,759 cells (34,077 to 43,836). Followed to their
+loads, the hold buffers drive the partitions' ``s_axis_tdata`` pins (1,743
+cells) and ``s_axis_tkeep`` pins (240), the response router's registers
+(921 at ``D``, 328 at ``SI``), the descriptor distributor (266) and the tag
+request arbiter (207), then a long tail.
+
+On the first global route's parasitics, setup stood at -162.3 ps. The
+sizing-only repair (``grt_repair.tcl``) resized 2,318 cells (984 larger,
+1,334 to another threshold) and left -89.3 ps at the same clock gate
+enable. Hold then went from -105.2 ps at 2,674 endpoints to -12.6 ps at
+``u_port3/m_axis_tready`` with 1,178 buffers. The incremental global route
+after them stopped on 16 gcells over capacity by one track each (GRT-0116),
+all round the response router under the clock root (x 420 to 461 um, y 208
+to 240 um). The stage ran 66 minutes and wrote no database.
+
+T12 routes the whole top globally again after the two repairs, with the
+first route's 30 extra iterations, in place of the incremental route
+(commit bea01ae). It starts from T11's tree database, on 6 threads. Its
+first global route and setup repair repeated T11's figures. Hold, read
+without estimating the resized wires again, started from 2,798 endpoints
+at -110.6 ps and ended at -14.2 ps at ``u_port3/m_axis_tready``, the cell
+count going from 43,836 to 47,854. The second global route cleared its
+overflow in its extra iterations (12.5% of all resources used, no gcell
+over). On its parasitics setup stood at -93.3 ps and hold at -39.1 ps, so
+rerouting every net undid part of the hold repair. The stage took 68
+minutes with the partition's detailed route beside it.
+
+The routing ECO on P14's routed database (stopped)
+--------------------------------------------------
+
+The ECO stage's routing branch (``ECO_ROUTING = 1``) was tried on P14's
+routed database, with the full repair replaced by threshold swaps for
+setup and a hold repair: 57 swaps, 121 hold buffers from the repair and
+99 delay cells from the endpoint loop, 457 cells added and 1,087 nets
+rerouted. Before routing, hold stood at -35.0 ps (SS) and -36.5 ps (FF),
+from -44.3 and -52.4 ps, with setup at +5.1 ps. Its detailed route then
+worked on the whole block, as in P10: 705,820 violations at 30% of the
+first pass, after 29 minutes and at 20.8 GB. It was stopped, and the
+change was not kept. The ECO stage still swaps thresholds only.
+
+Hold at the channel inputs
+--------------------------
+
+Most of the endpoints left by that repair are registers behind the
+partition's input ports: ``trsp_data_q`` (254), ``desc_addr_q`` (48),
+``desc_len_q`` (24), ``desc_id_q`` and ``cfg_data_q`` (16 each). P14's
+``trsp_data_q[166]``, read with its SPEF:
+
+.. code-block:: text
+
+   corner  capture clock   mean arrival   slack
+   SS      297.3 ps        309.6 ps       setup +57.9 ps
+   FF      215.4 ps        156.6 ps       hold  -36.5 ps
+
+The input delays count from the mean register arrival at each corner. At
+SS the register is clocked 12.3 ps before the mean, at FF 58.8 ps after it.
+Its clock passes four delay buffers that the tree builder added to balance
+the ungated registers, then long leaf wires, and scales by 1.38 from FF to
+SS; the mean is set by the registers behind clock gates, whose gate delay
+scales by 2.46 (36.1 and 14.7 ps), and scales by 1.98. A buffer's delay
+scales by 1.56 to 2.0 between the same corners (``BUFx12f_SL`` to
+``BUFx2_R``, read from the kit's Liberty), so the 42.5 ps of hold delay that
+the register needs at FF (with the 6 ps margin) costs at least 66 ps at SS,
+where 52.9 ps are left. Data-path delay cannot close these endpoints; the
+clock to them must scale like the mean. The partitions' views carry the same
+window to the top, where it shows as the 1,983 hold cells on the partitions'
+``s_axis_tdata`` and ``s_axis_tkeep`` pins.

@@ -66,7 +66,7 @@ check: bench mutants coverage placed early reset-sim reset-sim-fault signoff-sum
 SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top reset-sim reset-sim-gates flat-timing clock-tree \
                       rule-report layout-figures ir-sum bumps
 
-signoff: handoff tag_checker-route
+signoff: handoff tag_checker-route tag_checker-congestion-map
 	-signoff run signoff/stream_checker.toml -j $(SIGNOFF_CORES) --out build/signoff/stream_checker
 	-signoff run signoff/tag_checker.toml -j $(SIGNOFF_CORES) --out build/signoff/tag_checker
 	-$(MAKE) -k $(subst bumps,bumps-check,$(SIGNOFF_OWN_CHECKS))

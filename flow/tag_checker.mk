@@ -26,7 +26,8 @@ TAG_CHECKER_ORFS = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOME)"
 # The clock tree and later stages add their settings to the same config.
 TAG_CHECKER_ROUTE_ORFS = $(TAG_CHECKER_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tag_checker/route.mk
 
-.PHONY: tag_checker-synth tag_checker-place tag_checker-check tag_checker-congestion tag_checker-hash tag_checker-route
+.PHONY: tag_checker-synth tag_checker-place tag_checker-check tag_checker-congestion tag_checker-hash tag_checker-route \
+        tag_checker-congestion-map
 
 # --------------------------------------------------------------------------
 # Input hashes
@@ -122,3 +123,10 @@ $(TAG_CHECKER_FINAL): build/tag_checker/route.stamp
 	$(TAG_CHECKER_ORFS) elapsed
 
 tag_checker-route: $(TAG_CHECKER_FINAL)
+
+# Usage map of the top's last global route, from its guides
+TAG_CHECKER_CONGESTION_MAP := $(TAG_CHECKER_WORK)/reports/tag_checker_congestion.png
+
+tag_checker-congestion-map: $(TAG_CHECKER_FINAL)
+	openroad -python -exit flow/tag_checker/congestion_map.py $(TAG_CHECKER_RESULTS)/5_1_grt.odb \
+	    $(TAG_CHECKER_RESULTS)/route.guide $(TAG_CHECKER_CONGESTION_MAP)

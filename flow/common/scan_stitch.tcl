@@ -204,14 +204,19 @@ proc stitch_keep_synchronizers {block chain} {
 # the one nearest its last flop is moved to its end, so that the return to
 # the scan pin stays short; a synchronizer's stages stay in place. A chain
 # without such a flop keeps its order.
+proc stitch_is_reset_end {inst} {
+    set name [$inst getName]
+    return [expr {([string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]) &&
+                  ![regexp {_sync\.} $name]}]
+}
+
 proc stitch_end_on_reset {chain} {
     lassign [stitch_center [lindex $chain end]] end_x end_y
     set best -1
     set best_distance 0
     for {set index 0} {$index < [llength $chain]} {incr index} {
         set inst [lindex $chain $index]
-        set name [$inst getName]
-        if {!([string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]) || [regexp {_sync\.} $name]} {
+        if {![stitch_is_reset_end $inst]} {
             continue
         }
         lassign [stitch_center $inst] x y
@@ -228,6 +233,49 @@ proc stitch_end_on_reset {chain} {
     puts [format "Scan stitching: %s moved to the chain's end, %.1f um from the old end" \
               [$inst getName] [ord::dbu_to_microns $best_distance]]
     return [concat [lreplace $chain $best $best] [list $inst]]
+}
+
+# A chain of one clock without such a flop takes one from another chain of
+# that clock: the reset flop nearest its last flop, from a chain that keeps
+# at least one other. In P16 chain 18 held only flops without reset (the
+# completion data registers), and its scan_out stayed unknown after reset.
+proc stitch_lend_reset_flops {chains} {
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set chain [lindex $chains $index]
+        if {[llength [lmap inst $chain {if {[stitch_is_reset_end $inst]} {set inst} else continue}]]} {
+            continue
+        }
+        lassign [stitch_center [lindex $chain end]] end_x end_y
+        set best {}
+        set best_distance 0
+        for {set other 0} {$other < [llength $chains]} {incr other} {
+            set donor [lindex $chains $other]
+            set resets [lmap inst $donor {if {[stitch_is_reset_end $inst]} {set inst} else continue}]
+            if {$other == $index || [llength $resets] < 2} {
+                continue
+            }
+            foreach inst $resets {
+                lassign [stitch_center $inst] x y
+                set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best [list $other $inst]
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts "Scan stitching: no reset flop to lend to chain $index of its clock; it keeps its order"
+            continue
+        }
+        lassign $best other inst
+        set donor [lindex $chains $other]
+        set position [lsearch -exact $donor $inst]
+        lset chains $other [lreplace $donor $position $position]
+        lset chains $index [concat $chain [list $inst]]
+        puts [format "Scan stitching: %s lent from chain %d to chain %d, %.1f um from its end" \
+                  [$inst getName] $other $index [ord::dbu_to_microns $best_distance]]
+    }
+    return $chains
 }
 
 # --------------------------------------------------------------------------
@@ -263,7 +311,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     if {![dict exists $flops_by_clock $clock]} {
         error "scan_stitch: no scan flops on clock $clock"
     }
-    set chains [stitch_order [dict get $flops_by_clock $clock] $count $::env(SCAN_PIN_EDGE)]
+    set chains [stitch_lend_reset_flops [stitch_order [dict get $flops_by_clock $clock] $count $::env(SCAN_PIN_EDGE)]]
     dict unset flops_by_clock $clock
 
     for {set index 0} {$index < $count} {incr index} {

@@ -9,37 +9,36 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
-The routed partition of run P14 is shown in `runs/stream_checker_p14_routed.png`.
+The routed partition of run P16 is shown in `runs/stream_checker_p16_routed.png`, and the usage map of the top's last
+global route (run T12) in `runs/tag_checker_t12_congestion.png`.
 
-**Status: not signed off.** The partition (run P14, `make stream_checker-route` and `make stream_checker-views` on a new
-build machine) routes to zero violations and goes through `make` to its final database, GDS and hand-off views. Its
-recorded `signoff run` ends SIGNOFF OPEN: 24 checks pass, DRC, LVS, structure, equivalence, gate-level simulation,
-crossings and electrical among them, and three stay open on `signoff/pending`: hold (-52.4 ps at FF, -44.3 ps at SS), clock-pin slew (90.6 ps at TT at 34 pins, limit 60)
-and IR drop (1.22% against the partition's 0.3%). The first sign-off run on P14 found the written netlist wrong at the
-50 ports that the flow buffers after scan stitching (their nets were named wrong, the database was right); the final
-stage now names each port's net after its port (commit 2a0c007). The hold repair on the global route's parasitics and
-chains that end on reset flops (commit 4ab5699) came after P14. Run P15b, the flow of commit 2a0c007 in a separate
-working tree, routed to zero violations, and its sign-off run (not recorded) leaves the same three open plus one pin
-over the slew limit by 1.6 ps: hold misses at 18 endpoints at SS against P14's 130 and at 377 at FF against 531, with
-the worst path at -53.1 ps FF, one slot scan path whose clock root the global route rerouted after the hold repair. The top level has no routed database and no sign-off verdict: trial T9, on
-views written from P14's tree before its route ended, stopped in the tree stage's hold repair at the tool's buffer limit;
-run T10 on P14's final views passed its tree stage and stopped in the incremental global route after the repair that
-follows it (GRT-0116). The RTL is frozen at commit f105e34. Open items are
-listed below and in `signoff/pending`.
+**Status: not signed off.** The partition (run P16, `make stream_checker-route` and `make stream_checker-views` from the
+sources of commit 4ed973f) routes to zero violations in 2 h 49 min and goes through `make` to its final database, GDS and
+hand-off views. Its recorded `signoff run` ends SIGNOFF OPEN: 25 checks pass, DRC, LVS, structure, equivalence,
+gate-level simulation, crossings and electrical among them, and three stay open on `signoff/pending`: hold (-38.7 ps at
+SS, -35.1 ps at FF, all at the registers behind the channel inputs), clock-pin slew (90.6 ps at TT at 39 pins, limit
+60) and IR drop (1.22% against the partition's 0.3%). Against P14, hold improved from -44.3 ps (SS) and -52.4 ps (FF),
+the sign-off skew from 124.1 to 86.2 ps, and the own clock check now passes (350.5 ps of insertion, 91.5 ps of skew at
+SS); the remaining hold misses cannot be closed by data-path delay, since those registers are clocked after the mean
+register arrival at FF and before it at SS (`runs/clock_tree_routing.rst`, section 17). The top level has no routed
+database and no sign-off verdict. T12, on P14's final views, passed its tree stage and global route with no overflow,
+after a setup repair by sizing alone and a hold repair on global-route parasitics; its detailed route ran
+on 6 threads at the time of this state and had not finished (over 90,000 violations in its first pass, which took
+about 80 minutes). The SDC now times chain 26's scan ports against `pclk`, which removed T10's -217 ps setup path. The
+RTL is frozen at commit f105e34. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured figure and the run that made it. The partition's
 placement P9 and the top's placement T6, on P9's views, were made from the sources of commit f105e34, at `NUM_CONTEXTS`
-= 4, as were the bench, mutant and early sign-off figures. Run P14 was made by `make stream_checker-route` from the
-sources of commit f04554f on a build machine with an empty `build/`; its ECO stage, finishing, GDS and views were made
-by `make stream_checker-views` from the same sources with the final stage of commit 2a0c007 (the port nets' names), and
-the figures marked "signoff" come from `signoff run signoff/stream_checker.toml --record` on that result (the figures
-are in `runs/signoff.csv`). The own checks on the final partition (`make scan-shift-partition reset-sim-gates
-flat-timing-partition clock-tree-partition` and `rule_report.py` on the partition alone) ran on the same result. P14 is
-described in `runs/clock_tree_routing.rst`, section 16; P10, the partition's earlier routed run, in sections 9 to 11.
-Coverage was measured on the RTL of f105e34 by `make coverage`. Timing at placement uses ideal clocks and placement
-parasitics at SS with 5% OCV.
+= 4, as were the bench, mutant and early sign-off figures. Run P16 was made by `make stream_checker-route` and `make
+stream_checker-views` from the sources of commit 4ed973f, on a build folder whose placement (P14's, commit f04554f, the
+same placement sources) was current; the figures marked "signoff" come from `signoff run signoff/stream_checker.toml
+--record` on that result (the figures are in `runs/signoff.csv`). The own checks on the final partition (`make
+scan-shift-partition reset-sim-gates flat-timing-partition clock-tree-partition` and `rule_report.py` on the partition
+alone) ran on the same result. P16 is described in `runs/clock_tree_routing.rst`, section 17, P14 in section 16 and P10,
+the partition's first routed run, in sections 9 to 11. Coverage was measured on the RTL of f105e34 by `make coverage`.
+Timing at placement uses ideal clocks and placement parasitics at SS with 5% OCV.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -48,30 +47,30 @@ parasitics at SS with 5% OCV.
 | Resident-beat latency, ports included | at most 9 cycles | 5 cycles | bench `workload` |
 | Setup at SS, partition, placed, ideal clocks | WNS within 5% of 937.5 ps | +0.4 ps, TNS 0 (+5.8 ps without the side arrays' blockage) | P13b (P9 = P10 = P13) |
 | Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +24.2 ps, TNS 0 | top placement T6 |
-| Placed cells, partition | about 24,000 | 37,916 placed, 44,409 routed (with clock and hold buffers) | P14 |
+| Placed cells, partition | about 24,000 | 37,916 placed, 44,604 routed (with clock and hold buffers) | P14 placement, P16 signoff |
 | Placed cells, top | about 13,000 | 32,722 | top placement T6 |
 | Placed cells, all | about 205,000 | 335,986 | P9 and T6 |
 | SLVT share | at most 25% of cells a level | 3.1% (partition), 0% (top) | P9, T6 |
-| Partition starting utilization | 53% | 54.0% (58.4% routed) | P9, P14 signoff |
+| Partition starting utilization | 53% | 54.0% (58.5% routed) | P9, P16 signoff |
 | Partition aspect | 1:2.4 | 84.024 x 201.690 um (2.40) | partition placement P9 |
 | Top aspect | 3.5:1 | 846.774 x 241.920 um (3.50) | top placement T6 |
 | Channels between partitions | at most 12 um | 10.152 um | top placement T6 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | mutants at f105e34 |
 | RTL coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | P10 signoff (`coverage`) |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
-| Global-route overflow, partition | none | none after 14 extra iterations; M2 46.1%, M3 48.3% | P14 |
-| Detailed routing, partition | no violation | 0 after 8 passes and 3 h 17 min; 0 DRC violations at sign-off | P14, P14 signoff |
-| Partition setup, extracted | not negative | +3.8 ps (SS), +51.3 ps (TT), +74.4 ps (FF) | P14 signoff |
-| Partition hold, extracted | not negative | -44.3 ps (SS, 130 endpoints), -47.3 ps (TT), -52.4 ps (FF, 531 endpoints) | P14 signoff |
-| Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | insertion 389.9 ps, skew 135.1 ps (SS), between a retire-buffer slot register and a descriptor-queue register; 124.1 ps at sign-off | `clock-tree-partition` on P14, P14 signoff |
-| Clock-pin slew at TT | at most 60 ps | 90.6 ps, 34 of 10,468 register clock pins over | P14 signoff |
-| Partition static IR drop | 0.3% of the 2% | 1.22% (VDD), 1.16% (VSS), at a retire-buffer regfile | P14 signoff |
-| Partition power | | 62.3 mW (49.6 mW in the macros) | P14 signoff |
-| Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 422 to 454 flops | `scan-shift-partition` on P14 |
-| Scan chains | about 2,000 flops | 422 to 454 (partition), about 3,490 and 4,660 (top) | P14, trial T7 |
-| Four-state reset simulation | no control output unknown after reset | pass on the top's RTL; on P14's netlist 16 of 24 `scan_out` bits stay unknown (chains end on flops without reset; commit 4ab5699 ends them on reset flops) | `make reset-sim`, `reset-sim-gates` |
-| Manufacturability rule report | zero exceptions | 0 in the final partition; top not routed | `rule-report-partition` on P14 |
-| Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition: met in setup, hold misses at channel inputs (within the -52.4 ps above) | P14 signoff |
+| Global-route overflow, partition | none | none after its extra iterations (31.1% of all resources used) | P16 |
+| Detailed routing, partition | no violation | 0 after 8 passes and 2 h 49 min; 0 DRC violations at sign-off | P16, P16 signoff |
+| Partition setup, extracted | not negative | +5.0 ps (SS), +34.8 ps (TT), +50.7 ps (FF) | P16 signoff |
+| Partition hold, extracted | not negative | -38.7 ps (SS, 163 endpoints), -35.1 ps (TT, 414), -35.1 ps (FF, 502), all at channel-input registers | P16 signoff |
+| Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | insertion 350.5 ps, skew 91.5 ps (SS); 86.2 ps of skew at sign-off | `clock-tree-partition` on P16, P16 signoff |
+| Clock-pin slew at TT | at most 60 ps | 90.6 ps, 39 of 10,468 register clock pins over | P16 signoff |
+| Partition static IR drop | 0.3% of the 2% | 1.22% (VDD), 1.16% (VSS), at a retire-buffer regfile | P16 signoff |
+| Partition power | | 62.3 mW (49.6 mW in the macros) | P16 signoff |
+| Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 422 to 454 flops | `scan-shift-partition` on P16 |
+| Scan chains | about 2,000 flops | 422 to 454 (partition), about 3,490 and 4,610 (top) | P16, T12 |
+| Four-state reset simulation | no control output unknown after reset | pass on the top's RTL; on P16's netlist 1 of 24 `scan_out` bits stays unknown (16 on P14): chain 18 holds no flop with reset | `make reset-sim`, `reset-sim-gates` |
+| Manufacturability rule report | zero exceptions | 0 in the final partition; top not routed | `rule-report-partition` on P16 |
+| Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition: met in setup, hold misses at channel inputs (within the -38.7 ps above) | P16 signoff |
 
 ## Closed and open
 
@@ -85,54 +84,61 @@ Closed in this state of the repository:
 - `NUM_CONTEXTS` = 4, the legal value that brings the partition's placed count nearest the plan's 24,000 cells
 - synthesis, scan replacement, floorplan, macro and pin placement, power grid, padding and reserved tracks, and placement
   of both levels, with setup met at SS at both, and the placed-design check of the partition
-- the partition through `make` to GDS and views (P14): scan chains stitched on the clock tree, macro clocks on the ungated
-  register tree, the SDC read again on the tree, routing to zero violations, an ECO stage that times the routed database on
-  its extracted parasitics and repairs setup by threshold swaps alone (`flow/common/eco.tcl`, `flow/common/eco_swaps.py`),
+- the partition through `make` to GDS and views (P16): scan chains stitched on the clock tree, macro clocks on the ungated
+  register tree, the SDC read again on the tree, hold repaired alone on the global route's parasitics before the detailed
+  route (`flow/common/grt_hold.tcl`), routing to zero violations, an ECO stage that times the routed database on its
+  extracted parasitics and repairs setup by threshold swaps alone (`flow/common/eco.tcl`, `flow/common/eco_swaps.py`),
   and port nets named after their ports (`flow/common/port_net_names.py`); setup met at every corner, and the sign-off
   checks pass but hold, clock-pin slew and IR drop: DRC, LVS, structure, equivalence, gate-level simulation, crossings,
   electrical, power and coverage among them
-- hold repaired alone on the global route's parasitics before the detailed route (`flow/common/grt_hold.tcl`, commit
-  4ab5699), and chains that end on a flop with reset (commit 4ab5699); both are in the flow after P14, and run P15b took
-  them through sign-off (hold misses at SS from 130 to 18 endpoints; `scan_out` unknown bits from 16 to 7)
+- the partition's clock skew and insertion over its own registers (`clock-tree-partition` on P16: 91.5 ps and 350.5 ps
+  at SS, limits 100 and 595 ps)
 - the project's own checks, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, flat
   timing, clock skew and insertion, rule report, layout figures, IR sum and the bump feed points; on the final partition
-  the scan shift simulation and the rule report pass
+  the scan shift simulation, the clock check and the rule report pass
 - the bump feed points, generated from the top placed on P10's views (846.774 x 241.920 um)
+- the top's constraints: chain 26, which holds the `pclk` registers, is timed against `pclk` in both modes (commit
+  1b4a0e5); timed against `clk`, its scan input made a crossing whose bound counted 732 ps of reference latency, T10's
+  -217 ps path
+- the top's global route after the tree: setup repaired by sizing alone and hold repaired on global-route parasitics,
+  then the whole top routed globally again (`flow/tag_checker/grt_repair.tcl`); in T12 it ended with no overflow, where
+  T10's stock repair and T11's incremental route stopped on congestion (GRT-0116)
+- a usage map of the top's last global route, drawn from its guides (`flow/tag_checker/congestion_map.py`, T12's in
+  `runs/tag_checker_t12_congestion.png`), since OpenROAD's heat map stays empty in a batch session (GUI-0072); it
+  counts each net's guide gcells against the layer's tracks, without the router's adjustment and blockages
 
 Open, each listed in `signoff/pending` with its figure:
-- partition hold: -52.4 ps at FF (531 endpoints) and -44.3 ps at SS (130) in P14: scan paths between the retire buffer's
-  slot registers, whose slot clock roots the global route sent round the congested middle (one branch +110 ps at FF),
-  and registers behind channel inputs, whose setup leaves no room for more hold delay. The ECO stage swaps thresholds
-  only. The hold repair on the global route's parasitics (commit 4ab5699) took P14's global-route hold from -79.8 to
-  -15.2 ps as a separate step; in P15b, after its incremental route, one slot scan path stood at -81.6 ps and the rest at
-  -18.8 ps or better, and at sign-off it missed hold at 377 endpoints at FF (531 in P14) with the same worst path at
-  -53.1 ps (`runs/clock_tree_routing.rst`, section 16). Holding the clock nets to M5 and M6 from the floorplan,
-  which would keep them off the congested layers, did not converge at global routing (P15)
-- partition clock: clock-pin slew at TT 90.6 ps at 34 pins (limit 60); skew 135.1 ps and insertion 389.9 ps at SS
-  (`clock-tree-partition`; the sign-off run reads 124.1 ps of skew), against 100 ps and the partition's 320 ps
+- partition hold: -38.7 ps at SS (163 endpoints), -35.1 ps at TT (414) and at FF (502) in P16, all at the registers
+  behind the channel inputs (`trsp_data_q`, `desc_*_q`, `cfg_data_q`). Their clock passes the tree builder's delay
+  buffers and long leaf wires and scales by 1.38 from FF to SS, while the mean register arrival that the input budgets
+  count from is set by gated registers and scales by 1.98; `trsp_data_q[166]` is clocked 58.8 ps after the mean at FF
+  and 12.3 ps before it at SS. A buffer's delay scales by 1.56 to 2.0, so the 42.5 ps of hold delay that it needs at FF
+  costs at least 66 ps at SS, where 52.9 ps are left: the clock to these registers must change, not their data path.
+  The slot scan paths that set P14's and P15b's worst hold no longer lead. A routing ECO with hold buffers on P14's
+  routed database (hold -35.0 ps before routing) rerouted the whole block (705,820 violations at 30% of its first pass)
+  and was stopped (`runs/clock_tree_routing.rst`, section 17)
+- partition clock-pin slew at TT: 90.6 ps at 39 pins (limit 60); the insertion (350.5 ps at SS) is over the partition's
+  own 320 ps budget, within the 595 ps of both levels
 - partition IR drop: 1.22% against its 0.3% share
-- partition detailed route: P14 took 3 h 17 min (P10: 4 h 25 min), with another detailed route sharing the machine for
-  most of it
-- the top level: no routed database and no sign-off run. T8 on P10's views stopped in its detailed route. T9, on views
-  written from P14's tree with placement parasitics, stopped in the tree stage: its hold repair reached the tool's
-  buffer limit (RSZ-0060) after 10,393 buffers with -212.6 ps left; before it, 6,146 endpoints missed hold, most of them
-  the partitions' input pins (-109 to -133 ps at FF) and scan paths from registers on the ungated tree to the response
-  router's gated stages (up to 387 ps of skew at FF). The top's tree builder does not balance gated subtrees
-  (`-no_insertion_delay`), and letting it do so (T9c) stopped the same way. T10, on P14's final views (flow of commit
-  f04554f), finished its tree stage with hold at -0.3 ps after repair (4,915 endpoints before it) and setup at -74.5 ps
-  at `u_register_file.apb_prdata[6]`; its global route had no overflow, but after the 59-minute repair that follows it
-  (setup still -217.1 ps at that register) the incremental global route ended with congestion (GRT-0116), so it wrote no
-  database. The top's flow still repairs setup after global routing, which the partition's flow no longer does
-- the cell counts: the partition holds 37,916 placed cells at 4 contexts against the plan's 24,000 (44,409 routed), the
-  top about 32,700 against 13,000, and all levels together about 336,000 against 205,000; the top's chains are longer
-  than 2,000 flops
-- the top's placed-design check: in T6 the clock pin lies 0.117 um from the centre of the north edge, more than the check's
-  one M7 track pitch (0.064 um)
-- `scan_out` is unknown after reset at gate level: 16 of 24 bits on P14, where those chains end on flops without reset,
-  and 7 on P15b, whose chains end on reset flops, six of them on flops whose reset waits for their enable
-  (`$_SDFFCE_`); the stitching now passes over those, which no run has checked yet
-- the global-route congestion map of the top as a picture: OpenROAD's routing heat map stays empty in a batch session
-  (GUI-0072), so only the router's layer table is recorded
+- the top level: no routed database and no sign-off run. T8 (P10's views) and T12 (P14's views) reached the detailed
+  route; T9 and T9c stopped in the tree stage at the hold repair's buffer limit, T10 and T11 in the incremental global
+  route after the repairs (GRT-0116). In T12 the tree stage's hold repair added 9,759 cells and the repair after global
+  routing another 4,018 (34,077 to 47,854 cells), mostly ahead of the partitions' `s_axis_tdata` and `s_axis_tkeep`
+  pins (the partition's channel-input window above, carried by its views) and the response router's registers; setup
+  stood at -93.3 ps and hold at -39.1 ps on the last global route. Its detailed route is slow: the band is crowded along
+  its length and most under the clock root (`runs/tag_checker_t12_congestion.png`)
+- the cell counts: the partition holds 37,916 placed cells at 4 contexts against the plan's 24,000 (44,604 routed), the
+  top about 32,700 placed against 13,000 (47,854 after the tree and hold repairs in T12), and all levels together about
+  336,000 placed against 205,000; the top's chains are longer than 2,000 flops
+- the top's placed-design check: in T6 and T10 the clock pin lies 0.117 um from the centre of the north edge, more than
+  the check's one M7 track pitch (0.064 um); the floorplan now takes the nearest free track (0.011 um off in a
+  floorplan-only run, commit a7ebc08), which no placed top has used yet
+- `scan_out[18]` is unknown after reset at gate level on P16 (16 of 24 bits on P14, 7 on P15b): chain 18 holds only
+  flops without reset; chains without a reset flop now take one from another chain of their clock (commit 2c51c3d);
+  on the tree-stage netlist of a tree-only run from P16's placement the reset simulation finds no unknown bit, and no
+  routed run has used it yet
+- no `make signoff` from a clean checkout in one session: the partition's detailed route alone takes about 3 hours, the
+  top's longer
 
 ## Building and testing
 

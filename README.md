@@ -22,9 +22,8 @@ the sign-off skew from 124.1 to 86.2 ps, and the own clock check now passes (350
 SS); the remaining hold misses cannot be closed by data-path delay, since those registers are clocked after the mean
 register arrival at FF and before it at SS (`runs/clock_tree_routing.rst`, section 17). The top level has no routed
 database and no sign-off verdict. T12, on P14's final views, passed its tree stage and global route with no overflow,
-after a setup repair by sizing alone and a hold repair on global-route parasitics; its detailed route ran
-on 6 threads at the time of this state and had not finished (over 90,000 violations in its first pass, which took
-about 80 minutes). The SDC now times chain 26's scan ports against `pclk`, which removed T10's -217 ps setup path. The
+after a setup repair by sizing alone and a hold repair on global-route parasitics; its detailed route, on 6 threads, was still in
+its first pass when this state was written (63,947 violations at 80% of the pass after 69 minutes). The SDC now times chain 26's scan ports against `pclk`, which removed T10's -217 ps setup path. The
 RTL is frozen at commit f105e34. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results

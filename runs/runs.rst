@@ -285,6 +285,36 @@ and fix of each step.
      - n/a
      - n/a
      - 32,626 placed
+   * - T11
+     - tag_checker
+     - T10's placement; chain 26 timed against pclk; setup by sizing, hold, incremental global route (commit 1b4a0e5, scratch, 6 threads)
+     - tree stage done; stopped in the incremental global route after the repairs (GRT-0116, 16 gcells over by one)
+     - -89.3 (global route)
+     - n/a
+     - -12.6 (global route, after repair)
+     - n/a
+     - n/a
+     - 47,947 after repair
+   * - P16
+     - stream_checker
+     - the committed flow of commit 4ed973f (hold stage on global-route parasitics, chains ending on reset flops) by make
+     - routed, 0 violations after 8 passes (2 h 49 min); ECO (63 swaps), GDS, views; recorded signoff run
+     - +5.0 (signoff, SS)
+     - 0.0
+     - -38.7 (signoff, SS); -35.1 (FF)
+     - 0
+     - 7,112
+     - 44,604
+   * - T12
+     - tag_checker
+     - as T11, the whole top routed globally again after the repairs (commit bea01ae, scratch, 6 threads)
+     - global route without overflow; detailed route in its first pass at the last record (63,947 violations at 80%)
+     - -93.3 (global route)
+     - n/a
+     - -39.1 (global route)
+     - n/a
+     - n/a
+     - 47,854 after repair
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -307,4 +337,5 @@ its recorded ``signoff run`` (``signoff run signoff/stream_checker.toml
 --record``). P11 to
 P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
-section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16.
+section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16, and T11, P16 and T12 in its
+section 17.

@@ -156,19 +156,21 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with its sla
 | `make tag_checker-place`, `make tag_checker-route` | the top through placement, and through routing and GDS, on the partition's views |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit 715e5cc, with an empty HOME, it passed in 17 minutes on a machine shared with the top's global route
-(27.5 minutes at commit 2a0c007 beside two detailed routes; 11 minutes on an idle machine at commit 6923ae6). The later
-commits change documents only.
+checkout of commit bea01ae, with an empty HOME, it passed in 26 minutes on a machine shared with the partition's
+detailed route and the top's global route (17 minutes at commit 715e5cc; 11 minutes on an idle machine at commit
+6923ae6). The later commits change the scan stitching after placement, the top's usage map and documents, none of
+which `make check` runs.
 `build/` is a scratch folder that every run fills from the
 committed files. `runs/signoff.csv` is written by `signoff run signoff/stream_checker.toml --record` and holds the figures
 that the `record` check compares later runs with.
 
-The current flow differs from the one that made P14 in three places: hold is repaired on the global route's
-parasitics before the detailed route, each chain ends on a flop whose reset acts whatever its enable, and the final
-stage names each port's net after its port. The clock layers M5 and M6 that `flow/stream_checker/route.mk` names for the global router do not reach
-it: the flow reads the router's layer file only at the floorplan, where the platform's own file holds clock nets to M4 to
-M6 and a quarter of each layer back, so P10 to P14 were all routed so; set at the floorplan (P15), M5 and M6 alone did not
-hold the slot clock roots. `make signoff` therefore routes the partition again, and the top follows from its views.
+The current flow differs from the one that made P16 in the scan stitching, which lends a chain without a reset flop one
+from another chain (commit 2c51c3d), and at the top in the constraints of chain 26, the repair after global routing
+and the clock pin's track. The clock layers M5 and M6 that `flow/stream_checker/route.mk` names for the global router
+do not reach it: the flow reads the router's layer file only at the floorplan, where the platform's own file holds
+clock nets to M4 to M6 and a quarter of each layer back, so P10 to P16 were all routed so; set at the floorplan (P15),
+M5 and M6 alone did not hold the slot clock roots. `make signoff` therefore routes the partition again, and the top
+follows from its views.
 
 ## Layout of the repository
 

@@ -23,7 +23,7 @@ SS); the remaining hold misses cannot be closed by data-path delay, since those 
 register arrival at FF and before it at SS (`runs/clock_tree_routing.rst`, section 17). The top level has no routed
 database and no sign-off verdict. T12, on P14's final views, passed its tree stage and global route with no overflow,
 after a setup repair by sizing alone and a hold repair on global-route parasitics; its detailed route, on 6 threads, was still in
-its first pass when this state was written (63,947 violations at 80% of the pass after 69 minutes). The SDC now times chain 26's scan ports against `pclk`, which removed T10's -217 ps setup path. The
+its second pass when this state was written (77,924 violations after the first pass of 1 h 35 min). The SDC now times chain 26's scan ports against `pclk`, which removed T10's -217 ps setup path. The
 RTL is frozen at commit f105e34. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -113,6 +113,8 @@ Open, each listed in `signoff/pending` with its figure:
   count from is set by gated registers and scales by 1.98; `trsp_data_q[166]` is clocked 58.8 ps after the mean at FF
   and 12.3 ps before it at SS. A buffer's delay scales by 1.56 to 2.0, so the 42.5 ps of hold delay that it needs at FF
   costs at least 66 ps at SS, where 52.9 ps are left: the clock to these registers must change, not their data path.
+  A scratch tree-stage trial with these registers behind clock gates enabled by their channels' valid inputs (RTL not
+  changed) took `trsp_data_q[166]` from -18.2 to -0.4 ps of hold at FF, with setup at +30.4 ps, for 869 more cells.
   The slot scan paths that set P14's and P15b's worst hold no longer lead. A routing ECO with hold buffers on P14's
   routed database (hold -35.0 ps before routing) rerouted the whole block (705,820 violations at 30% of its first pass)
   and was stopped (`runs/clock_tree_routing.rst`, section 17)
@@ -124,8 +126,10 @@ Open, each listed in `signoff/pending` with its figure:
   route after the repairs (GRT-0116). In T12 the tree stage's hold repair added 9,759 cells and the repair after global
   routing another 4,018 (34,077 to 47,854 cells), mostly ahead of the partitions' `s_axis_tdata` and `s_axis_tkeep`
   pins (the partition's channel-input window above, carried by its views) and the response router's registers; setup
-  stood at -93.3 ps and hold at -39.1 ps on the last global route. Its detailed route is slow: the band is crowded along
-  its length and most under the clock root (`runs/tag_checker_t12_congestion.png`)
+  stood at -93.3 ps and hold at -39.1 ps on the last global route. Its detailed route's first pass took 1 h 35 min on 6
+  threads and left 77,924 violations, 49,769 of them metal spacing on M4 and M6 (76 and 2 in P16's), which points at
+  one cause on those layers that was not yet located; the band is crowded along its length and most under the clock
+  root (`runs/tag_checker_t12_congestion.png`)
 - the cell counts: the partition holds 37,916 placed cells at 4 contexts against the plan's 24,000 (44,604 routed), the
   top about 32,700 placed against 13,000 (47,854 after the tree and hold repairs in T12), and all levels together about
   336,000 placed against 205,000; the top's chains are longer than 2,000 flops

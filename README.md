@@ -13,18 +13,19 @@ The routed partition of run P16 is shown in `runs/stream_checker_p16_routed.png`
 global route (run T12) in `runs/tag_checker_t12_congestion.png`.
 
 **Status: not signed off.** The partition (run P16, `make stream_checker-route` and `make stream_checker-views` from the
-sources of commit 4ed973f) routes to zero violations in 2 h 49 min and goes through `make` to its final database, GDS and
-hand-off views. Its recorded `signoff run` ends SIGNOFF OPEN: 25 checks pass, DRC, LVS, structure, equivalence,
+sources of commit 4ed973f) routes to zero violations in 2 h 49 min and goes through `make` to its final database, GDS
+and hand-off views. Its recorded `signoff run` ends SIGNOFF OPEN: 25 checks pass, DRC, LVS, structure, equivalence,
 gate-level simulation, crossings and electrical among them, and three stay open on `signoff/pending`: hold (-38.7 ps at
-SS, -35.1 ps at FF, all at the registers behind the channel inputs), clock-pin slew (90.6 ps at TT at 39 pins, limit
-60) and IR drop (1.22% against the partition's 0.3%). Against P14, hold improved from -44.3 ps (SS) and -52.4 ps (FF),
-the sign-off skew from 124.1 to 86.2 ps, and the own clock check now passes (350.5 ps of insertion, 91.5 ps of skew at
-SS); the remaining hold misses cannot be closed by data-path delay, since those registers are clocked after the mean
-register arrival at FF and before it at SS (`runs/clock_tree_routing.rst`, section 17). The top level has no routed
-database and no sign-off verdict. T12, on P14's final views, passed its tree stage and global route with no overflow,
-after a setup repair by sizing alone and a hold repair on global-route parasitics; its detailed route, on 6 threads, was still in
-its second pass when this state was written (77,924 violations after the first pass of 1 h 35 min). The SDC now times chain 26's scan ports against `pclk`, which removed T10's -217 ps setup path. The
-RTL is frozen at commit f105e34. Open items are listed below and in `signoff/pending`.
+SS, -35.1 ps at FF, all at the registers behind the channel inputs), clock-pin slew (90.6 ps at TT at 39 pins, limit 60)
+and IR drop (1.22% against the partition's 0.3%). Against P14, hold improved from -44.3 ps (SS) and -52.4 ps (FF), the
+sign-off skew from 124.1 to 86.2 ps, and the own clock check now passes (350.5 ps of insertion, 91.5 ps of skew at SS);
+the remaining hold misses cannot be closed by data-path delay, since those registers are clocked after the mean register
+arrival at FF and before it at SS (`runs/clock_tree_routing.rst`, section 17). The top level has no routed database and
+no sign-off verdict. T12, on P14's final views, passed its tree stage and global route with no overflow, after a setup
+repair by sizing alone and a hold repair on global-route parasitics; its detailed route, on 6 threads, was still in its
+second pass when this state was written (77,924 violations after the first pass of 1 h 35 min). The SDC now times chain
+26's scan ports against `pclk`, which removed T10's -217 ps setup path. The RTL is frozen at commit f105e34. Open items
+are listed below and in `signoff/pending`.
 
 ## Targets and results
 

@@ -161,10 +161,9 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with its sla
 | `make tag_checker-place`, `make tag_checker-route` | the top through placement, and through routing and GDS, on the partition's views |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit bea01ae, with an empty HOME, it passed in 24 minutes on a machine shared with the partition's
-detailed route and the top's global route (17 minutes at commit 715e5cc; 11 minutes on an idle machine at commit
-6923ae6). The later commits change the scan stitching after placement, the top's usage map and documents, none of
-which `make check` runs.
+checkout of commit 462a595, with an empty HOME, it passed in 16 minutes beside the top's detailed route (24 minutes at
+commit bea01ae beside the partition's detailed route and the top's global route; 11 minutes on an idle machine at
+commit 6923ae6). The later commits change documents only.
 `build/` is a scratch folder that every run fills from the
 committed files. `runs/signoff.csv` is written by `signoff run signoff/stream_checker.toml --record` and holds the figures
 that the `record` check compares later runs with.

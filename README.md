@@ -128,10 +128,11 @@ Open, each listed in `signoff/pending` with its figure:
   routing another 4,018 (34,077 to 47,854 cells), mostly ahead of the partitions' `s_axis_tdata` and `s_axis_tkeep`
   pins (the partition's channel-input window above, carried by its views) and the response router's registers; setup
   stood at -93.3 ps and hold at -39.1 ps on the last global route. Its detailed route's first pass took 1 h 35 min on 6
-  threads and left 77,924 violations, 49,769 of them metal spacing on M4 and M6 (76 and 2 in P16's). The likeliest
-  cause, not yet tried: the partition's abstract obstructs M1 to M6 with one rectangle over the whole block, and the
-  kit asks 72 nm between a wire and metal that wide on M4 to M7, so every top wire along a partition's edge on M4 and
-  M6 needs the wide spacing, which the global route does not see; the band is crowded along its length and most under the clock
+  threads and left 77,924 violations, 49,769 of them metal spacing on M4 and M6 (76 and 2 in P16's). The
+  partition's abstract obstructs M1 to M6 with one rectangle over the whole block, and the kit asks 72 nm between a
+  wire and metal that wide on M4 to M7, but a trial pass with a keep-out ring round each partition on M2, M4 and M6
+  counted the same violations to 60% of the pass, so the partitions' edges are not the cause, which is still to be
+  found; the band is crowded along its length and most under the clock
   root (`runs/tag_checker_t12_congestion.png`)
 - the cell counts: the partition holds 37,916 placed cells at 4 contexts against the plan's 24,000 (44,604 routed), the
   top about 32,700 placed against 13,000 (47,854 after the tree and hold repairs in T12), and all levels together about

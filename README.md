@@ -131,8 +131,8 @@ Open, each listed in `signoff/pending` with its figure:
   threads and left 77,924 violations, 49,769 of them metal spacing on M4 and M6 (76 and 2 in P16's). The
   partition's abstract obstructs M1 to M6 with one rectangle over the whole block, and the kit asks 72 nm between a
   wire and metal that wide on M4 to M7, but a trial pass with a keep-out ring round each partition on M2, M4 and M6
-  counted the same violations to 60% of the pass, so the partitions' edges are not the cause, which is still to be
-  found; the band is crowded along its length and most under the clock
+  ended with the same violations (78,942; 24,660 and 25,067 of spacing on M4 and M6), so the partitions' edges are
+  not the cause, which is still to be found; the band is crowded along its length and most under the clock
   root (`runs/tag_checker_t12_congestion.png`)
 - the cell counts: the partition holds 37,916 placed cells at 4 contexts against the plan's 24,000 (44,604 routed), the
   top about 32,700 placed against 13,000 (47,854 after the tree and hold repairs in T12), and all levels together about

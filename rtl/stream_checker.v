@@ -114,15 +114,62 @@ module stream_checker #(
         end
     end
 
+    // The channel-input registers are clocked through gates that open once
+    // reset ends. On the free-running tree they missed hold at every corner
+    // (run P16), because the port budgets count from the gated registers'
+    // clock arrival. Gating them with their valid inputs fails setup at the
+    // gates' enables, so the enable is registered.
+    reg  input_clock_enable_q;
+
     always @(posedge clk) begin
+        if (!reset_n) begin
+            input_clock_enable_q <= 1'b0;
+        end else begin
+            input_clock_enable_q <= 1'b1;
+        end
+    end
+
+    wire test_enable = scan_en || test_mode;
+    wire desc_input_clk;
+    wire cfg_input_clk;
+    wire trsp_input_clk;
+
+    clock_gate u_desc_input_gate (
+        .clk         (clk),
+        .enable      (input_clock_enable_q),
+        .test_enable (test_enable),
+        .gated_clk   (desc_input_clk)
+    );
+
+    clock_gate u_cfg_input_gate (
+        .clk         (clk),
+        .enable      (input_clock_enable_q),
+        .test_enable (test_enable),
+        .gated_clk   (cfg_input_clk)
+    );
+
+    clock_gate u_trsp_input_gate (
+        .clk         (clk),
+        .enable      (input_clock_enable_q),
+        .test_enable (test_enable),
+        .gated_clk   (trsp_input_clk)
+    );
+
+    always @(posedge desc_input_clk) begin
         desc_addr_q  <= desc_addr;
         desc_tag_q   <= desc_tag;
         desc_len_q   <= desc_len;
         desc_ctx_q   <= desc_ctx;
         desc_id_q    <= desc_id;
+    end
+
+    always @(posedge cfg_input_clk) begin
         cfg_port_q   <= cfg_port;
         cfg_addr_q   <= cfg_addr;
         cfg_data_q   <= cfg_data;
+    end
+
+    always @(posedge trsp_input_clk) begin
         trsp_entry_q <= trsp_entry;
         trsp_data_q  <= trsp_data;
     end

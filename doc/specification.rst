@@ -90,12 +90,12 @@ The ports, the descriptor and completion formats, the tag-read channel and the
 registers are specified in the interface specification. This document covers
 the design behind them.
 
-The RTL is frozen at commit f105e34, the last change to ``rtl/``. The clock
-tree and routing runs since then called for a change of constraints alone
-(``port_id``, section 8). A later change to the RTL needs a reason from a
-report, a review or a failing test, named in its commit. The retire buffer's
-slot clock-gate enables, which miss setup on global-route parasitics behind
-the tree (section 7), are the first candidate.
+The RTL was first frozen at commit f105e34. One change followed, at commit
+cb3ee3f, with its reason from the sign-off hold report of run P16: the
+channel-input registers are clocked through gates that open once reset ends
+(section 7). The RTL is frozen at commit cb3ee3f. A later change to the RTL
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 
 2 Function
@@ -668,7 +668,15 @@ through these steps only on views of the placed partition.
 the crossings. Signals cross between the domains through ``sync_bit``
 (two flops) or through the four-phase handshake of the register file.
 Register banks with a common enable are gated through ``clock_gate``, an ICG
-cell whose test enable is ``scan_en`` or ``test_mode``. The placed partition
+cell whose test enable is ``scan_en`` or ``test_mode``. The partition's
+channel-input registers (``desc_*_q``, ``cfg_*_q``, ``trsp_entry_q`` and
+``trsp_data_q``) are clocked through three such gates, enabled by a register
+that is set once reset ends. The port budgets count from the mean arrival of
+the partition's registers, most of which are gated, and on the free-running
+tree these registers were clocked after that mean at FF and before it at SS,
+so that hold failed at every corner in run P16. Enabled by the channels' valid
+inputs, the gates failed setup at their enables by 54 to 143 ps at the tree
+stage, since a gate is clocked about 140 ps ahead of its registers. The placed partition
 holds 154 clock gates and the placed top 132.
 
 

@@ -925,7 +925,12 @@ one pair every 2.56 um. They are joined to the M5 straps by VIA56 cuts drawn by
 ``flow/stream_checker/supply_pins.tcl``, because pdngen builds no via to a
 minimum-width M6 wire.
 
-The top adds straps on M7, M8 and M9. The M7 straps are single minimum-width
+The top's grid has rails on M1 and M2, straps on M5 and M6 outside the
+partitions, and straps on M7, M8 and M9 over the whole die. The M5 straps are
+those of the partition, and the M6 straps are 0.16 um wide at a 5.4 um pitch.
+Rails joined straight to M7 would need a stack of vias at every crossing, and
+each stack's M4 and M6 landing is a square of wide metal that needs 0.072 um
+of space on every side. The M7 straps are single minimum-width
 wires on tracks 32n + 2 (VDD) and 32n + 18 (VSS), at a 2.048 um pitch. The M8
 straps are 1.6 um wide at a 10 um pitch and the M9 straps 1.6 um wide at a
 20 um pitch. Each partition supply crosses from M7 to M6 through single VIA67

@@ -22,6 +22,14 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
+# The rails reach M7 through straps on M5 and M6. Stacked straight from M2 to
+# M7, every crossing left square M4 and M6 patches of wide metal (0.046 and
+# 0.054 um) that need 0.072 um of space, about 116,000 of them, and T12's
+# detailed route ended its first pass with 49,769 spacing violations on M4 and
+# M6. The M5 and M6 straps stay clear of the partitions.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.16 -spacing 0.16  -pitch 5.4 -offset 0.6
+
 # M7 straps are single minimum-width wires, because a wider wire needs
 # 0.072 um of space and would reach a reserved track. VDD sits on track
 # 32n+2 (centre 0.144 + 2.048n um) and VSS on 32n+18, both middle tracks of
@@ -35,10 +43,12 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
 
-# Vias at the default cut pitch break the M8-M9 wire rules.
+# Vias at the default cut pitch break the V6 spacing and the M8-M9 wire rules.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # The partitions' M6 pins are joined to the M7 straps after pdngen, by

@@ -99,6 +99,12 @@ export PLACE_DENSITY = 0.62
 # box, and is removed before legalization.
 export SLOT_BLOCKAGE_BOX      = 20 15 60 85
 export SLOT_BLOCKAGE_DENSITY  = 60
+
+# Behind their clock gates, the channel-input registers were drawn into the
+# top 16 um (P17), and their hold buffers overflowed the global route there
+# (145 gcell edges at x 60 to 90 um, not cleared in 30 extra iterations).
+export INPUT_BLOCKAGE_BOX     = 0 186 84.024 201.69
+export INPUT_BLOCKAGE_DENSITY = 45
 export POST_GLOBAL_PLACE_TCL  = $(PARTITION_FLOW_DIR)/slot_blockage_remove.tcl
 
 # The scan enable tree is rebuilt on the global placement, and setup is

@@ -1,10 +1,10 @@
 # ==========================================================================
 # slot_blockage_remove.tcl
-# Removes the partial blockage once the global placer has spread the cells
+# Removes the partial blockages once the global placer has spread the cells
 # ==========================================================================
 
 # The detailed placer reads any placement blockage as a hard one, so the
-# partial blockage of slot_blockage.tcl lives only through global placement.
+# partial blockages of slot_blockage.tcl live only through global placement.
 set removed 0
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] < 100} {
@@ -12,7 +12,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
         incr removed
     }
 }
-if {$removed != 1} {
-    error "slot_blockage_remove: found $removed partial blockages, expected 1"
+if {$removed != 2} {
+    error "slot_blockage_remove: found $removed partial blockages, expected 2"
 }
-puts "Removed the partial placement blockage over the side arrays"
+puts "Removed the partial placement blockages"

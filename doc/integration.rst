@@ -138,6 +138,8 @@ Level      Layer  Supply wires
 partition  M6     supply pins of 0.032 um, VDD on track 4j + 1 and VSS on
                   track 4j + 3, one pair every 2.56 um, joined to M5 by
                   VIA56
+top        M5     straps of 0.12 um at a 5.4 um pitch, outside the partitions
+top        M6     straps of 0.16 um at a 5.4 um pitch, outside the partitions
 top        M7     single straps of 0.032 um, VDD on track 32n + 2 and VSS
                   on track 32n + 18, 2.048 um pitch
 top        M8     straps of 1.6 um at a 10 um pitch

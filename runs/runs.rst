@@ -308,13 +308,33 @@ and fix of each step.
    * - T12
      - tag_checker
      - as T11, the whole top routed globally again after the repairs (commit bea01ae, scratch, 6 threads)
-     - global route without overflow; detailed route in its first pass at the last record (63,947 violations at 80%)
+     - global route without overflow; detailed route's first pass 77,924 violations (1 h 35 min); stopped in the second
      - -93.3 (global route)
      - n/a
      - -39.1 (global route)
      - n/a
      - n/a
      - 47,854 after repair
+   * - P17
+     - stream_checker
+     - channel-input registers behind clock gates enabled out of reset (commit cb3ee3f's RTL) by make
+     - tree stage; global route stopped with 145 gcell edges over (GRT-0116)
+     - n/a
+     - n/a
+     - -1.7 at trsp_data_q (tree stage, FF; P16 -30.8)
+     - n/a
+     - n/a
+     - 5,589 hold buffers at the tree stage
+   * - T13
+     - tag_checker
+     - T12's global-route database with the grid of commit 7e1d66a (M5 and M6 straps), routed globally again (scratch, 6 threads)
+     - global route without overflow; detailed route 16,540 and 2,288 violations after passes 0 and 1; third pass running at the last record
+     - -107.9 (global route)
+     - n/a
+     - -75.2 (global route)
+     - 2,288 (pass 1)
+     - n/a
+     - 47,854
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -338,4 +358,4 @@ its recorded ``signoff run`` (``signoff run signoff/stream_checker.toml
 P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
 section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16, and T11, P16 and T12 in its
-section 17.
+section 17, and T13, P17 and P17b in its section 18.

@@ -17,15 +17,16 @@ sources of commit 4ed973f) routes to zero violations in 2 h 49 min and goes thro
 and hand-off views. Its recorded `signoff run` ends SIGNOFF OPEN: 25 checks pass, DRC, LVS, structure, equivalence,
 gate-level simulation, crossings and electrical among them, and three stay open on `signoff/pending`: hold (-38.7 ps at
 SS, -35.1 ps at FF, all at the registers behind the channel inputs), clock-pin slew (90.6 ps at TT at 39 pins, limit 60)
-and IR drop (1.22% against the partition's 0.3%). Against P14, hold improved from -44.3 ps (SS) and -52.4 ps (FF), the
-sign-off skew from 124.1 to 86.2 ps, and the own clock check now passes (350.5 ps of insertion, 91.5 ps of skew at SS);
-the remaining hold misses cannot be closed by data-path delay, since those registers are clocked after the mean register
-arrival at FF and before it at SS (`runs/clock_tree_routing.rst`, section 17). The top level has no routed database and
-no sign-off verdict. T12, on P14's final views, passed its tree stage and global route with no overflow, after a setup
-repair by sizing alone and a hold repair on global-route parasitics; its detailed route, on 6 threads, was still in its
-second pass when this state was written (77,924 violations after the first pass of 1 h 35 min). The SDC now times chain
-26's scan ports against `pclk`, which removed T10's -217 ps setup path. The RTL is frozen at commit f105e34. Open items
-are listed below and in `signoff/pending`.
+and IR drop (1.22% against the partition's 0.3%). Those hold misses cannot be closed by data-path delay, so the RTL now
+clocks the channel-input registers through clock gates that open once reset ends (commit cb3ee3f, the new RTL freeze).
+At the tree stage of run P17 this took their worst hold at FF from -30.8 to -1.7 ps, but the registers were drawn to
+the north edge and the global route overflowed there; a partial placement blockage over that strip (commit c4db967) is
+the next partition run, P17b, which had not reached routing when this state was written. The top level has no routed
+database and no sign-off verdict. The cause of its detailed-route violations is found: the grid stacked vias from M2
+to M7 at every crossing, and each stack's square M4 and M6 landings are wide metal that needs 0.072 um of space. With
+M5 and M6 straps in its place (commit 7e1d66a), T12's placement routed globally without overflow and its detailed
+route (run T13, scratch, 6 threads) fell from 16,540 violations after the first pass to 1,257 after the third, against
+77,924 after T12's first. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,7 +38,7 @@ same placement sources) was current; the figures marked "signoff" come from `sig
 --record` on that result (the figures are in `runs/signoff.csv`). The own checks on the final partition (`make
 scan-shift-partition reset-sim-gates flat-timing-partition clock-tree-partition` and `rule_report.py` on the partition
 alone) ran on the same result. P16 is described in `runs/clock_tree_routing.rst`, section 17, P14 in section 16 and P10,
-the partition's first routed run, in sections 9 to 11. Coverage was measured on the RTL of f105e34 by `make coverage`.
+the partition's first routed run, in sections 9 to 11. Coverage and mutants were measured on the RTL of cb3ee3f.
 Timing at placement uses ideal clocks and placement parasitics at SS with 5% OCV.
 
 | target | limit | measured | run |
@@ -55,8 +56,8 @@ Timing at placement uses ideal clocks and placement parasitics at SS with 5% OCV
 | Partition aspect | 1:2.4 | 84.024 x 201.690 um (2.40) | partition placement P9 |
 | Top aspect | 3.5:1 | 846.774 x 241.920 um (3.50) | top placement T6 |
 | Channels between partitions | at most 12 um | 10.152 um | top placement T6 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | mutants at f105e34 |
-| RTL coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | P10 signoff (`coverage`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make mutants` at cb3ee3f |
+| RTL coverage | 90% of lines and branches | 99.0% of lines, 98.9% of branches | `make coverage` at cb3ee3f |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
 | Global-route overflow, partition | none | none after its extra iterations (31.1% of all resources used) | P16 |
 | Detailed routing, partition | no violation | 0 after 8 passes and 2 h 49 min; 0 DRC violations at sign-off | P16, P16 signoff |
@@ -78,7 +79,7 @@ Closed in this state of the repository:
 - specification, interface, design review and integration notes (`doc/`)
 - Murphi models of the tag-fetch protocol and the check pipeline (`make model`)
 - reference model and self-checking top-level testbench, eleven runs, all passing on the RTL; coverage in CI
-- RTL of both levels at full size, frozen at commit f105e34; a later RTL change needs a reason from a report, a review or
+- RTL of both levels at full size, frozen at commit cb3ee3f; a later RTL change needs a reason from a report, a review or
   a failing test
 - constraints by mode (`func`, `shift`) for both levels
 - `NUM_CONTEXTS` = 4, the legal value that brings the partition's placed count nearest the plan's 24,000 cells
@@ -106,19 +107,19 @@ Closed in this state of the repository:
 - a usage map of the top's last global route, drawn from its guides (`flow/tag_checker/congestion_map.py`, T12's in
   `runs/tag_checker_t12_congestion.png`), since OpenROAD's heat map stays empty in a batch session (GUI-0072); it
   counts each net's guide gcells against the layer's tracks, without the router's adjustment and blockages
+- the cause of the top's spacing violations on M4 and M6 (the via stacks from M2 to M7) and a grid without them, built
+  by the floorplan stage (commit 7e1d66a); on T12's placement its detailed route counts what the partition's does
 
 Open, each listed in `signoff/pending` with its figure:
 - partition hold: -38.7 ps at SS (163 endpoints), -35.1 ps at TT (414) and at FF (502) in P16, all at the registers
-  behind the channel inputs (`trsp_data_q`, `desc_*_q`, `cfg_data_q`). Their clock passes the tree builder's delay
-  buffers and long leaf wires and scales by 1.38 from FF to SS, while the mean register arrival that the input budgets
-  count from is set by gated registers and scales by 1.98; `trsp_data_q[166]` is clocked 58.8 ps after the mean at FF
-  and 12.3 ps before it at SS. A buffer's delay scales by 1.56 to 2.0, so the 42.5 ps of hold delay that it needs at FF
-  costs at least 66 ps at SS, where 52.9 ps are left: the clock to these registers must change, not their data path.
-  A scratch tree-stage trial with these registers behind clock gates enabled by their channels' valid inputs (RTL not
-  changed) took `trsp_data_q[166]` from -18.2 to -0.4 ps of hold at FF, with setup at +30.4 ps, for 869 more cells.
-  The slot scan paths that set P14's and P15b's worst hold no longer lead. A routing ECO with hold buffers on P14's
-  routed database (hold -35.0 ps before routing) rerouted the whole block (705,820 violations at 30% of its first pass)
-  and was stopped (`runs/clock_tree_routing.rst`, section 17)
+  behind the channel inputs (`trsp_data_q`, `desc_*_q`, `cfg_data_q`). Their clock scaled by 1.38 from FF to SS, while
+  the mean register arrival that the input budgets count from is set by gated registers and scales by 1.98, and a
+  buffer's delay scales by 1.56 to 2.0, so data-path delay cannot close them. Gated by their channels' valid inputs,
+  the registers failed setup at the gates' enables (-142.8 ps at `u_trsp_input_gate`); gated by a register set once
+  reset ends (commit cb3ee3f), P17's tree stage read their worst hold at -1.7 ps (FF) and +3.8 ps (SS) against -30.8
+  and -10.0 ps in P16, for 979 more hold buffers. P17's global route then stopped with 145 gcell edges over along the
+  north edge (GRT-0116), where the gated registers had been drawn; P17b, with a partial blockage at 45% over that strip,
+  had not reached routing at the time of writing (`runs/clock_tree_routing.rst`, section 18)
 - partition clock-pin slew at TT: 90.6 ps at 39 pins (limit 60); the insertion (350.5 ps at SS) is over the partition's
   own 320 ps budget, within the 595 ps of both levels
 - partition IR drop: 1.22% against its 0.3% share
@@ -127,13 +128,13 @@ Open, each listed in `signoff/pending` with its figure:
   route after the repairs (GRT-0116). In T12 the tree stage's hold repair added 9,759 cells and the repair after global
   routing another 4,018 (34,077 to 47,854 cells), mostly ahead of the partitions' `s_axis_tdata` and `s_axis_tkeep`
   pins (the partition's channel-input window above, carried by its views) and the response router's registers; setup
-  stood at -93.3 ps and hold at -39.1 ps on the last global route. Its detailed route's first pass took 1 h 35 min on 6
-  threads and left 77,924 violations, 49,769 of them metal spacing on M4 and M6 (76 and 2 in P16's). The
-  partition's abstract obstructs M1 to M6 with one rectangle over the whole block, and the kit asks 72 nm between a
-  wire and metal that wide on M4 to M7, but a trial pass with a keep-out ring round each partition on M2, M4 and M6
-  ended with the same violations (78,942; 24,660 and 25,067 of spacing on M4 and M6), so the partitions' edges are
-  not the cause, which is still to be found; the band is crowded along its length and most under the clock
-  root (`runs/tag_checker_t12_congestion.png`)
+  stood at -93.3 ps and hold at -39.1 ps on the last global route. T12's detailed route left 77,924 violations after
+  its first pass, 49,769 of them metal spacing on M4 and M6, from the square wide-metal landings of 116,000 via stacks
+  between the M2 rails and the M7 straps. The grid now reaches M7 through M5 and M6 straps outside the partitions
+  (commit 7e1d66a). T13, a scratch run that put this grid on T12's global-route database and routed it globally again,
+  had no overflow (setup -107.9 ps, hold -75.2 ps, without T12's repairs) and its detailed route counted 16,540, 2,288
+  and 1,257 violations after its first three passes (1 h 00 min and 1 h 32 min for the first two, 6 threads); it had
+  not finished at the time of writing. No make run of the top has used the new grid yet
 - the cell counts: the partition holds 37,916 placed cells at 4 contexts against the plan's 24,000 (44,604 routed), the
   top about 32,700 placed against 13,000 (47,854 after the tree and hold repairs in T12), and all levels together about
   336,000 placed against 205,000; the top's chains are longer than 2,000 flops
@@ -172,9 +173,10 @@ commit 6923ae6). The later commits change documents only.
 committed files. `runs/signoff.csv` is written by `signoff run signoff/stream_checker.toml --record` and holds the figures
 that the `record` check compares later runs with.
 
-The current flow differs from the one that made P16 in the scan stitching, which lends a chain without a reset flop one
-from another chain (commit 2c51c3d), and at the top in the constraints of chain 26, the repair after global routing
-and the clock pin's track. The clock layers M5 and M6 that `flow/stream_checker/route.mk` names for the global router
+The current sources differ from those that made P16 in the RTL (the gated channel-input registers, commit cb3ee3f), the
+partition's placement blockage over its north strip (commit c4db967) and the scan stitching, which lends a chain
+without a reset flop one from another chain (commit 2c51c3d), and at the top in the grid (commit 7e1d66a), the
+constraints of chain 26, the repair after global routing and the clock pin's track. The clock layers M5 and M6 that `flow/stream_checker/route.mk` names for the global router
 do not reach it: the flow reads the router's layer file only at the floorplan, where the platform's own file holds
 clock nets to M4 to M6 and a quarter of each layer back, so P10 to P16 were all routed so; set at the floorplan (P15),
 M5 and M6 alone did not hold the slot clock roots. `make signoff` therefore routes the partition again, and the top

@@ -328,13 +328,23 @@ and fix of each step.
    * - T13
      - tag_checker
      - T12's global-route database with the grid of commit 7e1d66a (M5 and M6 straps), routed globally again (scratch, 6 threads)
-     - global route without overflow; detailed route 16,540 and 2,288 violations after passes 0 and 1; third pass running at the last record
+     - global route without overflow; detailed route 0 violations after 28 passes (about 4 h 30 min); no ECO, GDS or sign-off run
      - -107.9 (global route)
      - n/a
      - -75.2 (global route)
-     - 2,288 (pass 1)
+     - 0
      - n/a
      - 47,854
+   * - P17b
+     - stream_checker
+     - as P17, with a partial placement blockage at 45% over the north strip (commit c4db967) by make
+     - global route without overflow and its hold stage; detailed route running at the last record
+     - -39.5 (global route)
+     - n/a
+     - -18.8 (global route)
+     - n/a
+     - n/a
+     - 44,840
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,

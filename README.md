@@ -25,8 +25,8 @@ the next partition run, P17b, which had not reached routing when this state was 
 database and no sign-off verdict. The cause of its detailed-route violations is found: the grid stacked vias from M2
 to M7 at every crossing, and each stack's square M4 and M6 landings are wide metal that needs 0.072 um of space. With
 M5 and M6 straps in its place (commit 7e1d66a), T12's placement routed globally without overflow and its detailed
-route (run T13, scratch, 6 threads) fell from 16,540 violations after the first pass to 1,257 after the third, against
-77,924 after T12's first. Open items are listed below and in `signoff/pending`.
+route (run T13, scratch, 6 threads) reached 0 violations after 28 passes and about 4 h 30 min (16,540 after the first,
+against 77,924 after T12's first). T13 has no ECO, GDS or sign-off run yet. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -108,7 +108,7 @@ Closed in this state of the repository:
   `runs/tag_checker_t12_congestion.png`), since OpenROAD's heat map stays empty in a batch session (GUI-0072); it
   counts each net's guide gcells against the layer's tracks, without the router's adjustment and blockages
 - the cause of the top's spacing violations on M4 and M6 (the via stacks from M2 to M7) and a grid without them, built
-  by the floorplan stage (commit 7e1d66a); on T12's placement its detailed route counts what the partition's does
+  by the floorplan stage (commit 7e1d66a); on T12's placement the top's detailed route reached 0 violations (T13)
 
 Open, each listed in `signoff/pending` with its figure:
 - partition hold: -38.7 ps at SS (163 endpoints), -35.1 ps at TT (414) and at FF (502) in P16, all at the registers
@@ -132,9 +132,10 @@ Open, each listed in `signoff/pending` with its figure:
   its first pass, 49,769 of them metal spacing on M4 and M6, from the square wide-metal landings of 116,000 via stacks
   between the M2 rails and the M7 straps. The grid now reaches M7 through M5 and M6 straps outside the partitions
   (commit 7e1d66a). T13, a scratch run that put this grid on T12's global-route database and routed it globally again,
-  had no overflow (setup -107.9 ps, hold -75.2 ps, without T12's repairs) and its detailed route counted 16,540, 2,288
-  and 1,257 violations after its first three passes (1 h 00 min and 1 h 32 min for the first two, 6 threads); it had
-  not finished at the time of writing. No make run of the top has used the new grid yet
+  had no overflow (setup -107.9 ps, hold -75.2 ps, without T12's repairs) and its detailed route reached 0 violations
+  after 28 passes (16,540, 2,288 and 1,257 after the first three; about 4 h 30 min on 6 threads, 706,912 um of wire,
+  `runs/tag_checker_t13_routed.png`). Its ECO stage, GDS, sign-off run and the own checks were not run, and no make
+  run of the top has used the new grid yet
 - the cell counts: the partition holds 37,916 placed cells at 4 contexts against the plan's 24,000 (44,604 routed), the
   top about 32,700 placed against 13,000 (47,854 after the tree and hold repairs in T12), and all levels together about
   336,000 placed against 205,000; the top's chains are longer than 2,000 flops

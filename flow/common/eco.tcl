@@ -26,9 +26,20 @@ proc eco_extract {} {
 }
 eco_extract
 
+# One path comes back for each path group (the top has two clocks), so the
+# worst is the least of them. No path at all is an error, never a pass.
 proc eco_worst {corner delay} {
-    set path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
-    return [get_property $path slack]
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "ECO: no $delay path at the $corner corner"
+    }
+    return $worst
 }
 proc eco_report {label} {
     foreach corner {slow fast} {

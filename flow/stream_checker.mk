@@ -110,6 +110,9 @@ stream_checker-check: stream_checker-place
 # Clock tree and routing, then ECO, finishing and GDS
 # --------------------------------------------------------------------------
 
+# The global-route database is kept with its own stamp, so that a detailed
+# route that was stopped starts again from it, without a new clock tree.
+
 STREAM_CHECKER_FINAL := $(STREAM_CHECKER_RESULTS)/6_final.odb
 
 stream_checker-route: stream_checker-place
@@ -117,9 +120,19 @@ stream_checker-route: stream_checker-place
 	    echo "stream_checker: routing is current"; \
 	else \
 	    rm -f $(STREAM_CHECKER_WORK)/route.stamp && \
-	    $(STREAM_CHECKER_ROUTE_ORFS) clean_cts clean_route clean_finish && \
-	    $(STREAM_CHECKER_ROUTE_ORFS) do-cts && \
-	    $(STREAM_CHECKER_ROUTE_ORFS) do-route && \
+	    if $(call stream_checker_current,grt,$(STREAM_CHECKER_ROUTE_HASH)) && \
+	       [ -s $(STREAM_CHECKER_RESULTS)/5_1_grt.odb ]; then \
+	        echo "stream_checker: clock tree and global route are current"; \
+	    else \
+	        rm -f $(STREAM_CHECKER_WORK)/grt.stamp && \
+	        $(STREAM_CHECKER_ROUTE_ORFS) clean_cts clean_route clean_finish && \
+	        $(STREAM_CHECKER_ROUTE_ORFS) do-cts && \
+	        $(STREAM_CHECKER_ROUTE_ORFS) do-5_1_grt && \
+	        echo $(STREAM_CHECKER_ROUTE_HASH) > $(STREAM_CHECKER_WORK)/grt.stamp; \
+	    fi && \
+	    rm -f $(STREAM_CHECKER_RESULTS)/5_2_route.odb $(STREAM_CHECKER_RESULTS)/5_3_fillcell.odb \
+	          $(STREAM_CHECKER_RESULTS)/5_route.odb $(STREAM_CHECKER_RESULTS)/5_route.sdc && \
+	    $(STREAM_CHECKER_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    cp $(STREAM_CHECKER_RESULTS)/5_route.odb $(STREAM_CHECKER_WORK)/routed.odb && \
 	    cp $(STREAM_CHECKER_RESULTS)/5_route.sdc $(STREAM_CHECKER_WORK)/routed.sdc && \
 	    echo $(STREAM_CHECKER_ROUTE_HASH) > $(STREAM_CHECKER_WORK)/route.stamp; \

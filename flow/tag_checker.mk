@@ -49,8 +49,9 @@ TAG_CHECKER_PLACE_INPUTS = $(TAG_CHECKER_SYNTH) $(TAG_CHECKER_VIEWS)/stream_chec
 TAG_CHECKER_ROUTE_INPUTS = $(TAG_CHECKER_PLACED) $(TAG_CHECKER_VIEWS)/stream_checker_slow_latency.txt \
                            $(addprefix flow/tag_checker/,route.mk clock_split.tcl clock_trunk.tcl clock_balance.tcl grt_repair.tcl) \
                            $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
-                               macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl port_buffers.tcl eco.tcl eco_swaps.py \
-                               port_net_names.py padding.tcl)
+                               macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl port_buffers.tcl padding.tcl)
+
+TAG_CHECKER_FINAL_INPUTS = $(addprefix flow/common/,eco.tcl eco_swaps.py port_net_names.py)
 
 build/tag_checker/synth.stamp: tag_checker-hash stream_checker-views
 	@mkdir -p $(@D)
@@ -63,6 +64,10 @@ build/tag_checker/place.stamp: $(TAG_CHECKER_SYNTH) tag_checker-hash
 
 build/tag_checker/route.stamp: $(TAG_CHECKER_PLACED) tag_checker-hash
 	@sha256sum $(TAG_CHECKER_SYNTH_INPUTS) $(TAG_CHECKER_PLACE_INPUTS) $(TAG_CHECKER_ROUTE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/tag_checker/final.stamp: build/tag_checker/route.stamp tag_checker-hash
+	@sha256sum build/tag_checker/route.stamp $(TAG_CHECKER_FINAL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # --------------------------------------------------------------------------
@@ -108,13 +113,36 @@ tag_checker-check: $(TAG_CHECKER_PLACED)
 # Clock tree, routing, ECO and GDS
 # --------------------------------------------------------------------------
 
-# The ECO stage repairs the routed database in place (5_route.odb), as at
-# the partition.
+# The stage keeps two databases, each with a copy of the route stamp that
+# it was built from: the global route (5_1_grt.odb, grt.stamp) and the
+# detailed route (routed.odb, drt.stamp). A stopped run starts again from
+# the last one that is current, and a change to the ECO scripts alone
+# starts from the routed database. The ECO stage then repairs a copy of it
+# in place (5_route.odb), as at the partition.
+TAG_CHECKER_STAMP_CURRENT = cmp -s build/tag_checker/route.stamp build/tag_checker/$(1).stamp && [ -s $(2) ]
 
-$(TAG_CHECKER_FINAL): build/tag_checker/route.stamp
-	$(TAG_CHECKER_ROUTE_ORFS) clean_cts clean_route clean_finish
-	$(TAG_CHECKER_ROUTE_ORFS) do-cts
-	$(TAG_CHECKER_ROUTE_ORFS) do-route
+$(TAG_CHECKER_FINAL): build/tag_checker/route.stamp build/tag_checker/final.stamp
+	@if $(call TAG_CHECKER_STAMP_CURRENT,grt,$(TAG_CHECKER_RESULTS)/5_1_grt.odb); then \
+	    echo "tag_checker: clock tree and global route are current"; \
+	else \
+	    rm -f build/tag_checker/grt.stamp build/tag_checker/drt.stamp && \
+	    $(TAG_CHECKER_ROUTE_ORFS) clean_cts clean_route clean_finish && \
+	    $(TAG_CHECKER_ROUTE_ORFS) do-cts && \
+	    $(TAG_CHECKER_ROUTE_ORFS) do-5_1_grt && \
+	    cp build/tag_checker/route.stamp build/tag_checker/grt.stamp; \
+	fi
+	@if $(call TAG_CHECKER_STAMP_CURRENT,drt,$(TAG_CHECKER_WORK)/routed.odb); then \
+	    echo "tag_checker: detailed route is current"; \
+	else \
+	    rm -f build/tag_checker/drt.stamp $(TAG_CHECKER_RESULTS)/5_2_route.odb $(TAG_CHECKER_RESULTS)/5_3_fillcell.odb && \
+	    $(TAG_CHECKER_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    cp $(TAG_CHECKER_RESULTS)/5_route.odb $(TAG_CHECKER_WORK)/routed.odb && \
+	    cp $(TAG_CHECKER_RESULTS)/5_route.sdc $(TAG_CHECKER_WORK)/routed.sdc && \
+	    cp build/tag_checker/route.stamp build/tag_checker/drt.stamp; \
+	fi
+	cp $(TAG_CHECKER_WORK)/routed.odb $(TAG_CHECKER_RESULTS)/5_route.odb
+	cp $(TAG_CHECKER_WORK)/routed.sdc $(TAG_CHECKER_RESULTS)/5_route.sdc
+	$(TAG_CHECKER_ROUTE_ORFS) clean_finish
 	$(TAG_CHECKER_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	openroad -python -exit flow/common/eco_swaps.py $(TAG_CHECKER_RESULTS)/5_route.odb $(TAG_CHECKER_RESULTS)/5_4_eco_swaps.txt
 	openroad -python -exit flow/common/port_net_names.py $(TAG_CHECKER_RESULTS)/5_route.odb

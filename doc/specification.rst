@@ -90,12 +90,15 @@ The ports, the descriptor and completion formats, the tag-read channel and the
 registers are specified in the interface specification. This document covers
 the design behind them.
 
-The RTL was first frozen at commit f105e34. One change followed, at commit
-cb3ee3f, with its reason from the sign-off hold report of run P16: the
+The RTL was first frozen at commit f105e34. Two changes followed. At commit
+cb3ee3f, with its reason from the sign-off hold report of run P16, the
 channel-input registers are clocked through gates that open once reset ends
-(section 7). The RTL is frozen at commit cb3ee3f. A later change to the RTL
-needs a reason from a report, a review or a failing test, named in its
-commit.
+(section 7). The next commit after 75a6832 splits those gates into groups of
+at most 38 registers, with its reason from the tree-stage hold report of run
+P17b, where one gate for all 262 response registers clocked them 35 ps after
+the mean register arrival at FF. The RTL is frozen at that commit, which the
+README names. A later change to the RTL needs a reason from a report, a
+review or a failing test, named in its commit.
 
 
 2 Function
@@ -670,14 +673,19 @@ the crossings. Signals cross between the domains through ``sync_bit``
 Register banks with a common enable are gated through ``clock_gate``, an ICG
 cell whose test enable is ``scan_en`` or ``test_mode``. The partition's
 channel-input registers (``desc_*_q``, ``cfg_*_q``, ``trsp_entry_q`` and
-``trsp_data_q``) are clocked through three such gates, enabled by a register
-that is set once reset ends. The port budgets count from the mean arrival of
+``trsp_data_q``) are clocked through twelve such gates of at most 38
+registers each (three for the descriptor, one for configuration, eight for the
+response data), enabled by a register that is set once reset ends. The port budgets count from the mean arrival of
 the partition's registers, most of which are gated, and on the free-running
 tree these registers were clocked after that mean at FF and before it at SS,
 so that hold failed at every corner in run P16. Enabled by the channels' valid
 inputs, the gates failed setup at their enables by 54 to 143 ps at the tree
-stage, since a gate is clocked about 140 ps ahead of its registers. The placed partition
-holds 154 clock gates and the placed top 132.
+stage, since a gate is clocked about 140 ps ahead of its registers. Behind
+one gate for all 262 response registers, spread along the north edge, the
+gated tree took three levels and clocked them 35 ps after the mean at FF (run
+P17b); behind eight gates their worst hold at the tree stage was -9.1 ps at FF
+against -35.7 ps. The partition's netlist holds 158 clock gates (run P19) and
+the placed top 132.
 
 
 8 Timing budgets

@@ -51,7 +51,8 @@ TAG_CHECKER_ROUTE_INPUTS = $(TAG_CHECKER_PLACED) $(TAG_CHECKER_VIEWS)/stream_che
                            $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
                                macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl port_buffers.tcl padding.tcl)
 
-TAG_CHECKER_FINAL_INPUTS = $(addprefix flow/common/,eco.tcl eco_swaps.py port_net_names.py)
+TAG_CHECKER_FINAL_INPUTS = $(addprefix flow/common/,eco.tcl eco_swaps.py port_net_names.py) \
+                           build/stream_checker/results/asap7/stream_checker/base/6_final.gds
 
 build/tag_checker/synth.stamp: tag_checker-hash stream_checker-views
 	@mkdir -p $(@D)

@@ -118,7 +118,12 @@ module stream_checker #(
     // reset ends. On the free-running tree they missed hold at every corner
     // (run P16), because the port budgets count from the gated registers'
     // clock arrival. Gating them with their valid inputs fails setup at the
-    // gates' enables, so the enable is registered.
+    // gates' enables, so the enable is registered. Each gate drives at most
+    // 38 registers: behind one gate for all 262 response registers, spread
+    // along the north edge, the gated tree took three levels and clocked
+    // them 35 ps after the mean register arrival at FF (run P17b).
+    localparam INPUT_GROUP = 32;
+
     reg  input_clock_enable_q;
 
     always @(posedge clk) begin
@@ -129,17 +134,39 @@ module stream_checker #(
         end
     end
 
-    wire test_enable = scan_en || test_mode;
-    wire desc_input_clk;
-    wire cfg_input_clk;
-    wire trsp_input_clk;
+    wire        test_enable = scan_en || test_mode;
+    wire [2:0]  desc_input_clk;
+    wire        cfg_input_clk;
+    wire [7:0]  trsp_input_clk;
 
-    clock_gate u_desc_input_gate (
-        .clk         (clk),
-        .enable      (input_clock_enable_q),
-        .test_enable (test_enable),
-        .gated_clk   (desc_input_clk)
-    );
+    genvar gi;
+
+    // Descriptor: three groups of 32 bits
+    generate
+        for (gi = 0; gi < 3; gi = gi + 1) begin : g_desc_input
+            clock_gate u_desc_input_gate (
+                .clk         (clk),
+                .enable      (input_clock_enable_q),
+                .test_enable (test_enable),
+                .gated_clk   (desc_input_clk[gi])
+            );
+        end
+    endgenerate
+
+    always @(posedge desc_input_clk[0])
+        desc_addr_q[31:0]  <= desc_addr[31:0];
+
+    always @(posedge desc_input_clk[1]) begin
+        desc_addr_q[47:32] <= desc_addr[47:32];
+        desc_len_q[15:0]   <= desc_len[15:0];
+    end
+
+    always @(posedge desc_input_clk[2]) begin
+        desc_len_q[23:16]  <= desc_len[23:16];
+        desc_tag_q         <= desc_tag;
+        desc_ctx_q         <= desc_ctx;
+        desc_id_q          <= desc_id;
+    end
 
     clock_gate u_cfg_input_gate (
         .clk         (clk),
@@ -148,31 +175,29 @@ module stream_checker #(
         .gated_clk   (cfg_input_clk)
     );
 
-    clock_gate u_trsp_input_gate (
-        .clk         (clk),
-        .enable      (input_clock_enable_q),
-        .test_enable (test_enable),
-        .gated_clk   (trsp_input_clk)
-    );
-
-    always @(posedge desc_input_clk) begin
-        desc_addr_q  <= desc_addr;
-        desc_tag_q   <= desc_tag;
-        desc_len_q   <= desc_len;
-        desc_ctx_q   <= desc_ctx;
-        desc_id_q    <= desc_id;
-    end
-
     always @(posedge cfg_input_clk) begin
         cfg_port_q   <= cfg_port;
         cfg_addr_q   <= cfg_addr;
         cfg_data_q   <= cfg_data;
     end
 
-    always @(posedge trsp_input_clk) begin
+    // Response data: eight groups of 32 bits, the entry with the first
+    generate
+        for (gi = 0; gi < 8; gi = gi + 1) begin : g_trsp_input
+            clock_gate u_trsp_input_gate (
+                .clk         (clk),
+                .enable      (input_clock_enable_q),
+                .test_enable (test_enable),
+                .gated_clk   (trsp_input_clk[gi])
+            );
+
+            always @(posedge trsp_input_clk[gi])
+                trsp_data_q[gi*INPUT_GROUP +: INPUT_GROUP] <= trsp_data[gi*INPUT_GROUP +: INPUT_GROUP];
+        end
+    endgenerate
+
+    always @(posedge trsp_input_clk[0])
         trsp_entry_q <= trsp_entry;
-        trsp_data_q  <= trsp_data;
-    end
 
     // ======================================================================
     // Configuration

@@ -24,6 +24,10 @@ export PARTITION_LIB_SLOW = $(PARTITION_VIEWS)/stream_checker_slow.lib
 export PARTITION_LIB_FAST = $(PARTITION_VIEWS)/stream_checker_fast.lib
 
 export ADDITIONAL_LEFS = $(PARTITION_LEF)
+# The partition's layout, merged into the top's at the GDS stage
+export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/../results/asap7/stream_checker/base/6_final.gds
+# The fakeram and fakeregfile macros have abstracts only, as in the partition
+export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_LIBS = $(PARTITION_LIB_SLOW)
 
 # --------------------------------------------------------------------------

@@ -50,14 +50,23 @@ foreach net [$block getNets] {
     }
     if {$driver ne "" && $registers > 0 && [string match BUF* [[[$driver getInst] getMaster] getName]]
         && [ungated_clock_buffer [$driver getInst]]} {
-        lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+        lappend leaves [list $net {*}[[$driver getInst] getLocation] [[[$driver getInst] findITerm A] getNet]]
     }
 }
 if {[llength $::macro_clock_pins] && [llength $leaves] == 0} {
     error "macro_clock_attach: no leaf clock buffer found"
 }
 
-# Each pin joins the leaf net whose driver is nearest
+# Each pin gets a buffer of its own beside the leaf driver nearest to it,
+# fed from that driver's input net, so that it is clocked at the leaf level
+# and the leaf's load stays as the tree built it. A macro clock pin (25 fF
+# on the fakeregfile) on a leaf net took that leaf's slew to 90.6 ps at TT
+# in run P16, against 60 ps, at the 14 registers beside two regfiles.
+set macro_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+if {$macro_buffer_master eq "NULL"} {
+    error "macro_clock_attach: no BUFx4f_ASAP7_75t_L master"
+}
+set macro_buffers 0
 foreach entry $::macro_clock_pins {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found x y
@@ -67,14 +76,29 @@ foreach entry $::macro_clock_pins {
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
+        lassign $leaf net leaf_x leaf_y input
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $leaf
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "Macro clocks: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    lassign $best net leaf_x leaf_y input
+    if {$input eq "NULL"} {
+        error "macro_clock_attach: leaf [$net getName] has no input net"
+    }
+    set name macro_clkbuf_$macro_buffers
+    set buffer [odb::dbInst_create $block $macro_buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr macro_buffers
+    puts [format "Macro clocks: %s/%s on %s from %s, whose leaf driver is %.1f um away" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$input getName] \
+        [ord::dbu_to_microns $best_distance]]
 }
+puts "Macro clocks: $macro_buffers buffers added"

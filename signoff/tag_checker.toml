@@ -52,12 +52,73 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each released through its own reset synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fault_log.fault_pending", "u_register_file.ack", "u_register_file.core_running"]
+reason = "level signals from clk into the sync_bit pairs of the pclk side, for apb_irq and the handshake acknowledge and core state (specification, sections 6.3 and 7)"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_register_file.request"]
+gated_by = ["west_rst_n"]
+reason   = "handshake request from pclk into a sync_bit pair, reset by the west-end copy of the core reset (specification, sections 6.1 and 7)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.access_word", "u_register_file.access_write", "u_register_file.access_wdata"]
+reason = "APB address, direction and write data are held while the handshake request is high and are used only once the synchronized request is seen (specification, section 7)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.read_data", "u_register_file.read_error"]
+reason = "read data and error are held while the handshake acknowledge is high and are taken into pclk only once the synchronized acknowledge is seen (specification, section 7)"
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
 stage  = "layout"
-reason = "scan flops replace the plain flops after floorplan and the chains are stitched on the clock tree"
+reason = "scan flops replace the plain flops after floorplan, and the chains are stitched on the clock tree through the partitions' scan_in pins, which the RTL ties to 0 (specification, section 12)"
+
+# --------------------------------------------------------------------------
+# Allowed structures
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["tr_req_addr[0]", "tr_req_addr[1]", "tr_req_addr[2]", "tr_req_addr[3]", "tr_req_addr[4]", "tr_req_addr[5]",
+          "tr_req_addr[6]", "tr_req_addr[7]", "tr_req_addr[8]", "tr_req_addr[9]", "tr_req_addr[10]"]
+reason = "tag lines are 2 KB-aligned, so request address bits 10:0 are 0 (interface specification, section 7)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cpl_data[46]", "cpl_data[47]"]
+reason = "completion bits 47:46 are 0 by format and the top keeps no register for them (interface specification, section 6, and specification, section 2.7)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]",
+          "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]",
+          "desc_data[95]",
+          "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]",
+          "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "descriptor bits 55:48, 63:60, 95 and 127:112 are ignored fields (interface specification, section 4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the register decode uses apb_paddr[11:2] and ignores the byte bits (interface specification, section 8)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register is wider than 16 bits and the reserved upper bits ignore writes (interface specification, section 8)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "an APB access is started by apb_psel alone, and apb_pready is registered, so it can rise only in the access phase (interface specification, section 3)"

@@ -33,7 +33,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 
 export LEVEL_PRE_CTS_TCL       = $(HOOKS)/clock_split.tcl
 export CLOCK_SPLIT_CELL        = BUFx12f_ASAP7_75t_L
-export LEVEL_POST_CTS_TCL      = $(HOOKS)/clock_trunk.tcl $(HOOKS)/clock_balance.tcl
+export LEVEL_POST_CTS_TCL      = $(HOOKS)/clock_trunk.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/scan_wires.tcl
 export CLOCK_TRUNK_CELL        = BUFx12f_ASAP7_75t_L
 export PARTITION_LATENCY_FILE  = $(PARTITION_VIEWS)/stream_checker_slow_latency.txt
 export CLOCK_BALANCE_CELL      = BUFx4f_ASAP7_75t_L

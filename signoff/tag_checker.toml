@@ -61,7 +61,7 @@ reason = "level signals from clk into the sync_bit pairs of the pclk side, for a
 scheme   = "synchroniser"
 from     = ["u_register_file.request"]
 gated_by = ["west_rst_n"]
-reason   = "handshake request from pclk into a sync_bit pair, reset by the west-end copy of the core reset (specification, sections 6.1 and 7)"
+reason   = "handshake request from pclk into a sync_bit pair, cleared by the west-end copy of the core reset (specification, sections 6.1 and 7)"
 
 [[crossing]]
 scheme = "qualified"
@@ -78,10 +78,10 @@ reason = "read data and error are held while the handshake acknowledge is high a
 # --------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
+hold   = { scan_en = 0, test_mode = 0, "u_port*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain flops after floorplan, and the chains are stitched on the clock tree through the partitions' scan_in pins, which the RTL ties to 0 (specification, section 12)"
+reason = "scan flops replace the plain flops after floorplan, and the chains are stitched on the clock tree, also through the partitions' scan_in pins, which the RTL ties to 0 and which feed only their scan inputs (specification, section 12)"
 
 # --------------------------------------------------------------------------
 # Allowed structures

@@ -93,11 +93,10 @@ the design behind them.
 The RTL was first frozen at commit f105e34. Two changes followed. At commit
 cb3ee3f, with its reason from the sign-off hold report of run P16, the
 channel-input registers are clocked through gates that open once reset ends
-(section 7). The next commit after 75a6832 splits those gates into groups of
-at most 38 registers, with its reason from the tree-stage hold report of run
-P17b, where one gate for all 262 response registers clocked them 35 ps after
-the mean register arrival at FF. The RTL is frozen at that commit, which the
-README names. A later change to the RTL needs a reason from a report, a
+(section 7). At commit 5d37781 those gates were split into groups of at most
+38 registers, with its reason from the tree-stage hold report of run P17b,
+where one gate for all 262 response registers clocked them 35 ps after the
+mean register arrival at FF. The RTL is frozen at commit 5d37781. A later change to the RTL needs a reason from a report, a
 review or a failing test, named in its commit.
 
 
@@ -632,8 +631,10 @@ Margin                                       59 ps
 
 In the partition the tree builder works from the clock pin with BUFx12f, BUFx8
 and BUFx4f buffers. The macros' clock pins are taken off the clock before the
-tree and joined afterwards to the nearest leaf net of the ungated tree, never
-behind a clock gate. The constraints are read again on the built tree, so that
+tree. Each is then driven by a BUFx4f of its own, fed from the input of the
+nearest leaf driver of the ungated tree, never behind a clock gate, because a
+macro clock pin (25 fF on the fakeregfile) on a leaf net slows the clock edge
+at that leaf's registers. The constraints are read again on the built tree, so that
 the port budgets count from its mean arrival, and setup and hold are repaired
 then with a hold margin of 6 ps. Nets that drive only clock buffers get double
 spacing on M5 and M6, and the global router keeps them on those layers. The

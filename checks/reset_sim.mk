@@ -39,3 +39,21 @@ reset-sim-gates-fault:
 	         | tee build/checks/reset-sim-gates-fault/result.txt; exit 2; }
 	$(RESET_SIM) --name reset-sim-gates-fault --fault-of reset-sim-gates --bench reset_partition_tb \
 	    --netlist build/checks/reset-sim-gates-fault/6_final.v --out build/checks/reset-sim-gates-fault
+
+# --------------------------------------------------------------------------
+# Partition transfers at the first edge after reset
+# --------------------------------------------------------------------------
+
+.PHONY: first-edge-partition first-edge-partition-open
+
+# Fails on the current RTL, a listed miss: the channel-input gates open one
+# edge after the valid registers leave reset.
+first-edge-partition:
+	tests/cases/partition_first_edge.sh build/checks/first-edge-partition
+
+# The same bench with every channel-input gate held open passes.
+first-edge-partition-open:
+	mkdir -p build/checks/first-edge-partition-open
+	tests/cases/stream_checker_gates_open.sh build/checks/first-edge-partition-open/stream_checker.v all
+	tests/cases/partition_first_edge.sh build/checks/first-edge-partition-open \
+	    build/checks/first-edge-partition-open/stream_checker.v

@@ -527,6 +527,16 @@ top with 8 descriptor credits per partition. Credit pulses last one cycle.
 credit or pulse is driven, and every queue and state is emptied. The credits
 restart at their initial counts.
 
+``desc_valid``, ``cfg_valid`` and ``trsp_valid`` must be low at the first
+clock edge after the registered ``rst_n`` rises, which is the second edge
+after ``rst_n`` rises at the pin. The channel-input data registers are
+clocked through gates that open one edge later, so a transfer at that edge
+would be taken with the data of the one before it. The top presents its
+first descriptor two edges later at the earliest, its first configuration
+write five edges later and its first response after its quiet window of
+1,024 cycles. The test ``make first-edge-partition`` drives a partition alone
+at that edge and fails on the current RTL.
+
 The partition's port budgets are external delays counted from the mean clock
 arrival at its port registers, as at the top. The budgets are derived in
 section 8 of the specification and are listed below.

@@ -122,7 +122,12 @@ foreach {check side} {setup max hold min} {
                 set through $pin
             }
         }
-        set queries [list [list -through $through]]
+        # A top-level port ends the path, and sta finds no path through one.
+        if {[$through is_top_level_port]} {
+            set queries [list [list -to $through]]
+        } else {
+            set queries [list [list -through $through]]
+        }
     } else {
         set queries [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]]
     }

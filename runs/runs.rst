@@ -328,7 +328,7 @@ and fix of each step.
    * - T13
      - tag_checker
      - T12's global-route database with the grid of commit 7e1d66a (M5 and M6 straps), routed globally again (scratch, 6 threads)
-     - global route without overflow; detailed route 0 violations after 28 passes (about 4 h 30 min); no ECO, GDS or sign-off run
+     - global route without overflow; detailed route 0 violations after 28 passes (about 4 h 30 min); then ECO (554 threshold swaps), GDS and a whole sign-off run, not recorded (SIGNOFF FAIL, section 19)
      - -107.9 (global route)
      - n/a
      - -75.2 (global route)
@@ -345,6 +345,36 @@ and fix of each step.
      - n/a
      - n/a
      - 44,840
+   * - T13 final
+     - tag_checker
+     - T13 through the ECO stage, GDS and sign-off (scratch, P14's views)
+     - final database; DRC, LVS, antenna and routing pass at sign-off
+     - -115.7 (extracted)
+     - n/a
+     - -47.2 (SS, extracted)
+     - 0
+     - n/a
+     - 47,854
+   * - P19
+     - stream_checker
+     - channel-input registers behind twelve gates of at most 38 registers (commit 5d37781) by make
+     - global route and its hold stage; stopped in the detailed route for P19b
+     - -26.8 (global route)
+     - n/a
+     - -14.1 (global route)
+     - n/a
+     - n/a
+     - n/a
+   * - P19b
+     - stream_checker
+     - as P19, with a buffer for each macro clock pin (commit 26f432d) by make
+     - P19B_STAGE
+     - -26.8 (global route)
+     - n/a
+     - -14.1 (global route)
+     - P19B_DRC
+     - n/a
+     - P19B_CELLS
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -368,4 +398,5 @@ its recorded ``signoff run`` (``signoff run signoff/stream_checker.toml
 P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
 section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16, and T11, P16 and T12 in its
-section 17, and T13, P17 and P17b in its section 18.
+section 17, and T13, P17 and P17b in its section 18, and T13's final database,
+P19 and P19b in its section 19.

@@ -112,28 +112,32 @@ foreach {check side} {setup max hold min} {
     timing_path_line $check worst [timing_worst $paths]
 
     # Worst path across the boundary. In the top it passes the far-side pin
-    # with the least slack.
+    # with the least slack. On T13 that pin (scan_out[3], a top port) gave no
+    # path to a single query, so the pins are tried in order of slack.
+    set crossing {}
     if {$hierarchical} {
-        set least ""
+        set ranked {}
         foreach pin $boundary_pins {
-            set slack [get_property $pin slack_$side]
-            if {$least eq "" || $slack < $least} {
-                set least $slack
-                set through $pin
-            }
+            lappend ranked [list [get_property $pin slack_$side] $pin]
         }
-        # A top-level port ends the path, and sta finds no path through one.
-        if {[$through is_top_level_port]} {
-            set queries [list [list -to $through]]
-        } else {
-            set queries [list [list -through $through]]
+        foreach entry [lrange [lsort -real -index 0 $ranked] 0 49] {
+            set pin [lindex $entry 1]
+            if {[$pin is_top_level_port]} {
+                set query [list -to [get_ports [get_full_name $pin]]]
+            } else {
+                set query [list -through $pin]
+            }
+            set crossing [timing_paths -path_delay $side {*}$query -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $crossing]} {
+                set queries [list $query]
+                break
+            }
         }
     } else {
         set queries [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]]
-    }
-    set crossing {}
-    foreach query $queries {
-        lappend crossing {*}[timing_paths -path_delay $side {*}$query -group_path_count 1 -endpoint_path_count 1]
+        foreach query $queries {
+            lappend crossing {*}[timing_paths -path_delay $side {*}$query -group_path_count 1 -endpoint_path_count 1]
+        }
     }
     set worst_crossing [timing_worst $crossing]
     if {$worst_crossing eq ""} {

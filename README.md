@@ -165,11 +165,13 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with its sla
 | `make stream_checker-place`, `-route`, `-final`, `-views` | the partition through placement, clock tree and routing, ECO and GDS, and its views; the ECO stage only swaps threshold voltages (`ECO_ROUTING=1` adds cells and routes again) |
 | `make tag_checker-place`, `make tag_checker-route` | the top through placement, and through routing and GDS, on the partition's views |
 | `make tag_checker-congestion-map` | the usage map of the top's last global route, from its guides, in `build/tag_checker/reports/` |
+| `make first-edge-partition` | the partition driven alone with a transfer at the first edge after its reset, a listed miss (`first-edge-partition-open` runs it with the input gates held open) |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit 462a595, with an empty HOME, it passed in 16 minutes beside the top's detailed route (24 minutes at
-commit bea01ae beside the partition's detailed route and the top's global route; 11 minutes on an idle machine at
-commit 6923ae6). The later commits change documents only.
+checkout of commit ce29279, with an empty HOME, it passed in 24 minutes at the lowest priority beside the partition's
+detailed route (11 minutes on an idle machine at commit 6923ae6). The later commits add the partition's first-edge
+test, which `make check` does not run, and change documents, the top's sign-off configuration and the flat-timing
+check.
 `build/` is a scratch folder that every run fills from the
 committed files. `runs/signoff.csv` is written by `signoff run signoff/stream_checker.toml --record` and holds the figures
 that the `record` check compares later runs with.

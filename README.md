@@ -9,24 +9,20 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
-The routed partition of run P16 is shown in `runs/stream_checker_p16_routed.png`, and the usage map of the top's last
-global route (run T12) in `runs/tag_checker_t12_congestion.png`.
+The routed partition of run P16 is shown in `runs/stream_checker_p16_routed.png`, the routed top of run T13 in
+`runs/tag_checker_t13_routed.png`, and the usage map of T13's global route in `runs/tag_checker_t13_congestion.png`.
 
-**Status: not signed off.** The partition (run P16, `make stream_checker-route` and `make stream_checker-views` from the
-sources of commit 4ed973f) routes to zero violations in 2 h 49 min and goes through `make` to its final database, GDS
-and hand-off views. Its recorded `signoff run` ends SIGNOFF OPEN: 25 checks pass, DRC, LVS, structure, equivalence,
-gate-level simulation, crossings and electrical among them, and three stay open on `signoff/pending`: hold (-38.7 ps at
-SS, -35.1 ps at FF, all at the registers behind the channel inputs), clock-pin slew (90.6 ps at TT at 39 pins, limit 60)
-and IR drop (1.22% against the partition's 0.3%). Those hold misses cannot be closed by data-path delay, so the RTL now
-clocks the channel-input registers through clock gates that open once reset ends (commit cb3ee3f, the new RTL freeze).
-At the tree stage of run P17 this took their worst hold at FF from -30.8 to -1.7 ps, but the registers were drawn to
-the north edge and the global route overflowed there; a partial placement blockage over that strip (commit c4db967) is
-the next partition run, P17b, which had not reached routing when this state was written. The top level has no routed
-database and no sign-off verdict. The cause of its detailed-route violations is found: the grid stacked vias from M2
-to M7 at every crossing, and each stack's square M4 and M6 landings are wide metal that needs 0.072 um of space. With
-M5 and M6 straps in its place (commit 7e1d66a), T12's placement routed globally without overflow and its detailed
-route (run T13, scratch, 6 threads) reached 0 violations after 28 passes and about 4 h 30 min (16,540 after the first,
-against 77,924 after T12's first). T13 has no ECO, GDS or sign-off run yet. Open items are listed below and in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit 5d37781, which clocks the partition's channel-input registers
+through twelve gates of at most 38 registers. The top has its first whole sign-off verdict, from T13, a scratch run on
+P14's partition views that was carried through the ECO stage and GDS by this state's recipe (not recorded, figures in
+`runs/clock_tree_routing.rst`, section 19). It ends SIGNOFF FAIL. DRC, LVS, antenna, grid, routing, placement, macros,
+power (507 mW), gate-level simulation, corners, parasitics and the constraint checks pass, and equivalence, structure
+and crossings pass once the sign-off configuration of commit be367c9 describes the design's constant outputs, unread
+inputs and crossings. IR drop, slack, clocks and slew stay open, each with its figure in `signoff/pending`. The
+partition's last recorded sign-off run is still P16's (commit 4ed973f), which passes all but hold, clock-pin slew and
+IR drop. P19b, the partition at the frozen RTL with a buffer for each macro clock pin (commit 26f432d), was made by
+`make stream_checker-views` and was in its detailed route when this state was written (960 violations after its third
+pass). No make run of the top has used the current grid, partition or flow yet.
 
 ## Targets and results
 
@@ -38,7 +34,9 @@ same placement sources) was current; the figures marked "signoff" come from `sig
 --record` on that result (the figures are in `runs/signoff.csv`). The own checks on the final partition (`make
 scan-shift-partition reset-sim-gates flat-timing-partition clock-tree-partition` and `rule_report.py` on the partition
 alone) ran on the same result. P16 is described in `runs/clock_tree_routing.rst`, section 17, P14 in section 16 and P10,
-the partition's first routed run, in sections 9 to 11. Coverage and mutants were measured on the RTL of cb3ee3f.
+the partition's first routed run, in sections 9 to 11. The figures marked T13 come from the scratch run of section 19
+on P14's views and its unrecorded `signoff run signoff/tag_checker.toml`, with the own checks run in the same tree.
+Coverage and mutants were measured on the frozen RTL of 5d37781.
 Timing at placement uses ideal clocks and placement parasitics at SS with 5% OCV.
 
 | target | limit | measured | run |
@@ -50,14 +48,14 @@ Timing at placement uses ideal clocks and placement parasitics at SS with 5% OCV
 | Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +24.2 ps, TNS 0 | top placement T6 |
 | Placed cells, partition | about 24,000 | 37,916 placed, 44,604 routed (with clock and hold buffers) | P14 placement, P16 signoff |
 | Placed cells, top | about 13,000 | 32,722 | top placement T6 |
-| Placed cells, all | about 205,000 | 335,986 | P9 and T6 |
+| Placed cells, all | about 205,000 | 403,126 (T13 with P14's partition) | `layout-figures` on T13 |
 | SLVT share | at most 25% of cells a level | 3.1% (partition), 0% (top) | P9, T6 |
 | Partition starting utilization | 53% | 54.0% (58.5% routed) | P9, P16 signoff |
 | Partition aspect | 1:2.4 | 84.024 x 201.690 um (2.40) | partition placement P9 |
 | Top aspect | 3.5:1 | 846.774 x 241.920 um (3.50) | top placement T6 |
 | Channels between partitions | at most 12 um | 10.152 um | top placement T6 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make mutants` at cb3ee3f |
-| RTL coverage | 90% of lines and branches | 99.0% of lines, 98.9% of branches | `make coverage` at cb3ee3f |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make mutants` at 5d37781 |
+| RTL coverage | 90% of lines and branches | 99.0% of lines, 98.9% of branches | `make coverage` at 5d37781 |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
 | Global-route overflow, partition | none | none after its extra iterations (31.1% of all resources used) | P16 |
 | Detailed routing, partition | no violation | 0 after 8 passes and 2 h 49 min; 0 DRC violations at sign-off | P16, P16 signoff |
@@ -68,10 +66,19 @@ Timing at placement uses ideal clocks and placement parasitics at SS with 5% OCV
 | Partition static IR drop | 0.3% of the 2% | 1.22% (VDD), 1.16% (VSS), at a retire-buffer regfile | P16 signoff |
 | Partition power | | 62.3 mW (49.6 mW in the macros) | P16 signoff |
 | Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 422 to 454 flops | `scan-shift-partition` on P16 |
-| Scan chains | about 2,000 flops | 422 to 454 (partition), about 3,490 and 4,610 (top) | P16, T12 |
+| Scan chains | about 2,000 flops | 422 to 454 (partition), 73 to 4,618 (top, 27 chains) | P16, T13 |
 | Four-state reset simulation | no control output unknown after reset | pass on the top's RTL; on P16's netlist 1 of 24 `scan_out` bits stays unknown (16 on P14): chain 18 holds no flop with reset | `make reset-sim`, `reset-sim-gates` |
-| Manufacturability rule report | zero exceptions | 0 in the final partition; top not routed | `rule-report-partition` on P16 |
+| Manufacturability rule report | zero exceptions | 0 in both levels | `rule-report` on P14 and T13 |
 | Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition: met in setup, hold misses at channel inputs (within the -38.7 ps above) | P16 signoff |
+| Top setup, extracted | not negative | -67.0 ps (SS, 23 endpoints); scan_out -1.83 ns before the return wires were buffered | T13 signoff |
+| Top hold, extracted | not negative | -47.2 ps (SS, 326 endpoints), -42.7 ps (FF, 947) | T13 signoff |
+| Detailed routing, top | no violation | 0 after 28 passes (about 4 h 30 min on 6 threads); 0 DRC violations at sign-off | T13, T13 signoff |
+| Top static IR drop | 1.7% of the 2% | 3.57% (VDD), 4.89% (VSS), on a scratch grid with 6 of 43 M9 straps per net | T13 signoff |
+| IR drop of both levels | at most 2% per rail | 4.79% (VDD), 6.05% (VSS) | `ir-sum` on the partition (1.22%, 1.16%) and T13 |
+| Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | 179.7 ps (SS), 255.4 ps at `partition_rst_n[3]` | T13 signoff |
+| Clock insertion and skew, both levels | 595 ps, 100 ps | 1,003.7 ps, 537.4 ps (clk, SS) | `clock-tree` on P14 and T13 |
+| Flat timing, both levels | not negative | setup -1,893.3 ps (func SS, scan_out return wires), hold -64.8 ps (func SS, 705 endpoints) | `flat-timing` on P14 and T13 |
+| Top power | | 507 mW | T13 signoff |
 
 ## Closed and open
 
@@ -109,45 +116,42 @@ Closed in this state of the repository:
   counts each net's guide gcells against the layer's tracks, without the router's adjustment and blockages
 - the cause of the top's spacing violations on M4 and M6 (the via stacks from M2 to M7) and a grid without them, built
   by the floorplan stage (commit 7e1d66a); on T12's placement the top's detailed route reached 0 violations (T13)
+- the top through the ECO stage and GDS: the ECO stage takes the worst slack over both clocks' path groups (commit
+  75a6832), and the top's GDS merges the partition's layout (commits 5d37781 and the one after it); T13's whole sign-off
+  run passes DRC, LVS, antenna, grid, routing, placement, power, gate-level simulation and the constraint checks, and
+  the own checks pass the top's scan shift simulation and the rule report of both levels
+- the top's sign-off configuration for its constant outputs, unread inputs and crossings (commit be367c9), with which
+  structure, crossings and both equivalence checks pass on T13
+- stage databases kept with their own stamps, so that a stopped run resumes from its global or detailed route
+  (commit db25f1b)
 
 Open, each listed in `signoff/pending` with its figure:
-- partition hold: -38.7 ps at SS (163 endpoints), -35.1 ps at TT (414) and at FF (502) in P16, all at the registers
-  behind the channel inputs (`trsp_data_q`, `desc_*_q`, `cfg_data_q`). Their clock scaled by 1.38 from FF to SS, while
-  the mean register arrival that the input budgets count from is set by gated registers and scales by 1.98, and a
-  buffer's delay scales by 1.56 to 2.0, so data-path delay cannot close them. Gated by their channels' valid inputs,
-  the registers failed setup at the gates' enables (-142.8 ps at `u_trsp_input_gate`); gated by a register set once
-  reset ends (commit cb3ee3f), P17's tree stage read their worst hold at -1.7 ps (FF) and +3.8 ps (SS) against -30.8
-  and -10.0 ps in P16, for 979 more hold buffers. P17's global route then stopped with 145 gcell edges over along the
-  north edge (GRT-0116), where the gated registers had been drawn; P17b, with a partial blockage at 45% over that strip,
-  had not reached routing at the time of writing (`runs/clock_tree_routing.rst`, section 18)
-- partition clock-pin slew at TT: 90.6 ps at 39 pins (limit 60); the insertion (350.5 ps at SS) is over the partition's
-  own 320 ps budget, within the 595 ps of both levels
-- partition IR drop: 1.22% against its 0.3% share
-- the top level: no routed database and no sign-off run. T8 (P10's views) and T12 (P14's views) reached the detailed
-  route; T9 and T9c stopped in the tree stage at the hold repair's buffer limit, T10 and T11 in the incremental global
-  route after the repairs (GRT-0116). In T12 the tree stage's hold repair added 9,759 cells and the repair after global
-  routing another 4,018 (34,077 to 47,854 cells), mostly ahead of the partitions' `s_axis_tdata` and `s_axis_tkeep`
-  pins (the partition's channel-input window above, carried by its views) and the response router's registers; setup
-  stood at -93.3 ps and hold at -39.1 ps on the last global route. T12's detailed route left 77,924 violations after
-  its first pass, 49,769 of them metal spacing on M4 and M6, from the square wide-metal landings of 116,000 via stacks
-  between the M2 rails and the M7 straps. The grid now reaches M7 through M5 and M6 straps outside the partitions
-  (commit 7e1d66a). T13, a scratch run that put this grid on T12's global-route database and routed it globally again,
-  had no overflow (setup -107.9 ps, hold -75.2 ps, without T12's repairs) and its detailed route reached 0 violations
-  after 28 passes (16,540, 2,288 and 1,257 after the first three; about 4 h 30 min on 6 threads, 706,912 um of wire,
-  `runs/tag_checker_t13_routed.png`). Its ECO stage, GDS, sign-off run and the own checks were not run, and no make
-  run of the top has used the new grid yet
-- the cell counts: the partition holds 37,916 placed cells at 4 contexts against the plan's 24,000 (44,604 routed), the
-  top about 32,700 placed against 13,000 (47,854 after the tree and hold repairs in T12), and all levels together about
-  336,000 placed against 205,000; the top's chains are longer than 2,000 flops
-- the top's placed-design check: in T6 and T10 the clock pin lies 0.117 um from the centre of the north edge, more than
-  the check's one M7 track pitch (0.064 um); the floorplan now takes the nearest free track (0.011 um off in a
-  floorplan-only run, commit a7ebc08), which no placed top has used yet
-- `scan_out[18]` is unknown after reset at gate level on P16 (16 of 24 bits on P14, 7 on P15b): chain 18 holds only
-  flops without reset; chains without a reset flop now take one from another chain of their clock (commit 2c51c3d);
-  on the tree-stage netlist of a tree-only run from P16's placement the reset simulation finds no unknown bit, and no
-  routed run has used it yet
-- no `make signoff` from a clean checkout in one session: the partition's detailed route alone takes about 3 hours, the
-  top's longer
+- the partition at the frozen RTL has no routed result yet. P19b's detailed route left 11,610, 1,617 and 960
+  violations after its first three passes (slower than P16's, which reached 0 after eight). Its global route ended
+  with hold at -14.1 ps, now at scan inputs of the tag line store rather than the channel inputs, and setup at -26.8 ps.
+  P16's recorded figures stand until then: hold -38.7 ps at SS at the channel-input registers, clock-pin slew 90.6 ps at
+  TT (now addressed by the macro clock buffers, 69.2 ps at P19's tree stage) and IR drop 1.22% against 0.3%
+- the partition driven alone takes a descriptor or configuration write presented at the first edge after its
+  registered reset with the previous transfer's data (`make first-edge-partition`, 2 of 4 runs fail), because the
+  input gates open one edge later. The top presents its first descriptor two edges later at the earliest, so the
+  control mutant that holds one of these gates open survives at the top (19 of 20 caught)
+- the top's IR drop: 3.57% (VDD) and 4.89% (VSS) in T13 against 1.7%, in a band across the partitions and, for VSS,
+  along the south edge. T13's scratch grid kept only 6 M9 straps of each net (43 and 42 from the floorplan stage), so
+  210 of 246 bump pads found no strap, and both levels together reach 4.79% and 6.05% against 2%
+- the top's timing in T13: setup -67.0 ps (`tr_req_ready` into a clock gate's enable), hold -47.2 ps at SS and
+  -42.7 ps at FF at the completion merger's inputs and at scan inputs, and the chains' 848 um return wires from
+  `u_port7` to the west scan ports (scan_out -1.83 ns, slew 4.79 ns), which the tree stage now buffers (commit e7533f2,
+  148 buffers on T12's tree database). Flat timing over both levels reads setup -1,893.3 ps on those wires and hold
+  -64.8 ps (705 endpoints)
+- the top's clocks in T13: skew at the port registers 179.7 ps against 46.9 ps, clock-pin slew 255.4 ps at TT at
+  `partition_rst_n[3]`, and insertion 1,003.7 ps and skew 537.4 ps over both levels against 595 and 100 ps
+- the cell counts: the partition holds about 37,900 placed cells at 4 contexts against the plan's 24,000, the top in
+  T13 with P14's partition 403,126 in all against 205,000, and the top's chains hold up to 4,618 flops against 2,000
+- `scan_out[18]` is unknown after reset at gate level on P16; the stitching that lends such chains a reset flop
+  (commit 2c51c3d) has been used by no routed run
+- the top's placed-design check of the clock pin's track (commit a7ebc08) waits for a placed top
+- no `make signoff` from a clean checkout in one session: the partition's detailed route takes about 3 hours, the
+  top's about 4 h 30 min, and the top's DRC at sign-off 2 h 7 min; the stage stamps let a later session resume
 
 ## Building and testing
 
@@ -176,13 +180,13 @@ check.
 committed files. `runs/signoff.csv` is written by `signoff run signoff/stream_checker.toml --record` and holds the figures
 that the `record` check compares later runs with.
 
-The current sources differ from those that made P16 in the RTL (the gated channel-input registers, commit cb3ee3f), the
-partition's placement blockage over its north strip (commit c4db967) and the scan stitching, which lends a chain
-without a reset flop one from another chain (commit 2c51c3d), and at the top in the grid (commit 7e1d66a), the
-constraints of chain 26, the repair after global routing and the clock pin's track. The clock layers M5 and M6 that `flow/stream_checker/route.mk` names for the global router
-do not reach it: the flow reads the router's layer file only at the floorplan, where the platform's own file holds
-clock nets to M4 to M6 and a quarter of each layer back, so P10 to P16 were all routed so; set at the floorplan (P15),
-M5 and M6 alone did not hold the slot clock roots. `make signoff` therefore routes the partition again, and the top
+The current sources differ from those that made P16 in the RTL (commit 5d37781), the partition's placement blockage over
+its north strip (commit c4db967), the macro clock buffers (commit 26f432d) and the scan stitching (commit 2c51c3d), and
+at the top in the grid (commit 7e1d66a), the buffered scan wires (commit e7533f2) and the GDS merge. The clock layers M5
+and M6 that `flow/stream_checker/route.mk` names for the global router do not reach it: the flow reads the router's
+layer file only at the floorplan, where the platform's own file holds clock nets to M4 to M6 and a quarter of each
+layer back, so P10 to P19b were all routed so; set at the floorplan (P15), M5 and M6 alone did not hold the slot clock
+roots. `make signoff` therefore routes the partition again, and the top
 follows from its views.
 
 ## Layout of the repository

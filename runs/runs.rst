@@ -368,13 +368,13 @@ and fix of each step.
    * - P19b
      - stream_checker
      - as P19, with a buffer for each macro clock pin (commit 26f432d) by make
-     - P19B_STAGE
+     - detailed route running at the last record (960 violations after its third pass)
      - -26.8 (global route)
      - n/a
      - -14.1 (global route)
-     - P19B_DRC
+     - 960 (third pass)
      - n/a
-     - P19B_CELLS
+     - n/a
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,

@@ -368,11 +368,11 @@ and fix of each step.
    * - P19b
      - stream_checker
      - as P19, with a buffer for each macro clock pin (commit 26f432d) by make
-     - detailed route running at the last record (960 violations after its third pass)
+     - detailed route running at the last record (1 violation after its sixth pass)
      - -26.8 (global route)
      - n/a
      - -14.1 (global route)
-     - 960 (third pass)
+     - 1 (sixth pass)
      - n/a
      - n/a
 

@@ -368,11 +368,11 @@ and fix of each step.
    * - P19b
      - stream_checker
      - as P19, with a buffer for each macro clock pin (commit 26f432d) by make
-     - detailed route running at the last record (1 violation after its sixth pass)
+     - routed, 0 violations after seven passes (3 h 10 min), ECO stage, GDS and views; sign-off running at the last record
      - -26.8 (global route)
      - n/a
      - -14.1 (global route)
-     - 1 (sixth pass)
+     - 0
      - n/a
      - n/a
 

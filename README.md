@@ -21,7 +21,7 @@ and crossings pass once the sign-off configuration of commit be367c9 describes t
 inputs and crossings. IR drop, slack, clocks and slew stay open, each with its figure in `signoff/pending`. The
 partition's last recorded sign-off run is still P16's (commit 4ed973f), which passes all but hold, clock-pin slew and
 IR drop. P19b, the partition at the frozen RTL with a buffer for each macro clock pin (commit 26f432d), was made by
-`make stream_checker-views` and was in its detailed route when this state was written (1 violation left after its sixth pass). No make run of the top has used the current grid, partition or flow yet.
+`make stream_checker-views` and routes to zero violations after seven passes (3 h 10 min) and went through its ECO stage (hold -24.0 ps at SS and -20.1 ps at FF, setup +5.5 ps at SS after 64 threshold swaps, against -38.8, -36.5 and +5.4 ps in P16), GDS and views; its sign-off run was running when this state was written. No make run of the top has used the current grid, partition or flow yet.
 
 ## Targets and results
 
@@ -125,8 +125,9 @@ Closed in this state of the repository:
   (commit db25f1b)
 
 Open, each listed in `signoff/pending` with its figure:
-- the partition at the frozen RTL has no routed result yet. P19b's detailed route left 17,106, 2,074, 1,235, 9, 1
-  and 1 violations after its first six passes and was still running. Its global route ended
+- the partition at the frozen RTL is routed (P19b, 0 violations after seven passes, 330,766 um) but has no sign-off
+  verdict yet. Its ECO stage read hold at -24.0 ps (SS) and -20.1 ps (FF) on the extracted routed database, and setup
+  +5.5 ps at SS after 64 threshold swaps. Its global route ended
   with hold at -14.1 ps, now at scan inputs of the tag line store rather than the channel inputs, and setup at -26.8 ps.
   P16's recorded figures stand until then: hold -38.7 ps at SS at the channel-input registers, clock-pin slew 90.6 ps at
   TT (now addressed by the macro clock buffers, 69.2 ps at P19's tree stage) and IR drop 1.22% against 0.3%

@@ -9,7 +9,8 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
-The routed partition of run P16 is shown in `runs/stream_checker_p16_routed.png`, the routed top of run T13 in
+The routed partition of run P19b is shown in `runs/stream_checker_p19b_routed.png` (P16's in
+`runs/stream_checker_p16_routed.png`), the routed top of run T13 in
 `runs/tag_checker_t13_routed.png`, and the usage map of T13's global route in `runs/tag_checker_t13_congestion.png`.
 
 **Status: not signed off.** The RTL is frozen at commit 5d37781, which clocks the partition's channel-input registers

@@ -368,7 +368,7 @@ and fix of each step.
    * - P19b
      - stream_checker
      - as P19, with a buffer for each macro clock pin (commit 26f432d) by make
-     - routed, 0 violations after seven passes (3 h 10 min), ECO stage, GDS and views; sign-off running at the last record
+     - routed, 0 violations after seven passes (3 h 10 min), ECO stage, GDS and views; recorded sign-off: hold -15.2 ps (SS) and IR open, clock slew met
      - -26.8 (global route)
      - n/a
      - -14.1 (global route)

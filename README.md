@@ -19,10 +19,9 @@ P14's partition views that was carried through the ECO stage and GDS by this sta
 `runs/clock_tree_routing.rst`, section 19). It ends SIGNOFF FAIL. DRC, LVS, antenna, grid, routing, placement, macros,
 power (507 mW), gate-level simulation, corners, parasitics and the constraint checks pass, and equivalence, structure
 and crossings pass once the sign-off configuration of commit be367c9 describes the design's constant outputs, unread
-inputs and crossings. IR drop, slack, clocks and slew stay open, each with its figure in `signoff/pending`. The
-partition's last recorded sign-off run is still P16's (commit 4ed973f), which passes all but hold, clock-pin slew and
-IR drop. P19b, the partition at the frozen RTL with a buffer for each macro clock pin (commit 26f432d), was made by
-`make stream_checker-views` and routes to zero violations after seven passes (3 h 10 min) and went through its ECO stage (hold -24.0 ps at SS and -20.1 ps at FF, setup +5.5 ps at SS after 64 threshold swaps, against -38.8, -36.5 and +5.4 ps in P16), GDS and views; its sign-off run was running when this state was written. No make run of the top has used the current grid, partition or flow yet.
+inputs and crossings. IR drop, slack, clocks and slew stay open, each with its figure in `signoff/pending`.
+P19b, the partition at the frozen RTL with a buffer for each macro clock pin (commit 26f432d), was made by
+`make stream_checker-views` and routes to zero violations after seven passes (3 h 10 min) and went through its ECO stage (hold -24.0 ps at SS and -20.1 ps at FF, setup +5.5 ps at SS after 64 threshold swaps, against -38.8, -36.5 and +5.4 ps in P16), GDS and views. Its recorded `signoff run` passes 25 checks, clock-pin slew among them, and leaves hold (-15.2 ps at SS, 23 endpoints; -13.1 ps at FF, 218) and IR drop (1.22% against 0.3%) open. No make run of the top has used the current grid, partition or flow yet.
 
 ## Targets and results
 
@@ -34,7 +33,8 @@ same placement sources) was current; the figures marked "signoff" come from `sig
 --record` on that result (the figures are in `runs/signoff.csv`). The own checks on the final partition (`make
 scan-shift-partition reset-sim-gates flat-timing-partition clock-tree-partition` and `rule_report.py` on the partition
 alone) ran on the same result. P16 is described in `runs/clock_tree_routing.rst`, section 17, P14 in section 16 and P10,
-the partition's first routed run, in sections 9 to 11. The figures marked T13 come from the scratch run of section 19
+the partition's first routed run, in sections 9 to 11. The figures marked "P19b signoff" come from `signoff run signoff/stream_checker.toml --record` on P19b, made by
+`make stream_checker-views` from the sources of commit 26f432d. The figures marked T13 come from the scratch run of section 19
 on P14's views and its unrecorded `signoff run signoff/tag_checker.toml`, with the own checks run in the same tree.
 Coverage and mutants were measured on the frozen RTL of 5d37781.
 Timing at placement uses ideal clocks and placement parasitics at SS with 5% OCV.
@@ -58,13 +58,13 @@ Timing at placement uses ideal clocks and placement parasitics at SS with 5% OCV
 | RTL coverage | 90% of lines and branches | 99.0% of lines, 98.9% of branches | `make coverage` at 5d37781 |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
 | Global-route overflow, partition | none | none after its extra iterations (31.1% of all resources used) | P16 |
-| Detailed routing, partition | no violation | 0 after 8 passes and 2 h 49 min; 0 DRC violations at sign-off | P16, P16 signoff |
+| Detailed routing, partition | no violation | 0 after 7 passes and 3 h 10 min; 0 DRC violations at sign-off | P19b, P19b signoff |
 | Partition setup, extracted | not negative | +5.0 ps (SS), +34.8 ps (TT), +50.7 ps (FF) | P16 signoff |
-| Partition hold, extracted | not negative | -38.7 ps (SS, 163 endpoints), -35.1 ps (TT, 414), -35.1 ps (FF, 502), all at channel-input registers | P16 signoff |
+| Partition hold, extracted | not negative | -15.2 ps (SS, 23 endpoints), -10.9 ps (TT, 25), -13.1 ps (FF, 218); P16: -38.7 ps | P19b signoff |
 | Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | insertion 350.5 ps, skew 91.5 ps (SS); 86.2 ps of skew at sign-off | `clock-tree-partition` on P16, P16 signoff |
-| Clock-pin slew at TT | at most 60 ps | 90.6 ps, 39 of 10,468 register clock pins over | P16 signoff |
-| Partition static IR drop | 0.3% of the 2% | 1.22% (VDD), 1.16% (VSS), at a retire-buffer regfile | P16 signoff |
-| Partition power | | 62.3 mW (49.6 mW in the macros) | P16 signoff |
+| Clock-pin slew at TT | at most 60 ps | met (P16: 90.6 ps at 39 pins) | P19b signoff |
+| Partition static IR drop | 0.3% of the 2% | 1.22% (VDD), 1.16% (VSS), at a retire-buffer regfile | P19b signoff |
+| Partition power | | 62.7 mW | P19b signoff |
 | Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 422 to 454 flops | `scan-shift-partition` on P16 |
 | Scan chains | about 2,000 flops | 422 to 454 (partition), 73 to 4,618 (top, 27 chains) | P16, T13 |
 | Four-state reset simulation | no control output unknown after reset | pass on the top's RTL; on P16's netlist 1 of 24 `scan_out` bits stays unknown (16 on P14): chain 18 holds no flop with reset | `make reset-sim`, `reset-sim-gates` |
@@ -126,12 +126,9 @@ Closed in this state of the repository:
   (commit db25f1b)
 
 Open, each listed in `signoff/pending` with its figure:
-- the partition at the frozen RTL is routed (P19b, 0 violations after seven passes, 330,766 um) but has no sign-off
-  verdict yet. Its ECO stage read hold at -24.0 ps (SS) and -20.1 ps (FF) on the extracted routed database, and setup
-  +5.5 ps at SS after 64 threshold swaps. Its global route ended
-  with hold at -14.1 ps, now at scan inputs of the tag line store rather than the channel inputs, and setup at -26.8 ps.
-  P16's recorded figures stand until then: hold -38.7 ps at SS at the channel-input registers, clock-pin slew 90.6 ps at
-  TT (now addressed by the macro clock buffers, 69.2 ps at P19's tree stage) and IR drop 1.22% against 0.3%
+- partition hold in P19b's recorded sign-off: -15.2 ps at SS (23 endpoints, `trsp_data_q[220]`), -10.9 ps at TT and
+  -13.1 ps at FF (218 endpoints, mostly scan inputs of the tag line store); setup is met. P16 missed by 38.7 ps
+- partition IR drop: 1.22% against its 0.3% share (P19b), at a retire-buffer regfile
 - the partition driven alone takes a descriptor or configuration write presented at the first edge after its
   registered reset with the previous transfer's data (`make first-edge-partition`, 2 of 4 runs fail), because the
   input gates open one edge later. The top presents its first descriptor two edges later at the earliest, so the

@@ -118,21 +118,16 @@ module stream_checker #(
     // reset ends. On the free-running tree they missed hold at every corner
     // (run P16), because the port budgets count from the gated registers'
     // clock arrival. Gating them with their valid inputs fails setup at the
-    // gates' enables, so the enable is registered. Each gate drives at most
-    // 38 registers: behind one gate for all 262 response registers, spread
-    // along the north edge, the gated tree took three levels and clocked
-    // them 35 ps after the mean register arrival at FF (run P17b).
+    // gates' enables, so the enable is the registered reset itself: each gate
+    // latches it in the low phase before an edge, so it passes the first edge
+    // at which the other registers leave reset, and a transfer presented at
+    // that edge is taken with its own data (make first-edge-partition; with a
+    // second register after the reset, as before, the gates opened one edge
+    // later). Each gate drives at most 38 registers: behind one gate for all
+    // 262 response registers, spread along the north edge, the gated tree
+    // took three levels and clocked them 35 ps after the mean register
+    // arrival at FF (run P17b).
     localparam INPUT_GROUP = 32;
-
-    reg  input_clock_enable_q;
-
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            input_clock_enable_q <= 1'b0;
-        end else begin
-            input_clock_enable_q <= 1'b1;
-        end
-    end
 
     wire        test_enable = scan_en || test_mode;
     wire [2:0]  desc_input_clk;
@@ -146,7 +141,7 @@ module stream_checker #(
         for (gi = 0; gi < 3; gi = gi + 1) begin : g_desc_input
             clock_gate u_desc_input_gate (
                 .clk         (clk),
-                .enable      (input_clock_enable_q),
+                .enable      (reset_n),
                 .test_enable (test_enable),
                 .gated_clk   (desc_input_clk[gi])
             );
@@ -170,7 +165,7 @@ module stream_checker #(
 
     clock_gate u_cfg_input_gate (
         .clk         (clk),
-        .enable      (input_clock_enable_q),
+        .enable      (reset_n),
         .test_enable (test_enable),
         .gated_clk   (cfg_input_clk)
     );
@@ -186,7 +181,7 @@ module stream_checker #(
         for (gi = 0; gi < 8; gi = gi + 1) begin : g_trsp_input
             clock_gate u_trsp_input_gate (
                 .clk         (clk),
-                .enable      (input_clock_enable_q),
+                .enable      (reset_n),
                 .test_enable (test_enable),
                 .gated_clk   (trsp_input_clk[gi])
             );

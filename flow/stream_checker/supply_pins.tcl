@@ -12,8 +12,8 @@ source [file join $::env(COMMON_FLOW_DIR) tracks.tcl]
 # wires, their VIA56 cuts and the pins are drawn here.
 #
 # Each pair takes the first and the third free track of a group of four
-# (VDD, then VSS) and leaves the middle one for a signal. A pair every tenth
-# group gives one every 2.56 um.
+# (VDD, then VSS) and leaves the middle one for a signal. A pair every fifth
+# group gives one every 1.28 um (run IR1 in pdn.tcl).
 set block    [ord::get_db_block]
 set tech     [ord::get_db_tech]
 set m6       [$tech findLayer M6]
@@ -35,7 +35,7 @@ foreach net_name {VDD VSS} {
 
 set pairs 0
 set cuts  0
-for {set index 1} {$index + 2 < [llength $tracks]} {incr index 40} {
+for {set index 1} {$index + 2 < [llength $tracks]} {incr index 20} {
     if {[lindex $tracks $index] - $half < [$core yMin] || [lindex $tracks [expr {$index + 2}]] + $half > [$core yMax]} {
         continue
     }

@@ -527,15 +527,16 @@ top with 8 descriptor credits per partition. Credit pulses last one cycle.
 credit or pulse is driven, and every queue and state is emptied. The credits
 restart at their initial counts.
 
-``desc_valid``, ``cfg_valid`` and ``trsp_valid`` must be low at the first
-clock edge after the registered ``rst_n`` rises, which is the second edge
-after ``rst_n`` rises at the pin. The channel-input data registers are
-clocked through gates that open one edge later, so a transfer at that edge
-would be taken with the data of the one before it. The top presents its
-first descriptor two edges later at the earliest, its first configuration
-write five edges later and its first response after its quiet window of
-1,024 cycles. The test ``make first-edge-partition`` drives a partition alone
-at that edge and fails on the current RTL.
+A transfer may be presented at the first clock edge after the registered
+``rst_n`` rises, which is the second edge after ``rst_n`` rises at the pin:
+the channel-input data registers are clocked through gates whose enable is
+the registered reset, so they load at that edge with the valid registers.
+The test ``make first-edge-partition`` drives a partition alone with a
+descriptor or a configuration write at that edge and at the edge after it,
+and passes (4 of 4 runs) at commit 91ae5c8, where before it 2 of 4 runs
+failed. The top presents its first descriptor two edges later at the
+earliest, its first configuration write five edges later and its first
+response after its quiet window of 1,024 cycles.
 
 The partition's port budgets are external delays counted from the mean clock
 arrival at its port registers, as at the top. The budgets are derived in

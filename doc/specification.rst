@@ -96,7 +96,11 @@ channel-input registers are clocked through gates that open once reset ends
 (section 7). At commit 5d37781 those gates were split into groups of at most
 38 registers, with its reason from the tree-stage hold report of run P17b,
 where one gate for all 262 response registers clocked them 35 ps after the
-mean register arrival at FF. The RTL is frozen at commit 5d37781. A later change to the RTL needs a reason from a report, a
+mean register arrival at FF. At commit 91ae5c8, with its reason from the
+failing test ``make first-edge-partition`` (2 of 4 runs failed), the gates
+take the registered reset itself as their enable, so that they pass the first
+edge at which the partition leaves reset (section 7). The RTL is frozen at
+commit 91ae5c8. A later change to the RTL needs a reason from a report, a
 review or a failing test, named in its commit.
 
 
@@ -676,7 +680,8 @@ cell whose test enable is ``scan_en`` or ``test_mode``. The partition's
 channel-input registers (``desc_*_q``, ``cfg_*_q``, ``trsp_entry_q`` and
 ``trsp_data_q``) are clocked through twelve such gates of at most 38
 registers each (three for the descriptor, one for configuration, eight for the
-response data), enabled by a register that is set once reset ends. The port budgets count from the mean arrival of
+response data), enabled by the registered reset (``reset_q``), so that they
+pass the first edge at which the partition leaves reset. The port budgets count from the mean arrival of
 the partition's registers, most of which are gated, and on the free-running
 tree these registers were clocked after that mean at FF and before it at SS,
 so that hold failed at every corner in run P16. Enabled by the channels' valid

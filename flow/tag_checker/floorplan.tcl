@@ -171,3 +171,25 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
     utl::error FLW 908 "[llength $unplaced] ports have no pin, [lindex $unplaced 0] among them"
 }
+
+# --------------------------------------------------------------------------
+# Edge rows
+# --------------------------------------------------------------------------
+
+# The rails of the first and last row lie on the core's edge, and pdngen
+# drops their vias to the M5 straps (PDN-0195: 121 stacks on the VSS rail at
+# the south edge and 8 on the VDD rail at the north edge in run T14). The
+# stream port buffers on that south row were then fed along the rail alone:
+# up to 10.1 mV on VSS in a static analysis of T14's placement (run IR2, see
+# pdn.tcl), against 0.6 mV on VDD there. Both edge rows are taken out, so that every
+# rail lies inside the core.
+set core [$block getCoreArea]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+utl::info FLW 912 "$removed rows on the core's south and north edges removed"

@@ -32,14 +32,24 @@ add_pdn_stripe -grid top -layer M6 -width 0.16 -spacing 0.16  -pitch 5.4 -offset
 
 # M7 straps are single minimum-width wires, because a wider wire needs
 # 0.072 um of space and would reach a reserved track. VDD sits on track
-# 32n+2 (centre 0.144 + 2.048n um) and VSS on 32n+18, both middle tracks of
+# 16n+2 (centre 0.144 + 1.024n um) and VSS on 16n+10, both middle tracks of
 # their group of four. pdngen takes the offset to a strap's centre, counted
 # from the core's west edge.
+#
+# A partition's current reaches its M6 pins through these straps, fed from
+# M8. In a static analysis of T14's placement (run IR2,
+# flow/tag_checker/ir_trial.tcl: bumps on a 40 um grid, 62.7 mW in each
+# partition, activity 0.15 elsewhere), the worst drop at the partitions was:
+#
+#   M7 every 2.048 um, M8 every 10 um     11.5 mV (VDD), 13.7 mV (VSS)
+#   M8 every 5 um                          7.1 mV, 9.2 mV
+#   M7 every 1.024 um                      9.7 mV, 10.4 mV
+#   both                                   6.0 mV, 6.7 mV
 set core_x    [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 set m7_offset [expr {0.144 + 2.048 * ceil(($core_x + 0.016 - 0.144) / 2.048) - $core_x}]
-add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.992 -pitch 2.048 -offset $m7_offset
+add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.48 -pitch 1.024 -offset $m7_offset
 
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}

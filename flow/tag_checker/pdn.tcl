@@ -45,11 +45,15 @@ add_pdn_stripe -grid top -layer M6 -width 0.16 -spacing 0.16  -pitch 5.4 -offset
 #   M8 every 5 um                          7.1 mV, 9.2 mV
 #   M7 every 1.024 um                      9.7 mV, 10.4 mV
 #   both                                   6.0 mV, 6.7 mV
+#   both, M8 1.5 um wide                   6.3 mV, 7.0 mV
+#
+# At a 5 um pitch M8 is 1.5 um wide, since wires over 1 um wide need 1.0 um
+# of space.
 set core_x    [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 set m7_offset [expr {0.144 + 2.048 * ceil(($core_x + 0.016 - 0.144) / 2.048) - $core_x}]
 add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.48 -pitch 1.024 -offset $m7_offset
 
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}

@@ -54,12 +54,13 @@ Retire buffer              64 beats of 256 bits per partition
 Stream contexts            ``NUM_CONTEXTS`` = 4 per partition (legal 4 to 12)
 Macros                     4 ``fakeram7_128x64`` and 4 ``fakeregfile_64x64``
                            per partition, 64 in all
-Placed cells, partition    37,908 (placement run P9), 24,000 (estimate)
-Placed cells, top          32,722 (placement run T6), 13,000 (estimate)
-Placed cells, total        335,986 (8 partitions of run P9 and the top of
-                           run T6), 205,000 (estimate)
-Outline, partition         84.024 x 201.690 um (placement run P9)
-Outline, top               846.774 x 241.920 um (placement run T6)
+Placed cells, partition    37,769 (placement run P21), 24,000 (estimate)
+Placed cells, top          32,938 (placement run T15), 13,000 (estimate)
+Placed cells, total        335,090 (8 partitions of run P21 and the top of
+                           run T15), 205,000 (estimate)
+Outline, partition         84.132 x 201.960 um (placement run P21, RTL of
+                           commit 91ae5c8)
+Outline, top               847.692 x 242.190 um (placement run T15)
 =========================  ====================================================
 
 Placed-cell counts exclude tap cells and macros. The partition is about 37,900
@@ -802,7 +803,9 @@ synthesized netlist. Plain flops are counted at the size of their scan twins,
 because they are swapped right after the floorplan. The core area is that cell
 area plus the macros divided by the starting utilization of 53%, the aspect is
 1:2.4 and the core stays 1.08 um inside the die on every side. The table below
-gives the figures of placement run P9.
+gives the figures of placement run P9. On the frozen RTL of commit 91ae5c8 the
+same derivation gives 84.132 x 201.960 um, with a core of 81.972 x 199.800 um
+(run P21).
 
 =================================================  ===================
 Item                                               Value

@@ -375,6 +375,46 @@ and fix of each step.
      - 0
      - n/a
      - n/a
+   * - P20
+     - stream_checker
+     - input gates enabled by the registered reset (commit 91ae5c8) by make, on P19b's grid
+     - stopped: the incremental global route after 2,562 hold buffers ended on congestion (GRT-0232)
+     - n/a
+     - n/a
+     - -87.0 (global route, before repair)
+     - n/a
+     - n/a
+     - n/a
+   * - P21
+     - stream_checker
+     - as P20, with core straps every 2.7 um, macro straps every 1.35 um and M6 pins every 1.28 um (commit f8df7c9) by make
+     - routed, 0 violations after seven passes (1 h 30 min), ECO stage, GDS and views; recorded sign-off: hold -9.3 ps (SS), -17.7 ps (FF), IR 0.53% and one net's slew open
+     - -2.6 (extracted, SS)
+     - n/a
+     - -17.7 (FF, extracted)
+     - 0
+     - 7,121
+     - 44,712
+   * - T14
+     - tag_checker
+     - scratch top on views of P21's global-route database with placement parasitics
+     - placed; tree stage stopped at the maximum buffer count (RSZ-0060); grid trials IR2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - T15
+     - tag_checker
+     - top by make on P21's views, with the grid of commits 4306c26 and 00d6662
+     - tree stage done (setup -42.6 ps, hold -2.9 ps after 7,702 buffers); global and detailed route running at the last record
+     - +81.2 (placed); -42.6 (tree)
+     - 0 (placed)
+     - -2.9 (tree)
+     - n/a
+     - 5,714
+     - 32,938
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -399,4 +439,4 @@ P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
 section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16, and T11, P16 and T12 in its
 section 17, and T13, P17 and P17b in its section 18, and T13's final database,
-P19 and P19b in its section 19.
+P19 and P19b in its section 19, and P20, P21, T14 and T15 in its section 20.

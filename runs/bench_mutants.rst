@@ -54,3 +54,14 @@ survivors.
 At four stream contexts, with the bench's cases laid out for rings of 16
 entries, the mutant run on the sources of commit f105e34 again caught 28 of
 30 and 20 of 20. Its survivors are 22 and 29, both on ``slot_count``.
+
+On the RTL of commit 5d37781 (twelve channel-input gates) and again on that
+of commit 91ae5c8 (the gates enabled by the registered reset), ``make
+mutants`` caught 28 of 30 and 19 of 20 in control, in 535 s on 8 threads
+for the latter. The survivors of all modules are still 22 and 29. The
+control survivor is mutant 98, the test enable of
+``u_port7.g_desc_input[0].u_desc_input_gate`` stuck at 1. At 91ae5c8 it
+only keeps that gate open while the partition is in reset, when
+``desc_valid_q`` is held at 0 and nothing reads the unreset descriptor
+registers, so no bench at either level can tell it apart from the design.
+It stays listed as a survivor.

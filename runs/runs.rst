@@ -395,6 +395,16 @@ and fix of each step.
      - 0
      - 7,121
      - 44,712
+   * - P22
+     - stream_checker
+     - scratch: P21's placement, slew repair and a 15 ps hold margin on the global route's parasitics (6 threads)
+     - stopped in the detailed route; hold -66.1 ps after the incremental global route; not kept
+     - -33.0 (global route)
+     - n/a
+     - -66.1 (global route)
+     - n/a
+     - n/a
+     - n/a
    * - T14
      - tag_checker
      - scratch top on views of P21's global-route database with placement parasitics
@@ -439,4 +449,4 @@ P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
 section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16, and T11, P16 and T12 in its
 section 17, and T13, P17 and P17b in its section 18, and T13's final database,
-P19 and P19b in its section 19, and P20, P21, T14 and T15 in its section 20.
+P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20.

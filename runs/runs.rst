@@ -418,10 +418,10 @@ and fix of each step.
    * - T15
      - tag_checker
      - top by make on P21's views, with the grid of commits 4306c26 and 00d6662
-     - tree stage done (setup -42.6 ps, hold -2.9 ps after 7,702 buffers); global and detailed route running at the last record
-     - +81.2 (placed); -42.6 (tree)
+     - global route without overflow and its repair stage (setup -86.9 ps, hold -24.8 ps); detailed route running at the last record
+     - +81.2 (placed); -86.9 (global route)
      - 0 (placed)
-     - -2.9 (tree)
+     - -24.8 (global route)
      - n/a
      - 5,714
      - 32,938

@@ -11,7 +11,8 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 
 The routed partition of run P21 is shown in `runs/stream_checker_p21_routed.png` (P19b's in
 `runs/stream_checker_p19b_routed.png`), the routed top of run T13 in `runs/tag_checker_t13_routed.png`, and the usage
-map of T13's global route in `runs/tag_checker_t13_congestion.png`.
+map of T15's global route, the top's first by make, in `runs/tag_checker_t15_congestion.png` (T13's in
+`runs/tag_checker_t13_congestion.png`).
 
 **Status: not signed off.** The RTL is frozen at commit 91ae5c8, whose channel-input gates take the registered reset
 as their enable, so that a partition driven alone takes a transfer at the first edge out of reset
@@ -23,8 +24,8 @@ OPEN and `lock` passes. It leaves hold (-9.3 ps at SS,
 -17.7 ps at FF), one output path at -2.6 ps, IR drop (0.53% against 0.3%, P19b 1.22%) and the slew of one 64-load net
 (631 ps against 320 ps) open. The top's only whole sign-off verdict is still T13's, a scratch run on P14's views on a
 grid that has since been replaced (`runs/clock_tree_routing.rst`, section 19). T15, the first run of the top by
-`make tag_checker-route`, on P21's views and the top grid of commit 00d6662, is past its tree stage; its detailed
-route, ECO stage and sign-off are not done in this state.
+`make tag_checker-route`, on P21's views and the top grid of commit 00d6662, has passed its global route without
+overflow (setup -86.9 ps, hold -24.8 ps there); its detailed route, ECO stage and sign-off are not done in this state.
 
 ## Targets and results
 
@@ -132,9 +133,10 @@ Open, each listed in `signoff/pending` with its figure:
 - partition slew: one net of 64 loads (`keep_q[10]` of the retire buffer) reads 631 ps at SS against 320 ps on its
   routed wire; no stage after the tree repairs slew on the global route's parasitics
 - partition IR drop: 0.53% against its 0.3% share (P21), at a retire-buffer regfile
-- the top by make: T15 is past its tree stage (setup -42.6 ps at `u_tag_request_arbiter.u_backup_gate`, hold -2.9 ps
-  after 7,702 buffers); its global route, detailed route, ECO stage, GDS and sign-off are not done, and the top's
-  figures above are T13's
+- the top by make: T15 has passed its global route and repair stage (setup -86.9 ps, hold -24.8 ps on global-route
+  parasitics; -42.6 ps of setup at `u_tag_request_arbiter.u_backup_gate` at its tree stage); its detailed route, ECO
+  stage, GDS and sign-off are not done, and the top's figures above are T13's. At its tree stage 57 register clock
+  pins had over 60 ps of slew at SS, on leaf nets that span about 180 um of the band
 - the top's IR drop in T13: 3.57% (VDD) and 4.89% (VSS) against 1.7%, on a scratch grid with 6 of 43 M9 straps per net;
   both levels together 4.79% and 6.05% with P19b's partition
 - the top's timing in T13: setup -67.0 ps, hold -47.2 ps at SS and -42.7 ps at FF at the completion merger's inputs

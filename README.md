@@ -140,7 +140,7 @@ Open, each listed in `signoff/pending` with its figure:
 - the top's IR drop in T13: 3.57% (VDD) and 4.89% (VSS) against 1.7%, on a scratch grid with 6 of 43 M9 straps per net;
   both levels together 4.79% and 6.05% with P19b's partition
 - the top's timing in T13: setup -67.0 ps, hold -47.2 ps at SS and -42.7 ps at FF at the completion merger's inputs
-  and at scan inputs, and the chains' return wires, which the tree stage now buffers (its design repair put 147 buffers on 33 nets in T15)
+  and at scan inputs, and the chains' return wires, which the tree stage now buffers (its design repair put 147 buffers on 33 nets in T15, not yet timed after routing)
 - the top's clocks in T13: skew at the port registers 179.7 ps against 46.9 ps, clock-pin slew 255.4 ps at TT at
   `partition_rst_n[3]`, and insertion 1,003.7 ps and skew 537.4 ps over both levels against 595 and 100 ps
 - the cell counts: the partition holds about 37,800 placed cells at 4 contexts against the plan's 24,000, the top in

@@ -17,15 +17,15 @@ map of T15's global route, the top's first by make, in `runs/tag_checker_t15_con
 **Status: not signed off.** The RTL is frozen at commit 91ae5c8, whose channel-input gates take the registered reset
 as their enable, so that a partition driven alone takes a transfer at the first edge out of reset
 (`make first-edge-partition` passes). P21, the partition at that RTL on the denser grid of commit f8df7c9, was made by
-`make stream_checker-views`: it routes to zero violations after seven passes (1 h 30 min), and its recorded
-`signoff run` passes 24 checks, DRC, LVS, clocks and power (62.7 mW) among them, and ended SIGNOFF FAIL on the
-slew miss, which was not yet listed; run again on the same result with it listed, the slew, slack and IR checks end
-OPEN and `lock` passes. It leaves hold (-9.3 ps at SS,
--17.7 ps at FF), one output path at -2.6 ps, IR drop (0.53% against 0.3%, P19b 1.22%) and the slew of one 64-load net
-(631 ps against 320 ps) open. The top's only whole sign-off verdict is still T13's, a scratch run on P14's views on a
-grid that has since been replaced (`runs/clock_tree_routing.rst`, section 19). T15, the first run of the top by
-`make tag_checker-route`, on P21's views and the top grid of commit 00d6662, has passed its global route without
-overflow (setup -86.9 ps, hold -24.8 ps there); its detailed route, ECO stage and sign-off are not done in this state.
+`make stream_checker-views`. It routes to zero violations after seven passes (1 h 30 min), and its recorded
+`signoff run` passes 24 checks, DRC, LVS, clocks and power (62.7 mW) among them. Three stay open, each listed in
+`signoff/pending`: hold (-9.3 ps at SS, -17.7 ps at FF) and one output path at -2.6 ps, IR drop (0.53% against 0.3%;
+P19b 1.22%), and the slew of one 64-load net (631 ps against 320 ps). The recorded run ended SIGNOFF FAIL because that
+slew miss was not yet listed; run again with it listed, the three checks end OPEN and `lock` passes. The top's only
+whole sign-off verdict is still T13's, a scratch run on P14's views on a grid that has since been replaced
+(`runs/clock_tree_routing.rst`, section 19). T15, the first run of the top by `make tag_checker-route`, on P21's views
+and the top grid of commit 00d6662, has passed its global route without overflow (setup -86.9 ps, hold -24.8 ps
+there); its detailed route, ECO stage and sign-off are not done in this state.
 
 ## Targets and results
 

@@ -48,9 +48,11 @@ those that have not been run.
        Outgoing readies come from flops, with a one-entry skid at each input
        register.
      - ``stalls`` (random and single-cycle stalls on every incoming ready),
-       passes. Sign-off timing of the partition (run P10): setup met at
-       every corner, hold open (-64.6 ps at FF, at scan paths). At the top,
-       not run yet.
+       passes. Sign-off timing of the partition (run P21): setup met at
+       every corner but one scan output (-2.6 ps at SS), hold open (-9.3 ps
+       at SS, -17.7 ps at FF). At the top, the scratch run T13 missed setup
+       by 67.0 ps from ``tr_req_ready`` into the backup register's clock
+       gate; the first top by make (T15) has not reached sign-off.
    * - R2
      - serious
      - With valid and ready registered on both sides of the top-partition
@@ -137,8 +139,9 @@ those that have not been run.
      - Scan shift simulation through every chain at both levels
        (``make scan-shift-partition``, ``scan-shift-top``): passes on stitched
        netlists of scratch sessions, fails on a chain with a flop cut off.
-       On the partition's final netlist (run P10), passes. On the top's
-       final netlist, not run yet (no routed top).
+       On the partition's final netlist (run P21), passes. On the top's
+       final netlist of the scratch run T13, passes; no top by make has
+       reached its final netlist.
    * - R10
      - serious
      - The partition's macros draw 14 mW in 0.0118 mm2 (1.2 W/mm2), and the
@@ -149,10 +152,12 @@ those that have not been run.
        the pad. The 2% limit is split into 0.3% in the partition and 1.7% in
        the top.
      - Bump feed points for sign-off generated from the top's straps
-       (``make bumps``, 126 pads a supply). ``signoff`` ir of the partition
-       (run P10): 1.22% on VDD and 1.16% on VSS, over its 0.3% share. At the
-       top and the IR sum script (``make ir-sum``), not run yet (no routed
-       top).
+       (``make bumps``, 126 pads a supply). ``signoff`` ir of the partition:
+       1.22% and 1.16% in run P19b, 0.53% and 0.50% in run P21 on a denser
+       grid, over its 0.3% share. At the top, 3.57% and 4.89% in the scratch
+       run T13 on a grid with 6 of 43 M9 straps, and the IR sum (``make
+       ir-sum``) 4.79% and 6.05% with P19b; the top's grid since then has
+       not been signed off.
    * - R11
      - serious
      - Insertion budgets of 250 ps in the top and 330 ps in the partition make
@@ -164,7 +169,9 @@ those that have not been run.
        placement parasitics, 460.7 ps and 166.2 ps on global-route
        parasitics, both over budget. Routed and final (run P10,
        ``make clock-tree-partition``): 406.1 ps and 142.4 ps at SS, over
-       budget. Over both levels, not run yet (no routed top).
+       budget. Final partition of run P21: 351.3 ps and 69.6 ps at SS, skew
+       met and insertion over the partition's 320 ps. Over both levels on
+       the scratch run T13: 1,003.7 ps and 537.4 ps, over both limits.
    * - R12
      - moderate
      - On M6 and M7 a wire wider than 0.032 um needs 0.072 um of space.
@@ -177,8 +184,9 @@ those that have not been run.
      - Placed-design check (no pin or supply wire on a reserved track),
        passes at both levels (runs P7 and T5). Rule report
        (``make rule-report``) written and seen to fail on planted faults.
-       On the final partition (run P10): 0 exceptions, and ``signoff``
-       routing and drc pass. On the top, not run yet (no routed top).
+       On the final partition (runs P10 and P21): 0 exceptions, and
+       ``signoff`` routing and drc pass. On the scratch top T13: 0
+       exceptions, and routing and drc pass.
    * - R13
      - moderate
      - A cell count fixed at synthesis leaves out hold and repair cells.
@@ -192,7 +200,8 @@ those that have not been run.
        with 37,908 cells (partition run P9). Top 33,033 (top run T5, on the
        8-context views). Both far above the estimates. The partition's clock
        tree in run P10 adds about 1,500 tree and hold buffers. Routed: 43,723
-       cells in the partition (run P10). The top after routing, not run yet.
+       cells in the partition (run P10), 44,712 (run P21). All levels in the
+       scratch run T13: 403,126 placed cells.
    * - R14
      - moderate
      - In a 36 um band with completions wired straight to the west end, 941
@@ -203,7 +212,10 @@ those that have not been run.
      - Global route of top run T4: 302 nets at the west cut (12%), no
        overflow. Run T5 not globally routed. Run T8 (on P10's views): no
        overflow after the global route's extra iterations, M2 16.1%, M4
-       19.7%, M6 17.6% used. ``signoff`` routing at the top, not run yet.
+       19.7%, M6 17.6% used. The first top by make (T15): no overflow, 12.7%
+       of all resources used after the repair stage, and the usage map in
+       ``runs/tag_checker_t15_congestion.png``. ``signoff`` routing passes on
+       the scratch top T13.
    * - S1
      - serious
      - Predicted tags out of date. Context 0 sees descriptors for 0x0000,
@@ -289,8 +301,10 @@ those that have not been run.
      - Partition run P9, +5.8 ps with TNS 0, passes. Top run T5, +38.2 ps
        with TNS 0, passes. ``signoff`` timing in shift mode on the final
        partition (run P10): setup +2.53 ns at SS, hold -55.0 ps at SS and
-       -64.6 ps at FF on the same scan paths as in the functional mode. At
-       the top, not run yet.
+       -64.6 ps at FF on the same scan paths as in the functional mode; in
+       run P21 setup +2.52 ns and hold -17.7 ps at FF. At the top, the
+       scratch run T13 missed setup in shift by 2.16 ns on the unbuffered
+       scan wires, which the tree stage now buffers.
 
 
 3 Status
@@ -300,7 +314,8 @@ All fixes are part of the design and the RTL. A finding counts as closed only
 when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
 R7 is measured and its fix restated with the built loop. R9 to R14 wait for
-the routed top and its sign-off; R10 (the partition's IR drop) and R11 (the
-partition's tree) are over budget in the final partition. T1 is met at placement
+the routed top by make and its sign-off; R10 (the partition's IR drop, 0.53%
+in run P21) and R11 (the partition's insertion, 351.3 ps in run P21) are over
+budget in the final partition. T1 is met at placement
 at both levels and waits for sign-off timing in the shift mode. Later changes
 to the architecture get the same review and are added to this table.

@@ -168,8 +168,8 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 | `make first-edge-partition` | the partition driven alone with a transfer at the first edge after its reset |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit ac8662f, with an empty HOME, it passed in 16 minutes at the lowest priority beside the partition's
-detailed route; the later commits change the top's flow, the bump feed points, the open items and documents.
+checkout of commit 1221920, with an empty HOME, it passed in 15 minutes at a low priority beside the top's detailed
+route; the later commits change documents only.
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
 with.

@@ -131,7 +131,8 @@ Open, each listed in `signoff/pending` with its figure:
   registers behind the line and input gates are clocked before the mean at SS and after it at FF (section 20 of
   `runs/clock_tree_routing.rst`). More buffers before the detailed route do not help yet: after them the incremental
   global route dropped the spacing rule on up to 31 clock nets, most of them the retire buffer's slot clock roots, and
-  hold read -66.1 and -109.7 ps in two trials; legalization moving cells on those nets is the likely cause, not yet shown
+  hold read -66.1 and -109.7 ps in trials; the rule is dropped during the repairs themselves, as the router makes room
+  for their new nets in the retire buffer, also with every existing cell held in place
 - partition slew: one net of 64 loads (`keep_q[10]` of the retire buffer) reads 631 ps at SS against 320 ps on its
   routed wire; no stage after the tree repairs slew on the global route's parasitics
 - partition IR drop: 0.53% against its 0.3% share (P21), at a retire-buffer regfile

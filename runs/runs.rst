@@ -417,14 +417,44 @@ and fix of each step.
      - n/a
    * - T15
      - tag_checker
-     - top by make on P21's views, with the grid of commits 4306c26 and 00d6662
-     - global route without overflow and its repair stage (setup -86.9 ps, hold -24.8 ps); detailed route running at the last record
-     - +81.2 (placed); -86.9 (global route)
-     - 0 (placed)
-     - -24.8 (global route)
+     - top by make on P21's views, with the grid of commits 4306c26 and 00d6662 (routed from commit 29107bb)
+     - routed, 0 violations after seven passes (1 h 30 min), ECO stage and GDS; recorded sign-off: IR 1.35% and 1.46% met, setup -61.3 ps, hold -34.8 ps (SS), clocks and slew open
+     - -61.3 (extracted, SS)
+     - -1.424 (extracted, SS)
+     - -31.4 (FF, extracted)
+     - 0
+     - 5,714 (placed)
+     - 32,938 (placed)
+   * - P23
+     - stream_checker
+     - hold split with the top (25 ps minimum input delay at the band inputs), macro straps every 0.675 um, core straps every 1.35 um, two cuts in each VIA56, by make in a separate tree
+     - global route without overflow (35.2%), spacing rule dropped on the slot clocks; stopped in the hold stage
+     - -174.8 (global route)
      - n/a
-     - 5,714
-     - 32,938
+     - -17.5 (global route, stalled)
+     - n/a
+     - n/a
+     - n/a
+   * - P23b
+     - stream_checker
+     - as P23 with the core straps every 2.7 um (commit ee7a967)
+     - global route without overflow (32.7%); hold -62.3 ps after the hold stage's incremental route; detailed route restarted after the kernel killed it for memory
+     - -35.6 (global route)
+     - n/a
+     - -62.3 (global route)
+     - n/a
+     - n/a
+     - n/a
+   * - E1
+     - stream_checker
+     - scratch: ECO on P21's routed database with buffers and a detailed route of the changed nets (4 threads)
+     - stopped: 708,333 violations in the first pass; with the other nets' guides cleared, DRT-1231 on an untouched pin
+     - -15.7 (routed)
+     - n/a
+     - -18.4 (FF, routed)
+     - n/a
+     - n/a
+     - n/a
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -449,4 +479,4 @@ P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
 section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16, and T11, P16 and T12 in its
 section 17, and T13, P17 and P17b in its section 18, and T13's final database,
-P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20.
+P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20, and T15's sign-off, P23, P23b and E1 in its section 21.

@@ -10,22 +10,31 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
 The routed partition of run P21 is shown in `runs/stream_checker_p21_routed.png` (P19b's in
-`runs/stream_checker_p19b_routed.png`), the routed top of run T13 in `runs/tag_checker_t13_routed.png`, and the usage
-map of T15's global route, the top's first by make, in `runs/tag_checker_t15_congestion.png` (T13's in
-`runs/tag_checker_t13_congestion.png`).
+`runs/stream_checker_p19b_routed.png`), the routed top of run T15, the top's first by make, in
+`runs/tag_checker_t15_routed.png` (T13's in `runs/tag_checker_t13_routed.png`), and the usage map of T15's global route
+in `runs/tag_checker_t15_congestion.png` (T13's in `runs/tag_checker_t13_congestion.png`).
 
-**Status: not signed off.** The RTL is frozen at commit 91ae5c8, whose channel-input gates take the registered reset
-as their enable, so that a partition driven alone takes a transfer at the first edge out of reset
-(`make first-edge-partition` passes). P21, the partition at that RTL on the denser grid of commit f8df7c9, was made by
-`make stream_checker-views`. It routes to zero violations after seven passes (1 h 30 min), and its recorded
-`signoff run` passes 24 checks, DRC, LVS, clocks and power (62.7 mW) among them. Three stay open, each listed in
-`signoff/pending`: hold (-9.3 ps at SS, -17.7 ps at FF) and one output path at -2.6 ps, IR drop (0.53% against 0.3%;
-P19b 1.22%), and the slew of one 64-load net (631 ps against 320 ps). The recorded run ended SIGNOFF FAIL because that
-slew miss was not yet listed; run again with it listed, the three checks end OPEN and `lock` passes. The top's only
-whole sign-off verdict is still T13's, a scratch run on P14's views on a grid that has since been replaced
-(`runs/clock_tree_routing.rst`, section 19). T15, the first run of the top by `make tag_checker-route`, on P21's views
-and the top grid of commit 00d6662, has passed its global route without overflow (setup -86.9 ps, hold -24.8 ps
-there); its detailed route, ECO stage and sign-off are not done in this state.
+**Status: not signed off.** The RTL is frozen at commit 91ae5c8. Both levels have now been built by make and signed off
+by `signoff run`, each with a verdict:
+
+- **P21, the partition.** Made by `make stream_checker-views` from the sources of commit f8df7c9. Its sign-off, run
+  again at commit 29107bb, ends **SIGNOFF OPEN**: 26 checks pass, DRC, LVS, clocks, power (62.7 mW) and the comparison
+  with its recorded figures among them. Three stay open: hold (-9.3 ps at SS, -17.7 ps at FF) with one output path at
+  -2.6 ps, IR drop (0.53% against the partition's 0.3% share) and the slew of one 64-load net (631 ps against 320 ps).
+- **T15, the top.** Made by `make tag_checker-route` on P21's views and routed from commit 29107bb. It routes to zero
+  violations after seven passes (1 h 30 min). Its recorded `signoff run` passes 24 checks, DRC, LVS, routing, power
+  (510.3 mW) and the scan-chain structure among them.
+  - IR drop is met at 1.35% (VDD) and 1.46% (VSS) against the top's 1.7%. With the partition's drop added, both
+    levels read 1.88% and 1.96% against 2% per rail (`make ir-sum` passes).
+  - That run ended SIGNOFF FAIL only because two rows in `signoff/pending` were stale (IR, now met, and the record, now
+    written). With those rows removed, a second run of the open checks alone ends OPEN.
+  - Still open: setup (-61.3 ps at SS at the backup clock gate, -427.8 ps at one chain's return output), hold
+    (-34.8 ps at SS, -31.4 ps at FF), port-register skew (179.7 ps), clock-pin slew (219.8 ps at TT) and 140 pins
+    over the slew limit.
+
+The steps of `make signoff` were run one by one, at commit 29107bb's flow, over two sessions, on stages that the stamps
+found current: both levels' `signoff run` and the project's own checks. No single `make signoff` has run from a clean
+checkout.
 
 ## Targets and results
 
@@ -33,12 +42,12 @@ The table gives each target of the specification against the measured figure and
 by `make stream_checker-views` from the sources of commit f8df7c9 (the RTL of 91ae5c8); the figures marked "P21
 signoff" come from `signoff run signoff/stream_checker.toml --record` on it (in `runs/signoff.csv`), and the own checks
 marked P21 (`make scan-shift-partition reset-sim-gates flat-timing-partition clock-tree-partition` and
-`checks/layout/rule_report.py` on the partition alone) ran on the same result. T15 is the top by make from commit
-3a94af9 on P21's views, through placement and its tree stage. The figures marked T13 come from the scratch run of
-section 19 of `runs/clock_tree_routing.rst` on P14's views and its unrecorded `signoff run signoff/tag_checker.toml`,
-with the own checks run in the same tree; T13's grid and partition have both been replaced since. Bench, coverage and
-mutants were measured on the RTL of 91ae5c8. Timing at placement uses ideal clocks and placement parasitics at SS
-with 5% OCV.
+`checks/layout/rule_report.py` on the partition alone) ran on the same result. T15 is the top by make on P21's views,
+placed from commit 3a94af9 and routed from commit 29107bb, whose flow inputs are the same; the figures marked "T15
+signoff" come from `signoff run signoff/tag_checker.toml --record` on it, and the own checks marked T15 (`make
+scan-shift-top flat-timing clock-tree rule-report layout-figures ir-sum bumps-check`) ran on T15 with P21. Bench,
+coverage and mutants were measured on the RTL of 91ae5c8. Timing at placement uses ideal clocks and placement parasitics
+at SS with 5% OCV.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,8 +58,8 @@ with 5% OCV.
 | Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +81.2 ps, TNS 0 | T15 placement |
 | Placed cells, partition | about 24,000 | 37,769 placed, 44,712 routed (with clock and hold buffers) | P21 placement, P21 signoff |
 | Placed cells, top | about 13,000 | 32,938 | T15 placement |
-| Placed cells, all | about 205,000 | 403,126 (T13 with P14's partition) | `layout-figures` on T13 |
-| SLVT share | at most 25% of cells a level | 12.9% (partition), 0.0% (top) | P21, T15 placement |
+| Placed cells, all | about 205,000 | 405,019 (T15 with P21's partition, routed) | `layout-figures` on P21 and T15 |
+| SLVT share | at most 25% of cells a level | 12.9% (partition, placed), 11.6% (partition, routed), 0.0% (top) | P21, T15 placement, `layout-figures` on P21 and T15 |
 | Partition starting utilization | 53% | 53.0% (53.9% placed, 58.4% routed) | P21 floorplan, placement and signoff |
 | Partition aspect | 1:2.4 | 84.132 x 201.960 um (2.40) | P21 |
 | Top aspect | 3.5:1 | 847.692 x 242.190 um (3.50) | T15 |
@@ -68,20 +77,21 @@ with 5% OCV.
 | Partition static IR drop | 0.3% of the 2% | 0.53% (VDD), 0.50% (VSS), at a retire-buffer regfile | P21 signoff |
 | Partition power | | 62.7 mW | P21 signoff |
 | Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 426 to 450 flops | `scan-shift-partition` on P21 |
-| Scan chains | about 2,000 flops | 426 to 450 (partition), 73 to 4,618 (top, 27 chains) | P21, T13 |
+| Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,042 flops | `scan-shift-top` on T15 |
+| Scan chains | about 2,000 flops | 426 to 450 (partition), 73 to 4,627 (top, 27 chains, 93,042 flops) | P21, `scan-shift-top` on T15 |
 | Four-state reset simulation | no control output unknown after reset | pass on the top's RTL and on P21's netlist (no `scan_out` bit unknown) | `make reset-sim`, `reset-sim-gates` on P21 |
-| Manufacturability rule report | zero exceptions | 0 in both levels | `rule-report-partition` on P21, `rule-report` on T13 |
+| Manufacturability rule report | zero exceptions | partition 0; top 224, all at its M6 core straps in the channels, 0.065 um from the partitions' edges | `rule-report` on P21 and T15 |
 | Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition: setup met but `scan_out[23]` (-2.6 ps), hold misses at channel and scan inputs | P21 signoff |
-| Top setup, extracted | not negative | -67.0 ps (SS, 23 endpoints); T15's tree stage: -42.6 ps at the same clock gate | T13 signoff, T15 |
-| Top hold, extracted | not negative | -47.2 ps (SS, 326 endpoints), -42.7 ps (FF, 947) | T13 signoff |
-| Detailed routing, top | no violation | 0 after 28 passes (about 4 h 30 min on 6 threads); 0 DRC violations at sign-off | T13, T13 signoff |
-| Top static IR drop | 1.7% of the 2% | 3.57% (VDD), 4.89% (VSS) on T13's scratch grid; T15's grid not yet signed off | T13 signoff |
-| IR drop of both levels | at most 2% per rail | 4.79% (VDD), 6.05% (VSS) with P19b's partition; not run on P21 | `ir-sum` on P19b and T13 |
-| Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | 179.7 ps (SS), 255.4 ps at `partition_rst_n[3]` | T13 signoff |
-| Clock insertion and skew, both levels | 595 ps, 100 ps | 1,003.7 ps, 537.4 ps (clk, SS) | `clock-tree` on P14 and T13 |
-| Flat timing, both levels | not negative | setup -1,893.3 ps (func SS, scan_out return wires), hold -64.8 ps (func SS, 705 endpoints) | `flat-timing` on P14 and T13 |
+| Top setup, extracted | not negative | -61.3 ps (SS, 222 endpoints, at `u_tag_request_arbiter.u_backup_gate` ENA); `scan_out[21]` output -427.8 ps (24 outputs); shift mode -2,146.4 ps (`test_mode`, 40 endpoints) | T15 signoff |
+| Top hold, extracted | not negative | -34.8 ps (SS, 206 endpoints), -31.4 ps (FF, 1,231) | T15 signoff |
+| Detailed routing, top | no violation | 0 after 7 passes (1 h 30 min on 8 threads); 0 DRC violations at sign-off | T15, T15 signoff |
+| Top static IR drop | 1.7% of the 2% | 1.35% (VDD), 1.46% (VSS), with the bump pads as sources | T15 signoff |
+| IR drop of both levels | at most 2% per rail | 1.88% (VDD), 1.96% (VSS) | `ir-sum` on P21 and T15 |
+| Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | 179.7 ps (SS, 59 of 479), 219.8 ps (22 of 9,302 pins) | T15 signoff |
+| Clock insertion and skew, both levels | 595 ps, 100 ps | 947.8 ps, 505.5 ps (clk, SS, 93,067 sinks) | `clock-tree` on P21 and T15 |
+| Flat timing, both levels | not negative | setup -449.1 ps (func SS, `scan_out[21]`; -53.3 ps from the top's stream pins into the partitions), -2,133.5 ps (shift SS, `test_mode`); hold -50.3 ps (func SS, 281 endpoints), -38.1 ps (func FF, 1,112) | `flat-timing` on P21 and T15 |
 | Flat timing, partition alone | not negative | setup -2.7 ps (func SS), hold -17.6 ps (func FF) | `flat-timing-partition` on P21 |
-| Top power | | 507 mW | T13 signoff |
+| Top power | | 510.3 mW | T15 signoff |
 
 ## Closed and open
 
@@ -113,43 +123,47 @@ Closed in this state of the repository:
   timing, clock skew and insertion, rule report, layout figures, IR sum and the bump feed points
 - the bump feed points, generated from T15's floorplan (847.692 x 242.190 um): 252 pads, each on an M9 strap
 - the top's grid: M7 straps every 1.024 um and M8 straps every 5 um over the partitions, and no row on the core's edge,
-  whose rails lost their vias to M5 (commits 4306c26 and 00d6662); a static analysis of the placed top reads 6.3 and
-  7.0 mV at the partitions against 11.5 and 13.7 mV before (run IR2, not a sign-off figure)
+  whose rails lost their vias to M5 (commits 4306c26 and 00d6662)
 - the top's constraints: chain 26, which holds the `pclk` registers, is timed against `pclk` in both modes
 - the top's global route after the tree: setup repaired by sizing alone and hold repaired on global-route parasitics,
   then the whole top routed globally again (`flow/tag_checker/grt_repair.tcl`)
 - a usage map of the top's last global route, drawn from its guides (`flow/tag_checker/congestion_map.py`)
-- the top through the ECO stage and GDS by its recipe, and the top's sign-off configuration for its constant outputs,
-  unread inputs and crossings, with which T13 passed DRC, LVS, antenna, grid, routing, placement, power, gate-level
-  simulation, structure, crossings, equivalence and the constraint checks
+- the top through `make tag_checker-route` to GDS (T15): routing to zero violations in seven passes, the ECO stage and
+  GDS; its recorded sign-off passes DRC, LVS, routing, placement, grid, power, structure, crossings, equivalence,
+  gate-level simulation, the bench, coverage, mutants and the constraint checks
+- the top's IR drop: 1.35% (VDD) and 1.46% (VSS) against its 1.7% share (T15 signoff), and 1.88% and 1.96% over both
+  levels against 2% per rail (`make ir-sum` on P21 and T15)
+- the top's scan shift simulation (`scan-shift-top` on T15: 27 chains through the partitions, 93,042 flops) and its
+  bump feed points (`bumps-check` on T15's final database)
 - stage databases kept with their own stamps, so that a stopped run resumes from its global or detailed route
 
 Open, each listed in `signoff/pending` with its figure:
-- partition hold in P21's recorded sign-off: -9.3 ps at SS (10 endpoints, `trsp_data_q[74]`), -11.5 ps at TT and
-  -17.7 ps at FF (158 endpoints, scan paths between retire-buffer slots), and one output path at -2.6 ps
-  (`scan_out[23]`). The channel and scan inputs that miss hold have 17 ps of setup slack at the median, because the
-  registers behind the line and input gates are clocked before the mean at SS and after it at FF (section 20 of
-  `runs/clock_tree_routing.rst`). More buffers before the detailed route do not help yet: after them the incremental
-  global route dropped the spacing rule on up to 31 clock nets, most of them the retire buffer's slot clock roots, and
-  hold read -66.1 and -109.7 ps in trials; the rule is dropped during the repairs themselves, as the router makes room
-  for their new nets in the retire buffer, also with every existing cell held in place
+- partition hold in P21's sign-off: -9.3 ps at SS (10 endpoints, `trsp_data_q[74]`), -11.5 ps at TT and -17.7 ps at FF
+  (158 endpoints, scan paths between retire-buffer slots), and one output path at -2.6 ps (`scan_out[23]`). The channel
+  and scan inputs that miss hold have 17 ps of setup slack at the median, because the registers behind the line and
+  input gates are clocked before the mean at SS and after it at FF (sections 20 and 21 of `runs/clock_tree_routing.rst`)
 - partition slew: one net of 64 loads (`keep_q[10]` of the retire buffer) reads 631 ps at SS against 320 ps on its
   routed wire; no stage after the tree repairs slew on the global route's parasitics
-- partition IR drop: 0.53% against its 0.3% share (P21), at a retire-buffer regfile
-- the top by make: T15 has passed its global route and repair stage (setup -86.9 ps, hold -24.8 ps on global-route
-  parasitics; -42.6 ps of setup at `u_tag_request_arbiter.u_backup_gate` at its tree stage); its detailed route, ECO
-  stage, GDS and sign-off are not done, and the top's figures above are T13's. At its tree stage 57 register clock
-  pins had over 60 ps of slew at SS, on leaf nets that span about 180 um of the band
-- the top's IR drop in T13: 3.57% (VDD) and 4.89% (VSS) against 1.7%, on a scratch grid with 6 of 43 M9 straps per net;
-  both levels together 4.79% and 6.05% with P19b's partition
-- the top's timing in T13: setup -67.0 ps, hold -47.2 ps at SS and -42.7 ps at FF at the completion merger's inputs
-  and at scan inputs, and the chains' return wires, which the tree stage now buffers (its design repair put 147 buffers on 33 nets in T15, not yet timed after routing)
-- the top's clocks in T13: skew at the port registers 179.7 ps against 46.9 ps, clock-pin slew 255.4 ps at TT at
-  `partition_rst_n[3]`, and insertion 1,003.7 ps and skew 537.4 ps over both levels against 595 and 100 ps
-- the cell counts: the partition holds about 37,800 placed cells at 4 contexts against the plan's 24,000, the top in
-  T13 with P14's partition 403,126 in all against 205,000, and the top's chains hold up to 4,618 flops against 2,000
+- partition IR drop: 0.53% against its 0.3% share (P21), at a retire-buffer register file, where the solver draws the
+  macro's current between two straps and up single-cut pin vias (section 21)
+- an ECO stage that adds cells on the routed partition: the detailed route of the changed nets stops on DRT-1231 at an
+  untouched retire-buffer pin (run E1), so the stage still only swaps threshold voltages
+- the top's timing (T15): setup -61.3 ps at SS at `u_tag_request_arbiter.u_backup_gate` ENA (222 endpoints), the chains'
+  return output `scan_out[21]` at -427.8 ps, `test_mode` in shift mode at -2,146.4 ps into the register file, and hold
+  -34.8 ps at SS and -31.4 ps at FF at the completion merger's inputs and the stream ports' ready inputs
+- the top's clocks (T15): skew at the port registers 179.7 ps against 46.9 ps, clock-pin slew 219.8 ps at TT on leaf
+  nets that span about 180 um of the band, and 140 pins over the slew limit at SS, the worst behind the band's clock
+  gates
+- the rule report at the top: 224 exceptions at the top's M6 core straps in the channels, which end 0.065 um from the
+  partitions' edges, under the 0.072 um spacing to the reserved tracks and the wide-wire spacing to the obstruction
+- flat timing across both levels (T15 with P21): setup -449.1 ps (func SS), -2,133.5 ps (shift SS), hold -50.3 ps (func
+  SS) and -38.1 ps (func FF)
+- clock insertion and skew over both levels (T15 with P21): 947.8 ps and 505.5 ps at SS against 595 and 100 ps; the
+  partitions' registers arrive at 612 to 742 ps, the top's own at 442 to 948 ps, the latest behind the band's clock gates
+- the cell counts: the partition holds about 37,800 placed cells at 4 contexts against the plan's 24,000, both levels
+  together 405,019 against 205,000, and the top's chains hold up to 4,627 flops against 2,000
 - no `make signoff` from a clean checkout in one session: the partition's flow takes about 2 h 20 min, the top's
-  detailed route about 4 h 30 min and its DRC at sign-off about 2 h; the stage stamps let a later session resume
+  about 4 h to GDS and its sign-off about 1 h 10 min, DRC most of it; the stage stamps let a later session resume
 
 ## Building and testing
 

@@ -71,13 +71,24 @@ set_output_delay {*}$core_arrival -min 0   $stream_outputs
 # port buffer (38 ps), uncertainty (28 ps) and 85 ps of wire. The other
 # 737.5 ps go to the top, whose band wires run up to 700 um from the west end
 # or the north centre to the far partition.
+#
+# Hold on these inputs and on scan_in is split the same way: the top
+# delivers each of them at least 25 ps after the mean arrival. Inside the
+# partition, a register behind a line or slot gate is clocked up to 42 ps
+# after the mean at FF and 35 ps before it at SS, so a hold buffer there
+# costs the setup that the 200 ps leave (P21: hold -17.7 ps at FF with 17 ps
+# of median setup slack at the same inputs). The top has the 737.5 ps to
+# add that delay in. It repairs hold against the partition's Liberty views,
+# whose hold arcs at these pins come from the partition's own paths and not
+# from this figure, and the flat timing check (make flat-timing) times the
+# whole path across both levels.
 set channel_inputs [get_ports {rst_n desc_valid desc_addr[*] desc_tag[*] desc_len[*]
                                desc_ctx[*] desc_id[*] cpl_credit treq_credit trsp_valid trsp_entry[*]
                                trsp_data[*] cfg_valid cfg_port[*] cfg_addr[*] cfg_data[*]}]
 set channel_outputs [get_ports {desc_credit cpl_valid cpl_data[*] treq_valid treq_line[*] treq_entry[*]
                                 stat_dropped stat_discard_done}]
 set_input_delay  {*}$core_arrival -max 737.5 $channel_inputs
-set_input_delay  {*}$core_arrival -min 0     $channel_inputs
+set_input_delay  {*}$core_arrival -min 25    $channel_inputs
 set_output_delay {*}$core_arrival -max 737.5 $channel_outputs
 set_output_delay {*}$core_arrival -min 0     $channel_outputs
 
@@ -96,7 +107,7 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core_arrival -max 600   $test_controls
 set_input_delay  {*}$core_arrival -min 0     $test_controls
 set_input_delay  {*}$core_arrival -max 737.5 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_arrival -min 0     [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_arrival -min 25    [get_ports {scan_in[*]}]
 set_output_delay {*}$core_arrival -max 737.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0     [get_ports {scan_out[*]}]
 

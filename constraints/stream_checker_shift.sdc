@@ -70,5 +70,15 @@ set core_outputs [get_ports {
 }]
 set_input_delay  {*}$core_arrival -max 2000 $core_inputs
 set_input_delay  {*}$core_arrival -min 0    $core_inputs
+
+# The inputs from the band keep the functional mode's hold split (see
+# stream_checker.sdc): the top delivers them at least 25 ps after the mean.
+set band_inputs [get_ports {
+    rst_n scan_in[*]
+    desc_valid desc_addr[*] desc_tag[*] desc_len[*] desc_ctx[*] desc_id[*]
+    cpl_credit treq_credit trsp_valid trsp_entry[*] trsp_data[*]
+    cfg_valid cfg_port[*] cfg_addr[*] cfg_data[*]
+}]
+set_input_delay  {*}$core_arrival -min 25   $band_inputs
 set_output_delay {*}$core_arrival -max 2000 $core_outputs
 set_output_delay {*}$core_arrival -min 0    $core_outputs

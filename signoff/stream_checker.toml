@@ -51,6 +51,26 @@ output_ns = [0.0, 0.600]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
 
+# The inputs from the band: the top delivers them at least 25 ps after the
+# mean arrival (constraints/stream_checker.sdc)
+[[timing.port]]
+name      = ["rst_n", "scan_in*", "desc_valid", "desc_addr*", "desc_tag*", "desc_len*", "desc_ctx*", "desc_id*",
+             "cpl_credit", "treq_credit", "trsp_*", "cfg_*"]
+modes     = ["func"]
+input_ns  = [0.025, 0.7375]
+output_ns = [0.0, 0.7375]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = ["rst_n", "scan_in*", "desc_valid", "desc_addr*", "desc_tag*", "desc_len*", "desc_ctx*", "desc_id*",
+             "cpl_credit", "treq_credit", "trsp_*", "cfg_*"]
+modes     = ["shift"]
+input_ns  = [0.025, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]

@@ -52,16 +52,19 @@ eco_report routed
 
 set block [ord::get_db_block]
 
-# A detailed route on a routed database reroutes every net, not only the
-# changed ones: on the routed partition (P10) its first pass had reached
-# 680,192 violations and 20 GB after 12 minutes, where the whole route had
-# taken 4 h 25 min. So by default the stage only swaps threshold voltages,
-# which keeps every cell's footprint and pins and so the routing as it is,
-# and hold, slew and port buffers are left to the stages before routing.
-# ECO_ROUTING = 1 adds buffers and resized cells and routes again.
+# A cell's footprint is its master's name without the threshold suffix
+# (_L, _R, _SL): ASAP7's flavours of one cell share their layout and pins.
+proc eco_footprint {master} {
+    return [regsub {_(L|R|SL)$} $master {}]
+}
+
+# By default the stage adds buffers and resized cells, and routes again
+# only the nets whose pins changed (see below). ECO_ROUTING = 0 keeps it
+# to threshold swaps, which keep every cell's footprint and pins and so the
+# routing as it is.
 set swaps_path [file join $::env(RESULTS_DIR) 5_4_eco_swaps.txt]
 close [open $swaps_path w]
-if {![info exists ::env(ECO_ROUTING)] || !$::env(ECO_ROUTING)} {
+if {[info exists ::env(ECO_ROUTING)] && !$::env(ECO_ROUTING)} {
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -86,7 +89,7 @@ if {![info exists ::env(ECO_ROUTING)] || !$::env(ECO_ROUTING)} {
         set after [[$inst getMaster] getName]
         if {$before ne $after} {
             # ASAP7 names a cell's threshold in its suffix (_L, _R, _SL).
-            if {[regsub {_(L|R|SL)$} $before {}] ne [regsub {_(L|R|SL)$} $after {}]} {
+            if {[eco_footprint $before] ne [eco_footprint $after]} {
                 error "ECO: $name changed from $before to $after, not only its threshold voltage"
             }
             puts $swaps "$name $before $after"
@@ -165,9 +168,12 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "ECO: $delay_count hold delay cells added at remaining endpoints"
 
-# Cells that existed before the repair stay where they are.
+# Cells that existed before the repair stay where they are, unless the
+# repair gave them another footprint.
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [eco_footprint [dict get $before $name]] eq [eco_footprint [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -179,14 +185,22 @@ foreach inst [$block getInsts] {
 }
 
 # Nets whose pins were added, resized or moved lose their wires and are
-# routed again.
+# routed again. A threshold swap keeps the cell's layout and pins, so its
+# nets keep their wires.
 set touched {}
 set added 0
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
-        if {[dict get $before $name] eq [[$inst getMaster] getName]} {
+        set old_master [dict get $before $name]
+        set new_master [[$inst getMaster] getName]
+        if {$old_master eq $new_master} {
+            continue
+        }
+        if {[eco_footprint $old_master] eq [eco_footprint $new_master]} {
+            incr swapped
             continue
         }
         incr resized
@@ -212,12 +226,31 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: $added cells added, $resized resized, $removed removed, [dict size $touched] nets rerouted"
+puts "ECO: $added cells added, $resized resized, $swapped swapped to another threshold voltage, $removed removed"
 
 # The routed partition is crowded, so the incremental global route may end
 # with overflow; the detailed router resolves it, and its violations are
 # counted below.
 global_route -end_incremental -allow_congestion
+
+# The detailed router routes every net that has guides, over the wires that
+# are already there: on P21 its first pass reached 708,333 violations. So
+# only the nets without wires keep their guides, the touched ones and any
+# that the incremental global route took up, and every other net keeps its
+# wires as they are (on the platform's gcd design, 43 such nets then routed
+# to zero violations in 51 s, with no net left open).
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr rerouted
+    } else {
+        $net clearGuides
+    }
+}
+puts "ECO: $rerouted nets to route again ([dict size $touched] touched by the repair)"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]

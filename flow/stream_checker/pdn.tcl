@@ -33,7 +33,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # The worst of P19b's grid sat at the register files' corners, then at the
 # stream input's clock gates, where the rails between straps 5.4 um apart
 # carry the current.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+#
+# P21's sign-off read 3.68 mV (0.53%) at the register files, where each of
+# their M4 rails draws its current at the macro's centre line, between two
+# straps, and up one single-cut VIA56 to the pins. The same analysis on
+# P20's placement (run IR3), against this grid's predecessor (4.1 / 3.9):
+#
+#   macro straps 0.675 um                                                 4.1 / 3.1
+#   and two cuts in each VIA56 (supply_pins.tcl)                          4.0 / 2.9
+#   macro straps 0.675 um and core straps 1.35 um                         2.6 / 2.5
+#   all three                                                             2.4 / 2.1
+#
+# With the macro straps alone, the stream input's clock gates bind at
+# 4.1 mV, so the core straps are halved too.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -48,6 +61,6 @@ add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeregfile_64x64} \
     -halo {2 2 2 2} -grid_over_boundary
 
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 0.675 -offset 0.6
 
 add_pdn_connect -grid macros -layers {M4 M5} -cut_pitch {0.058 0.058}

@@ -60,8 +60,13 @@ for {set index 1} {$index + 2 < [llength $tracks]} {incr index 20} {
 
         foreach strap [dict get $straps $net_name] {
             if {[$strap yMin] <= $y - $half && [$strap yMax] >= $y + $half} {
-                odb::dbSBox_create $swire $via56 [expr {([$strap xMin] + [$strap xMax]) / 2}] $y STRIPE
-                incr cuts
+                # Two cuts 58 nm apart, the 24 nm cut and the 34 nm spacing,
+                # both inside the 120 nm strap
+                set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
+                foreach dx {-29 29} {
+                    odb::dbSBox_create $swire $via56 [expr {$x + $dx}] $y STRIPE
+                    incr cuts
+                }
             }
         }
     }

@@ -45,8 +45,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 #   all three                                                             2.4 / 2.1
 #
 # With the macro straps alone, the stream input's clock gates bind at
-# 4.1 mV, so the core straps are halved too.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+# 4.1 mV. Core straps every 1.35 um took 15% of M5's and 9% of M3's
+# tracks: run P23 then dropped the spacing rule on the retire buffer's slot
+# clocks in its first global route and read setup -174.8 ps there, against
+# P21's -48 ps, so the core keeps its straps every 2.7 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

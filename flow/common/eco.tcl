@@ -58,13 +58,19 @@ proc eco_footprint {master} {
     return [regsub {_(L|R|SL)$} $master {}]
 }
 
-# By default the stage adds buffers and resized cells, and routes again
-# only the nets whose pins changed (see below). ECO_ROUTING = 0 keeps it
-# to threshold swaps, which keep every cell's footprint and pins and so the
-# routing as it is.
+# By default the stage only swaps threshold voltages, which keeps every
+# cell's footprint and pins and so the routing as it is; hold, slew and port
+# buffers are left to the stages before routing. ECO_ROUTING = 1 adds
+# buffers and resized cells and routes again only the nets whose pins
+# changed (see below). That route does not complete on the partition yet:
+# with every other net's guides cleared, the detailed router stops ten
+# minutes in with DRT-1231 (a pin without an access point) on a retire
+# buffer register whose net was not touched, even when a single net is
+# routed again and with -no_pin_access (P21's routed database); without the
+# guides cleared, its first pass reaches 708,333 violations, as on P10.
 set swaps_path [file join $::env(RESULTS_DIR) 5_4_eco_swaps.txt]
 close [open $swaps_path w]
-if {[info exists ::env(ECO_ROUTING)] && !$::env(ECO_ROUTING)} {
+if {![info exists ::env(ECO_ROUTING)] || !$::env(ECO_ROUTING)} {
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -238,7 +244,7 @@ global_route -end_incremental -allow_congestion
 # only the nets without wires keep their guides, the touched ones and any
 # that the incremental global route took up, and every other net keeps its
 # wires as they are (on the platform's gcd design, 43 such nets then routed
-# to zero violations in 51 s, with no net left open).
+# to zero violations in 51 s, with no net left open; on P21 see above).
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {

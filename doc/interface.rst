@@ -553,3 +553,9 @@ channels to and from the top (``desc_*``, ``cpl_*``,       737.5 ps
 ``scan_en``, ``test_mode``                                 600 ps
 ``port_id``                                                100 ps
 =========================================================  ========
+
+The top delivers every input from the band (the channels into the
+partition, ``rst_n`` and ``scan_in``) at least 25 ps after the mean clock
+arrival at the partition's port registers, in both modes. The partition's
+constraints take that as their minimum input delay, and the top meets it
+through its hold repair against the partition's views.

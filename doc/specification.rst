@@ -749,7 +749,16 @@ port buffer, setup or clock-to-output, the uncertainty and the wire to a
 register near the edge. The top gets the other 737.5 ps, because its band wires
 run up to 700 um from the west end or the north centre to the far partition.
 The scan chain ends run from partition to partition through the top and are
-timed as channels. ``port_id`` is tied at the top and never switches. It feeds
+timed as channels. Hold on the inputs from the band (the channels into the
+partition, ``rst_n`` and ``scan_in``) is split the same way: the top delivers
+each of them at least 25 ps after the mean arrival, so the partition's
+minimum input delay there is 25 ps. Inside the partition, a register behind
+a line or slot gate is clocked up to 42 ps after the mean at FF and 35 ps
+before it at SS, so hold delay there costs the setup of the 200 ps that the
+partition keeps (run P21, section 20 of ``runs/clock_tree_routing.rst``). The
+top has the other 737.5 ps to add that delay in, and repairs hold against
+the partition's Liberty views, whose hold arcs at those pins come from the
+partition's own paths. ``port_id`` is tied at the top and never switches. It feeds
 the port compare of the configuration write combinationally, so it keeps only
 100 ps outside. Timed from the clock pin's edge with zero delay, as in runs P9
 and T6, it asked for 216 ps of hold delay at FF behind the partition's clock

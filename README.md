@@ -36,6 +36,16 @@ The steps of `make signoff` were run one by one, at commit 29107bb's flow, over 
 found current: both levels' `signoff run` and the project's own checks. No single `make signoff` has run from a clean
 checkout.
 
+The partition's flow changed after those runs (merge commit f5ef9e5), so its figures above are P21's and not those of
+this commit's flow:
+- the band inputs and `scan_in` take a minimum input delay of 25 ps, the top's share of their hold (specification,
+  section 8);
+- macro straps run every 0.675 um, and each VIA56 from the M5 straps to the M6 pins has two cuts (run IR3);
+- the ECO stage can route its new cells (`ECO_ROUTING=1`), but that route does not yet complete on the partition.
+
+P23b, the partition at that flow, was still in its detailed route when this state was recorded (section 21 of
+`runs/clock_tree_routing.rst`). The top has not been run on it.
+
 ## Targets and results
 
 The table gives each target of the specification against the measured figure and the run that made it. P21 was made

@@ -27,7 +27,10 @@ by `signoff run`, each with a verdict:
   - IR drop is met at 1.35% (VDD) and 1.46% (VSS) against the top's 1.7%. With the partition's drop added, both
     levels read 1.88% and 1.96% against 2% per rail (`make ir-sum` passes).
   - That run ended SIGNOFF FAIL only because two rows in `signoff/pending` were stale (IR, now met, and the record, now
-    written). With those rows removed, a second run of the open checks alone ends OPEN.
+    written). With those rows removed, a second run of the open checks alone
+    (`--only ir,levels,slack,clocks,electrical`) passes IR and ends OPEN on the other four.
+  - Excerpts of both levels' runs and of `make signoff-summary` are in `runs/signoff_p21_t15.txt`. The summary ends
+    FAIL on the top's recorded verdict alone; every own check's result agrees with `signoff/pending`.
   - Still open: setup (-61.3 ps at SS at the backup clock gate, -427.8 ps at one chain's return output), hold
     (-34.8 ps at SS, -31.4 ps at FF), port-register skew (179.7 ps), clock-pin slew (219.8 ps at TT) and 140 pins
     over the slew limit.

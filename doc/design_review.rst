@@ -50,9 +50,9 @@ those that have not been run.
      - ``stalls`` (random and single-cycle stalls on every incoming ready),
        passes. Sign-off timing of the partition (run P21): setup met at
        every corner but one scan output (-2.6 ps at SS), hold open (-9.3 ps
-       at SS, -17.7 ps at FF). At the top, the scratch run T13 missed setup
-       by 67.0 ps from ``tr_req_ready`` into the backup register's clock
-       gate; the first top by make (T15) has not reached sign-off.
+       at SS, -17.7 ps at FF). At the top, the first top by make (T15)
+       misses setup by 61.3 ps at SS from ``tr_req_ready`` into the backup
+       register's clock gate (T13: 67.0 ps).
    * - R2
      - serious
      - With valid and ready registered on both sides of the top-partition
@@ -140,8 +140,8 @@ those that have not been run.
        (``make scan-shift-partition``, ``scan-shift-top``): passes on stitched
        netlists of scratch sessions, fails on a chain with a flop cut off.
        On the partition's final netlist (run P21), passes. On the top's
-       final netlist of the scratch run T13, passes; no top by make has
-       reached its final netlist.
+       final netlist of run T15, by make, passes (27 chains, 93,042
+       flops).
    * - R10
      - serious
      - The partition's macros draw 14 mW in 0.0118 mm2 (1.2 W/mm2), and the
@@ -154,10 +154,10 @@ those that have not been run.
      - Bump feed points for sign-off generated from the top's straps
        (``make bumps``, 126 pads a supply). ``signoff`` ir of the partition:
        1.22% and 1.16% in run P19b, 0.53% and 0.50% in run P21 on a denser
-       grid, over its 0.3% share. At the top, 3.57% and 4.89% in the scratch
-       run T13 on a grid with 6 of 43 M9 straps, and the IR sum (``make
-       ir-sum``) 4.79% and 6.05% with P19b; the top's grid since then has
-       not been signed off.
+       grid, over its 0.3% share. At the top, 1.35% and 1.46% in run T15
+       on the grid of commits 4306c26 and 00d6662, within its 1.7% share
+       (T13: 3.57% and 4.89%), and the IR sum (``make ir-sum``) 1.88% and
+       1.96% over both levels with P21, which passes.
    * - R11
      - serious
      - Insertion budgets of 250 ps in the top and 330 ps in the partition make
@@ -170,8 +170,9 @@ those that have not been run.
        parasitics, both over budget. Routed and final (run P10,
        ``make clock-tree-partition``): 406.1 ps and 142.4 ps at SS, over
        budget. Final partition of run P21: 351.3 ps and 69.6 ps at SS, skew
-       met and insertion over the partition's 320 ps. Over both levels on
-       the scratch run T13: 1,003.7 ps and 537.4 ps, over both limits.
+       met and insertion over the partition's 320 ps. Over both levels in
+       run T15 with P21: 947.8 ps and 505.5 ps, over both limits (T13:
+       1,003.7 ps and 537.4 ps).
    * - R12
      - moderate
      - On M6 and M7 a wire wider than 0.032 um needs 0.072 um of space.
@@ -185,8 +186,10 @@ those that have not been run.
        passes at both levels (runs P7 and T5). Rule report
        (``make rule-report``) written and seen to fail on planted faults.
        On the final partition (runs P10 and P21): 0 exceptions, and
-       ``signoff`` routing and drc pass. On the scratch top T13: 0
-       exceptions, and routing and drc pass.
+       ``signoff`` routing and drc pass. On the top of run T15: 224
+       exceptions, all at the top's M6 straps in the channels, 0.065 um
+       from the partitions' edges; ``signoff`` routing and drc pass
+       there.
    * - R13
      - moderate
      - A cell count fixed at synthesis leaves out hold and repair cells.
@@ -200,8 +203,8 @@ those that have not been run.
        with 37,908 cells (partition run P9). Top 33,033 (top run T5, on the
        8-context views). Both far above the estimates. The partition's clock
        tree in run P10 adds about 1,500 tree and hold buffers. Routed: 43,723
-       cells in the partition (run P10), 44,712 (run P21). All levels in the
-       scratch run T13: 403,126 placed cells.
+       cells in the partition (run P10), 44,712 (run P21). All levels in
+       run T15 with P21: 405,019 placed cells.
    * - R14
      - moderate
      - In a 36 um band with completions wired straight to the west end, 941
@@ -215,7 +218,7 @@ those that have not been run.
        19.7%, M6 17.6% used. The first top by make (T15): no overflow, 12.7%
        of all resources used after the repair stage, and the usage map in
        ``runs/tag_checker_t15_congestion.png``. ``signoff`` routing passes on
-       the scratch top T13.
+       T15, routed to zero violations in seven passes.
    * - S1
      - serious
      - Predicted tags out of date. Context 0 sees descriptors for 0x0000,
@@ -302,9 +305,10 @@ those that have not been run.
        with TNS 0, passes. ``signoff`` timing in shift mode on the final
        partition (run P10): setup +2.53 ns at SS, hold -55.0 ps at SS and
        -64.6 ps at FF on the same scan paths as in the functional mode; in
-       run P21 setup +2.52 ns and hold -17.7 ps at FF. At the top, the
-       scratch run T13 missed setup in shift by 2.16 ns on the unbuffered
-       scan wires, which the tree stage now buffers.
+       run P21 setup +2.52 ns and hold -17.7 ps at FF. At the top, run
+       T15 misses setup in shift by 2.15 ns from ``test_mode`` into the
+       register file (40 endpoints); the scan wires that T13 missed on are
+       buffered.
 
 
 3 Status

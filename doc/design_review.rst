@@ -317,9 +317,12 @@ those that have not been run.
 All fixes are part of the design and the RTL. A finding counts as closed only
 when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
-R7 is measured and its fix restated with the built loop. R9 to R14 wait for
-the routed top by make and its sign-off; R10 (the partition's IR drop, 0.53%
-in run P21) and R11 (the partition's insertion, 351.3 ps in run P21) are over
-budget in the final partition. T1 is met at placement
+R7 is measured and its fix restated with the built loop. The routed top by
+make (run T15) has been signed off: R9 (scan shift at both levels) passes;
+R10 meets the 2% over both levels (1.88% and 1.96%), but the partition's own
+drop (0.53% in run P21) is over its 0.3% share; R11 (insertion 947.8 ps and
+skew 505.5 ps over both levels), R12 (224 rule-report exceptions at the
+top's channel straps), R13 (405,019 placed cells) and R14 (routed, but with
+the top's setup and hold open) stay open. T1 is met at placement
 at both levels and waits for sign-off timing in the shift mode. Later changes
 to the architecture get the same review and are added to this table.

@@ -437,14 +437,14 @@ and fix of each step.
      - n/a
    * - P23b
      - stream_checker
-     - as P23 with the core straps every 2.7 um (commit ee7a967)
-     - global route without overflow (32.7%); hold -62.3 ps after the hold stage's incremental route; detailed route restarted after the kernel killed it for memory
-     - -35.6 (global route)
-     - n/a
-     - -62.3 (global route)
-     - n/a
-     - n/a
-     - n/a
+     - as P23 with the core straps every 2.7 um (commits ee7a967 and a7c91ff, the flow of this state) by make
+     - routed, 0 violations after seven passes (1 h 47 min), ECO stage, GDS and views; sign-off: IR 0.28% and 0.26% and setup met, hold -10.2 ps (SS), -30.1 ps (FF) and the keep bit nets' slew open
+     - +6.1 (extracted, SS)
+     - 0 (extracted)
+     - -30.1 (FF, extracted)
+     - 0
+     - 7,144
+     - 37,771 (placed)
    * - E1
      - stream_checker
      - scratch: ECO on P21's routed database with buffers and a detailed route of the changed nets (4 threads)

@@ -9,8 +9,8 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
-The routed partition of run P21 is shown in `runs/stream_checker_p21_routed.png` (P19b's in
-`runs/stream_checker_p19b_routed.png`), the routed top of run T15, the top's first by make, in
+The routed partition of run P23b, at this commit's flow, is shown in `runs/stream_checker_p23b_routed.png` (P21's in
+`runs/stream_checker_p21_routed.png`), the routed top of run T15, the top's first by make, in
 `runs/tag_checker_t15_routed.png` (T13's in `runs/tag_checker_t13_routed.png`), and the usage map of T15's global route
 in `runs/tag_checker_t15_congestion.png` (T13's in `runs/tag_checker_t13_congestion.png`).
 
@@ -29,7 +29,7 @@ by `signoff run`, each with a verdict:
   - That run ended SIGNOFF FAIL only because two rows in `signoff/pending` were stale (IR, now met, and the record, now
     written). With those rows removed, a second run of the open checks alone
     (`--only ir,levels,slack,clocks,electrical`) passes IR and ends OPEN on the other four.
-  - Excerpts of both levels' runs and of `make signoff-summary` are in `runs/signoff_p21_t15.txt`. The summary ends
+  - Excerpts of both levels' runs, P23b's and `make signoff-summary` are in `runs/signoff_excerpts.txt`. The summary ends
     FAIL on the top's recorded verdict alone; every own check's result agrees with `signoff/pending`.
   - Still open: setup (-61.3 ps at SS at the backup clock gate, -427.8 ps at one chain's return output), hold
     (-34.8 ps at SS, -31.4 ps at FF), port-register skew (179.7 ps), clock-pin slew (219.8 ps at TT) and 140 pins
@@ -46,8 +46,16 @@ this commit's flow:
 - macro straps run every 0.675 um, and each VIA56 from the M5 straps to the M6 pins has two cuts (run IR3);
 - the ECO stage can route its new cells (`ECO_ROUTING=1`), but that route does not yet complete on the partition.
 
-P23b, the partition at that flow, was still in its detailed route when this state was recorded (section 21 of
-`runs/clock_tree_routing.rst`). The top has not been run on it.
+**P23b, the partition at this commit's flow.** Made by `make stream_checker-views` (1 h 47 min in detailed route, zero
+violations). Its `signoff run` meets the partition's IR share (0.28% and 0.26%) and setup at every corner. Hold and slew
+stay open:
+- hold -10.2 ps at SS and -30.1 ps at FF, now on scan paths between retire-buffer slots rather than at the band inputs;
+- 152 pins over the slew limit, at the 64-load keep bit nets.
+
+Its own checks: scan shift, the gate-level reset simulation and the rule report pass. The clock tree misses the
+partition's skew limit (109.9 ps against 100 ps; P21 69.6 ps), on the slot clocks that the hold stage's route moved.
+
+The top has not been run on P23b's views (section 21 of `runs/clock_tree_routing.rst`).
 
 ## Targets and results
 
@@ -58,7 +66,9 @@ marked P21 (`make scan-shift-partition reset-sim-gates flat-timing-partition clo
 `checks/layout/rule_report.py` on the partition alone) ran on the same result. T15 is the top by make on P21's views,
 placed from commit 3a94af9 and routed from commit 29107bb, whose flow inputs are the same; the figures marked "T15
 signoff" come from `signoff run signoff/tag_checker.toml --record` on it, and the own checks marked T15 (`make
-scan-shift-top flat-timing clock-tree rule-report layout-figures ir-sum bumps-check`) ran on T15 with P21. Bench,
+scan-shift-top flat-timing clock-tree rule-report layout-figures ir-sum bumps-check`) ran on T15 with P21. P23b is
+the partition by `make stream_checker-views` at this commit's flow (its stamps are current here); "P23b signoff" is
+`signoff run signoff/stream_checker.toml --record` on it, and its own checks ran on the same result. Bench,
 coverage and mutants were measured on the RTL of 91ae5c8. Timing at placement uses ideal clocks and placement parasitics
 at SS with 5% OCV.
 
@@ -81,20 +91,20 @@ at SS with 5% OCV.
 | RTL coverage | 90% of lines and branches | 99.0% of lines, 98.9% of branches | `make coverage` at 91ae5c8 |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
 | Global-route overflow, partition | none | none (32.5% of all resources used) | P21 |
-| Detailed routing, partition | no violation | 0 after 7 passes and 1 h 30 min; 0 DRC violations at sign-off | P21, P21 signoff |
-| Partition setup, extracted | not negative | -2.6 ps (SS, `scan_out[23]`, 1 endpoint), +25.4 ps (TT), +44.1 ps (FF) | P21 signoff |
-| Partition hold, extracted | not negative | -9.3 ps (SS, 10 endpoints), -11.5 ps (TT, 19), -17.7 ps (FF, 158); P19b: -15.2 ps at SS | P21 signoff |
-| Partition slew and load | the Liberty and SDC limits | one net over: 66 pins, 631 ps at SS against 320 ps | P21 signoff |
-| Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | insertion 351.3 ps, skew 69.6 ps (SS); 63.9 ps of skew at sign-off | `clock-tree-partition` on P21, P21 signoff |
+| Detailed routing, partition | no violation | 0 after 7 passes and 1 h 30 min (P21), 1 h 47 min (P23b); 0 DRC violations at sign-off | P21, P23b, their signoffs |
+| Partition setup, extracted | not negative | P23b: +6.1 ps (SS), met at every corner; P21: -2.6 ps (SS, `scan_out[23]`) | P23b signoff, P21 signoff |
+| Partition hold, extracted | not negative | P23b: -10.2 ps (SS, 3 endpoints), -20.2 ps (TT, 39), -30.1 ps (FF, 317), between retire-buffer slots; P21: -9.3 ps (SS, 10), -11.5 ps (TT, 19), -17.7 ps (FF, 158) | P23b signoff, P21 signoff |
+| Partition slew and load | the Liberty and SDC limits | P23b: 152 pins over, 727.7 ps at SS; P21: 66 pins, 631 ps; all at the 64-load keep bit nets, limit 320 ps | P23b signoff, P21 signoff |
+| Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | P23b: insertion 394.7 ps, skew 109.9 ps (SS, a slot register against a band input register); P21: 351.3 ps, 69.6 ps (63.9 ps at sign-off) | `clock-tree-partition` on P23b and P21, P21 signoff |
 | Clock-pin slew at TT | at most 60 ps | 45.1 ps | P21 signoff |
-| Partition static IR drop | 0.3% of the 2% | 0.53% (VDD), 0.50% (VSS), at a retire-buffer regfile | P21 signoff |
-| Partition power | | 62.7 mW | P21 signoff |
-| Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 426 to 450 flops | `scan-shift-partition` on P21 |
+| Partition static IR drop | 0.3% of the 2% | P23b: 0.28% (VDD), 0.26% (VSS); P21: 0.53% and 0.50% | P23b signoff, P21 signoff |
+| Partition power | | 63.0 mW (P23b), 62.7 mW (P21) | P23b signoff, P21 signoff |
+| Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 414 to 458 flops (P23b), 426 to 450 (P21) | `scan-shift-partition` on P23b and P21 |
 | Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,042 flops | `scan-shift-top` on T15 |
 | Scan chains | about 2,000 flops | 426 to 450 (partition), 73 to 4,627 (top, 27 chains, 93,042 flops) | P21, `scan-shift-top` on T15 |
-| Four-state reset simulation | no control output unknown after reset | pass on the top's RTL and on P21's netlist (no `scan_out` bit unknown) | `make reset-sim`, `reset-sim-gates` on P21 |
-| Manufacturability rule report | zero exceptions | partition 0; top 224, all at its M6 core straps in the channels, 0.065 um from the partitions' edges | `rule-report` on P21 and T15 |
-| Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition: setup met but `scan_out[23]` (-2.6 ps), hold misses at channel and scan inputs | P21 signoff |
+| Four-state reset simulation | no control output unknown after reset | pass on the top's RTL and on the netlists of P21 and P23b (no `scan_out` bit unknown) | `make reset-sim`, `reset-sim-gates` on P21 and P23b |
+| Manufacturability rule report | zero exceptions | partition 0 (P21 and P23b); top 224, all at its M6 core straps in the channels, 0.065 um from the partitions' edges | `rule-report` on P21 and T15, `rule_report.py` on P23b |
+| Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition P23b: setup met, hold misses between retire-buffer slots only; P21: `scan_out[23]` -2.6 ps, hold misses at channel and scan inputs | P23b signoff, P21 signoff |
 | Top setup, extracted | not negative | -61.3 ps (SS, 222 endpoints, at `u_tag_request_arbiter.u_backup_gate` ENA); `scan_out[21]` output -427.8 ps (24 outputs); shift mode -2,146.4 ps (`test_mode`, 40 endpoints) | T15 signoff |
 | Top hold, extracted | not negative | -34.8 ps (SS, 206 endpoints), -31.4 ps (FF, 1,231) | T15 signoff |
 | Detailed routing, top | no violation | 0 after 7 passes (1 h 30 min on 8 threads); 0 DRC violations at sign-off | T15, T15 signoff |
@@ -103,7 +113,7 @@ at SS with 5% OCV.
 | Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | 179.7 ps (SS, 59 of 479), 219.8 ps (22 of 9,302 pins) | T15 signoff |
 | Clock insertion and skew, both levels | 595 ps, 100 ps | 947.8 ps, 505.5 ps (clk, SS, 93,067 sinks) | `clock-tree` on P21 and T15 |
 | Flat timing, both levels | not negative | setup -449.1 ps (func SS, `scan_out[21]`; -53.3 ps from the top's stream pins into the partitions), -2,133.5 ps (shift SS, `test_mode`); hold -50.3 ps (func SS, 281 endpoints), -38.1 ps (func FF, 1,112) | `flat-timing` on P21 and T15 |
-| Flat timing, partition alone | not negative | setup -2.7 ps (func SS), hold -17.6 ps (func FF) | `flat-timing-partition` on P21 |
+| Flat timing, partition alone | not negative | P23b: setup +6.1 ps (func SS), hold -30.1 ps (func FF); P21: setup -2.7 ps, hold -17.6 ps | `flat-timing-partition` on P23b and P21 |
 | Top power | | 510.3 mW | T15 signoff |
 
 ## Closed and open
@@ -130,8 +140,10 @@ Closed in this state of the repository:
   clock-pin slew 45.1 ps), power and coverage among them
 - the partition's clock skew and insertion over its own registers (`clock-tree-partition` on P21: 69.6 ps and 351.3 ps
   at SS, limits 100 and 595 ps), its scan shift simulation, its gate-level reset simulation and its rule report
-- the partition's grid: core straps every 2.7 um, macro straps every 1.35 um and M6 pins every 1.28 um (commit
-  f8df7c9), which took the drop from 1.22% to 0.53% at sign-off
+- the partition's grid: core straps every 2.7 um and M6 pins every 1.28 um (commit f8df7c9), macro straps every
+  0.675 um and two cuts in each VIA56 (this flow); P23b's drop, 0.28% and 0.26%, meets the partition's 0.3% share
+  (P19b 1.22%, P21 0.53%)
+- the partition's setup at every corner (P23b signoff), with the band inputs' hold split with the top
 - the project's own checks, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, flat
   timing, clock skew and insertion, rule report, layout figures, IR sum and the bump feed points
 - the bump feed points, generated from T15's floorplan (847.692 x 242.190 um): 252 pads, each on an M9 strap
@@ -151,14 +163,13 @@ Closed in this state of the repository:
 - stage databases kept with their own stamps, so that a stopped run resumes from its global or detailed route
 
 Open, each listed in `signoff/pending` with its figure:
-- partition hold in P21's sign-off: -9.3 ps at SS (10 endpoints, `trsp_data_q[74]`), -11.5 ps at TT and -17.7 ps at FF
-  (158 endpoints, scan paths between retire-buffer slots), and one output path at -2.6 ps (`scan_out[23]`). The channel
-  and scan inputs that miss hold have 17 ps of setup slack at the median, because the registers behind the line and
-  input gates are clocked before the mean at SS and after it at FF (sections 20 and 21 of `runs/clock_tree_routing.rst`)
-- partition slew: one net of 64 loads (`keep_q[10]` of the retire buffer) reads 631 ps at SS against 320 ps on its
-  routed wire; no stage after the tree repairs slew on the global route's parasitics
-- partition IR drop: 0.53% against its 0.3% share (P21), at a retire-buffer register file, where the solver draws the
-  macro's current between two straps and up single-cut pin vias (section 21)
+- partition hold (P23b signoff): -10.2 ps at SS (3 endpoints), -20.2 ps at TT and -30.1 ps at FF (317 endpoints), on
+  scan paths between retire-buffer slots, whose slot clocks move in the hold stage's incremental global route (hold
+  -51.7 ps before that stage's repair, -62.3 ps after its route). P21 missed at the band and scan inputs instead
+  (-9.3 ps at SS, -17.7 ps at FF), which the hold split with the top has removed (sections 20 and 21 of
+  `runs/clock_tree_routing.rst`)
+- partition slew: the 64-load keep bit nets of the retire buffer (`keep_q[10]`) read 727.7 ps at SS against 320 ps
+  (152 pins, P23b; P21 631 ps); no stage after the tree repairs slew on the global route's parasitics
 - an ECO stage that adds cells on the routed partition: the detailed route of the changed nets stops on DRT-1231 at an
   untouched retire-buffer pin (run E1), so the stage still only swaps threshold voltages
 - the top's timing (T15): setup -61.3 ps at SS at `u_tag_request_arbiter.u_backup_gate` ENA (222 endpoints), the chains'
@@ -191,15 +202,15 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 | `make signoff` | both levels to GDS, `signoff run` in full on `stream_checker` and then `tag_checker`, the project's own checks, and a summary held against `signoff/pending` |
 | `make handoff` | the partition's GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC and pin order in `build/handoff/` |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
-| `make stream_checker-place`, `-route`, `-final`, `-views` | the partition through placement, clock tree and routing, ECO and GDS, and its views; the ECO stage only swaps threshold voltages (`ECO_ROUTING=1` adds cells and routes again) |
+| `make stream_checker-place`, `-route`, `-final`, `-views` | the partition through placement, clock tree and routing, ECO and GDS, and its views; the ECO stage only swaps threshold voltages (`ECO_ROUTING=1` adds cells and routes the changed nets again, which does not yet complete on the partition) |
 | `make tag_checker-place`, `make tag_checker-route` | the top through placement, and through routing and GDS, on the partition's views |
 | `make tag_checker-congestion-map` | the usage map of the top's last global route, from its guides, in `build/tag_checker/reports/` |
 | `make bumps`, `make bumps-check` | the bump feed points written from a top database into `signoff/tag_checker.bumps.toml`, and their check |
 | `make first-edge-partition` | the partition driven alone with a transfer at the first edge after its reset |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit 1221920, with an empty HOME, it passed in 15 minutes at a low priority beside the top's detailed
-route; the later commits change documents only.
+checkout of commit fe7becb, with an empty HOME, it passed in 1,060 s (18 minutes) at a low priority beside P23b's
+detailed route; the later commits change documents, records and `signoff/pending` only.
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
 with.

@@ -154,7 +154,8 @@ those that have not been run.
      - Bump feed points for sign-off generated from the top's straps
        (``make bumps``, 126 pads a supply). ``signoff`` ir of the partition:
        1.22% and 1.16% in run P19b, 0.53% and 0.50% in run P21 on a denser
-       grid, over its 0.3% share. At the top, 1.35% and 1.46% in run T15
+       grid, over its 0.3% share, and 0.28% and 0.26% in run P23b with
+       macro straps every 0.675 um and two-cut pin vias, within it. At the top, 1.35% and 1.46% in run T15
        on the grid of commits 4306c26 and 00d6662, within its 1.7% share
        (T13: 3.57% and 4.89%), and the IR sum (``make ir-sum``) 1.88% and
        1.96% over both levels with P21, which passes.
@@ -319,8 +320,9 @@ when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
 R7 is measured and its fix restated with the built loop. The routed top by
 make (run T15) has been signed off: R9 (scan shift at both levels) passes;
-R10 meets the 2% over both levels (1.88% and 1.96%), but the partition's own
-drop (0.53% in run P21) is over its 0.3% share; R11 (insertion 947.8 ps and
+R10 meets the 2% over both levels (1.88% and 1.96% with P21), and the
+partition at the current flow (run P23b, 0.28%) meets its 0.3% share, so R10
+is closed once the top is run on it; R11 (insertion 947.8 ps and
 skew 505.5 ps over both levels), R12 (224 rule-report exceptions at the
 top's channel straps), R13 (405,019 placed cells) and R14 (routed, but with
 the top's setup and hold open) stay open. T1 is met at placement

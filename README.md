@@ -18,7 +18,7 @@ in `runs/tag_checker_t15_congestion.png` (T13's in `runs/tag_checker_t13_congest
 by `signoff run`, each with a verdict:
 
 - **P21, the partition.** Made by `make stream_checker-views` from the sources of commit f8df7c9. Its sign-off, run
-  again at commit 29107bb, ends **SIGNOFF OPEN**: 26 checks pass, DRC, LVS, clocks, power (62.7 mW) and the comparison
+  again on the same database with the pending list of this session, ends **SIGNOFF OPEN**: 26 checks pass, DRC, LVS, clocks, power (62.7 mW) and the comparison
   with its recorded figures among them. Three stay open: hold (-9.3 ps at SS, -17.7 ps at FF) with one output path at
   -2.6 ps, IR drop (0.53% against the partition's 0.3% share) and the slew of one 64-load net (631 ps against 320 ps).
 - **T15, the top.** Made by `make tag_checker-route` on P21's views and routed from commit 29107bb. It routes to zero
@@ -39,8 +39,8 @@ The steps of `make signoff` were run one by one, at commit 29107bb's flow, over 
 found current: both levels' `signoff run` and the project's own checks. No single `make signoff` has run from a clean
 checkout.
 
-The partition's flow changed after those runs (merge commit f5ef9e5), so its figures above are P21's and not those of
-this commit's flow:
+The partition's flow changed after those runs (merge commit f5ef9e5), so P21's figures above are not those of this
+commit's flow; P23b's below are:
 - the band inputs and `scan_in` take a minimum input delay of 25 ps, the top's share of their hold (specification,
   section 8);
 - macro straps run every 0.675 um, and each VIA56 from the M5 straps to the M6 pins has two cuts (run IR3);
@@ -61,7 +61,8 @@ The top has not been run on P23b's views (section 21 of `runs/clock_tree_routing
 
 The table gives each target of the specification against the measured figure and the run that made it. P21 was made
 by `make stream_checker-views` from the sources of commit f8df7c9 (the RTL of 91ae5c8); the figures marked "P21
-signoff" come from `signoff run signoff/stream_checker.toml --record` on it (in `runs/signoff.csv`), and the own checks
+signoff" come from `signoff run signoff/stream_checker.toml --record` on it (whose figures in `runs/signoff.csv` P23b's
+have since replaced), and the own checks
 marked P21 (`make scan-shift-partition reset-sim-gates flat-timing-partition clock-tree-partition` and
 `checks/layout/rule_report.py` on the partition alone) ran on the same result. T15 is the top by make on P21's views,
 placed from commit 3a94af9 and routed from commit 29107bb, whose flow inputs are the same; the figures marked "T15

@@ -76,3 +76,67 @@ foreach net_name {VDD VSS} {
         utl::info FLW 910 "[$inst getName] $net_name: $placed M6-M7 vias"
     }
 }
+
+# --------------------------------------------------------------------------
+# Clearance of the M6 straps from the partitions
+# --------------------------------------------------------------------------
+
+# pdngen ends the channels' M6 straps (0.16 um wide) 0.065 um from a
+# partition's edge. A wire that wide needs 0.072 um of space, to the
+# partition's obstruction and to its reserved M6 tracks, which run to its
+# edge: T15's rule report counted 224 such ends. Each end within 0.080 um of
+# a partition is cut back to 0.080 um; a strap whose cut would leave a
+# via behind stops the flow.
+set clearance [ord::microns_to_dbu 0.080]
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "stream_checker"} {
+        set bbox [$inst getBBox]
+        lappend partitions [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+}
+set trimmed 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set vias {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        set boxes [$swire getWires]
+        foreach box $boxes {
+            if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            set y0 [$box yMin]
+            set y1 [$box yMax]
+            set new_x0 $x0
+            set new_x1 $x1
+            foreach partition $partitions {
+                lassign $partition px0 py0 px1 py1
+                if {$y1 <= $py0 || $y0 >= $py1} continue
+                if {$x1 <= $px0 && $px0 - $x1 < $clearance} {
+                    set new_x1 [expr {min($new_x1, $px0 - $clearance)}]
+                }
+                if {$x0 >= $px1 && $x0 - $px1 < $clearance} {
+                    set new_x0 [expr {max($new_x0, $px1 + $clearance)}]
+                }
+            }
+            if {$new_x0 == $x0 && $new_x1 == $x1} continue
+            foreach via_centre $vias {
+                lassign $via_centre vx vy
+                if {$vy >= $y0 && $vy <= $y1 && (($vx >= $new_x1 && $vx <= $x1) || ($vx >= $x0 && $vx <= $new_x0))} {
+                    utl::error FLW 914 "$net_name M6 strap at ([expr {$x0 / 1000.0}], [expr {$y0 / 1000.0}]) has a via where it would be cut"
+                }
+            }
+            odb::dbSBox_create $swire $m6 $new_x0 $y0 $new_x1 $y1 [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            incr trimmed
+        }
+    }
+}
+utl::info FLW 915 "$trimmed M6 strap ends cut back to [expr {$clearance / 1000.0}] um from the partitions"

@@ -55,7 +55,8 @@ stay open:
 Its own checks: scan shift, the gate-level reset simulation and the rule report pass. The clock tree misses the
 partition's skew limit (109.9 ps against 100 ps; P21 69.6 ps), on the slot clocks that the hold stage's route moved.
 
-The top has not been run on P23b's views (section 21 of `runs/clock_tree_routing.rst`).
+T16, the top by `make tag_checker-route` on P23b's views at commit ed3d2a5, was in its placement when this state was
+recorded; its stamps let a later session resume it (section 21 of `runs/clock_tree_routing.rst`).
 
 ## Targets and results
 
@@ -179,8 +180,10 @@ Open, each listed in `signoff/pending` with its figure:
 - the top's clocks (T15): skew at the port registers 179.7 ps against 46.9 ps, clock-pin slew 219.8 ps at TT on leaf
   nets that span about 180 um of the band, and 140 pins over the slew limit at SS, the worst behind the band's clock
   gates
-- the rule report at the top: 224 exceptions at the top's M6 core straps in the channels, which end 0.065 um from the
-  partitions' edges, under the 0.072 um spacing to the reserved tracks and the wide-wire spacing to the obstruction
+- the rule report at the top: 224 exceptions in T15 at the top's M6 core straps in the channels, which ended 0.065 um
+  from the partitions' edges, under the 0.072 um spacing to the reserved tracks and the wide-wire spacing to the
+  obstruction. The floorplan now cuts those ends back to 0.080 um (commit ed3d2a5; 38 ends, and none under 0.072 um,
+  on T16's floorplan), which no routed top has yet
 - flat timing across both levels (T15 with P21): setup -449.1 ps (func SS), -2,133.5 ps (shift SS), hold -50.3 ps (func
   SS) and -38.1 ps (func FF)
 - clock insertion and skew over both levels (T15 with P21): 947.8 ps and 505.5 ps at SS against 595 and 100 ps; the

@@ -448,7 +448,7 @@ and fix of each step.
    * - T16
      - tag_checker
      - top by make on P23b's views, the channels' M6 straps cut back to 0.080 um from the partitions (commit ed3d2a5)
-     - floorplan (38 strap ends cut); placement running at the last record
+     - floorplan (38 strap ends cut) and placement; tree stage running at the last record
      - n/a
      - n/a
      - n/a

@@ -55,7 +55,7 @@ stay open:
 Its own checks: scan shift, the gate-level reset simulation and the rule report pass. The clock tree misses the
 partition's skew limit (109.9 ps against 100 ps; P21 69.6 ps), on the slot clocks that the hold stage's route moved.
 
-T16, the top by `make tag_checker-route` on P23b's views at commit ed3d2a5, was in its placement when this state was
+T16, the top by `make tag_checker-route` on P23b's views at commit ed3d2a5, was in its tree stage when this state was
 recorded; its stamps let a later session resume it (section 21 of `runs/clock_tree_routing.rst`).
 
 ## Targets and results

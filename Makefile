@@ -9,6 +9,9 @@ export PDK_ROOT  ?= /opt/pdk
 
 SIGNOFF_CORES := 8
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a full run
+SIGNOFF_FLAGS ?=
+
 .PHONY: all check bench mutants coverage early early-top placed signoff signoff-summary signoff-summary-fault handoff clean
 
 all: check
@@ -67,8 +70,8 @@ SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top reset-sim reset-sim-ga
                       rule-report layout-figures ir-sum bumps
 
 signoff: handoff tag_checker-route tag_checker-congestion-map
-	-signoff run signoff/stream_checker.toml -j $(SIGNOFF_CORES) --out build/signoff/stream_checker
-	-signoff run signoff/tag_checker.toml -j $(SIGNOFF_CORES) --out build/signoff/tag_checker
+	-signoff run signoff/stream_checker.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/stream_checker
+	-signoff run signoff/tag_checker.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tag_checker
 	-$(MAKE) -k $(subst bumps,bumps-check,$(SIGNOFF_OWN_CHECKS))
 	$(MAKE) signoff-summary
 

@@ -63,17 +63,31 @@ check: bench mutants coverage placed early reset-sim reset-sim-fault signoff-sum
 # --------------------------------------------------------------------------
 
 # Both levels are built to GDS and signed off, the partition first, since
-# the top reads its power and views. Each own check then runs, and the
-# summary holds every miss against signoff/pending. A failed step does not
-# stop the rest, so that every figure is measured.
+# the top reads its power, views and verdict. The own checks on the layouts
+# run beside the two sign-off runs (make -j2 signoff), and the IR sum after
+# them, since it reads both runs' reports. The summary then holds every miss
+# against signoff/pending. A failed step does not stop the rest, so that
+# every figure is measured.
 SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top reset-sim reset-sim-gates flat-timing clock-tree \
                       rule-report layout-figures ir-sum bumps
+SIGNOFF_LAYOUT_CHECKS := $(subst bumps,bumps-check,$(filter-out ir-sum,$(SIGNOFF_OWN_CHECKS)))
 
-signoff: handoff tag_checker-route tag_checker-congestion-map
-	-signoff run signoff/stream_checker.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/stream_checker
-	-signoff run signoff/tag_checker.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tag_checker
-	-$(MAKE) -k $(subst bumps,bumps-check,$(SIGNOFF_OWN_CHECKS))
+.PHONY: signoff-stream_checker signoff-tag_checker signoff-layout-checks signoff-ir-sum
+
+signoff: signoff-stream_checker signoff-tag_checker signoff-layout-checks signoff-ir-sum
 	$(MAKE) signoff-summary
+
+signoff-stream_checker: handoff
+	-signoff run signoff/stream_checker.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/stream_checker
+
+signoff-tag_checker: signoff-stream_checker tag_checker-route tag_checker-congestion-map
+	-signoff run signoff/tag_checker.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tag_checker
+
+signoff-layout-checks: handoff tag_checker-route
+	-$(MAKE) -k $(SIGNOFF_LAYOUT_CHECKS)
+
+signoff-ir-sum: signoff-stream_checker signoff-tag_checker
+	-$(MAKE) ir-sum
 
 signoff-summary:
 	python3 checks/signoff_summary.py --pending signoff/pending \

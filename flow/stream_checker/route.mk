@@ -53,3 +53,10 @@ export SKIP_REPORT_METRICS   = 1
 # at FF from -79.8 to -15.2 ps with 296 buffers in 66 s, and its
 # incremental global route completed.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# grt_hold.tcl first repairs slew with a 20% margin (the keep bit nets of
+# the retire buffer, 727.7 ps against 320 ps in P23b), then hold, in up to
+# three passes, each followed by an incremental global route with the
+# clock tree's cells held in place.
+export GRT_SLEW_MARGIN = 20
+export GRT_HOLD_PASSES = 3

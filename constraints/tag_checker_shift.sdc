@@ -113,3 +113,14 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk]  -to [get_clock
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# test_mode reaches the register file's pclk registers as well as the clk
+# ones. Its input delay counts from clk, so on its paths into pclk registers
+# the bound above read the 2,000 ps budget within its own 937.5 ps, and
+# T15 missed by 2,146.4 ps at u_register_file.apb_state[2] D. The pin is
+# one tester channel that both shift clocks sample, so into pclk registers
+# it is timed against pclk with the same budget as the APB pins, and the
+# clk-launched copy of those paths is not timed.
+set_input_delay {*}$apb_arrival -max 2000 -add_delay [get_ports test_mode]
+set_input_delay {*}$apb_arrival -min 0    -add_delay [get_ports test_mode]
+set_false_path -from [get_clocks clk] -through [get_ports test_mode] -to [get_clocks pclk]

@@ -140,3 +140,38 @@ foreach net_name {VDD VSS} {
     }
 }
 utl::info FLW 915 "$trimmed M6 strap ends cut back to [expr {$clearance / 1000.0}] um from the partitions"
+
+# Where an M7 strap runs 0.065 um beside a partition (at the east edge of
+# u_port5), its VIA67s to the cut M6 straps keep an M6 enclosure 0.054 um
+# wide there, which the cut above does not move: T16's rule report counted
+# 112 exceptions at them (37 to the reserved tracks, 75 to the obstruction).
+# Each via with an M6 shape within 0.080 um of a partition is removed; the
+# strap keeps its vias to M8, and the M6 straps their other M7 straps.
+set removed 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set box_via [$box getTechVia]
+            if {$box_via eq "NULL"} {
+                set box_via [$box getBlockVia]
+            }
+            if {[$box_via getBottomLayer] ne $m6 && [$box_via getTopLayer] ne $m6} continue
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            set y0 [$box yMin]
+            set y1 [$box yMax]
+            foreach partition $partitions {
+                lassign $partition px0 py0 px1 py1
+                if {$y1 <= $py0 || $y0 >= $py1} continue
+                if {($x0 >= $px1 && $x0 - $px1 < $clearance) || ($x1 <= $px0 && $px0 - $x1 < $clearance)} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+utl::info FLW 916 "$removed power vias with an M6 shape within [expr {$clearance / 1000.0}] um of a partition removed"

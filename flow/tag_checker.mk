@@ -49,7 +49,8 @@ TAG_CHECKER_PLACE_INPUTS = $(TAG_CHECKER_SYNTH) $(TAG_CHECKER_VIEWS)/stream_chec
 TAG_CHECKER_ROUTE_INPUTS = $(TAG_CHECKER_PLACED) $(TAG_CHECKER_VIEWS)/stream_checker_slow_latency.txt \
                            $(addprefix flow/tag_checker/,route.mk clock_split.tcl clock_trunk.tcl clock_balance.tcl scan_wires.tcl grt_repair.tcl) \
                            $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
-                               macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl port_buffers.tcl padding.tcl)
+                               macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl port_buffers.tcl padding.tcl \
+                               grt_hold.tcl)
 
 TAG_CHECKER_FINAL_INPUTS = $(addprefix flow/common/,eco.tcl eco_swaps.py port_net_names.py) \
                            build/stream_checker/results/asap7/stream_checker/base/6_final.gds

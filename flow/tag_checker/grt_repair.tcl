@@ -32,4 +32,11 @@ estimate_parasitics -global_routing
 puts "GRT repair: after the second global route, worst setup\
       [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
       worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
-write_guides $::env(RESULTS_DIR)/route.guide
+
+# T16 read hold -40.1 ps before the hold repair and -56.3 ps after the
+# second global route, and 140 pins over the slew limit at sign-off (T15).
+# The partition's stage then repairs slew and hold on this route, hold in
+# passes with incremental routes and the clock tree held in place; on P23b's
+# tree it took hold from -80.3 to +6.0 ps in two passes (run P24). It
+# writes the guides.
+source [file join $::env(COMMON_FLOW_DIR) grt_hold.tcl]

@@ -71,4 +71,8 @@ export SKIP_REPORT_METRICS   = 1
 # POST_GLOBAL_ROUTE_TCL repairs setup by sizing alone and then hold, as at
 # the partition.
 export POST_GLOBAL_ROUTE_TCL   = $(HOOKS)/grt_repair.tcl
+# grt_repair.tcl ends with the partition's grt_hold.tcl (slew with this
+# margin, then hold in up to this many passes)
+export GRT_SLEW_MARGIN = 20
+export GRT_HOLD_PASSES = 3
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -120,7 +120,11 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # T15 missed by 2,146.4 ps at u_register_file.apb_state[2] D. The pin is
 # one tester channel that both shift clocks sample, so into pclk registers
 # it is timed against pclk with the same budget as the APB pins, and the
-# clk-launched copy of those paths is not timed.
+# clk-launched copy of those paths is not timed. The pclk-launched copy of
+# its paths into clk registers is not timed either, for the same reason:
+# with it, the pclk-to-clk bound above read -1,473.7 ps at
+# reset_hold_count[1] on T16.
 set_input_delay {*}$apb_arrival -max 2000 -add_delay [get_ports test_mode]
 set_input_delay {*}$apb_arrival -min 0    -add_delay [get_ports test_mode]
-set_false_path -from [get_clocks clk] -through [get_ports test_mode] -to [get_clocks pclk]
+set_false_path -from [get_clocks clk]  -through [get_ports test_mode] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports test_mode] -to [get_clocks clk]

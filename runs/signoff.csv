@@ -23,16 +23,16 @@ tag_checker,bench_port_gbps,34.13
 tag_checker,bench_resident_latency_cycles,5
 tag_checker,bench_steady_end_ns,5475.5
 tag_checker,bench_steady_start_ns,1635.5
-tag_checker,cell_area_um2,6491.86
+tag_checker,cell_area_um2,6734.01
 tag_checker,core_area_um2,204636
 tag_checker,die_area_um2,205303
 tag_checker,excepted_endpoints,1180
 tag_checker,exceptions,19
-tag_checker,hold_slack_ns,-0.034808
+tag_checker,hold_slack_ns,-0.051921
 tag_checker,max_delays_ns,0.9375
 tag_checker,period_ns,0.9375
-tag_checker,power_mw,510.284
-tag_checker,setup_slack_ns,-2.14642
+tag_checker,power_mw,513.207
+tag_checker,setup_slack_ns,-2.15921
 tag_checker,synth_cells,25424
 tag_checker,timed_endpoints,53650
-tag_checker,wire_length_um,712976
+tag_checker,wire_length_um,708533

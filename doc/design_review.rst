@@ -52,7 +52,9 @@ those that have not been run.
        every corner but one scan output (-2.6 ps at SS), hold open (-9.3 ps
        at SS, -17.7 ps at FF). At the top, the first top by make (T15)
        misses setup by 61.3 ps at SS from ``tr_req_ready`` into the backup
-       register's clock gate (T13: 67.0 ps).
+       register's clock gate (T13: 67.0 ps); T16 (``make signoff`` at
+       commit 2ec5664) misses by 72.7 ps at SS from ``tr_rsp_valid`` into
+       the response router's pin gate, and no longer at the backup gate.
    * - R2
      - serious
      - With valid and ready registered on both sides of the top-partition
@@ -158,7 +160,9 @@ those that have not been run.
        macro straps every 0.675 um and two-cut pin vias, within it. At the top, 1.35% and 1.46% in run T15
        on the grid of commits 4306c26 and 00d6662, within its 1.7% share
        (T13: 3.57% and 4.89%), and the IR sum (``make ir-sum``) 1.88% and
-       1.96% over both levels with P21, which passes.
+       1.96% over both levels with P21, which passes. In ``make signoff``
+       at commit 2ec5664 (T16 on P23b): top 1.47%, sum 1.63% and 1.73%,
+       both pass.
    * - R11
      - serious
      - Insertion budgets of 250 ps in the top and 330 ps in the partition make
@@ -319,12 +323,12 @@ All fixes are part of the design and the RTL. A finding counts as closed only
 when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
 R7 is measured and its fix restated with the built loop. The routed top by
-make (run T15) has been signed off: R9 (scan shift at both levels) passes;
-R10 meets the 2% over both levels (1.88% and 1.96% with P21), and the
-partition at the current flow (run P23b, 0.28%) meets its 0.3% share, so R10
-is closed once the top is run on it; R11 (insertion 947.8 ps and
-skew 505.5 ps over both levels), R12 (224 rule-report exceptions at the
-top's channel straps), R13 (405,019 placed cells) and R14 (routed, but with
+make on the partition at the current flow (runs T16 and P23b) has been
+signed off by ``make signoff`` at commit 2ec5664: R9 (scan shift at both
+levels) passes; R10 is met, with 1.63% and 1.73% over both levels and the
+partition's 0.28% within its 0.3% share; R11 (insertion 971.6 ps and
+skew 518.0 ps over both levels), R12 (112 rule-report exceptions at vias
+beside one partition), R13 (410,321 placed cells) and R14 (routed, but with
 the top's setup and hold open) stay open. T1 is met at placement
 at both levels and waits for sign-off timing in the shift mode. Later changes
 to the architecture get the same review and are added to this table.

@@ -9,54 +9,43 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
-The routed partition of run P23b, at this commit's flow, is shown in `runs/stream_checker_p23b_routed.png` (P21's in
-`runs/stream_checker_p21_routed.png`), the routed top of run T15, the top's first by make, in
-`runs/tag_checker_t15_routed.png` (T13's in `runs/tag_checker_t13_routed.png`), and the usage map of T15's global route
-in `runs/tag_checker_t15_congestion.png` (T13's in `runs/tag_checker_t13_congestion.png`).
+The routed partition of run P23b is shown in `runs/stream_checker_p23b_routed.png` (P21's in
+`runs/stream_checker_p21_routed.png`), the routed top of run T16 in `runs/tag_checker_t16_routed.png` (T15's in
+`runs/tag_checker_t15_routed.png`), and the usage map of T16's last global route in `runs/tag_checker_t16_congestion.png`
+(T15's in `runs/tag_checker_t15_congestion.png`).
 
-**Status: not signed off.** The RTL is frozen at commit 91ae5c8. Both levels have now been built by make and signed off
-by `signoff run`, each with a verdict:
+**Status: not signed off.** The RTL is frozen at commit 91ae5c8.
 
-- **P21, the partition.** Made by `make stream_checker-views` from the sources of commit f8df7c9. Its sign-off, run
-  again on the same database with the pending list of this session, ends **SIGNOFF OPEN**: 26 checks pass, DRC, LVS, clocks, power (62.7 mW) and the comparison
-  with its recorded figures among them. Three stay open: hold (-9.3 ps at SS, -17.7 ps at FF) with one output path at
-  -2.6 ps, IR drop (0.53% against the partition's 0.3% share) and the slew of one 64-load net (631 ps against 320 ps).
-- **T15, the top.** Made by `make tag_checker-route` on P21's views and routed from commit 29107bb. It routes to zero
-  violations after seven passes (1 h 30 min). Its recorded `signoff run` passes 24 checks, DRC, LVS, routing, power
-  (510.3 mW) and the scan-chain structure among them.
-  - IR drop is met at 1.35% (VDD) and 1.46% (VSS) against the top's 1.7%. With the partition's drop added, both
-    levels read 1.88% and 1.96% against 2% per rail (`make ir-sum` passes).
-  - That run ended SIGNOFF FAIL only because two rows in `signoff/pending` were stale (IR, now met, and the record, now
-    written). With those rows removed, a second run of the open checks alone
-    (`--only ir,levels,slack,clocks,electrical`) passes IR and ends OPEN on the other four.
-  - Excerpts of both levels' runs, P23b's and `make signoff-summary` are in `runs/signoff_excerpts.txt`. The summary ends
-    FAIL on the top's recorded verdict alone; every own check's result agrees with `signoff/pending`.
-  - Still open: setup (-61.3 ps at SS at the backup clock gate, -427.8 ps at one chain's return output), hold
-    (-34.8 ps at SS, -31.4 ps at FF), port-register skew (179.7 ps), clock-pin slew (219.8 ps at TT) and 140 pins
-    over the slew limit.
+**`make -j2 signoff SIGNOFF_FLAGS=--record` at commit 2ec5664** reached a verdict at both levels, in one checkout of
+that commit whose stage stamps found both levels built: P23b, the partition by make at that flow, and T16, the top by
+`make tag_checker-route` on P23b's views, routed in this state's runs (the flow of commit 2ec5664 equals that of
+ed3d2a5, where T16 was started). It ran the partition's `signoff run`, then the top's, the project's own checks beside
+them, and the summary:
 
-The steps of `make signoff` were run one by one, at commit 29107bb's flow, over two sessions, on stages that the stamps
-found current: both levels' `signoff run` and the project's own checks. No single `make signoff` has run from a clean
-checkout.
+- **stream_checker (P23b): SIGNOFF OPEN**, 26 checks pass, IR among them (0.28% and 0.26% against the 0.3% share) and
+  setup at every corner. Open: hold (-10.2 ps at SS, -30.1 ps at FF, between retire-buffer slots) and the slew of the
+  64-load keep bit nets (727.7 ps against 320 ps).
+- **tag_checker (T16): SIGNOFF OPEN**, 25 checks pass, DRC, LVS, routing, IR (1.47%), power (513.2 mW) and the scan
+  structure among them. Open: setup (-72.7 ps at SS into the response router's pin gate, -411.2 ps at the chains'
+  return outputs, -2,159.2 ps for `test_mode` in shift mode), hold (-47.8 ps at SS, -51.9 ps at FF), port-register
+  skew (179.5 ps), clock-pin slew (161.6 ps at TT), 98 pins over the slew limit, and the partition's OPEN verdict.
+- **Own checks**: scan shift at both levels, the reset simulations, the IR sum (1.63% and 1.73% against 2% per rail) and
+  the bump feed points pass; flat timing, clock tree, the rule report (112 exceptions) and the layout figures
+  (410,321 cells) fail, each listed in `signoff/pending`. **SUMMARY PASS**: every miss is listed with its figure.
+- Excerpts are in `runs/signoff_excerpts.txt`, the figures in `runs/signoff.csv`, the record in section 22 of
+  `runs/clock_tree_routing.rst`.
 
-The partition's flow changed after those runs (merge commit f5ef9e5), so P21's figures above are not those of this
-commit's flow; P23b's below are:
-- the band inputs and `scan_in` take a minimum input delay of 25 ps, the top's share of their hold (specification,
-  section 8);
-- macro straps run every 0.675 um, and each VIA56 from the M5 straps to the M6 pins has two cuts (run IR3);
-- the ECO stage can route its new cells (`ECO_ROUTING=1`), but that route does not yet complete on the partition.
+The levels were built over two sessions by the same make targets, whose stamps hold the content of every input; no
+`make signoff` has yet run from an empty build folder in one go (about 8 hours).
 
-**P23b, the partition at this commit's flow.** Made by `make stream_checker-views` (1 h 47 min in detailed route, zero
-violations). Its `signoff run` meets the partition's IR share (0.28% and 0.26%) and setup at every corner. Hold and slew
-stay open:
-- hold -10.2 ps at SS and -30.1 ps at FF, now on scan paths between retire-buffer slots rather than at the band inputs;
-- 152 pins over the slew limit, at the 64-load keep bit nets.
-
-Its own checks: scan shift, the gate-level reset simulation and the rule report pass. The clock tree misses the
-partition's skew limit (109.9 ps against 100 ps; P21 69.6 ps), on the slot clocks that the hold stage's route moved.
-
-T16, the top by `make tag_checker-route` on P23b's views at commit ed3d2a5, was in its tree stage when this state was
-recorded; its stamps let a later session resume it (section 21 of `runs/clock_tree_routing.rst`).
+**After commit 2ec5664** the flow changed, so the figures above are not those of this commit's flow:
+- `flow/common/grt_hold.tcl` repairs slew, then hold in up to three passes with the clock tree held in place. On the
+  partition (P24, from P23b's placement, routed to zero violations) the ECO stage reads hold +16.1 ps at SS and
+  -0.9 ps at FF (P23b: -10.2 and -30.1 ps) and setup -20.6 ps at SS. P24 has not been signed off;
+- the top's `grt_repair.tcl` ends with the same stage; no top has run it yet;
+- the shift SDC times `test_mode` against `pclk` into the register file (flat timing in shift SS on T16: +281.7 ps,
+  against -2,140.8 ps); no `signoff run` has read it yet;
+- `partition_vias.tcl` removes the 38 vias behind T16's 112 rule-report exceptions; no top has been routed with it.
 
 ## Targets and results
 
@@ -70,7 +59,9 @@ placed from commit 3a94af9 and routed from commit 29107bb, whose flow inputs are
 signoff" come from `signoff run signoff/tag_checker.toml --record` on it, and the own checks marked T15 (`make
 scan-shift-top flat-timing clock-tree rule-report layout-figures ir-sum bumps-check`) ran on T15 with P21. P23b is
 the partition by `make stream_checker-views` at this commit's flow (its stamps are current here); "P23b signoff" is
-`signoff run signoff/stream_checker.toml --record` on it, and its own checks ran on the same result. Bench,
+`signoff run signoff/stream_checker.toml --record` on it, and its own checks ran on the same result. T16 is the top
+by make on P23b's views; "T16 signoff" and the own checks marked T16 or "in `make signoff` at 2ec5664" come from
+`make -j2 signoff SIGNOFF_FLAGS=--record` at commit 2ec5664. Bench,
 coverage and mutants were measured on the RTL of 91ae5c8. Timing at placement uses ideal clocks and placement parasitics
 at SS with 5% OCV.
 
@@ -83,7 +74,7 @@ at SS with 5% OCV.
 | Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +81.2 ps, TNS 0 | T15 placement |
 | Placed cells, partition | about 24,000 | 37,769 placed, 44,712 routed (with clock and hold buffers) | P21 placement, P21 signoff |
 | Placed cells, top | about 13,000 | 32,938 | T15 placement |
-| Placed cells, all | about 205,000 | 405,019 (T15 with P21's partition, routed) | `layout-figures` on P21 and T15 |
+| Placed cells, all | about 205,000 | 410,321 (T16 with P23b's partition, routed); 405,019 (T15 with P21's) | `layout-figures` on T16, on T15 |
 | SLVT share | at most 25% of cells a level | 12.9% (partition, placed), 11.6% (partition, routed), 0.0% (top) | P21, T15 placement, `layout-figures` on P21 and T15 |
 | Partition starting utilization | 53% | 53.0% (53.9% placed, 58.4% routed) | P21 floorplan, placement and signoff |
 | Partition aspect | 1:2.4 | 84.132 x 201.960 um (2.40) | P21 |
@@ -102,21 +93,21 @@ at SS with 5% OCV.
 | Partition static IR drop | 0.3% of the 2% | P23b: 0.28% (VDD), 0.26% (VSS); P21: 0.53% and 0.50% | P23b signoff, P21 signoff |
 | Partition power | | 63.0 mW (P23b), 62.7 mW (P21) | P23b signoff, P21 signoff |
 | Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 414 to 458 flops (P23b), 426 to 450 (P21) | `scan-shift-partition` on P23b and P21 |
-| Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,042 flops | `scan-shift-top` on T15 |
+| Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,042 flops | `scan-shift-top` on T16 and on T15 |
 | Scan chains | about 2,000 flops | 426 to 450 (partition), 73 to 4,627 (top, 27 chains, 93,042 flops) | P21, `scan-shift-top` on T15 |
 | Four-state reset simulation | no control output unknown after reset | pass on the top's RTL and on the netlists of P21 and P23b (no `scan_out` bit unknown) | `make reset-sim`, `reset-sim-gates` on P21 and P23b |
-| Manufacturability rule report | zero exceptions | partition 0 (P21 and P23b); top 224, all at its M6 core straps in the channels, 0.065 um from the partitions' edges | `rule-report` on P21 and T15, `rule_report.py` on P23b |
+| Manufacturability rule report | zero exceptions | partition 0 (P21 and P23b); top 112 on T16, all at 38 VIA67s beside u_port5's east edge (T15: 224 at its M6 strap ends, which T16 no longer has) | `rule-report` on T16 and T15 |
 | Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition P23b: setup met, hold misses between retire-buffer slots only; P21: `scan_out[23]` -2.6 ps, hold misses at channel and scan inputs | P23b signoff, P21 signoff |
-| Top setup, extracted | not negative | -61.3 ps (SS, 222 endpoints, at `u_tag_request_arbiter.u_backup_gate` ENA); `scan_out[21]` output -427.8 ps (24 outputs); shift mode -2,146.4 ps (`test_mode`, 40 endpoints) | T15 signoff |
-| Top hold, extracted | not negative | -34.8 ps (SS, 206 endpoints), -31.4 ps (FF, 1,231) | T15 signoff |
-| Detailed routing, top | no violation | 0 after 7 passes (1 h 30 min on 8 threads); 0 DRC violations at sign-off | T15, T15 signoff |
-| Top static IR drop | 1.7% of the 2% | 1.35% (VDD), 1.46% (VSS), with the bump pads as sources | T15 signoff |
-| IR drop of both levels | at most 2% per rail | 1.88% (VDD), 1.96% (VSS) | `ir-sum` on P21 and T15 |
-| Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | 179.7 ps (SS, 59 of 479), 219.8 ps (22 of 9,302 pins) | T15 signoff |
-| Clock insertion and skew, both levels | 595 ps, 100 ps | 947.8 ps, 505.5 ps (clk, SS, 93,067 sinks) | `clock-tree` on P21 and T15 |
-| Flat timing, both levels | not negative | setup -449.1 ps (func SS, `scan_out[21]`; -53.3 ps from the top's stream pins into the partitions), -2,133.5 ps (shift SS, `test_mode`); hold -50.3 ps (func SS, 281 endpoints), -38.1 ps (func FF, 1,112) | `flat-timing` on P21 and T15 |
+| Top setup, extracted | not negative | T16: -72.7 ps (SS, 128 endpoints, at `u_tag_response_router.u_pin_gate` ENA); `scan_out[5]` output -411.2 ps (24 outputs); shift mode -2,159.2 ps (`test_mode`, 40 endpoints, a constraint fault fixed after 2ec5664); T15: -61.3 ps, -427.8 ps, -2,146.4 ps | T16 signoff, T15 signoff |
+| Top hold, extracted | not negative | T16: -47.8 ps (SS, 287 endpoints), -51.9 ps (FF, 1,427); T15: -34.8 ps, -31.4 ps | T16 signoff, T15 signoff |
+| Detailed routing, top | no violation | T16: 0 after 7 passes (1 h 26 min on 8 threads); T15: 0 after 7 passes (1 h 30 min); 0 DRC violations at sign-off | T16, T15 and their signoffs |
+| Top static IR drop | 1.7% of the 2% | T16: 1.47% (worst rail); T15: 1.35% (VDD), 1.46% (VSS), with the bump pads as sources | T16 signoff, T15 signoff |
+| IR drop of both levels | at most 2% per rail | 1.63% (VDD), 1.73% (VSS) on P23b and T16; 1.88% and 1.96% on P21 and T15 | `ir-sum` in `make signoff` at 2ec5664, on P21 and T15 |
+| Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | T16: 179.5 ps (SS, 166 of 478), 161.6 ps (39 of 9,302 pins); T15: 179.7 ps, 219.8 ps | T16 signoff, T15 signoff |
+| Clock insertion and skew, both levels | 595 ps, 100 ps | 971.6 ps, 518.0 ps (clk, SS, 93,067 sinks) on P23b and T16; 947.8 ps, 505.5 ps on P21 and T15 | `clock-tree` in `make signoff` at 2ec5664, on P21 and T15 |
+| Flat timing, both levels | not negative | P23b and T16: setup -433.5 ps (func SS, `scan_out[5]`), -2,140.8 ps (shift SS, `test_mode`; +281.7 ps with the shift SDC after 2ec5664); hold -63.1 ps (func SS, 539 endpoints), -56.1 ps (func FF, 2,030). P21 and T15: -449.1, -2,133.5, -50.3, -38.1 ps | `flat-timing` in `make signoff` at 2ec5664, on P21 and T15 |
 | Flat timing, partition alone | not negative | P23b: setup +6.1 ps (func SS), hold -30.1 ps (func FF); P21: setup -2.7 ps, hold -17.6 ps | `flat-timing-partition` on P23b and P21 |
-| Top power | | 510.3 mW | T15 signoff |
+| Top power | | 513.2 mW (T16), 510.3 mW (T15) | T16 signoff, T15 signoff |
 
 ## Closed and open
 
@@ -163,35 +154,34 @@ Closed in this state of the repository:
 - the top's scan shift simulation (`scan-shift-top` on T15: 27 chains through the partitions, 93,042 flops) and its
   bump feed points (`bumps-check` on T15's final database)
 - stage databases kept with their own stamps, so that a stopped run resumes from its global or detailed route
+- `make -j2 signoff` at commit 2ec5664: a verdict at both levels (SIGNOFF OPEN on P23b and on T16, the top on
+  P23b's views), every own check measured, and SUMMARY PASS, every miss listed in `signoff/pending` with its figure
+- the top's M6 strap ends in the channels: T15's 224 rule-report exceptions there are gone in T16
 
-Open, each listed in `signoff/pending` with its figure:
-- partition hold (P23b signoff): -10.2 ps at SS (3 endpoints), -20.2 ps at TT and -30.1 ps at FF (317 endpoints), on
-  scan paths between retire-buffer slots, whose slot clocks move in the hold stage's incremental global route (hold
-  -51.7 ps before that stage's repair, -62.3 ps after its route). P21 missed at the band and scan inputs instead
-  (-9.3 ps at SS, -17.7 ps at FF), which the hold split with the top has removed (sections 20 and 21 of
-  `runs/clock_tree_routing.rst`)
-- partition slew: the 64-load keep bit nets of the retire buffer (`keep_q[10]`) read 727.7 ps at SS against 320 ps
-  (152 pins, P23b; P21 631 ps); no stage after the tree repairs slew on the global route's parasitics
+Open, each listed in `signoff/pending` with its figure (from `make signoff` at commit 2ec5664 unless said):
+- partition hold (P23b): -10.2 ps at SS, -20.2 ps at TT and -30.1 ps at FF (317 endpoints), on scan paths between
+  retire-buffer slots, whose slot clocks the hold stage's incremental global route moved. The stage after 2ec5664
+  repairs hold in passes (P24: -0.9 ps at FF at its ECO stage, not yet signed off)
+- partition slew: the 64-load keep bit nets of the retire buffer read 727.7 ps at SS against 320 ps (152 pins, P23b);
+  the stage after 2ec5664 repairs slew on the global route (P24: 0 violations on its estimate, not yet signed off)
+- partition skew over its own registers: 109.9 ps against 100 ps (`clock-tree` in `make signoff`, each partition)
 - an ECO stage that adds cells on the routed partition: the detailed route of the changed nets stops on DRT-1231 at an
   untouched retire-buffer pin (run E1), so the stage still only swaps threshold voltages
-- the top's timing (T15): setup -61.3 ps at SS at `u_tag_request_arbiter.u_backup_gate` ENA (222 endpoints), the chains'
-  return output `scan_out[21]` at -427.8 ps, `test_mode` in shift mode at -2,146.4 ps into the register file, and hold
-  -34.8 ps at SS and -31.4 ps at FF at the completion merger's inputs and the stream ports' ready inputs
-- the top's clocks (T15): skew at the port registers 179.7 ps against 46.9 ps, clock-pin slew 219.8 ps at TT on leaf
-  nets that span about 180 um of the band, and 140 pins over the slew limit at SS, the worst behind the band's clock
-  gates
-- the rule report at the top: 224 exceptions in T15 at the top's M6 core straps in the channels, which ended 0.065 um
-  from the partitions' edges, under the 0.072 um spacing to the reserved tracks and the wide-wire spacing to the
-  obstruction. The floorplan now cuts those ends back to 0.080 um (commit ed3d2a5; 38 ends, and none under 0.072 um,
-  on T16's floorplan), which no routed top has yet
-- flat timing across both levels (T15 with P21): setup -449.1 ps (func SS), -2,133.5 ps (shift SS), hold -50.3 ps (func
-  SS) and -38.1 ps (func FF)
-- clock insertion and skew over both levels (T15 with P21): 947.8 ps and 505.5 ps at SS against 595 and 100 ps; the
-  partitions' registers arrive at 612 to 742 ps, the top's own at 442 to 948 ps, the latest behind the band's clock gates
+- the top's timing (T16): setup -72.7 ps at SS into `u_tag_response_router.u_pin_gate` ENA (128 endpoints), the chains'
+  return outputs at -411.2 ps, `test_mode` in shift mode at -2,159.2 ps (a constraint fault; the shift SDC after
+  2ec5664 reads +281.7 ps in flat timing, not yet signed off), and hold -47.8 ps at SS and -51.9 ps at FF
+- the top's clocks (T16): port-register skew 179.5 ps against 46.9 ps, clock-pin slew 161.6 ps at TT, and 98 pins over
+  the slew limit at SS, the worst behind the band's clock gates
+- the rule report at the top (T16): 112 exceptions at 38 VIA67s beside u_port5's east edge; `partition_vias.tcl` removes
+  them after 2ec5664, not yet routed
+- flat timing across both levels (T16 with P23b): setup -433.5 ps (func SS), -2,140.8 ps (shift SS), hold -63.1 ps (func
+  SS) and -56.1 ps (func FF)
+- clock insertion and skew over both levels (T16 with P23b): 971.6 ps and 518.0 ps at SS against 595 and 100 ps; the
+  partitions' registers arrive at 617 to 789 ps, the top's own at 454 to 972 ps, the latest behind the band's clock gates
 - the cell counts: the partition holds about 37,800 placed cells at 4 contexts against the plan's 24,000, both levels
-  together 405,019 against 205,000, and the top's chains hold up to 4,627 flops against 2,000
-- no `make signoff` from a clean checkout in one session: the partition's flow takes about 2 h 20 min, the top's
-  about 4 h to GDS and its sign-off about 1 h 10 min, DRC most of it; the stage stamps let a later session resume
+  together 410,321 against 205,000, and the top's chains hold up to 4,622 flops against 2,000
+- no `make signoff` from an empty build folder in one go: the partition's flow takes about 2 h 20 min, the top's about
+  3 h to GDS, and `make -j2 signoff` about 2 h 10 min after them; the stage stamps let a later session resume
 
 ## Building and testing
 
@@ -203,7 +193,7 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 |---|---|
 | `make check` | the CI test: lock, design and bench by `signoff`, mutants, coverage, the partition's flow through placement with its placed-design check, `signoff run --early` on the placed partition, the reset simulation and the fault cases of the sign-off summary |
 | `make early-top` | `signoff run --early` on the top's synthesized netlist, which needs the routed partition's views |
-| `make signoff` | both levels to GDS, `signoff run` in full on `stream_checker` and then `tag_checker`, the project's own checks, and a summary held against `signoff/pending` |
+| `make -j2 signoff` | both levels to GDS, `signoff run` in full on `stream_checker` and then `tag_checker`, the project's own checks beside them, and a summary held against `signoff/pending`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the partition's GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC and pin order in `build/handoff/` |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make stream_checker-place`, `-route`, `-final`, `-views` | the partition through placement, clock tree and routing, ECO and GDS, and its views; the ECO stage only swaps threshold voltages (`ECO_ROUTING=1` adds cells and routes the changed nets again, which does not yet complete on the partition) |

@@ -203,8 +203,8 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 | `make first-edge-partition` | the partition driven alone with a transfer at the first edge after its reset |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit 0edfa69, with an empty HOME, it passed in 757 s (13 minutes) at a low priority beside T16's tree
-stage; the later commits change documents, records and `signoff/pending` only.
+checkout of commit 609bdb8, with an empty HOME, it passed in about 13 minutes (789 s); the later commits change
+documents and records only.
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
 with.

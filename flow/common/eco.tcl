@@ -58,9 +58,129 @@ proc eco_footprint {master} {
     return [regsub {_(L|R|SL)$} $master {}]
 }
 
+# The next slower flavour of a cell (SL to L, L to R), or "" for RVT, for
+# which the repair has none.
+proc eco_slower {master} {
+    if {[regsub {_SL$} $master {_L} slower]} {
+        return $slower
+    }
+    if {[regsub {_L$} $master {_R} slower]} {
+        return $slower
+    }
+    return ""
+}
+
+# Worst hold and setup slack of the paths through a pin over both corners,
+# in ps
+proc eco_pin_slack {pin delay} {
+    set worst ""
+    foreach corner {slow fast} {
+        set paths [find_timing_paths -through $pin -path_delay $delay -scenes $corner -group_path_count 1]
+        foreach path $paths {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# Hold misses that the stages before routing left. Each cell on the worst
+# hold path to a missing endpoint goes one threshold slower, as long as the
+# endpoint's hold slack rises, no setup path through the cell falls below
+# the setup margin and no pin goes over its slew limit; otherwise the swap
+# is undone. A swap only adds delay, so no other hold path gets worse. The
+# endpoint is left once it meets ECO_HOLD_TARGET (ps) or its path has no
+# cell left to slow; hold buffers are RVT already.
+# The target is 3 ps unless ECO_HOLD_TARGET says otherwise: on P24 this
+# stage's hold slack at the fast corner equalled sign-off's to 0.1 ps.
+proc eco_hold_swaps {} {
+    set target 3
+    if {[info exists ::env(ECO_HOLD_TARGET)]} {
+        set target $::env(ECO_HOLD_TARGET)
+    }
+    set setup_margin $::env(SETUP_SLACK_MARGIN)
+    # Path ends die at the next timing query, so the names are taken first.
+    set endpoints [dict create]
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
+                          -endpoint_path_count 1 -slack_max $target] {
+            dict set endpoints [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    set swapped 0
+    set undone 0
+    set met 0
+    foreach endpoint [dict keys $endpoints] {
+        set end_pin [get_pins -quiet $endpoint]
+        if {[llength $end_pin] != 1} {
+            puts "ECO: hold at $endpoint left, not a cell pin"
+            continue
+        }
+        set end_inst [get_full_name [get_cells -of_objects $end_pin]]
+        # The data path's cells, from the endpoint back, without the
+        # launching and the capturing cell
+        set path [lindex [find_timing_paths -to $end_pin -path_delay min -group_path_count 1 \
+                              -sort_by_slack] 0]
+        set cells {}
+        set launch ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                set launch port
+                continue
+            }
+            set inst [get_full_name [get_cells -of_objects $pin]]
+            if {$launch eq ""} {
+                set launch $inst
+                continue
+            }
+            if {$inst ne $launch && $inst ne $end_inst && [lsearch -exact $cells $inst] < 0} {
+                lappend cells $inst
+            }
+        }
+        set cells [lreverse $cells]
+        foreach inst $cells {
+            set slack [eco_pin_slack $end_pin min]
+            if {$slack >= $target} {
+                break
+            }
+            set cell [get_cells $inst]
+            set master [get_property $cell ref_name]
+            set slower [eco_slower $master]
+            if {$slower eq "" || [llength [get_lib_cells -quiet */$slower]] == 0} {
+                continue
+            }
+            set slew_count [sta::max_slew_violation_count]
+            replace_cell $cell $slower
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            set setup [eco_pin_slack [lindex $output 0] max]
+            if {$setup eq ""} {
+                # no setup path through the cell
+                set setup $setup_margin
+            }
+            if {[eco_pin_slack $end_pin min] <= $slack || $setup < $setup_margin ||
+                [sta::max_slew_violation_count] > $slew_count} {
+                replace_cell $cell $master
+                incr undone
+            } else {
+                incr swapped
+            }
+        }
+        if {[eco_pin_slack $end_pin min] >= $target} {
+            incr met
+        }
+    }
+    puts "ECO: [dict size $endpoints] endpoints under the hold target of $target ps, $met meet it after\
+          $swapped slower swaps ($undone undone)"
+}
+
 # By default the stage only swaps threshold voltages, which keeps every
-# cell's footprint and pins and so the routing as it is; hold, slew and port
-# buffers are left to the stages before routing. ECO_ROUTING = 1 adds
+# cell's footprint and pins and so the routing as it is: faster cells for
+# setup, then slower ones on the paths of the hold misses left
+# (eco_hold_swaps); slew and port buffers are left to the stages before
+# routing. ECO_ROUTING = 1 adds
 # buffers and resized cells and routes again only the nets whose pins
 # changed (see below). That route does not complete on the partition yet:
 # with every other net's guides cleared, the detailed router stops ten
@@ -84,6 +204,8 @@ if {![info exists ::env(ECO_ROUTING)] || !$::env(ECO_ROUTING)} {
     global_route -start_incremental
     repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
         -skip_buffering -skip_size_down -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    eco_report "after the setup swaps"
+    eco_hold_swaps
     set swaps [open $swaps_path w]
     set swapped 0
     foreach inst [$block getInsts] {

@@ -8,7 +8,11 @@
 # buffers, 2 ns deep. Its cells on that level are removed and a binary tree
 # is built instead: a root under the clock pin, then one buffer over each
 # half of the row and one over each pair of partitions, so that every
-# partition pin sees the same buffers and lengths of wire.
+# partition pin sees the same buffers and lengths of wire. No buffer drives
+# more than CLOCK_TRUNK_REACH um of trunk: repeaters stand between (T17's
+# root drove 230 um to each half, whose input slew was 570 ps). Each pair's
+# net also feeds the region buffers of the top's sinks beside its two
+# partitions (clock_split.tcl).
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 set port   [$block findBTerm clk]
@@ -24,7 +28,12 @@ set partitions [lsort -integer -index 1 $partitions]
 if {[llength $partitions] != 8} {
     error "clock_trunk: [llength $partitions] partitions, the trunk is built for 8"
 }
-set split [$block findInst clock_core_split]
+set splits {}
+foreach inst [$block getInsts] {
+    if {[string match clock_core_split_* [$inst getName]]} {
+        lappend splits $inst
+    }
+}
 
 # Cells between the clock pin and the nine sinks
 set removed 0
@@ -34,7 +43,7 @@ while {[llength $pending]} {
     set pending [lassign $pending net]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || $inst eq $split} {
+        if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || $inst in $splits} {
             continue
         }
         set output [$inst findITerm Y]
@@ -52,7 +61,7 @@ foreach inst [lsort -unique $doomed] {
     }
     incr removed
 }
-foreach iterm [concat [lmap entry $partitions {[lindex $entry 0] findITerm clk}] [list [$split findITerm A]]] {
+foreach iterm [concat [lmap entry $partitions {[lindex $entry 0] findITerm clk}] [lmap split $splits {$split findITerm A}]] {
     if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
     }
@@ -63,7 +72,7 @@ foreach net [$block getNets] {
     }
 }
 
-proc trunk_buffer {block master name x y input} {
+proc trunk_cell {block master name x y input} {
     set inst [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK
@@ -74,24 +83,56 @@ proc trunk_buffer {block master name x y input} {
     return $output
 }
 
+# A trunk buffer at x y, fed from the net of a buffer at from_x from_y,
+# with repeaters evenly between wherever the run is longer than the reach
+proc trunk_buffer {block master name x y input {from {}}} {
+    if {[llength $from]} {
+        lassign $from from_x from_y
+        set reach [expr {$::env(CLOCK_TRUNK_REACH) * [$block getDbUnitsPerMicron]}]
+        set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+        set repeaters [expr {int(ceil(double($length) / $reach)) - 1}]
+        for {set index 1} {$index <= $repeaters} {incr index} {
+            set share [expr {double($index) / ($repeaters + 1)}]
+            set input [trunk_cell $block $master ${name}_repeater$index \
+                           [expr {round($from_x + $share * ($x - $from_x))}] \
+                           [expr {round($from_y + $share * ($y - $from_y))}] $input]
+        }
+    }
+    return [trunk_cell $block $master $name $x $y $input]
+}
+
 # Buffers stand in the band, 4 um above the partitions' clock pins.
 set pin_y [lindex [[[lindex $partitions 0 0] findITerm clk] getAvgXY] 2]
 set y     [expr {$pin_y + 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set xs    [lmap entry $partitions {lindex $entry 1}]
 set port_x [[$port getBBox] xMin]
 
-set trunk [trunk_buffer $block $master clock_trunk_root [expr {$port_x}] [expr {$y + 20000}] $root_net]
-[$split findITerm A] connect $trunk
+set root_y [expr {$y + 20000}]
+set trunk [trunk_buffer $block $master clock_trunk_root $port_x $root_y $root_net]
+set pair_nets {}
 for {set half 0} {$half < 2} {incr half} {
     set quarter_x [expr {([lindex $xs [expr {4 * $half + 1}]] + [lindex $xs [expr {4 * $half + 2}]]) / 2}]
-    set half_net [trunk_buffer $block $master clock_trunk_half$half $quarter_x $y $trunk]
+    set half_net [trunk_buffer $block $master clock_trunk_half$half $quarter_x $y $trunk [list $port_x $root_y]]
     for {set pair 0} {$pair < 2} {incr pair} {
         set first [expr {4 * $half + 2 * $pair}]
         set pair_x [expr {([lindex $xs $first] + [lindex $xs [expr {$first + 1}]]) / 2}]
-        set pair_net [trunk_buffer $block $master clock_trunk_pair[expr {2 * $half + $pair}] $pair_x $y $half_net]
+        set pair_net [trunk_buffer $block $master clock_trunk_pair[expr {2 * $half + $pair}] $pair_x $y $half_net \
+                          [list $quarter_x $y]]
         foreach index [list $first [expr {$first + 1}]] {
             [[lindex $partitions $index 0] findITerm clk] connect $pair_net
         }
+        lappend pair_nets $pair_net
     }
 }
-puts "Clock trunk: $removed cells of the tree removed, 7 trunk buffers placed"
+# Region r lies beside partition r, which pair r / 2 feeds.
+foreach split $splits {
+    regexp {clock_core_split_(\d+)$} [$split getName] -> region
+    [$split findITerm A] connect [lindex $pair_nets [expr {$region / 2}]]
+}
+set placed 0
+foreach inst [$block getInsts] {
+    if {[string match clock_trunk_* [$inst getName]]} {
+        incr placed
+    }
+}
+puts "Clock trunk: $removed cells of the tree removed, $placed trunk buffers placed, [llength $splits] region buffers fed"

@@ -55,6 +55,8 @@ those that have not been run.
        register's clock gate (T13: 67.0 ps); T16 (``make signoff`` at
        commit 2ec5664) misses by 72.7 ps at SS from ``tr_rsp_valid`` into
        the response router's pin gate, and no longer at the backup gate.
+       The partition of run P24e meets setup and hold at every corner
+       (+4.7 ps at SS, +0.7 ps at FF).
    * - R2
      - serious
      - With valid and ready registered on both sides of the top-partition
@@ -177,7 +179,12 @@ those that have not been run.
        budget. Final partition of run P21: 351.3 ps and 69.6 ps at SS, skew
        met and insertion over the partition's 320 ps. Over both levels in
        run T15 with P21: 947.8 ps and 505.5 ps, over both limits (T13:
-       1,003.7 ps and 537.4 ps).
+       1,003.7 ps and 537.4 ps). Final partition of run P24e: 385.2 ps and
+       99.8 ps at SS. The top's tree of commit 922c108 (regions along the
+       band, a repeated trunk, gates at their registers, subtree balance),
+       on T17's placement at placement parasitics: partition clock pins at
+       227 to 230 ps (T17: 321 ps) and the top's registers at 442 to 552 ps
+       (1st to 99th percentile; T17: 455 to 856 ps); not yet signed off.
    * - R12
      - moderate
      - On M6 and M7 a wire wider than 0.032 um needs 0.072 um of space.

@@ -101,18 +101,39 @@ proc eco_hold_swaps {} {
         set target $::env(ECO_HOLD_TARGET)
     }
     set setup_margin $::env(SETUP_SLACK_MARGIN)
-    # Path ends die at the next timing query, so the names are taken first.
+    # Path ends die at the next timing query, so the names are taken first,
+    # the worst first. At most ECO_HOLD_ENDPOINTS of them are taken (200
+    # unless set), which bounds the stage's time: on T17's routed top, with
+    # no bound and every endpoint under the target, the stage had not ended
+    # after 22 minutes.
+    set limit 200
+    if {[info exists ::env(ECO_HOLD_ENDPOINTS)]} {
+        set limit $::env(ECO_HOLD_ENDPOINTS)
+    }
     set endpoints [dict create]
     foreach corner {slow fast} {
         foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
                           -endpoint_path_count 1 -slack_max $target] {
-            dict set endpoints [get_full_name [get_property $path endpoint]] 1
+            set name [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
+                dict set endpoints $name $slack
+            }
         }
     }
+    set ranked [lsort -real -index 1 [lmap {name slack} $endpoints {list $name $slack}]]
+    set taken [lrange $ranked 0 [expr {$limit - 1}]]
     set swapped 0
     set undone 0
     set met 0
-    foreach endpoint [dict keys $endpoints] {
+    set start [clock seconds]
+    set done 0
+    foreach entry $taken {
+        set endpoint [lindex $entry 0]
+        incr done
+        if {$done % 50 == 0} {
+            puts "ECO: hold swaps, $done of [llength $taken] endpoints after [expr {[clock seconds] - $start}] s"
+        }
         set end_pin [get_pins -quiet $endpoint]
         if {[llength $end_pin] != 1} {
             puts "ECO: hold at $endpoint left, not a cell pin"
@@ -140,8 +161,19 @@ proc eco_hold_swaps {} {
                 lappend cells $inst
             }
         }
-        set cells [lreverse $cells]
-        foreach inst $cells {
+        # Only cells with a slower flavour are tried; on the top most paths
+        # hold only RVT hold buffers.
+        set candidates {}
+        foreach inst [lreverse $cells] {
+            set slower [eco_slower [get_property [get_cells $inst] ref_name]]
+            if {$slower ne "" && [llength [get_lib_cells -quiet */$slower]] > 0} {
+                lappend candidates $inst
+            }
+        }
+        if {[llength $candidates] == 0} {
+            continue
+        }
+        foreach inst $candidates {
             set slack [eco_pin_slack $end_pin min]
             if {$slack >= $target} {
                 break
@@ -149,9 +181,6 @@ proc eco_hold_swaps {} {
             set cell [get_cells $inst]
             set master [get_property $cell ref_name]
             set slower [eco_slower $master]
-            if {$slower eq "" || [llength [get_lib_cells -quiet */$slower]] == 0} {
-                continue
-            }
             set slew_count [sta::max_slew_violation_count]
             replace_cell $cell $slower
             set output [get_pins -of_objects $cell -filter "direction == output"]
@@ -172,8 +201,8 @@ proc eco_hold_swaps {} {
             incr met
         }
     }
-    puts "ECO: [dict size $endpoints] endpoints under the hold target of $target ps, $met meet it after\
-          $swapped slower swaps ($undone undone)"
+    puts "ECO: [dict size $endpoints] endpoints under the hold target of $target ps, the worst [llength $taken]\
+          taken: $met meet it after $swapped slower swaps ($undone undone), in [expr {[clock seconds] - $start}] s"
 }
 
 # By default the stage only swaps threshold voltages, which keeps every

@@ -5,34 +5,34 @@ stream_checker,bench_port_gbps,34.13
 stream_checker,bench_resident_latency_cycles,5
 stream_checker,bench_steady_end_ns,5475.5
 stream_checker,bench_steady_start_ns,1635.5
-stream_checker,cell_area_um2,7143.51
+stream_checker,cell_area_um2,7190.08
 stream_checker,core_area_um2,16378
 stream_checker,die_area_um2,16991.3
 stream_checker,excepted_endpoints,0
 stream_checker,exceptions,3
-stream_checker,hold_slack_ns,-0.030059
+stream_checker,hold_slack_ns,0.000667
 stream_checker,period_ns,0.9375
-stream_checker,power_mw,62.9687
-stream_checker,setup_slack_ns,0.006099
+stream_checker,power_mw,63.0947
+stream_checker,setup_slack_ns,0.004671
 stream_checker,synth_cells,37548
 stream_checker,timed_endpoints,44182
-stream_checker,wire_length_um,330476
+stream_checker,wire_length_um,331865
 tag_checker,bench_aggregate_gbps,273.07
 tag_checker,bench_cold_miss_cycles,101
 tag_checker,bench_port_gbps,34.13
 tag_checker,bench_resident_latency_cycles,5
 tag_checker,bench_steady_end_ns,5475.5
 tag_checker,bench_steady_start_ns,1635.5
-tag_checker,cell_area_um2,6734.01
+tag_checker,cell_area_um2,6302.06
 tag_checker,core_area_um2,204636
 tag_checker,die_area_um2,205303
-tag_checker,excepted_endpoints,1180
-tag_checker,exceptions,19
-tag_checker,hold_slack_ns,-0.051921
+tag_checker,excepted_endpoints,1208
+tag_checker,exceptions,21
+tag_checker,hold_slack_ns,-0.025618
 tag_checker,max_delays_ns,0.9375
 tag_checker,period_ns,0.9375
-tag_checker,power_mw,513.207
-tag_checker,setup_slack_ns,-2.15921
+tag_checker,power_mw,512.477
+tag_checker,setup_slack_ns,-0.395522
 tag_checker,synth_cells,25424
 tag_checker,timed_endpoints,53650
-tag_checker,wire_length_um,708533
+tag_checker,wire_length_um,717444

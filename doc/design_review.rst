@@ -329,13 +329,13 @@ those that have not been run.
 All fixes are part of the design and the RTL. A finding counts as closed only
 when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
-R7 is measured and its fix restated with the built loop. The routed top by
-make on the partition at the current flow (runs T16 and P23b) has been
-signed off by ``make signoff`` at commit 2ec5664: R9 (scan shift at both
-levels) passes; R10 is met, with 1.63% and 1.73% over both levels and the
-partition's 0.28% within its 0.3% share; R11 (insertion 971.6 ps and
-skew 518.0 ps over both levels), R12 (112 rule-report exceptions at vias
-beside one partition), R13 (410,321 placed cells) and R14 (routed, but with
-the top's setup and hold open) stay open. T1 is met at placement
+R7 is measured and its fix restated with the built loop. The latest sign-off
+(commit f86a5e5) ran on P24e, whose timing is met at every corner, and T17,
+the top on its views: R9 (scan shift at both levels) passes; R10 is met, with
+1.63% and 1.74% over both levels and the partition's 0.28% within its 0.3%
+share; R12 passes (0 rule-report exceptions at both levels); R11 (insertion
+972.7 ps and skew 483.5 ps over both levels, before the top's tree of commit
+922c108 is routed), R13 (408,853 placed cells) and R14 (routed, with the
+top's setup and hold open) stay open. T1 is met at placement
 at both levels and waits for sign-off timing in the shift mode. Later changes
 to the architecture get the same review and are added to this table.

@@ -23,16 +23,16 @@ tag_checker,bench_port_gbps,34.13
 tag_checker,bench_resident_latency_cycles,5
 tag_checker,bench_steady_end_ns,5475.5
 tag_checker,bench_steady_start_ns,1635.5
-tag_checker,cell_area_um2,6302.06
+tag_checker,cell_area_um2,5933.61
 tag_checker,core_area_um2,204636
 tag_checker,die_area_um2,205303
-tag_checker,excepted_endpoints,1208
-tag_checker,exceptions,21
-tag_checker,hold_slack_ns,-0.025618
+tag_checker,excepted_endpoints,1180
+tag_checker,exceptions,19
+tag_checker,hold_slack_ns,-0.008404
 tag_checker,max_delays_ns,0.9375
 tag_checker,period_ns,0.9375
-tag_checker,power_mw,512.477
-tag_checker,setup_slack_ns,-0.395522
+tag_checker,power_mw,513.679
+tag_checker,setup_slack_ns,-2.09441
 tag_checker,synth_cells,25424
 tag_checker,timed_endpoints,53650
-tag_checker,wire_length_um,717444
+tag_checker,wire_length_um,689741

@@ -10,48 +10,45 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
 The routed partition of run P23b is shown in `runs/stream_checker_p23b_routed.png` (P21's in
-`runs/stream_checker_p21_routed.png`; P24e keeps P23b's placement), the routed top of run T17 in
-`runs/tag_checker_t17_routed.png` (T16's in `runs/tag_checker_t16_routed.png`), and the usage map of T17's last global
-route in `runs/tag_checker_t17_congestion.png` (T16's in `runs/tag_checker_t16_congestion.png`).
+`runs/stream_checker_p21_routed.png`; P24e keeps P23b's placement), the routed top of run T18 in
+`runs/tag_checker_t18_routed.png` (T17's in `runs/tag_checker_t17_routed.png`), and the usage map of T18's last global
+route in `runs/tag_checker_t18_congestion.png` (T17's in `runs/tag_checker_t17_congestion.png`).
 
 **Status: not signed off.** The RTL is frozen at commit 91ae5c8.
 
-**Sign-off at commit f86a5e5** (on the branch of the run; the same files are in this history): P24e, the partition by
-`make stream_checker-views`, and T17, the top by `make tag_checker-route` on P24e's views, built in this state's runs
-with stage stamps that hold the content of every input. The partition's recorded `signoff run` ran first (`make
-signoff-stream_checker SIGNOFF_FLAGS=--record`), then `make -j2 signoff -o signoff-stream_checker
-SIGNOFF_FLAGS=--record`, which ran the top's, the project's own checks beside it, and the summary:
+**Sign-off at commit 99ea461**: P24e, the partition by `make stream_checker-views`, and T18, the top by `make
+tag_checker-route` on P24e's views with the regional clock tree of commit 922c108, built with stage stamps that hold the
+content of every input. The partition's recorded `signoff run` ran first (`make signoff-stream_checker
+SIGNOFF_FLAGS=--record` at commit 10df827, whose files differ from 99ea461's only in `signoff/pending`), then the steps
+of `make signoff` as separate targets (`make signoff-tag_checker -o signoff-stream_checker SIGNOFF_FLAGS=--record`,
+`make signoff-layout-checks`, `make ir-sum`, `make signoff-summary`), since under `make -j2 signoff` the own checks held
+both job slots and the top's run waited:
 
 - **stream_checker (P24e): SIGNOFF OPEN**, 27 checks pass, setup (+4.7 ps at SS) and hold (+0.7 ps at FF) at every
   corner, IR (0.28% and 0.26% against the 0.3% share), clocks, DRC and LVS among them. Open: the slew of two 64-load
   keep bit nets (323.7 ps at SS and 329.6 ps at FF against 320 ps; 21 and 38 pins).
-- **tag_checker (T17): SIGNOFF FAIL**, 23 checks pass, DRC, LVS, routing, IR (1.36% and 1.47%), power (512.5 mW), equivalence and
-  gate-level simulation among them. Failed: `constrained` and `exceptions` (below), unlisted at the run and now in
-  `signoff/pending`. Open: setup (-68.3 ps at SS into the request arbiter's backup gate, -395.5 ps at
-  the chains' return outputs), hold (-25.6 ps at SS, -10.6 ps at FF; T16: -47.8 and -51.9 ps), port-register skew
-  (152.9 ps), clock-pin slew (252.6 ps at TT, 8 pins), 25 pins over the slew limit, and the partition's OPEN verdict.
-  New against T16: the shift mode's setup is met (T16: -2,159.2 ps for `test_mode`), but sign-off reads the shift SDC's
-  two false paths through `test_mode` as matching no path and its crossings as unbounded (`exceptions`,
-  `constrained`); both are listed.
-- **Own checks**: scan shift at both levels, the reset simulations, the rule report (0 exceptions; T16: 112),
-  the IR sum (1.63% and 1.74%) and the bump feed points pass; flat timing (setup -458.4 ps at `scan_out[18]`, hold -40.1 ps; shift setup
-  +303.0 ps), clock tree (insertion 972.7 ps, skew 483.5 ps) and the layout figures (408,853 cells) fail, each listed
-  in `signoff/pending`. **SUMMARY FAIL**: the top's verdict was FAIL, and the rule report passed while still listed.
-  With `signoff/pending` updated, the summary read again (`make signoff-summary`) fails only on the top's FAIL verdict,
-  which stands until the top's `signoff run` runs again with the new rows.
-- Excerpts are in `runs/signoff_excerpts.txt`, the figures in `runs/signoff.csv`, the record in section 23 of
+- **tag_checker (T18): SIGNOFF OPEN**, 25 checks pass, DRC, LVS, routing, IR (1.36% and 1.47%), power (513.7 mW),
+  constraints, exceptions, equivalence and gate-level simulation among them, and the port-register skew at every
+  corner. Open: setup (-37.3 ps at SS, 3 endpoints; -369.5 ps at the chains' return outputs), hold (-1.4 ps at SS,
+  -8.4 ps at FF), the shift mode's `test_mode` paths into the `pclk` registers (-2,094.4 ps: the one-core-period bound of
+  a crossing counts the pin's 2,000 ps budget), clock-pin slew (69.5 ps at TT, 3 pins), 3 pins over the slew limit,
+  and the partition's OPEN verdict.
+- **Own checks**: scan shift at both levels, the reset simulations, the rule report (0 exceptions), the IR sum (1.63%
+  and 1.73%) and the bump feed points pass; flat timing (setup -387.4 ps at `scan_out[18]`, hold -16.4 ps; shift
+  -2,090.7 ps at `test_mode`), clock tree (insertion 691.9 ps, skew 129.1 ps; T17: 972.7 and 483.5 ps) and the layout
+  figures (403,423 cells) fail, each listed in `signoff/pending`. **SUMMARY PASS**: every miss is listed with its
+  figure.
+- Excerpts are in `runs/signoff_excerpts.txt`, the figures in `runs/signoff.csv`, the record in section 24 of
   `runs/clock_tree_routing.rst`.
 
 No `make signoff` has yet run from an empty build folder in one go (about 8 hours).
 
-**After commit f86a5e5** the top's clock tree changed (commit 922c108), so the top's figures above are not those of
-this commit's flow. The top's sinks stand behind one buffer for each partition's column of the band, the trunk has
-repeaters, the clock gates are ICGx4 and sit at their registers, and each early subtree is delayed towards the
-partitions' registers. On T17's placement, at placement parasitics, the partitions' clock pins moved from 321 to
-227 ps and the top's registers from 455-856 ps to 442-552 ps (1st to 99th percentile). T18, the top at this flow on
-P24e's views, reached its global route with setup -21.1 ps, hold -14.0 ps, no slew violation and no overflow (T17:
--85.4 and -32.0 ps, 25 slew violations); its detailed route was stopped in its fourth pass to keep memory for T17's
-sign-off, and resumes from the saved global route.
+**After commit 99ea461** the top's flow returns the partitions' chains to their west ports through six of the top's
+registers each (`flow/tag_checker/scan_return.tcl`, commit d778367), so the top's figures above are not those of this
+commit's flow. T19, that flow on P24e's views, was taken to its global route only: `scan_out[18]` met its budget by
+411.6 ps there, but the global route ended at setup -148.0 ps and hold -47.3 ps (T18: -21.1 and -14.0 ps), the worst
+on `tr_rsp_data` into the tag response router's port registers behind hold buffers. P25, the partition with a 35% slew
+margin on its global route, made the keep bit nets worse (9 pins, 417.5 ps at SS) and was not kept.
 
 ## Targets and results
 
@@ -71,7 +68,10 @@ P24e is the partition by `make stream_checker-views` at commit f86a5e5, whose pa
 (its stamps are current here); "P24e signoff" is `make signoff-stream_checker SIGNOFF_FLAGS=--record` there, and the
 own checks marked P24e ran on it. T17 is the top by `make tag_checker-route` on P24e's views at commit f86a5e5; "T17
 signoff" and the own checks marked T17 or "in the sign-off at f86a5e5" come from `make -j2 signoff -o
-signoff-stream_checker SIGNOFF_FLAGS=--record` there. Bench,
+signoff-stream_checker SIGNOFF_FLAGS=--record` there. T18 is the top by `make tag_checker-route` on P24e's views at
+commit 9187374's top flow (commit 922c108's tree); "T18 signoff" is `make signoff-tag_checker -o signoff-stream_checker
+SIGNOFF_FLAGS=--record` at commit 99ea461, and the own checks marked T18 or "in the sign-off at 99ea461" come from `make
+signoff-layout-checks` and `make ir-sum` there. Bench,
 coverage and mutants were measured on the RTL of 91ae5c8. Timing at placement uses ideal clocks and placement parasitics
 at SS with 5% OCV.
 
@@ -84,8 +84,8 @@ at SS with 5% OCV.
 | Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +81.2 ps, TNS 0 | T15 placement |
 | Placed cells, partition | about 24,000 | 37,769 placed, 44,712 routed (with clock and hold buffers) | P21 placement, P21 signoff |
 | Placed cells, top | about 13,000 | 32,938 | T15 placement |
-| Placed cells, all | about 205,000 | 408,853 (T17 with P24e's partition, routed); 410,321 (T16 with P23b's) | `layout-figures` on T17, on T16 |
-| SLVT share | at most 25% of cells a level | 12.9% (partition, placed), 11.5% (partition, routed, P24e), 0.0% (top) | P21 placement, `layout-figures` on T17 with P24e |
+| Placed cells, all | about 205,000 | 403,423 (T18 with P24e's partition, routed); 408,853 (T17 with P24e's) | `layout-figures` on T18, on T17 |
+| SLVT share | at most 25% of cells a level | 12.9% (partition, placed), 11.5% (partition, routed, P24e), 0.0% (top) | P21 placement, `layout-figures` on T18 with P24e |
 | Partition starting utilization | 53% | 53.0% (53.9% placed, 58.4% routed) | P21 floorplan, placement and signoff |
 | Partition aspect | 1:2.4 | 84.132 x 201.960 um (2.40) | P21 |
 | Top aspect | 3.5:1 | 847.692 x 242.190 um (3.50) | T15 |
@@ -103,21 +103,21 @@ at SS with 5% OCV.
 | Partition static IR drop | 0.3% of the 2% | P24e: 0.28% (VDD), 0.26% (VSS); P23b: 0.28% and 0.26%; P21: 0.53% and 0.50% | P24e signoff, P23b signoff, P21 signoff |
 | Partition power | | 63.1 mW (P24e), 63.0 mW (P23b), 62.7 mW (P21) | P24e signoff, P23b signoff, P21 signoff |
 | Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 414 to 458 flops (P24e and P23b), 426 to 450 (P21) | `scan-shift-partition` on P24e, P23b and P21 |
-| Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,042 flops | `scan-shift-top` on T17, T16 and T15 |
-| Scan chains | about 2,000 flops | 414 to 458 (partition, P24e), 73 to 4,617 (top, 27 chains, 93,042 flops) | P24e, `scan-shift-top` on T17 |
+| Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,042 flops | `scan-shift-top` on T18, T17, T16 and T15 |
+| Scan chains | about 2,000 flops | 414 to 458 (partition, P24e), 73 to 4,613 (top, 27 chains, 93,042 flops) | P24e, `scan-shift-top` on T18 |
 | Four-state reset simulation | no control output unknown after reset | pass on the top's RTL and on the netlists of P21 and P23b (no `scan_out` bit unknown) | `make reset-sim`, `reset-sim-gates` on P21 and P23b |
-| Manufacturability rule report | zero exceptions | 0 at both levels (T17 with P24e); T16: 112 at 38 VIA67s beside u_port5, which `partition_vias.tcl` now removes | `rule-report` on T17, on T16 |
+| Manufacturability rule report | zero exceptions | 0 at both levels (T18 and T17 with P24e); T16: 112 at 38 VIA67s beside u_port5, which `partition_vias.tcl` now removes | `rule-report` on T18, T17, T16 |
 | Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition P23b: setup met, hold misses between retire-buffer slots only; P21: `scan_out[23]` -2.6 ps, hold misses at channel and scan inputs | P23b signoff, P21 signoff |
-| Top setup, extracted | not negative | T17: -68.3 ps (SS, 149 endpoints, `tr_req_ready` into the request arbiter's backup gate); `scan_out[18]` output -395.5 ps (24 outputs); shift mode met; T16: -72.7 ps, -411.2 ps, shift -2,159.2 ps (`test_mode`) | T17 signoff, T16 signoff |
-| Top hold, extracted | not negative | T17: -25.6 ps (SS, 53 endpoints), -3.1 ps (TT, 7), -10.6 ps (FF, 60); T16: -47.8 ps (SS), -51.9 ps (FF) | T17 signoff, T16 signoff |
-| Detailed routing, top | no violation | T17: 0 after 8 passes (1 h 41 min on 8 threads); T16: 0 after 7 passes (1 h 26 min); 0 DRC violations at sign-off | T17, T16 and their signoffs |
-| Top static IR drop | 1.7% of the 2% | T17: 1.36% (VDD), 1.47% (VSS); T16: 1.47% (worst rail) | T17 signoff, T16 signoff |
-| IR drop of both levels | at most 2% per rail | 1.63% (VDD), 1.74% (VSS) on P24e and T17; 1.63% and 1.73% on P23b and T16 | `ir-sum` in the sign-off at f86a5e5, in `make signoff` at 2ec5664 |
-| Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | T17: 152.9 ps (SS, 59 of 478), 252.6 ps (8 of 9,302 pins, at `partition_rst_n[2]`); T16: 179.5 ps, 161.6 ps | T17 signoff, T16 signoff |
-| Clock insertion and skew, both levels | 595 ps, 100 ps | 972.7 ps, 483.5 ps (clk, SS, 93,067 sinks) on P24e and T17; 971.6 ps, 518.0 ps on P23b and T16; the tree of commit 922c108 is not yet routed | `clock-tree` in the sign-off at f86a5e5, at 2ec5664 |
-| Flat timing, both levels | not negative | P24e and T17: setup -458.4 ps (func SS, `scan_out[18]`), +303.0 ps (shift SS); hold -40.1 ps (func SS, 289 endpoints), -31.6 ps (func FF, 377). P23b and T16: -433.5, -2,140.8, -63.1, -56.1 ps | `flat-timing` in the sign-off at f86a5e5, at 2ec5664 |
+| Top setup, extracted | not negative | T18: -37.3 ps (SS, 3 endpoints, `west_rst_n` into the descriptor distributor); `scan_out[18]` output -369.5 ps (24 outputs); shift mode -2,094.4 ps (`test_mode` into the `pclk` registers, a crossing whose bound counts the pin's budget); T17: -68.3 ps, -395.5 ps, shift met with false paths that sign-off rejected | T18 signoff, T17 signoff |
+| Top hold, extracted | not negative | T18: -1.4 ps (SS, 4 endpoints), -0.7 ps (TT, 1), -8.4 ps (FF, 25); T17: -25.6 ps (SS, 53), -3.1 ps (TT, 7), -10.6 ps (FF, 60) | T18 signoff, T17 signoff |
+| Detailed routing, top | no violation | T18: 0 after 7 passes (2 h 11 min on 8 threads beside another 8-thread route); T17: 0 after 8 passes (1 h 41 min); 0 DRC violations at sign-off | T18, T17 and their signoffs |
+| Top static IR drop | 1.7% of the 2% | T18: 1.36% (VDD), 1.47% (VSS); T17: the same | T18 signoff, T17 signoff |
+| IR drop of both levels | at most 2% per rail | 1.63% (VDD), 1.73% (VSS) on P24e and T18; 1.63% and 1.74% on P24e and T17 | `ir-sum` in the sign-off at 99ea461, at f86a5e5 |
+| Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | T18: skew met at every corner (24.9 ps, the figure of the run), pin slew 69.5 ps (3 of 9,302 pins, at `u_tag_response_router.stage[7]`); T17: 152.9 ps, 252.6 ps | T18 signoff, T17 signoff |
+| Clock insertion and skew, both levels | 595 ps, 100 ps | 691.9 ps, 129.1 ps (clk, SS, 93,067 sinks) on P24e and T18, the top's registers at 589.8 to 660.5 ps; 972.7 ps, 483.5 ps on P24e and T17 | `clock-tree` in the sign-off at 99ea461, at f86a5e5 |
+| Flat timing, both levels | not negative | P24e and T18: setup -387.4 ps (func SS, `scan_out[18]`), -2,090.7 ps (shift SS, `test_mode` into `pclk` registers); hold -16.4 ps (func SS, 111 endpoints), -15.3 ps (func FF, 213). P24e and T17: -458.4, +303.0, -40.1, -31.6 ps | `flat-timing` in the sign-off at 99ea461, at f86a5e5 |
 | Flat timing, partition alone | not negative | P24e: setup +5.6 ps (func SS), hold +0.7 ps (func FF), pass; P23b: setup +6.1 ps, hold -30.1 ps; P21: setup -2.7 ps, hold -17.6 ps | `flat-timing-partition` on P24e, P23b and P21 |
-| Top power | | 512.5 mW (T17), 513.2 mW (T16) | T17 signoff, T16 signoff |
+| Top power | | 513.7 mW (T18), 512.5 mW (T17) | T18 signoff, T17 signoff |
 
 ## Closed and open
 
@@ -175,32 +175,38 @@ Closed in this state of the repository:
   P24e's views), every own check measured
 - the rule report at both levels: 0 exceptions on T17 with P24e (`partition_vias.tcl` removes the vias beside the
   partitions)
-- the shift mode's setup at the top (T17 signoff and flat timing), with `test_mode` timed against `pclk`
+- the sign-off at commit 99ea461: a verdict at both levels (SIGNOFF OPEN on P24e and on T18, the top on P24e's
+  views), every own check measured, and SUMMARY PASS, every miss listed in `signoff/pending` with its figure
+- the top's regional clock tree (commit 922c108), routed in T18: the top's registers arrive within the partitions'
+  range, port-register skew met at every corner, 3 pins over the slew limit (T17: 25)
+- the shift SDC's exceptions: `constrained` and `exceptions` pass on T18 (commit 10df827)
 
-Open, each listed in `signoff/pending` with its figure (from the sign-off at commit f86a5e5 unless said):
+Open, each listed in `signoff/pending` with its figure (from the sign-off at commit 99ea461 unless said):
 - partition slew (P24e): two 64-load keep bit nets of the retire buffer read 323.7 ps at SS and 329.6 ps at FF against
-  320 ps (21 and 38 pins); their wires set the slew, and the global-route stage's 20% slew margin on its own
-  parasitics did not cover them (P23b: 727.7 ps)
+  320 ps (21 and 38 pins); their wires set the slew. A 35% margin for the global-route stage's slew repair (P25, not
+  kept) made them worse (9 pins, 417.5 ps at SS), since the stage does not repair slew again after its legalization
 - an ECO stage that adds cells on the routed partition: the detailed route of the changed nets stops on DRT-1231 at an
   untouched retire-buffer pin (run E1), so the stage still only swaps threshold voltages
-- the top's timing (T17): setup -68.3 ps at SS from `tr_req_ready` into the request arbiter's backup gate (149
-  endpoints), the chains' return outputs at -395.5 ps (the chains end in u_port7 and return 800 um to the west edge),
-  and hold -25.6 ps at SS, -10.6 ps at FF, mostly from partition outputs into the top's registers
-- the shift SDC (T17): sign-off reads its two false paths through `test_mode` as matching no path and leaves the
-  crossings behind them unbounded (`exceptions`, `constrained`); the shift mode's setup is met, and the paths are to be
-  bounded by `set_max_delay` instead
-- the top's clocks (T17): port-register skew 152.9 ps against 46.9 ps, clock-pin slew 252.6 ps at TT (8 pins), and 25
-  pins over the slew limit at SS, the worst behind the band's clock gates
-- flat timing across both levels (T17 with P24e): setup -458.4 ps (func SS, the chains' return outputs), hold -40.1 ps
-  (func SS) and -31.6 ps (func FF); shift setup +303.0 ps
-- clock insertion and skew over both levels (T17 with P24e): 972.7 ps and 483.5 ps at SS against 595 and 100 ps; the
-  partitions' registers arrive at 580 to 741 ps, the top's own at 489 to 973 ps, the latest behind the band's clock
-  gates. The top's tree of commit 922c108 addresses this (T18: at placement parasitics, partition pins at 227 ps and the
-  top's registers at 442 to 552 ps); T18 is routed globally, not yet in detail or signed off
+- the top's timing (T18): setup -37.3 ps at SS (3 endpoints, `west_rst_n` into the descriptor distributor), the
+  chains' return outputs at -369.5 ps (this commit's flow returns them through the top's registers: +411.6 ps on T19's
+  global route), and hold -1.4 ps at SS and -8.4 ps at FF (partition outputs into the completion merger,
+  `m*_axis_tready` into the partitions)
+- the shift mode's `test_mode` paths into the `pclk` registers (T18: -2,094.4 ps at SS, 40 endpoints): they are
+  crossings, whose bound may be at most one core period (`max_delay_ns`), and the pin's shift budget of 2,000 ps
+  counts inside it; the wires take under 400 ps. The two limits cannot both hold for a `clk`-timed pin that reaches
+  `pclk` registers, so the miss is listed rather than removed by an exception
+- the top's clocks (T18): clock-pin slew 69.5 ps at TT (3 pins) and 3 pins over the slew limit at SS (336.5 ps)
+- flat timing across both levels (T18 with P24e): setup -387.4 ps (func SS, the chains' return outputs), -2,090.7 ps
+  (shift SS, `test_mode`), hold -16.4 ps (func SS) and -15.3 ps (func FF)
+- clock insertion and skew over both levels (T18 with P24e): 691.9 ps and 129.1 ps at SS against 595 and 100 ps; the
+  partitions' registers arrive at 562.9 to 691.9 ps (99.7 ps inside each), the top's at 589.8 to 660.5 ps
+- T19 (this commit's top flow) reached only its global route, with setup -148.0 ps and hold -47.3 ps after its hold
+  passes, on the tag response router's port registers
 - the cell counts: the partition holds about 37,800 placed cells at 4 contexts against the plan's 24,000, both levels
-  together 408,853 against 205,000, and the top's chains hold up to 4,617 flops against 2,000
+  together 403,423 against 205,000, and the top's chains hold up to 4,613 flops against 2,000
 - no `make signoff` from an empty build folder in one go: the partition's flow takes about 2 h 20 min, the top's about
-  3 h to GDS, and `make -j2 signoff` about 2 h 10 min after them; the stage stamps let a later session resume
+  3 h to GDS, and the sign-off steps about 2 h after them; the stage stamps let a later session resume. Under `make -j2
+  signoff` the own checks' sub-make can hold both job slots while the top's run waits
 
 ## Building and testing
 

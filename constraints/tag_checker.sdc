@@ -128,13 +128,13 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
     # 337 to 366 ps after the tree. In shift mode these registers take the
     # test clock like every other, and sign-off times that mode on its own.
     set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
-
-    # Chain data leaves on scan_out only in shift mode. Each chain ends in
-    # the east partition and returns about 800 um to its west pin, which T8
-    # missed by 1.65 ns after the tree at the functional period.
-    set_multicycle_path 5 -setup -to [get_ports {scan_out[*]}]
-    set_multicycle_path 4 -hold  -to [get_ports {scan_out[*]}]
 }
+
+# The chains through the partitions return to their west pins through the
+# top's own registers (scan_return.tcl in the flow), so scan_out keeps its
+# functional budget in the flow as in sign-off. Until T18 the flow timed it
+# over five cycles, since each chain came back from the east partition on one
+# wire of about 800 um, which T17 missed by 395.5 ps at SS in sign-off.
 
 # APB3
 set apb_inputs  [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]

@@ -115,16 +115,13 @@ set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # test_mode reaches the register file's pclk registers as well as the clk
-# ones. Its input delay counts from clk, so on its paths into pclk registers
-# the bound above read the 2,000 ps budget within its own 937.5 ps, and
-# T15 missed by 2,146.4 ps at u_register_file.apb_state[2] D. The pin is
-# one tester channel that both shift clocks sample, so into pclk registers
-# it is timed against pclk with the same budget as the APB pins, and the
-# clk-launched copy of those paths is not timed. The pclk-launched copy of
-# its paths into clk registers is not timed either, for the same reason:
-# with it, the pclk-to-clk bound above read -1,473.7 ps at
-# reset_hold_count[1] on T16.
-set_input_delay {*}$apb_arrival -max 2000 -add_delay [get_ports test_mode]
-set_input_delay {*}$apb_arrival -min 0    -add_delay [get_ports test_mode]
-set_false_path -from [get_clocks clk]  -through [get_ports test_mode] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports test_mode] -to [get_clocks clk]
+# ones, and it is timed as a clk input with the 2,000 ps shift budget. Its
+# paths into pclk registers are therefore crossings, and the bound above
+# counts that budget, from clk's mean arrival, within its 937.5 ps: on T17
+# they missed by up to 2,172.7 ps (u_register_file.u_irq_sync.meta), of
+# which the wires from the pin took 377.2 ps. One core period is the longest
+# bound that the specification allows, and the budget is the one it sets for
+# every pin in this mode, so the miss stays open and is listed. A second
+# input delay on pclk with false paths through the pin (T17) removed the
+# crossings' bound, and a pin without a budget (bounded like the resets)
+# left the partitions' test_mode pins without a clocked check.

@@ -47,7 +47,8 @@ TAG_CHECKER_PLACE_INPUTS = $(TAG_CHECKER_SYNTH) $(TAG_CHECKER_VIEWS)/stream_chec
                                reserve_tracks.tcl scan_replace.tcl scan_twin.tcl tracks.tcl)
 
 TAG_CHECKER_ROUTE_INPUTS = $(TAG_CHECKER_PLACED) $(TAG_CHECKER_VIEWS)/stream_checker_slow_latency.txt \
-                           $(addprefix flow/tag_checker/,route.mk clock_split.tcl clock_trunk.tcl clock_balance.tcl scan_wires.tcl grt_repair.tcl) \
+                           $(addprefix flow/tag_checker/,route.mk clock_split.tcl clock_trunk.tcl clock_balance.tcl scan_return.tcl \
+                               scan_wires.tcl grt_repair.tcl) \
                            $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
                                macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl port_buffers.tcl padding.tcl \
                                grt_hold.tcl)

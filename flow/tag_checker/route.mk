@@ -10,10 +10,13 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # --------------------------------------------------------------------------
 
 # Chains 0 to 23 run through the eight partitions, 24 and 25 hold the top's
-# clk registers and 26 its pclk registers.
+# clk registers and 26 its pclk registers. Chains 0 to 23 come back from the
+# east partition through SCAN_RETURN_STATIONS of the top's clk registers
+# (scan_return.tcl), the last near the chain's west port.
 export SCAN_PIN_EDGE = west
 export SCAN_CHAINS     = clk 24 2 pclk 26 1
 export SCAN_PARTITIONS = stream_checker 24
+export SCAN_RETURN_STATIONS = 6
 
 # --------------------------------------------------------------------------
 # Clock tree
@@ -43,7 +46,7 @@ export LEVEL_PRE_CTS_TCL       = $(HOOKS)/clock_split.tcl
 export CLOCK_SPLIT_CELL        = BUFx12f_ASAP7_75t_L
 export CLOCK_GATE_CELL         = ICGx4_ASAP7_75t_R
 export CLOCK_GATE_REACH        = 30
-export LEVEL_POST_CTS_TCL      = $(HOOKS)/clock_trunk.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/scan_wires.tcl
+export LEVEL_POST_CTS_TCL      = $(HOOKS)/scan_return.tcl $(HOOKS)/clock_trunk.tcl $(HOOKS)/clock_balance.tcl $(HOOKS)/scan_wires.tcl
 export CLOCK_TRUNK_CELL        = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_REACH       = 130
 export PARTITION_LATENCY_FILE  = $(PARTITION_VIEWS)/stream_checker_slow_latency.txt

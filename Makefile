@@ -83,8 +83,11 @@ signoff-stream_checker: handoff
 signoff-tag_checker: signoff-stream_checker tag_checker-route tag_checker-congestion-map
 	-signoff run signoff/tag_checker.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tag_checker
 
+# The checks run one after another in a sub-make of their own (-j1): under
+# make -j2 signoff a sub-make that shared the job slots took both, and the
+# top's sign-off run waited for them (commit 99ea461).
 signoff-layout-checks: handoff tag_checker-route
-	-$(MAKE) -k $(SIGNOFF_LAYOUT_CHECKS)
+	-$(MAKE) -j1 -k $(SIGNOFF_LAYOUT_CHECKS)
 
 signoff-ir-sum: signoff-stream_checker signoff-tag_checker
 	-$(MAKE) ir-sum

@@ -206,7 +206,8 @@ Open, each listed in `signoff/pending` with its figure (from the sign-off at com
   together 403,423 against 205,000, and the top's chains hold up to 4,613 flops against 2,000
 - no `make signoff` from an empty build folder in one go: the partition's flow takes about 2 h 20 min, the top's about
   3 h to GDS, and the sign-off steps about 2 h after them; the stage stamps let a later session resume. Under `make -j2
-  signoff` the own checks' sub-make can hold both job slots while the top's run waits
+  signoff` the own checks' sub-make held both job slots while the top's run waited; it now runs with `-j1` (not yet
+  run through a whole `make -j2 signoff`)
 
 ## Building and testing
 

@@ -229,8 +229,8 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 | `make first-edge-partition` | the partition driven alone with a transfer at the first edge after its reset |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit 307e4fe, with an empty HOME, it passed in about 12 minutes (717 s); the later commits change
-documents and records only.
+checkout of commit a73d9f0, with an empty HOME, it passed in about 12 minutes (705 s); the later commits change
+documents only.
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
 with.

@@ -22,8 +22,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # --------------------------------------------------------------------------
 
-# Shift holds scan_en high. test_mode stays free, so both of its values are timed.
-set_case_analysis 1 [get_ports scan_en]
+# Both test controls stay free, so that their paths are timed in this mode:
+# scan_en through its tree to every scan flop and clock gate, and test_mode
+# through the reset and synchronizer bypasses. A case value on either pin
+# would leave its paths untimed.
 
 # --------------------------------------------------------------------------
 # Derates

@@ -25,8 +25,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # --------------------------------------------------------------------------
 
-# Shift holds scan_en high. test_mode stays free, so both of its values are timed.
-set_case_analysis 1 [get_ports scan_en]
+# Both test controls stay free, so that their paths are timed in this mode:
+# scan_en through its tree to every scan flop and clock gate, and test_mode
+# through the reset and synchronizer bypasses. A case value on either pin
+# would leave its paths untimed.
 
 # --------------------------------------------------------------------------
 # Derates
@@ -114,14 +116,10 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# test_mode reaches the register file's pclk registers as well as the clk
-# ones, and it is timed as a clk input with the 2,000 ps shift budget. Its
-# paths into pclk registers are therefore crossings, and the bound above
-# counts that budget, from clk's mean arrival, within its 937.5 ps: on T17
-# they missed by up to 2,172.7 ps (u_register_file.u_irq_sync.meta), of
-# which the wires from the pin took 377.2 ps. One core period is the longest
-# bound that the specification allows, and the budget is the one it sets for
-# every pin in this mode, so the miss stays open and is listed. A second
-# input delay on pclk with false paths through the pin (T17) removed the
-# crossings' bound, and a pin without a budget (bounded like the resets)
-# left the partitions' test_mode pins without a clocked check.
+# scan_en and test_mode reach the register file's pclk registers (scan
+# enables of chain 26, the synchronizer bypass) as well as the clk ones, and
+# they are timed as clk inputs with the 2,000 ps shift budget. Their paths
+# into pclk registers are therefore crossings, and the bound above counts
+# that budget within its 937.5 ps, so they miss by about the budget. One core
+# period is the longest bound that the specification allows, and the budget
+# is the one it sets for every pin in this mode, so the miss stays open.

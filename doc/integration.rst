@@ -12,18 +12,17 @@ which it reads over one fabric tag-read channel. The ports, formats and
 registers are specified in the interface specification, and the design and its
 budgets in the specification.
 
-The physical figures of the block are listed below. The outlines come from the
-placed runs (partition placement run P9 at four contexts, top placement run
-T5 on the views of the 8-context partition of run P7). Neither level has been
-routed yet.
+Both levels are delivered routed, with their scan chains stitched by the flow.
+The physical figures of the block are listed below, with the outlines that the
+flow derives at ``NUM_CONTEXTS`` = 4 (specification, section 9).
 
 =======================  ========================================================
 Item                     Value
 =======================  ========================================================
-Top outline              856.224 x 244.620 um (run T5)
-Partition outline        84.024 x 201.690 um (run P9), eight in one row
+Top outline              847.692 x 242.190 um
+Partition outline        84.132 x 201.960 um, eight in one row
 Signal layers            M1 to M7 in the top, M1 to M6 in the partition
-Supply straps            M5 in the partition, M7 to M9 in the top
+Supply straps            M5 in the partition, M5 to M9 in the top
 Supply pins              M6 in the partition, M9 in the top
 Supplies                 ``VDD``, ``VSS``
 Clocks                   ``clk`` 937.5 ps, ``pclk`` 10 ns, asynchronous
@@ -36,45 +35,40 @@ Timing corners           SS (0.63 V, 100 C) for setup, SS and FF for hold,
 ================
 
 The Makefile builds every view from a clean checkout and the installed tools.
-The flow runs so far reach placement, so only some of the views exist. The
-views of both levels and their state are listed below.
+The views of both levels and the make targets that build them are listed
+below.
 
-==============  =========  ==================================  ================
-View            Levels     Contents                            State
-==============  =========  ==================================  ================
-GDS             both       routed layout, the top with the     not built yet
-                           eight partitions placed
-LEF abstract    partition  outline, pins and obstructions,     built from the
-                           with each of the 788 reserved M6    placed database
-                           tracks drawn as an obstruction of   of run P9
-                           its own
-LEF abstract    top        as above                            not built yet
-Liberty         partition  one file per corner, slow (SS),     built from the
-                           typical (TT) and fast (FF)          placed database
-                                                               of run P9
-Liberty         top        as above                            not built yet
-Netlist         both       synthesized netlist, Verilog        built
-Netlist         both       final netlist with stitched scan    not built yet
-SPEF            both       parasitics of the routed layout,    not built yet
-                           per corner
-SDC             both       functional and shift mode           in the
-                                                               repository
-Pin order       both       side, layer and order of every pin  in the
-                                                               repository
-==============  =========  ==================================  ================
+============  =========  ================================  =========================
+View          Levels     Contents                          Make target
+============  =========  ================================  =========================
+GDS           both       routed layout, the top's with     ``stream_checker-final``,
+                         the eight partitions merged       ``tag_checker-route``
+Netlist       both       final netlist with stitched       as the GDS
+                         scan chains, Verilog
+SPEF          both       parasitics extracted from the     as the GDS
+                         routed layout
+LEF abstract  partition  outline, pins and obstructions,   ``stream_checker-views``
+                         with each reserved M6 track
+                         drawn as an obstruction of its
+                         own
+Liberty       partition  one file per corner, slow (SS),   ``stream_checker-views``
+                         typical (TT) and fast (FF)
+SDC           both       functional and shift mode         in the repository
+Pin order     both       side, layer and order of every    in the repository
+                         pin
+============  =========  ================================  =========================
 
-The partition's views are written by ``make stream_checker-views`` to
-``build/stream_checker/views/`` (``stream_checker.lef``,
+The flow builds no LEF abstract or Liberty view of the top. The partition's
+views are written to ``build/stream_checker/views/`` (``stream_checker.lef``,
 ``stream_checker_slow.lib``, ``stream_checker_typical.lib`` and
-``stream_checker_fast.lib``). They come from the
-placed database with placement parasitics, so every arc in the Liberty views is
-an estimate until they are written again from the routed database. Because the
-placed partition has no routing yet, its abstract obstructs every layer that it
-uses in full. The synthesized netlists are
-``build/LEVEL/results/asap7/LEVEL/base/1_2_yosys.v``, and each GDS will stay
-with its routed database at ``build/LEVEL/results/asap7/LEVEL/base/6_final.gds``.
-The constraints are ``constraints/LEVEL.sdc`` and ``constraints/LEVEL_shift.sdc``,
-and the pin orders ``flow/LEVEL/pin_order.txt``.
+``stream_checker_fast.lib``) from the routed database and its extracted
+parasitics. The abstract obstructs every layer that the partition uses in
+full. The layout, final netlist and parasitics of each level are
+``build/LEVEL/results/asap7/LEVEL/base/6_final.gds``, ``6_final.v`` and
+``6_final.spef``, and ``make handoff`` collects the partition's views in
+``build/handoff/stream_checker/``. The constraints are ``constraints/LEVEL.sdc``
+and ``constraints/LEVEL_shift.sdc``, and the pin orders
+``flow/LEVEL/pin_order.txt``.
 
 Each Liberty view is written in a session with one corner only, and from an SDC
 without a driving cell on the clock port. With several corners loaded, every
@@ -126,53 +120,54 @@ tracks only minimum-width (0.032 um) wires fit, because a wider wire on M6 or
 M7 needs 0.072 um of space. A chip wire on a reserved track must therefore be
 of minimum width. The reserved M6 tracks are those drawn as obstructions in the
 partition abstract. The reserved M7 tracks are every fourth track of the top's
-M7 track grid, and the top abstract will leave them open.
+M7 track grid, and the top leaves them open.
 
 The supplies use the free tracks as below. No supply wire or pin lies on a
-reserved track, which the placed-design check confirms at both levels (runs P7
-and T5).
+reserved track, which the rule report checks at both levels.
 
 =========  =====  ========================================================
 Level      Layer  Supply wires
 =========  =====  ========================================================
-partition  M6     supply pins of 0.032 um, VDD on track 4j + 1 and VSS on
-                  track 4j + 3, one pair every 2.56 um, joined to M5 by
-                  VIA56
+partition  M5     straps of 0.12 um at a 2.7 um pitch, and at a 0.675 um
+                  pitch over the macros
+partition  M6     supply pins of 0.032 um, VDD on track 20m + 1 and VSS on
+                  track 20m + 3, one pair every 1.28 um, joined to each M5
+                  strap by two VIA56 cuts
 top        M5     straps of 0.12 um at a 5.4 um pitch, outside the partitions
 top        M6     straps of 0.16 um at a 5.4 um pitch, outside the partitions
-top        M7     single straps of 0.032 um, VDD on track 32n + 2 and VSS
-                  on track 32n + 18, 2.048 um pitch
-top        M8     straps of 1.6 um at a 10 um pitch
+top        M7     single straps of 0.032 um, VDD on track 16n + 2 and VSS
+                  on track 16n + 10, 1.024 um pitch
+top        M8     straps of 1.5 um at a 5 um pitch
 top        M9     straps of 1.6 um at a 20 um pitch, the top's supply pins
 =========  =====  ========================================================
 
-Each partition pin crosses the top's M7 straps of its net at single VIA67 cuts,
-3,120 to 3,198 per net and partition.
+Each partition supply pin is joined to every M7 strap of its net that crosses
+it by a single VIA67 cut.
 
 
 5 Bump map
 ==========
 
-The top is to be fed through bump pads of 16 x 16 um on M9, each supply on its
-own 40 um grid. The pads are not drawn yet, and the placed top brings its
-supplies out as its M9 straps. The two grids are offset by 20 um in both directions, so the pads of
-the two supplies form a checkerboard. Pad centres are given below, in um from
-the lower-left corner of the top, for the 728 x 208 um outline of the plan. The
-map must be redrawn for the built outline of 856.224 x 244.620 um before the IR
-drop is run.
+The top is fed through bump pads of 16 x 16 um on M9, each supply on its own
+40 um grid. The two grids are offset by 20 um in both directions, so the pads of
+the two supplies form a checkerboard, and every pad lies over an M9 strap of
+its own supply. Pad centres are given below, in um from the lower-left corner
+of the 847.692 x 242.190 um outline.
 
-======  ===================  ==================  =====
-Supply  x centres            y centres           Pads
-======  ===================  ==================  =====
-VDD     24 + 40i, i = 0..17  24 + 40j, j = 0..4  90
-VSS     44 + 40i, i = 0..16  44 + 40j, j = 0..3  68
-======  ===================  ==================  =====
+======  ========================  =======================  =====
+Supply  x centres                 y centres                Pads
+======  ========================  =======================  =====
+VDD     9.432 + 40i, i = 0..20    11.095 + 40j, j = 0..5   126
+VSS     29.432 + 40i, i = 0..20   31.095 + 40j, j = 0..5   126
+======  ========================  =======================  =====
 
-Every pad clears the outline by 16 um (VDD) or 36 um (VSS). For the static
-drop, each pad is given to sign-off as a set of points spread over its square,
-not as a single point. The drop limit is 2% of the supply for the two levels
-together, split into 0.3% in the partition and 1.7% in the top. The chip's bumps
-must land on these pads, because the top's share assumes feeds at this spacing.
+The binding map is ``signoff/tag_checker.bumps.toml``, which ``make bumps``
+writes from the top's database with ``flow/tag_checker/bumps.py``. For the
+static drop, sign-off feeds each pad at ten points along the M9 strap under it,
+not at a single point. The drop limit is 2% of the supply for the two levels
+together, split into 0.3% in the partition and 1.7% in the top. The chip's
+bumps must land on these pads, because the top's share assumes feeds at this
+spacing.
 
 
 6 Clock and reset entry
@@ -192,15 +187,15 @@ pin. ``pclk`` enters on the west edge.
 
 ``rst_n`` and ``presetn`` are independent. Each is asserted asynchronously and
 released inside through its own reset synchronizer. The clock must run while
-its reset is asserted, and each reset must be held for at least 16 cycles of its
-clock. The core holds its synchronized reset for at least 32 cycles, and
+its reset is asserted, and each reset must be held for at least 16 cycles of
+its clock. The core holds its synchronized reset for at least 32 cycles, and
 ``desc_ready`` rises 38 cycles and ``tr_rsp_ready`` 41 cycles after ``rst_n``
-rises. APB accesses end with ``apb_pslverr`` = 1 until about 40 ``clk`` cycles
-after ``rst_n`` rises. A core reset alone ends all traffic. Descriptors accepted before it get
-no completion, and each producer must start again at a packet boundary with new
-descriptors. After the release, tag-line fetches wait 1,024 cycles, so checked
-traffic can stall for that long. An APB reset alone leaves traffic and the
-registers unchanged.
+rises. APB accesses end with ``apb_pslverr`` = 1 until at most 40 ``clk``
+cycles and 3 ``pclk`` cycles after ``rst_n`` rises. A core reset alone ends all
+traffic. Descriptors accepted before it get no completion, and each producer
+must start again at a packet boundary with new descriptors. After the release,
+tag-line fetches wait 1,024 cycles, so checked traffic can stall for that long.
+An APB reset alone leaves traffic and the registers unchanged.
 
 
 7 Rules for the chip
@@ -215,11 +210,12 @@ completion is accepted at ``cpl_*``. Under this rule ``desc_ready`` is low only
 in reset and for a cycle or two while a descriptor is registered. If the rule is
 broken, a port's ninth descriptor waits at the head of the common channel and
 blocks the other ports until that port frees a slot. Nothing is lost, but the
-throughput of all ports falls. The design's own registers take 37 cycles of the
+throughput of all ports falls. The design's own registers take 36 cycles of the
 fetch loop, so the 64-beat retire buffer covers a fabric latency of 60 ns only
-when descriptors precede their data by at least 37 cycles (34.7 ns) or the
-line was predicted. Descriptors shorter than about 8 beats run below full rate,
-because the predictor takes at least 6 to 8 cycles for each descriptor.
+when descriptors precede their data by at least 36 cycles (33.8 ns) or the
+line was predicted. Every descriptor fetches its own lines, so at 60 ns of
+fabric latency a port runs at full rate only with descriptors of at least 16
+beats.
 
 7.2 Tag-read fabric
 -------------------
@@ -228,7 +224,8 @@ The fabric must answer each request with two response beats carrying the
 request's ID, the lower 1 KB of tags first. Beats of different IDs may
 interleave. The last beat of every response must be offered within 1,024
 cycles (``RSP_TIMEOUT``) of the request's acceptance, and a beat must be held
-until it is accepted. ``tr_rsp_ready`` falls for single cycles at any time and
+until it is accepted. Cycles in which ``tr_rsp_ready`` is low are not counted
+in ``RSP_TIMEOUT``. ``tr_rsp_ready`` falls for single cycles at any time and
 stays low during a core reset. Up to 512 IDs can be outstanding, and the fabric
 may hold ``tr_req_ready`` low to limit them. A response later than 1,024 cycles
 stalls the port, and after a core reset it could fill a reused entry with the
@@ -271,9 +268,10 @@ holds 16 records, and bit 8 of ``FAULT_COUNT`` shows that a fault was lost.
 The block has 27 scan chains (``scan_in[26:0]``, ``scan_out[26:0]``). Chains 0
 to 23 run through the eight partitions in row order, about 3,490 flops each.
 Chains 24 and 25 hold the top's ``clk`` flops and chain 26 its ``pclk`` flops,
-so the longest chain holds up to about 4,700 flops. The chains are not stitched
-yet and ``scan_out`` is tied low. In shift mode ``scan_en`` is 1 and both clocks run
-at 5 ns, and every port is timed to 2 ns of that period. ``test_mode`` bypasses
-the reset synchronizers, so that the tester drives ``rst_n`` and ``presetn``
-directly, and turns on every clock gate. In functional use ``scan_en`` and
-``test_mode`` must be held at 0.
+so the longest chain holds up to about 4,700 flops. The flow stitches the
+chains after the clock tree, and chains 0 to 23 return to their west pins
+through six of the top's ``clk`` registers each. In shift mode ``scan_en`` is 1
+and both clocks run at 5 ns, and every port is timed to 2 ns of that period.
+``test_mode`` bypasses the reset synchronizers, so that the tester drives
+``rst_n`` and ``presetn`` directly, and turns on every clock gate. In
+functional use ``scan_en`` and ``test_mode`` must be held at 0.

@@ -51,8 +51,7 @@ Port                      Dir  Width  Description
                                       synchronizers and enables the clock
                                       gates
 ``scan_in``               in   27     scan chain inputs
-``scan_out``              out  27     scan chain outputs (0 until the chains
-                                      are stitched)
+``scan_out``              out  27     scan chain outputs
 ``s{k}_axis_tdata``       in   256    input beat data
 ``s{k}_axis_tkeep``       in   32     input byte enables
 ``s{k}_axis_tlast``       in   1      last beat of the packet
@@ -146,9 +145,9 @@ port's ninth descriptor waits at the head of the common channel and holds
 
 The context field only selects the stride history and the ring of tag-line
 entries used for prefetching, so its value never changes a check result. Each
-partition has four contexts (``NUM_CONTEXTS`` = 4) with a ring of 16 entries
-each, so context values 4 to 15 share context 0. Streams that share a
-context also share its stride history, so a strided stream is predicted best
+partition has four contexts (``NUM_CONTEXTS`` = 4, legal 4 to 8) with a ring of
+16 entries each, so context values 4 to 15 share context 0. Streams that share
+a context also share its stride history, so a strided stream is predicted best
 on a context of its own.
 
 
@@ -242,11 +241,11 @@ beats of one ID come in that order. The design never reuses an ID while a
 response to it is outstanding.
 
 The integration must offer the last beat of every response within
-``RSP_TIMEOUT`` = 1,024 cycles of the request's acceptance. A beat offered while
-``tr_rsp_ready`` is low is held until it is accepted. The design never lets a
-partition receive response beats in two consecutive cycles. When the next beat
-is for the same port as the one just accepted, ``tr_rsp_ready`` is low for one
-cycle.
+``RSP_TIMEOUT`` = 1,024 cycles of the request's acceptance. Cycles in which
+``tr_rsp_ready`` is low are not counted in ``RSP_TIMEOUT``. A beat offered while
+``tr_rsp_ready`` is low is held until it is accepted. Two beats for one port can
+be taken in consecutive cycles. The top holds the second for one cycle, and
+``tr_rsp_ready`` then falls for one cycle.
 
 After a core reset, every response beat is accepted and dropped for 1,024
 cycles and no request is sent (``STATUS`` bit 0 is 1). A response beat for an
@@ -300,8 +299,9 @@ unmapped address                     ``apb_pslverr`` = 1, a read returns 0, a
                                      write has no effect
 ``apb_paddr[1:0]`` not 0             ignored, the access goes to the word
 any access while the core is in      ``apb_pslverr`` = 1, a read returns 0, a
-reset, and until about 40 ``clk``    write has no effect
-cycles after ``rst_n`` rises
+reset, and until at most 40 ``clk``  write has no effect
+cycles and 3 ``pclk`` cycles after
+``rst_n`` rises
 write to a read-only register        no effect, no error
 read of ``FAULT_POP``                returns 0, no error
 reserved bits                        read 0, writes ignored
@@ -335,13 +335,14 @@ log full is lost and sets the overflow bit (``FAULT_COUNT`` bit 8). A write to
 pop on an empty log, clears the overflow bit and has no other effect.
 ``FAULT_DATA0`` and
 ``FAULT_DATA1`` read 0 when the log is empty. ``apb_irq`` is high while the log
-is not empty, as seen in the ``pclk`` domain a few ``pclk`` cycles after the
+is not empty, as seen in the ``pclk`` domain within 3 ``pclk`` cycles of the
 change.
 
 Configuration changes. A descriptor accepted at ``desc_*`` after an APB write to
 ``CHECK_EN`` or ``TAG_MASK_k`` has completed (``apb_pready`` high) is checked
 with the new value. A descriptor accepted while the write is in progress may be
-checked with either value.
+checked with either value. A descriptor accepted before the access starts
+(``apb_psel`` high) is checked with the old value.
 
 
 9 Where requests meet
@@ -362,12 +363,11 @@ A fill and a check read on one  The fill takes all four banks and the read is
 bank in one cycle               not granted. The read is repeated in the next
                                 cycle, which has no fill for that partition.
                                 Nothing is visible at the ports.
-Response beats for one          The second beat waits one cycle, with
-partition in consecutive        ``tr_rsp_ready`` low.
-cycles
-A response beat for an entry    Accepted and dropped, ``DROPPED_RSP`` + 1. This
-with no beat due                includes IDs of entries that are never used
-                                (entries 60 to 63 when ``NUM_CONTEXTS`` is 12).
+Response beats for one port     Both are taken. The top holds the second
+in consecutive cycles           for one cycle, and ``tr_rsp_ready`` then falls
+                                for one cycle.
+A response beat for an entry    Accepted and dropped, ``DROPPED_RSP`` + 1.
+with no beat due
 A response beat for an entry    Accepted and dropped, not counted.
 released with a beat due
 An APB write to ``DISCARD``     The clear is applied first, so the write sets
@@ -382,7 +382,8 @@ A ``FAULT_POP`` write and a     The pop is applied first. With a full log the
 new fault in one cycle          new record is kept and overflow is not set.
 An APB write to ``CHECK_EN``    As in section 8, a descriptor accepted after
 or ``TAG_MASK_k`` and a         the write completes sees the new value, one
-descriptor for port k           accepted during it either value.
+descriptor for port k           accepted during it either value and one
+                                accepted before it the old value.
 Two APB writes to one setting   The last value written reaches the partition.
 before it has been sent
 Completions of several ports    All are kept (two completion credits per
@@ -404,7 +405,10 @@ the same port                   are released. A descriptor accepted after bit k
                                 reads 0 never uses them.
 An APB reset during an access   The access may or may not take effect, and it
                                 never takes effect twice.
-A core reset during an access   The access ends with ``apb_pslverr`` = 1. The
+A core reset during an access   The access ends with ``apb_pslverr`` = 1,
+                                except one that the core served before the
+                                reset reached it, which ends normally within 3
+                                ``pclk`` cycles of the fall of ``rst_n``. The
                                 core serves no request until it has seen the
                                 request low, so an access that the APB side
                                 dropped is never performed.
@@ -429,10 +433,15 @@ Ports                                      ``rst_n`` low        ``presetn`` low
 ``apb_pready``                             1 during an access,  0
                                            with
                                            ``apb_pslverr`` = 1
+                                           (section 9)
 ``apb_prdata``                             0                    0
 ``apb_irq``                                0 once the empty     0
                                            log is synchronized
 =========================================  ===================  ===============
+
+The ``rst_n`` column holds from at most 12 ``clk`` cycles after ``rst_n``
+falls. A transfer in those cycles is ended by the reset like the traffic before
+it.
 
 The clock must run during reset, and each reset must be held for at least 16
 cycles of its clock. The core holds its synchronized reset for at least 32
@@ -446,8 +455,10 @@ Event                                                ``clk`` cycles
 ===================================================  ===============
 ``desc_ready`` rises                                 38
 ``tr_rsp_ready`` rises                               41
-APB accesses stop ending with ``apb_pslverr`` = 1    about 40
 ===================================================  ===============
+
+APB accesses end with ``apb_pslverr`` = 1 until at most 40 ``clk`` cycles and 3
+``pclk`` cycles after ``rst_n`` rises.
 
 
 11 Partition ports
@@ -517,15 +528,16 @@ Address   Setting              Reset     Effect of a write
                                          ignored
 ========  ===================  ========  =======================================
 
-Address 3 is not used, and a write to it has no effect. A write to address 0
-or 1 takes effect at the next descriptor that the partition takes in, because
-the enable and the mask are sampled then. The partition starts
-with 2 completion credits and 4 request credits, and the
-top with 8 descriptor credits per partition. Credit pulses last one cycle.
-``trsp_valid`` is never high in two consecutive cycles. While the registered
-``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, no valid,
-credit or pulse is driven, and every queue and state is emptied. The credits
-restart at their initial counts.
+Address 3 is not used, and a write to it has no effect. A write to address 0 or
+1 takes effect at the next descriptor that the partition takes in, because the
+enable and the mask are sampled then. A descriptor presented in the same cycle
+as a write to address 0 or 1 is taken in with the old value. The partition
+starts with 2 completion credits and 4 request credits, and the top with 8
+descriptor credits per partition. Credit pulses last one cycle. ``trsp_valid``
+is never high in two consecutive cycles. While the registered ``rst_n`` is low,
+``s_axis_tready`` and ``m_axis_tvalid`` are 0, no valid, credit or pulse is
+driven, and every queue and state is emptied. The credits restart at their
+initial counts.
 
 A transfer may be presented at the first clock edge after the registered
 ``rst_n`` rises, which is the second edge after ``rst_n`` rises at the pin:

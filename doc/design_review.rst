@@ -120,11 +120,12 @@ those that have not been run.
        cycles go to the design's own registers, so a descriptor that arrives
        with its data covers about 45 ns of fabric latency, not 60 ns.
      - The specification gives the loop counted in cycles. The built loop
-       takes 37 cycles of the design's own, so 60 ns is covered when
-       descriptors precede their data by 37 cycles (34.7 ns) or the line was
+       takes 36 cycles of the design's own, so 60 ns is covered when
+       descriptors precede their data by 36 cycles (33.8 ns) or the line was
        predicted.
-     - ``predictor`` (cold miss on port 7), measured 101 cycles at 60 ns,
-       37 of them the design's own. ``workload`` at 60 ns with descriptors
+     - ``predictor`` (cold miss on port 7), measured 101 cycles with the
+       fabric offering its first beat 65 cycles after acceptance, 36 of them
+       the design's own. ``workload`` at 60 ns with descriptors
        ahead of their data, passes.
    * - R8
      - minor
@@ -270,15 +271,16 @@ those that have not been run.
      - Fill bursts blocked resident beats beyond the nine-cycle limit and
        below full rate. 16 back-to-back fills to one port made a resident
        beat wait 16 cycles.
-     - The response router never sends a partition beats in two consecutive
-       cycles (back-pressure through ``tr_rsp_ready``), so the check always
-       gets every other bank cycle.
+     - The response router never passes a partition beats in two
+       consecutive cycles. It holds the second for a cycle, with
+       ``tr_rsp_ready`` low for one cycle, so the check always gets every
+       other bank cycle.
      - ``fills`` (longest resident beat 6 cycles during a fill burst),
        passes. ``workload`` (5 cycles), passes.
    * - S5
      - moderate
      - A descriptor can name a context that does not exist (4-bit field,
-       ``NUM_CONTEXTS`` 4 to 12).
+       ``NUM_CONTEXTS`` 4 to 8).
      - A context of ``NUM_CONTEXTS`` or more is mapped to context 0, with the
        check unchanged.
      - ``errors`` (contexts 0 to 15), passes.

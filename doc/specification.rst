@@ -777,8 +777,10 @@ tree.
 ``scan_en`` and ``test_mode`` switch only in shift mode, whose period is 5 ns.
 The flow's constraints therefore time paths from them over five core cycles
 (4.69 ns), as a multicycle path of 5 for setup and 4 for hold. Sign-off reads
-no such exception. It holds both controls low in the functional mode and times
-them at 5 ns in the shift mode. Every functional bench run checks that both
+no such exception. It holds both controls low in the functional mode and
+leaves both free in the shift mode, which times their paths at 5 ns: ``scan_en``
+through its tree to every scan flop and clock gate, and ``test_mode`` through
+the reset and synchronizer bypasses. Every functional bench run checks that both
 stay low.
 
 SLVT cells may make up at most 25% of the cells at each level. LVT cells are

@@ -1850,6 +1850,12 @@ module tag_checker_tb;
         logic [36:0] fresh_line;
         int          stale_entry [2];
         int          field;
+        logic [11:0] read_addr;
+        logic [31:0] expected;
+        logic [31:0] care;
+        bit          expected_error;
+        int          hold;
+        int          cut_errors;
 
         wait_quiet_end();
         reg_write(REG_DROPPED_RSP, 32'h0);
@@ -1974,6 +1980,44 @@ module tag_checker_tb;
                                stale_entry[0], stale_entry[1]));
             reg_check(REG_DROPPED_RSP);
         end
+
+        // ------------------------------------------------------------------
+        // APB reads cut by a core reset
+        // ------------------------------------------------------------------
+
+        // The fall of rst_n moves one clk cycle per step, from before the
+        // request reaches the core to after the read has completed. The read
+        // must end with pslverr and data 0, or normally with the value the
+        // register held before the reset.
+        wait_quiet_end();
+        cut_errors = 0;
+        for (int fall = 12; fall <= 60; fall++) begin
+            read_addr = (fall % 2 == 0) ? REG_ID : REG_CHECK_EN;
+            if (read_addr == REG_CHECK_EN)
+                reg_write(REG_CHECK_EN, 32'($urandom_range(8'hFE, 8'h01)));
+            model.read(read_addr, expected, care, expected_error);
+            hold = $urandom_range(36, 16);
+
+            @(negedge pclk);
+            fork
+                apb_access(1'b0, read_addr, 32'h0, data, error, 1);
+                begin
+                    wait_cycles(fall);
+                    core_reset_assert();
+                    wait_cycles(hold - 3);
+                    core_reset_release();
+                end
+            join
+            if (error)
+                cut_errors++;
+            if (error ? data !== 32'h0 : data !== expected)
+                fail($sformatf("read of %h cut by a core reset %0d cycles into it: pslverr %0b, data %h, expected %h",
+                               read_addr, fall, error, data, expected));
+            wait_cycles(RESET_SETTLE);
+        end
+        if (cut_errors == 0)
+            fail("no read cut by a core reset ended with pslverr");
+        $display("core_reset: %0d of 49 cut reads ended with pslverr", cut_errors);
     endtask
 
     // ======================================================================

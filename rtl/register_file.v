@@ -511,18 +511,21 @@ module register_file (
             read_value = {16'd0, fault_record[47:32]};
     end
 
+    // Read data and error take no core reset, because the pclk side can
+    // still complete an access with them for up to two pclk cycles after the
+    // reset has cleared the acknowledge.
     always @(posedge clk) begin
-        if (!rst_n) begin
-            read_data  <= 32'd0;
-            read_error <= 1'b0;
-            fault_pop  <= 1'b0;
-        end else begin
-            if (start) begin
-                read_data  <= (mapped && !access_write) ? read_value : 32'd0;
-                read_error <= !mapped;
-            end
-            fault_pop <= write_strobe && hit_fault_pop;
+        if (start) begin
+            read_data  <= (mapped && !access_write) ? read_value : 32'd0;
+            read_error <= !mapped;
         end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            fault_pop <= 1'b0;
+        else
+            fault_pop <= write_strobe && hit_fault_pop;
     end
 
 endmodule

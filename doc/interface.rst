@@ -404,10 +404,14 @@ the same port                   are released. A descriptor accepted after bit k
                                 reads 0 never uses them.
 An APB reset during an access   The access may or may not take effect, and it
                                 never takes effect twice.
-A core reset during an access   The access ends with ``apb_pslverr`` = 1. The
-                                core serves no request until it has seen the
-                                request low, so an access that the APB side
-                                dropped is never performed.
+A core reset during an access   The access ends with ``apb_pslverr`` = 1 and
+                                read data 0. If the core served it before the
+                                reset reached the register file, it can end
+                                normally instead, and a read then returns the
+                                value from before the reset. The core serves
+                                no request until it has seen the request low,
+                                so an access that the APB side dropped is never
+                                performed.
 ==============================  ===============================================
 
 

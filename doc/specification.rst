@@ -1135,8 +1135,10 @@ Run             Covers
                 reused with their upper half late
 ``core_reset``  core reset in mid-traffic with reads in flight, accesses
                 during the reset, traffic waiting for the first cycle after
-                it, an access in the first ``pclk`` cycle, and stale responses
-                returned in the quiet window
+                it, an access in the first ``pclk`` cycle, stale responses
+                returned in the quiet window, and reads of ``ID`` and
+                ``CHECK_EN`` cut by a core reset that falls 12 to 60 ``clk``
+                cycles into the access
 ``apb_reset``   APB reset alone in mid-traffic and mid-access, access in the
                 first ``pclk`` cycle after it, ``apb_irq`` after the reset
 ``predictor``   regular strides, the tag requests of every port checked

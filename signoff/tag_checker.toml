@@ -71,7 +71,7 @@ reason = "APB address, direction and write data are held while the handshake req
 [[crossing]]
 scheme = "qualified"
 from   = ["u_register_file.read_data", "u_register_file.read_error"]
-reason = "read data and error are held while the handshake acknowledge is high and are taken into pclk only once the synchronized acknowledge is seen (specification, section 7)"
+reason = "read data and error are held, across a core reset too, from the cycle in which the core serves a request until it serves the next one, and are taken into pclk only while the synchronized acknowledge of that request is high (specification, sections 6.1 and 7)"
 
 # --------------------------------------------------------------------------
 # Scan

@@ -1768,10 +1768,21 @@ module tag_checker_tb;
     task automatic run_fills();
         logic [47:0] addr_a;
         logic [47:0] addr;
+        logic [47:0] addr_c;
         logic [3:0]  tag_a;
         logic [3:0]  tag;
+        logic [3:0]  tag_c;
         int          serial_a;
         int          serial;
+        int          serial_c;
+        int          port;
+        int          slowest [3];
+        longint      posted_at;
+        longint      accepted;
+        longint      arrival;
+        longint      fill_first;
+        longint      fill_last;
+        string       scene_name [3] = '{"an early end", "an early end with fills", "a fault with fills"};
 
         wait_quiet_end();
 
@@ -1831,6 +1842,83 @@ module tag_checker_tb;
         wait_idle();
         fab_gap_min = 0;
         fab_gap_max = 0;
+
+        // The first beat of a resident descriptor right behind a two-beat
+        // packet of a four-line descriptor, which ends early or faults at
+        // its first beat. With fills, the responses of a 24 KB descriptor
+        // are held in the fabric and let go 10 to 13 cycles before the
+        // packet, so that they take the banks every other cycle while that
+        // beat is checked, in both phases to its first tag read.
+        fab_latency = 20;
+        for (int n = 0; n < 2; n++) begin
+            port = 7 * n;
+            for (int scene = 0; scene < 3; scene++) begin
+                slowest[scene] = 0;
+                for (int lead = 10; lead <= ((scene == 0) ? 10 : 13); lead++) begin
+                    addr_a = traffic.take_region(8192); tag_a = 4'($urandom);
+                    traffic.tag_memory(addr_a, 8192, tag_a);
+                    addr = traffic.take_region(2048) + 48'(256 * ((lead + port) % 5)); tag = 4'($urandom);
+                    traffic.tag_memory(addr, 1024, tag);
+                    posted_at = cycle;
+                    serial_a  = traffic.post(port, addr_a, (scene == 2) ? traffic.other_tag(tag_a) : tag_a, 8192, 0);
+                    serial    = traffic.post(port, addr, tag, 1024, 1);
+                    if (scene > 0) begin
+                        addr_c = traffic.take_region(24576); tag_c = 4'($urandom);
+                        traffic.tag_memory(addr_c, 24576, tag_c);
+                        for (int line = 0; line < 12; line++)
+                            fab_hold_line[addr_c[47:11] + 37'(line)] = 1;
+                        serial_c = traffic.post(port, addr_c, tag_c, 24576, 2);
+                        wait_for_request(port, addr_c[47:11] + 37'd11, posted_at);
+                    end
+                    wait_until_fetched(port, addr_a, 8192);
+                    wait_until_fetched(port, addr, 1024);
+                    wait_cycles(100 - lead);
+                    fab_hold_line.delete();
+                    wait_cycles(lead);
+
+                    accepted = in_count[port];
+                    traffic.push_packet(port, serial_a, 2, -1);
+                    traffic.push_packet(port, serial, 32, -1);
+                    if (scene > 0)
+                        traffic.push_packet(port, serial_c, 1, -1);
+                    while (in_count[port] < accepted + 3)
+                        @(posedge clk);
+                    arrival = traffic.last_accept[port] - (in_count[port] - accepted - 3);
+                    wait_idle();
+
+                    if (!first_latency.exists(port * 65536 + serial))
+                        fail($sformatf("port %0d: the first beat behind %s was not timed", port, scene_name[scene]));
+                    else if (first_latency[port * 65536 + serial] > slowest[scene])
+                        slowest[scene] = first_latency[port * 65536 + serial];
+
+                    // fills at the pins from well before that beat until after its limit
+                    if (scene > 0) begin
+                        fill_first = cycle;
+                        fill_last  = 0;
+                        for (int line = 0; line < 12; line++)
+                            for (int half = 0; half < 2; half++) begin
+                                logic [40:0] key;
+                                key = {3'(port), addr_c[47:11] + 37'(line), 1'(half)};
+                                if (model.lines.delivered.exists(key)) begin
+                                    if (model.lines.delivered[key] < fill_first)
+                                        fill_first = model.lines.delivered[key];
+                                    if (model.lines.delivered[key] > fill_last)
+                                        fill_last = model.lines.delivered[key];
+                                end
+                            end
+                        if (fill_first > arrival - 10 || fill_last < arrival + RESIDENT_LIMIT)
+                            fail($sformatf("port %0d: fills from cycle %0d to %0d miss the beat accepted at cycle %0d",
+                                           port, fill_first, fill_last, arrival));
+                    end
+                end
+            end
+            $display("fills: port %0d, first beat behind %s %0d cycles, %s %0d, %s %0d", port,
+                     scene_name[0], slowest[0], scene_name[1], slowest[1], scene_name[2], slowest[2]);
+            for (int scene = 0; scene < 3; scene++)
+                if (slowest[scene] > RESIDENT_LIMIT)
+                    fail($sformatf("port %0d: the first beat behind %s took %0d cycles", port, scene_name[scene], slowest[scene]));
+        end
+        fab_latency = FABRIC_LATENCY;
     endtask
 
     // ======================================================================

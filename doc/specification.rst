@@ -243,9 +243,14 @@ Every beat of a checked descriptor within its length waits for its tag word,
 even a beat whose tkeep is all zero. The line is then always resident before
 the check releases it. The check releases a line when it leaves it. At the end
 of a descriptor it releases the current line and sends the cancel from the next
-line index, and it does not start on the next descriptor's lines until the
-releases of that cancel are done. A word register that holds a word of a
-released entry is cleared with the release.
+line index. Until that cancel is taken, the check compares no beat and reads
+tag words only from the next descriptor's first line, whose entry was allocated
+for that descriptor alone. A word register that holds a word of a released
+entry is cleared with the release.
+
+The check stops reading a descriptor's tag words once the beat that ends its
+check has its word, or once a fault has ended it, and moves on to the next
+descriptor's first word.
 
 2.5 Discard command
 -------------------
@@ -334,7 +339,9 @@ The bench measures 5 cycles from the acceptance of a beat at ``s{k}_axis`` to
 its acceptance at ``m{k}_axis`` in the ``workload`` run, which is the six
 stages above with the output ready high. The limit is 9 cycles, ports
 included. During a burst of fills the longest resident beat took 6 cycles
-(``fills`` run).
+(``fills`` run). Right behind a packet that ended early, the first beat of the
+next descriptor took 8 cycles, and 9 when a fill took the banks in the cycle of
+its first tag read, as it did behind a fault (``fills`` run).
 
 3.2 Bank sharing and response spacing
 -------------------------------------

@@ -282,12 +282,18 @@ module granule_check #(
     reg  [5:0]   reader_entry;
     reg  [5:0]   reader_ring_first;
     reg  [5:0]   reader_ring_last;
+    reg          reader_first_line;
     reg          hit_q;
     reg          hit_fresh;
 
+    // The reader leaves a descriptor once the beat that ends its check has
+    // its word at the queue head, without waiting for the compare to take
+    // that beat. After an early end the next first word is then read a
+    // cycle sooner.
+    wire         ending         = beat_ready && need_word && check_end && head_current;
     wire [3:0]   reader_lag     = desc_pointer - reader_pointer;
     wire         reader_behind  = (reader_lag != 4'd0) && !reader_lag[3];
-    wire         reader_abandon = reader_behind || ((reader_lag == 4'd0) && loaded && finished);
+    wire         reader_abandon = reader_behind || ((reader_lag == 4'd0) && loaded && (finished || ending));
     wire         reader_first   = slot_first_valid[reader_pointer[2:0]];
     wire [5:0]   first_entry    = slot_first_entry[reader_pointer[2:0]*6 +: 6];
 
@@ -301,7 +307,11 @@ module granule_check #(
     wire         next_line      = (reader_word == 3'd7);
     wire [5:0]   entry_after    = (reader_entry == reader_ring_last) ? reader_ring_first : reader_entry + 6'd1;
 
-    assign read_valid   = reader_loaded && !reader_abandon && !cancel_valid && hit_q && hit_fresh && !queue_valid[1];
+    // A pending cancel holds back reads beyond the first line only. The
+    // first entry was allocated for this descriptor alone, so no entry that
+    // the cancel releases can alias it.
+    assign read_valid   = reader_loaded && !reader_abandon && (!cancel_valid || reader_first_line)
+                       && hit_q && hit_fresh && !queue_valid[1];
     assign read_entry   = reader_entry;
     assign read_word    = reader_word;
     assign lookup_entry = reader_entry;
@@ -338,13 +348,15 @@ module granule_check #(
             reader_entry      <= first_entry;
             reader_ring_first <= reader_ring_base;
             reader_ring_last  <= reader_ring_base + RING_STEP;
+            reader_first_line <= 1'b1;
         end else if (push) begin
             reader_left   <= reader_left - {16'd0, covered};
             reader_offset <= 3'd0;
             reader_word   <= reader_word + 3'd1;
             if (next_line) begin
-                reader_line_q <= reader_line_q + 37'd1;
-                reader_entry  <= entry_after;
+                reader_line_q     <= reader_line_q + 37'd1;
+                reader_entry      <= entry_after;
+                reader_first_line <= 1'b0;
             end
         end
     end

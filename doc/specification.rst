@@ -100,9 +100,12 @@ where one gate for all 262 response registers clocked them 35 ps after the
 mean register arrival at FF. At commit 91ae5c8, with its reason from the
 failing test ``make first-edge-partition`` (2 of 4 runs failed), the gates
 take the registered reset itself as their enable, so that they pass the first
-edge at which the partition leaves reset (section 7). The RTL is frozen at
-commit 91ae5c8. A later change to the RTL needs a reason from a report, a
-review or a failing test, named in its commit.
+edge at which the partition leaves reset (section 7). At commit 8746029, with
+its reason from the failing ``fills`` bench run (the first beat right behind a
+packet that ended early took 10 cycles with a fill), the check stops reading a
+descriptor's tag words at the beat that ends its check (section 2.4). The RTL
+is frozen at commit 8746029. A later change to the RTL needs a reason from a
+report, a review or a failing test, named in its commit.
 
 
 2 Function

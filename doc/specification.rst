@@ -342,9 +342,9 @@ The bench measures 5 cycles from the acceptance of a beat at ``s{k}_axis`` to
 its acceptance at ``m{k}_axis`` in the ``workload`` run, which is the six
 stages above with the output ready high. The limit is 9 cycles, ports
 included. During a burst of fills the longest resident beat took 6 cycles
-(``fills`` run). Right behind a packet that ended early, the first beat of the
-next descriptor took 8 cycles, and 9 when a fill took the banks in the cycle of
-its first tag read, as it did behind a fault (``fills`` run).
+(``fills`` run). The first beat of a descriptor right behind a packet that
+ended early or faulted is timed in the same run, also with a fill in the cycle
+of its first tag read (section 13.1).
 
 3.2 Bank sharing and response spacing
 -------------------------------------
@@ -1142,7 +1142,10 @@ Run             Covers
                 completions of other ports overtaking a ready completion
 ``fills``       fill bursts to one port during a resident four-line
                 descriptor, late first fills of a new context, ring entries
-                reused with their upper half late
+                reused with their upper half late, and on ports 0 and 7 the
+                first beat of a resident descriptor right behind a two-beat
+                packet that ended early or faulted, with fills taking the
+                banks in either phase to its first tag read
 ``core_reset``  core reset in mid-traffic with reads in flight, accesses
                 during the reset, traffic waiting for the first cycle after
                 it, an access in the first ``pclk`` cycle, and stale responses
@@ -1173,6 +1176,9 @@ aggregate throughput              ``workload``                273.07 GB/s
 slowest port                      ``workload``                34.13 GB/s
 resident latency                  ``workload``                5 cycles
 longest resident beat in fills    ``fills``                   6 cycles
+first beat behind an early end    ``fills``                   8 cycles
+the same, with fills              ``fills``                   9 cycles
+first beat behind a fault, fills  ``fills``                   9 cycles
 cold-miss first beat, 60 ns       ``predictor``               101 cycles
 ``desc_ready`` after reset        ``core_reset``              38 cycles
 ``tr_rsp_ready`` after reset      ``core_reset``              41 cycles

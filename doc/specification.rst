@@ -100,9 +100,12 @@ where one gate for all 262 response registers clocked them 35 ps after the
 mean register arrival at FF. At commit 91ae5c8, with its reason from the
 failing test ``make first-edge-partition`` (2 of 4 runs failed), the gates
 take the registered reset itself as their enable, so that they pass the first
-edge at which the partition leaves reset (section 7). The RTL is frozen at
-commit 91ae5c8. A later change to the RTL needs a reason from a report, a
-review or a failing test, named in its commit.
+edge at which the partition leaves reset (section 7). At commit 8746029, with
+its reason from the failing ``fills`` bench run (the first beat right behind a
+packet that ended early took 10 cycles with a fill), the check stops reading a
+descriptor's tag words at the beat that ends its check (section 2.4). The RTL
+is frozen at commit 8746029. A later change to the RTL needs a reason from a
+report, a review or a failing test, named in its commit.
 
 
 2 Function
@@ -245,9 +248,14 @@ Every beat of a checked descriptor within its length waits for its tag word,
 even a beat whose tkeep is all zero. The line is then always resident before
 the check releases it. The check releases a line when it leaves it. At the end
 of a descriptor it releases the current line and sends the cancel from the next
-line index, and it does not start on the next descriptor's lines until the
-releases of that cancel are done. A word register that holds a word of a
-released entry is cleared with the release.
+line index. Until that cancel is taken, the check compares no beat and reads
+tag words only from the next descriptor's first line, whose entry was allocated
+for that descriptor alone. A word register that holds a word of a released
+entry is cleared with the release.
+
+The check stops reading a descriptor's tag words once the beat that ends its
+check has its word, or once a fault has ended it, and moves on to the next
+descriptor's first word.
 
 2.5 Discard command
 -------------------
@@ -336,7 +344,9 @@ The bench measures 5 cycles from the acceptance of a beat at ``s{k}_axis`` to
 its acceptance at ``m{k}_axis`` in the ``workload`` run, which is the six
 stages above with the output ready high. The limit is 9 cycles, ports
 included. During a burst of fills the longest resident beat took 6 cycles
-(``fills`` run).
+(``fills`` run). The first beat of a descriptor right behind a packet that
+ended early or faulted is timed in the same run, also with a fill in the cycle
+of its first tag read (section 13.1).
 
 3.2 Bank sharing and response spacing
 -------------------------------------
@@ -1144,7 +1154,10 @@ Run             Covers
                 completions of other ports overtaking a ready completion
 ``fills``       fill bursts to one port during a resident four-line
                 descriptor, late first fills of a new context, ring entries
-                reused with their upper half late
+                reused with their upper half late, and on ports 0 and 7 the
+                first beat of a resident descriptor right behind a two-beat
+                packet that ended early or faulted, with fills taking the
+                banks in either phase to its first tag read
 ``core_reset``  core reset in mid-traffic with reads in flight, accesses
                 during the reset, traffic waiting for the first cycle after
                 it, an access in the first ``pclk`` cycle, stale responses
@@ -1177,6 +1190,9 @@ aggregate throughput              ``workload``                273.07 GB/s
 slowest port                      ``workload``                34.13 GB/s
 resident latency                  ``workload``                5 cycles
 longest resident beat in fills    ``fills``                   6 cycles
+first beat behind an early end    ``fills``                   8 cycles
+the same, with fills              ``fills``                   9 cycles
+first beat behind a fault, fills  ``fills``                   9 cycles
 cold miss, fabric at 65 cycles    ``predictor``               101 cycles
 ``desc_ready`` after reset        ``core_reset``              38 cycles
 ``tr_rsp_ready`` after reset      ``core_reset``              41 cycles

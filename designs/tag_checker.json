@@ -69,7 +69,8 @@
    "+test=apb_reset",
    "+test=predictor",
    "+test=registers",
-   "+test=random +seed=1"
+   "+test=random +seed=1",
+   "+test=descriptor_lag"
   ]
  },
  "spec": "doc/specification.rst",

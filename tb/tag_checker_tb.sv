@@ -2614,6 +2614,137 @@ module tag_checker_tb;
     endtask
 
     // ======================================================================
+    // Run: descriptor_lag
+    // ======================================================================
+
+    // Every port streams 64-beat packets back to back, each with a 2 KB
+    // descriptor for the next line of its context (k mod 4), presented on
+    // desc_* in the same cycle as the packet's first beat (+desc_ahead=N
+    // presents it N cycles earlier). From the fourth descriptor of a context
+    // on the line is predicted, so once every port has taken six packets no
+    // port may hold s{k}_axis_tready low for a beat, and each must carry
+    // at least 34.0 GB/s over the next 512 cycles. Descriptors are posted on
+    // the falling edge, so that one and its first beat are driven at the
+    // same rising edge, and at most one port posts per edge.
+    task automatic run_descriptor_lag();
+        localparam int PACKETS = 18;
+        localparam int TRAINED = 6 * 64;
+        localparam int WINDOW  = 512;
+        localparam int LIMIT   = 4000;
+        int            ahead;
+        logic [47:0]   base [8];
+        logic [3:0]    tag [8];
+        int            posted [8];
+        int            pushed [8];
+        longint        posted_at [8];
+        longint        start_count [8];
+        int            low [8];
+        int            low_run [8];
+        int            low_longest [8];
+        int            left;
+        int            turn;
+        int            port;
+        int            serial;
+        bit            granted;
+        bit            open;
+        bit            reported;
+        bit            done;
+        int            elapsed;
+        int            measured;
+        real           rate;
+
+        ahead = 0;
+        void'($value$plusargs("desc_ahead=%d", ahead));
+        wait_quiet_end();
+        for (int k = 0; k < 8; k++) begin
+            base[k] = traffic.take_region(PACKETS * 2048);
+            tag[k]  = 4'($urandom);
+            traffic.tag_memory(base[k], PACKETS * 2048, tag[k]);
+            posted[k]      = 0;
+            pushed[k]      = 0;
+            low[k]         = 0;
+            low_run[k]     = 0;
+            low_longest[k] = 0;
+        end
+
+        turn     = 0;
+        open     = 0;
+        reported = 0;
+        done     = 0;
+        elapsed  = 0;
+        measured = 0;
+        while (!done && elapsed < LIMIT) begin
+            @(negedge clk);
+            elapsed++;
+
+            // descriptor, then packet, per port
+            granted = 0;
+            for (int n = 0; n < 8; n++) begin
+                port = (turn + n) % 8;
+                left = traffic.src_q[port].size() + int'(s_tvalid[port]);
+                if (!granted && posted[port] < PACKETS && posted[port] == pushed[port] && left <= ahead + 1
+                        && (!desc_valid || desc_ready)) begin
+                    serial = traffic.post(port, base[port] + 48'(posted[port] * 2048), tag[port], 2048, port % 4);
+                    posted_at[port] = cycle;
+                    posted[port]++;
+                    granted = 1;
+                    turn = (port + 1) % 8;
+                end
+                if (pushed[port] < posted[port] && cycle >= posted_at[port] + ahead
+                        && (left == 0 || (left == 1 && s_tready[port]))) begin
+                    traffic.push_packet(port, pushed[port], 64, -1);
+                    pushed[port]++;
+                end
+            end
+
+            // window
+            if (!open) begin
+                open = 1;
+                for (int k = 0; k < 8; k++)
+                    if (in_count[k] < TRAINED)
+                        open = 0;
+                if (open) begin
+                    for (int k = 0; k < 8; k++)
+                        start_count[k] = in_count[k];
+                    $display("descriptor_lag: window opens at %0.1f ns, descriptors %0d cycles ahead", $realtime, ahead);
+                end
+            end
+            if (open && measured < WINDOW) begin
+                measured++;
+                for (int k = 0; k < 8; k++) begin
+                    if (s_tvalid[k] && !s_tready[k]) begin
+                        low[k]++;
+                        low_run[k]++;
+                        if (low_run[k] > low_longest[k])
+                            low_longest[k] = low_run[k];
+                    end else begin
+                        low_run[k] = 0;
+                    end
+                end
+            end else if (open && !reported) begin
+                reported = 1;
+                for (int k = 0; k < 8; k++) begin
+                    rate = real'(in_count[k] - start_count[k]) * 32.0 / (real'(WINDOW) * clk_period_ns);
+                    $display("descriptor_lag: port %0d carried %0.2f GB/s, s%0d_axis_tready low in %0d cycles, longest %0d",
+                             k, rate, k, low[k], low_longest[k]);
+                    if (rate < 34.0)
+                        fail($sformatf("port %0d carried %0.2f GB/s with every line predicted", k, rate));
+                    if (low[k] != 0)
+                        fail($sformatf("s%0d_axis_tready low in %0d cycles with a beat waiting", k, low[k]));
+                end
+            end
+
+            done = reported;
+            for (int k = 0; k < 8; k++)
+                if (pushed[k] < PACKETS)
+                    done = 0;
+        end
+        if (!done)
+            fail($sformatf("descriptor_lag did not finish in %0d cycles", LIMIT));
+        wait_idle();
+    endtask
+
+    // ======================================================================
     // Main
     // ======================================================================
 
@@ -2637,18 +2768,19 @@ module tag_checker_tb;
         checking = 1;
 
         case (test_name)
-            "workload":   run_workload();
-            "faults":     run_faults();
-            "errors":     run_errors();
-            "stalls":     run_stalls();
-            "bursts":     run_bursts();
-            "fills":      run_fills();
-            "core_reset": run_core_reset();
-            "apb_reset":  run_apb_reset();
-            "predictor":  run_predictor();
-            "registers":  run_registers();
-            "random":     run_random();
-            default:      fail($sformatf("unknown run %s", test_name));
+            "workload":       run_workload();
+            "faults":         run_faults();
+            "errors":         run_errors();
+            "stalls":         run_stalls();
+            "bursts":         run_bursts();
+            "fills":          run_fills();
+            "core_reset":     run_core_reset();
+            "apb_reset":      run_apb_reset();
+            "predictor":      run_predictor();
+            "registers":      run_registers();
+            "random":         run_random();
+            "descriptor_lag": run_descriptor_lag();
+            default:          fail($sformatf("unknown run %s", test_name));
         endcase
 
         wait_idle();

@@ -13,10 +13,17 @@ module retire_buffer (
     input  wire [255:0]  write_data,
     input  wire [31:0]   write_keep,
     input  wire          write_last,
-    input  wire [1:0]    write_kind,
-    input  wire          write_check,
     input  wire [1:0]    write_granules,
-    input  wire          write_check_end,
+
+    input  wire [5:0]    queued_slot,
+    output wire          queued_last,
+    output wire [1:0]    queued_granules,
+
+    input  wire          classify_valid,
+    input  wire [5:0]    classify_slot,
+    input  wire [1:0]    classify_kind,
+    input  wire          classify_check,
+    input  wire          classify_check_end,
 
     input  wire [63:0]   ahead_select,
     output reg  [1:0]    ahead_kind,
@@ -78,6 +85,7 @@ module retire_buffer (
     generate
         for (index = 0; index < SLOTS; index = index + 1) begin : g_slot
             wire        slot_clk;
+            wire        flag_clk;
             reg  [31:0] keep_q;
             reg         last_q;
             reg  [1:0]  kind_q;
@@ -86,6 +94,7 @@ module retire_buffer (
             reg         check_end_q;
             reg  [1:0]  action_q;
 
+            // arrival
             clock_gate u_slot_gate (
                 .clk         (clk),
                 .enable      (write_valid && (write_slot == index)),
@@ -94,12 +103,23 @@ module retire_buffer (
             );
 
             always @(posedge slot_clk) begin
-                keep_q      <= write_keep;
-                last_q      <= write_last;
-                kind_q      <= write_kind;
-                check_q     <= write_check;
-                granules_q  <= write_granules;
-                check_end_q <= write_check_end;
+                keep_q     <= write_keep;
+                last_q     <= write_last;
+                granules_q <= write_granules;
+            end
+
+            // classification
+            clock_gate u_flag_gate (
+                .clk         (clk),
+                .enable      (classify_valid && (classify_slot == index)),
+                .test_enable (test_enable),
+                .gated_clk   (flag_clk)
+            );
+
+            always @(posedge flag_clk) begin
+                kind_q      <= classify_kind;
+                check_q     <= classify_check;
+                check_end_q <= classify_check_end;
             end
 
             always @(posedge clk) begin
@@ -116,6 +136,13 @@ module retire_buffer (
             assign slot_action[index]    = action_q;
         end
     endgenerate
+
+    // ======================================================================
+    // Read of the next beat to classify
+    // ======================================================================
+
+    assign queued_last     = slot_last[queued_slot];
+    assign queued_granules = slot_granules[queued_slot];
 
     // ======================================================================
     // Read by one-hot pointer

@@ -425,7 +425,6 @@ module stream_checker #(
     // Data side
     // ======================================================================
 
-    wire [6:0]   write_pointer;
     wire [6:0]   check_pointer;
     wire [6:0]   retire_pointer;
     wire [63:0]  check_select;
@@ -436,47 +435,64 @@ module stream_checker #(
     wire [255:0] write_data;
     wire [31:0]  write_keep;
     wire         write_last;
-    wire [1:0]   write_kind;
-    wire         write_check;
     wire [1:0]   write_granules;
-    wire         write_check_end;
+
+    wire [5:0]   queued_slot;
+    wire         queued_last;
+    wire [1:0]   queued_granules;
+
+    wire [6:0]   classify_pointer;
+    wire         classify_valid;
+    wire [5:0]   classify_slot;
+    wire [1:0]   classify_kind;
+    wire         classify_check;
+    wire         classify_check_end;
+    wire         classify_last;
+    wire [1:0]   classify_granules;
 
     wire         length_valid;
     wire [2:0]   length_slot;
     wire         length_long;
 
     stream_input u_stream_input (
-        .clk               (clk),
-        .rst_n             (reset_n),
-        .scan_en           (scan_en),
-        .test_mode         (test_mode),
-        .s_axis_tdata      (s_axis_tdata),
-        .s_axis_tkeep      (s_axis_tkeep),
-        .s_axis_tlast      (s_axis_tlast),
-        .s_axis_tvalid     (s_axis_tvalid),
-        .s_axis_tready     (s_axis_tready),
-        .stream_valid      (stream_valid),
-        .stream_slot       (stream_slot),
-        .stream_empty      (stream_empty),
-        .stream_last_index (stream_last_index),
-        .stream_single     (stream_single),
-        .stream_misaligned (stream_misaligned),
-        .stream_checked    (stream_checked),
-        .stream_advance    (stream_advance),
-        .retire_pointer    (retire_pointer),
-        .write_pointer     (write_pointer),
-        .write_valid       (write_valid),
-        .write_slot        (write_slot),
-        .write_data        (write_data),
-        .write_keep        (write_keep),
-        .write_last        (write_last),
-        .write_kind        (write_kind),
-        .write_check       (write_check),
-        .write_granules    (write_granules),
-        .write_check_end   (write_check_end),
-        .length_valid      (length_valid),
-        .length_slot       (length_slot),
-        .length_long       (length_long)
+        .clk                (clk),
+        .rst_n              (reset_n),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .s_axis_tdata       (s_axis_tdata),
+        .s_axis_tkeep       (s_axis_tkeep),
+        .s_axis_tlast       (s_axis_tlast),
+        .s_axis_tvalid      (s_axis_tvalid),
+        .s_axis_tready      (s_axis_tready),
+        .stream_valid       (stream_valid),
+        .stream_slot        (stream_slot),
+        .stream_empty       (stream_empty),
+        .stream_last_index  (stream_last_index),
+        .stream_single      (stream_single),
+        .stream_misaligned  (stream_misaligned),
+        .stream_checked     (stream_checked),
+        .stream_advance     (stream_advance),
+        .retire_pointer     (retire_pointer),
+        .write_valid        (write_valid),
+        .write_slot         (write_slot),
+        .write_data         (write_data),
+        .write_keep         (write_keep),
+        .write_last         (write_last),
+        .write_granules     (write_granules),
+        .queued_slot        (queued_slot),
+        .queued_last        (queued_last),
+        .queued_granules    (queued_granules),
+        .classify_pointer   (classify_pointer),
+        .classify_valid     (classify_valid),
+        .classify_slot      (classify_slot),
+        .classify_kind      (classify_kind),
+        .classify_check     (classify_check),
+        .classify_check_end (classify_check_end),
+        .classify_last      (classify_last),
+        .classify_granules  (classify_granules),
+        .length_valid       (length_valid),
+        .length_slot        (length_slot),
+        .length_long        (length_long)
     );
 
     wire [63:0]  ahead_select;
@@ -496,34 +512,39 @@ module stream_checker #(
     wire [255:0] buffer_read_data;
 
     retire_buffer u_retire_buffer (
-        .clk             (clk),
-        .scan_en         (scan_en),
-        .test_mode       (test_mode),
-        .write_valid     (write_valid),
-        .write_slot      (write_slot),
-        .write_data      (write_data),
-        .write_keep      (write_keep),
-        .write_last      (write_last),
-        .write_kind      (write_kind),
-        .write_check     (write_check),
-        .write_granules  (write_granules),
-        .write_check_end (write_check_end),
-        .ahead_select    (ahead_select),
-        .ahead_kind      (ahead_kind),
-        .ahead_check     (ahead_check),
-        .ahead_granules  (ahead_granules),
-        .ahead_end       (ahead_end),
-        .ahead_last      (ahead_last),
-        .result_valid    (result_valid),
-        .result_select   (check_select),
-        .result_action   (result_action),
-        .retire_select   (retire_select),
-        .retire_keep     (retire_keep),
-        .retire_last     (retire_last),
-        .retire_action   (retire_action),
-        .read_enable     (buffer_read),
-        .read_slot       (buffer_read_slot),
-        .read_data       (buffer_read_data)
+        .clk                (clk),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .write_valid        (write_valid),
+        .write_slot         (write_slot),
+        .write_data         (write_data),
+        .write_keep         (write_keep),
+        .write_last         (write_last),
+        .write_granules     (write_granules),
+        .queued_slot        (queued_slot),
+        .queued_last        (queued_last),
+        .queued_granules    (queued_granules),
+        .classify_valid     (classify_valid),
+        .classify_slot      (classify_slot),
+        .classify_kind      (classify_kind),
+        .classify_check     (classify_check),
+        .classify_check_end (classify_check_end),
+        .ahead_select       (ahead_select),
+        .ahead_kind         (ahead_kind),
+        .ahead_check        (ahead_check),
+        .ahead_granules     (ahead_granules),
+        .ahead_end          (ahead_end),
+        .ahead_last         (ahead_last),
+        .result_valid       (result_valid),
+        .result_select      (check_select),
+        .result_action      (result_action),
+        .retire_select      (retire_select),
+        .retire_keep        (retire_keep),
+        .retire_last        (retire_last),
+        .retire_action      (retire_action),
+        .read_enable        (buffer_read),
+        .read_slot          (buffer_read_slot),
+        .read_data          (buffer_read_data)
     );
 
     wire         fault_valid;
@@ -536,7 +557,7 @@ module stream_checker #(
     ) u_granule_check (
         .clk                 (clk),
         .rst_n               (reset_n),
-        .write_pointer       (write_pointer),
+        .write_pointer       (classify_pointer),
         .check_pointer       (check_pointer),
         .check_select        (check_select),
         .ahead_select        (ahead_select),
@@ -545,13 +566,13 @@ module stream_checker #(
         .ahead_granules      (ahead_granules),
         .ahead_end           (ahead_end),
         .ahead_last          (ahead_last),
-        .write_valid         (write_valid),
-        .write_slot          (write_slot),
-        .write_kind          (write_kind),
-        .write_check         (write_check),
-        .write_granules      (write_granules),
-        .write_check_end     (write_check_end),
-        .write_last          (write_last),
+        .write_valid         (classify_valid),
+        .write_slot          (classify_slot),
+        .write_kind          (classify_kind),
+        .write_check         (classify_check),
+        .write_granules      (classify_granules),
+        .write_check_end     (classify_check_end),
+        .write_last          (classify_last),
         .result_valid        (result_valid),
         .result_action       (result_action),
         .compare_pointer     (compare_pointer),

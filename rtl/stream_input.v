@@ -25,17 +25,26 @@ module stream_input (
     output wire          stream_advance,
 
     input  wire [6:0]    retire_pointer,
-    output reg  [6:0]    write_pointer,
 
     output wire          write_valid,
     output wire [5:0]    write_slot,
     output wire [255:0]  write_data,
     output wire [31:0]   write_keep,
     output wire          write_last,
-    output wire [1:0]    write_kind,
-    output wire          write_check,
     output wire [1:0]    write_granules,
-    output wire          write_check_end,
+
+    output wire [5:0]    queued_slot,
+    input  wire          queued_last,
+    input  wire [1:0]    queued_granules,
+
+    output reg  [6:0]    classify_pointer,
+    output wire          classify_valid,
+    output wire [5:0]    classify_slot,
+    output wire [1:0]    classify_kind,
+    output wire          classify_check,
+    output wire          classify_check_end,
+    output wire          classify_last,
+    output wire [1:0]    classify_granules,
 
     output reg           length_valid,
     output reg  [2:0]    length_slot,
@@ -117,9 +126,76 @@ module stream_input (
         skid_last <= pin_last;
     end
 
-    wire [255:0] head_data = skid_valid ? skid_data : pin_data;
-    wire [31:0]  head_keep = skid_valid ? skid_keep : pin_keep;
-    wire         head_last = skid_valid ? skid_last : pin_last;
+    wire [255:0] head_data     = skid_valid ? skid_data : pin_data;
+    wire [31:0]  head_keep     = skid_valid ? skid_keep : pin_keep;
+    wire         head_last     = skid_valid ? skid_last : pin_last;
+    wire [1:0]   head_granules = {(head_keep[31:16] != 16'd0), (head_keep[15:0] != 16'd0)};
+
+    // ======================================================================
+    // Retire buffer write on arrival
+    // ======================================================================
+
+    reg  [6:0]   write_pointer;
+
+    wire         buffer_full = (write_pointer[6] != retire_pointer[6]) && (write_pointer[5:0] == retire_pointer[5:0]);
+
+    assign take = head_valid && !buffer_full;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            write_pointer <= 7'd0;
+        else if (take)
+            write_pointer <= write_pointer + 7'd1;
+    end
+
+    assign write_valid    = take;
+    assign write_slot     = write_pointer[5:0];
+    assign write_data     = head_data;
+    assign write_keep     = head_keep;
+    assign write_last     = head_last;
+    assign write_granules = head_granules;
+
+    // ======================================================================
+    // Beats waiting for their descriptor
+    // ======================================================================
+
+    // Beats between the classify pointer and the write pointer are in the
+    // buffer but not yet classified. The tlast and granules of the oldest
+    // are held in registers, loaded from the slot after it or from the
+    // arriving beat, so that the classify step never waits for a 64:1 read.
+    reg  [6:0]   queued_pointer;
+    reg          pending_last;
+    reg  [1:0]   pending_granules;
+
+    wire         pending  = (classify_pointer != write_pointer);
+    wire         classify = stream_valid && (pending || take);
+    wire         next_new = (queued_pointer == write_pointer);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            classify_pointer <= 7'd0;
+            queued_pointer   <= 7'd1;
+        end else if (classify) begin
+            classify_pointer <= classify_pointer + 7'd1;
+            queued_pointer   <= queued_pointer + 7'd1;
+        end
+    end
+
+    assign queued_slot = queued_pointer[5:0];
+
+    always @(posedge clk) begin
+        if (classify && pending && !next_new) begin
+            pending_last     <= queued_last;
+            pending_granules <= queued_granules;
+        end else if (classify || !pending) begin
+            pending_last     <= head_last;
+            pending_granules <= head_granules;
+        end
+    end
+
+    // With nothing pending the arriving beat is classified as it is written.
+    wire         beat_last     = pending ? pending_last : head_last;
+    wire [1:0]   beat_granules = pending ? pending_granules : head_granules;
 
     // ======================================================================
     // Beat position within the descriptor
@@ -136,10 +212,6 @@ module stream_input (
     wire         in_length     = in_packet ? !left_zero : !stream_empty;
     wire         last_expected = in_packet ? left_one : stream_single;
 
-    wire         buffer_full   = (write_pointer[6] != retire_pointer[6]) && (write_pointer[5:0] == retire_pointer[5:0]);
-
-    assign take = head_valid && stream_valid && !buffer_full;
-
     always @(posedge clk) begin
         if (!rst_n) begin
             in_packet  <= 1'b0;
@@ -147,8 +219,8 @@ module stream_input (
             beats_left <= 20'd0;
             left_zero  <= 1'b0;
             left_one   <= 1'b0;
-        end else if (take) begin
-            if (head_last) begin
+        end else if (classify) begin
+            if (beat_last) begin
                 in_packet <= 1'b0;
                 beyond    <= 1'b0;
             end else begin
@@ -166,14 +238,7 @@ module stream_input (
         end
     end
 
-    always @(posedge clk) begin
-        if (!rst_n)
-            write_pointer <= 7'd0;
-        else if (take)
-            write_pointer <= write_pointer + 7'd1;
-    end
-
-    assign stream_advance = take && head_last;
+    assign stream_advance = classify && beat_last;
 
     // ======================================================================
     // Beat disposition
@@ -194,28 +259,26 @@ module stream_input (
 
     wire         check_beat = stream_checked && in_length;
 
-    assign write_valid     = take;
-    assign write_slot      = write_pointer[5:0];
-    assign write_data      = head_data;
-    assign write_keep      = head_keep;
-    assign write_last      = head_last;
-    assign write_kind      = kind;
-    assign write_check     = check_beat;
-    assign write_granules  = {(head_keep[31:16] != 16'd0), (head_keep[15:0] != 16'd0)};
-    assign write_check_end = check_beat && (head_last || last_expected);
+    assign classify_valid     = classify;
+    assign classify_slot      = classify_pointer[5:0];
+    assign classify_kind      = kind;
+    assign classify_check     = check_beat;
+    assign classify_check_end = check_beat && (beat_last || last_expected);
+    assign classify_last      = beat_last;
+    assign classify_granules  = beat_granules;
 
     // ======================================================================
     // Length events
     // ======================================================================
 
-    wire         early_last  = head_last && in_length && !last_expected;
+    wire         early_last  = beat_last && in_length && !last_expected;
     wire         first_extra = !in_length && !beyond;
 
     always @(posedge clk) begin
         if (!rst_n)
             length_valid <= 1'b0;
         else
-            length_valid <= take && !stream_misaligned && (early_last || first_extra);
+            length_valid <= classify && !stream_misaligned && (early_last || first_extra);
     end
 
     always @(posedge clk) begin

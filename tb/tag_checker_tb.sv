@@ -2631,6 +2631,7 @@ module tag_checker_tb;
         localparam int TRAINED = 6 * 64;
         localparam int WINDOW  = 512;
         localparam int LIMIT   = 4000;
+        localparam int MIXED   = 36;
         int            ahead;
         logic [47:0]   base [8];
         logic [3:0]    tag [8];
@@ -2652,6 +2653,9 @@ module tag_checker_tb;
         int            elapsed;
         int            measured;
         real           rate;
+        longint        length;
+        logic [47:0]   address;
+        int            beats;
 
         ahead = 0;
         void'($value$plusargs("desc_ahead=%d", ahead));
@@ -2741,6 +2745,31 @@ module tag_checker_tb;
         end
         if (!done)
             fail($sformatf("descriptor_lag did not finish in %0d cycles", LIMIT));
+        wait_idle();
+
+        // Short packets of random length and tkeep, some with a tag fault, a
+        // length error or a misaligned pointer, sent at once while their
+        // descriptors follow on the shared channel. Beats of several packets
+        // then wait in the retire buffer for their descriptors, and with
+        // every line fetched late the check runs far behind. Each port
+        // passes every buffer slot more than twice.
+        for (int j = 0; j < MIXED; j++)
+            for (int k = 0; k < 8; k++) begin
+                length  = longint'($urandom_range(256, 1));
+                address = traffic.take_region(length) + 48'(32 * $urandom_range(63));
+                tag[k]  = 4'($urandom);
+                beats   = traffic.beats_for(length);
+                traffic.tag_memory(address, length, tag[k]);
+                case ($urandom_range(7))
+                    0:       traffic.poke_fault(address, tag[k], $urandom_range(beats - 1), $urandom_range(1));
+                    1:       beats = beats + $urandom_range(2, 1);
+                    2:       beats = (beats > 1) ? beats - 1 : beats;
+                    3, 4:    address = 48'(POISON_LINE_LO << 11) + 48'(32 * $urandom_range(60000) + 4 * $urandom_range(7, 1));
+                    default: ;
+                endcase
+                serial = traffic.post(k, address, tag[k], length, $urandom_range(NUM_CONTEXTS - 1));
+                traffic.push_packet(k, serial, beats, -1, $urandom_range(2, 1), length);
+            end
         wait_idle();
     endtask
 

@@ -46,7 +46,8 @@ Stream ports               8 inputs and 8 outputs, AXI4-Stream, 256 bits
 Throughput                 273.07 GB/s for eight ports, 34.13 GB/s on the
                            slowest (bench, ``workload``)
 Resident-beat latency      5 cycles from acceptance at ``s{k}_axis`` to
-                           acceptance at ``m{k}_axis`` (bench, limit 9)
+                           acceptance at ``m{k}_axis`` with the descriptor
+                           8 + k cycles ahead (bench, limit 9)
 Cold-miss first beat       100 cycles at 64 cycles (60 ns) of fabric latency
                            (bench)
 Tag-line store             64 entries of 512 bits per partition
@@ -117,8 +118,11 @@ report, a review or a failing test, named in its commit.
 Descriptors arrive on one common channel and the top routes each by its port
 field to a partition, which queues up to eight. The beats of a packet belong to
 the port's next descriptor in arrival order. Each beat is written into the
-retire buffer as it arrives, while the stride predictor fetches the tag lines
-of the queued descriptors, usually before their data. The check compares the
+retire buffer as it leaves the input register or skid, whether or not its
+descriptor has reached the partition, and the input stalls only when all 64
+slots are in use. The beats are then classified in arrival order, one a cycle,
+while their descriptor is at the head of the queue. The stride predictor
+fetches the tag lines of the queued descriptors, usually before their data. The check compares the
 two granules of each beat with the tags of its line, and the output stage
 passes, replaces or drops the beat according to the result. A completion is
 sent when the descriptor's last output beat has been accepted and every input
@@ -130,8 +134,8 @@ The units of a partition are listed below, one module per file.
 ========================  =====================================================
 Unit                      Function
 ========================  =====================================================
-``stream_input``          input register and skid, beat to descriptor, beat
-                          index, length events, retire buffer write
+``stream_input``          input register and skid, retire buffer write,
+                          beat to descriptor, beat index, length events
 ``descriptor_queue``      eight descriptor slots used as a ring, with fetch,
                           stream and completion pointers
 ``stride_predictor``      stream contexts, entry allocation, tag requests,
@@ -343,7 +347,12 @@ Cycle  Stage
 The bench measures 5 cycles from the acceptance of a beat at ``s{k}_axis`` to
 its acceptance at ``m{k}_axis`` in the ``workload`` run, which is the six
 stages above with the output ready high. The limit is 9 cycles, ports
-included. During a burst of fills the longest resident beat took 6 cycles
+included. The figure holds for a beat whose descriptor was accepted at
+``desc_*`` at least 8 + k cycles before it on port k, and the limit for at
+least 4 + k cycles. A beat that arrives with its descriptor waits in the
+retire buffer until the descriptor has reached the partition and been settled
+by the predictor, and crosses in up to 13 + k cycles on port k. The beats
+behind it in a back-to-back packet keep that latency until the input pauses. During a burst of fills the longest resident beat took 6 cycles
 (``fills`` run). The first beat of a descriptor right behind a packet that
 ended early or faulted is timed in the same run, also with a fill in the cycle
 of its first tag read (section 13.1).
@@ -1124,60 +1133,66 @@ bench runs one test per ``+test=NAME`` and ends a passing run with
 completion and register read with the model, and holds ``scan_en`` and
 ``test_mode`` low with an assertion that they stay low, which the flow's
 five-cycle exception on the test controls relies on. The runs are listed
-below. On the RTL at the landed commit all 11 runs pass in about 22 s of
+below. On the RTL at the landed commit all 12 runs pass in about 22 s of
 simulation in Verilator.
 
-==============  ===============================================================
-Run             Covers
-==============  ===============================================================
-``workload``    all eight ports at full rate, 60 ns fabric latency,
-                descriptors ahead of their data. Prints
-                ``FIGURE aggregate_gbps``, ``FIGURE port_gbps`` and
-                ``FIGURE resident_latency_cycles``, and gives the activity for
-                power.
-``faults``      tag faults in both granules of the first beat, later beats and
-                the tlast beat, granules without tkeep, late faults after
-                twenty lines through one ring, faults while the same descriptor still
-                allocates lines, faults with later lines in flight and
-                interleaved responses, a fault whose cancelled entries are
-                reused by the next descriptor while their responses drain, and
-                cancels that wrap every ring on every context of every port
-``errors``      length too short and too long, partial last beats, length 0,
-                misaligned pointers, contexts 0 to 15, check disabled and tags
-                masked
-``stalls``      random ready stalls, single cycles included, on
-                ``tr_req_ready``, every ``m{k}_axis_tready`` and ``cpl_ready``
-``bursts``      eight descriptors back to back to one port with the request
-                channel stalled, one port's output held low while the others
-                run, port-by-port posting of 4 KB descriptors, a ninth
-                descriptor that blocks the channel, and a bound of 40
-                completions of other ports overtaking a ready completion
-``fills``       fill bursts to one port during a resident four-line
-                descriptor, late first fills of a new context, ring entries
-                reused with their upper half late, and on ports 0 and 7 the
-                first beat of a resident descriptor right behind a two-beat
-                packet that ended early or faulted, with fills taking the
-                banks in either phase to its first tag read
-``core_reset``  core reset in mid-traffic with reads in flight, accesses
-                during the reset, traffic waiting for the first cycle after
-                it, an access in the first ``pclk`` cycle, stale responses
-                returned in the quiet window, and reads of ``ID`` and
-                ``CHECK_EN`` cut by a core reset that falls 12 to 60 ``clk``
-                cycles into the access
-``apb_reset``   APB reset alone in mid-traffic and mid-access, access in the
-                first ``pclk`` cycle after it, ``apb_irq`` after the reset
-``predictor``   regular strides, the tag requests of every port checked
-                against the stride rule, mispredictions with the predicted line
-                resident and in flight, many lines through one ring, discard
-                after retagging, ``DISCARD`` of each port alone (only that
-                port fetches again), the two check-side counterexample cases
-                of section 13.2, and the cold-miss stall
-``registers``   reset values, every register, unmapped addresses, the quiet
-                window, 17 faults into the log with overflow and ``apb_irq``,
-                dropped responses, discard of every port
-``random``      random traffic, errors and stalls over all ports, with
-                discards racing claims of predicted lines
-==============  ===============================================================
+==================  ===========================================================
+Run                 Covers
+==================  ===========================================================
+``workload``        all eight ports at full rate, 60 ns fabric latency,
+                    descriptors ahead of their data. Prints
+                    ``FIGURE aggregate_gbps``, ``FIGURE port_gbps`` and
+                    ``FIGURE resident_latency_cycles``, and gives the activity for
+                    power.
+``faults``          tag faults in both granules of the first beat, later beats and
+                    the tlast beat, granules without tkeep, late faults after
+                    twenty lines through one ring, faults while the same descriptor still
+                    allocates lines, faults with later lines in flight and
+                    interleaved responses, a fault whose cancelled entries are
+                    reused by the next descriptor while their responses drain, and
+                    cancels that wrap every ring on every context of every port
+``errors``          length too short and too long, partial last beats, length 0,
+                    misaligned pointers, contexts 0 to 15, check disabled and tags
+                    masked
+``stalls``          random ready stalls, single cycles included, on
+                    ``tr_req_ready``, every ``m{k}_axis_tready`` and ``cpl_ready``
+``bursts``          eight descriptors back to back to one port with the request
+                    channel stalled, one port's output held low while the others
+                    run, port-by-port posting of 4 KB descriptors, a ninth
+                    descriptor that blocks the channel, and a bound of 40
+                    completions of other ports overtaking a ready completion
+``fills``           fill bursts to one port during a resident four-line
+                    descriptor, late first fills of a new context, ring entries
+                    reused with their upper half late, and on ports 0 and 7 the
+                    first beat of a resident descriptor right behind a two-beat
+                    packet that ended early or faulted, with fills taking the
+                    banks in either phase to its first tag read
+``core_reset``      core reset in mid-traffic with reads in flight, accesses
+                    during the reset, traffic waiting for the first cycle after
+                    it, an access in the first ``pclk`` cycle, stale responses
+                    returned in the quiet window, and reads of ``ID`` and
+                    ``CHECK_EN`` cut by a core reset that falls 12 to 60 ``clk``
+                    cycles into the access
+``apb_reset``       APB reset alone in mid-traffic and mid-access, access in the
+                    first ``pclk`` cycle after it, ``apb_irq`` after the reset
+``predictor``       regular strides, the tag requests of every port checked
+                    against the stride rule, mispredictions with the predicted line
+                    resident and in flight, many lines through one ring, discard
+                    after retagging, ``DISCARD`` of each port alone (only that
+                    port fetches again), the two check-side counterexample cases
+                    of section 13.2, and the cold-miss stall
+``registers``       reset values, every register, unmapped addresses, the quiet
+                    window, 17 faults into the log with overflow and ``apb_irq``,
+                    dropped responses, discard of every port
+``random``          random traffic, errors and stalls over all ports, with
+                    discards racing claims of predicted lines
+``descriptor_lag``  on every port, 2 KB descriptors at consecutive lines presented
+                    in the cycle of their packet's first beat at 64 cycles of
+                    fabric latency, with at least 34.0 GB/s and no
+                    ``s{k}_axis_tready`` stall required once the lines are
+                    predicted, then short packets of random length, tkeep and
+                    errors whose data precede their descriptors
+==================  ===========================================================
 
 The goals held by sign-off are at least 34.0 GB/s per port and 273.0 GB/s in
 all from the workload, and a resident latency of at most 9 cycles. The bench

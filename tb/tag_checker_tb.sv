@@ -1772,17 +1772,22 @@ module tag_checker_tb;
         logic [3:0]  tag_a;
         logic [3:0]  tag;
         logic [3:0]  tag_c;
+        logic [47:0] addr_p;
+        logic [3:0]  tag_p;
+        int          serial_p;
+        int          length_a;
         int          serial_a;
         int          serial;
         int          serial_c;
         int          port;
-        int          slowest [3];
+        int          slowest [4];
         longint      posted_at;
         longint      accepted;
         longint      arrival;
         longint      fill_first;
         longint      fill_last;
-        string       scene_name [3] = '{"an early end", "an early end with fills", "a fault with fills"};
+        string       scene_name [4] = '{"an early end", "an early end with fills", "a fault with fills",
+                                        "a short packet after a long walk"};
 
         wait_quiet_end();
 
@@ -1848,19 +1853,29 @@ module tag_checker_tb;
         // its first beat. With fills, the responses of a 24 KB descriptor
         // are held in the fabric and let go 10 to 13 cycles before the
         // packet, so that they take the banks every other cycle while that
-        // beat is checked, in both phases to its first tag read.
+        // beat is checked, in both phases to its first tag read. In the
+        // last scene a two-beat packet of a nine-line descriptor ends early
+        // first, and its cancel releases eight lines while a four-beat
+        // packet ends normally and its cancel waits.
         fab_latency = 20;
         for (int n = 0; n < 2; n++) begin
             port = 7 * n;
-            for (int scene = 0; scene < 3; scene++) begin
+            for (int scene = 0; scene < 4; scene++) begin
                 slowest[scene] = 0;
+                length_a = (scene == 3) ? 128 : 8192;
                 for (int lead = 10; lead <= ((scene == 0) ? 10 : 13); lead++) begin
-                    addr_a = traffic.take_region(8192); tag_a = 4'($urandom);
-                    traffic.tag_memory(addr_a, 8192, tag_a);
+                    if (scene == 3) begin
+                        addr_p = traffic.take_region(18432); tag_p = 4'($urandom);
+                        traffic.tag_memory(addr_p, 18432, tag_p);
+                    end
+                    addr_a = traffic.take_region(length_a); tag_a = 4'($urandom);
+                    traffic.tag_memory(addr_a, length_a, tag_a);
                     addr = traffic.take_region(2048) + 48'(256 * ((lead + port) % 5)); tag = 4'($urandom);
                     traffic.tag_memory(addr, 1024, tag);
                     posted_at = cycle;
-                    serial_a  = traffic.post(port, addr_a, (scene == 2) ? traffic.other_tag(tag_a) : tag_a, 8192, 0);
+                    if (scene == 3)
+                        serial_p = traffic.post(port, addr_p, tag_p, 18432, 3);
+                    serial_a  = traffic.post(port, addr_a, (scene == 2) ? traffic.other_tag(tag_a) : tag_a, length_a, 0);
                     serial    = traffic.post(port, addr, tag, 1024, 1);
                     if (scene > 0) begin
                         addr_c = traffic.take_region(24576); tag_c = 4'($urandom);
@@ -1870,20 +1885,24 @@ module tag_checker_tb;
                         serial_c = traffic.post(port, addr_c, tag_c, 24576, 2);
                         wait_for_request(port, addr_c[47:11] + 37'd11, posted_at);
                     end
-                    wait_until_fetched(port, addr_a, 8192);
+                    if (scene == 3)
+                        wait_until_fetched(port, addr_p, 18432);
+                    wait_until_fetched(port, addr_a, length_a);
                     wait_until_fetched(port, addr, 1024);
                     wait_cycles(100 - lead);
                     fab_hold_line.delete();
                     wait_cycles(lead);
 
+                    if (scene == 3)
+                        traffic.push_packet(port, serial_p, 2, -1);
                     accepted = in_count[port];
-                    traffic.push_packet(port, serial_a, 2, -1);
+                    traffic.push_packet(port, serial_a, (scene == 3) ? 4 : 2, -1);
                     traffic.push_packet(port, serial, 32, -1);
                     if (scene > 0)
                         traffic.push_packet(port, serial_c, 1, -1);
-                    while (in_count[port] < accepted + 3)
+                    while (in_count[port] < accepted + ((scene == 3) ? 5 : 3))
                         @(posedge clk);
-                    arrival = traffic.last_accept[port] - (in_count[port] - accepted - 3);
+                    arrival = traffic.last_accept[port] - (in_count[port] - accepted - ((scene == 3) ? 5 : 3));
                     wait_idle();
 
                     if (!first_latency.exists(port * 65536 + serial))
@@ -1914,7 +1933,8 @@ module tag_checker_tb;
             end
             $display("fills: port %0d, first beat behind %s %0d cycles, %s %0d, %s %0d", port,
                      scene_name[0], slowest[0], scene_name[1], slowest[1], scene_name[2], slowest[2]);
-            for (int scene = 0; scene < 3; scene++)
+            $display("fills: port %0d, first beat behind %s %0d cycles", port, scene_name[3], slowest[3]);
+            for (int scene = 0; scene < 4; scene++)
                 if (slowest[scene] > RESIDENT_LIMIT)
                     fail($sformatf("port %0d: the first beat behind %s took %0d cycles", port, scene_name[scene], slowest[scene]));
         end

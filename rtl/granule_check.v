@@ -158,8 +158,17 @@ module granule_check #(
 
     wire         beat_ready  = (check_pointer != write_pointer);
     wire         need_word   = check_check && !finished;
+
+    // A cancel raised while the previous one still waits to be taken is
+    // held in the spare. The compare stops only when both are occupied, so
+    // a long release walk does not hold up beats that end no check.
+    reg          spare_valid;
+    reg  [2:0]   spare_slot;
+    reg  [13:0]  spare_from;
+
     wire         cancel_busy = cancel_valid && !cancel_ready;
-    assign       step        = beat_ready && loaded && (!need_word || (head_current && !cancel_busy));
+    wire         cancel_full = cancel_valid && (!cancel_ready || spare_valid);
+    assign       step        = beat_ready && loaded && (!need_word || (head_current && !(cancel_busy && spare_valid)));
 
     wire [2:0]   pair        = position[2:0];
     wire [3:0]   found0      = head_word[{pair, 3'b000} +: 4];
@@ -248,22 +257,34 @@ module granule_check #(
         if (!rst_n) begin
             check_release_valid <= 1'b0;
             cancel_valid        <= 1'b0;
+            spare_valid         <= 1'b0;
             fault_valid         <= 1'b0;
         end else begin
             check_release_valid <= step && (finish || line_done);
             fault_valid         <= step && fault;
-            if (step && finish)
+            if ((step && finish) || spare_valid)
                 cancel_valid <= 1'b1;
             else if (cancel_ready)
                 cancel_valid <= 1'b0;
+            if (step && finish && cancel_full)
+                spare_valid <= 1'b1;
+            else if (cancel_ready)
+                spare_valid <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
         check_release_entry <= queue_entry0;
-        if (step && need_word) begin
+        if (step && need_word && !cancel_full) begin
             cancel_slot <= desc_pointer[2:0];
             cancel_from <= line_index + 14'd1;
+        end else if (cancel_ready && spare_valid) begin
+            cancel_slot <= spare_slot;
+            cancel_from <= spare_from;
+        end
+        if (step && need_word && cancel_full) begin
+            spare_slot <= desc_pointer[2:0];
+            spare_from <= line_index + 14'd1;
         end
         fault_slot   <= desc_pointer[2:0];
         fault_offset <= {beat_offset, !fault0};

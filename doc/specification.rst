@@ -103,9 +103,13 @@ take the registered reset itself as their enable, so that they pass the first
 edge at which the partition leaves reset (section 7). At commit 8746029, with
 its reason from the failing ``fills`` bench run (the first beat right behind a
 packet that ended early took 10 cycles with a fill), the check stops reading a
-descriptor's tag words at the beat that ends its check (section 2.4). The RTL
-is frozen at commit 8746029. A later change to the RTL needs a reason from a
-report, a review or a failing test, named in its commit.
+descriptor's tag words at the beat that ends its check (section 2.4). At
+commit 3133ff6, with its reason from the failing ``fills`` bench run (the first
+beat behind a short packet that ended while an earlier cancel released eight
+lines took 12 cycles), a cancel that cannot be taken yet waits in a spare
+register and the compare goes on (section 2.4). The RTL is frozen at commit
+3133ff6. A later change to the RTL needs a reason from a report, a review or a
+failing test, named in its commit.
 
 
 2 Function
@@ -248,10 +252,12 @@ Every beat of a checked descriptor within its length waits for its tag word,
 even a beat whose tkeep is all zero. The line is then always resident before
 the check releases it. The check releases a line when it leaves it. At the end
 of a descriptor it releases the current line and sends the cancel from the next
-line index. Until that cancel is taken, the check compares no beat and reads
-tag words only from the next descriptor's first line, whose entry was allocated
-for that descriptor alone. A word register that holds a word of a released
-entry is cleared with the release.
+line index. A cancel raised while the previous one still waits to be taken is
+held in a spare register and follows it, so the compare stops only while both
+wait. As long as a cancel waits, the check reads tag words only from the first
+line of the descriptor that it reads, whose entry was allocated for that
+descriptor alone. A word register that holds a word of a released entry is
+cleared with the release.
 
 The check stops reading a descriptor's tag words once the beat that ends its
 check has its word, or once a fault has ended it, and moves on to the next
@@ -1157,7 +1163,9 @@ Run             Covers
                 reused with their upper half late, and on ports 0 and 7 the
                 first beat of a resident descriptor right behind a two-beat
                 packet that ended early or faulted, with fills taking the
-                banks in either phase to its first tag read
+                banks in either phase to its first tag read, and behind a
+                four-beat packet that ends while the cancel of an earlier
+                early end releases eight lines
 ``core_reset``  core reset in mid-traffic with reads in flight, accesses
                 during the reset, traffic waiting for the first cycle after
                 it, an access in the first ``pclk`` cycle, stale responses
@@ -1193,6 +1201,7 @@ longest resident beat in fills    ``fills``                   6 cycles
 first beat behind an early end    ``fills``                   8 cycles
 the same, with fills              ``fills``                   9 cycles
 first beat behind a fault, fills  ``fills``                   9 cycles
+first beat during a long walk     ``fills``                   9 cycles
 cold miss, fabric at 65 cycles    ``predictor``               101 cycles
 ``desc_ready`` after reset        ``core_reset``              38 cycles
 ``tr_rsp_ready`` after reset      ``core_reset``              41 cycles

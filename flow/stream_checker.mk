@@ -40,7 +40,8 @@ STREAM_CHECKER_PLACE_SCRIPTS := $(addprefix flow/stream_checker/,outline.tcl flo
                                     reserve_tracks.tcl scan_enable_tree.tcl scan_replace.tcl scan_twin.tcl tracks.tcl)
 STREAM_CHECKER_ROUTE_SCRIPTS := flow/stream_checker/route.mk \
                                 $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
-                                    macro_clock_attach.tcl port_buffers.tcl clock_ndr.tcl fastroute.tcl grt_hold.tcl)
+                                    macro_clock_attach.tcl port_buffers.tcl clock_ndr.tcl fastroute.tcl pre_grt.tcl \
+                                    grt_hold.tcl pre_drt.tcl)
 STREAM_CHECKER_FINAL_SCRIPTS := flow/common/eco.tcl flow/common/eco_swaps.py flow/common/port_net_names.py
 STREAM_CHECKER_VIEW_SCRIPTS  := flow/common/write_views.tcl
 

@@ -50,7 +50,7 @@ TAG_CHECKER_ROUTE_INPUTS = $(TAG_CHECKER_PLACED) $(TAG_CHECKER_VIEWS)/stream_che
                            $(addprefix flow/tag_checker/,route.mk clock_split.tcl clock_trunk.tcl clock_balance.tcl scan_return.tcl \
                                scan_wires.tcl grt_repair.tcl) \
                            $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
-                               macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl port_buffers.tcl padding.tcl \
+                               macro_clock_attach.tcl clock_ndr.tcl fastroute.tcl pre_grt.tcl port_buffers.tcl padding.tcl \
                                grt_hold.tcl)
 
 TAG_CHECKER_FINAL_INPUTS = $(addprefix flow/common/,eco.tcl eco_swaps.py port_net_names.py) \

@@ -3,29 +3,61 @@
 # Double spacing on the clock nets above the leaf drivers
 # ==========================================================================
 
-source [file join [file dirname [info script]] scan_twin.tcl]
-
-# A net is part of the trunk when it drives clock buffers or inverters only.
+# A net is above the leaf drivers when every load is a buffer, an inverter
+# or the clock pin of a clock gate. The trees are walked from the clock
+# ports through the gates, so the nets that feed the retire buffer's slot
+# gates and the subtrees behind them are found as well.
 create_ndr -name clock_trunk -spacing $::env(CLOCK_NDR_SPACING)
+set block [ord::get_db_block]
+set pending {}
+foreach port $::env(CLOCK_PORTS) {
+    lappend pending [[$block findBTerm $port] getNet]
+}
+
+set visited {}
 set trunk 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+set typed 0
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited [$net getId]]} {
         continue
     }
+    dict set visited [$net getId] 1
+
     set loads 0
-    set buffers 0
+    set tree_loads 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr loads
+        }
+    }
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
             continue
         }
         incr loads
-        if {[regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            incr buffers
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set gate [expr {[string match ICG* $master] && [$iterm getSigType] eq "CLOCK"}]
+        if {!$gate && ![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            continue
+        }
+        incr tree_loads
+        foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
         }
     }
-    if {$loads > 0 && $loads == $buffers} {
+
+    # The global router holds only CLOCK nets to the clock layers.
+    if {$loads > 0 && $loads == $tree_loads} {
+        if {[$net getSigType] ne "CLOCK"} {
+            $net setSigType CLOCK
+            incr typed
+        }
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr trunk
     }
 }
-puts "Clock trunk: $trunk nets with double spacing"
+puts "Clock trunk: $trunk nets above the leaf drivers with double spacing, $typed of them typed CLOCK here"

@@ -38,9 +38,17 @@ export SETUP_SLACK_MARGIN = 5
 export FASTROUTE_TCL         = $(COMMON_FLOW_DIR)/fastroute.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_CLK_ROUTING_LAYER = M6
-export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/grt_hold.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(COMMON_FLOW_DIR)/pre_drt.tcl
 export SKIP_REPORT_METRICS   = 1
+
+# Signal nets are routed globally below M6, which is the only horizontal
+# layer of the clock nets above the leaf drivers. With signals on M6 the
+# slot clock roots took guides of 150 to 280 um round the retire buffer
+# (70 um without the clock layers), and its registers' clock arrived 51 ps
+# later at SS on the global route's parasitics.
+export MAX_SIGNAL_ROUTING_LAYER = M5
 
 # The repair after global routing stays off. In run P13 it took setup from
 # -272.9 to -30.5 ps in 77 minutes, by removing 686 buffers and resizing 755

@@ -67,16 +67,16 @@ export SETUP_SLACK_MARGIN = 5
 # Routing
 # --------------------------------------------------------------------------
 
-export FASTROUTE_TCL         = $(COMMON)/fastroute.tcl
-export MIN_CLK_ROUTING_LAYER = M6
-export MAX_CLK_ROUTING_LAYER = M7
-# Global routing keeps the capacity and layers set at floorplan (the
-# platform's file: a quarter held back, clock nets from M4). Held to M6 and
-# M7 by FASTROUTE_TCL before global routing, the gated clock roots of the
-# fault log overflowed single gcells eightfold (usage 204 of 26) and the
-# overflow did not clear.
-export PRE_GLOBAL_ROUTE_TCL  = $(COMMON)/padding.tcl
-export SKIP_REPORT_METRICS   = 1
+# Held to M6 and M7 with a quarter of both held back (run T8), the fault
+# log's gated clock roots read a usage of 204 against 26 on single gcells
+# and the overflow did not clear, as the partition's slot clocks did before
+# fastroute.tcl kept the clock layers' whole capacity.
+export FASTROUTE_TCL            = $(COMMON)/fastroute.tcl
+export MIN_CLK_ROUTING_LAYER    = M6
+export MAX_CLK_ROUTING_LAYER    = M7
+export MAX_SIGNAL_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL     = $(COMMON)/pre_grt.tcl
+export SKIP_REPORT_METRICS      = 1
 
 # Timing is repaired after global routing, on its parasitics, because the
 # ECO stage after detailed routing only swaps threshold voltages: a detailed

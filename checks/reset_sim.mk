@@ -46,8 +46,6 @@ reset-sim-gates-fault:
 
 .PHONY: first-edge-partition first-edge-partition-open
 
-# Fails on the current RTL, a listed miss: the channel-input gates open one
-# edge after the valid registers leave reset.
 first-edge-partition:
 	tests/cases/partition_first_edge.sh build/checks/first-edge-partition
 

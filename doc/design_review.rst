@@ -275,7 +275,7 @@ those that have not been run.
        consecutive cycles. It holds the second for a cycle, with
        ``tr_rsp_ready`` low for one cycle, so the check always gets every
        other bank cycle.
-     - ``fills`` (longest resident beat 6 cycles during a fill burst),
+     - ``fills`` (longest resident beat 7 cycles during a fill burst),
        passes. ``workload`` (5 cycles), passes.
    * - S5
      - moderate

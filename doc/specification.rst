@@ -126,12 +126,12 @@ retire buffer as it leaves the input register or skid, whether or not its
 descriptor has reached the partition, and the input stalls only when all 64
 slots are in use. The beats are then classified in arrival order, one a cycle,
 while their descriptor is at the head of the queue. The stride predictor
-fetches the tag lines of the queued descriptors, usually before their data. The check compares the
-two granules of each beat with the tags of its line, and the output stage
-passes, replaces or drops the beat according to the result. A completion is
-sent when the descriptor's last output beat has been accepted and every input
-beat of its packet has been taken in. The beat and descriptor outcomes are
-defined in section 5 of the interface specification.
+fetches the tag lines of the queued descriptors, usually before their data. The
+check compares the two granules of each beat with the tags of its line, and the
+output stage passes, replaces or drops the beat according to the result. A
+completion is sent when the descriptor's last output beat has been accepted and
+every input beat of its packet has been taken in. The beat and descriptor
+outcomes are defined in section 5 of the interface specification.
 
 The units of a partition are listed below, one module per file.
 
@@ -352,16 +352,21 @@ Cycle  Stage
 
 The bench measures 5 cycles from the acceptance of a beat at ``s{k}_axis`` to
 its acceptance at ``m{k}_axis`` in the ``workload`` run, which is the six
-stages above with the output ready high. The limit is 9 cycles, ports
-included. The figure holds for a beat whose descriptor was accepted at
-``desc_*`` at least 8 + k cycles before it on port k, and the limit for at
-least 4 + k cycles. A beat that arrives with its descriptor waits in the
-retire buffer until the descriptor has reached the partition and been settled
-by the predictor, and crosses in up to 13 + k cycles on port k. The beats
-behind it in a back-to-back packet keep that latency until the input pauses. During a burst of fills the longest resident beat took 6 cycles
-(``fills`` run). The first beat of a descriptor right behind a packet that
-ended early or faulted is timed in the same run, also with a fill in the cycle
-of its first tag read (section 13.1).
+stages above with the output ready high. The limit is 9 cycles, ports included.
+The figure holds for a beat whose descriptor was accepted at ``desc_*`` at
+least 8 + k cycles before it on port k, and the limit for at least 4 + k
+cycles. A beat that arrives with its descriptor waits in the retire buffer
+until the descriptor has reached the partition and been settled by the
+predictor, and crosses in up to 13 + k cycles on port k. The beats behind it in
+a back-to-back packet keep that latency until the input pauses. During a burst
+of fills the longest resident beat took 7 cycles (``fills`` run). The first
+beat of a descriptor right behind a packet that ended early or faulted is timed
+in the same run, also with a fill in the cycle of its first tag read (section
+13.1). Behind two two-beat packets in a row that both end early, that beat
+takes 13 cycles, over the limit. The reader needs four cycles from the beat
+that ends a descriptor to the next descriptor's first tag word, so each early
+end in a row adds three. This miss is open, and its scenes run outside the
+sign-off bench (``make early-end-pairs``).
 
 3.2 Bank sharing and response spacing
 -------------------------------------
@@ -1212,7 +1217,7 @@ Figure                            Run                         Result
 aggregate throughput              ``workload``                273.07 GB/s
 slowest port                      ``workload``                34.13 GB/s
 resident latency                  ``workload``                5 cycles
-longest resident beat in fills    ``fills``                   6 cycles
+longest resident beat in fills    ``fills``                   7 cycles
 first beat behind an early end    ``fills``                   8 cycles
 the same, with fills              ``fills``                   9 cycles
 first beat behind a fault, fills  ``fills``                   9 cycles

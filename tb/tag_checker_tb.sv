@@ -1776,18 +1776,22 @@ module tag_checker_tb;
         logic [3:0]  tag_p;
         int          serial_p;
         int          length_a;
+        int          length_p;
+        int          beats_a;
         int          serial_a;
         int          serial;
         int          serial_c;
         int          port;
-        int          slowest [4];
+        int          slowest [6];
+        int          scenes;
         longint      posted_at;
         longint      accepted;
         longint      arrival;
         longint      fill_first;
         longint      fill_last;
-        string       scene_name [4] = '{"an early end", "an early end with fills", "a fault with fills",
-                                        "a short packet after a long walk"};
+        string       scene_name [6] = '{"an early end", "an early end with fills", "a fault with fills",
+                                        "a short packet after a long walk", "two early ends",
+                                        "two early ends after a long walk"};
 
         wait_quiet_end();
 
@@ -1856,25 +1860,32 @@ module tag_checker_tb;
         // beat is checked, in both phases to its first tag read. In the
         // last scene a two-beat packet of a nine-line descriptor ends early
         // first, and its cancel releases eight lines while a four-beat
-        // packet ends normally and its cancel waits.
+        // packet ends normally and its cancel waits. With +early_end_pairs
+        // two more scenes put two two-beat packets that end early ahead of
+        // the resident descriptor, the first of a four-line or of a
+        // nine-line descriptor. They take 13 cycles, a listed miss, so they
+        // run outside the sign-off bench.
+        scenes = $test$plusargs("early_end_pairs") ? 6 : 4;
         fab_latency = 20;
         for (int n = 0; n < 2; n++) begin
             port = 7 * n;
-            for (int scene = 0; scene < 4; scene++) begin
+            for (int scene = 0; scene < scenes; scene++) begin
                 slowest[scene] = 0;
                 length_a = (scene == 3) ? 128 : 8192;
+                beats_a  = (scene == 3) ? 4 : 2;
+                length_p = (scene == 4) ? 8192 : 18432;
                 for (int lead = 10; lead <= ((scene == 0) ? 10 : 13); lead++) begin
-                    if (scene == 3) begin
-                        addr_p = traffic.take_region(18432); tag_p = 4'($urandom);
-                        traffic.tag_memory(addr_p, 18432, tag_p);
+                    if (scene >= 3) begin
+                        addr_p = traffic.take_region(length_p); tag_p = 4'($urandom);
+                        traffic.tag_memory(addr_p, length_p, tag_p);
                     end
                     addr_a = traffic.take_region(length_a); tag_a = 4'($urandom);
                     traffic.tag_memory(addr_a, length_a, tag_a);
                     addr = traffic.take_region(2048) + 48'(256 * ((lead + port) % 5)); tag = 4'($urandom);
                     traffic.tag_memory(addr, 1024, tag);
                     posted_at = cycle;
-                    if (scene == 3)
-                        serial_p = traffic.post(port, addr_p, tag_p, 18432, 3);
+                    if (scene >= 3)
+                        serial_p = traffic.post(port, addr_p, tag_p, length_p, 3);
                     serial_a  = traffic.post(port, addr_a, (scene == 2) ? traffic.other_tag(tag_a) : tag_a, length_a, 0);
                     serial    = traffic.post(port, addr, tag, 1024, 1);
                     if (scene > 0) begin
@@ -1885,24 +1896,24 @@ module tag_checker_tb;
                         serial_c = traffic.post(port, addr_c, tag_c, 24576, 2);
                         wait_for_request(port, addr_c[47:11] + 37'd11, posted_at);
                     end
-                    if (scene == 3)
-                        wait_until_fetched(port, addr_p, 18432);
+                    if (scene >= 3)
+                        wait_until_fetched(port, addr_p, length_p);
                     wait_until_fetched(port, addr_a, length_a);
                     wait_until_fetched(port, addr, 1024);
                     wait_cycles(100 - lead);
                     fab_hold_line.delete();
                     wait_cycles(lead);
 
-                    if (scene == 3)
+                    if (scene >= 3)
                         traffic.push_packet(port, serial_p, 2, -1);
                     accepted = in_count[port];
-                    traffic.push_packet(port, serial_a, (scene == 3) ? 4 : 2, -1);
+                    traffic.push_packet(port, serial_a, beats_a, -1);
                     traffic.push_packet(port, serial, 32, -1);
                     if (scene > 0)
                         traffic.push_packet(port, serial_c, 1, -1);
-                    while (in_count[port] < accepted + ((scene == 3) ? 5 : 3))
+                    while (in_count[port] < accepted + beats_a + 1)
                         @(posedge clk);
-                    arrival = traffic.last_accept[port] - (in_count[port] - accepted - ((scene == 3) ? 5 : 3));
+                    arrival = traffic.last_accept[port] - (in_count[port] - accepted - beats_a - 1);
                     wait_idle();
 
                     if (!first_latency.exists(port * 65536 + serial))
@@ -1934,7 +1945,10 @@ module tag_checker_tb;
             $display("fills: port %0d, first beat behind %s %0d cycles, %s %0d, %s %0d", port,
                      scene_name[0], slowest[0], scene_name[1], slowest[1], scene_name[2], slowest[2]);
             $display("fills: port %0d, first beat behind %s %0d cycles", port, scene_name[3], slowest[3]);
-            for (int scene = 0; scene < 4; scene++)
+            if (scenes > 4)
+                $display("fills: port %0d, first beat behind %s %0d cycles, %s %0d", port,
+                         scene_name[4], slowest[4], scene_name[5], slowest[5]);
+            for (int scene = 0; scene < scenes; scene++)
                 if (slowest[scene] > RESIDENT_LIMIT)
                     fail($sformatf("port %0d: the first beat behind %s took %0d cycles", port, scene_name[scene], slowest[scene]));
         end

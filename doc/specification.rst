@@ -92,25 +92,10 @@ The ports, the descriptor and completion formats, the tag-read channel and the
 registers are specified in the interface specification. This document covers
 the design behind them.
 
-The RTL was first frozen at commit f105e34. Two changes followed. At commit
-cb3ee3f, with its reason from the sign-off hold report of run P16, the
-channel-input registers are clocked through gates that open once reset ends
-(section 7). At commit 5d37781 those gates were split into groups of at most
-38 registers, with its reason from the tree-stage hold report of run P17b,
-where one gate for all 262 response registers clocked them 35 ps after the
-mean register arrival at FF. At commit 91ae5c8, with its reason from the
-failing test ``make first-edge-partition`` (2 of 4 runs failed), the gates
-take the registered reset itself as their enable, so that they pass the first
-edge at which the partition leaves reset (section 7). At commit 8746029, with
-its reason from the failing ``fills`` bench run (the first beat right behind a
-packet that ended early took 10 cycles with a fill), the check stops reading a
-descriptor's tag words at the beat that ends its check (section 2.4). At
-commit 3133ff6, with its reason from the failing ``fills`` bench run (the first
-beat behind a short packet that ended while an earlier cancel released eight
-lines took 12 cycles), a cancel that cannot be taken yet waits in a spare
-register and the compare goes on (section 2.4). The RTL is frozen at commit
-3133ff6. A later change to the RTL needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL is frozen at commit 3cde18d. A change after freeze needs a reason from
+a report, a review or a failing test, named in its commit. The changes since
+the first freeze at commit f105e34 are listed with their reasons in
+``runs/rtl_changes.rst``.
 
 
 2 Function

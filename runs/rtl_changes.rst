@@ -1,6 +1,6 @@
-===========================
+============================
 RTL changes after the freeze
-===========================
+============================
 
 The RTL was first frozen at commit f105e34. Every change since then is listed
 below with the report, review or failing test that gave its reason. The RTL

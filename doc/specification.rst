@@ -667,36 +667,27 @@ nearest leaf driver of the ungated tree, never behind a clock gate, because a
 macro clock pin (25 fF on the fakeregfile) on a leaf net slows the clock edge
 at that leaf's registers. The constraints are read again on the built tree, so that
 the port budgets count from its mean arrival, and setup and hold are repaired
-then with a hold margin of 6 ps. Nets that drive only clock buffers get double
-spacing on M5 and M6, and the global router keeps them on those layers. The
-table below gives the partition's tree in run P10 at its clock-tree and
-global-route stages, measured by ``make clock-tree-partition`` on the SS, TT
-and FF corners. The global route stretches the leaf nets of the retire
-buffer's gated slot clocks, whose double spacing the router dropped for
-congestion, and the skew at SS goes over the limit there.
+then with a hold margin of 6 ps.
 
-===================================  =============  =============
-Partition tree, run P10              Insertion      Skew
-===================================  =============  =============
-Clock tree, placement parasitics     377.8 ps (SS)  67.8 ps (SS)
-                                     291 ps (TT)    54 ps (TT)
-                                     244 ps (FF)    47 ps (FF)
-Global route parasitics              460.7 ps (SS)  166.2 ps (SS)
-===================================  =============  =============
+Every clock net above the leaf drivers, those that feed clock gates included,
+gets double spacing (``flow/common/clock_ndr.tcl``). The global router holds
+these nets to M5 and M6 in the partition and to M6 and M7 in the top, with
+those layers' whole capacity, and the detailed router follows its guides. The
+partition's signal nets are routed below M6, so that the slot clock roots of
+the retire buffer take M6 without detours. The rule report lists every wire of
+these nets off their two layers or nearer than double spacing to another net.
 
-In the top the tree builder read the partitions' insertion delay from their
-views and delayed every other sink by about 11 ns to meet it, and strung the
-partition pins on one chain of long-wire buffers. The top's tree is therefore
-built in three steps. Before the tree, the top's own registers and clock gates
-move behind one buffer (``clock_core_split``) under the clock pin, and the tree
-builder works without the views' insertion delay. After it, the level that
-feeds the partitions is replaced by a binary trunk of seven buffers in the band
-(a root, one buffer over each half of the row and one over each pair of
-partitions), so that every partition pin sees the same buffers and wire.
-Delay cells are then added, one at a time, ahead of ``clock_core_split`` or
-ahead of both halves of the trunk, until the mean arrival at the top's own
-registers lies within 10 ps of the partitions' pin arrival plus their mean
-internal latency, which the partition's views record.
+In the top the tree is built in three steps. Before the tree, the top's own
+registers and clock gates move behind one buffer for each partition's column
+of the band (``clock_core_split_*``), so that each region gets a subtree of its
+own. After the tree, the level that feeds the partitions is replaced by a
+binary trunk in the band (a root under the clock pin, one buffer over each half
+of the row and one over each pair of partitions, with repeaters between), so
+that every partition pin sees the same buffers and wire, and each pair's net
+also feeds the region buffers beside its two partitions. Delay cells are then
+added ahead of each early subtree of a region, from the region buffer down,
+until the top's registers arrive with the partitions' pin arrival plus their
+mean internal latency, which the partition's views record.
 
 ``pclk`` enters on the west edge and clocks only the APB slave and its side of
 the crossings. Signals cross between the domains through ``sync_bit``

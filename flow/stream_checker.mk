@@ -20,7 +20,11 @@ STREAM_CHECKER_ORFS = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOM
     DONT_USE_CELLS="$(STREAM_CHECKER_DONT_USE)"
 
 # The clock tree and later stages add their settings to the same config.
-STREAM_CHECKER_ROUTE_ORFS = $(STREAM_CHECKER_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/stream_checker/route.mk
+# They run alone, before anything else can start, so the detailed router
+# takes 14 threads; the count is part of the stage's hash.
+STREAM_CHECKER_ROUTE_CORES := 14
+STREAM_CHECKER_ROUTE_ORFS = $(STREAM_CHECKER_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/stream_checker/route.mk \
+    NUM_CORES=$(STREAM_CHECKER_ROUTE_CORES)
 
 # --------------------------------------------------------------------------
 # Input hashes
@@ -51,7 +55,7 @@ STREAM_CHECKER_SYNTH_HASH := $(firstword $(shell echo "$(STREAM_CHECKER_DONT_USE
     | sha256sum))
 STREAM_CHECKER_PLACE_HASH := $(firstword $(shell echo $(STREAM_CHECKER_SYNTH_HASH) \
     $(call stream_checker_hash,$(STREAM_CHECKER_PLACE_SCRIPTS)) | sha256sum))
-STREAM_CHECKER_ROUTE_HASH := $(firstword $(shell echo $(STREAM_CHECKER_PLACE_HASH) \
+STREAM_CHECKER_ROUTE_HASH := $(firstword $(shell echo $(STREAM_CHECKER_PLACE_HASH) $(STREAM_CHECKER_ROUTE_CORES) \
     $(call stream_checker_hash,$(STREAM_CHECKER_ROUTE_SCRIPTS)) | sha256sum))
 STREAM_CHECKER_FINAL_HASH := $(firstword $(shell echo $(STREAM_CHECKER_ROUTE_HASH) \
     $(call stream_checker_hash,$(STREAM_CHECKER_FINAL_SCRIPTS)) | sha256sum))

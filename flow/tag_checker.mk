@@ -24,7 +24,11 @@ TAG_CHECKER_ORFS = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOME)"
     PARTITION_VIEWS=$(CURDIR)/$(TAG_CHECKER_VIEWS) DONT_USE_CELLS="$(TAG_CHECKER_DONT_USE)"
 
 # The clock tree and later stages add their settings to the same config.
-TAG_CHECKER_ROUTE_ORFS = $(TAG_CHECKER_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tag_checker/route.mk
+# They run once the partition's sign-off is done, so the detailed router
+# takes 14 threads; the count is part of the stage's stamp.
+TAG_CHECKER_ROUTE_CORES := 14
+TAG_CHECKER_ROUTE_ORFS = $(TAG_CHECKER_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tag_checker/route.mk \
+    NUM_CORES=$(TAG_CHECKER_ROUTE_CORES)
 
 .PHONY: tag_checker-synth tag_checker-place tag_checker-check tag_checker-congestion tag_checker-hash tag_checker-route \
         tag_checker-congestion-map
@@ -66,7 +70,8 @@ build/tag_checker/place.stamp: $(TAG_CHECKER_SYNTH) tag_checker-hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/tag_checker/route.stamp: $(TAG_CHECKER_PLACED) tag_checker-hash
-	@sha256sum $(TAG_CHECKER_SYNTH_INPUTS) $(TAG_CHECKER_PLACE_INPUTS) $(TAG_CHECKER_ROUTE_INPUTS) > $@.new
+	@{ sha256sum $(TAG_CHECKER_SYNTH_INPUTS) $(TAG_CHECKER_PLACE_INPUTS) $(TAG_CHECKER_ROUTE_INPUTS); \
+	   echo "threads $(TAG_CHECKER_ROUTE_CORES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/tag_checker/final.stamp: build/tag_checker/route.stamp tag_checker-hash

@@ -3,10 +3,11 @@
 # Double spacing on the clock nets above the leaf drivers
 # ==========================================================================
 
-# A net is above the leaf drivers when every load is a buffer, an inverter
-# or the clock pin of a clock gate. The trees are walked from the clock
-# ports through the gates, so the nets that feed the retire buffer's slot
-# gates and the subtrees behind them are found as well.
+# A net is above the leaf drivers when any load is a buffer, an inverter or
+# the clock pin of a clock gate, that is a cell that drives more clock; a net
+# that also feeds registers beside such a cell is one of them. The trees are
+# walked from the clock ports through the gates, so the nets that feed the
+# retire buffer's slot gates and the subtrees behind them are found as well.
 create_ndr -name clock_trunk -spacing $::env(CLOCK_NDR_SPACING)
 set block [ord::get_db_block]
 set pending {}
@@ -24,18 +25,11 @@ while {[llength $pending]} {
     }
     dict set visited [$net getId] 1
 
-    set loads 0
     set tree_loads 0
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            incr loads
-        }
-    }
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
             continue
         }
-        incr loads
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set gate [expr {[string match ICG* $master] && [$iterm getSigType] eq "CLOCK"}]
@@ -51,7 +45,7 @@ while {[llength $pending]} {
     }
 
     # The global router holds only CLOCK nets to the clock layers.
-    if {$loads > 0 && $loads == $tree_loads} {
+    if {$tree_loads > 0} {
         if {[$net getSigType] ne "CLOCK"} {
             $net setSigType CLOCK
             incr typed

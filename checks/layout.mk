@@ -22,15 +22,24 @@ rule-report:
 	$(LAYOUT_PYTHON) checks/layout/rule_report.py --out build/checks/rule-report \
 	    --partition $(LAYOUT_PARTITION_DB) --top $(LAYOUT_TOP_DB)
 
-# A wire on a reserved track, a wide wire too close to another and a padded
-# cell against its neighbour, drawn into a copy of the partition
+# A wire on a reserved track, a wide wire too close to another, a padded
+# cell against its neighbour, a clock net rerouted on M3 and a wire at single
+# spacing beside a clock net, drawn into a copy of the partition. Each
+# faulted clock net must be listed by name.
+RULE_FAULT := build/checks/rule-report-fault
 rule-report-fault:
-	@rm -rf build/checks/rule-report-fault && mkdir -p build/checks/rule-report-fault
+	@rm -rf $(RULE_FAULT) && mkdir -p $(RULE_FAULT)
 	$(LAYOUT_OPENROAD) tests/cases/layout_rule_faults.py --db $(LAYOUT_PARTITION_DB) \
-	    --tracks-script $(LAYOUT_TRACKS) --out build/checks/rule-report-fault/faults.odb
-	$(LAYOUT_EXPECT_FAIL) --reason "reserved tracks M6" --reason "wide wire spacing M6" --reason "padding rows" -- \
-	    $(LAYOUT_PYTHON) checks/layout/rule_report.py --name rule-report-fault --out build/checks/rule-report-fault \
-	    --partition build/checks/rule-report-fault/faults.odb
+	    --tracks-script $(LAYOUT_TRACKS) --out $(RULE_FAULT)/faults.odb --names $(RULE_FAULT)/clock_faults.txt
+	$(LAYOUT_EXPECT_FAIL) --reason "reserved tracks M6" --reason "wide wire spacing M6" --reason "padding rows" \
+	    --reason "clock-net layers M5,M6" --reason "clock-net double spacing M5,M6" -- \
+	    $(LAYOUT_PYTHON) checks/layout/rule_report.py --name rule-report-fault --out $(RULE_FAULT) \
+	    --partition $(RULE_FAULT)/faults.odb
+	while read -r rule net; do \
+	    grep -q "^$$net: " $(RULE_FAULT)/stream_checker_clock-net_$$( [ $$rule = layers ] && echo layers || echo double_spacing).txt \
+	        || { echo "fault case not caught: $$net is not listed under clock-net $$rule"; exit 1; }; \
+	    echo "fault case caught: $$net listed under clock-net $$rule"; \
+	done < $(RULE_FAULT)/clock_faults.txt
 
 # --------------------------------------------------------------------------
 # Cell counts, SLVT share, utilization and channels

@@ -332,11 +332,13 @@ All fixes are part of the design and the RTL. A finding counts as closed only
 when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
 R7 is measured and its fix restated with the built loop. The latest sign-off
-(commit 99ea461) ran on P24e, whose timing is met at every corner, and T18,
-the top on its views with the regional clock tree: R9 (scan shift at both
-levels) passes; R10 is met, with 1.63% and 1.73% over both levels and the
-partition's 0.28% within its 0.3% share; R12 passes (0 rule-report
-exceptions at both levels); R11 (insertion 691.9 ps and skew 129.1 ps over
+(commit 99ea461) ran on the RTL before its repairs of commit 3cde18d, on
+P24e, whose timing is met at every corner, and T18, the top on its views with
+the regional clock tree: R9 (scan shift at both levels) passes; R10 is met,
+with 1.63% and 1.73% over both levels and the partition's 0.28% within its
+0.3% share; R12 stays open: the report's rows for reserved tracks, spacing,
+wide wires and padding read 0 exceptions at both levels, and its clock-net
+rows, added since, have not yet run on a routed layout; R11 (insertion 691.9 ps and skew 129.1 ps over
 both levels, T17: 972.7 and 483.5 ps), R13 (403,423 placed cells) and R14
 (routed, with the top's setup and hold open) stay open. T1 is met at
 placement at both levels; in the shift mode sign-off reads test_mode's paths

@@ -669,13 +669,16 @@ at that leaf's registers. The constraints are read again on the built tree, so t
 the port budgets count from its mean arrival, and setup and hold are repaired
 then with a hold margin of 6 ps.
 
-Every clock net above the leaf drivers, those that feed clock gates included,
+Every clock net above the leaf drivers, that is every net of the tree that
+feeds a buffer, an inverter or a clock gate, registers beside them or not,
 gets double spacing (``flow/common/clock_ndr.tcl``). The global router holds
 these nets to M5 and M6 in the partition and to M6 and M7 in the top, with
 those layers' whole capacity, and the detailed router follows its guides. The
 partition's signal nets are routed below M6, so that the slot clock roots of
-the retire buffer take M6 without detours. The rule report lists every wire of
-these nets off their two layers or nearer than double spacing to another net.
+the retire buffer take M6 without detours. The rule report lists every one of
+these nets with a wire off its two layers or nearer than double spacing to
+another net; the vias and landing pads within 0.2 um of a pin of the net are
+its pin access and are counted apart.
 
 In the top the tree is built in three steps. Before the tree, the top's own
 registers and clock gates move behind one buffer for each partition's column

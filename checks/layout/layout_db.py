@@ -163,30 +163,37 @@ def add_patches(shapes, wire, net):
                                                 point[0] + max(xl, xh), point[1] + max(yl, yh), "patch", net))
 
 
+def add_net_wire(shapes, net, cache):
+    """Wires, vias and patches of one routed net on the layers that shapes holds"""
+    wire = net.getWire()
+    if wire is None:
+        return
+    name = net.getName()
+    layer_names = set(shapes)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                add_via(shapes, via, shape.getViaXY(), "via", name, layer_names, cache)
+            elif shape.getTechLayer().getName() in shapes:
+                shapes[shape.getTechLayer().getName()].append(
+                    Shape(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "wire", name))
+    add_patches(shapes, wire, name)
+
+
 def layer_shapes(block, layer_names):
     """Every wire, via, special wire, pin, fill and instance shape on the layers"""
     shapes = {name: [] for name in layer_names}
     cache = {}
 
-    # Routed nets
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
     for net in block.getNets():
         name = net.getName()
-        wire = net.getWire()
-        if wire is not None:
-            paths = odb.dbWirePathItr()
-            paths.begin(wire)
-            while paths.getNextPath(path):
-                while paths.getNextShape(path_shape):
-                    shape = path_shape.shape
-                    if shape.isVia():
-                        via = shape.getTechVia() or shape.getVia()
-                        add_via(shapes, via, shape.getViaXY(), "via", name, layer_names, cache)
-                    elif shape.getTechLayer().getName() in shapes:
-                        shapes[shape.getTechLayer().getName()].append(
-                            Shape(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "wire", name))
-            add_patches(shapes, wire, name)
+        add_net_wire(shapes, net, cache)
 
         # Special wires
         for swire in net.getSWires():

@@ -15,7 +15,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from layout_db import (box_text, layer_shapes, main_guard, master_classes, microns, open_block,
+from layout_db import (add_net_wire, box_text, layer_shapes, main_guard, master_classes, microns, open_block,
                        point_text, transformed, write_json)
 
 # Wide-wire rule of M6 and M7, in um
@@ -25,6 +25,14 @@ WIDE_LAYERS = ("M6", "M7")
 
 EXAMPLES = 5
 INDEX_CELL = 1000
+
+# Clock nets above the leaf drivers run on two layers at double spacing.
+# Pin access is exempt: the stack of vias from a cell pin on M1 up to the
+# first clock layer, with its landing pads and the router's short jogs,
+# lies within this distance of the pin that it serves. Wire below the two
+# layers further out, and any wire above them, is an exception.
+PIN_ACCESS = 0.2
+TREE_MASTER = ("BUF", "INV", "CKINV", "HB")
 
 
 class Row:
@@ -37,6 +45,7 @@ class Row:
         self.exceptions = 0
         self.examples = []
         self.notes = []
+        self.listed = []
 
     def add(self, text):
         self.exceptions += 1
@@ -45,7 +54,8 @@ class Row:
 
     def content(self):
         return {"rule": self.rule, "layer": self.layer, "checked": self.checked,
-                "exceptions": self.exceptions, "examples": self.examples, "notes": self.notes}
+                "exceptions": self.exceptions, "examples": self.examples, "notes": self.notes,
+                "listed": self.listed}
 
 
 def box(shape):
@@ -274,6 +284,166 @@ def check_padding(block, classes, row):
                      f"(allowed)")
 
 
+
+# --------------------------------------------------------------------------
+# Clock nets above the leaf drivers
+# --------------------------------------------------------------------------
+
+def tree_cell(iterm):
+    """A buffer, an inverter or a clock gate's clock pin: a cell that drives more clock"""
+    master = iterm.getInst().getMaster().getName()
+    if master.startswith("ICG"):
+        return iterm.getSigType() == "CLOCK"
+    return master.startswith(TREE_MASTER)
+
+
+def clock_trunk(block, ports):
+    """Clock nets, walked from the ports through buffers, inverters and clock
+    gates, that feed at least one such cell: the nets above the leaf drivers.
+    Returns them with the number of them that also feed sinks."""
+    pending = []
+    for port in ports:
+        bterm = block.findBTerm(port)
+        if bterm is None or bterm.getNet() is None:
+            raise SystemExit(f"no clock port {port} with a net")
+        pending.append(bterm.getNet())
+    seen = set()
+    trunk = []
+    mixed = 0
+    while pending:
+        net = pending.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        tree_loads = 0
+        other_loads = 0
+        for iterm in net.getITerms():
+            if iterm.getIoType() != "INPUT" or iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            if not tree_cell(iterm):
+                other_loads += 1
+                continue
+            tree_loads += 1
+            for output in iterm.getInst().getITerms():
+                if output.getIoType() == "OUTPUT" and output.getNet() is not None:
+                    pending.append(output.getNet())
+        if tree_loads:
+            trunk.append(net)
+            mixed += other_loads > 0
+    return trunk, mixed
+
+
+def pin_windows(block, net, reach):
+    """Boxes around the net's instance and block pins within which wire is pin access"""
+    windows = []
+    for iterm in net.getITerms():
+        box = iterm.getBBox()
+        windows.append((box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach))
+    for bterm in net.getBTerms():
+        for bpin in bterm.getBPins():
+            box = bpin.getBBox()
+            windows.append((box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach))
+    return windows
+
+
+def inside(shape, windows):
+    return any(shape.xl >= xl and shape.yl >= yl and shape.xh <= xh and shape.yh <= yh
+               for xl, yl, xh, yh in windows)
+
+
+def check_clock(block, tech, ports, clock_layers, shapes, layer_row, spacing_row):
+    """Clock nets above the leaf drivers with wire off the clock layers, or
+    nearer than double spacing to another net on them"""
+    trunk, mixed = clock_trunk(block, ports)
+    if not trunk:
+        raise SystemExit(f"no clock net above a leaf driver from {', '.join(ports)}")
+    routing = [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"]
+    reach = round(PIN_ACCESS * block.getDbUnitsPerMicron())
+    double = {name: 2 * tech.findLayer(name).getSpacing() for name in clock_layers}
+
+    # Other shapes on the clock layers, indexed by area
+    grids = {}
+    for name in clock_layers:
+        grid = {}
+        for index, shape in enumerate(shapes[name]):
+            for column in range(shape.xl // INDEX_CELL, shape.xh // INDEX_CELL + 1):
+                for line in range(shape.yl // INDEX_CELL, shape.yh // INDEX_CELL + 1):
+                    grid.setdefault((column, line), []).append(index)
+        grids[name] = grid
+
+    exempt = 0
+    wireless = []
+    for net in sorted(trunk, key=lambda net: net.getName()):
+        name = net.getName()
+        layer_row.checked += 1
+        spacing_row.checked += 1
+        if net.getWire() is None:
+            wireless.append(name)
+            continue
+        own = {layer: [] for layer in routing}
+        add_net_wire(own, net, {})
+        windows = pin_windows(block, net, reach)
+
+        # Layers
+        off = {}
+        first = None
+        for layer, layer_shapes_of_net in own.items():
+            if layer in clock_layers:
+                continue
+            for shape in layer_shapes_of_net:
+                if inside(shape, windows):
+                    exempt += 1
+                    continue
+                off[layer] = off.get(layer, 0) + 1
+                if first is None:
+                    first = f"{shape.kind} on {layer} at {box_text(block, box(shape))}"
+        if off:
+            counts = ", ".join(f"{count} on {layer}" for layer, count in sorted(off.items()))
+            text = f"{name}: {sum(off.values())} shapes off {'/'.join(clock_layers)} ({counts}); first {first}"
+            layer_row.add(text)
+            layer_row.listed.append(text)
+
+        # Spacing on the clock layers
+        near = 0
+        worst = None
+        for layer in clock_layers:
+            needed = double[layer]
+            for shape in own[layer]:
+                if inside(shape, windows):
+                    continue
+                candidates = set()
+                for column in range((shape.xl - needed) // INDEX_CELL, (shape.xh + needed) // INDEX_CELL + 1):
+                    for line in range((shape.yl - needed) // INDEX_CELL, (shape.yh + needed) // INDEX_CELL + 1):
+                        candidates.update(grids[layer].get((column, line), ()))
+                for index in candidates:
+                    other = shapes[layer][index]
+                    if other.net == name:
+                        continue
+                    gap = distance(shape, other)
+                    if gap >= needed:
+                        continue
+                    near += 1
+                    if worst is None or gap < worst[0]:
+                        worst = (gap, f"{shape.kind} on {layer} at {box_text(block, box(shape))} is "
+                                      f"{microns(block, gap):.3f} um from {other.owner()} at "
+                                      f"{box_text(block, box(other))}, under {microns(block, needed):.3f} um")
+        if near:
+            text = f"{name}: {near} pairs under double spacing; nearest {worst[1]}"
+            spacing_row.add(text)
+            spacing_row.listed.append(text)
+
+    for row in (layer_row, spacing_row):
+        if wireless:
+            row.exceptions += len(wireless)
+            row.examples[:0] = [f"{name} has no routed wire" for name in wireless[:EXAMPLES]]
+            row.listed += [f"{name} has no routed wire" for name in wireless]
+        row.notes.append(f"{len(trunk)} clock nets above the leaf drivers from {', '.join(ports)}, "
+                         f"{mixed} of them also feed sinks")
+    layer_row.notes.append(f"{exempt} shapes below the clock layers within {PIN_ACCESS} um of a pin of their "
+                           f"net, exempt as pin access")
+    spacing_row.notes.append("double spacing: " + ", ".join(f"{layer} {microns(block, value):.3f} um"
+                                                            for layer, value in double.items()))
+
 # --------------------------------------------------------------------------
 # Session
 # --------------------------------------------------------------------------
@@ -288,6 +458,8 @@ def main():
     parser.add_argument("--save-tracks")
     parser.add_argument("--partition-tracks")
     parser.add_argument("--partition-master")
+    parser.add_argument("--clock-ports", required=True)
+    parser.add_argument("--clock-layers", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -303,7 +475,9 @@ def main():
     if arguments.partition_tracks:
         with open(arguments.partition_tracks) as stream:
             saved = json.load(stream)
-    layer_names = sorted({arguments.reserved_layer, *wide_layers} | ({saved["layer"]} if saved else set()))
+    clock_layers = [name for name in arguments.clock_layers.split(",") if name]
+    layer_names = sorted({arguments.reserved_layer, *wide_layers, *clock_layers} |
+                         ({saved["layer"]} if saved else set()))
     for name in layer_names:
         if tech.findLayer(name) is None:
             raise SystemExit(f"no layer {name} in the technology")
@@ -348,6 +522,12 @@ def main():
         row.notes.append(f"{len(shapes[name])} shapes on the layer")
         rows.append(row)
 
+    # Clock nets above the leaf drivers
+    layer_row = Row("clock-net layers", ",".join(clock_layers))
+    spacing_row = Row("clock-net double spacing", ",".join(clock_layers))
+    check_clock(block, tech, arguments.clock_ports.split(","), clock_layers, shapes, layer_row, spacing_row)
+    rows += [layer_row, spacing_row]
+
     # Padding
     row = Row("padding", "rows")
     check_padding(block, classes, row)
@@ -367,4 +547,5 @@ def main():
                                "rows": [row.content() for row in rows]})
 
 
-main_guard(main)
+if __name__ == "__main__":
+    main_guard(main)

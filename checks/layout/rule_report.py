@@ -19,8 +19,9 @@ ROUTED_SHARE = 0.9
 
 # Reserved layer and wide-wire layers of each level. The top also keeps the
 # partition's reserved tracks free where it runs over a partition.
-PARTITION = {"name": "stream_checker", "reserved": "M6", "wide": "M6"}
-TOP = {"name": "tag_checker", "reserved": "M7", "wide": "M6,M7"}
+# Clock nets above the leaf drivers keep to two layers at each level.
+PARTITION = {"name": "stream_checker", "reserved": "M6", "wide": "M6", "clocks": "clk", "clock_layers": "M5,M6"}
+TOP = {"name": "tag_checker", "reserved": "M7", "wide": "M6,M7", "clocks": "clk,pclk", "clock_layers": "M6,M7"}
 
 
 def main():
@@ -43,6 +44,7 @@ def main():
             levels.append(session(check, os.path.join(HERE, "rule_level.py"), [
                 "--level", PARTITION["name"], "--db", arguments.partition,
                 "--reserved-layer", PARTITION["reserved"], "--wide-layers", PARTITION["wide"],
+                "--clock-ports", PARTITION["clocks"], "--clock-layers", PARTITION["clock_layers"],
                 "--tracks-script", TRACKS_SCRIPT, "--save-tracks", tracks], PARTITION["name"]))
         if arguments.top:
             require_file(arguments.top, "top database")
@@ -50,6 +52,7 @@ def main():
             levels.append(session(check, os.path.join(HERE, "rule_level.py"), [
                 "--level", TOP["name"], "--db", arguments.top,
                 "--reserved-layer", TOP["reserved"], "--wide-layers", TOP["wide"],
+                "--clock-ports", TOP["clocks"], "--clock-layers", TOP["clock_layers"],
                 "--tracks-script", TRACKS_SCRIPT, "--partition-tracks", tracks,
                 "--partition-master", PARTITION["name"]], TOP["name"]))
         for level in levels:
@@ -75,6 +78,14 @@ def main():
                       f"of {row['exceptions']:,}")
                 for text in row["examples"]:
                     print(f"  {text}")
+    print()
+    for level in levels:
+        for row in level["rows"]:
+            if row.get("listed"):
+                path = check.path(f"{level['level']}_{row['rule'].replace(' ', '_')}.txt")
+                with open(path, "w") as stream:
+                    stream.write("\n".join(row["listed"]) + "\n")
+                print(f"{level['level']}, {row['rule']}: every exception in {path}")
     print()
     for level in levels:
         for row in level["rows"]:

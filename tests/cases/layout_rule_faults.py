@@ -14,12 +14,14 @@ import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks", "layout"))
 
-from layout_db import master_classes, open_block
+from layout_db import add_net_wire, master_classes, open_block
+from rule_level import clock_trunk
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
 parser.add_argument("--tracks-script", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--names", required=True, help="file for the names of the faulted clock nets")
 arguments = parser.parse_args()
 
 design, tech, block = open_block(arguments.db)
@@ -86,5 +88,56 @@ for row_y in sorted(rows):
 if moved is None:
     raise SystemExit("no padded cell with room to move")
 print(f"fault: {moved[0]} moved against {moved[1]}")
+
+# Clock nets above the leaf drivers. Layers: one net's wire replaced by a
+# run on M3 far from its pins. Spacing: a foreign M5 wire beside another
+# net's longest M5 wire at single spacing.
+m3 = tech.findLayer("M3")
+m5 = tech.findLayer("M5")
+trunk, _ = clock_trunk(block, ["clk"])
+trunk.sort(key=lambda net: net.getName())
+longest = None
+for net in trunk:
+    own = {"M5": []}
+    add_net_wire(own, net, {})
+    for shape in own["M5"]:
+        if shape.kind == "wire" and (longest is None or max(shape.xh - shape.xl, shape.yh - shape.yl) >
+                                     max(longest[1].xh - longest[1].xl, longest[1].yh - longest[1].yl)):
+            longest = (net, shape)
+if longest is None:
+    raise SystemExit("no clock net above the leaf drivers has an M5 wire")
+spaced_net, shape = longest
+layer_net = next(net for net in trunk if net.getName() != spaced_net.getName() and net.getWire() is not None)
+
+odb.dbWire_destroy(layer_net.getWire())
+wire = odb.dbWire_create(layer_net)
+encoder = odb.dbWireEncoder()
+encoder.begin(wire)
+encoder.newPath(m3, "ROUTED")
+x_middle = core.xMin() + core.dx() // 2
+y_middle = core.yMin() + core.dy() // 2
+encoder.addPoint(x_middle, y_middle)
+encoder.addPoint(x_middle, y_middle + 3000)
+encoder.end()
+print(f"fault: {layer_net.getName()} rerouted on M3 at x = {x_middle}")
+
+offset = m5.getWidth() + m5.getSpacing()
+neighbour = odb.dbNet_create(block, "fault_clock_neighbour")
+wire = odb.dbWire_create(neighbour)
+encoder = odb.dbWireEncoder()
+encoder.begin(wire)
+encoder.newPath(m5, "ROUTED")
+if shape.xh - shape.xl >= shape.yh - shape.yl:
+    y = (shape.yl + shape.yh) // 2 + offset
+    encoder.addPoint(shape.xl, y)
+    encoder.addPoint(shape.xh, y)
+else:
+    x = (shape.xl + shape.xh) // 2 + offset
+    encoder.addPoint(x, shape.yl)
+    encoder.addPoint(x, shape.yh)
+encoder.end()
+print(f"fault: M5 wire at single spacing beside {spaced_net.getName()}")
+with open(arguments.names, "w") as stream:
+    stream.write(f"layers {layer_net.getName()}\nspacing {spaced_net.getName()}\n")
 
 design.writeDb(arguments.out)

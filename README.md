@@ -9,20 +9,32 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
-The routed partition of run P23b is shown in `runs/stream_checker_p23b_routed.png` (P21's in
-`runs/stream_checker_p21_routed.png`; P24e keeps P23b's placement), the routed top of run T18 in
-`runs/tag_checker_t18_routed.png` (T17's in `runs/tag_checker_t17_routed.png`), and the usage map of T18's last global
-route in `runs/tag_checker_t18_congestion.png` (T17's in `runs/tag_checker_t17_congestion.png`).
+The routed partition of run P24e's placement (P23b) is shown in `runs/stream_checker_p23b_routed.png`, the routed
+top of run T18 in `runs/tag_checker_t18_routed.png`, and the usage map of T18's last global route in
+`runs/tag_checker_t18_congestion.png`. These are layouts of the RTL before its repairs (below).
 
-**Status: not signed off.** The RTL is frozen at commit 91ae5c8.
+**Status: not signed off.** The RTL is frozen at commit 3cde18d. Since the last sign-off it has four repairs, each
+with a bench run that failed before it and passes after it (`runs/rtl_changes.rst`): an APB read cut by a core reset
+now ends with an error or with the register's value (`core_reset`); beats enter the retire buffer on arrival, so a
+descriptor that arrives with its data no longer stalls the input (`descriptor_lag`); and the tag reader leaves a
+descriptor at the beat that ends its check and holds a second cancel in a spare register, so the first beat behind an
+early end is read ahead (`fills`). The flow now sets the clock layers where the global router reads them and gives
+double spacing to every clock net above the leaf drivers (commits ca3c55d and cd23ebc), the rule report has a
+clock-net row at each level, and the shift SDCs leave `scan_en` free, so that sign-off times it in the shift mode.
 
-**Sign-off at commit 99ea461**: P24e, the partition by `make stream_checker-views`, and T18, the top by `make
-tag_checker-route` on P24e's views with the regional clock tree of commit 922c108, built with stage stamps that hold the
-content of every input. The partition's recorded `signoff run` ran first (`make signoff-stream_checker
-SIGNOFF_FLAGS=--record` at commit 10df827, whose files differ from 99ea461's only in `signoff/pending`), then the steps
-of `make signoff` as separate targets (`make signoff-tag_checker -o signoff-stream_checker SIGNOFF_FLAGS=--record`,
-`make signoff-layout-checks`, `make ir-sum`, `make signoff-summary`), since under `make -j2 signoff` the own checks held
-both job slots and the top's run waited:
+**Layout of the repaired design, at this commit**: P26, the partition by `make stream_checker-views` on this commit's
+partition flow, is in its detailed route: 0 global-route overflow, setup -64.5 ps and hold -3.7 ps at the end of the
+global-route stage, and 3 violations left on M3 from pass 14 on, each a signal wire against a supply shape
+(section 25 of `runs/clock_tree_routing.rst`). The top has not been laid out on the repaired RTL, and neither level
+has been signed off on it. The clock-net rows of the rule report, the timing of `scan_en` in the shift mode and the
+bump map of the new outline wait for those layouts.
+
+**Last sign-off, of the RTL before the repairs (RTL of 91ae5c8)**, at commit 99ea461: P24e, the partition by `make
+stream_checker-views`, and T18, the top by `make tag_checker-route` on P24e's views. The partition's recorded
+`signoff run` ran first (`make signoff-stream_checker SIGNOFF_FLAGS=--record` at commit 10df827, whose files differ
+from 99ea461's only in `signoff/pending`), then the steps of `make signoff` as separate targets (`make
+signoff-tag_checker -o signoff-stream_checker SIGNOFF_FLAGS=--record`, `make signoff-layout-checks`, `make ir-sum`,
+`make signoff-summary`):
 
 - **stream_checker (P24e): SIGNOFF OPEN**, 27 checks pass, setup (+4.7 ps at SS) and hold (+0.7 ps at FF) at every
   corner, IR (0.28% and 0.26% against the 0.3% share), clocks, DRC and LVS among them. Open: the slew of two 64-load
@@ -33,22 +45,18 @@ both job slots and the top's run waited:
   -8.4 ps at FF), the shift mode's `test_mode` paths into the `pclk` registers (-2,094.4 ps: the one-core-period bound of
   a crossing counts the pin's 2,000 ps budget), clock-pin slew (69.5 ps at TT, 3 pins), 3 pins over the slew limit,
   and the partition's OPEN verdict.
-- **Own checks**: scan shift at both levels, the reset simulations, the rule report (0 exceptions), the IR sum (1.63%
-  and 1.73%) and the bump feed points pass; flat timing (setup -387.4 ps at `scan_out[18]`, hold -16.4 ps; shift
-  -2,090.7 ps at `test_mode`), clock tree (insertion 691.9 ps, skew 129.1 ps; T17: 972.7 and 483.5 ps) and the layout
-  figures (403,423 cells) fail, each listed in `signoff/pending`. **SUMMARY PASS**: every miss is listed with its
-  figure.
+- **Own checks**: scan shift at both levels, the reset simulations, the rule report (0 exceptions in the rows it had
+  then, which had no clock-net row), the IR sum (1.63% and 1.73%) and the bump feed points pass; flat timing (setup
+  -387.4 ps at `scan_out[18]`, hold -16.4 ps; shift -2,090.7 ps at `test_mode`), clock tree (insertion 691.9 ps, skew
+  129.1 ps) and the layout figures (403,423 cells) fail, each listed in `signoff/pending`. **SUMMARY PASS**: every
+  miss is listed with its figure.
 - Excerpts are in `runs/signoff_excerpts.txt`, the figures in `runs/signoff.csv`, the record in section 24 of
-  `runs/clock_tree_routing.rst`.
+  `runs/clock_tree_routing.rst`. `signoff/pending` still holds that sign-off's misses.
 
-No `make signoff` has yet run from an empty build folder in one go (about 8 hours).
-
-**After commit 99ea461** the top's flow returns the partitions' chains to their west ports through six of the top's
-registers each (`flow/tag_checker/scan_return.tcl`, commit d778367), so the top's figures above are not those of this
-commit's flow. T19, that flow on P24e's views, was taken to its global route only: `scan_out[18]` met its budget by
-411.6 ps there, but the global route ended at setup -148.0 ps and hold -47.3 ps (T18: -21.1 and -14.0 ps), the worst
-on `tr_rsp_data` into the tag response router's port registers behind hold buffers. P25, the partition with a 35% slew
-margin on its global route, made the keep bit nets worse (9 pins, 417.5 ps at SS) and was not kept.
+The top's flow after commit 99ea461 returns the partitions' chains to their west ports through six of the top's
+registers each (`flow/tag_checker/scan_return.tcl`). T19, that flow on P24e's views, was taken to its global route
+only: `scan_out[18]` met its budget by 411.6 ps, but setup was -148.0 ps and hold -47.3 ps after the hold passes, on
+`tr_rsp_data` into the tag response router's port registers.
 
 ## Targets and results
 
@@ -71,27 +79,28 @@ signoff" and the own checks marked T17 or "in the sign-off at f86a5e5" come from
 signoff-stream_checker SIGNOFF_FLAGS=--record` there. T18 is the top by `make tag_checker-route` on P24e's views at
 commit 9187374's top flow (commit 922c108's tree); "T18 signoff" is `make signoff-tag_checker -o signoff-stream_checker
 SIGNOFF_FLAGS=--record` at commit 99ea461, and the own checks marked T18 or "in the sign-off at 99ea461" come from `make
-signoff-layout-checks` and `make ir-sum` there. Bench,
-coverage and mutants were measured on the RTL of 91ae5c8. Timing at placement uses ideal clocks and placement parasitics
+signoff-layout-checks` and `make ir-sum` there. The layout
+figures are of the RTL of 91ae5c8, before its repairs, except P26's. Bench, coverage and mutants were measured on the
+RTL of 3cde18d (coverage and mutants on its last two changes, 3133ff6 and 722255d). Timing at placement uses ideal clocks and placement parasitics
 at SS with 5% OCV.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Aggregate stream throughput | at least 273 GB/s | 273.07 GB/s | bench `workload` |
-| Throughput of the slowest port | at least 34 GB/s | 34.13 GB/s | bench `workload` |
-| Resident-beat latency, ports included | at most 9 cycles | 5 cycles | bench `workload` |
+| Throughput of the slowest port | at least 34 GB/s | 34.13 GB/s; with each descriptor presented with its first beat, no stall | bench `workload`, `descriptor_lag` |
+| Resident-beat latency, ports included | at most 9 cycles | 5 cycles with the descriptor accepted at least 8 + k cycles ahead on port k (9 cycles at 4 + k); up to 13 + k cycles for a beat that arrives with its descriptor; 13 cycles behind two early ends in a row (open) | bench `workload`, `descriptor_lag`, `make early-end-pairs` |
 | Setup at SS, partition, placed, ideal clocks | WNS within 5% of 937.5 ps | +22.0 ps, TNS 0 | P21 placement |
 | Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +81.2 ps, TNS 0 | T15 placement |
 | Placed cells, partition | about 24,000 | 37,769 placed, 44,712 routed (with clock and hold buffers) | P21 placement, P21 signoff |
 | Placed cells, top | about 13,000 | 32,938 | T15 placement |
 | Placed cells, all | about 205,000 | 403,423 (T18 with P24e's partition, routed); 408,853 (T17 with P24e's) | `layout-figures` on T18, on T17 |
 | SLVT share | at most 25% of cells a level | 12.9% (partition, placed), 11.5% (partition, routed, P24e), 0.0% (top) | P21 placement, `layout-figures` on T18 with P24e |
-| Partition starting utilization | 53% | 53.0% (53.9% placed, 58.4% routed) | P21 floorplan, placement and signoff |
-| Partition aspect | 1:2.4 | 84.132 x 201.960 um (2.40) | P21 |
+| Partition starting utilization | 53% | 54.0% placed (P26); 53.9% placed, 58.4% routed (P21) | P26 placement, P21 placement and signoff |
+| Partition aspect | 1:2.4 | 84.510 x 202.770 um (2.40, P26); 84.132 x 201.960 um (P21 to P24e) | P26, P21 |
 | Top aspect | 3.5:1 | 847.692 x 242.190 um (3.50) | T15 |
 | Channels between partitions | at most 12 um | 10.044 um | T15 placement |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make mutants` at 91ae5c8 |
-| RTL coverage | 90% of lines and branches | 99.0% of lines, 98.9% of branches | `make coverage` at 91ae5c8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make mutants` at 3133ff6 and 722255d |
+| RTL coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `make coverage` at 3133ff6 |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
 | Global-route overflow, partition | none | none (32.5% of all resources used) | P21 |
 | Detailed routing, partition | no violation | 0 after 7 passes and 1 h 30 min (P21), 1 h 47 min (P23b), 1 h 42 min (P24); 0 DRC violations at sign-off | P21, P23b, P24, their signoffs |
@@ -106,7 +115,7 @@ at SS with 5% OCV.
 | Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,042 flops | `scan-shift-top` on T18, T17, T16 and T15 |
 | Scan chains | about 2,000 flops | 414 to 458 (partition, P24e), 73 to 4,613 (top, 27 chains, 93,042 flops) | P24e, `scan-shift-top` on T18 |
 | Four-state reset simulation | no control output unknown after reset | pass on the top's RTL and on the netlists of P21 and P23b (no `scan_out` bit unknown) | `make reset-sim`, `reset-sim-gates` on P21 and P23b |
-| Manufacturability rule report | zero exceptions | 0 at both levels (T18 and T17 with P24e); T16: 112 at 38 VIA67s beside u_port5, which `partition_vias.tcl` now removes | `rule-report` on T18, T17, T16 |
+| Manufacturability rule report | zero exceptions | reserved tracks, their spacing, padding and wide wires: 0 at both levels (T18 and T17 with P24e); clock-net layers and double spacing: not yet run on a routed layout (the row is new) | `rule-report` on T18, T17 |
 | Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition P23b: setup met, hold misses between retire-buffer slots only; P21: `scan_out[23]` -2.6 ps, hold misses at channel and scan inputs | P23b signoff, P21 signoff |
 | Top setup, extracted | not negative | T18: -37.3 ps (SS, 3 endpoints, `west_rst_n` into the descriptor distributor); `scan_out[18]` output -369.5 ps (24 outputs); shift mode -2,094.4 ps (`test_mode` into the `pclk` registers, a crossing whose bound counts the pin's budget); T17: -68.3 ps, -395.5 ps, shift met with false paths that sign-off rejected | T18 signoff, T17 signoff |
 | Top hold, extracted | not negative | T18: -1.4 ps (SS, 4 endpoints), -0.7 ps (TT, 1), -8.4 ps (FF, 25); T17: -25.6 ps (SS, 53), -3.1 ps (TT, 7), -10.6 ps (FF, 60) | T18 signoff, T17 signoff |
@@ -124,9 +133,12 @@ at SS with 5% OCV.
 Closed in this state of the repository:
 - specification, interface, design review and integration notes (`doc/`)
 - Murphi models of the tag-fetch protocol and the check pipeline (`make model`)
-- reference model and self-checking top-level testbench, eleven runs, all passing on the RTL; coverage in CI
-- RTL of both levels at full size, frozen at commit 91ae5c8; a later RTL change needs a reason from a report, a review
-  or a failing test
+- reference model and self-checking top-level testbench, twelve runs, all passing on the RTL; coverage in CI
+- RTL of both levels at full size, frozen at commit 3cde18d; a later RTL change needs a reason from a report, a review
+  or a failing test, and each change since the first freeze is listed in `runs/rtl_changes.rst`
+- the repairs of the RTL: an APB read cut by a core reset (`core_reset`, 49 cut reads), the input's stall on a
+  descriptor that arrives with its data (`descriptor_lag`, at least 34 GB/s on every port) and the first beat behind
+  one early end (`fills`, at most 9 cycles), each run failing before its change and passing after it
 - the partition's first edge out of reset: a descriptor or configuration write at that edge is taken with its own data
   (`make first-edge-partition`, 4 of 4 runs, where 2 of 4 failed before commit 91ae5c8)
 - constraints by mode (`func`, `shift`) for both levels
@@ -148,8 +160,10 @@ Closed in this state of the repository:
   (P19b 1.22%, P21 0.53%)
 - the partition's setup at every corner (P23b signoff), with the band inputs' hold split with the top
 - the project's own checks, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, flat
-  timing, clock skew and insertion, rule report, layout figures, IR sum and the bump feed points
-- the bump feed points, generated from T15's floorplan (847.692 x 242.190 um): 252 pads, each on an M9 strap
+  timing, clock skew and insertion, the rule report's rows for reserved tracks, spacing, wide wires and padding,
+  layout figures, IR sum and the bump feed points
+- the bump feed points of the last built top, generated from T15's floorplan (847.692 x 242.190 um): 252 pads, each
+  on an M9 strap
 - the top's grid: M7 straps every 1.024 um and M8 straps every 5 um over the partitions, and no row on the core's edge,
   whose rails lost their vias to M5 (commits 4306c26 and 00d6662)
 - the top's constraints: chain 26, which holds the `pclk` registers, is timed against `pclk` in both modes
@@ -173,15 +187,35 @@ Closed in this state of the repository:
   insertion 385.2 ps over its registers
 - the sign-off at commit f86a5e5: a verdict at both levels (SIGNOFF OPEN on P24e, SIGNOFF FAIL on T17, the top on
   P24e's views), every own check measured
-- the rule report at both levels: 0 exceptions on T17 with P24e (`partition_vias.tcl` removes the vias beside the
-  partitions)
+- the rule report's rows of that time at both levels: 0 exceptions on T17 with P24e (`partition_vias.tcl` removes the
+  vias beside the partitions)
 - the sign-off at commit 99ea461: a verdict at both levels (SIGNOFF OPEN on P24e and on T18, the top on P24e's
   views), every own check measured, and SUMMARY PASS, every miss listed in `signoff/pending` with its figure
 - the top's regional clock tree (commit 922c108), routed in T18: the top's registers arrive within the partitions'
   range, port-register skew met at every corner, 3 pins over the slew limit (T17: 25)
 - the shift SDC's exceptions: `constrained` and `exceptions` pass on T18 (commit 10df827)
 
-Open, each listed in `signoff/pending` with its figure (from the sign-off at commit 99ea461 unless said):
+Open for the repaired design:
+- both levels laid out on the RTL of 3cde18d and signed off by `make signoff`. P26, the partition, is in its detailed
+  route with 3 violations on M3 against supply shapes after pass 15; the top has not been started on it
+- the clock-net rule (clock nets above the leaf drivers on M5 and M6 in the partition and M6 and M7 at the top, at
+  double spacing): the flow now builds it and the rule report has a row for it at each level, which has run only on
+  P26's unrouted global-route database (1,275 nets found, 626 of them also feeding registers); it has not been run on a
+  routed layout, and its fault case (`make rule-report-fault`, a clock net rerouted on M3 and a wire at single spacing
+  beside another) needs a routed partition and has not yet been seen to fail. The rule is not reported as met
+- `scan_en` in the shift mode: the shift SDCs leave it free, so that sign-off times the scan-enable tree at 5 ns; no
+  sign-off has run with them yet
+- the outlines, grid and bump map of the new layouts in the specification and the integration notes: they give the
+  last built levels (P24e's 84.132 x 201.960 um, T18's 847.692 x 242.190 um with 252 pads), and P26's outline is
+  84.510 x 202.770 um
+- a resident beat behind two two-beat packets in a row that both end early takes 13 cycles against 9 (`make
+  early-end-pairs`, listed in `signoff/pending`)
+- weaknesses found and not mended: the Murphi model `models/tag_fetch.m` keeps one cancel register, without the RTL's
+  spare, and makes the check wait until a cancel's releases are done, where the RTL waits only until the cancel is
+  taken (the margin for an aliased line is one of timing, about 18 cycles); the flop `reader_first_line` stuck at 0 is
+  caught by no run of the sign-off bench
+
+Open from the last sign-off, each listed in `signoff/pending` with its figure (at commit 99ea461 unless said):
 - partition slew (P24e): two 64-load keep bit nets of the retire buffer read 323.7 ps at SS and 329.6 ps at FF against
   320 ps (21 and 38 pins); their wires set the slew. A 35% margin for the global-route stage's slew repair (P25, not
   kept) made them worse (9 pins, 417.5 ps at SS), since the stage does not repair slew again after its legalization
@@ -204,8 +238,9 @@ Open, each listed in `signoff/pending` with its figure (from the sign-off at com
   passes, on the tag response router's port registers
 - the cell counts: the partition holds about 37,800 placed cells at 4 contexts against the plan's 24,000, both levels
   together 403,423 against 205,000, and the top's chains hold up to 4,613 flops against 2,000
-- no `make signoff` from an empty build folder in one go: the partition's flow takes about 2 h 20 min, the top's about
-  3 h to GDS, and the sign-off steps about 2 h after them; the stage stamps let a later session resume. Under `make -j2
+- no `make signoff` from an empty build folder in one go: P26's flow took 1 h to the end of its global-route stage
+  and over 1 h 35 min of detailed routing on 14 threads, the top's took about 3 h to GDS (T18), and the sign-off
+  steps about 2 h after them; the stage stamps let a later session resume. Under `make -j2
   signoff` the own checks' sub-make held both job slots while the top's run waited; it now runs with `-j1` (not yet
   run through a whole `make -j2 signoff`)
 
@@ -229,16 +264,11 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 | `make first-edge-partition` | the partition driven alone with a transfer at the first edge after its reset |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit a73d9f0, with an empty HOME, it passed in about 12 minutes (705 s); the later commits change
-documents only.
+checkout of commit cece20c, with an empty HOME, it passed in about 19 minutes beside a layout run.
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
-with.
-
-The clock layers M5 and M6 that `flow/stream_checker/route.mk` names for the global router do not reach it: the flow
-reads the router's layer file only at the floorplan, where the platform's own file holds clock nets to M4 to M6 and a
-quarter of each layer back, so P10 to P21 were all routed so; set at the floorplan (P15), M5 and M6 alone did not hold
-the slot clock roots.
+with. `flow/tag_checker/leaf_split_trial.tcl` is a trial outside the build, read on the tree database of commit
+93eae7b's top flow; `flow/common/routed_picture.tcl` draws the layout pictures under `runs/` by hand.
 
 ## Layout of the repository
 

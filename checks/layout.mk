@@ -35,10 +35,10 @@ rule-report-fault:
 	    --reason "clock-net layers M5,M6" --reason "clock-net double spacing M5,M6" -- \
 	    $(LAYOUT_PYTHON) checks/layout/rule_report.py --name rule-report-fault --out $(RULE_FAULT) \
 	    --partition $(RULE_FAULT)/faults.odb
-	while read -r rule net; do \
-	    grep -q "^$$net: " $(RULE_FAULT)/stream_checker_clock-net_$$( [ $$rule = layers ] && echo layers || echo double_spacing).txt \
-	        || { echo "fault case not caught: $$net is not listed under clock-net $$rule"; exit 1; }; \
-	    echo "fault case caught: $$net listed under clock-net $$rule"; \
+	while IFS=$$'\t' read -r rule line; do \
+	    grep -qF -- "$$line" $(RULE_FAULT)/stream_checker_clock-net_$$rule.txt \
+	        || { echo "fault case not caught: no line '$$line' under clock-net $$rule"; exit 1; }; \
+	    echo "fault case caught: '$$line' listed under clock-net $$rule"; \
 	done < $(RULE_FAULT)/clock_faults.txt
 
 # --------------------------------------------------------------------------

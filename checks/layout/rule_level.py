@@ -346,6 +346,28 @@ def pin_windows(block, net, reach):
     return windows
 
 
+REACH_BUCKETS = ("up to 0.5 um", "up to 1 um", "up to 2 um", "up to 5 um", "over 5 um")
+
+
+def bucket(distance):
+    for limit, name in zip((0.5, 1, 2, 5), REACH_BUCKETS):
+        if distance <= limit:
+            return name
+    return REACH_BUCKETS[-1]
+
+
+def reach_beyond(shape, windows, reach):
+    """How far the shape's furthest corner lies from the nearest pin (windows less their reach)"""
+    best = None
+    for xl, yl, xh, yh in windows:
+        xl, yl, xh, yh = xl + reach, yl + reach, xh - reach, yh - reach
+        dx = max(0, xl - shape.xl, shape.xh - xh)
+        dy = max(0, yl - shape.yl, shape.yh - yh)
+        far = math.hypot(dx, dy)
+        best = far if best is None else min(best, far)
+    return best if best is not None else float("inf")
+
+
 def inside(shape, windows):
     return any(shape.xl >= xl and shape.yl >= yl and shape.xh <= xh and shape.yh <= yh
                for xl, yl, xh, yh in windows)
@@ -373,6 +395,7 @@ def check_clock(block, tech, ports, clock_layers, shapes, layer_row, spacing_row
 
     exempt = 0
     wireless = []
+    reach_of = {name: 0 for name in REACH_BUCKETS}
     for net in sorted(trunk, key=lambda net: net.getName()):
         name = net.getName()
         layer_row.checked += 1
@@ -395,6 +418,7 @@ def check_clock(block, tech, ports, clock_layers, shapes, layer_row, spacing_row
                     exempt += 1
                     continue
                 off[layer] = off.get(layer, 0) + 1
+                reach_of[bucket(microns(block, reach_beyond(shape, windows, reach)))] += 1
                 if first is None:
                     first = f"{shape.kind} on {layer} at {box_text(block, box(shape))}"
         if off:
@@ -441,6 +465,8 @@ def check_clock(block, tech, ports, clock_layers, shapes, layer_row, spacing_row
                          f"{mixed} of them also feed sinks")
     layer_row.notes.append(f"{exempt} shapes below the clock layers within {PIN_ACCESS} um of a pin of their "
                            f"net, exempt as pin access")
+    layer_row.notes.append("shapes off the clock layers by their furthest reach from a pin of their net: " +
+                           ", ".join(f"{name} {count}" for name, count in reach_of.items()))
     spacing_row.notes.append("double spacing: " + ", ".join(f"{layer} {microns(block, value):.3f} um"
                                                             for layer, value in double.items()))
 

@@ -138,6 +138,8 @@ else:
 encoder.end()
 print(f"fault: M5 wire at single spacing beside {spaced_net.getName()}")
 with open(arguments.names, "w") as stream:
-    stream.write(f"layers {layer_net.getName()}\nspacing {spaced_net.getName()}\n")
+    # The file of the row, and the start of the line that must list the fault
+    stream.write(f"layers\t{layer_net.getName()}: 1 shapes off M5/M6 (1 on M3)\n")
+    stream.write(f"double_spacing\t{spaced_net.getName()}: \n")
 
 design.writeDb(arguments.out)

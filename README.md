@@ -9,9 +9,10 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
-The routed partition of run P24e's placement (P23b) is shown in `runs/stream_checker_p23b_routed.png`, the routed
+The routed partition of the repaired design, P26, is shown in `runs/stream_checker_p26_routed.png`. The routed
+partition of run P24e's placement (P23b) is shown in `runs/stream_checker_p23b_routed.png`, the routed
 top of run T18 in `runs/tag_checker_t18_routed.png`, and the usage map of T18's last global route in
-`runs/tag_checker_t18_congestion.png`. These are layouts of the RTL before its repairs (below).
+`runs/tag_checker_t18_congestion.png`; these three are layouts of the RTL before its repairs (below).
 
 **Status: not signed off.** The RTL is frozen at commit 3cde18d. Since the last sign-off it has four repairs, each
 with a bench run that failed before it and passes after it (`runs/rtl_changes.rst`): an APB read cut by a core reset
@@ -23,11 +24,12 @@ double spacing to every clock net above the leaf drivers (commits ca3c55d and cd
 clock-net row at each level, and the shift SDCs leave `scan_en` free, so that sign-off times it in the shift mode.
 
 **Layout of the repaired design, at this commit**: P26, the partition by `make stream_checker-views` on this commit's
-partition flow, is in its detailed route: 0 global-route overflow, setup -64.5 ps and hold -3.7 ps at the end of the
-global-route stage, and 3 violations left on M3 from pass 14 on, each a signal wire against a supply shape
-(section 25 of `runs/clock_tree_routing.rst`). The top has not been laid out on the repaired RTL, and neither level
-has been signed off on it. The clock-net rows of the rule report, the timing of `scan_en` in the shift mode and the
-bump map of the new outline wait for those layouts.
+partition flow (commit cd23ebc's), is routed to 0 violations (25 passes, 3 h 49 min on 14 threads), with setup
+-33.4 ps (SS, `scan_out[21]`, 25 endpoints) and hold -9.5 ps (SS) and -2.9 ps (FF) at the end of its ECO stage, on the
+stage's own extraction. Its rule report (`checks/layout/rule_report.py` on its final database) finds 1,233 of its
+1,275 clock nets above the leaf drivers with wire off M5 and M6 beyond 0.2 um of their pins (46,114 shapes on M2 to
+M4), and 0 exceptions to double spacing and to the other rows (section 25 of `runs/clock_tree_routing.rst`). The
+top has not been laid out on the repaired RTL, and neither level has been signed off on it.
 
 **Last sign-off, of the RTL before the repairs (RTL of 91ae5c8)**, at commit 99ea461: P24e, the partition by `make
 stream_checker-views`, and T18, the top by `make tag_checker-route` on P24e's views. The partition's recorded
@@ -115,7 +117,7 @@ at SS with 5% OCV.
 | Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,042 flops | `scan-shift-top` on T18, T17, T16 and T15 |
 | Scan chains | about 2,000 flops | 414 to 458 (partition, P24e), 73 to 4,613 (top, 27 chains, 93,042 flops) | P24e, `scan-shift-top` on T18 |
 | Four-state reset simulation | no control output unknown after reset | pass on the top's RTL and on the netlists of P21 and P23b (no `scan_out` bit unknown) | `make reset-sim`, `reset-sim-gates` on P21 and P23b |
-| Manufacturability rule report | zero exceptions | reserved tracks, their spacing, padding and wide wires: 0 at both levels (T18 and T17 with P24e); clock-net layers and double spacing: not yet run on a routed layout (the row is new) | `rule-report` on T18, T17 |
+| Manufacturability rule report | zero exceptions | P26: clock-net layers 1,233 of 1,275 nets, clock-net double spacing 0, reserved tracks, spacing, wide wires and padding 0; T18 and T17 with P24e: 0 in the rows of that time, which had no clock-net row | `rule_report.py` on P26, `rule-report` on T18, T17 |
 | Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition P23b: setup met, hold misses between retire-buffer slots only; P21: `scan_out[23]` -2.6 ps, hold misses at channel and scan inputs | P23b signoff, P21 signoff |
 | Top setup, extracted | not negative | T18: -37.3 ps (SS, 3 endpoints, `west_rst_n` into the descriptor distributor); `scan_out[18]` output -369.5 ps (24 outputs); shift mode -2,094.4 ps (`test_mode` into the `pclk` registers, a crossing whose bound counts the pin's budget); T17: -68.3 ps, -395.5 ps, shift met with false paths that sign-off rejected | T18 signoff, T17 signoff |
 | Top hold, extracted | not negative | T18: -1.4 ps (SS, 4 endpoints), -0.7 ps (TT, 1), -8.4 ps (FF, 25); T17: -25.6 ps (SS, 53), -3.1 ps (TT, 7), -10.6 ps (FF, 60) | T18 signoff, T17 signoff |
@@ -160,8 +162,8 @@ Closed in this state of the repository:
   (P19b 1.22%, P21 0.53%)
 - the partition's setup at every corner (P23b signoff), with the band inputs' hold split with the top
 - the project's own checks, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, flat
-  timing, clock skew and insertion, the rule report's rows for reserved tracks, spacing, wide wires and padding,
-  layout figures, IR sum and the bump feed points
+  timing, clock skew and insertion, the rule report (its clock-net rows on P26), layout figures, IR sum and the bump
+  feed points
 - the bump feed points of the last built top, generated from T15's floorplan (847.692 x 242.190 um): 252 pads, each
   on an M9 strap
 - the top's grid: M7 straps every 1.024 um and M8 straps every 5 um over the partitions, and no row on the core's edge,
@@ -196,13 +198,15 @@ Closed in this state of the repository:
 - the shift SDC's exceptions: `constrained` and `exceptions` pass on T18 (commit 10df827)
 
 Open for the repaired design:
-- both levels laid out on the RTL of 3cde18d and signed off by `make signoff`. P26, the partition, is in its detailed
-  route with 3 violations on M3 against supply shapes after pass 15; the top has not been started on it
+- both levels laid out on the RTL of 3cde18d and signed off by `make signoff`. P26, the partition, is routed, with
+  setup -33.4 ps and hold -9.5 ps at SS on its ECO stage's extraction; the top has not been laid out on it
 - the clock-net rule (clock nets above the leaf drivers on M5 and M6 in the partition and M6 and M7 at the top, at
-  double spacing): the flow now builds it and the rule report has a row for it at each level, which has run only on
-  P26's unrouted global-route database (1,275 nets found, 626 of them also feeding registers); it has not been run on a
-  routed layout, and its fault case (`make rule-report-fault`, a clock net rerouted on M3 and a wire at single spacing
-  beside another) needs a routed partition and has not yet been seen to fail. The rule is not reported as met
+  double spacing) is not met: on P26, 1,233 of 1,275 such nets (626 of them also feed registers) have wire off M5 and
+  M6 beyond 0.2 um of their pins, 46,114 shapes (17,619 on M2, 21,536 on M3, 6,959 on M4), of which 2,879 reach over
+  5 um from a pin; double spacing holds (0 exceptions). The global router's clock layer range is set, yet the
+  detailed routes take the lower layers. The rule report's clock-net rows are seen to fail on their fault case (`make
+  rule-report-fault` on P26: a clock net rerouted on M3 and a wire at single spacing beside another, each listed by
+  name)
 - `scan_en` in the shift mode: the shift SDCs leave it free, so that sign-off times the scan-enable tree at 5 ns; no
   sign-off has run with them yet
 - the outlines, grid and bump map of the new layouts in the specification and the integration notes: they give the
@@ -238,8 +242,8 @@ Open from the last sign-off, each listed in `signoff/pending` with its figure (a
   passes, on the tag response router's port registers
 - the cell counts: the partition holds about 37,800 placed cells at 4 contexts against the plan's 24,000, both levels
   together 403,423 against 205,000, and the top's chains hold up to 4,613 flops against 2,000
-- no `make signoff` from an empty build folder in one go: P26's flow took 1 h to the end of its global-route stage
-  and over 1 h 35 min of detailed routing on 14 threads, the top's took about 3 h to GDS (T18), and the sign-off
+- no `make signoff` from an empty build folder in one go: P26's flow took 1 h to the end of its global-route stage,
+  3 h 49 min of detailed routing on 14 threads and 20 minutes to its views, the top's took about 3 h to GDS (T18), and the sign-off
   steps about 2 h after them; the stage stamps let a later session resume. Under `make -j2
   signoff` the own checks' sub-make held both job slots while the top's run waited; it now runs with `-j1` (not yet
   run through a whole `make -j2 signoff`)
@@ -264,7 +268,8 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 | `make first-edge-partition` | the partition driven alone with a transfer at the first edge after its reset |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit cece20c, with an empty HOME, it passed in about 19 minutes beside a layout run.
+checkout of commit ccd85c0, with an empty HOME, it passed in 18 minutes (1,081 s) beside a layout run; the later
+commits change documents, `signoff/pending` and the rule report, which CI does not run.
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
 with. `flow/tag_checker/leaf_split_trial.tcl` is a trial outside the build, read on the tree database of commit

@@ -203,8 +203,9 @@ Open for the repaired design:
 - the clock-net rule (clock nets above the leaf drivers on M5 and M6 in the partition and M6 and M7 at the top, at
   double spacing) is not met: on P26, 1,233 of 1,275 such nets (626 of them also feed registers) have wire off M5 and
   M6 beyond 0.2 um of their pins, 46,114 shapes (17,619 on M2, 21,536 on M3, 6,959 on M4), of which 2,879 reach over
-  5 um from a pin; double spacing holds (0 exceptions). The global router's clock layer range is set, yet the
-  detailed routes take the lower layers. The rule report's clock-net rows are seen to fail on their fault case (`make
+  5 um from a pin; double spacing holds (0 exceptions). The 626 nets that also feed registers are routed as leaf
+  nets on M1 to M4 (38,509 shapes); the other 607 listed nets leave the clock layers only inside their pins' gcells,
+  beyond the report's 0.2 um (7,605 shapes). The rule report's clock-net rows are seen to fail on their fault case (`make
   rule-report-fault` on P26: a clock net rerouted on M3 and a wire at single spacing beside another, each listed by
   name)
 - `scan_en` in the shift mode: the shift SDCs leave it free, so that sign-off times the scan-enable tree at 5 ns; no

@@ -19,8 +19,8 @@ flow derives at ``NUM_CONTEXTS`` = 4 (specification, section 9).
 =======================  ========================================================
 Item                     Value
 =======================  ========================================================
-Top outline              847.692 x 242.190 um
-Partition outline        84.132 x 201.960 um, eight in one row
+Top outline              850.554 x 243.000 um
+Partition outline        84.510 x 202.770 um, eight in one row
 Signal layers            M1 to M7 in the top, M1 to M6 in the partition
 Supply straps            M5 in the partition, M5 to M9 in the top
 Supply pins              M6 in the partition, M9 in the top
@@ -152,13 +152,13 @@ The top is fed through bump pads of 16 x 16 um on M9, each supply on its own
 40 um grid. The two grids are offset by 20 um in both directions, so the pads of
 the two supplies form a checkerboard, and every pad lies over an M9 strap of
 its own supply. Pad centres are given below, in um from the lower-left corner
-of the 847.692 x 242.190 um outline.
+of the 850.554 x 243.000 um outline.
 
 ======  ========================  =======================  =====
 Supply  x centres                 y centres                Pads
 ======  ========================  =======================  =====
-VDD     9.432 + 40i, i = 0..20    11.095 + 40j, j = 0..5   126
-VSS     29.432 + 40i, i = 0..20   31.095 + 40j, j = 0..5   126
+VDD     19.432 + 40i, i = 0..20   11.500 + 40j, j = 0..5   126
+VSS     39.432 + 40i, i = 0..20   31.500 + 40j, j = 0..5   126
 ======  ========================  =======================  =====
 
 The binding map is ``signoff/tag_checker.bumps.toml``, which ``make bumps``

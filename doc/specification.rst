@@ -31,10 +31,8 @@ retire buffer while their tag line is fetched, and leave in arrival order.
 
 The main figures of the design are listed below. Measured figures name the run
 that produced them. The bench figures come from the bench at the landed
-commit. The physical figures come from partition placement run P9 and top
-placement run T6, both made at ``NUM_CONTEXTS`` = 4 from the sources of commit
-f105e34, the top on the views of run P9. Figures marked (estimate) come from
-the plan.
+commit, and the physical figures from the runs named, all at
+``NUM_CONTEXTS`` = 4. Figures marked (estimate) come from the plan.
 
 =========================  ====================================================
 Item                       Value
@@ -55,16 +53,16 @@ Retire buffer              64 beats of 256 bits per partition
 Stream contexts            ``NUM_CONTEXTS`` = 4 per partition (legal 4 to 8)
 Macros                     4 ``fakeram7_128x64`` and 4 ``fakeregfile_64x64``
                            per partition, 64 in all
-Placed cells, partition    37,769 (placement run P21), 24,000 (estimate)
-Placed cells, top          32,938 (placement run T15), 13,000 (estimate)
-Placed cells, total        335,090 (8 partitions of run P21 and the top of
-                           run T15), 205,000 (estimate)
-Outline, partition         84.132 x 201.960 um (placement run P21, RTL of
-                           commit 91ae5c8)
-Outline, top               847.692 x 242.190 um (placement run T15)
+Placed cells, partition    38,536 (run P26), 24,000 (estimate)
+Placed cells, top          32,758 (run T20), 13,000 (estimate)
+Placed cells, total        341,046 (8 partitions of run P26 and the top of
+                           run T20), 205,000 (estimate)
+Outline, partition         84.510 x 202.770 um (run P26, RTL of commit
+                           3cde18d)
+Outline, top               850.554 x 243.000 um (run T20, on P26's views)
 =========================  ====================================================
 
-Placed-cell counts exclude tap cells and macros. The partition is about 37,900
+Placed-cell counts exclude tap cells and macros. The partition is about 38,500
 placed cells at ``NUM_CONTEXTS`` = 4, well above the 24,000 of the
 requirement. Section 11 gives the breakdown.
 
@@ -833,9 +831,9 @@ synthesized netlist. Plain flops are counted at the size of their scan twins,
 because they are swapped right after the floorplan. The core area is that cell
 area plus the macros divided by the starting utilization of 53%, the aspect is
 1:2.4 and the core stays 1.08 um inside the die on every side. The table below
-gives the figures of placement run P9. On the frozen RTL of commit 91ae5c8 the
-same derivation gives 84.132 x 201.960 um, with a core of 81.972 x 199.800 um
-(run P21).
+gives the figures of placement run P9. On the frozen RTL of commit 3cde18d the
+same derivation gives 84.510 x 202.770 um, with a core of 82.350 x 200.610 um
+(run P26).
 
 =================================================  ===================
 Item                                               Value
@@ -884,25 +882,25 @@ height is the 4.032 um strip under the row, the partition height and a band of
 at least 36 um along the north edge, rounded up to whole rows. The width is 3.5
 times the height, on whole sites. The partitions are placed at a step of their
 width plus 10 um, rounded up to a multiple of 0.432 um (the M3, M5 and site
-pitches), and the end regions take what the row leaves. The built figures are
-given below.
+pitches), and the end regions take what the row leaves. The figures built in
+run T20 are given below.
 
 =============================================  =====================
 Item                                           Value
 =============================================  =====================
-Partition abstract                             84.132 x 201.960 um
-Die                                            847.692 x 242.190 um
+Partition abstract                             84.510 x 202.770 um
+Die                                            850.554 x 243.000 um
                                                (3.50:1)
-Core                                           204,636.0 um2
+Core                                           206,015.8 um2
 Band                                           36.198 um
-Channels between partitions (7)                10.044 um
-End regions                                    52.272 um (west),
-                                               52.056 um (east)
+Channels between partitions (7)                10.098 um
+End regions                                    51.840 um (west),
+                                               51.948 um (east)
 =============================================  =====================
 
-The height is 4.032 + 201.960 + 36.198 = 242.190 um. Of the 847.692 um width,
-the eight partitions take 673.056 um, the seven channels 70.308 um and the two
-end regions 104.328 um. The channels stay within the 12 um limit. The
+The height is 4.032 + 202.770 + 36.198 = 243.000 um. Of the 850.554 um width,
+the eight partitions take 676.080 um, the seven channels 70.686 um and the two
+end regions 103.788 um. The channels stay within the 12 um limit. The
 placed-design check confirms the row in port order, the channels, the band
 and the end regions.
 

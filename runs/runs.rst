@@ -475,6 +475,16 @@ and fix of each step.
      - 0
      - 6,532
      - 38,536 (placed)
+   * - T20
+     - tag_checker
+     - top by make on P26's views, the flow of commit cd23ebc (chains returned through the top's registers, clock layers M6 and M7)
+     - placed, 850.554 x 243.000 um, 69.3% utilization; global route running at the last record
+     - +0.1 (placed, ideal clocks)
+     - 0
+     - -22.0 (FF, placed)
+     - n/a
+     - 5,694
+     - 32,758 (placed)
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -499,4 +509,4 @@ P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
 section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16, and T11, P16 and T12 in its
 section 17, and T13, P17 and P17b in its section 18, and T13's final database,
-P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20, and T15's sign-off, P23, P23b, T16 and E1 in its section 21, and T16's sign-off and P24 in its section 22, and P24e, T17 and T18 in its section 23, and the shift SDC's test_mode bound, T18's detailed route and sign-off, P25 and T19 in its section 24, and P26 in its section 25.
+P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20, and T15's sign-off, P23, P23b, T16 and E1 in its section 21, and T16's sign-off and P24 in its section 22, and P24e, T17 and T18 in its section 23, and the shift SDC's test_mode bound, T18's detailed route and sign-off, P25 and T19 in its section 24, and P26 and T20 in its section 25.

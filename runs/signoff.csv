@@ -5,18 +5,18 @@ stream_checker,bench_port_gbps,34.13
 stream_checker,bench_resident_latency_cycles,5
 stream_checker,bench_steady_end_ns,5475.5
 stream_checker,bench_steady_start_ns,1635.5
-stream_checker,cell_area_um2,7190.08
-stream_checker,core_area_um2,16378
-stream_checker,die_area_um2,16991.3
+stream_checker,cell_area_um2,7429.33
+stream_checker,core_area_um2,16520.2
+stream_checker,die_area_um2,17136.1
 stream_checker,excepted_endpoints,0
-stream_checker,exceptions,3
-stream_checker,hold_slack_ns,0.000667
+stream_checker,exceptions,2
+stream_checker,hold_slack_ns,-0.002444
 stream_checker,period_ns,0.9375
-stream_checker,power_mw,63.0947
-stream_checker,setup_slack_ns,0.004671
-stream_checker,synth_cells,37548
-stream_checker,timed_endpoints,44182
-stream_checker,wire_length_um,331865
+stream_checker,power_mw,63.8238
+stream_checker,setup_slack_ns,-0.029784
+stream_checker,synth_cells,38288
+stream_checker,timed_endpoints,55180
+stream_checker,wire_length_um,346988
 tag_checker,bench_aggregate_gbps,273.07
 tag_checker,bench_cold_miss_cycles,101
 tag_checker,bench_port_gbps,34.13

@@ -28,8 +28,13 @@ partition flow (commit cd23ebc's), is routed to 0 violations (25 passes, 3 h 49 
 -33.4 ps (SS, `scan_out[21]`, 25 endpoints) and hold -9.5 ps (SS) and -2.9 ps (FF) at the end of its ECO stage, on the
 stage's own extraction. Its rule report (`checks/layout/rule_report.py` on its final database) finds 1,233 of its
 1,275 clock nets above the leaf drivers with wire off M5 and M6 beyond 0.2 um of their pins (46,114 shapes on M2 to
-M4), and 0 exceptions to double spacing and to the other rows (section 25 of `runs/clock_tree_routing.rst`). The
-top has not been laid out on the repaired RTL, and neither level has been signed off on it.
+M4), and 0 exceptions to double spacing and to the other rows (section 25 of `runs/clock_tree_routing.rst`). Its
+recorded `signoff run` (`make signoff-stream_checker SIGNOFF_FLAGS=--record`) ends **SIGNOFF OPEN**: 27 checks pass,
+slew, clocks, IR (0.28%), DRC, LVS, equivalence, gate-level simulation and the shift mode with `scan_en` timed (setup
++1,998 ps at SS) among them, and slack is open: setup -29.8 ps at SS (168 endpoints, `m_axis_tready` into the output register),
+`scan_out[21]` -4.2 ps, and hold -2.4 ps at FF (5 scan inputs of the retire buffer), listed in `signoff/pending`. T20, the
+top by `make tag_checker-route` on P26's views, is placed (850.554 x 243.000 um, 69.3% utilization, setup +0.1 ps at
+SS with ideal clocks) and was in its global route at this commit; it has no routed result or sign-off yet.
 
 **Last sign-off, of the RTL before the repairs (RTL of 91ae5c8)**, at commit 99ea461: P24e, the partition by `make
 stream_checker-views`, and T18, the top by `make tag_checker-route` on P24e's views. The partition's recorded
@@ -53,7 +58,7 @@ signoff-tag_checker -o signoff-stream_checker SIGNOFF_FLAGS=--record`, `make sig
   129.1 ps) and the layout figures (403,423 cells) fail, each listed in `signoff/pending`. **SUMMARY PASS**: every
   miss is listed with its figure.
 - Excerpts are in `runs/signoff_excerpts.txt`, the figures in `runs/signoff.csv`, the record in section 24 of
-  `runs/clock_tree_routing.rst`. `signoff/pending` still holds that sign-off's misses.
+  `runs/clock_tree_routing.rst`. `signoff/pending` holds P26's rows for the partition and T18's for the top.
 
 The top's flow after commit 99ea461 returns the partitions' chains to their west ports through six of the top's
 registers each (`flow/tag_checker/scan_return.tcl`). T19, that flow on P24e's views, was taken to its global route
@@ -93,26 +98,26 @@ at SS with 5% OCV.
 | Resident-beat latency, ports included | at most 9 cycles | 5 cycles with the descriptor accepted at least 8 + k cycles ahead on port k (9 cycles at 4 + k); up to 13 + k cycles for a beat that arrives with its descriptor; 13 cycles behind two early ends in a row (open) | bench `workload`, `descriptor_lag`, `make early-end-pairs` |
 | Setup at SS, partition, placed, ideal clocks | WNS within 5% of 937.5 ps | +22.0 ps, TNS 0 | P21 placement |
 | Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +81.2 ps, TNS 0 | T15 placement |
-| Placed cells, partition | about 24,000 | 37,769 placed, 44,712 routed (with clock and hold buffers) | P21 placement, P21 signoff |
-| Placed cells, top | about 13,000 | 32,938 | T15 placement |
+| Placed cells, partition | about 24,000 | P26: 38,536 placed, 47,695 routed (with clock and hold buffers); P21: 37,769 and 44,712 | P26 placement and signoff, P21 |
+| Placed cells, top | about 13,000 | 32,758 (T20), 32,938 (T15) | T20 and T15 placement |
 | Placed cells, all | about 205,000 | 403,423 (T18 with P24e's partition, routed); 408,853 (T17 with P24e's) | `layout-figures` on T18, on T17 |
-| SLVT share | at most 25% of cells a level | 12.9% (partition, placed), 11.5% (partition, routed, P24e), 0.0% (top) | P21 placement, `layout-figures` on T18 with P24e |
+| SLVT share | at most 25% of cells a level | 4.0% (partition, placed, P26), 12.9% (partition, placed, P21), 11.5% (partition, routed, P24e), 0.0% (top) | P21 placement, `layout-figures` on T18 with P24e |
 | Partition starting utilization | 53% | 54.0% placed (P26); 53.9% placed, 58.4% routed (P21) | P26 placement, P21 placement and signoff |
 | Partition aspect | 1:2.4 | 84.510 x 202.770 um (2.40, P26); 84.132 x 201.960 um (P21 to P24e) | P26, P21 |
-| Top aspect | 3.5:1 | 847.692 x 242.190 um (3.50) | T15 |
-| Channels between partitions | at most 12 um | 10.044 um | T15 placement |
+| Top aspect | 3.5:1 | 850.554 x 243.000 um (3.50, T20 on P26's views); 847.692 x 242.190 um (T15 to T18) | T20, T15 |
+| Channels between partitions | at most 12 um | 10.098 um (T20), 10.044 um (T15 to T18) | T20 and T15 placement |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make mutants` at 3133ff6 and 722255d |
 | RTL coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `make coverage` at 3133ff6 |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
 | Global-route overflow, partition | none | none (32.5% of all resources used) | P21 |
-| Detailed routing, partition | no violation | 0 after 7 passes and 1 h 30 min (P21), 1 h 47 min (P23b), 1 h 42 min (P24); 0 DRC violations at sign-off | P21, P23b, P24, their signoffs |
-| Partition setup, extracted | not negative | P24e: +4.7 ps (SS), met at every corner; P23b: +6.1 ps (SS); P21: -2.6 ps (SS, `scan_out[23]`) | P24e signoff, P23b signoff, P21 signoff |
-| Partition hold, extracted | not negative | P24e: +0.7 ps (FF), met at every corner; P23b: -10.2 ps (SS, 3 endpoints), -20.2 ps (TT, 39), -30.1 ps (FF, 317), between retire-buffer slots; P21: -9.3 ps (SS), -17.7 ps (FF) | P24e signoff, P23b signoff, P21 signoff |
-| Partition slew and load | the Liberty and SDC limits | P24e: 21 pins over at SS (323.7 ps), 38 at FF (329.6 ps), none at TT; P23b: 152 pins, 727.7 ps at SS; P21: 66 pins, 631 ps; all at the 64-load keep bit nets, limit 320 ps | P24e signoff, P23b signoff, P21 signoff |
+| Detailed routing, partition | no violation | P26: 0 after 25 passes and 3 h 49 min on 14 threads, 0 DRC violations at sign-off; 0 after 7 passes and 1 h 30 min (P21), 1 h 47 min (P23b), 1 h 42 min (P24); 0 DRC violations at sign-off | P21, P23b, P24, their signoffs |
+| Partition setup, extracted | not negative | P26: -29.8 ps (SS, 168 endpoints, `m_axis_tready` into the output register), `scan_out[21]` -4.2 ps, met at TT and FF; P24e: +4.7 ps (SS), met at every corner; P23b: +6.1 ps (SS); P21: -2.6 ps (SS, `scan_out[23]`) | P26 signoff, P24e signoff, P23b signoff, P21 signoff |
+| Partition hold, extracted | not negative | P26: -2.4 ps (FF, 5 scan inputs of the retire buffer), met at SS and TT; P24e: +0.7 ps (FF), met at every corner; P23b: -10.2 ps (SS, 3 endpoints), -20.2 ps (TT, 39), -30.1 ps (FF, 317), between retire-buffer slots; P21: -9.3 ps (SS), -17.7 ps (FF) | P26 signoff, P24e signoff, P23b signoff, P21 signoff |
+| Partition slew and load | the Liberty and SDC limits | P26: met at every corner; P24e: 21 pins over at SS (323.7 ps), 38 at FF (329.6 ps), none at TT; P23b: 152 pins, 727.7 ps at SS; P21: 66 pins, 631 ps; all at the 64-load keep bit nets, limit 320 ps | P26 signoff, P24e signoff, P23b signoff, P21 signoff |
 | Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | P24e: insertion 385.2 ps, skew 99.8 ps (SS); P23b: 394.7 ps, 109.9 ps; P21: 351.3 ps, 69.6 ps (63.9 ps at sign-off) | `clock-tree-partition` on P24e, P23b and P21, P21 signoff |
-| Clock-pin slew at TT | at most 60 ps | 58.8 ps (P24e), 45.1 ps (P21) | P24e signoff, P21 signoff |
-| Partition static IR drop | 0.3% of the 2% | P24e: 0.28% (VDD), 0.26% (VSS); P23b: 0.28% and 0.26%; P21: 0.53% and 0.50% | P24e signoff, P23b signoff, P21 signoff |
-| Partition power | | 63.1 mW (P24e), 63.0 mW (P23b), 62.7 mW (P21) | P24e signoff, P23b signoff, P21 signoff |
+| Clock-pin slew at TT | at most 60 ps | 42.5 ps (P26), 58.8 ps (P24e), 45.1 ps (P21) | P26 signoff, P24e signoff, P21 signoff |
+| Partition static IR drop | 0.3% of the 2% | P26: 0.28%; P24e: 0.28% (VDD), 0.26% (VSS); P23b: 0.28% and 0.26%; P21: 0.53% and 0.50% | P26 signoff, P24e signoff, P23b signoff, P21 signoff |
+| Partition power | | 63.8 mW (P26), 63.1 mW (P24e), 63.0 mW (P23b), 62.7 mW (P21) | P26 signoff, P24e signoff, P23b signoff, P21 signoff |
 | Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 414 to 458 flops (P24e and P23b), 426 to 450 (P21) | `scan-shift-partition` on P24e, P23b and P21 |
 | Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,042 flops | `scan-shift-top` on T18, T17, T16 and T15 |
 | Scan chains | about 2,000 flops | 414 to 458 (partition, P24e), 73 to 4,613 (top, 27 chains, 93,042 flops) | P24e, `scan-shift-top` on T18 |
@@ -198,8 +203,10 @@ Closed in this state of the repository:
 - the shift SDC's exceptions: `constrained` and `exceptions` pass on T18 (commit 10df827)
 
 Open for the repaired design:
-- both levels laid out on the RTL of 3cde18d and signed off by `make signoff`. P26, the partition, is routed, with
-  setup -33.4 ps and hold -9.5 ps at SS on its ECO stage's extraction; the top has not been laid out on it
+- both levels laid out on the RTL of 3cde18d and signed off by `make signoff`. P26, the partition, is routed and
+  its sign-off misses slack only (setup -29.8 ps at SS, `scan_out[21]` -4.2 ps, hold -2.4 ps at FF); the top on
+  it (T20) has reached its global route only, and the partition's own checks (scan shift, gate-level reset, clock tree, flat timing)
+  have not run on P26
 - the clock-net rule (clock nets above the leaf drivers on M5 and M6 in the partition and M6 and M7 at the top, at
   double spacing) is not met: on P26, 1,233 of 1,275 such nets (626 of them also feed registers) have wire off M5 and
   M6 beyond 0.2 um of their pins, 46,114 shapes (17,619 on M2, 21,536 on M3, 6,959 on M4), of which 2,879 reach over
@@ -208,11 +215,10 @@ Open for the repaired design:
   beyond the report's 0.2 um (7,605 shapes). The rule report's clock-net rows are seen to fail on their fault case (`make
   rule-report-fault` on P26: a clock net rerouted on M3 and a wire at single spacing beside another, each listed by
   name)
-- `scan_en` in the shift mode: the shift SDCs leave it free, so that sign-off times the scan-enable tree at 5 ns; no
-  sign-off has run with them yet
-- the outlines, grid and bump map of the new layouts in the specification and the integration notes: they give the
-  last built levels (P24e's 84.132 x 201.960 um, T18's 847.692 x 242.190 um with 252 pads), and P26's outline is
-  84.510 x 202.770 um
+- `scan_en` in the shift mode at the top: the shift SDCs leave it free, so that sign-off times the scan-enable tree
+  at 5 ns; the partition meets it (P26: shift setup +1,998 ps and hold met at SS), the top has not run with it
+- the top's drop with the bump map of the new outline: `signoff/tag_checker.bumps.toml` is generated again from T20's
+  placed database (850.554 x 243.000 um, 252 pads at a 40 um pitch per supply), and no sign-off has yet run with it
 - a resident beat behind two two-beat packets in a row that both end early takes 13 cycles against 9 (`make
   early-end-pairs`, listed in `signoff/pending`)
 - weaknesses found and not mended: the Murphi model `models/tag_fetch.m` keeps one cancel register, without the RTL's
@@ -220,10 +226,10 @@ Open for the repaired design:
   taken (the margin for an aliased line is one of timing, about 18 cycles); the flop `reader_first_line` stuck at 0 is
   caught by no run of the sign-off bench
 
-Open from the last sign-off, each listed in `signoff/pending` with its figure (at commit 99ea461 unless said):
+Open from the last sign-off of both levels (T18 with P24e, at commit 99ea461 unless said), the top's items listed in
+`signoff/pending` with their figures:
 - partition slew (P24e): two 64-load keep bit nets of the retire buffer read 323.7 ps at SS and 329.6 ps at FF against
-  320 ps (21 and 38 pins); their wires set the slew. A 35% margin for the global-route stage's slew repair (P25, not
-  kept) made them worse (9 pins, 417.5 ps at SS), since the stage does not repair slew again after its legalization
+  320 ps (21 and 38 pins). P26 meets slew at every corner, so its row has left `signoff/pending`
 - an ECO stage that adds cells on the routed partition: the detailed route of the changed nets stops on DRT-1231 at an
   untouched retire-buffer pin (run E1), so the stage still only swaps threshold voltages
 - the top's timing (T18): setup -37.3 ps at SS (3 endpoints, `west_rst_n` into the descriptor distributor), the

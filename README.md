@@ -169,8 +169,8 @@ Closed in this state of the repository:
 - the project's own checks, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, flat
   timing, clock skew and insertion, the rule report (its clock-net rows on P26), layout figures, IR sum and the bump
   feed points
-- the bump feed points of the last built top, generated from T15's floorplan (847.692 x 242.190 um): 252 pads, each
-  on an M9 strap
+- the bump feed points of the new outline, generated from T20's placed database (850.554 x 243.000 um): 252 pads,
+  each on an M9 strap (`bumps-check` passes on that database)
 - the top's grid: M7 straps every 1.024 um and M8 straps every 5 um over the partitions, and no row on the core's edge,
   whose rails lost their vias to M5 (commits 4306c26 and 00d6662)
 - the top's constraints: chain 26, which holds the `pclk` registers, is timed against `pclk` in both modes
@@ -275,8 +275,8 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 | `make first-edge-partition` | the partition driven alone with a transfer at the first edge after its reset |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit ccd85c0, with an empty HOME, it passed in 18 minutes (1,081 s) beside a layout run; the later
-commits change documents, `signoff/pending` and the rule report, which CI does not run.
+checkout of commit 1fbda5a, with an empty HOME, it passed in 13 minutes (802 s) beside a layout run; the later
+commit changes the README only.
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
 with. `flow/tag_checker/leaf_split_trial.tcl` is a trial outside the build, read on the tree database of commit

@@ -114,14 +114,14 @@ at SS with 5% OCV.
 | Partition setup, extracted | not negative | P26: -29.8 ps (SS, 168 endpoints, `m_axis_tready` into the output register), `scan_out[21]` -4.2 ps, met at TT and FF; P24e: +4.7 ps (SS), met at every corner; P23b: +6.1 ps (SS); P21: -2.6 ps (SS, `scan_out[23]`) | P26 signoff, P24e signoff, P23b signoff, P21 signoff |
 | Partition hold, extracted | not negative | P26: -2.4 ps (FF, 5 scan inputs of the retire buffer), met at SS and TT; P24e: +0.7 ps (FF), met at every corner; P23b: -10.2 ps (SS, 3 endpoints), -20.2 ps (TT, 39), -30.1 ps (FF, 317), between retire-buffer slots; P21: -9.3 ps (SS), -17.7 ps (FF) | P26 signoff, P24e signoff, P23b signoff, P21 signoff |
 | Partition slew and load | the Liberty and SDC limits | P26: met at every corner; P24e: 21 pins over at SS (323.7 ps), 38 at FF (329.6 ps), none at TT; P23b: 152 pins, 727.7 ps at SS; P21: 66 pins, 631 ps; all at the 64-load keep bit nets, limit 320 ps | P26 signoff, P24e signoff, P23b signoff, P21 signoff |
-| Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | P24e: insertion 385.2 ps, skew 99.8 ps (SS); P23b: 394.7 ps, 109.9 ps; P21: 351.3 ps, 69.6 ps (63.9 ps at sign-off) | `clock-tree-partition` on P24e, P23b and P21, P21 signoff |
+| Partition clock, extracted | insertion 320 ps budget (595 ps with the top), skew at most 100 ps | P26: insertion 415.1 ps, skew 133.8 ps (SS), 106.7 ps (FF), over the limit; P24e: insertion 385.2 ps, skew 99.8 ps (SS); P23b: 394.7 ps, 109.9 ps; P21: 351.3 ps, 69.6 ps (63.9 ps at sign-off) | `clock-tree-partition` on P26, P24e, P23b and P21, P21 signoff |
 | Clock-pin slew at TT | at most 60 ps | 42.5 ps (P26), 58.8 ps (P24e), 45.1 ps (P21) | P26 signoff, P24e signoff, P21 signoff |
 | Partition static IR drop | 0.3% of the 2% | P26: 0.28%; P24e: 0.28% (VDD), 0.26% (VSS); P23b: 0.28% and 0.26%; P21: 0.53% and 0.50% | P26 signoff, P24e signoff, P23b signoff, P21 signoff |
 | Partition power | | 63.8 mW (P26), 63.1 mW (P24e), 63.0 mW (P23b), 62.7 mW (P21) | P26 signoff, P24e signoff, P23b signoff, P21 signoff |
-| Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 414 to 458 flops (P24e and P23b), 426 to 450 (P21) | `scan-shift-partition` on P24e, P23b and P21 |
+| Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 425 to 447 flops (P26), 414 to 458 (P24e and P23b), 426 to 450 (P21) | `scan-shift-partition` on P26, P24e, P23b and P21 |
 | Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,042 flops | `scan-shift-top` on T18, T17, T16 and T15 |
 | Scan chains | about 2,000 flops | 414 to 458 (partition, P24e), 73 to 4,613 (top, 27 chains, 93,042 flops) | P24e, `scan-shift-top` on T18 |
-| Four-state reset simulation | no control output unknown after reset | pass on the top's RTL and on the netlists of P21 and P23b (no `scan_out` bit unknown) | `make reset-sim`, `reset-sim-gates` on P21 and P23b |
+| Four-state reset simulation | no control output unknown after reset | pass on the top's RTL and on the netlists of P26, P23b and P21 (no `scan_out` bit unknown) | `make reset-sim`, `reset-sim-gates` on P26, P23b and P21 |
 | Manufacturability rule report | zero exceptions | P26: clock-net layers 1,233 of 1,275 nets, clock-net double spacing 0, reserved tracks, spacing, wide wires and padding 0; T18 and T17 with P24e: 0 in the rows of that time, which had no clock-net row | `rule_report.py` on P26, `rule-report` on T18, T17 |
 | Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition P23b: setup met, hold misses between retire-buffer slots only; P21: `scan_out[23]` -2.6 ps, hold misses at channel and scan inputs | P23b signoff, P21 signoff |
 | Top setup, extracted | not negative | T18: -37.3 ps (SS, 3 endpoints, `west_rst_n` into the descriptor distributor); `scan_out[18]` output -369.5 ps (24 outputs); shift mode -2,094.4 ps (`test_mode` into the `pclk` registers, a crossing whose bound counts the pin's budget); T17: -68.3 ps, -395.5 ps, shift met with false paths that sign-off rejected | T18 signoff, T17 signoff |
@@ -132,7 +132,7 @@ at SS with 5% OCV.
 | Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | T18: skew met at every corner (24.9 ps, the figure of the run), pin slew 69.5 ps (3 of 9,302 pins, at `u_tag_response_router.stage[7]`); T17: 152.9 ps, 252.6 ps | T18 signoff, T17 signoff |
 | Clock insertion and skew, both levels | 595 ps, 100 ps | 691.9 ps, 129.1 ps (clk, SS, 93,067 sinks) on P24e and T18, the top's registers at 589.8 to 660.5 ps; 972.7 ps, 483.5 ps on P24e and T17 | `clock-tree` in the sign-off at 99ea461, at f86a5e5 |
 | Flat timing, both levels | not negative | P24e and T18: setup -387.4 ps (func SS, `scan_out[18]`), -2,090.7 ps (shift SS, `test_mode` into `pclk` registers); hold -16.4 ps (func SS, 111 endpoints), -15.3 ps (func FF, 213). P24e and T17: -458.4, +303.0, -40.1, -31.6 ps | `flat-timing` in the sign-off at 99ea461, at f86a5e5 |
-| Flat timing, partition alone | not negative | P24e: setup +5.6 ps (func SS), hold +0.7 ps (func FF), pass; P23b: setup +6.1 ps, hold -30.1 ps; P21: setup -2.7 ps, hold -17.6 ps | `flat-timing-partition` on P24e, P23b and P21 |
+| Flat timing, partition alone | not negative | P26: setup -29.3 ps (func SS, 167 endpoints, `m_axis_tready`), hold -2.4 ps (FF); P24e: setup +5.6 ps (func SS), hold +0.7 ps (func FF), pass; P23b: setup +6.1 ps, hold -30.1 ps; P21: setup -2.7 ps, hold -17.6 ps | `flat-timing-partition` on P26, P24e, P23b and P21 |
 | Top power | | 513.7 mW (T18), 512.5 mW (T17) | T18 signoff, T17 signoff |
 
 ## Closed and open
@@ -205,8 +205,9 @@ Closed in this state of the repository:
 Open for the repaired design:
 - both levels laid out on the RTL of 3cde18d and signed off by `make signoff`. P26, the partition, is routed and
   its sign-off misses slack only (setup -29.8 ps at SS, `scan_out[21]` -4.2 ps, hold -2.4 ps at FF); the top on
-  it (T20) has reached its global route only, and the partition's own checks (scan shift, gate-level reset, clock tree, flat timing)
-  have not run on P26
+  it (T20) has reached its global route only. The partition's own checks on P26: scan shift and the gate-level reset
+  simulation pass; its clock skew is 133.8 ps at SS (limit 100, insertion 415.1 ps) and flat timing reads the
+  sign-off's misses (setup -29.3 ps, hold -2.4 ps)
 - the clock-net rule (clock nets above the leaf drivers on M5 and M6 in the partition and M6 and M7 at the top, at
   double spacing) is not met: on P26, 1,233 of 1,275 such nets (626 of them also feed registers) have wire off M5 and
   M6 beyond 0.2 um of their pins, 46,114 shapes (17,619 on M2, 21,536 on M3, 6,959 on M4), of which 2,879 reach over

@@ -668,8 +668,8 @@ the port budgets count from its mean arrival, and setup and hold are repaired
 then with a hold margin of 6 ps.
 
 Every clock net above the leaf drivers, that is every net of the tree that
-feeds a buffer, an inverter or a clock gate, registers beside them or not,
-gets double spacing (``flow/common/clock_ndr.tcl``). The global router holds
+feeds a buffer, an inverter or a clock gate whose output drives a pin,
+registers beside them or not, gets double spacing (``flow/common/clock_ndr.tcl``). The global router holds
 these nets to M5 and M6 in the partition and to M6 and M7 in the top, with
 those layers' whole capacity, and the detailed router follows its guides. The
 partition's signal nets are routed below M6, so that the slot clock roots of

@@ -468,7 +468,7 @@ and fix of each step.
    * - P26
      - stream_checker
      - the repaired RTL of commit 3cde18d; clock layers set at the global route and double spacing on every clock net above the leaf drivers (commit cd23ebc), by make
-     - routed, 0 violations after 25 passes (3 h 49 min on 14 threads), ECO stage, GDS and views; rule report: 1,233 of 1,275 clock nets off M5 and M6
+     - routed, 0 violations after 25 passes (3 h 49 min on 14 threads), ECO stage, GDS and views; rule report: 607 of 649 clock nets off M5 and M6
      - -33.4 (ECO stage, SS)
      - -0.093 (ECO stage)
      - -9.5 (SS), -2.9 (FF), ECO stage

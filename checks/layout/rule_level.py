@@ -290,11 +290,23 @@ def check_padding(block, classes, row):
 # --------------------------------------------------------------------------
 
 def tree_cell(iterm):
-    """A buffer, an inverter or a clock gate's clock pin: a cell that drives more clock"""
-    master = iterm.getInst().getMaster().getName()
+    """A buffer, an inverter or a clock gate's clock pin whose output drives at
+    least one pin: a cell that drives more clock. The tree builder's dummy
+    loads, whose outputs drive nothing, leave their net a leaf net."""
+    inst = iterm.getInst()
+    master = inst.getMaster().getName()
     if master.startswith("ICG"):
-        return iterm.getSigType() == "CLOCK"
-    return master.startswith(TREE_MASTER)
+        if iterm.getSigType() != "CLOCK":
+            return False
+    elif not master.startswith(TREE_MASTER):
+        return False
+    for output in inst.getITerms():
+        net = output.getNet()
+        if output.getIoType() != "OUTPUT" or net is None:
+            continue
+        if len(net.getBTerms()) or any(load.getIoType() == "INPUT" for load in net.getITerms()):
+            return True
+    return False
 
 
 def clock_trunk(block, ports):

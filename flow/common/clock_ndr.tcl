@@ -4,8 +4,10 @@
 # ==========================================================================
 
 # A net is above the leaf drivers when any load is a buffer, an inverter or
-# the clock pin of a clock gate, that is a cell that drives more clock; a net
-# that also feeds registers beside such a cell is one of them. The trees are
+# the clock pin of a clock gate whose output drives at least one pin, that is
+# a cell that drives more clock; a net that also feeds registers beside such
+# a cell is one of them. The tree builder's dummy loads drive nothing, so a
+# net that feeds registers and a dummy load stays a leaf net. The trees are
 # walked from the clock ports through the gates, so the nets that feed the
 # retire buffer's slot gates and the subtrees behind them are found as well.
 create_ndr -name clock_trunk -spacing $::env(CLOCK_NDR_SPACING)
@@ -36,11 +38,24 @@ while {[llength $pending]} {
         if {!$gate && ![regexp {^(BUF|INV|CKINV|HB)} $master]} {
             continue
         }
-        incr tree_loads
+        set drives 0
         foreach output [$inst getITerms] {
-            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
+            set output_net [$output getNet]
+            if {[$output getIoType] ne "OUTPUT" || $output_net eq "NULL"} {
+                continue
             }
+            if {[llength [$output_net getBTerms]]} {
+                set drives 1
+            }
+            foreach load [$output_net getITerms] {
+                if {[$load getIoType] eq "INPUT"} {
+                    set drives 1
+                }
+            }
+            lappend pending $output_net
+        }
+        if {$drives} {
+            incr tree_loads
         }
     }
 

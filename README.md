@@ -20,14 +20,16 @@ now ends with an error or with the register's value (`core_reset`); beats enter 
 descriptor that arrives with its data no longer stalls the input (`descriptor_lag`); and the tag reader leaves a
 descriptor at the beat that ends its check and holds a second cancel in a spare register, so the first beat behind an
 early end is read ahead (`fills`). The flow now sets the clock layers where the global router reads them and gives
-double spacing to every clock net above the leaf drivers (commits ca3c55d and cd23ebc), the rule report has a
+double spacing to every clock net above the leaf drivers (commits ca3c55d and cd23ebc; since P26 and T20 were
+built, a net whose only other load is one of the tree builder's dummy loads counts as a leaf net, so this commit's
+route stages differ from theirs and rerun), the rule report has a
 clock-net row at each level, and the shift SDCs leave `scan_en` free, so that sign-off times it in the shift mode.
 
-**Layout of the repaired design, at this commit**: P26, the partition by `make stream_checker-views` on this commit's
-partition flow (commit cd23ebc's), is routed to 0 violations (25 passes, 3 h 49 min on 14 threads), with setup
+**Layout of the repaired design**: P26, the partition by `make stream_checker-views` on the partition flow of commit
+cd23ebc, is routed to 0 violations (25 passes, 3 h 49 min on 14 threads), with setup
 -33.4 ps (SS, `scan_out[21]`, 25 endpoints) and hold -9.5 ps (SS) and -2.9 ps (FF) at the end of its ECO stage, on the
-stage's own extraction. Its rule report (`checks/layout/rule_report.py` on its final database) finds 1,233 of its
-1,275 clock nets above the leaf drivers with wire off M5 and M6 beyond 0.2 um of their pins (46,114 shapes on M2 to
+stage's own extraction. Its rule report (`checks/layout/rule_report.py` on its final database) finds 607 of its
+649 clock nets above the leaf drivers with wire off M5 and M6 beyond 0.2 um of their pins (7,605 shapes on M2 to
 M4), and 0 exceptions to double spacing and to the other rows (section 25 of `runs/clock_tree_routing.rst`). Its
 recorded `signoff run` (`make signoff-stream_checker SIGNOFF_FLAGS=--record`) ends **SIGNOFF OPEN**: 27 checks pass,
 slew, clocks, IR (0.28%), DRC, LVS, equivalence, gate-level simulation and the shift mode with `scan_en` timed (setup
@@ -122,7 +124,7 @@ at SS with 5% OCV.
 | Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,042 flops | `scan-shift-top` on T18, T17, T16 and T15 |
 | Scan chains | about 2,000 flops | 414 to 458 (partition, P24e), 73 to 4,613 (top, 27 chains, 93,042 flops) | P24e, `scan-shift-top` on T18 |
 | Four-state reset simulation | no control output unknown after reset | pass on the top's RTL and on the netlists of P26, P23b and P21 (no `scan_out` bit unknown) | `make reset-sim`, `reset-sim-gates` on P26, P23b and P21 |
-| Manufacturability rule report | zero exceptions | P26: clock-net layers 1,233 of 1,275 nets, clock-net double spacing 0, reserved tracks, spacing, wide wires and padding 0; T18 and T17 with P24e: 0 in the rows of that time, which had no clock-net row | `rule_report.py` on P26, `rule-report` on T18, T17 |
+| Manufacturability rule report | zero exceptions | P26: clock-net layers 607 of 649 nets, clock-net double spacing 0, reserved tracks, spacing, wide wires and padding 0; T18 and T17 with P24e: 0 in the rows of that time, which had no clock-net row | `rule_report.py` on P26, `rule-report` on T18, T17 |
 | Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition P23b: setup met, hold misses between retire-buffer slots only; P21: `scan_out[23]` -2.6 ps, hold misses at channel and scan inputs | P23b signoff, P21 signoff |
 | Top setup, extracted | not negative | T18: -37.3 ps (SS, 3 endpoints, `west_rst_n` into the descriptor distributor); `scan_out[18]` output -369.5 ps (24 outputs); shift mode -2,094.4 ps (`test_mode` into the `pclk` registers, a crossing whose bound counts the pin's budget); T17: -68.3 ps, -395.5 ps, shift met with false paths that sign-off rejected | T18 signoff, T17 signoff |
 | Top hold, extracted | not negative | T18: -1.4 ps (SS, 4 endpoints), -0.7 ps (TT, 1), -8.4 ps (FF, 25); T17: -25.6 ps (SS, 53), -3.1 ps (TT, 7), -10.6 ps (FF, 60) | T18 signoff, T17 signoff |
@@ -209,11 +211,11 @@ Open for the repaired design:
   simulation pass; its clock skew is 133.8 ps at SS (limit 100, insertion 415.1 ps) and flat timing reads the
   sign-off's misses (setup -29.3 ps, hold -2.4 ps)
 - the clock-net rule (clock nets above the leaf drivers on M5 and M6 in the partition and M6 and M7 at the top, at
-  double spacing) is not met: on P26, 1,233 of 1,275 such nets (626 of them also feed registers) have wire off M5 and
-  M6 beyond 0.2 um of their pins, 46,114 shapes (17,619 on M2, 21,536 on M3, 6,959 on M4), of which 2,879 reach over
-  5 um from a pin; double spacing holds (0 exceptions). The 626 nets that also feed registers are routed as leaf
-  nets on M1 to M4 (38,509 shapes); the other 607 listed nets leave the clock layers only inside their pins' gcells,
-  beyond the report's 0.2 um (7,605 shapes). The rule report's clock-net rows are seen to fail on their fault case (`make
+  double spacing) is not met: on P26, 607 of the 649 such nets have wire off M5 and M6 beyond 0.2 um of their pins,
+  7,605 shapes (851 on M2, 2,112 on M3, 4,642 on M4), of which 1,401 reach over 5 um from a pin and 3,430 no more
+  than 0.5 um; double spacing holds (0 exceptions). P26's flow (commit cd23ebc) also gave the rule to 626 leaf nets
+  whose only other load is one of the tree builder's dummy loads, which drive nothing; the flow and the report now
+  count those as leaf nets The rule report's clock-net rows are seen to fail on their fault case (`make
   rule-report-fault` on P26: a clock net rerouted on M3 and a wire at single spacing beside another, each listed by
   name)
 - `scan_en` in the shift mode at the top: the shift SDCs leave it free, so that sign-off times the scan-enable tree

@@ -478,7 +478,7 @@ and fix of each step.
    * - T20
      - tag_checker
      - top by make on P26's views, the flow of commit cd23ebc (chains returned through the top's registers, clock layers M6 and M7)
-     - placed, 850.554 x 243.000 um, 69.3% utilization; global route running at the last record
+     - placed, 850.554 x 243.000 um, 69.3% utilization; global route 0 overflow, setup -39.8 ps after sizing, hold repair stuck at -86.3 ps on u_port3/m_axis_tready
      - +0.1 (placed, ideal clocks)
      - 0
      - -22.0 (FF, placed)

@@ -12,7 +12,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from layout_db import main_guard, master_classes, microns, open_block, write_json
+from layout_db import clock_port_nets, main_guard, master_classes, microns, open_block, write_json
 
 # Instance names that the flow gives to the buffers it inserts
 HOLD_PREFIXES = ("hold",)
@@ -22,12 +22,7 @@ def clock_tree(block, clock_ports):
     """Buffers, inverters and clock gates in the fan-out of the clock ports"""
     classes = master_classes(block)
     found = set()
-    nets = []
-    for name in clock_ports:
-        bterm = block.findBTerm(name)
-        if bterm is None or bterm.getNet() is None:
-            raise SystemExit(f"no clock port {name}")
-        nets.append(bterm.getNet())
+    nets = clock_port_nets(block, clock_ports)
     seen = set()
     while nets:
         net = nets.pop()

@@ -80,6 +80,17 @@ def master_classes(block):
     return classes
 
 
+def clock_port_nets(block, ports):
+    """The nets of the named clock ports"""
+    nets = []
+    for port in ports:
+        bterm = block.findBTerm(port)
+        if bterm is None or bterm.getNet() is None:
+            raise SystemExit(f"no clock port {port} with a net")
+        nets.append(bterm.getNet())
+    return nets
+
+
 # --------------------------------------------------------------------------
 # Shapes on routing layers
 # --------------------------------------------------------------------------

@@ -15,8 +15,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from layout_db import (add_net_wire, box_text, layer_shapes, main_guard, master_classes, microns, open_block,
-                       point_text, transformed, write_json)
+from layout_db import (add_net_wire, box_text, clock_port_nets, layer_shapes, main_guard, master_classes, microns,
+                       open_block, point_text, transformed, write_json)
 
 # Wide-wire rule of M6 and M7, in um
 WIDE_WIDTH = 0.032
@@ -313,12 +313,7 @@ def clock_trunk(block, ports):
     """Clock nets, walked from the ports through buffers, inverters and clock
     gates, that feed at least one such cell: the nets above the leaf drivers.
     Returns them with the number of them that also feed sinks."""
-    pending = []
-    for port in ports:
-        bterm = block.findBTerm(port)
-        if bterm is None or bterm.getNet() is None:
-            raise SystemExit(f"no clock port {port} with a net")
-        pending.append(bterm.getNet())
+    pending = clock_port_nets(block, ports)
     seen = set()
     trunk = []
     mixed = 0

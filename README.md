@@ -279,7 +279,7 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
 checkout of commit 9410b5c, with an empty HOME, it passed in 12 minutes (727 s) beside a layout run; the later
-commits change the README and run records only.
+commits change the README, the run records and the layout checks' code, which CI does not run.
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
 with. `flow/tag_checker/leaf_split_trial.tcl` is a trial outside the build, read on the tree database of commit

@@ -101,7 +101,14 @@ proc trunk_buffer {block master name x y input {from {}}} {
     return [trunk_cell $block $master $name $x $y $input]
 }
 
-# Buffers stand in the band, 4 um above the partitions' clock pins.
+# Buffers stand in the band, four rows above the partitions' clock pins.
+# Each partition's pin has a buffer of its own above it, so that the pair's
+# net feeds buffers only. The global router takes a net that reaches a clock
+# pin of a timing model for a leaf net and routes it on the signal layers:
+# on T21's tree-stage database it put the pair nets, 47 um to the
+# partitions' pins, on M2 to M5, and at FF the partitions' clock pins read
+# 167 to 256 ps (slew up to 309 ps) where the placement estimate read 241 to
+# 246 ps.
 set pin_y [lindex [[[lindex $partitions 0 0] findITerm clk] getAvgXY] 2]
 set y     [expr {$pin_y + 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set xs    [lmap entry $partitions {lindex $entry 1}]
@@ -119,7 +126,9 @@ for {set half 0} {$half < 2} {incr half} {
         set pair_net [trunk_buffer $block $master clock_trunk_pair[expr {2 * $half + $pair}] $pair_x $y $half_net \
                           [list $quarter_x $y]]
         foreach index [list $first [expr {$first + 1}]] {
-            [[lindex $partitions $index 0] findITerm clk] connect $pair_net
+            set partition [lindex $partitions $index 0]
+            set pin_net [trunk_cell $block $master clock_trunk_pin$index [lindex $partitions $index 1] $y $pair_net]
+            [$partition findITerm clk] connect $pin_net
         }
         lappend pair_nets $pair_net
     }

@@ -485,6 +485,26 @@ and fix of each step.
      - n/a
      - 5,694
      - 32,758 (placed)
+   * - T21
+     - tag_checker
+     - top by make on P26's views and T20's placement, the flow of commit 9ad713d (a net whose only other load is a dummy load counts as a leaf net)
+     - stopped in the global-route hold repair: hold -54.2 ps on u_port3/m_axis_tready after 3,900 buffers; the pair nets of the trunk routed on M2 to M5, partition clock pins 166.5 to 256.3 ps at FF
+     - -42.3 (global route, after sizing)
+     - n/a
+     - -55.0 (global route, before repair)
+     - n/a
+     - n/a
+     - n/a
+   * - T22
+     - tag_checker
+     - as T21 with a trunk buffer above each partition's clock pin (commit eea22d6)
+     - global route 0 overflow, its stage in 19 min; detailed route running at the last record
+     - -49.6 (global route, after its repairs)
+     - n/a
+     - +6.0 (global route, after the first hold pass)
+     - n/a
+     - n/a
+     - n/a
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -509,4 +529,4 @@ P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
 section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16, and T11, P16 and T12 in its
 section 17, and T13, P17 and P17b in its section 18, and T13's final database,
-P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20, and T15's sign-off, P23, P23b, T16 and E1 in its section 21, and T16's sign-off and P24 in its section 22, and P24e, T17 and T18 in its section 23, and the shift SDC's test_mode bound, T18's detailed route and sign-off, P25 and T19 in its section 24, and P26 and T20 in its section 25.
+P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20, and T15's sign-off, P23, P23b, T16 and E1 in its section 21, and T16's sign-off and P24 in its section 22, and P24e, T17 and T18 in its section 23, and the shift SDC's test_mode bound, T18's detailed route and sign-off, P25 and T19 in its section 24, and P26 and T20 in its section 25, and P26's m_axis_tready, T21 and T22 in its section 26.

@@ -1069,8 +1069,10 @@ stride history.
 =======
 
 Every flop is on a scan chain except the reset synchronizers' stages, which
-``test_mode`` bypasses. The placement flow replaces every plain flop by its
-scan twin, and the chains are stitched after the clock tree
+``test_mode`` bypasses. During a shift the tester holds ``test_mode`` at 1
+and ``rst_n`` and ``presetn`` inactive, so that neither the reset pins nor
+``test_mode`` switch while the clocks run. The placement flow replaces every
+plain flop by its scan twin, and the chains are stitched after the clock tree
 (``flow/common/scan_stitch.tcl``), so that they can follow it. ``scan_out`` is
 tied low in the RTL and driven by the last flop of each chain in the netlist.
 

@@ -52,10 +52,23 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each released through its own reset synchronizer"
 
+# In the shift mode test_mode is free, as the shift SDC leaves it, and the
+# search runs through the functional inputs as well, since scan_en is free
+# too. test_mode selects the raw reset pins in place of the reset
+# synchronizers (reset_sync.v), so the pins and test_mode reach the
+# registers of both clocks there. The tester holds test_mode at 1 and both
+# resets inactive for the whole of a shift.
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_fault_log.fault_pending", "u_register_file.ack", "u_register_file.core_running"]
-reason = "level signals from clk into the sync_bit pairs of the pclk side, for apb_irq and the handshake acknowledge and core state (specification, sections 6.3 and 7)"
+scheme = "other"
+from   = ["rst_n", "presetn", "test_mode"]
+modes  = ["shift"]
+reason = "test mode's reset bypass: in the shift mode the raw reset pins reach the registers through the bypass mux that test_mode selects, and the tester holds test_mode at 1 and rst_n and presetn inactive throughout a shift, so none of them switches while the clocks run (specification, sections 6.1 and 12)"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_fault_log.fault_pending", "u_register_file.ack", "u_register_file.core_running"]
+gated_by = ["test_mode"]
+reason   = "level signals from clk into the sync_bit pairs of the pclk side, for apb_irq and the handshake acknowledge and core state (specification, sections 6.3 and 7); the first stage's reset mux takes the raw reset in test mode, whose select test_mode is static"
 
 [[crossing]]
 scheme   = "synchroniser"

@@ -498,13 +498,13 @@ and fix of each step.
    * - T22
      - tag_checker
      - as T21 with a trunk buffer above each partition's clock pin (commit eea22d6)
-     - global route 0 overflow, its stage in 19 min; detailed route running at the last record
-     - -49.6 (global route, after its repairs)
+     - routed, 0 violations after seven passes (1 h 18 min on 14 threads), ECO stage and GDS; sign-off FAIL on M5.AUX.3 inside P26's grid, slack, clocks and slew open
+     - -17.9 (extracted, SS)
+     - -0.103 (extracted, SS)
+     - -0.9 (FF, extracted)
+     - 0
      - n/a
-     - +6.0 (global route, after the first hold pass)
-     - n/a
-     - n/a
-     - n/a
+     - 32,758 (placed)
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,

@@ -23,16 +23,16 @@ tag_checker,bench_port_gbps,34.13
 tag_checker,bench_resident_latency_cycles,5
 tag_checker,bench_steady_end_ns,5475.5
 tag_checker,bench_steady_start_ns,1635.5
-tag_checker,cell_area_um2,5933.61
-tag_checker,core_area_um2,204636
-tag_checker,die_area_um2,205303
-tag_checker,excepted_endpoints,1180
-tag_checker,exceptions,19
-tag_checker,hold_slack_ns,-0.008404
+tag_checker,cell_area_um2,5892.52
+tag_checker,core_area_um2,206016
+tag_checker,die_area_um2,206685
+tag_checker,excepted_endpoints,1326
+tag_checker,exceptions,18
+tag_checker,hold_slack_ns,-0.000877
 tag_checker,max_delays_ns,0.9375
 tag_checker,period_ns,0.9375
-tag_checker,power_mw,513.679
-tag_checker,setup_slack_ns,-2.09441
-tag_checker,synth_cells,25424
-tag_checker,timed_endpoints,53650
-tag_checker,wire_length_um,689741
+tag_checker,power_mw,519.232
+tag_checker,setup_slack_ns,-2.2884
+tag_checker,synth_cells,25420
+tag_checker,timed_endpoints,63088
+tag_checker,wire_length_um,680629

@@ -9,63 +9,61 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
-The routed partition of the repaired design, P26, is shown in `runs/stream_checker_p26_routed.png`. The routed
-partition of run P24e's placement (P23b) is shown in `runs/stream_checker_p23b_routed.png`, the routed
-top of run T18 in `runs/tag_checker_t18_routed.png`, and the usage map of T18's last global route in
-`runs/tag_checker_t18_congestion.png`; these three are layouts of the RTL before its repairs (below).
+The routed top of the repaired design, T22, is shown in `runs/tag_checker_t22_routed.png` (M5 to M7, drawn from its GDS
+by `flow/common/gds_picture.py`), and its routed partition, P26, in `runs/stream_checker_p26_routed.png`. The other
+pictures under `runs/` are of earlier runs, T18 and P23b among them, on the RTL before its repairs (below).
 
-**Status: not signed off.** The RTL is frozen at commit 3cde18d. Since the last sign-off it has four repairs, each
-with a bench run that failed before it and passes after it (`runs/rtl_changes.rst`): an APB read cut by a core reset
-now ends with an error or with the register's value (`core_reset`); beats enter the retire buffer on arrival, so a
-descriptor that arrives with its data no longer stalls the input (`descriptor_lag`); and the tag reader leaves a
+**Status: not signed off.** The RTL is frozen at commit 3cde18d. Since the sign-off before it, it has four repairs,
+each with a bench run that failed before it and passes after it (`runs/rtl_changes.rst`): an APB read cut by a core
+reset now ends with an error or with the register's value (`core_reset`); beats enter the retire buffer on arrival,
+so a descriptor that arrives with its data no longer stalls the input (`descriptor_lag`); and the tag reader leaves a
 descriptor at the beat that ends its check and holds a second cancel in a spare register, so the first beat behind an
-early end is read ahead (`fills`). The flow now sets the clock layers where the global router reads them and gives
-double spacing to every clock net above the leaf drivers (commits ca3c55d and cd23ebc; since P26 and T20 were
-built, a net whose only other load is one of the tree builder's dummy loads counts as a leaf net, so this commit's
-route stages differ from theirs and rerun), the rule report has a
-clock-net row at each level, and the shift SDCs leave `scan_en` free, so that sign-off times it in the shift mode.
+early end is read ahead (`fills`). The flow sets the clock layers where the global router reads them and gives double
+spacing to every clock net above the leaf drivers, the rule report has a clock-net row at each level, and the shift
+SDCs leave `scan_en` free, so that sign-off times it in the shift mode.
 
-**Layout of the repaired design**: P26, the partition by `make stream_checker-views` on the partition flow of commit
-cd23ebc, is routed to 0 violations (25 passes, 3 h 49 min on 14 threads), with setup
--33.4 ps (SS, `scan_out[21]`, 25 endpoints) and hold -9.5 ps (SS) and -2.9 ps (FF) at the end of its ECO stage, on the
-stage's own extraction. Its rule report (`checks/layout/rule_report.py` on its final database) finds 607 of its
-649 clock nets above the leaf drivers with wire off M5 and M6 beyond 0.2 um of their pins (7,605 shapes on M2 to
-M4), and 0 exceptions to double spacing and to the other rows (section 25 of `runs/clock_tree_routing.rst`). Its
-recorded `signoff run` (`make signoff-stream_checker SIGNOFF_FLAGS=--record`) ends **SIGNOFF OPEN**: 27 checks pass,
-slew, clocks, IR (0.28%), DRC, LVS, equivalence, gate-level simulation and the shift mode with `scan_en` timed (setup
-+1,998 ps at SS) among them, and slack is open: setup -29.8 ps at SS (168 endpoints, `m_axis_tready` into the output register),
-`scan_out[21]` -4.2 ps, and hold -2.4 ps at FF (5 scan inputs of the retire buffer), listed in `signoff/pending`. T20, the
-top by `make tag_checker-route` on P26's views, is placed (850.554 x 243.000 um, 69.3% utilization, setup +0.1 ps at
-SS with ideal clocks) and was in its global route at this commit; it has no routed result or sign-off yet.
+**Layout and sign-off of the repaired design.** Both levels are laid out on the RTL of 3cde18d and
+signed off by `signoff run`; neither is signed off.
 
-**Last sign-off, of the RTL before the repairs (RTL of 91ae5c8)**, at commit 99ea461: P24e, the partition by `make
-stream_checker-views`, and T18, the top by `make tag_checker-route` on P24e's views. The partition's recorded
-`signoff run` ran first (`make signoff-stream_checker SIGNOFF_FLAGS=--record` at commit 10df827, whose files differ
-from 99ea461's only in `signoff/pending`), then the steps of `make signoff` as separate targets (`make
-signoff-tag_checker -o signoff-stream_checker SIGNOFF_FLAGS=--record`, `make signoff-layout-checks`, `make ir-sum`,
-`make signoff-summary`):
+- **stream_checker (P26): SIGNOFF OPEN**, made by `make stream_checker-views` with the partition flow of commit
+  cd23ebc and recorded by `make signoff-stream_checker SIGNOFF_FLAGS=--record` (its figures landed in commit 1fbda5a). 27 checks pass,
+  slew, clocks, IR (0.28%), DRC, LVS, equivalence, gate-level simulation and the shift mode with `scan_en` timed
+  (setup +1,998 ps at SS) among them. Open: setup -29.8 ps at SS (168 endpoints, `m_axis_tready` into the output
+  register through three hold buffers and a chain of three buffers), `scan_out[21]` -4.2 ps, and hold -2.4 ps at FF
+  (5 scan inputs of the retire buffer). The later partition flow counts a net whose only other load is one of the
+  tree builder's dummy loads as a leaf net, so `make` at this commit would lay the partition out again (about 5 h);
+  T22 was made with `make -o stream_checker-views`, which keeps P26.
+- **tag_checker (T22): SIGNOFF FAIL**, made by `make -o stream_checker-views tag_checker-route` at commit eea22d6 (a trunk
+  buffer above each partition's clock pin) and recorded by `make -o stream_checker-views -o signoff-stream_checker
+  signoff-tag_checker SIGNOFF_FLAGS=--record` at commit c65fd64. 24 checks pass, crossings (with shift-mode entries for the reset bypass), constraints,
+  exceptions, routing, IR (1.60% and 1.50% with the bump map of the new outline), power (519.2 mW), LVS, equivalence, gate-level simulation, mutants and
+  port-register skew among them. Open: setup -17.9 ps at SS (8 endpoints, `m3_axis_tready` into `u_port3`, whose
+  Liberty setup carries P26's own miss), hold -0.9 ps at FF (2 endpoints, `tr_req_ready`), the shift mode's
+  `scan_en` paths into the `pclk` registers (-2,288.4 ps at SS, 113 endpoints: crossings whose one-core-period bound
+  counts the pin's 2,000 ps shift budget), clock-pin slew 79.2 ps at TT (8 of 9,302 pins, limit 60 ps), 2 pins over
+  the slew limit at SS (344.0 ps), and the partition's OPEN verdict. Failed: DRC, 96 markers of M5.AUX.3 (M5 may
+  not bend) inside the partitions, where each two-cut VIA56 at the north end of P26's M5 macro straps reaches 11 nm
+  past the strap (192 such corners in each partition; P26's own run drew none of them in its 38 of 189 windows).
+- **Own checks** (`make -o stream_checker-views signoff-layout-checks`, `make ir-sum`): scan shift at both levels
+  (27 chains, 93,330 flops at the top), the reset simulations, the bump feed points and the IR sum (1.875% and 1.761% against 2% per rail) pass.
+  They fail, each listed in `signoff/pending` with its figure: the rule report (clock-net layers: 607 of 649 nets in
+  the partition and 776 of 913 at the top have wire off their two layers; double spacing and every other row 0),
+  flat timing (setup -56.0 ps in func SS at `m3_axis_tready` into `u_port3`'s output register, hold -2.4 ps at FF,
+  shift -2,287.9 ps at `scan_en`), clock insertion and skew (639.1 ps and 145.6 ps at SS, of which 133.8 ps inside
+  each partition), the layout figures (420,177 cells against 205,000) and the early-end pairs (13 cycles).
+  **SUMMARY FAIL**: the recorded top verdict is FAIL, on DRC, whose miss `signoff/pending` now lists.
+- Excerpts are in `runs/signoff_excerpts.txt`, the record in section 26 of `runs/clock_tree_routing.rst`.
 
-- **stream_checker (P24e): SIGNOFF OPEN**, 27 checks pass, setup (+4.7 ps at SS) and hold (+0.7 ps at FF) at every
-  corner, IR (0.28% and 0.26% against the 0.3% share), clocks, DRC and LVS among them. Open: the slew of two 64-load
-  keep bit nets (323.7 ps at SS and 329.6 ps at FF against 320 ps; 21 and 38 pins).
-- **tag_checker (T18): SIGNOFF OPEN**, 25 checks pass, DRC, LVS, routing, IR (1.36% and 1.47%), power (513.7 mW),
-  constraints, exceptions, equivalence and gate-level simulation among them, and the port-register skew at every
-  corner. Open: setup (-37.3 ps at SS, 3 endpoints; -369.5 ps at the chains' return outputs), hold (-1.4 ps at SS,
-  -8.4 ps at FF), the shift mode's `test_mode` paths into the `pclk` registers (-2,094.4 ps: the one-core-period bound of
-  a crossing counts the pin's 2,000 ps budget), clock-pin slew (69.5 ps at TT, 3 pins), 3 pins over the slew limit,
-  and the partition's OPEN verdict.
-- **Own checks**: scan shift at both levels, the reset simulations, the rule report (0 exceptions in the rows it had
-  then, which had no clock-net row), the IR sum (1.63% and 1.73%) and the bump feed points pass; flat timing (setup
-  -387.4 ps at `scan_out[18]`, hold -16.4 ps; shift -2,090.7 ps at `test_mode`), clock tree (insertion 691.9 ps, skew
-  129.1 ps) and the layout figures (403,423 cells) fail, each listed in `signoff/pending`. **SUMMARY PASS**: every
-  miss is listed with its figure.
-- Excerpts are in `runs/signoff_excerpts.txt`, the figures in `runs/signoff.csv`, the record in section 24 of
-  `runs/clock_tree_routing.rst`. `signoff/pending` holds P26's rows for the partition and T18's for the top.
+T21, the top at commit 9ad713d's flow, was stopped in its global-route hold repair: the global router took the
+trunk's last nets, which reached the partitions' clock pins, for leaf nets and routed them on M2 to M5, so the
+partitions' clock pins arrived 90 ps apart at FF. Commit eea22d6 gives each pin a buffer of its own; in T22 the pins
+arrive within 12 ps of each other (SS, extracted).
 
-The top's flow after commit 99ea461 returns the partitions' chains to their west ports through six of the top's
-registers each (`flow/tag_checker/scan_return.tcl`). T19, that flow on P24e's views, was taken to its global route
-only: `scan_out[18]` met its budget by 411.6 ps, but setup was -148.0 ps and hold -47.3 ps after the hold passes, on
-`tr_rsp_data` into the tag response router's port registers.
+**Sign-off before the repairs (RTL of 91ae5c8)**, at commit 99ea461: P24e and T18 on its views, both SIGNOFF OPEN.
+The partition missed only the slew of two keep bit nets (323.7 ps against 320 ps); the top missed setup by 37.3 ps,
+the chains' return outputs by 369.5 ps, hold by 8.4 ps at FF and clock-pin slew (69.5 ps), and its shift mode's
+`test_mode` paths into the `pclk` registers by 2,094.4 ps; its IR drop was 1.36% and 1.47%. The figures are in
+`runs/signoff_excerpts.txt` and section 24 of `runs/clock_tree_routing.rst`.
 
 ## Targets and results
 
@@ -88,8 +86,11 @@ signoff" and the own checks marked T17 or "in the sign-off at f86a5e5" come from
 signoff-stream_checker SIGNOFF_FLAGS=--record` there. T18 is the top by `make tag_checker-route` on P24e's views at
 commit 9187374's top flow (commit 922c108's tree); "T18 signoff" is `make signoff-tag_checker -o signoff-stream_checker
 SIGNOFF_FLAGS=--record` at commit 99ea461, and the own checks marked T18 or "in the sign-off at 99ea461" come from `make
-signoff-layout-checks` and `make ir-sum` there. The layout
-figures are of the RTL of 91ae5c8, before its repairs, except P26's. Bench, coverage and mutants were measured on the
+signoff-layout-checks` and `make ir-sum` there. T22 is the top by `make -o stream_checker-views tag_checker-route` on P26's views at commit eea22d6's top flow; "T22
+signoff" is `make -o stream_checker-views -o signoff-stream_checker signoff-tag_checker SIGNOFF_FLAGS=--record` at
+commit c65fd64, and the own checks marked T22 come from `make -o stream_checker-views signoff-layout-checks` and `make
+ir-sum` there. The layout figures of P21 to T18 are of the RTL of 91ae5c8, before its repairs; P26's and T22's are of
+the RTL of 3cde18d. Bench, coverage and mutants were measured on the
 RTL of 3cde18d (coverage and mutants on its last two changes, 3133ff6 and 722255d). Timing at placement uses ideal clocks and placement parasitics
 at SS with 5% OCV.
 
@@ -101,9 +102,9 @@ at SS with 5% OCV.
 | Setup at SS, partition, placed, ideal clocks | WNS within 5% of 937.5 ps | +22.0 ps, TNS 0 | P21 placement |
 | Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +81.2 ps, TNS 0 | T15 placement |
 | Placed cells, partition | about 24,000 | P26: 38,536 placed, 47,695 routed (with clock and hold buffers); P21: 37,769 and 44,712 | P26 placement and signoff, P21 |
-| Placed cells, top | about 13,000 | 32,758 (T20), 32,938 (T15) | T20 and T15 placement |
-| Placed cells, all | about 205,000 | 403,423 (T18 with P24e's partition, routed); 408,853 (T17 with P24e's) | `layout-figures` on T18, on T17 |
-| SLVT share | at most 25% of cells a level | 4.0% (partition, placed, P26), 12.9% (partition, placed, P21), 11.5% (partition, routed, P24e), 0.0% (top) | P21 placement, `layout-figures` on T18 with P24e |
+| Placed cells, top | about 13,000 | 32,758 (T20, whose placement T21 and T22 keep), 32,938 (T15) | T20 and T15 placement |
+| Placed cells, all | about 205,000 | 420,177 (T22 with P26's partition, routed); 403,423 (T18 with P24e's) | `layout-figures` on T22, on T18 |
+| SLVT share | at most 25% of cells a level | 4.1% (partition, routed, P26), 4.0% (partition, placed, P26), 11.5% (partition, routed, P24e), 0.0% (top) | `layout-figures` on T22 with P26, P26 placement, `layout-figures` on T18 with P24e |
 | Partition starting utilization | 53% | 54.0% placed (P26); 53.9% placed, 58.4% routed (P21) | P26 placement, P21 placement and signoff |
 | Partition aspect | 1:2.4 | 84.510 x 202.770 um (2.40, P26); 84.132 x 201.960 um (P21 to P24e) | P26, P21 |
 | Top aspect | 3.5:1 | 850.554 x 243.000 um (3.50, T20 on P26's views); 847.692 x 242.190 um (T15 to T18) | T20, T15 |
@@ -121,21 +122,21 @@ at SS with 5% OCV.
 | Partition static IR drop | 0.3% of the 2% | P26: 0.28%; P24e: 0.28% (VDD), 0.26% (VSS); P23b: 0.28% and 0.26%; P21: 0.53% and 0.50% | P26 signoff, P24e signoff, P23b signoff, P21 signoff |
 | Partition power | | 63.8 mW (P26), 63.1 mW (P24e), 63.0 mW (P23b), 62.7 mW (P21) | P26 signoff, P24e signoff, P23b signoff, P21 signoff |
 | Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 425 to 447 flops (P26), 414 to 458 (P24e and P23b), 426 to 450 (P21) | `scan-shift-partition` on P26, P24e, P23b and P21 |
-| Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,042 flops | `scan-shift-top` on T18, T17, T16 and T15 |
-| Scan chains | about 2,000 flops | 414 to 458 (partition, P24e), 73 to 4,613 (top, 27 chains, 93,042 flops) | P24e, `scan-shift-top` on T18 |
+| Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,330 flops (T22), 93,042 (T15 to T18) | `scan-shift-top` on T22, T18, T17, T16 and T15 |
+| Scan chains | about 2,000 flops | 425 to 447 (partition, P26), 73 to 4,606 (top, 27 chains, 93,330 flops) | P26, `scan-shift-top` on T22 |
 | Four-state reset simulation | no control output unknown after reset | pass on the top's RTL and on the netlists of P26, P23b and P21 (no `scan_out` bit unknown) | `make reset-sim`, `reset-sim-gates` on P26, P23b and P21 |
-| Manufacturability rule report | zero exceptions | P26: clock-net layers 607 of 649 nets, clock-net double spacing 0, reserved tracks, spacing, wide wires and padding 0; T18 and T17 with P24e: 0 in the rows of that time, which had no clock-net row | `rule_report.py` on P26, `rule-report` on T18, T17 |
+| Manufacturability rule report | zero exceptions | P26: clock-net layers 607 of 649 nets; T22: clock-net layers 776 of 913 nets; clock-net double spacing, reserved tracks, spacing, wide wires and padding 0 at both levels; T18 and T17 with P24e: 0 in the rows of that time, which had no clock-net row | `rule-report` on T22 with P26, `rule_report.py` on P26, `rule-report` on T18, T17 |
 | Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition P23b: setup met, hold misses between retire-buffer slots only; P21: `scan_out[23]` -2.6 ps, hold misses at channel and scan inputs | P23b signoff, P21 signoff |
-| Top setup, extracted | not negative | T18: -37.3 ps (SS, 3 endpoints, `west_rst_n` into the descriptor distributor); `scan_out[18]` output -369.5 ps (24 outputs); shift mode -2,094.4 ps (`test_mode` into the `pclk` registers, a crossing whose bound counts the pin's budget); T17: -68.3 ps, -395.5 ps, shift met with false paths that sign-off rejected | T18 signoff, T17 signoff |
-| Top hold, extracted | not negative | T18: -1.4 ps (SS, 4 endpoints), -0.7 ps (TT, 1), -8.4 ps (FF, 25); T17: -25.6 ps (SS, 53), -3.1 ps (TT, 7), -10.6 ps (FF, 60) | T18 signoff, T17 signoff |
-| Detailed routing, top | no violation | T18: 0 after 7 passes (2 h 11 min on 8 threads beside another 8-thread route); T17: 0 after 8 passes (1 h 41 min); 0 DRC violations at sign-off | T18, T17 and their signoffs |
-| Top static IR drop | 1.7% of the 2% | T18: 1.36% (VDD), 1.47% (VSS); T17: the same | T18 signoff, T17 signoff |
-| IR drop of both levels | at most 2% per rail | 1.63% (VDD), 1.73% (VSS) on P24e and T18; 1.63% and 1.74% on P24e and T17 | `ir-sum` in the sign-off at 99ea461, at f86a5e5 |
-| Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | T18: skew met at every corner (24.9 ps, the figure of the run), pin slew 69.5 ps (3 of 9,302 pins, at `u_tag_response_router.stage[7]`); T17: 152.9 ps, 252.6 ps | T18 signoff, T17 signoff |
-| Clock insertion and skew, both levels | 595 ps, 100 ps | 691.9 ps, 129.1 ps (clk, SS, 93,067 sinks) on P24e and T18, the top's registers at 589.8 to 660.5 ps; 972.7 ps, 483.5 ps on P24e and T17 | `clock-tree` in the sign-off at 99ea461, at f86a5e5 |
-| Flat timing, both levels | not negative | P24e and T18: setup -387.4 ps (func SS, `scan_out[18]`), -2,090.7 ps (shift SS, `test_mode` into `pclk` registers); hold -16.4 ps (func SS, 111 endpoints), -15.3 ps (func FF, 213). P24e and T17: -458.4, +303.0, -40.1, -31.6 ps | `flat-timing` in the sign-off at 99ea461, at f86a5e5 |
+| Top setup, extracted | not negative | T22: -17.9 ps (SS, 8 endpoints, `m3_axis_tready` into `u_port3`), `scan_out` met; shift mode -2,288.4 ps (`scan_en` into the `pclk` registers, a crossing whose bound counts the pin's budget); T18: -37.3 ps, `scan_out[18]` -369.5 ps, shift -2,094.4 ps (`test_mode`) | T22 signoff, T18 signoff |
+| Top hold, extracted | not negative | T22: met at SS and TT, -0.9 ps (FF, 2 endpoints, `tr_req_ready`); T18: -1.4 ps (SS, 4 endpoints), -0.7 ps (TT, 1), -8.4 ps (FF, 25) | T22 signoff, T18 signoff |
+| Detailed routing, top | no violation | T22: 0 after 7 passes (1 h 18 min on 14 threads); T18: 0 after 7 passes (2 h 11 min on 8 threads); sign-off DRC: T22 fails M5.AUX.3 inside the partitions (96 markers, P26's grid), T18 and T17 pass | T22, T18 and their signoffs |
+| Top static IR drop | 1.7% of the 2% | T22: 1.60% (VDD), 1.50% (VSS), with the bump map of the new outline; T18: 1.36% and 1.47% | T22 signoff, T18 signoff |
+| IR drop of both levels | at most 2% per rail | 1.875% (VDD), 1.761% (VSS) on P26 and T22; 1.63% and 1.73% on P24e and T18 | `ir-sum` on P26 and T22, in the sign-off at 99ea461 |
+| Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | T22: skew met at every corner, pin slew 79.2 ps (8 of 9,302 pins, at `u_tag_response_router.stage[6]`); T18: skew met, 69.5 ps (3 pins) | T22 signoff, T18 signoff |
+| Clock insertion and skew, both levels | 595 ps, 100 ps | 639.1 ps, 145.6 ps (clk, SS, 93,355 sinks) on P26 and T22: 133.8 ps inside each partition, the partitions' clock pins 11.7 ps apart, the top's registers at 529.1 to 591.6 ps; 691.9 ps, 129.1 ps on P24e and T18 | `clock-tree` on T22 with P26, in the sign-off at 99ea461 |
+| Flat timing, both levels | not negative | P26 and T22: setup -56.0 ps (func SS, 3,375 endpoints, `m3_axis_tready` into `u_port3`'s output register), -2,287.9 ps (shift SS, `scan_en` into `pclk` registers); hold -2.4 ps (func FF, 24 endpoints inside the partitions). P24e and T18: -387.4, -2,090.7, -15.3 ps | `flat-timing` on T22 with P26, in the sign-off at 99ea461 |
 | Flat timing, partition alone | not negative | P26: setup -29.3 ps (func SS, 167 endpoints, `m_axis_tready`), hold -2.4 ps (FF); P24e: setup +5.6 ps (func SS), hold +0.7 ps (func FF), pass; P23b: setup +6.1 ps, hold -30.1 ps; P21: setup -2.7 ps, hold -17.6 ps | `flat-timing-partition` on P26, P24e, P23b and P21 |
-| Top power | | 513.7 mW (T18), 512.5 mW (T17) | T18 signoff, T17 signoff |
+| Top power | | 519.2 mW (T22), 513.7 mW (T18) | T22 signoff, T18 signoff |
 
 ## Closed and open
 
@@ -204,59 +205,63 @@ Closed in this state of the repository:
   range, port-register skew met at every corner, 3 pins over the slew limit (T17: 25)
 - the shift SDC's exceptions: `constrained` and `exceptions` pass on T18 (commit 10df827)
 
-Open for the repaired design:
-- both levels laid out on the RTL of 3cde18d and signed off by `make signoff`. P26, the partition, is routed and
-  its sign-off misses slack only (setup -29.8 ps at SS, `scan_out[21]` -4.2 ps, hold -2.4 ps at FF); the top on
-  it (T20) has reached its global route only. The partition's own checks on P26: scan shift and the gate-level reset
-  simulation pass; its clock skew is 133.8 ps at SS (limit 100, insertion 415.1 ps) and flat timing reads the
-  sign-off's misses (setup -29.3 ps, hold -2.4 ps)
-- the clock-net rule (clock nets above the leaf drivers on M5 and M6 in the partition and M6 and M7 at the top, at
-  double spacing) is not met: on P26, 607 of the 649 such nets have wire off M5 and M6 beyond 0.2 um of their pins,
-  7,605 shapes (851 on M2, 2,112 on M3, 4,642 on M4), of which 1,401 reach over 5 um from a pin and 3,430 no more
-  than 0.5 um; double spacing holds (0 exceptions). P26's flow (commit cd23ebc) also gave the rule to 626 leaf nets
-  whose only other load is one of the tree builder's dummy loads, which drive nothing; the flow and the report now
-  count those as leaf nets The rule report's clock-net rows are seen to fail on their fault case (`make
-  rule-report-fault` on P26: a clock net rerouted on M3 and a wire at single spacing beside another, each listed by
-  name)
-- `scan_en` in the shift mode at the top: the shift SDCs leave it free, so that sign-off times the scan-enable tree
-  at 5 ns; the partition meets it (P26: shift setup +1,998 ps and hold met at SS), the top has not run with it
-- the top's drop with the bump map of the new outline: `signoff/tag_checker.bumps.toml` is generated again from T20's
-  placed database (850.554 x 243.000 um, 252 pads at a 40 um pitch per supply), and no sign-off has yet run with it
-- a resident beat behind two two-beat packets in a row that both end early takes 13 cycles against 9 (`make
-  early-end-pairs`, listed in `signoff/pending`)
-- weaknesses found and not mended: the Murphi model `models/tag_fetch.m` keeps one cancel register, without the RTL's
-  spare, and makes the check wait until a cancel's releases are done, where the RTL waits only until the cancel is
-  taken (the margin for an aliased line is one of timing, about 18 cycles); the flop `reader_first_line` stuck at 0 is
-  caught by no run of the sign-off bench
+Closed by this state for the repaired design:
+- both levels laid out on the RTL of 3cde18d (P26, T22) and each signed off by a recorded `signoff run`, with every
+  own check measured (the layout-check steps and `make ir-sum` run as separate targets, `make -o stream_checker-views`)
+- `scan_en` timed at sign-off in the shift mode at both levels (P26: +1,998 ps at SS; T22: met everywhere but into the
+  `pclk` registers, below)
+- the top's clock trunk: each partition's clock pin has its own buffer (commit eea22d6), so the trunk's nets route on
+  M6 and M7 and the partitions' clock pins arrive within 12 ps of each other (T22, SS)
+- the chains' return through the top's registers: `scan_out` meets its budget at every corner (T22 signoff)
+- the top's drop with the bump map of the new outline: 1.60% and 1.50% against 1.7%, 1.875% and 1.761% over both
+  levels against 2% (T22 signoff, `ir-sum`)
 
-Open from the last sign-off of both levels (T18 with P24e, at commit 99ea461 unless said), the top's items listed in
-`signoff/pending` with their figures:
-- partition slew (P24e): two 64-load keep bit nets of the retire buffer read 323.7 ps at SS and 329.6 ps at FF against
-  320 ps (21 and 38 pins). P26 meets slew at every corner, so its row has left `signoff/pending`
+Open, each listed in `signoff/pending` with its figure unless said:
+- DRC at the top (T22): 96 markers of M5.AUX.3 in the windows drawn, inside the partitions at the north ends of P26's
+  M5 macro straps, where each two-cut VIA56 reaches 11 nm past the strap end (192 such corners in each partition's
+  GDS). P26's own run passed drc on 38 of its 189 windows and drew none of them. The partition's grid script needs the
+  strap or the via moved, and the partition laid out again
+- the partition's timing (P26): setup -29.8 ps at SS at `m_axis_tready` into the output register, through three hold
+  buffers that the flow's hold repair put on the pin's net for a few short branches (`m_axis_tvalid`, `skid_count`;
+  +19.6 ps at FF with them) and a chain of three buffers over 197 loads; `scan_out[21]` -4.2 ps; hold -2.4 ps at FF at
+  five retire-buffer scan inputs. The top sees the same path: -17.9 ps at `m3_axis_tready` (T22), -56.0 ps flat
+- the top's other misses (T22): hold -0.9 ps at FF (`tr_req_ready`, 2 endpoints); clock-pin slew 79.2 ps at TT
+  (8 pins); 2 pins over the slew limit at SS (344.0 ps)
+- the shift mode's `scan_en` paths into the `pclk` registers (T22: -2,288.4 ps at SS, 113 endpoints), as `test_mode`'s
+  were on T18: they are crossings, whose bound may be at most one core period (`max_delay_ns`), and the pin's shift
+  budget of 2,000 ps counts inside it. The two limits cannot both hold for a `clk`-timed pin that reaches `pclk`
+  registers, so the miss is listed rather than removed by an exception
+- the clock-net rule (clock nets above the leaf drivers on M5 and M6 in the partition and M6 and M7 at the top, at
+  double spacing): 607 of the partition's 649 such nets (7,605 shapes on M2 to M4, 1,401 of them over 5 um from a
+  pin) and 776 of the top's 913 (6,458 shapes on M2 to M5, 290 over 5 um) have wire off their two layers beyond
+  0.2 um of their pins; double spacing holds at both levels (0 exceptions). The detailed router takes the lower
+  layers inside and beyond the pins' gcells, which the global route's layer range does not stop. The rule report's
+  clock-net rows are seen to fail on their fault case (`make rule-report-fault` on P26)
+- clock insertion and skew over both levels (T22 with P26): 639.1 ps and 145.6 ps at SS against 595 and 100 ps, of
+  which 133.8 ps inside each partition (P26's own `clock-tree-partition`: 415.1 ps and 133.8 ps)
+- flat timing across both levels (T22 with P26): setup -56.0 ps (func SS), -2,287.9 ps (shift SS, `scan_en`), hold
+  -2.4 ps (FF, inside the partitions)
+- the cell counts: 38,536 placed cells a partition at 4 contexts against the plan's 24,000, both levels together
+  420,177 against 205,000, and the top's chains hold up to 4,606 flops against 2,000
+- a resident beat behind two two-beat packets in a row that both end early takes 13 cycles against 9 (`make
+  early-end-pairs`)
 - an ECO stage that adds cells on the routed partition: the detailed route of the changed nets stops on DRT-1231 at an
   untouched retire-buffer pin (run E1), so the stage still only swaps threshold voltages
-- the top's timing (T18): setup -37.3 ps at SS (3 endpoints, `west_rst_n` into the descriptor distributor), the
-  chains' return outputs at -369.5 ps (this commit's flow returns them through the top's registers: +411.6 ps on T19's
-  global route), and hold -1.4 ps at SS and -8.4 ps at FF (partition outputs into the completion merger,
-  `m*_axis_tready` into the partitions)
-- the shift mode's `test_mode` paths into the `pclk` registers (T18: -2,094.4 ps at SS, 40 endpoints): they are
-  crossings, whose bound may be at most one core period (`max_delay_ns`), and the pin's shift budget of 2,000 ps
-  counts inside it; the wires take under 400 ps. The two limits cannot both hold for a `clk`-timed pin that reaches
-  `pclk` registers, so the miss is listed rather than removed by an exception
-- the top's clocks (T18): clock-pin slew 69.5 ps at TT (3 pins) and 3 pins over the slew limit at SS (336.5 ps)
-- flat timing across both levels (T18 with P24e): setup -387.4 ps (func SS, the chains' return outputs), -2,090.7 ps
-  (shift SS, `test_mode`), hold -16.4 ps (func SS) and -15.3 ps (func FF)
-- clock insertion and skew over both levels (T18 with P24e): 691.9 ps and 129.1 ps at SS against 595 and 100 ps; the
-  partitions' registers arrive at 562.9 to 691.9 ps (99.7 ps inside each), the top's at 589.8 to 660.5 ps
-- T19 (this commit's top flow) reached only its global route, with setup -148.0 ps and hold -47.3 ps after its hold
-  passes, on the tag response router's port registers
-- the cell counts: the partition holds about 37,800 placed cells at 4 contexts against the plan's 24,000, both levels
-  together 403,423 against 205,000, and the top's chains hold up to 4,613 flops against 2,000
-- no `make signoff` from an empty build folder in one go: P26's flow took 1 h to the end of its global-route stage,
-  3 h 49 min of detailed routing on 14 threads and 20 minutes to its views, the top's took about 3 h to GDS (T18), and the sign-off
-  steps about 2 h after them; the stage stamps let a later session resume. Under `make -j2
-  signoff` the own checks' sub-make held both job slots while the top's run waited; it now runs with `-j1` (not yet
-  run through a whole `make -j2 signoff`)
+- `make` at this commit lays out both levels again: the partition flow after P26 counts a net whose only other load
+  is a dummy load of the tree builder as a leaf net, which changes its route stage (about 5 h with its views), and
+  the top's route stage follows (about 2 h to GDS for T22); the sign-off steps take about 1 h 15 min after them. No
+  `make signoff` has run from an empty build folder in one go; the stage stamps let a later session resume. Under
+  `make -j2 signoff` the own checks' sub-make held both job slots while the top's run waited; it now runs with `-j1`
+  (not yet run through a whole `make -j2 signoff`)
+- weaknesses found and not mended: `flow/tag_checker/clock_balance.tcl` names the second and later cells of a delay
+  chain by a label that `insert_buffer` does not keep, so those calls insert nothing (STA-0363, RSZ-3015) and each
+  group gets one cell a round (section 26 of `runs/clock_tree_routing.rst`; a trial that built the whole chains left
+  the latest registers 90 ps later and was not kept); `flow/common/routed_picture.tcl`'s `save_image` fails with
+  GUI-0078 on this machine, so T22's picture is drawn from the GDS; the DRC windows that sign-off draws at each level
+  missed P26's strap ends in the partition's own run; the Murphi model `models/tag_fetch.m` keeps one cancel register,
+  without the RTL's spare, and makes the check wait until a cancel's releases are done, where the RTL waits only until
+  the cancel is taken (the margin for an aliased line is one of timing, about 18 cycles); the flop `reader_first_line`
+  stuck at 0 is caught by no run of the sign-off bench
 
 ## Building and testing
 
@@ -283,7 +288,8 @@ commits change the README, the run records and the layout checks' code, which CI
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
 with. `flow/tag_checker/leaf_split_trial.tcl` is a trial outside the build, read on the tree database of commit
-93eae7b's top flow; `flow/common/routed_picture.tcl` draws the layout pictures under `runs/` by hand.
+93eae7b's top flow; `flow/common/routed_picture.tcl` drew the layout pictures under `runs/` up to P26 by hand, and
+`flow/common/gds_picture.py` (`$PYTHON_EXE flow/common/gds_picture.py GDS PICTURE WIDTH HEIGHT 50,60,70`) drew T22's.
 
 ## Layout of the repository
 

@@ -332,16 +332,20 @@ All fixes are part of the design and the RTL. A finding counts as closed only
 when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
 R7 is measured and its fix restated with the built loop. The latest sign-off
-(commit 99ea461) ran on the RTL before its repairs of commit 3cde18d, on
-P24e, whose timing is met at every corner, and T18, the top on its views with
-the regional clock tree: R9 (scan shift at both levels) passes; R10 is met,
-with 1.63% and 1.73% over both levels and the partition's 0.28% within its
-0.3% share; R12 stays open: the report's rows for reserved tracks, spacing,
-wide wires and padding read 0 exceptions at both levels, and its clock-net
-rows, added since, have not yet run on a routed layout; R11 (insertion 691.9 ps and skew 129.1 ps over
-both levels, T17: 972.7 and 483.5 ps), R13 (403,423 placed cells) and R14
-(routed, with the top's setup and hold open) stay open. T1 is met at
-placement at both levels; in the shift mode sign-off reads test_mode's paths
-into the pclk registers as crossings that miss their one-period bound by
-2,094.4 ps, since the pin's shift budget counts inside it. Later changes
+ran on the RTL of commit 3cde18d, with its repairs: P26, the partition
+(SIGNOFF OPEN, setup -29.8 ps and hold -2.4 ps open), and T22, the top on
+its views (SIGNOFF FAIL: 96 markers of the kit's rule M5.AUX.3 at the ends
+of P26's M5 macro straps, inside the partitions; setup -17.9 ps, hold
+-0.9 ps, clock-pin slew and two slew pins open). R9 (scan shift at both
+levels) passes; R10 is met, with 1.875% and 1.761% over both levels and
+the partition's 0.28% within its 0.3% share; R12 stays open: the reserved
+tracks, spacing, wide wires, padding and clock-net double spacing read 0
+exceptions at both levels, and the clock-net layers 607 of 649 nets in the
+partition and 776 of 913 at the top; R11 (insertion 639.1 ps and skew
+145.6 ps over both levels, 133.8 ps of it inside each partition), R13
+(420,177 placed cells) and R14 (routed, with the misses above) stay open.
+T1 is met at placement at both levels; in the shift mode sign-off reads
+scan_en's paths into the pclk registers as crossings that miss their
+one-period bound by 2,288.4 ps, since the pin's shift budget counts inside
+it. Later changes
 to the architecture get the same review and are added to this table.

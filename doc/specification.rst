@@ -683,9 +683,13 @@ registers and clock gates move behind one buffer for each partition's column
 of the band (``clock_core_split_*``), so that each region gets a subtree of its
 own. After the tree, the level that feeds the partitions is replaced by a
 binary trunk in the band (a root under the clock pin, one buffer over each half
-of the row and one over each pair of partitions, with repeaters between), so
-that every partition pin sees the same buffers and wire, and each pair's net
-also feeds the region buffers beside its two partitions. Delay cells are then
+of the row, one over each pair of partitions and one above each partition's
+clock pin, with repeaters between), so that every partition pin sees the
+same buffers and wire, and each pair's net also feeds the region buffers
+beside its two partitions. Every trunk net thus feeds buffers only: the
+global router takes a net that reaches a timing model's clock pin for a leaf
+net and routes it on the signal layers, so only the short net from each pin
+buffer to its partition is routed that way. Delay cells are then
 added ahead of each early subtree of a region, from the region buffer down,
 until the top's registers arrive with the partitions' pin arrival plus their
 mean internal latency, which the partition's views record.

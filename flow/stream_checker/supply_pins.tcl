@@ -33,8 +33,25 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# The via's M5 box is taller than the M6 wire, so a via is drawn only where
+# that box lies inside the strap. At the north end of the macro straps P26's
+# vias reached 11 nm past the strap, and the merged M5 shape broke the kit's
+# M5.AUX.3 (M5 may not bend), 192 corners in each partition.
+set via_low  {}
+set via_high {}
+foreach box [$via56 getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M5"} {
+        set via_low  [$box yMin]
+        set via_high [$box yMax]
+    }
+}
+if {$via_low eq ""} {
+    error "pdn: VIA56 has no M5 box"
+}
+
 set pairs 0
 set cuts  0
+set short 0
 for {set index 1} {$index + 2 < [llength $tracks]} {incr index 20} {
     if {[lindex $tracks $index] - $half < [$core yMin] || [lindex $tracks [expr {$index + 2}]] + $half > [$core yMax]} {
         continue
@@ -59,7 +76,12 @@ for {set index 1} {$index + 2 < [llength $tracks]} {incr index 20} {
         $bpin setPlacementStatus FIRM
 
         foreach strap [dict get $straps $net_name] {
-            if {[$strap yMin] <= $y - $half && [$strap yMax] >= $y + $half} {
+            if {[$strap yMin] <= $y - $half && [$strap yMax] >= $y + $half &&
+                ([$strap yMin] > $y + $via_low || [$strap yMax] < $y + $via_high)} {
+                incr short
+                continue
+            }
+            if {[$strap yMin] <= $y + $via_low && [$strap yMax] >= $y + $via_high} {
                 # Two cuts 58 nm apart, the 24 nm cut and the 34 nm spacing,
                 # both inside the 120 nm strap
                 set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
@@ -72,4 +94,4 @@ for {set index 1} {$index + 2 < [llength $tracks]} {incr index 20} {
     }
     incr pairs
 }
-puts "M6 supply pins: $pairs pairs, $cuts VIA56 cuts to M5"
+puts "M6 supply pins: $pairs pairs, $cuts VIA56 cuts to M5, none where $short strap ends are too short for the via"

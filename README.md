@@ -219,8 +219,9 @@ Closed by this state for the repaired design:
 Open, each listed in `signoff/pending` with its figure unless said:
 - DRC at the top (T22): 96 markers of M5.AUX.3 in the windows drawn, inside the partitions at the north ends of P26's
   M5 macro straps, where each two-cut VIA56 reaches 11 nm past the strap end (192 such corners in each partition's
-  GDS). P26's own run passed drc on 38 of its 189 windows and drew none of them. The partition's grid script needs the
-  strap or the via moved, and the partition laid out again
+  GDS). P26's own run passed drc on 38 of its 189 windows and drew none of them. Commit 634076b's grid script draws no
+  VIA56 whose M5 box leaves its strap (an odb count: 96 such vias in P26, none at the floorplan of the mended script in
+  a scratch folder); it is not yet laid out, and the partition's placement runs again with it
 - the partition's timing (P26): setup -29.8 ps at SS at `m_axis_tready` into the output register, through three hold
   buffers that the flow's hold repair put on the pin's net for a few short branches (`m_axis_tvalid`, `skid_count`;
   +19.6 ps at FF with them) and a chain of three buffers over 197 loads; `scan_out[21]` -4.2 ps; hold -2.4 ps at FF at
@@ -247,8 +248,8 @@ Open, each listed in `signoff/pending` with its figure unless said:
   early-end-pairs`)
 - an ECO stage that adds cells on the routed partition: the detailed route of the changed nets stops on DRT-1231 at an
   untouched retire-buffer pin (run E1), so the stage still only swaps threshold voltages
-- `make` at this commit lays out both levels again: the partition flow after P26 counts a net whose only other load
-  is a dummy load of the tree builder as a leaf net, which changes its route stage (about 5 h with its views), and
+- `make` at this commit lays out both levels again: the partition's grid script is mended after P26 (above), its flow counts a net whose only other load
+  is a dummy load of the tree builder as a leaf net, which changes its stages from placement on (about 5 h with its views), and
   the top's route stage follows (about 2 h to GDS for T22); the sign-off steps take about 1 h 15 min after them. No
   `make signoff` has run from an empty build folder in one go; the stage stamps let a later session resume. Under
   `make -j2 signoff` the own checks' sub-make held both job slots while the top's run waited; it now runs with `-j1`

@@ -284,8 +284,9 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 | `make first-edge-partition` | the partition driven alone with a transfer at the first edge after its reset |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit 9410b5c, with an empty HOME, it passed in 12 minutes (727 s) beside a layout run; the later
-commits change the README, the run records and the layout checks' code, which CI does not run.
+checkout of commit 2867077, with an empty HOME, it passed in 13 minutes (766 s), the mended partition grid's placement
+included (157 supply pin pairs, 25,800 VIA56 cuts, 48 short strap ends left without one); the later commit changes
+the README only. The figures of the layout runs above come from the commits named with them, not from CI.
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
 with. `flow/tag_checker/leaf_split_trial.tcl` is a trial outside the build, read on the tree database of commit

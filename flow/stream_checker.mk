@@ -57,15 +57,20 @@ STREAM_CHECKER_PLACE_HASH := $(firstword $(shell echo $(STREAM_CHECKER_SYNTH_HAS
     $(call stream_checker_hash,$(STREAM_CHECKER_PLACE_SCRIPTS)) | sha256sum))
 STREAM_CHECKER_ROUTE_HASH := $(firstword $(shell echo $(STREAM_CHECKER_PLACE_HASH) $(STREAM_CHECKER_ROUTE_CORES) \
     $(call stream_checker_hash,$(STREAM_CHECKER_ROUTE_SCRIPTS)) | sha256sum))
-STREAM_CHECKER_FINAL_HASH := $(firstword $(shell echo $(STREAM_CHECKER_ROUTE_HASH) \
-    $(call stream_checker_hash,$(STREAM_CHECKER_FINAL_SCRIPTS)) | sha256sum))
-STREAM_CHECKER_VIEW_HASH  := $(firstword $(shell echo $(STREAM_CHECKER_FINAL_HASH) \
-    $(call stream_checker_hash,$(STREAM_CHECKER_VIEW_SCRIPTS)) | sha256sum))
+
+# The final and view stages hash the stamp of the stage before them as it
+# stands when they run, not the hash that the sources would give it: a
+# routed database kept with 'make -o stream_checker-route' then gives its
+# final database a stamp of its own, and a later route makes it stale. They
+# are shell expressions, expanded in the recipe.
+STREAM_CHECKER_FINAL_HASH = $$(cat $(STREAM_CHECKER_WORK)/route.stamp $(STREAM_CHECKER_FINAL_SCRIPTS) | sha256sum | cut -d' ' -f1)
+STREAM_CHECKER_VIEW_HASH  = $$(cat $(STREAM_CHECKER_WORK)/final.stamp $(STREAM_CHECKER_VIEW_SCRIPTS) | sha256sum | cut -d' ' -f1)
 
 # True when the stamp $(1) holds the hash $(2)
 stream_checker_current = [ "$$(cat $(STREAM_CHECKER_WORK)/$(1).stamp 2>/dev/null)" = "$(2)" ]
 
-.PHONY: stream_checker-synth stream_checker-place stream_checker-check stream_checker-route stream_checker-final stream_checker-views
+.PHONY: stream_checker-synth stream_checker-place stream_checker-check stream_checker-route stream_checker-final stream_checker-views \
+        stream_checker-strap-ends
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -161,6 +166,20 @@ stream_checker-final: stream_checker-route
 	    $(STREAM_CHECKER_ROUTE_ORFS) do-gds && \
 	    echo $(STREAM_CHECKER_FINAL_HASH) > $(STREAM_CHECKER_WORK)/final.stamp; \
 	fi
+
+# --------------------------------------------------------------------------
+# Metal ECO of a partition routed before commit 634076b
+# --------------------------------------------------------------------------
+
+# Outside make's chain: the grid of commit 634076b draws no VIA56 whose M5
+# box leaves its strap, so a new layout needs no ECO. On a routed database
+# laid out before it (P26), this removes those vias from the routed database
+# in place; stream_checker-final then finishes it again. It removes nothing
+# from a database without them.
+stream_checker-strap-ends:
+	env ECO_DB_IN=$(STREAM_CHECKER_WORK)/routed.odb ECO_DB_OUT=$(STREAM_CHECKER_WORK)/routed.odb \
+	    ECO_REPORT=$(STREAM_CHECKER_WORK)/strap_end_vias.txt \
+	    openroad -exit -no_init flow/stream_checker/strap_end_vias.tcl
 
 # --------------------------------------------------------------------------
 # Views for the top level

@@ -29,7 +29,14 @@ export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/post_cts.tcl
 # alone. A larger margin costs a buffer on most of the 10,900 scan inputs,
 # whose slack with ideal clocks is 15 to 20 ps at FF.
 export HOLD_SLACK_MARGIN  = 6
-export SETUP_SLACK_MARGIN = 5
+# Hold repair puts no buffer where the loads' setup slack would fall below
+# this margin. At 5 ps the tree stage and the global-route hold passes put
+# three hold buffers (63 ps) on m_axis_tready's net ahead of the gate that
+# feeds both its short branches and the 197 loads of the output register's
+# enable (P26: setup -29.8 ps at sign-off). At 20 ps (P27) that net has no
+# hold buffer after the tree and global-route stages, whose hold passes
+# left a global-route setup estimate of -34.4 ps (P26: -64.5 ps).
+export SETUP_SLACK_MARGIN = 20
 
 # --------------------------------------------------------------------------
 # Routing

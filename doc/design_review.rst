@@ -332,11 +332,12 @@ All fixes are part of the design and the RTL. A finding counts as closed only
 when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
 R7 is measured and its fix restated with the built loop. The latest sign-off
-ran on the RTL of commit 3cde18d, with its repairs: P26, the partition
-(SIGNOFF OPEN, setup -29.8 ps and hold -2.4 ps open), and T22, the top on
-its views (SIGNOFF FAIL: 96 markers of the kit's rule M5.AUX.3 at the ends
-of P26's M5 macro straps, inside the partitions; setup -17.9 ps, hold
--0.9 ps, clock-pin slew and two slew pins open). R9 (scan shift at both
+ran on the RTL of commit 3cde18d, with its repairs: P26g, the partition
+(SIGNOFF OPEN, setup -29.8 ps and hold -2.4 ps open), and T22g, the top on
+its views (SIGNOFF OPEN: DRC passes in the windows drawn, after a metal ECO removed
+the vias at the ends of the partition's M5 macro straps that broke the
+kit's rule M5.AUX.3 in T22; setup -17.9 ps, hold -0.9 ps, clock-pin slew
+and two slew pins open). R9 (scan shift at both
 levels) passes; R10 is met, with 1.875% and 1.761% over both levels and
 the partition's 0.28% within its 0.3% share; R12 stays open: the reserved
 tracks, spacing, wide wires, padding and clock-net double spacing read 0

@@ -132,7 +132,8 @@ partition  M5     straps of 0.12 um at a 2.7 um pitch, and at a 0.675 um
                   pitch over the macros
 partition  M6     supply pins of 0.032 um, VDD on track 20m + 1 and VSS on
                   track 20m + 3, one pair every 1.28 um, joined to each M5
-                  strap by two VIA56 cuts
+                  strap by two VIA56 cuts where the via's M5 box lies
+                  inside the strap
 top        M5     straps of 0.12 um at a 5.4 um pitch, outside the partitions
 top        M6     straps of 0.16 um at a 5.4 um pitch, outside the partitions
 top        M7     single straps of 0.032 um, VDD on track 16n + 2 and VSS

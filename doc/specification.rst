@@ -972,7 +972,9 @@ supply pins. The partition's supply pins are M6 wires of 0.032 um on free
 tracks, VDD on track 20m + 1 and VSS on track 20m + 3, with one pair every
 1.28 um. They are joined to each M5 strap by two VIA56 cuts drawn by
 ``flow/stream_checker/supply_pins.tcl``, because pdngen builds no via to a
-minimum-width M6 wire.
+minimum-width M6 wire. A via is drawn only where its M5 box lies inside the
+strap, so that no merged M5 shape bends (the kit's M5.AUX.3) at a strap's
+end.
 
 The top's grid has rails on M1 and M2, straps on M5 and M6 outside the
 partitions, and straps on M7, M8 and M9 over the whole die. The M5 straps are

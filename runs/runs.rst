@@ -505,6 +505,36 @@ and fix of each step.
      - 0
      - n/a
      - 32,758 (placed)
+   * - P26g
+     - stream_checker
+     - P26 with a metal ECO: 96 VIA56 cuts whose M5 box left its strap removed (commit d7f0faa), finished again by make -o stream_checker-route
+     - ECO stage, GDS and views (byte for byte P26's views); sign-off OPEN with P26's figures
+     - -29.8 (extracted, SS)
+     - -2.138 (extracted, SS)
+     - -2.4 (FF, extracted)
+     - 0
+     - 6,532
+     - 38,536 (placed)
+   * - T22g
+     - tag_checker
+     - T22 with its final stage run again on P26g's GDS (make -o stream_checker-route)
+     - ECO stage and GDS; sign-off drc 0 markers; slack, clocks and slew open
+     - -17.9 (extracted, SS)
+     - -0.103 (extracted, SS)
+     - -0.9 (FF, extracted)
+     - 0
+     - n/a
+     - 32,758 (placed)
+   * - P27
+     - stream_checker
+     - the partition laid out again: grid of commit 634076b, leaf-net rule of 9410b5c, hold repair keeping 20 ps of setup slack (commit 1835f50), in a build folder of its own
+     - global route, 0 overflow (27.2% of resources), hold passes; its detailed route killed once by the memory limit (section 27)
+     - -34.4 (global route, estimate)
+     - n/a
+     - -1.6 (FF, global route)
+     - n/a
+     - n/a
+     - 38,536 (placed, as P26)
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -529,4 +559,4 @@ P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
 section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16, and T11, P16 and T12 in its
 section 17, and T13, P17 and P17b in its section 18, and T13's final database,
-P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20, and T15's sign-off, P23, P23b, T16 and E1 in its section 21, and T16's sign-off and P24 in its section 22, and P24e, T17 and T18 in its section 23, and the shift SDC's test_mode bound, T18's detailed route and sign-off, P25 and T19 in its section 24, and P26 and T20 in its section 25, and P26's m_axis_tready, T21 and T22 in its section 26.
+P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20, and T15's sign-off, P23, P23b, T16 and E1 in its section 21, and T16's sign-off and P24 in its section 22, and P24e, T17 and T18 in its section 23, and the shift SDC's test_mode bound, T18's detailed route and sign-off, P25 and T19 in its section 24, and P26 and T20 in its section 25, and P26's m_axis_tready, T21 and T22 in its section 26, and P26g, T22g and P27 in its section 27.

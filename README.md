@@ -10,7 +10,8 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
 The routed top of the repaired design, T22, is shown in `runs/tag_checker_t22_routed.png` (M5 to M7, drawn from its GDS
-by `flow/common/gds_picture.py`), and its routed partition, P26, in `runs/stream_checker_p26_routed.png`. The other
+by `flow/common/gds_picture.py`; T22g has the same routing), and its routed partition, P26, in
+`runs/stream_checker_p26_routed.png` (P26g differs only by the 96 vias that its ECO removed). The other
 pictures under `runs/` are of earlier runs, T18 and P23b among them, on the RTL before its repairs (below).
 
 **Status: not signed off.** The RTL is frozen at commit 3cde18d. Since the sign-off before it, it has four repairs,
@@ -25,34 +26,47 @@ SDCs leave `scan_en` free, so that sign-off times it in the shift mode.
 **Layout and sign-off of the repaired design.** Both levels are laid out on the RTL of 3cde18d and
 signed off by `signoff run`; neither is signed off.
 
-- **stream_checker (P26): SIGNOFF OPEN**, made by `make stream_checker-views` with the partition flow of commit
-  cd23ebc and recorded by `make signoff-stream_checker SIGNOFF_FLAGS=--record` (its figures landed in commit 1fbda5a). 27 checks pass,
-  slew, clocks, IR (0.28%), DRC, LVS, equivalence, gate-level simulation and the shift mode with `scan_en` timed
-  (setup +1,998 ps at SS) among them. Open: setup -29.8 ps at SS (168 endpoints, `m_axis_tready` into the output
-  register through three hold buffers and a chain of three buffers), `scan_out[21]` -4.2 ps, and hold -2.4 ps at FF
-  (5 scan inputs of the retire buffer). The later partition flow counts a net whose only other load is one of the
-  tree builder's dummy loads as a leaf net, so `make` at this commit would lay the partition out again (about 5 h);
-  T22 was made with `make -o stream_checker-views`, which keeps P26.
-- **tag_checker (T22): SIGNOFF FAIL**, made by `make -o stream_checker-views tag_checker-route` at commit eea22d6 (a trunk
-  buffer above each partition's clock pin) and recorded by `make -o stream_checker-views -o signoff-stream_checker
-  signoff-tag_checker SIGNOFF_FLAGS=--record` at commit c65fd64. 24 checks pass, crossings (with shift-mode entries for the reset bypass), constraints,
-  exceptions, routing, IR (1.60% and 1.50% with the bump map of the new outline), power (519.2 mW), LVS, equivalence, gate-level simulation, mutants and
+- **stream_checker (P26g): SIGNOFF OPEN.** P26g is P26, made by `make stream_checker-views` with the partition flow
+  of commit cd23ebc, with a metal ECO on its routed database: `make stream_checker-strap-ends` (commit d7f0faa,
+  `flow/stream_checker/strap_end_vias.tcl`) removed the 96 VIA56 cuts whose M5 box reached 11 nm past the north
+  end of a macro strap, and `make -o stream_checker-route stream_checker-views` finished it again. Its views are
+  byte for byte P26's. Recorded by `make -o stream_checker-route -j2 signoff SIGNOFF_FLAGS=--record` at commit
+  d7f0faa: 27 checks pass, slew, clocks, IR (0.28%), DRC, LVS, equivalence, gate-level simulation and the shift mode
+  with `scan_en` timed (setup +1,998 ps at SS) among them. Open: setup -29.8 ps at SS (168 endpoints,
+  `m_axis_tready` into the output register through three hold buffers and a chain of three buffers), `scan_out[21]`
+  -4.2 ps, and hold -2.4 ps at FF (5 scan inputs of the retire buffer).
+- **tag_checker (T22g): SIGNOFF OPEN**, T22 (made by `make -o stream_checker-views tag_checker-route` at commit
+  eea22d6, a trunk buffer above each partition's clock pin) whose final stage (ECO stage, finishing and GDS) ran
+  again on P26g's GDS, and recorded by `make -o stream_checker-route -o signoff-stream_checker signoff-tag_checker
+  SIGNOFF_FLAGS=--record` at commit 3952cba. 25 checks pass, DRC (0 markers in the 430 of 2,150 windows drawn),
+  crossings (with shift-mode entries for the reset bypass), constraints, exceptions, routing, IR (1.60% and 1.50%
+  with the bump map of the new outline), power (519.2 mW), LVS, equivalence, gate-level simulation, mutants and
   port-register skew among them. Open: setup -17.9 ps at SS (8 endpoints, `m3_axis_tready` into `u_port3`, whose
   Liberty setup carries P26's own miss), hold -0.9 ps at FF (2 endpoints, `tr_req_ready`), the shift mode's
   `scan_en` paths into the `pclk` registers (-2,288.4 ps at SS, 113 endpoints: crossings whose one-core-period bound
   counts the pin's 2,000 ps shift budget), clock-pin slew 79.2 ps at TT (8 of 9,302 pins, limit 60 ps), 2 pins over
-  the slew limit at SS (344.0 ps), and the partition's OPEN verdict. Failed: DRC, 96 markers of M5.AUX.3 (M5 may
-  not bend) inside the partitions, where each two-cut VIA56 at the north end of P26's M5 macro straps reaches 11 nm
-  past the strap (192 such corners in each partition; P26's own run drew none of them in its 38 of 189 windows).
-- **Own checks** (`make -o stream_checker-views signoff-layout-checks`, `make ir-sum`): scan shift at both levels
-  (27 chains, 93,330 flops at the top), the reset simulations, the bump feed points and the IR sum (1.875% and 1.761% against 2% per rail) pass.
-  They fail, each listed in `signoff/pending` with its figure: the rule report (clock-net layers: 607 of 649 nets in
-  the partition and 776 of 913 at the top have wire off their two layers; double spacing and every other row 0),
-  flat timing (setup -56.0 ps in func SS at `m3_axis_tready` into `u_port3`'s output register, hold -2.4 ps at FF,
-  shift -2,287.9 ps at `scan_en`), clock insertion and skew (639.1 ps and 145.6 ps at SS, of which 133.8 ps inside
-  each partition), the layout figures (420,177 cells against 205,000) and the early-end pairs (13 cycles).
-  **SUMMARY FAIL**: the recorded top verdict is FAIL, on DRC, whose miss `signoff/pending` now lists.
-- Excerpts are in `runs/signoff_excerpts.txt`, the record in section 26 of `runs/clock_tree_routing.rst`.
+  the slew limit at SS (344.0 ps), and the partition's OPEN verdict.
+- **Own checks** (in the `make -o stream_checker-route -j2 signoff` run at d7f0faa, on P26g and T22g): scan shift at
+  both levels (27 chains, 93,330 flops at the top), the reset simulations, the bump feed points and the IR sum
+  (1.875% and 1.761% against 2% per rail) pass. They fail, each listed in `signoff/pending` with its figure: the
+  rule report (clock-net layers: 607 of 649 nets in the partition and 776 of 913 at the top have wire off their two
+  layers; double spacing and every other row 0), flat timing (setup -56.0 ps in func SS at `m3_axis_tready` into
+  `u_port3`'s output register, hold -2.4 ps at FF, shift -2,287.9 ps at `scan_en`), clock insertion and skew (639.1
+  ps and 145.6 ps at SS, of which 133.8 ps inside each partition), the layout figures (420,177 cells against
+  205,000) and the early-end pairs (13 cycles). **SUMMARY PASS** (`make signoff-summary` at commit 3952cba): both
+  recorded verdicts are OPEN and every miss is listed in `signoff/pending`.
+- Excerpts are in `runs/signoff_excerpts.txt`, the record in section 27 of `runs/clock_tree_routing.rst`.
+
+T22's own sign-off (commit c65fd64) failed DRC on the same 96 vias inside P26 (M5.AUX.3, M5 may not bend: each
+two-cut VIA56 at a strap's north end made a step in the merged M5 shape); P26's own run had drawn none of them in
+its 38 of 189 windows. The partition's grid script draws no such via since commit 634076b.
+
+**The next partition layout, P27**, runs at commit 1835f50's flow in a build folder of its own: the grid of 634076b,
+the dummy-load leaf-net rule of 9410b5c, and hold repair that keeps 20 ps of setup slack (`SETUP_SLACK_MARGIN` 5 to
+20), so that no hold buffer goes on `m_axis_tready`'s net. Its tree and global-route stages are done: the net has no
+hold buffer, and the global route's setup estimate after its hold passes is -34.4 ps (P26: -64.5 ps). Its detailed
+route was killed once by the machine's memory limit beside a sign-off run and runs again; P27 is not yet routed,
+signed off or under the top.
 
 T21, the top at commit 9ad713d's flow, was stopped in its global-route hold repair: the global router took the
 trunk's last nets, which reached the partitions' clock pins, for leaf nets and routed them on M2 to M5, so the
@@ -89,8 +103,13 @@ SIGNOFF_FLAGS=--record` at commit 99ea461, and the own checks marked T18 or "in 
 signoff-layout-checks` and `make ir-sum` there. T22 is the top by `make -o stream_checker-views tag_checker-route` on P26's views at commit eea22d6's top flow; "T22
 signoff" is `make -o stream_checker-views -o signoff-stream_checker signoff-tag_checker SIGNOFF_FLAGS=--record` at
 commit c65fd64, and the own checks marked T22 come from `make -o stream_checker-views signoff-layout-checks` and `make
-ir-sum` there. The layout figures of P21 to T18 are of the RTL of 91ae5c8, before its repairs; P26's and T22's are of
-the RTL of 3cde18d. Bench, coverage and mutants were measured on the
+ir-sum` there. P26g is P26 with the metal ECO of commit d7f0faa and T22g is T22 finished again on P26g's GDS; "T22g
+signoff" is `make -o stream_checker-route -o signoff-stream_checker signoff-tag_checker SIGNOFF_FLAGS=--record` at
+commit 3952cba, and the own checks and P26g's sign-off of `make -o stream_checker-route -j2 signoff
+SIGNOFF_FLAGS=--record` at commit d7f0faa read the slack, slew, clock, IR, power and own-check figures that the rows
+give for P26 and T22 again, in every digit (`runs/signoff.csv` is unchanged by both recorded runs); only the top's DRC
+changed. The layout figures of P21 to T18 are of the RTL of 91ae5c8, before its repairs; P26's and
+T22's are of the RTL of 3cde18d. Bench, coverage and mutants were measured on the
 RTL of 3cde18d (coverage and mutants on its last two changes, 3133ff6 and 722255d). Timing at placement uses ideal clocks and placement parasitics
 at SS with 5% OCV.
 
@@ -129,7 +148,7 @@ at SS with 5% OCV.
 | Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition P23b: setup met, hold misses between retire-buffer slots only; P21: `scan_out[23]` -2.6 ps, hold misses at channel and scan inputs | P23b signoff, P21 signoff |
 | Top setup, extracted | not negative | T22: -17.9 ps (SS, 8 endpoints, `m3_axis_tready` into `u_port3`), `scan_out` met; shift mode -2,288.4 ps (`scan_en` into the `pclk` registers, a crossing whose bound counts the pin's budget); T18: -37.3 ps, `scan_out[18]` -369.5 ps, shift -2,094.4 ps (`test_mode`) | T22 signoff, T18 signoff |
 | Top hold, extracted | not negative | T22: met at SS and TT, -0.9 ps (FF, 2 endpoints, `tr_req_ready`); T18: -1.4 ps (SS, 4 endpoints), -0.7 ps (TT, 1), -8.4 ps (FF, 25) | T22 signoff, T18 signoff |
-| Detailed routing, top | no violation | T22: 0 after 7 passes (1 h 18 min on 14 threads); T18: 0 after 7 passes (2 h 11 min on 8 threads); sign-off DRC: T22 fails M5.AUX.3 inside the partitions (96 markers, P26's grid), T18 and T17 pass | T22, T18 and their signoffs |
+| Detailed routing, top | no violation | T22: 0 after 7 passes (1 h 18 min on 14 threads); T18: 0 after 7 passes (2 h 11 min on 8 threads); sign-off DRC: T22g passes (0 markers in 430 of 2,150 windows), T22 failed M5.AUX.3 inside the partitions (96 markers, P26's grid), T18 and T17 pass | T22, T18 and their signoffs, T22g signoff |
 | Top static IR drop | 1.7% of the 2% | T22: 1.60% (VDD), 1.50% (VSS), with the bump map of the new outline; T18: 1.36% and 1.47% | T22 signoff, T18 signoff |
 | IR drop of both levels | at most 2% per rail | 1.875% (VDD), 1.761% (VSS) on P26 and T22; 1.63% and 1.73% on P24e and T18 | `ir-sum` on P26 and T22, in the sign-off at 99ea461 |
 | Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | T22: skew met at every corner, pin slew 79.2 ps (8 of 9,302 pins, at `u_tag_response_router.stage[6]`); T18: skew met, 69.5 ps (3 pins) | T22 signoff, T18 signoff |
@@ -206,8 +225,11 @@ Closed in this state of the repository:
 - the shift SDC's exceptions: `constrained` and `exceptions` pass on T18 (commit 10df827)
 
 Closed by this state for the repaired design:
-- both levels laid out on the RTL of 3cde18d (P26, T22) and each signed off by a recorded `signoff run`, with every
-  own check measured (the layout-check steps and `make ir-sum` run as separate targets, `make -o stream_checker-views`)
+- both levels laid out on the RTL of 3cde18d (P26g, T22g) and each signed off by a recorded `signoff run` under
+  `make -o stream_checker-route -j2 signoff`, with every own check measured
+- DRC at both levels: the partition's grid draws no VIA56 whose M5 box leaves its strap (commit 634076b), and the
+  metal ECO of commit d7f0faa removed the 96 such cuts from P26; T22g's deck found 0 markers in its 430 of 2,150
+  windows, where T22's found 96 of M5.AUX.3
 - `scan_en` timed at sign-off in the shift mode at both levels (P26: +1,998 ps at SS; T22: met everywhere but into the
   `pclk` registers, below)
 - the top's clock trunk: each partition's clock pin has its own buffer (commit eea22d6), so the trunk's nets route on
@@ -217,18 +239,14 @@ Closed by this state for the repaired design:
   levels against 2% (T22 signoff, `ir-sum`)
 
 Open, each listed in `signoff/pending` with its figure unless said:
-- DRC at the top (T22): 96 markers of M5.AUX.3 in the windows drawn, inside the partitions at the north ends of P26's
-  M5 macro straps, where each two-cut VIA56 reaches 11 nm past the strap end (192 such corners in each partition's
-  GDS). P26's own run passed drc on 38 of its 189 windows and drew none of them. Commit 634076b's grid script draws no
-  VIA56 whose M5 box leaves its strap (an odb count: 96 such vias in P26, none at the floorplan of the mended script in
-  a scratch folder); it is not yet laid out, and the partition's placement runs again with it
-- the partition's timing (P26): setup -29.8 ps at SS at `m_axis_tready` into the output register, through three hold
+- the partition's timing (P26g, as P26): setup -29.8 ps at SS at `m_axis_tready` into the output register, through three hold
   buffers that the flow's hold repair put on the pin's net for a few short branches (`m_axis_tvalid`, `skid_count`;
   +19.6 ps at FF with them) and a chain of three buffers over 197 loads; `scan_out[21]` -4.2 ps; hold -2.4 ps at FF at
-  five retire-buffer scan inputs. The top sees the same path: -17.9 ps at `m3_axis_tready` (T22), -56.0 ps flat
-- the top's other misses (T22): hold -0.9 ps at FF (`tr_req_ready`, 2 endpoints); clock-pin slew 79.2 ps at TT
+  five retire-buffer scan inputs. The top sees the same path: -17.9 ps at `m3_axis_tready` (T22g), -56.0 ps flat.
+  P27 lays the partition out again with hold repair that keeps 20 ps of setup slack (above)
+- the top's other misses (T22g): hold -0.9 ps at FF (`tr_req_ready`, 2 endpoints); clock-pin slew 79.2 ps at TT
   (8 pins); 2 pins over the slew limit at SS (344.0 ps)
-- the shift mode's `scan_en` paths into the `pclk` registers (T22: -2,288.4 ps at SS, 113 endpoints), as `test_mode`'s
+- the shift mode's `scan_en` paths into the `pclk` registers (T22g: -2,288.4 ps at SS, 113 endpoints), as `test_mode`'s
   were on T18: they are crossings, whose bound may be at most one core period (`max_delay_ns`), and the pin's shift
   budget of 2,000 ps counts inside it. The two limits cannot both hold for a `clk`-timed pin that reaches `pclk`
   registers, so the miss is listed rather than removed by an exception
@@ -238,9 +256,9 @@ Open, each listed in `signoff/pending` with its figure unless said:
   0.2 um of their pins; double spacing holds at both levels (0 exceptions). The detailed router takes the lower
   layers inside and beyond the pins' gcells, which the global route's layer range does not stop. The rule report's
   clock-net rows are seen to fail on their fault case (`make rule-report-fault` on P26)
-- clock insertion and skew over both levels (T22 with P26): 639.1 ps and 145.6 ps at SS against 595 and 100 ps, of
+- clock insertion and skew over both levels (T22g with P26g): 639.1 ps and 145.6 ps at SS against 595 and 100 ps, of
   which 133.8 ps inside each partition (P26's own `clock-tree-partition`: 415.1 ps and 133.8 ps)
-- flat timing across both levels (T22 with P26): setup -56.0 ps (func SS), -2,287.9 ps (shift SS, `scan_en`), hold
+- flat timing across both levels (T22g with P26g): setup -56.0 ps (func SS), -2,287.9 ps (shift SS, `scan_en`), hold
   -2.4 ps (FF, inside the partitions)
 - the cell counts: 38,536 placed cells a partition at 4 contexts against the plan's 24,000, both levels together
   420,177 against 205,000, and the top's chains hold up to 4,606 flops against 2,000
@@ -248,12 +266,13 @@ Open, each listed in `signoff/pending` with its figure unless said:
   early-end-pairs`)
 - an ECO stage that adds cells on the routed partition: the detailed route of the changed nets stops on DRT-1231 at an
   untouched retire-buffer pin (run E1), so the stage still only swaps threshold voltages
-- `make` at this commit lays out both levels again: the partition's grid script is mended after P26 (above), its flow counts a net whose only other load
-  is a dummy load of the tree builder as a leaf net, which changes its stages from placement on (about 5 h with its views), and
-  the top's route stage follows (about 2 h to GDS for T22); the sign-off steps take about 1 h 15 min after them. No
-  `make signoff` has run from an empty build folder in one go; the stage stamps let a later session resume. Under
-  `make -j2 signoff` the own checks' sub-make held both job slots while the top's run waited; it now runs with `-j1`
-  (not yet run through a whole `make -j2 signoff`)
+- `make` at this commit lays out both levels again: the partition's placement stamp follows the grid mend of 634076b,
+  its route stamp the leaf-net rule of 9410b5c and the hold margin of 1835f50, and the top follows its new views.
+  P26g is kept by `make -o stream_checker-route`, and its stamps of the final and view stages are those of that
+  run. The partition takes about 5 h with its views (P27 runs that layout in a build folder of its own), the top
+  about 2 h 30 min from synthesis to GDS (T20's synthesis and placement 20 min, T22's tree to GDS 2 h 6 min) and the
+  sign-off steps about 1 h 30 min after them. No `make signoff` has run from
+  an empty build folder in one go; the stage stamps let a later session resume
 - weaknesses found and not mended: `flow/tag_checker/clock_balance.tcl` names the second and later cells of a delay
   chain by a label that `insert_buffer` does not keep, so those calls insert nothing (STA-0363, RSZ-3015) and each
   group gets one cell a round (section 26 of `runs/clock_tree_routing.rst`; a trial that built the whole chains left
@@ -278,6 +297,7 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 | `make handoff` | the partition's GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC and pin order in `build/handoff/` |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make stream_checker-place`, `-route`, `-final`, `-views` | the partition through placement, clock tree and routing, ECO and GDS, and its views; the ECO stage only swaps threshold voltages (`ECO_ROUTING=1` adds cells and routes the changed nets again, which does not yet complete on the partition) |
+| `make stream_checker-strap-ends` | outside make's chain: the metal ECO that removes each VIA56 whose M5 box leaves its strap from `build/stream_checker/routed.odb`, for a partition routed before commit 634076b (P26); then `make -o stream_checker-route stream_checker-views` finishes it again |
 | `make tag_checker-place`, `make tag_checker-route` | the top through placement, and through routing and GDS, on the partition's views |
 | `make tag_checker-congestion-map` | the usage map of the top's last global route, from its guides, in `build/tag_checker/reports/` |
 | `make bumps`, `make bumps-check` | the bump feed points written from a top database into `signoff/tag_checker.bumps.toml`, and their check |

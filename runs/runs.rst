@@ -528,12 +528,12 @@ and fix of each step.
    * - P27
      - stream_checker
      - the partition laid out again: grid of commit 634076b, leaf-net rule of 9410b5c, hold repair keeping 20 ps of setup slack (commit 1835f50), in a build folder of its own
-     - global route, 0 overflow (27.2% of resources), hold passes; its detailed route killed once by the memory limit (section 27)
-     - -34.4 (global route, estimate)
-     - n/a
-     - -1.6 (FF, global route)
-     - n/a
-     - n/a
+     - routed, 0 violations after eight passes (1 h 50 min on 14 threads, after one route killed by the memory limit), ECO stage, GDS and views; sign-off (not recorded) FAIL on 41 slew pins (353.8 ps) and one clock pin (63.7 ps), hold open
+     - +1.9 (extracted, SS)
+     - 0 (extracted, SS)
+     - -5.0 (FF, extracted)
+     - 0
+     - 6,532
      - 38,536 (placed, as P26)
 
 Cells count placed standard cells without taps and macros; cell area includes

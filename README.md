@@ -61,12 +61,14 @@ T22's own sign-off (commit c65fd64) failed DRC on the same 96 vias inside P26 (M
 two-cut VIA56 at a strap's north end made a step in the merged M5 shape); P26's own run had drawn none of them in
 its 38 of 189 windows. The partition's grid script draws no such via since commit 634076b.
 
-**The next partition layout, P27**, runs at commit 1835f50's flow in a build folder of its own: the grid of 634076b,
+**The next partition layout, P27**, ran at commit 1835f50's flow in a build folder of its own: the grid of 634076b,
 the dummy-load leaf-net rule of 9410b5c, and hold repair that keeps 20 ps of setup slack (`SETUP_SLACK_MARGIN` 5 to
-20), so that no hold buffer goes on `m_axis_tready`'s net. Its tree and global-route stages are done: the net has no
-hold buffer, and the global route's setup estimate after its hold passes is -34.4 ps (P26: -64.5 ps). Its detailed
-route was killed once by the machine's memory limit beside a sign-off run and runs again; P27 is not yet routed,
-signed off or under the top.
+20), so that no hold buffer goes on `m_axis_tready`'s net. It routed to 0 violations in eight passes (1 h 50 min on
+14 threads; P26 took 25 passes and 3 h 49 min), and a sign-off run on it, not recorded, read setup met at every
+corner (+1.9 ps at SS, where P26 missed by 29.8 ps), hold -5.0 ps at FF (5 retire-buffer scan inputs), and
+SIGNOFF FAIL on slew: 41 pins over the 320 ps limit (353.8 ps at SS) on the 98-load last stage of `m_axis_tready`'s
+enable tree, and one clock pin at 63.7 ps at TT. P27 is not used by the top; the top on its views would be laid out
+again from synthesis (section 27 of `runs/clock_tree_routing.rst`).
 
 T21, the top at commit 9ad713d's flow, was stopped in its global-route hold repair: the global router took the
 trunk's last nets, which reached the partitions' clock pins, for leaf nets and routed them on M2 to M5, so the
@@ -229,7 +231,8 @@ Closed by this state for the repaired design:
   `make -o stream_checker-route -j2 signoff`, with every own check measured
 - DRC at both levels: the partition's grid draws no VIA56 whose M5 box leaves its strap (commit 634076b), and the
   metal ECO of commit d7f0faa removed the 96 such cuts from P26; T22g's deck found 0 markers in its 430 of 2,150
-  windows, where T22's found 96 of M5.AUX.3
+  windows, where T22's found 96 of M5.AUX.3, and P26g's in its 38 of 189 and in three more draws of 38 (`--only drc
+  --seed 2`, `3`, `4`), whose overlap was not counted
 - `scan_en` timed at sign-off in the shift mode at both levels (P26: +1,998 ps at SS; T22: met everywhere but into the
   `pclk` registers, below)
 - the top's clock trunk: each partition's clock pin has its own buffer (commit eea22d6), so the trunk's nets route on
@@ -243,7 +246,8 @@ Open, each listed in `signoff/pending` with its figure unless said:
   buffers that the flow's hold repair put on the pin's net for a few short branches (`m_axis_tvalid`, `skid_count`;
   +19.6 ps at FF with them) and a chain of three buffers over 197 loads; `scan_out[21]` -4.2 ps; hold -2.4 ps at FF at
   five retire-buffer scan inputs. The top sees the same path: -17.9 ps at `m3_axis_tready` (T22g), -56.0 ps flat.
-  P27 lays the partition out again with hold repair that keeps 20 ps of setup slack (above)
+  P27, laid out again with hold repair that keeps 20 ps of setup slack, meets setup (+1.9 ps) and misses slew on
+  that input's enable tree instead (above)
 - the top's other misses (T22g): hold -0.9 ps at FF (`tr_req_ready`, 2 endpoints); clock-pin slew 79.2 ps at TT
   (8 pins); 2 pins over the slew limit at SS (344.0 ps)
 - the shift mode's `scan_en` paths into the `pclk` registers (T22g: -2,288.4 ps at SS, 113 endpoints), as `test_mode`'s
@@ -269,7 +273,8 @@ Open, each listed in `signoff/pending` with its figure unless said:
 - `make` at this commit lays out both levels again: the partition's placement stamp follows the grid mend of 634076b,
   its route stamp the leaf-net rule of 9410b5c and the hold margin of 1835f50, and the top follows its new views.
   P26g is kept by `make -o stream_checker-route`, and its stamps of the final and view stages are those of that
-  run. The partition takes about 5 h with its views (P27 runs that layout in a build folder of its own), the top
+  run. The partition takes about 3 h with its views (P27, in a build folder of its own: placement to global route
+  about 21 min, detailed route 1 h 50 min, ECO stage and views 19 min), the top
   about 2 h 30 min from synthesis to GDS (T20's synthesis and placement 20 min, T22's tree to GDS 2 h 6 min) and the
   sign-off steps about 1 h 30 min after them. No `make signoff` has run from
   an empty build folder in one go; the stage stamps let a later session resume

@@ -312,7 +312,7 @@ CI runs `.ci/run`, which installs missing Debian packages and calls `make check`
 checkout of commit 20bd9dc, with an empty HOME, it passed in 33 minutes (2,005 s), slowed by a detailed route on 14
 threads beside it (on commit 2867077, alone on the machine, 13 minutes), the mended partition grid's placement
 included (157 supply pin pairs, 25,800 VIA56 cuts, 48 short strap ends left without one); the later commits change
-the README only. The figures of the layout runs above come from the commits named with them, not from CI.
+the README and the run records under `runs/` only. The figures of the layout runs above come from the commits named with them, not from CI.
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
 with. `flow/tag_checker/leaf_split_trial.tcl` is a trial outside the build, read on the tree database of commit

@@ -277,7 +277,7 @@ Open, each listed in `signoff/pending` with its figure unless said:
   about 21 min, detailed route 1 h 50 min, ECO stage and views 19 min), the top
   about 2 h 30 min from synthesis to GDS (T20's synthesis and placement 20 min, T22's tree to GDS 2 h 6 min) and the
   sign-off steps about 1 h 30 min after them. No `make signoff` has run from
-  an empty build folder in one go; the stage stamps let a later session resume
+  an empty build folder in one go; the stage stamps let a later run resume
 - weaknesses found and not mended: `flow/tag_checker/clock_balance.tcl` names the second and later cells of a delay
   chain by a label that `insert_buffer` does not keep, so those calls insert nothing (STA-0363, RSZ-3015) and each
   group gets one cell a round (section 26 of `runs/clock_tree_routing.rst`; a trial that built the whole chains left

@@ -407,8 +407,9 @@ An APB reset during an access   The access may or may not take effect, and it
                                 never takes effect twice.
 A core reset during an access   The access ends with ``apb_pslverr`` = 1,
                                 except one that the core served before the
-                                reset reached it, which ends normally within 3
-                                ``pclk`` cycles of the fall of ``rst_n``. The
+                                reset reached it, which ends normally within 5
+                                ``clk`` cycles and 3 ``pclk`` cycles of the
+                                fall of ``rst_n``. The
                                 core serves no request until it has seen the
                                 request low, so an access that the APB side
                                 dropped is never performed.
@@ -439,7 +440,7 @@ Ports                                      ``rst_n`` low        ``presetn`` low
                                            log is synchronized
 =========================================  ===================  ===============
 
-The ``rst_n`` column holds from at most 12 ``clk`` cycles after ``rst_n``
+The ``rst_n`` column holds from at most 13 ``clk`` cycles after ``rst_n``
 falls. A transfer in those cycles is ended by the reset like the traffic before
 it.
 

@@ -573,7 +573,8 @@ response bus when the reset hits are lost without being counted. ``CHECK_EN``,
 reset values, and ``apb_irq`` falls once the empty log has been synchronized to
 ``pclk``. An APB access during the reset ends with ``apb_pslverr`` = 1, except
 one that the core served before the reset reached it, which ends normally
-within 3 ``pclk`` cycles of the fall of ``rst_n``. Accesses also end with
+within 5 ``clk`` cycles and 3 ``pclk`` cycles of the fall of ``rst_n``.
+Accesses also end with
 ``apb_pslverr`` = 1 until at most 3 ``pclk`` cycles after the core runs again.
 The APB domain itself keeps running. After a core reset the core side of the
 register file serves an APB request only once it has seen the request low, so

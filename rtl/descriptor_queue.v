@@ -51,6 +51,12 @@ module descriptor_queue #(
     output wire [19:0]   reader_beats,
     output wire [5:0]    reader_ring_base,
 
+    input  wire [3:0]    prefetch_pointer,
+    output wire          prefetch_present,
+    output wire          prefetch_checked,
+    output wire [36:0]   prefetch_line,
+    output wire [5:0]    prefetch_position,
+
     input  wire [3:0]    complete_pointer,
     output wire          complete_fetched,
     output wire [15:0]   complete_id,
@@ -87,6 +93,7 @@ module descriptor_queue #(
 
     wire [3:0] compare_distance = write_pointer - compare_pointer;
     wire [3:0] reader_distance  = write_pointer - reader_pointer;
+    wire [3:0] prefetch_distance = write_pointer - prefetch_pointer;
 
     assign fetch_valid      = (write_pointer != fetch_pointer);
     assign fetch_slot       = fetch_pointer[2:0];
@@ -94,6 +101,7 @@ module descriptor_queue #(
     assign stream_slot      = stream_pointer[2:0];
     assign compare_present  = (compare_distance != 4'd0) && !(compare_distance[3] && (compare_distance[2:0] != 3'd0));
     assign reader_present   = (reader_distance != 4'd0) && !(reader_distance[3] && (reader_distance[2:0] != 3'd0));
+    assign prefetch_present = (prefetch_distance != 4'd0) && !(prefetch_distance[3] && (prefetch_distance[2:0] != 3'd0));
     assign complete_fetched = (fetch_pointer != complete_pointer);
 
     // ======================================================================
@@ -211,6 +219,11 @@ module descriptor_queue #(
     assign reader_position  = slot_addr[reader_pointer[2:0]][10:5];
     assign reader_beats     = slot_beats[reader_pointer[2:0]];
     assign reader_ring_base = slot_ring_base[reader_pointer[2:0]];
+
+    // prefetch
+    assign prefetch_checked  = slot_checked[prefetch_pointer[2:0]];
+    assign prefetch_line     = slot_addr[prefetch_pointer[2:0]][47:11];
+    assign prefetch_position = slot_addr[prefetch_pointer[2:0]][10:5];
 
     // completion
     assign complete_id         = slot_id[complete_pointer[2:0]];

@@ -44,10 +44,20 @@ module granule_check #(
     input  wire [7:0]    slot_first_valid,
     input  wire [47:0]   slot_first_entry,
 
+    output reg  [3:0]    prefetch_pointer,
+    input  wire          prefetch_present,
+    input  wire          prefetch_checked,
+    input  wire [36:0]   prefetch_line,
+    input  wire [5:0]    prefetch_position,
+
     output wire [5:0]    lookup_entry,
     output wire [36:0]   lookup_line,
     output wire          lookup_half,
     input  wire          lookup_hit,
+    output wire [5:0]    prefetch_entry,
+    output wire [36:0]   prefetch_lookup_line,
+    output wire          prefetch_half,
+    input  wire          prefetch_hit,
     output wire          read_valid,
     output wire [5:0]    read_entry,
     output wire [2:0]    read_word,
@@ -105,11 +115,30 @@ module granule_check #(
     reg  [63:0]  queue_data1;
 
     wire [3:0]   head_distance = desc_pointer - queue_tag0;
-    wire         head_current  = queue_valid[0] && (head_distance == 4'd0);
+    wire         queue_current = queue_valid[0] && (head_distance == 4'd0);
     wire         head_stale    = queue_valid[0] && (head_distance != 4'd0) && !head_distance[3];
 
+    // ======================================================================
+    // First word store
+    // ======================================================================
+
+    // The first tag word of each of the next four descriptors is read ahead
+    // into a store, so a descriptor whose packet ends after a beat or two
+    // does not delay the first beat of the next one. The queue carries only
+    // the later words.
+    reg          on_first;
+    reg  [3:0]   first_ready;
+    reg  [63:0]  first_word    [0:3];
+    reg  [5:0]   first_entry_q [0:3];
+
     // A word read in the last cycle is taken straight from the bank output.
-    wire [63:0]  head_word     = queue_pending[0] ? read_data : queue_data0;
+    // That output is selected last, so the store adds no mux to the path
+    // from the banks to the compare.
+    wire [1:0]   first_slot    = desc_pointer[1:0];
+    wire         head_current  = on_first ? first_ready[first_slot] : queue_current;
+    wire [63:0]  held_word     = on_first ? first_word[first_slot] : queue_data0;
+    wire [63:0]  head_word     = (queue_pending[0] && !on_first) ? read_data : held_word;
+    wire [5:0]   head_entry    = on_first ? first_entry_q[first_slot] : queue_entry0;
 
     // ======================================================================
     // Beat under check
@@ -181,8 +210,9 @@ module granule_check #(
     wire         line_done   = word_done && (position[5:3] == 3'd7);
 
     // The pop ignores the compare result, which arrives late. A word left
-    // behind by a fault is dropped as stale once the next descriptor starts.
-    wire         pop         = (step && need_word && (check_end || word_done)) || head_stale;
+    // behind by an early end is dropped as stale once the next descriptor
+    // starts.
+    wire         pop         = (step && need_word && !on_first && (check_end || word_done)) || head_stale;
 
     always @(*) begin
         if (faulted)
@@ -217,6 +247,7 @@ module granule_check #(
             desc_pointer <= 4'd0;
             faulted      <= 1'b0;
             finished     <= 1'b0;
+            on_first     <= 1'b1;
         end else begin
             if (step && need_word) begin
                 position    <= position + 6'd1;
@@ -229,6 +260,9 @@ module granule_check #(
                 finished <= 1'b1;
                 faulted  <= fault;
             end
+
+            if (step && need_word && (check_end || word_done))
+                on_first <= 1'b0;
 
             if (step && check_last) begin
                 desc_pointer <= desc_pointer + 4'd1;
@@ -245,6 +279,7 @@ module granule_check #(
                 beat_offset <= 19'd0;
                 faulted     <= 1'b0;
                 finished    <= 1'b0;
+                on_first    <= 1'b1;
             end
         end
     end
@@ -274,7 +309,7 @@ module granule_check #(
     end
 
     always @(posedge clk) begin
-        check_release_entry <= queue_entry0;
+        check_release_entry <= head_entry;
         if (step && need_word && !cancel_full) begin
             cancel_slot <= desc_pointer[2:0];
             cancel_from <= line_index + 14'd1;
@@ -309,8 +344,7 @@ module granule_check #(
 
     // The reader leaves a descriptor once the beat that ends its check has
     // its word at the queue head, without waiting for the compare to take
-    // that beat. After an early end the next first word is then read a
-    // cycle sooner.
+    // that beat.
     wire         ending         = beat_ready && need_word && check_end && head_current;
     wire [3:0]   reader_lag     = desc_pointer - reader_pointer;
     wire         reader_behind  = (reader_lag != 4'd0) && !reader_lag[3];
@@ -318,23 +352,29 @@ module granule_check #(
     wire         reader_first   = slot_first_valid[reader_pointer[2:0]];
     wire [5:0]   first_entry    = slot_first_entry[reader_pointer[2:0]*6 +: 6];
 
-    wire         reader_skip    = !reader_loaded && reader_present && (reader_abandon || !reader_checked);
-    wire         reader_load    = !reader_loaded && reader_present && !reader_abandon && reader_checked && reader_first;
+    // The reader starts at the second word, since the first is in the store.
+    wire [3:0]   first_covered  = 4'd8 - {1'b0, reader_position[2:0]};
+    wire         reader_more    = (reader_beats[19:4] != 16'd0) || (reader_beats[3:0] > first_covered);
+    wire         first_last     = (reader_position[5:3] == 3'd7);
+    wire [5:0]   ring_last      = reader_ring_base + RING_STEP;
+
+    wire         reader_skip    = !reader_loaded && reader_present && (reader_abandon || !reader_checked || !reader_more);
+    wire         reader_load    = !reader_loaded && reader_present && !reader_abandon && reader_checked && reader_more && reader_first;
     wire         reader_drop    = reader_loaded && reader_abandon;
 
     wire [3:0]   covered        = 4'd8 - {1'b0, reader_offset};
     wire         last_word      = (reader_left[19:4] == 16'd0) && (reader_left[3:0] <= covered);
-    wire         push           = read_grant;
     wire         next_line      = (reader_word == 3'd7);
     wire [5:0]   entry_after    = (reader_entry == reader_ring_last) ? reader_ring_first : reader_entry + 6'd1;
 
     // A pending cancel holds back reads beyond the first line only. The
     // first entry was allocated for this descriptor alone, so no entry that
     // the cancel releases can alias it.
-    assign read_valid   = reader_loaded && !reader_abandon && (!cancel_valid || reader_first_line)
-                       && hit_q && hit_fresh && !queue_valid[1];
-    assign read_entry   = reader_entry;
-    assign read_word    = reader_word;
+    wire         reader_ready   = reader_loaded && (!cancel_valid || reader_first_line)
+                               && hit_q && hit_fresh && !queue_valid[1];
+    wire         reader_read    = reader_ready && !reader_abandon;
+    wire         push           = read_grant && reader_ready;
+
     assign lookup_entry = reader_entry;
     assign lookup_line  = reader_line_q;
     assign lookup_half  = reader_word[2];
@@ -362,14 +402,20 @@ module granule_check #(
     // their load does not wait for the start decision.
     always @(posedge clk) begin
         if (!reader_loaded) begin
-            reader_left       <= reader_beats;
-            reader_offset     <= reader_position[2:0];
-            reader_word       <= reader_position[5:3];
-            reader_line_q     <= reader_line;
-            reader_entry      <= first_entry;
+            reader_left       <= reader_beats - {16'd0, first_covered};
+            reader_offset     <= 3'd0;
+            reader_word       <= reader_position[5:3] + 3'd1;
             reader_ring_first <= reader_ring_base;
-            reader_ring_last  <= reader_ring_base + RING_STEP;
-            reader_first_line <= 1'b1;
+            reader_ring_last  <= ring_last;
+            if (first_last) begin
+                reader_line_q     <= reader_line + 37'd1;
+                reader_entry      <= (first_entry == ring_last) ? reader_ring_base : first_entry + 6'd1;
+                reader_first_line <= 1'b0;
+            end else begin
+                reader_line_q     <= reader_line;
+                reader_entry      <= first_entry;
+                reader_first_line <= 1'b1;
+            end
         end else if (push) begin
             reader_left   <= reader_left - {16'd0, covered};
             reader_offset <= 3'd0;
@@ -381,6 +427,117 @@ module granule_check #(
             end
         end
     end
+
+    // ======================================================================
+    // Prefetch of first words
+    // ======================================================================
+
+    reg          prefetch_loaded;
+    reg  [36:0]  prefetch_line_q;
+    reg  [5:0]   prefetch_entry_q;
+    reg  [2:0]   prefetch_word;
+    reg          prefetch_hit_q;
+    reg          prefetch_fresh;
+    reg          prefetch_pending;
+    reg  [3:0]   prefetch_pending_pointer;
+    reg  [5:0]   prefetch_pending_entry;
+
+    // The prefetch runs at most three descriptors ahead of the compare, so
+    // a store slot is written only once the compare has left its previous
+    // owner.
+    wire [3:0]   prefetch_lead    = prefetch_pointer - desc_pointer;
+    wire [3:0]   prefetch_lag     = desc_pointer - prefetch_pointer;
+    wire         prefetch_behind  = (prefetch_lag != 4'd0) && !prefetch_lag[3];
+    wire         prefetch_room    = (prefetch_lead[3:2] == 2'b00);
+    wire         prefetch_abandon = prefetch_behind || ((prefetch_lag == 4'd0) && loaded && (finished || ending));
+    wire         prefetch_first   = slot_first_valid[prefetch_pointer[2:0]];
+
+    wire         prefetch_skip    = !prefetch_loaded && prefetch_present && (prefetch_abandon || !prefetch_checked);
+    wire         prefetch_load    = !prefetch_loaded && prefetch_present && !prefetch_abandon && prefetch_checked
+                                 && prefetch_first && prefetch_room;
+    wire         prefetch_drop    = prefetch_loaded && prefetch_abandon;
+
+    // The reader's later words go first, since the compare waits for them
+    // sooner. Its select uses only registers, to keep the bank address path
+    // short.
+    wire         prefetch_read    = prefetch_loaded && !prefetch_abandon && prefetch_hit_q && prefetch_fresh;
+    wire         prefetch_grant   = read_grant && !reader_ready;
+
+    assign prefetch_entry       = prefetch_entry_q;
+    assign prefetch_lookup_line = prefetch_line_q;
+    assign prefetch_half        = prefetch_word[2];
+
+    assign read_valid = reader_ready ? reader_read : prefetch_read;
+    assign read_entry = reader_ready ? reader_entry : prefetch_entry_q;
+    assign read_word  = reader_ready ? reader_word : prefetch_word;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            prefetch_pointer <= 4'd0;
+            prefetch_loaded  <= 1'b0;
+            prefetch_hit_q   <= 1'b0;
+            prefetch_fresh   <= 1'b0;
+            prefetch_pending <= 1'b0;
+        end else begin
+            prefetch_hit_q   <= prefetch_hit;
+            prefetch_fresh   <= prefetch_loaded && !prefetch_drop && !prefetch_grant;
+            prefetch_pending <= prefetch_grant;
+
+            if (prefetch_skip || prefetch_drop || prefetch_grant) begin
+                prefetch_pointer <= prefetch_pointer + 4'd1;
+                prefetch_loaded  <= 1'b0;
+            end else if (prefetch_load) begin
+                prefetch_loaded  <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!prefetch_loaded) begin
+            prefetch_line_q  <= prefetch_line;
+            prefetch_entry_q <= slot_first_entry[prefetch_pointer[2:0]*6 +: 6];
+            prefetch_word    <= prefetch_position[5:3];
+        end
+        if (prefetch_grant) begin
+            prefetch_pending_pointer <= prefetch_pointer;
+            prefetch_pending_entry   <= prefetch_entry_q;
+        end
+    end
+
+    // A word lands a cycle after its read. It is kept only while its
+    // descriptor is still ahead of the compare or under it.
+    wire [3:0]   landing_lead = prefetch_pending_pointer - desc_pointer;
+    wire         leaving      = step && check_last;
+    wire         landing      = prefetch_pending && (landing_lead[3:2] == 2'b00)
+                             && !(leaving && (landing_lead == 4'd0));
+
+    integer store;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            first_ready <= 4'd0;
+        end else begin
+            for (store = 0; store < 4; store = store + 1) begin
+                if (leaving && first_slot == store[1:0])
+                    first_ready[store] <= 1'b0;
+                if (landing && prefetch_pending_pointer[1:0] == store[1:0])
+                    first_ready[store] <= 1'b1;
+            end
+        end
+    end
+
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_first
+            always @(posedge clk) begin
+                if (prefetch_pending && prefetch_pending_pointer[1:0] == slot) begin
+                    first_word[slot]    <= read_data;
+                    first_entry_q[slot] <= prefetch_pending_entry;
+                end
+            end
+        end
+    endgenerate
 
     // ======================================================================
     // Word queue update

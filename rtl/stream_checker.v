@@ -252,6 +252,12 @@ module stream_checker #(
     wire [19:0]  reader_beats;
     wire [5:0]   reader_ring_base;
 
+    wire [3:0]   prefetch_pointer;
+    wire         prefetch_present;
+    wire         prefetch_checked;
+    wire [36:0]  prefetch_line;
+    wire [5:0]   prefetch_position;
+
     wire [3:0]   complete_pointer;
     wire         complete_fetched;
     wire [15:0]  complete_id;
@@ -299,6 +305,11 @@ module stream_checker #(
         .reader_position     (reader_position),
         .reader_beats        (reader_beats),
         .reader_ring_base    (reader_ring_base),
+        .prefetch_pointer    (prefetch_pointer),
+        .prefetch_present    (prefetch_present),
+        .prefetch_checked    (prefetch_checked),
+        .prefetch_line       (prefetch_line),
+        .prefetch_position   (prefetch_position),
         .complete_pointer    (complete_pointer),
         .complete_fetched    (complete_fetched),
         .complete_id         (complete_id),
@@ -383,6 +394,10 @@ module stream_checker #(
     wire [36:0]  lookup_line;
     wire         lookup_half;
     wire         lookup_hit;
+    wire [5:0]   prefetch_entry;
+    wire [36:0]  prefetch_lookup_line;
+    wire         prefetch_half;
+    wire         prefetch_hit;
     wire         read_valid;
     wire [5:0]   read_entry;
     wire [2:0]   read_word;
@@ -414,6 +429,10 @@ module stream_checker #(
         .lookup_line         (lookup_line),
         .lookup_half         (lookup_half),
         .lookup_hit          (lookup_hit),
+        .prefetch_entry      (prefetch_entry),
+        .prefetch_line       (prefetch_lookup_line),
+        .prefetch_half       (prefetch_half),
+        .prefetch_hit        (prefetch_hit),
         .read_valid          (read_valid),
         .read_entry          (read_entry),
         .read_word           (read_word),
@@ -588,10 +607,19 @@ module stream_checker #(
         .reader_ring_base    (reader_ring_base),
         .slot_first_valid    (slot_first_valid),
         .slot_first_entry    (slot_first_entry),
+        .prefetch_pointer    (prefetch_pointer),
+        .prefetch_present    (prefetch_present),
+        .prefetch_checked    (prefetch_checked),
+        .prefetch_line       (prefetch_line),
+        .prefetch_position   (prefetch_position),
         .lookup_entry        (lookup_entry),
         .lookup_line         (lookup_line),
         .lookup_half         (lookup_half),
         .lookup_hit          (lookup_hit),
+        .prefetch_entry      (prefetch_entry),
+        .prefetch_lookup_line (prefetch_lookup_line),
+        .prefetch_half       (prefetch_half),
+        .prefetch_hit        (prefetch_hit),
         .read_valid          (read_valid),
         .read_entry          (read_entry),
         .read_word           (read_word),

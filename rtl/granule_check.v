@@ -54,10 +54,6 @@ module granule_check #(
     output wire [36:0]   lookup_line,
     output wire          lookup_half,
     input  wire          lookup_hit,
-    output wire [5:0]    prefetch_entry,
-    output wire [36:0]   prefetch_lookup_line,
-    output wire          prefetch_half,
-    input  wire          prefetch_hit,
     output wire          read_valid,
     output wire [5:0]    read_entry,
     output wire [2:0]    read_word,
@@ -375,10 +371,6 @@ module granule_check #(
     wire         reader_read    = reader_ready && !reader_abandon;
     wire         push           = read_grant && reader_ready;
 
-    assign lookup_entry = reader_entry;
-    assign lookup_line  = reader_line_q;
-    assign lookup_half  = reader_word[2];
-
     always @(posedge clk) begin
         if (!rst_n) begin
             reader_pointer <= 4'd0;
@@ -387,7 +379,7 @@ module granule_check #(
             hit_fresh      <= 1'b0;
         end else begin
             hit_q     <= lookup_hit;
-            hit_fresh <= reader_loaded && !reader_drop && !(push && (last_word || (reader_word[1:0] == 2'd3)));
+            hit_fresh <= reader_looks && !reader_drop && !(push && (last_word || (reader_word[1:0] == 2'd3)));
 
             if (reader_skip || reader_drop || (push && last_word)) begin
                 reader_pointer <= reader_pointer + 4'd1;
@@ -436,7 +428,6 @@ module granule_check #(
     reg  [36:0]  prefetch_line_q;
     reg  [5:0]   prefetch_entry_q;
     reg  [2:0]   prefetch_word;
-    reg          prefetch_hit_q;
     reg          prefetch_fresh;
     reg          prefetch_pending;
     reg  [3:0]   prefetch_pending_pointer;
@@ -460,12 +451,18 @@ module granule_check #(
     // The reader's later words go first, since the compare waits for them
     // sooner. Its select uses only registers, to keep the bank address path
     // short.
-    wire         prefetch_read    = prefetch_loaded && !prefetch_abandon && prefetch_hit_q && prefetch_fresh;
+    wire         prefetch_read    = prefetch_loaded && !prefetch_abandon && hit_q && prefetch_fresh;
     wire         prefetch_grant   = read_grant && !reader_ready;
 
-    assign prefetch_entry       = prefetch_entry_q;
-    assign prefetch_lookup_line = prefetch_line_q;
-    assign prefetch_half        = prefetch_word[2];
+    // The two share the lookup port. The reader keeps it unless its queue
+    // is full, or the compare waits for the first word that the prefetch is
+    // after.
+    wire         prefetch_urgent  = prefetch_loaded && (prefetch_lag == 4'd0) && on_first;
+    wire         reader_looks     = reader_loaded && !prefetch_urgent && !(prefetch_loaded && queue_valid[1]);
+
+    assign lookup_entry = reader_looks ? reader_entry : prefetch_entry_q;
+    assign lookup_line  = reader_looks ? reader_line_q : prefetch_line_q;
+    assign lookup_half  = reader_looks ? reader_word[2] : prefetch_word[2];
 
     assign read_valid = reader_ready ? reader_read : prefetch_read;
     assign read_entry = reader_ready ? reader_entry : prefetch_entry_q;
@@ -475,12 +472,10 @@ module granule_check #(
         if (!rst_n) begin
             prefetch_pointer <= 4'd0;
             prefetch_loaded  <= 1'b0;
-            prefetch_hit_q   <= 1'b0;
             prefetch_fresh   <= 1'b0;
             prefetch_pending <= 1'b0;
         end else begin
-            prefetch_hit_q   <= prefetch_hit;
-            prefetch_fresh   <= prefetch_loaded && !prefetch_drop && !prefetch_grant;
+            prefetch_fresh   <= prefetch_loaded && !reader_looks && !prefetch_drop && !prefetch_grant;
             prefetch_pending <= prefetch_grant;
 
             if (prefetch_skip || prefetch_drop || prefetch_grant) begin

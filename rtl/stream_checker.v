@@ -394,10 +394,6 @@ module stream_checker #(
     wire [36:0]  lookup_line;
     wire         lookup_half;
     wire         lookup_hit;
-    wire [5:0]   prefetch_entry;
-    wire [36:0]  prefetch_lookup_line;
-    wire         prefetch_half;
-    wire         prefetch_hit;
     wire         read_valid;
     wire [5:0]   read_entry;
     wire [2:0]   read_word;
@@ -429,10 +425,6 @@ module stream_checker #(
         .lookup_line         (lookup_line),
         .lookup_half         (lookup_half),
         .lookup_hit          (lookup_hit),
-        .prefetch_entry      (prefetch_entry),
-        .prefetch_line       (prefetch_lookup_line),
-        .prefetch_half       (prefetch_half),
-        .prefetch_hit        (prefetch_hit),
         .read_valid          (read_valid),
         .read_entry          (read_entry),
         .read_word           (read_word),
@@ -616,10 +608,6 @@ module stream_checker #(
         .lookup_line         (lookup_line),
         .lookup_half         (lookup_half),
         .lookup_hit          (lookup_hit),
-        .prefetch_entry      (prefetch_entry),
-        .prefetch_lookup_line (prefetch_lookup_line),
-        .prefetch_half       (prefetch_half),
-        .prefetch_hit        (prefetch_hit),
         .read_valid          (read_valid),
         .read_entry          (read_entry),
         .read_word           (read_word),

@@ -32,11 +32,6 @@ module tag_line_store (
     input  wire           lookup_half,
     output wire           lookup_hit,
 
-    input  wire [5:0]     prefetch_entry,
-    input  wire [36:0]    prefetch_line,
-    input  wire           prefetch_half,
-    output wire           prefetch_hit,
-
     input  wire           read_valid,
     input  wire [5:0]     read_entry,
     input  wire [2:0]     read_word,
@@ -168,10 +163,6 @@ module tag_line_store (
     assign lookup_hit = wanted[lookup_entry]
                      && filled[lookup_entry*2 + lookup_half]
                      && (line_address[lookup_entry] == lookup_line);
-
-    assign prefetch_hit = wanted[prefetch_entry]
-                       && filled[prefetch_entry*2 + prefetch_half]
-                       && (line_address[prefetch_entry] == prefetch_line);
 
     // ----------------------------------------------------------------------
     // Banks

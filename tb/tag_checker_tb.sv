@@ -659,6 +659,8 @@ module tag_checker_tb;
     int      resident_max   = 0;
     longint  resident_beats = 0;
     int      first_latency [int];
+    int      longest_latency [int];
+    int      longest_beat [int];
 
     // +latency_notes prints the first slow resident beats
     bit      latency_notes = 0;
@@ -672,6 +674,7 @@ module tag_checker_tb;
             beat_t          seen;
             expected_beat_t expected;
             int             latency;
+            int             key;
             bit             counted;
             seen = '{data: m_tdata[k], keep: m_tkeep[k], last: m_tlast[k]};
 
@@ -696,8 +699,13 @@ module tag_checker_tb;
                         fail($sformatf("m%0d_axis: descriptor %0d beat %0d is %s, expected %s", k,
                                        expected.serial, expected.index, beat_text(seen), beat_text(expected.beat)));
                     latency = int'(cycle - expected.in_cycle);
+                    key = k * 65536 + expected.serial;
                     if (expected.index == 0)
-                        first_latency[k * 65536 + expected.serial] = latency;
+                        first_latency[key] = latency;
+                    if (!longest_latency.exists(key) || latency > longest_latency[key]) begin
+                        longest_latency[key] = latency;
+                        longest_beat[key]    = expected.index;
+                    end
                     // A beat counts only if nothing queued ahead of it: the
                     // previous beat had left, or counted itself.
                     counted = expected.resident && last_stall[k] < expected.in_cycle
@@ -1765,35 +1773,128 @@ module tag_checker_tb;
     // Run: fills
     // ======================================================================
 
+    // fills of a 24 KB descriptor at the tag-read pins, from at least 10
+    // cycles before the beat accepted at arrival until after its limit
+    function automatic void check_fill_span(int port, logic [47:0] addr_c, longint arrival);
+        longint fill_first;
+        longint fill_last;
+        fill_first = cycle;
+        fill_last  = 0;
+        for (int line = 0; line < 12; line++)
+            for (int half = 0; half < 2; half++) begin
+                logic [40:0] key;
+                key = {3'(port), addr_c[47:11] + 37'(line), 1'(half)};
+                if (model.lines.delivered.exists(key)) begin
+                    if (model.lines.delivered[key] < fill_first)
+                        fill_first = model.lines.delivered[key];
+                    if (model.lines.delivered[key] > fill_last)
+                        fill_last = model.lines.delivered[key];
+                end
+            end
+        if (fill_first > arrival - 10 || fill_last < arrival + RESIDENT_LIMIT)
+            fail($sformatf("port %0d: fills from cycle %0d to %0d miss the beat accepted at cycle %0d",
+                           port, fill_first, fill_last, arrival));
+    endfunction
+
+    // One to three two-beat packets in a row that end early, then the 32
+    // beats of a resident 1 KB descriptor starting at byte start of its
+    // line, all back to back. Bit j of faults gives packet j a wrong tag so
+    // that it faults at beat 0, and tlast ends the others short. With fills,
+    // the lines of a 24 KB descriptor posted with them are held in the
+    // fabric until fill_lead cycles before the packets. Returns the longest
+    // latency over the resident descriptor's beats and that beat's index.
+    task automatic early_end_run(input int port, input int count, input int faults, input int length_first,
+                                 input int start, input bit fills, input int fill_lead,
+                                 output int longest, output int longest_index);
+        logic [47:0] addr_a [3];
+        logic [3:0]  tag_a [3];
+        int          length_a [3];
+        int          serial_a [3];
+        logic [47:0] addr;
+        logic [3:0]  tag;
+        int          serial;
+        logic [47:0] addr_c;
+        logic [3:0]  tag_c;
+        int          serial_c;
+        int          beats;
+        longint      posted_at;
+        longint      accepted;
+        longint      first;
+        longint      last;
+
+        // descriptors and their lines
+        for (int j = 0; j < count; j++) begin
+            length_a[j] = (j == 0) ? length_first : 8192;
+            addr_a[j] = traffic.take_region(length_a[j]); tag_a[j] = 4'($urandom);
+            traffic.tag_memory(addr_a[j], length_a[j], tag_a[j]);
+        end
+        addr = traffic.take_region(2048) + 48'(start); tag = 4'($urandom);
+        traffic.tag_memory(addr, 1024, tag);
+        posted_at = cycle;
+        for (int j = 0; j < count; j++)
+            serial_a[j] = traffic.post(port, addr_a[j], faults[j] ? traffic.other_tag(tag_a[j]) : tag_a[j],
+                                       length_a[j], (j % 2 == 0) ? 0 : 3);
+        serial = traffic.post(port, addr, tag, 1024, 1);
+        if (fills) begin
+            addr_c = traffic.take_region(24576); tag_c = 4'($urandom);
+            traffic.tag_memory(addr_c, 24576, tag_c);
+            for (int line = 0; line < 12; line++)
+                fab_hold_line[addr_c[47:11] + 37'(line)] = 1;
+            serial_c = traffic.post(port, addr_c, tag_c, 24576, 2);
+            wait_for_request(port, addr_c[47:11] + 37'd11, posted_at);
+        end
+        for (int j = 0; j < count; j++)
+            wait_until_fetched(port, addr_a[j], length_a[j]);
+        wait_until_fetched(port, addr, 1024);
+        wait_cycles(100 - fill_lead);
+        fab_hold_line.delete();
+        wait_cycles(fill_lead);
+
+        // packets
+        beats = 2 * count + 32;
+        accepted = in_count[port];
+        for (int j = 0; j < count; j++)
+            traffic.push_packet(port, serial_a[j], 2, -1);
+        traffic.push_packet(port, serial, 32, -1);
+        if (fills)
+            traffic.push_packet(port, serial_c, 1, -1);
+        while (in_count[port] == accepted)
+            @(posedge clk);
+        first = traffic.last_accept[port] - (in_count[port] - accepted - 1);
+        while (in_count[port] < accepted + beats)
+            @(posedge clk);
+        last = traffic.last_accept[port] - (in_count[port] - accepted - beats);
+        wait_idle();
+
+        if (last != first + beats - 1)
+            fail($sformatf("port %0d: %0d input beats took cycles %0d to %0d, not back to back", port, beats, first, last));
+        if (!longest_latency.exists(port * 65536 + serial)) begin
+            fail($sformatf("port %0d: the beats behind %0d early ends were not timed", port, count));
+            longest = 0;
+            longest_index = 0;
+        end else begin
+            longest = longest_latency[port * 65536 + serial];
+            longest_index = longest_beat[port * 65536 + serial];
+        end
+        if (fills)
+            check_fill_span(port, addr_c, first + 2 * count);
+    endtask
+
     task automatic run_fills();
         logic [47:0] addr_a;
         logic [47:0] addr;
-        logic [47:0] addr_c;
         logic [3:0]  tag_a;
         logic [3:0]  tag;
-        logic [3:0]  tag_c;
-        logic [47:0] addr_p;
-        logic [3:0]  tag_p;
-        int          serial_p;
-        int          length_a;
-        int          length_p;
-        int          beats_a;
         int          serial_a;
         int          serial;
-        int          serial_c;
-        int          port;
-        int          slowest [6];
-        int          scenes;
-        longint      posted_at;
-        longint      accepted;
-        longint      arrival;
-        longint      fill_first;
-        longint      fill_last;
-        string       scene_name [6] = '{"an early end", "an early end with fills", "a fault with fills",
-                                        "a short packet after a long walk", "two early ends",
-                                        "two early ends after a long walk"};
 
         wait_quiet_end();
+
+        // +early_ends_only runs the early-end scenes alone
+        if ($test$plusargs("early_ends_only")) begin
+            fills_early_ends();
+            return;
+        end
 
         // A burst of fills for port 2 (and port 3) while port 2 checks a
         // resident four-line descriptor word by word.
@@ -1852,6 +1953,48 @@ module tag_checker_tb;
         fab_gap_min = 0;
         fab_gap_max = 0;
 
+        fills_early_ends();
+    endtask
+
+    // resident beats behind packets that end early, ports 0 and 7
+    task automatic fills_early_ends();
+        logic [47:0] addr_a;
+        logic [47:0] addr;
+        logic [47:0] addr_c;
+        logic [3:0]  tag_a;
+        logic [3:0]  tag;
+        logic [3:0]  tag_c;
+        logic [47:0] addr_p;
+        logic [3:0]  tag_p;
+        int          serial_p;
+        int          length_a;
+        int          beats_a;
+        int          serial_a;
+        int          serial;
+        int          serial_c;
+        int          port;
+        int          slowest [4];
+        longint      posted_at;
+        longint      accepted;
+        longint      arrival;
+        string       scene_name [4] = '{"an early end", "an early end with fills", "a fault with fills",
+                                        "a short packet after a long walk"};
+        int          runs;
+        int          count;
+        int          faults;
+        int          length_first;
+        int          start;
+        bit          fills;
+        int          fill_lead;
+        int          longest;
+        int          longest_index;
+        int          worst [6];
+        int          worst_index [6];
+        string       figure;
+        string       run_name [6] = '{"two early ends", "two early ends with fills", "two early ends after a long walk",
+                                      "three early ends", "three early ends with fills", "a fault with fills"};
+        int          start_beat [10] = '{0, 7, 3, 31, 15, 12, 63, 23, 40, 1};
+
         // The first beat of a resident descriptor right behind a two-beat
         // packet of a four-line descriptor, which ends early or faults at
         // its first beat. With fills, the responses of a 24 KB descriptor
@@ -1860,32 +2003,26 @@ module tag_checker_tb;
         // beat is checked, in both phases to its first tag read. In the
         // last scene a two-beat packet of a nine-line descriptor ends early
         // first, and its cancel releases eight lines while a four-beat
-        // packet ends normally and its cancel waits. With +early_end_pairs
-        // two more scenes put two two-beat packets that end early ahead of
-        // the resident descriptor, the first of a four-line or of a
-        // nine-line descriptor. They take 13 cycles, a listed miss, so they
-        // run outside the sign-off bench.
-        scenes = $test$plusargs("early_end_pairs") ? 6 : 4;
+        // packet ends normally and its cancel waits.
         fab_latency = 20;
         for (int n = 0; n < 2; n++) begin
             port = 7 * n;
-            for (int scene = 0; scene < scenes; scene++) begin
+            for (int scene = 0; scene < 4; scene++) begin
                 slowest[scene] = 0;
                 length_a = (scene == 3) ? 128 : 8192;
                 beats_a  = (scene == 3) ? 4 : 2;
-                length_p = (scene == 4) ? 8192 : 18432;
                 for (int lead = 10; lead <= ((scene == 0) ? 10 : 13); lead++) begin
-                    if (scene >= 3) begin
-                        addr_p = traffic.take_region(length_p); tag_p = 4'($urandom);
-                        traffic.tag_memory(addr_p, length_p, tag_p);
+                    if (scene == 3) begin
+                        addr_p = traffic.take_region(18432); tag_p = 4'($urandom);
+                        traffic.tag_memory(addr_p, 18432, tag_p);
                     end
                     addr_a = traffic.take_region(length_a); tag_a = 4'($urandom);
                     traffic.tag_memory(addr_a, length_a, tag_a);
                     addr = traffic.take_region(2048) + 48'(256 * ((lead + port) % 5)); tag = 4'($urandom);
                     traffic.tag_memory(addr, 1024, tag);
                     posted_at = cycle;
-                    if (scene >= 3)
-                        serial_p = traffic.post(port, addr_p, tag_p, length_p, 3);
+                    if (scene == 3)
+                        serial_p = traffic.post(port, addr_p, tag_p, 18432, 3);
                     serial_a  = traffic.post(port, addr_a, (scene == 2) ? traffic.other_tag(tag_a) : tag_a, length_a, 0);
                     serial    = traffic.post(port, addr, tag, 1024, 1);
                     if (scene > 0) begin
@@ -1896,15 +2033,15 @@ module tag_checker_tb;
                         serial_c = traffic.post(port, addr_c, tag_c, 24576, 2);
                         wait_for_request(port, addr_c[47:11] + 37'd11, posted_at);
                     end
-                    if (scene >= 3)
-                        wait_until_fetched(port, addr_p, length_p);
+                    if (scene == 3)
+                        wait_until_fetched(port, addr_p, 18432);
                     wait_until_fetched(port, addr_a, length_a);
                     wait_until_fetched(port, addr, 1024);
                     wait_cycles(100 - lead);
                     fab_hold_line.delete();
                     wait_cycles(lead);
 
-                    if (scene >= 3)
+                    if (scene == 3)
                         traffic.push_packet(port, serial_p, 2, -1);
                     accepted = in_count[port];
                     traffic.push_packet(port, serial_a, beats_a, -1);
@@ -1922,35 +2059,50 @@ module tag_checker_tb;
                         slowest[scene] = first_latency[port * 65536 + serial];
 
                     // fills at the pins from well before that beat until after its limit
-                    if (scene > 0) begin
-                        fill_first = cycle;
-                        fill_last  = 0;
-                        for (int line = 0; line < 12; line++)
-                            for (int half = 0; half < 2; half++) begin
-                                logic [40:0] key;
-                                key = {3'(port), addr_c[47:11] + 37'(line), 1'(half)};
-                                if (model.lines.delivered.exists(key)) begin
-                                    if (model.lines.delivered[key] < fill_first)
-                                        fill_first = model.lines.delivered[key];
-                                    if (model.lines.delivered[key] > fill_last)
-                                        fill_last = model.lines.delivered[key];
-                                end
-                            end
-                        if (fill_first > arrival - 10 || fill_last < arrival + RESIDENT_LIMIT)
-                            fail($sformatf("port %0d: fills from cycle %0d to %0d miss the beat accepted at cycle %0d",
-                                           port, fill_first, fill_last, arrival));
-                    end
+                    if (scene > 0)
+                        check_fill_span(port, addr_c, arrival);
                 end
             end
             $display("fills: port %0d, first beat behind %s %0d cycles, %s %0d, %s %0d", port,
                      scene_name[0], slowest[0], scene_name[1], slowest[1], scene_name[2], slowest[2]);
             $display("fills: port %0d, first beat behind %s %0d cycles", port, scene_name[3], slowest[3]);
-            if (scenes > 4)
-                $display("fills: port %0d, first beat behind %s %0d cycles, %s %0d", port,
-                         scene_name[4], slowest[4], scene_name[5], slowest[5]);
-            for (int scene = 0; scene < scenes; scene++)
+            for (int scene = 0; scene < 4; scene++)
                 if (slowest[scene] > RESIDENT_LIMIT)
                     fail($sformatf("port %0d: the first beat behind %s took %0d cycles", port, scene_name[scene], slowest[scene]));
+
+            // Every beat of a resident 1 KB descriptor behind two or three
+            // two-beat packets in a row that end short or fault at beat 0,
+            // from varied beats of its line, and behind a single fault from
+            // the last beat of a tag word (byte 992), where its second beat
+            // needs the next word. The runs of a scene cover every mix of
+            // the two kinds, and with fills each mix is let go at each of
+            // the four leads.
+            for (int scene = 0; scene < 6; scene++) begin
+                worst[scene] = 0;
+                worst_index[scene] = 0;
+                count  = (scene < 3) ? 2 : (scene < 5) ? 3 : 1;
+                fills  = scene != 0 && scene != 3;
+                length_first = (scene == 2) ? 18432 : 8192;
+                runs   = (scene == 5) ? 4 : (fills ? 4 : 2) << count;
+                for (int run = 0; run < runs; run++) begin
+                    faults = (scene == 5) ? 1 : run % (1 << count);
+                    fill_lead = (scene == 5) ? 10 + run : 10 + (run >> count) % 4;
+                    start  = (scene == 5) ? 992 : 32 * start_beat[(run + scene + port) % 10];
+                    early_end_run(port, count, faults, length_first, start, fills, fill_lead,
+                                  longest, longest_index);
+                    if (longest > worst[scene]) begin
+                        worst[scene] = longest;
+                        worst_index[scene] = longest_index;
+                    end
+                end
+            end
+            for (int scene = 0; scene < 6; scene++) begin
+                figure = (scene == 5) ? "longest beat from byte 992" : "longest beat";
+                $display("fills: port %0d, %s behind %s %0d cycles, at beat %0d", port,
+                         figure, run_name[scene], worst[scene], worst_index[scene]);
+                if (worst[scene] > RESIDENT_LIMIT)
+                    fail($sformatf("port %0d: the %s behind %s took %0d cycles", port, figure, run_name[scene], worst[scene]));
+            end
         end
         fab_latency = FABRIC_LATENCY;
     endtask

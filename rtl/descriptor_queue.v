@@ -42,6 +42,7 @@ module descriptor_queue #(
     output wire          compare_present,
     output wire [3:0]    compare_tag,
     output wire [5:0]    compare_position,
+    output wire [5:0]    compare_ring_base,
 
     input  wire [3:0]    reader_pointer,
     output wire          reader_present,
@@ -56,6 +57,8 @@ module descriptor_queue #(
     output wire          prefetch_checked,
     output wire [36:0]   prefetch_line,
     output wire [5:0]    prefetch_position,
+    output wire [19:0]   prefetch_beats,
+    output wire [5:0]    prefetch_ring_base,
 
     input  wire [3:0]    complete_pointer,
     output wire          complete_fetched,
@@ -210,8 +213,9 @@ module descriptor_queue #(
     assign stream_checked    = slot_checked[stream_slot];
 
     // compare
-    assign compare_tag      = slot_tag[compare_pointer[2:0]];
-    assign compare_position = slot_addr[compare_pointer[2:0]][10:5];
+    assign compare_tag       = slot_tag[compare_pointer[2:0]];
+    assign compare_position  = slot_addr[compare_pointer[2:0]][10:5];
+    assign compare_ring_base = slot_ring_base[compare_pointer[2:0]];
 
     // reader
     assign reader_checked   = slot_checked[reader_pointer[2:0]];
@@ -224,6 +228,8 @@ module descriptor_queue #(
     assign prefetch_checked  = slot_checked[prefetch_pointer[2:0]];
     assign prefetch_line     = slot_addr[prefetch_pointer[2:0]][47:11];
     assign prefetch_position = slot_addr[prefetch_pointer[2:0]][10:5];
+    assign prefetch_beats     = slot_beats[prefetch_pointer[2:0]];
+    assign prefetch_ring_base = slot_ring_base[prefetch_pointer[2:0]];
 
     // completion
     assign complete_id         = slot_id[complete_pointer[2:0]];

@@ -33,6 +33,7 @@ module granule_check #(
     input  wire          compare_present,
     input  wire [3:0]    compare_tag,
     input  wire [5:0]    compare_position,
+    input  wire [5:0]    compare_ring_base,
 
     output reg  [3:0]    reader_pointer,
     input  wire          reader_present,
@@ -49,6 +50,8 @@ module granule_check #(
     input  wire          prefetch_checked,
     input  wire [36:0]   prefetch_line,
     input  wire [5:0]    prefetch_position,
+    input  wire [19:0]   prefetch_beats,
+    input  wire [5:0]    prefetch_ring_base,
 
     output wire [5:0]    lookup_entry,
     output wire [36:0]   lookup_line,
@@ -90,6 +93,7 @@ module granule_check #(
     reg  [5:0]   position;
     reg  [13:0]  line_index;
     reg  [19:1]  beat_offset;
+    reg  [5:0]   desc_ring;
     reg          faulted;
     reg          finished;
 
@@ -115,26 +119,27 @@ module granule_check #(
     wire         head_stale    = queue_valid[0] && (head_distance != 4'd0) && !head_distance[3];
 
     // ======================================================================
-    // First word store
+    // Word store
     // ======================================================================
 
-    // The first tag word of each of the next four descriptors is read ahead
-    // into a store, so a descriptor whose packet ends after a beat or two
-    // does not delay the first beat of the next one. The queue carries only
-    // the later words.
-    reg          on_first;
-    reg  [3:0]   first_ready;
-    reg  [63:0]  first_word    [0:3];
-    reg  [5:0]   first_entry_q [0:3];
+    // The first two tag words of each of the next four descriptors are read
+    // ahead into a store, so a descriptor whose packet ends after a beat or
+    // two does not delay the next one, even where its first word covers a
+    // single beat. The queue carries the later words.
+    reg  [1:0]   stored_word;
+    reg  [7:0]   store_ready;
+    reg  [63:0]  store_word    [0:7];
+    reg  [5:0]   store_entry   [0:7];
 
     // A word read in the last cycle is taken straight from the bank output.
     // That output is selected last, so the store adds no mux to the path
     // from the banks to the compare.
-    wire [1:0]   first_slot    = desc_pointer[1:0];
-    wire         head_current  = on_first ? first_ready[first_slot] : queue_current;
-    wire [63:0]  held_word     = on_first ? first_word[first_slot] : queue_data0;
-    wire [63:0]  head_word     = (queue_pending[0] && !on_first) ? read_data : held_word;
-    wire [5:0]   head_entry    = on_first ? first_entry_q[first_slot] : queue_entry0;
+    wire         from_store    = !stored_word[1];
+    wire [2:0]   store_index   = {desc_pointer[1:0], stored_word[0]};
+    wire         head_current  = from_store ? store_ready[store_index] : queue_current;
+    wire [63:0]  held_word     = from_store ? store_word[store_index] : queue_data0;
+    wire [63:0]  head_word     = (queue_pending[0] && !from_store) ? read_data : held_word;
+    wire [5:0]   head_entry    = from_store ? store_entry[store_index] : queue_entry0;
 
     // ======================================================================
     // Beat under check
@@ -190,6 +195,8 @@ module granule_check #(
     reg          spare_valid;
     reg  [2:0]   spare_slot;
     reg  [13:0]  spare_from;
+    reg  [5:0]   spare_ring;
+    reg  [5:0]   cancel_ring;
 
     wire         cancel_busy = cancel_valid && !cancel_ready;
     wire         cancel_full = cancel_valid && (!cancel_ready || spare_valid);
@@ -208,7 +215,7 @@ module granule_check #(
     // The pop ignores the compare result, which arrives late. A word left
     // behind by an early end is dropped as stale once the next descriptor
     // starts.
-    wire         pop         = (step && need_word && !on_first && (check_end || word_done)) || head_stale;
+    wire         pop         = (step && need_word && !from_store && (check_end || word_done)) || head_stale;
 
     always @(*) begin
         if (faulted)
@@ -243,7 +250,7 @@ module granule_check #(
             desc_pointer <= 4'd0;
             faulted      <= 1'b0;
             finished     <= 1'b0;
-            on_first     <= 1'b1;
+            stored_word  <= 2'd0;
         end else begin
             if (step && need_word) begin
                 position    <= position + 6'd1;
@@ -257,8 +264,8 @@ module granule_check #(
                 faulted  <= fault;
             end
 
-            if (step && need_word && (check_end || word_done))
-                on_first <= 1'b0;
+            if (step && need_word && from_store && (check_end || word_done))
+                stored_word <= stored_word + 2'd1;
 
             if (step && check_last) begin
                 desc_pointer <= desc_pointer + 4'd1;
@@ -275,7 +282,8 @@ module granule_check #(
                 beat_offset <= 19'd0;
                 faulted     <= 1'b0;
                 finished    <= 1'b0;
-                on_first    <= 1'b1;
+                desc_ring   <= compare_ring_base;
+                stored_word <= 2'd0;
             end
         end
     end
@@ -309,18 +317,34 @@ module granule_check #(
         if (step && need_word && !cancel_full) begin
             cancel_slot <= desc_pointer[2:0];
             cancel_from <= line_index + 14'd1;
+            cancel_ring <= desc_ring;
         end else if (cancel_ready && spare_valid) begin
             cancel_slot <= spare_slot;
             cancel_from <= spare_from;
+            cancel_ring <= spare_ring;
         end
         if (step && need_word && cancel_full) begin
             spare_slot <= desc_pointer[2:0];
             spare_from <= line_index + 14'd1;
+            spare_ring <= desc_ring;
         end
         fault_slot   <= desc_pointer[2:0];
         fault_offset <= {beat_offset, !fault0};
         fault_tag    <= fault0 ? found0 : found1;
     end
+
+    // ======================================================================
+    // Cancel hold
+    // ======================================================================
+
+    // A waiting cancel holds back reads beyond a descriptor's first line in
+    // the same context's ring, where a released entry could still match the
+    // line. The first entry was allocated for its descriptor alone, and other
+    // contexts use other rings, so neither can alias an entry that the
+    // cancel releases.
+    function automatic cancel_holds(input [5:0] ring);
+        cancel_holds = (cancel_valid && (cancel_ring == ring)) || (spare_valid && (spare_ring == ring));
+    endfunction
 
     // ======================================================================
     // Reader
@@ -339,8 +363,8 @@ module granule_check #(
     reg          hit_fresh;
 
     // The reader leaves a descriptor once the beat that ends its check has
-    // its word at the queue head, without waiting for the compare to take
-    // that beat.
+    // its word at the head, without waiting for the compare to take that
+    // beat.
     wire         ending         = beat_ready && need_word && check_end && head_current;
     wire [3:0]   reader_lag     = desc_pointer - reader_pointer;
     wire         reader_behind  = (reader_lag != 4'd0) && !reader_lag[3];
@@ -348,10 +372,10 @@ module granule_check #(
     wire         reader_first   = slot_first_valid[reader_pointer[2:0]];
     wire [5:0]   first_entry    = slot_first_entry[reader_pointer[2:0]*6 +: 6];
 
-    // The reader starts at the second word, since the first is in the store.
-    wire [3:0]   first_covered  = 4'd8 - {1'b0, reader_position[2:0]};
-    wire         reader_more    = (reader_beats[19:4] != 16'd0) || (reader_beats[3:0] > first_covered);
-    wire         first_last     = (reader_position[5:3] == 3'd7);
+    // The reader starts at the third word, since the first two are stored.
+    wire [4:0]   stored_beats   = 5'd16 - {2'b00, reader_position[2:0]};
+    wire         reader_more    = (reader_beats[19:5] != 15'd0) || (reader_beats[4:0] > stored_beats);
+    wire         third_crosses  = (reader_position[5:4] == 2'b11);
     wire [5:0]   ring_last      = reader_ring_base + RING_STEP;
 
     wire         reader_skip    = !reader_loaded && reader_present && (reader_abandon || !reader_checked || !reader_more);
@@ -363,13 +387,11 @@ module granule_check #(
     wire         next_line      = (reader_word == 3'd7);
     wire [5:0]   entry_after    = (reader_entry == reader_ring_last) ? reader_ring_first : reader_entry + 6'd1;
 
-    // A pending cancel holds back reads beyond the first line only. The
-    // first entry was allocated for this descriptor alone, so no entry that
-    // the cancel releases can alias it.
-    wire         reader_ready   = reader_loaded && (!cancel_valid || reader_first_line)
-                               && hit_q && hit_fresh && !queue_valid[1];
-    wire         reader_read    = reader_ready && !reader_abandon;
-    wire         push           = read_grant && reader_ready;
+    // The bank address select uses registers only. A read that the cancel
+    // holds back leaves the banks idle for the cycle.
+    wire         reader_wants   = reader_loaded && hit_q && hit_fresh && !queue_valid[1];
+    wire         reader_read    = reader_wants && !reader_abandon && (reader_first_line || !cancel_holds(reader_ring_first));
+    wire         push           = read_grant && reader_wants;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -394,12 +416,12 @@ module granule_check #(
     // their load does not wait for the start decision.
     always @(posedge clk) begin
         if (!reader_loaded) begin
-            reader_left       <= reader_beats - {16'd0, first_covered};
+            reader_left       <= reader_beats - {15'd0, stored_beats};
             reader_offset     <= 3'd0;
-            reader_word       <= reader_position[5:3] + 3'd1;
+            reader_word       <= reader_position[5:3] + 3'd2;
             reader_ring_first <= reader_ring_base;
             reader_ring_last  <= ring_last;
-            if (first_last) begin
+            if (third_crosses) begin
                 reader_line_q     <= reader_line + 37'd1;
                 reader_entry      <= (first_entry == ring_last) ? reader_ring_base : first_entry + 6'd1;
                 reader_first_line <= 1'b0;
@@ -421,15 +443,21 @@ module granule_check #(
     end
 
     // ======================================================================
-    // Prefetch of first words
+    // Prefetch
     // ======================================================================
 
     reg          prefetch_loaded;
+    reg          prefetch_second;
+    reg          prefetch_two;
     reg  [36:0]  prefetch_line_q;
     reg  [5:0]   prefetch_entry_q;
     reg  [2:0]   prefetch_word;
+    reg  [5:0]   prefetch_ring_first;
+    reg  [5:0]   prefetch_ring_last;
+    reg          prefetch_first_line;
     reg          prefetch_fresh;
     reg          prefetch_pending;
+    reg  [2:0]   prefetch_pending_index;
     reg  [3:0]   prefetch_pending_pointer;
     reg  [5:0]   prefetch_pending_entry;
 
@@ -442,31 +470,32 @@ module granule_check #(
     wire         prefetch_room    = (prefetch_lead[3:2] == 2'b00);
     wire         prefetch_abandon = prefetch_behind || ((prefetch_lag == 4'd0) && loaded && (finished || ending));
     wire         prefetch_first   = slot_first_valid[prefetch_pointer[2:0]];
+    wire [3:0]   prefetch_covered = 4'd8 - {1'b0, prefetch_position[2:0]};
+    wire [5:0]   prefetch_last    = prefetch_ring_base + RING_STEP;
 
     wire         prefetch_skip    = !prefetch_loaded && prefetch_present && (prefetch_abandon || !prefetch_checked);
     wire         prefetch_load    = !prefetch_loaded && prefetch_present && !prefetch_abandon && prefetch_checked
                                  && prefetch_first && prefetch_room;
     wire         prefetch_drop    = prefetch_loaded && prefetch_abandon;
+    wire         prefetch_done    = !prefetch_two || prefetch_second;
 
-    // The reader's later words go first, since the compare waits for them
-    // sooner. Its select uses only registers, to keep the bank address path
-    // short.
-    wire         prefetch_read    = prefetch_loaded && !prefetch_abandon && hit_q && prefetch_fresh;
-    wire         prefetch_grant   = read_grant && !reader_ready;
-
-    // The two share the lookup port. The reader keeps it unless its queue
-    // is full, or the compare waits for the first word that the prefetch is
-    // after.
-    wire         prefetch_urgent  = prefetch_loaded && (prefetch_lag == 4'd0) && on_first;
+    // The two share the lookup port and the banks. The reader keeps the
+    // lookup unless its queue is full or the compare waits for a stored word
+    // that the prefetch is after, and the banks whenever it has a word to
+    // read.
+    wire         prefetch_urgent  = prefetch_loaded && (prefetch_lag == 4'd0) && from_store;
     wire         reader_looks     = reader_loaded && !prefetch_urgent && !(prefetch_loaded && queue_valid[1]);
+    wire         prefetch_read    = prefetch_loaded && !prefetch_abandon && hit_q && prefetch_fresh
+                                 && (prefetch_first_line || !cancel_holds(prefetch_ring_first));
+    wire         prefetch_grant   = read_grant && !reader_wants;
 
     assign lookup_entry = reader_looks ? reader_entry : prefetch_entry_q;
     assign lookup_line  = reader_looks ? reader_line_q : prefetch_line_q;
     assign lookup_half  = reader_looks ? reader_word[2] : prefetch_word[2];
 
-    assign read_valid = reader_ready ? reader_read : prefetch_read;
-    assign read_entry = reader_ready ? reader_entry : prefetch_entry_q;
-    assign read_word  = reader_ready ? reader_word : prefetch_word;
+    assign read_valid = reader_wants ? reader_read : prefetch_read;
+    assign read_entry = reader_wants ? reader_entry : prefetch_entry_q;
+    assign read_word  = reader_wants ? reader_word : prefetch_word;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -475,10 +504,11 @@ module granule_check #(
             prefetch_fresh   <= 1'b0;
             prefetch_pending <= 1'b0;
         end else begin
-            prefetch_fresh   <= prefetch_loaded && !reader_looks && !prefetch_drop && !prefetch_grant;
+            prefetch_fresh   <= prefetch_loaded && !reader_looks && !prefetch_drop
+                             && !(prefetch_grant && (prefetch_done || (prefetch_word[1:0] == 2'd3)));
             prefetch_pending <= prefetch_grant;
 
-            if (prefetch_skip || prefetch_drop || prefetch_grant) begin
+            if (prefetch_skip || prefetch_drop || (prefetch_grant && prefetch_done)) begin
                 prefetch_pointer <= prefetch_pointer + 4'd1;
                 prefetch_loaded  <= 1'b0;
             end else if (prefetch_load) begin
@@ -489,11 +519,25 @@ module granule_check #(
 
     always @(posedge clk) begin
         if (!prefetch_loaded) begin
-            prefetch_line_q  <= prefetch_line;
-            prefetch_entry_q <= slot_first_entry[prefetch_pointer[2:0]*6 +: 6];
-            prefetch_word    <= prefetch_position[5:3];
+            prefetch_second     <= 1'b0;
+            prefetch_two        <= (prefetch_beats[19:4] != 16'd0) || (prefetch_beats[3:0] > prefetch_covered);
+            prefetch_line_q     <= prefetch_line;
+            prefetch_entry_q    <= slot_first_entry[prefetch_pointer[2:0]*6 +: 6];
+            prefetch_word       <= prefetch_position[5:3];
+            prefetch_ring_first <= prefetch_ring_base;
+            prefetch_ring_last  <= prefetch_last;
+            prefetch_first_line <= 1'b1;
+        end else if (prefetch_grant) begin
+            prefetch_second <= 1'b1;
+            prefetch_word   <= prefetch_word + 3'd1;
+            if (prefetch_word == 3'd7) begin
+                prefetch_line_q     <= prefetch_line_q + 37'd1;
+                prefetch_entry_q    <= (prefetch_entry_q == prefetch_ring_last) ? prefetch_ring_first : prefetch_entry_q + 6'd1;
+                prefetch_first_line <= 1'b0;
+            end
         end
         if (prefetch_grant) begin
+            prefetch_pending_index   <= {prefetch_pointer[1:0], prefetch_second};
             prefetch_pending_pointer <= prefetch_pointer;
             prefetch_pending_entry   <= prefetch_entry_q;
         end
@@ -506,17 +550,17 @@ module granule_check #(
     wire         landing      = prefetch_pending && (landing_lead[3:2] == 2'b00)
                              && !(leaving && (landing_lead == 4'd0));
 
-    integer store;
+    integer index;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            first_ready <= 4'd0;
+            store_ready <= 8'd0;
         end else begin
-            for (store = 0; store < 4; store = store + 1) begin
-                if (leaving && first_slot == store[1:0])
-                    first_ready[store] <= 1'b0;
-                if (landing && prefetch_pending_pointer[1:0] == store[1:0])
-                    first_ready[store] <= 1'b1;
+            for (index = 0; index < 8; index = index + 1) begin
+                if (leaving && desc_pointer[1:0] == index[2:1])
+                    store_ready[index] <= 1'b0;
+                if (landing && prefetch_pending_index == index[2:0])
+                    store_ready[index] <= 1'b1;
             end
         end
     end
@@ -524,11 +568,11 @@ module granule_check #(
     genvar slot;
 
     generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : g_first
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_store
             always @(posedge clk) begin
-                if (prefetch_pending && prefetch_pending_pointer[1:0] == slot) begin
-                    first_word[slot]    <= read_data;
-                    first_entry_q[slot] <= prefetch_pending_entry;
+                if (prefetch_pending && prefetch_pending_index == slot) begin
+                    store_word[slot]  <= read_data;
+                    store_entry[slot] <= prefetch_pending_entry;
                 end
             end
         end

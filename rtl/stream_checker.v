@@ -243,6 +243,7 @@ module stream_checker #(
     wire         compare_present;
     wire [3:0]   compare_tag;
     wire [5:0]   compare_position;
+    wire [5:0]   compare_ring_base;
 
     wire [3:0]   reader_pointer;
     wire         reader_present;
@@ -257,6 +258,8 @@ module stream_checker #(
     wire         prefetch_checked;
     wire [36:0]  prefetch_line;
     wire [5:0]   prefetch_position;
+    wire [19:0]  prefetch_beats;
+    wire [5:0]   prefetch_ring_base;
 
     wire [3:0]   complete_pointer;
     wire         complete_fetched;
@@ -298,6 +301,7 @@ module stream_checker #(
         .compare_present     (compare_present),
         .compare_tag         (compare_tag),
         .compare_position    (compare_position),
+        .compare_ring_base   (compare_ring_base),
         .reader_pointer      (reader_pointer),
         .reader_present      (reader_present),
         .reader_checked      (reader_checked),
@@ -310,6 +314,8 @@ module stream_checker #(
         .prefetch_checked    (prefetch_checked),
         .prefetch_line       (prefetch_line),
         .prefetch_position   (prefetch_position),
+        .prefetch_beats      (prefetch_beats),
+        .prefetch_ring_base  (prefetch_ring_base),
         .complete_pointer    (complete_pointer),
         .complete_fetched    (complete_fetched),
         .complete_id         (complete_id),
@@ -590,6 +596,7 @@ module stream_checker #(
         .compare_present     (compare_present),
         .compare_tag         (compare_tag),
         .compare_position    (compare_position),
+        .compare_ring_base   (compare_ring_base),
         .reader_pointer      (reader_pointer),
         .reader_present      (reader_present),
         .reader_checked      (reader_checked),
@@ -604,6 +611,8 @@ module stream_checker #(
         .prefetch_checked    (prefetch_checked),
         .prefetch_line       (prefetch_line),
         .prefetch_position   (prefetch_position),
+        .prefetch_beats      (prefetch_beats),
+        .prefetch_ring_base  (prefetch_ring_base),
         .lookup_entry        (lookup_entry),
         .lookup_line         (lookup_line),
         .lookup_half         (lookup_half),

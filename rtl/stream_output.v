@@ -51,8 +51,14 @@ module stream_output (
     wire         available   = (retire_pointer != check_pointer);
     wire         is_drop     = (retire_action == ACTION_DROP);
     wire         emit        = available && !is_drop && (occupancy <= 3'd2);
-    wire         discard     = available && is_drop && (!retire_last || (occupancy == 3'd0));
+    wire         discard     = available && is_drop;
     wire         retire      = emit || discard;
+
+    // A dropped last beat does not wait for the beats ahead of it. Its
+    // packet end moves to the youngest beat still in flight, which belongs
+    // to the same packet, since every packet passes at least one beat or a
+    // null beat ahead of its drops.
+    wire         drop_end    = discard && retire_last;
 
     assign read_enable = emit && (retire_action == ACTION_PASS);
     assign read_slot   = retire_pointer[5:0];
@@ -85,6 +91,14 @@ module stream_output (
     // Skid and output register
     // ======================================================================
 
+    // packet ends moved by a dropped last beat
+    wire         mark_read   = drop_end && read_valid_q;
+    wire         mark_skid1  = drop_end && !read_valid_q && (skid_count == 2'd2);
+    wire         mark_skid0  = drop_end && !read_valid_q && (skid_count == 2'd1);
+    wire         mark_out    = drop_end && !read_valid_q && (skid_count == 2'd0) && m_axis_tvalid;
+    wire         end_now     = drop_end && !read_valid_q && (skid_count == 2'd0)
+                            && (!m_axis_tvalid || m_axis_tready);
+
     // The null beat masks the bank output, which is unknown after a cycle
     // without a read.
     wire [255:0] stage_data = read_null ? 256'd0 : read_data;
@@ -98,6 +112,10 @@ module stream_output (
     reg  [31:0]  skid_keep1;
     reg          skid_last1;
     reg          skid_end1;
+
+    wire         stage_end = read_end || mark_read;
+    wire         skid_end0_now = skid_end0 || mark_skid0;
+    wire         skid_end1_now = skid_end1 || mark_skid1;
 
     wire         out_load  = !m_axis_tvalid || m_axis_tready;
     wire         from_skid = out_load && (skid_count != 2'd0);
@@ -114,7 +132,9 @@ module stream_output (
             m_axis_tvalid <= from_skid || from_read;
             m_axis_tkeep  <= from_skid ? skid_keep0 : stage_keep;
             m_axis_tlast  <= from_skid ? skid_last0 : read_last;
-            out_end       <= from_skid ? skid_end0  : (read_end && read_valid_q);
+            out_end       <= from_skid ? skid_end0_now : (stage_end && read_valid_q);
+        end else if (mark_out) begin
+            out_end       <= 1'b1;
         end
     end
 
@@ -140,12 +160,14 @@ module stream_output (
             skid_data0 <= stage_data;
             skid_keep0 <= stage_keep;
             skid_last0 <= read_last;
-            skid_end0  <= read_end;
+            skid_end0  <= stage_end;
         end else if (shift) begin
             skid_data0 <= skid_data1;
             skid_keep0 <= skid_keep1;
             skid_last0 <= skid_last1;
-            skid_end0  <= skid_end1;
+            skid_end0  <= skid_end1_now;
+        end else begin
+            skid_end0  <= skid_end0_now;
         end
     end
 
@@ -154,7 +176,9 @@ module stream_output (
             skid_data1 <= stage_data;
             skid_keep1 <= stage_keep;
             skid_last1 <= read_last;
-            skid_end1  <= read_end;
+            skid_end1  <= stage_end;
+        end else begin
+            skid_end1  <= skid_end1_now;
         end
     end
 
@@ -166,7 +190,7 @@ module stream_output (
         if (!rst_n)
             packet_done <= 1'b0;
         else
-            packet_done <= (discard && retire_last) || (m_axis_tvalid && m_axis_tready && out_end);
+            packet_done <= end_now || (m_axis_tvalid && m_axis_tready && out_end);
     end
 
 endmodule

@@ -361,6 +361,7 @@ module granule_check #(
     reg          reader_first_line;
     reg          hit_q;
     reg          hit_fresh;
+    reg          reader_looks;
 
     // The reader leaves a descriptor once the beat that ends its check has
     // its word at the head, without waiting for the compare to take that
@@ -392,6 +393,8 @@ module granule_check #(
     wire         reader_wants   = reader_loaded && hit_q && hit_fresh && !queue_valid[1];
     wire         reader_read    = reader_wants && !reader_abandon && (reader_first_line || !cancel_holds(reader_ring_first));
     wire         push           = read_grant && reader_wants;
+    wire         reader_leave   = reader_skip || reader_drop || (push && last_word);
+    wire         reader_stays   = (reader_loaded && !reader_leave) || reader_load;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -401,9 +404,9 @@ module granule_check #(
             hit_fresh      <= 1'b0;
         end else begin
             hit_q     <= lookup_hit;
-            hit_fresh <= reader_looks && !reader_drop && !(push && (last_word || (reader_word[1:0] == 2'd3)));
+            hit_fresh <= reader_looks && reader_loaded && !reader_drop && !(push && (last_word || (reader_word[1:0] == 2'd3)));
 
-            if (reader_skip || reader_drop || (push && last_word)) begin
+            if (reader_leave) begin
                 reader_pointer <= reader_pointer + 4'd1;
                 reader_loaded  <= 1'b0;
             end else if (reader_load) begin
@@ -482,9 +485,9 @@ module granule_check #(
     // The two share the lookup port and the banks. The reader keeps the
     // lookup unless its queue is full or the compare waits for a stored word
     // that the prefetch is after, and the banks whenever it has a word to
-    // read.
+    // read. The lookup owner is chosen a cycle ahead, so that the entry
+    // select starts from a register.
     wire         prefetch_urgent  = prefetch_loaded && (prefetch_lag == 4'd0) && from_store;
-    wire         reader_looks     = reader_loaded && !prefetch_urgent && !(prefetch_loaded && queue_valid[1]);
     wire         prefetch_read    = prefetch_loaded && !prefetch_abandon && hit_q && prefetch_fresh
                                  && (prefetch_first_line || !cancel_holds(prefetch_ring_first));
     wire         prefetch_grant   = read_grant && !reader_wants;
@@ -503,10 +506,12 @@ module granule_check #(
             prefetch_loaded  <= 1'b0;
             prefetch_fresh   <= 1'b0;
             prefetch_pending <= 1'b0;
+            reader_looks     <= 1'b0;
         end else begin
             prefetch_fresh   <= prefetch_loaded && !reader_looks && !prefetch_drop
                              && !(prefetch_grant && (prefetch_done || (prefetch_word[1:0] == 2'd3)));
             prefetch_pending <= prefetch_grant;
+            reader_looks     <= reader_stays && !prefetch_urgent && !(prefetch_loaded && queue_valid[1]);
 
             if (prefetch_skip || prefetch_drop || (prefetch_grant && prefetch_done)) begin
                 prefetch_pointer <= prefetch_pointer + 4'd1;

@@ -57,7 +57,7 @@ module descriptor_queue #(
     output wire          prefetch_checked,
     output wire [36:0]   prefetch_line,
     output wire [5:0]    prefetch_position,
-    output wire [19:0]   prefetch_beats,
+    output wire          prefetch_two,
     output wire [5:0]    prefetch_ring_base,
 
     input  wire [3:0]    complete_pointer,
@@ -120,6 +120,7 @@ module descriptor_queue #(
     wire        entry_single     = (desc_len[23:6] == 18'd0) && (desc_len[5] ? (desc_len[4:0] == 5'd0) : !entry_empty);
     wire [3:0]  entry_context    = (desc_ctx < NUM_CONTEXTS) ? desc_ctx : 4'd0;
     wire [5:0]  entry_ring_base  = {2'b00, entry_context} * RING_SIZE;
+    wire        entry_two        = entry_beats > (20'd8 - {17'd0, desc_addr[7:5]});
 
     // ======================================================================
     // Slot registers
@@ -139,6 +140,7 @@ module descriptor_queue #(
     wire [5:0]  slot_ring_base  [0:SLOTS-1];
     wire        slot_misaligned [0:SLOTS-1];
     wire        slot_checked    [0:SLOTS-1];
+    wire        slot_two        [0:SLOTS-1];
 
     genvar slot;
 
@@ -157,6 +159,7 @@ module descriptor_queue #(
             reg  [5:0]  ring_base_q;
             reg         misaligned_q;
             reg         checked_q;
+            reg         two_q;
 
             clock_gate u_slot_gate (
                 .clk         (clk),
@@ -178,6 +181,7 @@ module descriptor_queue #(
                 ring_base_q  <= entry_ring_base;
                 misaligned_q <= entry_misaligned;
                 checked_q    <= entry_checked;
+                two_q        <= entry_two;
             end
 
             assign slot_addr[slot]       = addr_q;
@@ -192,6 +196,7 @@ module descriptor_queue #(
             assign slot_ring_base[slot]  = ring_base_q;
             assign slot_misaligned[slot] = misaligned_q;
             assign slot_checked[slot]    = checked_q;
+            assign slot_two[slot]        = two_q;
         end
     endgenerate
 
@@ -225,11 +230,25 @@ module descriptor_queue #(
     assign reader_ring_base = slot_ring_base[reader_pointer[2:0]];
 
     // prefetch
-    assign prefetch_checked  = slot_checked[prefetch_pointer[2:0]];
-    assign prefetch_line     = slot_addr[prefetch_pointer[2:0]][47:11];
-    assign prefetch_position = slot_addr[prefetch_pointer[2:0]][10:5];
-    assign prefetch_beats     = slot_beats[prefetch_pointer[2:0]];
-    assign prefetch_ring_base = slot_ring_base[prefetch_pointer[2:0]];
+    // The view is an AND-OR over a decoded pointer, so that each pointer
+    // bit drives eight gates rather than a mux tree of 51 bits.
+    reg  [50:0] prefetch_view;
+    integer     view_slot;
+
+    always @(*) begin
+        prefetch_view = 51'd0;
+        for (view_slot = 0; view_slot < SLOTS; view_slot = view_slot + 1)
+            prefetch_view = prefetch_view
+                          | ({51{prefetch_pointer[2:0] == view_slot[2:0]}}
+                             & {slot_checked[view_slot], slot_two[view_slot], slot_ring_base[view_slot],
+                                slot_addr[view_slot][47:5]});
+    end
+
+    assign prefetch_checked   = prefetch_view[50];
+    assign prefetch_two       = prefetch_view[49];
+    assign prefetch_ring_base = prefetch_view[48:43];
+    assign prefetch_line      = prefetch_view[42:6];
+    assign prefetch_position  = prefetch_view[5:0];
 
     // completion
     assign complete_id         = slot_id[complete_pointer[2:0]];

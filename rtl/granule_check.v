@@ -50,7 +50,7 @@ module granule_check #(
     input  wire          prefetch_checked,
     input  wire [36:0]   prefetch_line,
     input  wire [5:0]    prefetch_position,
-    input  wire [19:0]   prefetch_beats,
+    input  wire          prefetch_two,
     input  wire [5:0]    prefetch_ring_base,
 
     output wire [5:0]    lookup_entry,
@@ -127,19 +127,36 @@ module granule_check #(
     // two does not delay the next one, even where its first word covers a
     // single beat. The queue carries the later words.
     reg  [1:0]   stored_word;
+    reg  [7:0]   store_pick;
     reg  [7:0]   store_ready;
     reg  [63:0]  store_word    [0:7];
     reg  [5:0]   store_entry   [0:7];
 
-    // A word read in the last cycle is taken straight from the bank output.
-    // That output is selected last, so the store adds no mux to the path
-    // from the banks to the compare.
+    // The word under check is picked by a one-hot register of its own, to
+    // keep the descriptor pointer's fanout off the compare path. A word read
+    // in the last cycle is taken straight from the bank output. That output
+    // is selected last, so the store adds no mux to the path from the banks
+    // to the compare.
+    reg  [63:0]  stored_pick_word;
+    reg  [5:0]   stored_pick_entry;
+    integer      pick;
+
+    always @(*) begin
+        stored_pick_word  = 64'd0;
+        stored_pick_entry = 6'd0;
+        for (pick = 0; pick < 8; pick = pick + 1) begin
+            stored_pick_word  = stored_pick_word | ({64{store_pick[pick]}} & store_word[pick]);
+            stored_pick_entry = stored_pick_entry | ({6{store_pick[pick]}} & store_entry[pick]);
+        end
+    end
+
+    wire [3:0]   pick_slot     = {store_pick[7] | store_pick[6], store_pick[5] | store_pick[4],
+                                  store_pick[3] | store_pick[2], store_pick[1] | store_pick[0]};
     wire         from_store    = !stored_word[1];
-    wire [2:0]   store_index   = {desc_pointer[1:0], stored_word[0]};
-    wire         head_current  = from_store ? store_ready[store_index] : queue_current;
-    wire [63:0]  held_word     = from_store ? store_word[store_index] : queue_data0;
+    wire         head_current  = from_store ? |(store_pick & store_ready) : queue_current;
+    wire [63:0]  held_word     = from_store ? stored_pick_word : queue_data0;
     wire [63:0]  head_word     = (queue_pending[0] && !from_store) ? read_data : held_word;
-    wire [5:0]   head_entry    = from_store ? store_entry[store_index] : queue_entry0;
+    wire [5:0]   head_entry    = from_store ? stored_pick_entry : queue_entry0;
 
     // ======================================================================
     // Beat under check
@@ -251,6 +268,7 @@ module granule_check #(
             faulted      <= 1'b0;
             finished     <= 1'b0;
             stored_word  <= 2'd0;
+            store_pick   <= 8'd1;
         end else begin
             if (step && need_word) begin
                 position    <= position + 6'd1;
@@ -264,8 +282,11 @@ module granule_check #(
                 faulted  <= fault;
             end
 
-            if (step && need_word && from_store && (check_end || word_done))
+            if (step && need_word && from_store && (check_end || word_done)) begin
                 stored_word <= stored_word + 2'd1;
+                if (!stored_word[0])
+                    store_pick <= {store_pick[6:0], store_pick[7]};
+            end
 
             if (step && check_last) begin
                 desc_pointer <= desc_pointer + 4'd1;
@@ -275,6 +296,8 @@ module granule_check #(
             end
 
             // next descriptor
+            if (step && check_last)
+                store_pick <= {1'b0, pick_slot[2], 1'b0, pick_slot[1], 1'b0, pick_slot[0], 1'b0, pick_slot[3]};
             if ((step && check_last) || !loaded) begin
                 desc_tag    <= compare_tag;
                 position    <= compare_position;
@@ -451,7 +474,7 @@ module granule_check #(
 
     reg          prefetch_loaded;
     reg          prefetch_second;
-    reg          prefetch_two;
+    reg          prefetch_second_due;
     reg  [36:0]  prefetch_line_q;
     reg  [5:0]   prefetch_entry_q;
     reg  [2:0]   prefetch_word;
@@ -473,14 +496,13 @@ module granule_check #(
     wire         prefetch_room    = (prefetch_lead[3:2] == 2'b00);
     wire         prefetch_abandon = prefetch_behind || ((prefetch_lag == 4'd0) && loaded && (finished || ending));
     wire         prefetch_first   = slot_first_valid[prefetch_pointer[2:0]];
-    wire [3:0]   prefetch_covered = 4'd8 - {1'b0, prefetch_position[2:0]};
     wire [5:0]   prefetch_last    = prefetch_ring_base + RING_STEP;
 
     wire         prefetch_skip    = !prefetch_loaded && prefetch_present && (prefetch_abandon || !prefetch_checked);
     wire         prefetch_load    = !prefetch_loaded && prefetch_present && !prefetch_abandon && prefetch_checked
                                  && prefetch_first && prefetch_room;
     wire         prefetch_drop    = prefetch_loaded && prefetch_abandon;
-    wire         prefetch_done    = !prefetch_two || prefetch_second;
+    wire         prefetch_done    = !prefetch_second_due || prefetch_second;
 
     // The two share the lookup port and the banks. The reader keeps the
     // lookup unless its queue is full or the compare waits for a stored word
@@ -525,7 +547,7 @@ module granule_check #(
     always @(posedge clk) begin
         if (!prefetch_loaded) begin
             prefetch_second     <= 1'b0;
-            prefetch_two        <= (prefetch_beats[19:4] != 16'd0) || (prefetch_beats[3:0] > prefetch_covered);
+            prefetch_second_due <= prefetch_two;
             prefetch_line_q     <= prefetch_line;
             prefetch_entry_q    <= slot_first_entry[prefetch_pointer[2:0]*6 +: 6];
             prefetch_word       <= prefetch_position[5:3];

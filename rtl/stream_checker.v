@@ -258,7 +258,7 @@ module stream_checker #(
     wire         prefetch_checked;
     wire [36:0]  prefetch_line;
     wire [5:0]   prefetch_position;
-    wire [19:0]  prefetch_beats;
+    wire         prefetch_two;
     wire [5:0]   prefetch_ring_base;
 
     wire [3:0]   complete_pointer;
@@ -314,7 +314,7 @@ module stream_checker #(
         .prefetch_checked    (prefetch_checked),
         .prefetch_line       (prefetch_line),
         .prefetch_position   (prefetch_position),
-        .prefetch_beats      (prefetch_beats),
+        .prefetch_two        (prefetch_two),
         .prefetch_ring_base  (prefetch_ring_base),
         .complete_pointer    (complete_pointer),
         .complete_fetched    (complete_fetched),
@@ -611,7 +611,7 @@ module stream_checker #(
         .prefetch_checked    (prefetch_checked),
         .prefetch_line       (prefetch_line),
         .prefetch_position   (prefetch_position),
-        .prefetch_beats      (prefetch_beats),
+        .prefetch_two        (prefetch_two),
         .prefetch_ring_base  (prefetch_ring_base),
         .lookup_entry        (lookup_entry),
         .lookup_line         (lookup_line),

@@ -8,8 +8,8 @@
 # routed wire added 116 ps and took the far loads to 354 ps of slew at SS
 # (limit 320 ps), while the global route's estimate read it inside the slew
 # repair's margin. Wire delay grows with the square of the load count, so
-# nets are split to at most 48 loads before any later stage sizes them.
-set_max_fanout 48 [current_design]
+# nets are split to at most 64 loads before any later stage sizes them.
+set_max_fanout 64 [current_design]
 estimate_parasitics -placement
 repair_design_helper
 

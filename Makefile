@@ -28,7 +28,6 @@ include checks/reset_sim.mk
 include checks/timing.mk
 include checks/layout.mk
 include checks/bumps.mk
-include checks/bench.mk
 
 # --------------------------------------------------------------------------
 # Checks run on every landing
@@ -70,7 +69,7 @@ check: bench mutants coverage placed early reset-sim reset-sim-fault signoff-sum
 # against signoff/pending. A failed step does not stop the rest, so that
 # every figure is measured.
 SIGNOFF_OWN_CHECKS := scan-shift-partition scan-shift-top reset-sim reset-sim-gates flat-timing clock-tree \
-                      rule-report layout-figures ir-sum bumps early-end-pairs
+                      rule-report layout-figures ir-sum bumps
 SIGNOFF_LAYOUT_CHECKS := $(subst bumps,bumps-check,$(filter-out ir-sum,$(SIGNOFF_OWN_CHECKS)))
 
 .PHONY: signoff-stream_checker signoff-tag_checker signoff-layout-checks signoff-ir-sum

@@ -120,11 +120,11 @@ those that have not been run.
        cycles go to the design's own registers, so a descriptor that arrives
        with its data covers about 45 ns of fabric latency, not 60 ns.
      - The specification gives the loop counted in cycles. The built loop
-       takes 36 cycles of the design's own, so 60 ns is covered when
-       descriptors precede their data by 36 cycles (33.8 ns) or the line was
+       takes 37 cycles of the design's own, so 60 ns is covered when
+       descriptors precede their data by 37 cycles (34.7 ns) or the line was
        predicted.
-     - ``predictor`` (cold miss on port 7), measured 101 cycles with the
-       fabric offering its first beat 65 cycles after acceptance, 36 of them
+     - ``predictor`` (cold miss on port 7), measured 102 cycles with the
+       fabric offering its first beat 65 cycles after acceptance, 37 of them
        the design's own. ``workload`` at 60 ns with descriptors
        ahead of their data, passes.
    * - R8

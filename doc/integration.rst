@@ -211,9 +211,9 @@ completion is accepted at ``cpl_*``. Under this rule ``desc_ready`` is low only
 in reset and for a cycle or two while a descriptor is registered. If the rule is
 broken, a port's ninth descriptor waits at the head of the common channel and
 blocks the other ports until that port frees a slot. Nothing is lost, but the
-throughput of all ports falls. The design's own registers take 36 cycles of the
+throughput of all ports falls. The design's own registers take 37 cycles of the
 fetch loop, so the 64-beat retire buffer covers a fabric latency of 60 ns only
-when descriptors precede their data by at least 36 cycles (33.8 ns) or the
+when descriptors precede their data by at least 37 cycles (34.7 ns) or the
 line was predicted. Every descriptor fetches its own lines, so at 60 ns of
 fabric latency a port runs at full rate only with descriptors of at least 16
 beats.

@@ -46,7 +46,7 @@ Throughput                 273.07 GB/s for eight ports, 34.13 GB/s on the
 Resident-beat latency      5 cycles from acceptance at ``s{k}_axis`` to
                            acceptance at ``m{k}_axis`` with the descriptor
                            8 + k cycles ahead (bench, limit 9)
-Cold-miss first beat       100 cycles at 64 cycles (60 ns) of fabric latency
+Cold-miss first beat       101 cycles at 64 cycles (60 ns) of fabric latency
                            (bench)
 Tag-line store             64 entries of 512 bits per partition
 Retire buffer              64 beats of 256 bits per partition
@@ -226,14 +226,22 @@ cancelled before it settles the prediction leaves it pending.
 
 The check walks the retire-buffer slots in order. The entry of a beat's line is
 the slot's first entry, advanced by one within the context's ring at each line
-crossing of the descriptor. The check reads tag words at least one word ahead
-of the compare, never from a half that is not filled, and uses a bank output
+crossing of the descriptor. A word covers 16 granules, that is 8 beats. The
+check never reads a word from a half that is not filled, and uses a bank output
 only in the cycle after its read, because the kit's macros change their output
-on every enabled cycle and drive X when not enabled. A word covers 16 granules,
-that is 8 beats, and is kept in a word register for the later beats. Each beat
-gets one result (pass, fault with granule and allocation tag, or skip). Beats
-of a faulted descriptor after the fault are not checked and are dropped at the
-output.
+on every enabled cycle and drive X when not enabled. Each beat gets one result
+(pass, fault with granule and allocation tag, or skip). Beats of a faulted
+descriptor after the fault are not checked and are dropped at the output.
+
+Two readers share the lookup port and the banks. The prefetch reads the first
+two words of each descriptor, from the one under check up to three ahead of
+it, into a word store of four descriptors. The reader reads the third and
+later words of one descriptor at a time into a two-word queue. The compare
+takes a descriptor's first two words from the store and the rest from the
+queue, so a packet that ends after a beat or two delays neither the next
+descriptor's first beat nor its second word. The reader has the banks
+whenever it has a word to read, and the lookup port unless its queue is full
+or the compare waits for a stored word that the prefetch is after.
 
 Every beat of a checked descriptor within its length waits for its tag word,
 even a beat whose tkeep is all zero. The line is then always resident before
@@ -241,14 +249,14 @@ the check releases it. The check releases a line when it leaves it. At the end
 of a descriptor it releases the current line and sends the cancel from the next
 line index. A cancel raised while the previous one still waits to be taken is
 held in a spare register and follows it, so the compare stops only while both
-wait. As long as a cancel waits, the check reads tag words only from the first
-line of the descriptor that it reads, whose entry was allocated for that
-descriptor alone. A word register that holds a word of a released entry is
-cleared with the release.
+wait. As long as a cancel waits, neither reader reads beyond the first line of
+a descriptor in the same context. The first line's entry was allocated for its
+descriptor alone, and other contexts use other rings, so no entry that the
+cancel releases can match the line read. A word register that holds a word of
+a released entry is cleared with the release.
 
-The check stops reading a descriptor's tag words once the beat that ends its
-check has its word, or once a fault has ended it, and moves on to the next
-descriptor's first word.
+Both readers leave a descriptor once the beat that ends its check has its
+word, or once a fault has ended it.
 
 2.5 Discard command
 -------------------
@@ -293,6 +301,12 @@ Output hold                            ``m_axis_tready`` holds the output
                                        register and a 2-entry output skid. The
                                        retire-buffer read is decided from
                                        registered occupancy only.
+Dropped last beat                      Dropped beats leave the retire buffer
+                                       without waiting for the output. When
+                                       the last beat of a packet is dropped,
+                                       the packet completes once its youngest
+                                       beat still in the output stage is
+                                       taken.
 Completion merge order                 Stage k of the chain serves its own
                                        partition once per 7 - k grants, so
                                        ports share evenly.
@@ -342,14 +356,12 @@ cycles. A beat that arrives with its descriptor waits in the retire buffer
 until the descriptor has reached the partition and been settled by the
 predictor, and crosses in up to 13 + k cycles on port k. The beats behind it in
 a back-to-back packet keep that latency until the input pauses. During a burst
-of fills the longest resident beat took 7 cycles (``fills`` run). The first
-beat of a descriptor right behind a packet that ended early or faulted is timed
-in the same run, also with a fill in the cycle of its first tag read (section
-13.1). Behind two two-beat packets in a row that both end early, that beat
-takes 13 cycles, over the limit. The reader needs four cycles from the beat
-that ends a descriptor to the next descriptor's first tag word, so each early
-end in a row adds three. This miss is open, and its scenes run outside the
-sign-off bench (``make early-end-pairs``).
+of fills the longest resident beat took 5 cycles (``fills`` run). The same run
+times every beat of a descriptor right behind one, two or three packets in a
+row that ended early or faulted, also with fills taking the banks (section
+13.1). Behind two such packets the longest beat takes 5 cycles. Behind three
+it takes 6 or 7, because the compare holds the third packet's end for one or
+two cycles until the first of the two waiting cancels has been taken.
 
 3.2 Bank sharing and response spacing
 -------------------------------------
@@ -377,14 +389,14 @@ the first offer of its first response beat. The ``predictor`` bench run
 measures a cold miss on port 7, the partition farthest from the descriptor
 pins, with the descriptor arriving together with its data. The bench's fabric
 offers the first response beat 65 cycles after the request's acceptance, and
-the packet's first beat leaves 101 cycles after it arrived. At a fabric latency
-of 64 cycles (60 ns) the cold-miss first beat therefore takes 100 cycles, and
-the design's own registers take 36 cycles of the loop. The retire buffer holds
-64 beats, so a descriptor that arrives with its data covers only 64 - 36 = 28
-cycles (26.3 ns) of fabric latency without stalling the input. A fabric latency
-of 60 ns is covered when the descriptor precedes its data by at least 36 cycles
-(33.8 ns) or when the line was predicted. Otherwise the input of a long packet
-stalls for about 100 - 64 = 36 cycles once per cold miss.
+the packet's first beat leaves 102 cycles after it arrived. At a fabric latency
+of 64 cycles (60 ns) the cold-miss first beat therefore takes 101 cycles, and
+the design's own registers take 37 cycles of the loop. The retire buffer holds
+64 beats, so a descriptor that arrives with its data covers only 64 - 37 = 27
+cycles (25.3 ns) of fabric latency without stalling the input. A fabric latency
+of 60 ns is covered when the descriptor precedes its data by at least 37 cycles
+(34.7 ns) or when the line was predicted. Otherwise the input of a long packet
+stalls for about 101 - 64 = 37 cycles once per cold miss.
 
 3.4 Throughput
 --------------
@@ -836,9 +848,9 @@ synthesized netlist. Plain flops are counted at the size of their scan twins,
 because they are swapped right after the floorplan. The core area is that cell
 area plus the macros divided by the starting utilization of 53%, the aspect is
 1:2.4 and the core stays 1.08 um inside the die on every side. The table below
-gives the figures of placement run P9. On the frozen RTL of commit 3cde18d the
-same derivation gives 84.510 x 202.770 um, with a core of 82.350 x 200.610 um
-(run P26).
+gives the figures of placement run P9. On the frozen RTL of commit 150970b the
+same derivation gives 87.102 x 208.980 um, with a core of 84.942 x 206.820 um
+(run P28).
 
 =================================================  ===================
 Item                                               Value
@@ -1041,8 +1053,9 @@ The placed top holds 50,286 instances: 9,402 flops, 132 clock gates, 8,278
 buffers, 6,758 inverters, 8,463 other cells, 17,245 tap cells and the eight
 partitions. Its synthesis gave 25,748 cells.
 
-The partition synthesizes to 37,559 cells and 7,810.1 um2 including the macros
-(ORFS Yosys with the slang frontend, ``NUM_CONTEXTS`` = 4). The split by unit
+The partition synthesizes to 41,672 cells and 8,408.4 um2 including the macros
+(ORFS Yosys with the slang frontend, ``NUM_CONTEXTS`` = 4, RTL of commit
+150970b, run P28). The split by unit
 below comes from an earlier Yosys run with ABC on the LVT SS library, made at
 ``NUM_CONTEXTS`` = 8.
 
@@ -1165,7 +1178,11 @@ Run                 Covers
                     packet that ended early or faulted, with fills taking the
                     banks in either phase to its first tag read, and behind a
                     four-beat packet that ends while the cancel of an earlier
-                    early end releases eight lines
+                    early end releases eight lines; every beat of a resident
+                    1 KB descriptor from varied beats of its line behind two
+                    or three two-beat packets in a row, each ending short or
+                    faulting, with and without fills and after a long release
+                    walk, and from byte 992 behind a fault with fills
 ``core_reset``      core reset in mid-traffic with reads in flight, accesses
                     during the reset, traffic waiting for the first cycle after
                     it, an access in the first ``pclk`` cycle, stale responses
@@ -1203,12 +1220,14 @@ Figure                            Run                         Result
 aggregate throughput              ``workload``                273.07 GB/s
 slowest port                      ``workload``                34.13 GB/s
 resident latency                  ``workload``                5 cycles
-longest resident beat in fills    ``fills``                   7 cycles
-first beat behind an early end    ``fills``                   8 cycles
-the same, with fills              ``fills``                   9 cycles
-first beat behind a fault, fills  ``fills``                   9 cycles
-first beat during a long walk     ``fills``                   9 cycles
-cold miss, fabric at 65 cycles    ``predictor``               101 cycles
+longest resident beat in fills    ``fills``                   5 cycles
+first beat behind an early end    ``fills``                   5 cycles
+the same, with fills              ``fills``                   5 cycles
+first beat behind a fault, fills  ``fills``                   5 cycles
+first beat during a long walk     ``fills``                   5 cycles
+longest beat behind two ends      ``fills``                   5 cycles
+longest beat behind three ends    ``fills``                   7 cycles
+cold miss, fabric at 65 cycles    ``predictor``               102 cycles
 ``desc_ready`` after reset        ``core_reset``              38 cycles
 ``tr_rsp_ready`` after reset      ``core_reset``              41 cycles
 ================================  ==========================  ============

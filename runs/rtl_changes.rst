@@ -4,7 +4,7 @@ RTL changes after the freeze
 
 The RTL was first frozen at commit f105e34. Every change since then is listed
 below with the report, review or failing test that gave its reason. The RTL
-is frozen at commit 3cde18d.
+is frozen at commit 150970b.
 
 =========  ===================================  ====================================
 Commit     Change                               Reason
@@ -32,6 +32,14 @@ cda2fcb    register file: read data and error   ``core_reset`` bench run, a read
 3133ff6    granule check: a second cancel       ``fills`` bench run, 12 cycles for
            waits in a spare register, not in    the first beat behind a short
            the compare                          packet during a long release walk
+3aea908    granule check: the first two tag     ``fills`` bench run, 12 to 18
+to         words of each of the next four       cycles for a resident beat behind
+150970b    descriptors read ahead into a        two or three early ends in a row;
+           store; a waiting cancel holds        placement of the partition for
+           reads only in its own context;       the last two commits
+           output: a dropped last beat no
+           longer waits for the output to
+           empty
 =========  ===================================  ====================================
 
 1 Read across a core reset (cda2fcb)
@@ -130,17 +138,92 @@ releases the entry about 18 cycles before the new descriptor's first read at
 the earliest. That margin is one of timing, not of structure. The flop
 ``reader_first_line`` stuck at 0 is caught by no run of the sign-off bench.
 
-4 Checks on the RTL at 3cde18d
+4 Resident beat behind early ends in a row (3aea908 to 150970b)
+===============================================================
+
+The ``fills`` run now times every beat of a resident 1 KB descriptor B right
+behind two or three two-beat packets in a row of four-line descriptors
+(contexts 0, 3 and 0), each ending short at its second beat or faulting at
+its first, with B in context 1 starting at varied beats of its line. With
+fills, the responses of a 24 KB descriptor are let go 10 to 13 cycles ahead,
+so that they take the banks while B is checked. These scenes run in the
+sign-off bench and replace the two scenes that ran outside it.
+
+Three causes showed, one behind the other:
+
+- The reader started on a descriptor's words only once it had left the one
+  before, and took four cycles to the first word (leave, load, look up,
+  read). Commit 3aea908 added a prefetch that reads the first word of each
+  of the next four descriptors into a store, on bank cycles that the reader
+  leaves free. Its own lookup port took the partition from 38,296 to 45,073
+  cells after synthesis, so commit 3bc81e8 shares the reader's port.
+- With the first word stored, B's second beat still waited where B started
+  on the last beat of a tag word: the reader reached B's second word only
+  four cycles after the previous packet ended, and a waiting cancel held
+  back that word where it lay in B's second line. The store now holds two
+  words a descriptor and the reader starts at the third. A waiting cancel
+  holds back reads beyond the first line only in its own context's ring,
+  since the rings of other contexts cannot alias its entries.
+- Each packet that faulted cost two cycles more, because the output held its
+  dropped last beat until the output was empty, so that the packet would not
+  complete before its null beat was taken. The packet end now moves to the
+  youngest beat still in the output stage.
+
+Two commits then shortened new paths that placement found, with the bench
+figures unchanged. On 0369d65's RTL the placed partition repaired setup only
+to -2.7 ps at SS with ideal clocks (P26 and P27: +9.9 ps), on the descriptor
+pointer's fanout to the store's word select and the prefetch pointer's
+fanout to its descriptor view, after the lookup owner's choice had already
+been registered (1a80a16, -36.8 ps at ``hit_q`` before). Commit 150970b
+picks the stored word by a one-hot register of its own, builds the view as
+an AND-OR over the decoded pointer, and keeps at entry whether a descriptor
+needs a second word. Its placement reads +0.3 ps, on the compare path from
+the banks that also bounds P26 and P27.
+
+The longest beat of B, on ports 0 and 7 alike, limit 9 cycles:
+
+==========================================  ========  ===================  ===========
+Scene                                       3cde18d   3aea908 and 3bc81e8  from 0369d65
+==========================================  ========  ===================  ===========
+behind two early ends                       12        10                   5
+behind two early ends, with fills           14        10                   5
+behind two early ends after a long walk     15        15                   5
+behind three early ends                     15        14                   7
+behind three early ends, with fills         18        15                   7
+from byte 992 behind a fault, with fills    10        8                    5
+==========================================  ========  ===================  ===========
+
+The first beat behind one early end, one early end with fills, one fault with
+fills and a short packet during a long walk now takes 5 cycles in each
+(8, 9, 9 and 9 at 3cde18d). Behind three early ends the compare holds the
+third packet's end for one or two cycles until the first of the two waiting
+cancels has been taken; the bench counted those stall cycles. The cold miss
+of the ``predictor`` run takes 102 cycles (101 at 3cde18d), so the design's
+own registers take 37 cycles of the fetch loop. The partition synthesizes to
+41,864 cells and 8,453.9 um2 at 0369d65 and to 41,672 cells and 8,408.4 um2
+at 150970b (38,296 and 7,904.3 um2 at 3cde18d).
+
+Not run: B in the context of a packet that ended early, where a waiting
+cancel holds back B's reads beyond its first line; four or more early ends
+in a row. The models ``models/tag_fetch.m`` and ``models/check_pipeline.m``
+describe neither the store nor the per-context cancel hold.
+
+5 Checks on the RTL at 150970b
 ==============================
 
-Bench, coverage and mutants ran on the RTL of each change before its merge.
+Bench, coverage and mutants ran by ``signoff run signoff/tag_checker.toml
+--only lock,design,bench,mutants,coverage -j 6`` on the RTL of 150970b.
 
 ===================  ===================================================
 Check                Result
 ===================  ===================================================
-bench                every run passes, 12 runs in about 22 s
-coverage             99.5% of lines, 99.1% of branches (3133ff6)
-mutants              28 of 30, 19 of 20 in control (3133ff6, 722255d)
+bench                every run passes, 12 runs; random seeds 1 to 8 pass
+coverage             99.6% of lines, 99.2% of branches
+mutants              28 of 30, 19 of 20 in control; survivors 22 and 29
+                     on ``slot_count``, 99 a clock gate's test enable
+                     stuck at 1
 ``make reset-sim``   pass
-``make model``       both models pass, all three model mutants caught
+``make model``       both models pass; they describe neither the store nor
+                     the per-context cancel hold, and their mutants were
+                     not run
 ===================  ===================================================

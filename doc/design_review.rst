@@ -77,9 +77,10 @@ those that have not been run.
        included, and drive X when not enabled, so a fill to another entry
        changed the word under the check. A word read ahead from an entry still
        being fetched was also stale once the entry filled.
-     - The current and next tag word are kept in flops. A bank output is used
-       only in the cycle after its read, and a word is read only from a filled
-       half. The wrapper models follow the kit's read behaviour.
+     - The tag words under check are kept in flops (the queue and the word
+       store). A bank output is used only in the cycle after its read, and a
+       word is read only from a filled half. The wrapper models follow the
+       kit's read behaviour.
      - ``fills`` (fill bursts during a resident descriptor, upper halves
        late), passes. ``check_pipeline.m``, passes.
    * - R4
@@ -275,8 +276,9 @@ those that have not been run.
        consecutive cycles. It holds the second for a cycle, with
        ``tr_rsp_ready`` low for one cycle, so the check always gets every
        other bank cycle.
-     - ``fills`` (longest resident beat 7 cycles during a fill burst),
-       passes. ``workload`` (5 cycles), passes.
+     - ``fills`` (longest resident beat 5 cycles during a fill burst, and
+       at most 7 behind two or three packets in a row that end early, with
+       fills), passes. ``workload`` (5 cycles), passes.
    * - S5
      - moderate
      - A descriptor can name a context that does not exist (4-bit field,

@@ -350,13 +350,14 @@ Cycle  Stage
 The bench measures 5 cycles from the acceptance of a beat at ``s{k}_axis`` to
 its acceptance at ``m{k}_axis`` in the ``workload`` run, which is the six
 stages above with the output ready high. The limit is 9 cycles, ports included.
-The figure holds for a beat whose descriptor was accepted at ``desc_*`` at
-least 8 + k cycles before it on port k, and the limit for at least 4 + k
-cycles. A beat that arrives with its descriptor waits in the retire buffer
-until the descriptor has reached the partition and been settled by the
-predictor, and crosses in up to 13 + k cycles on port k. The beats behind it in
-a back-to-back packet keep that latency until the input pauses. During a burst
-of fills the longest resident beat took 5 cycles (``fills`` run). The same run
+A beat that arrives before its descriptor has reached the partition and been
+settled by the predictor waits in the retire buffer. By the lead L from the
+descriptor's acceptance at ``desc_*`` to the beat's, the beat crosses in
+max(5, 13 + k - L) cycles on port k (measured on the RTL of commit 722255d),
+so the figure holds from a lead of 8 + k cycles and the limit from 4 + k. The
+beats behind it in a back-to-back packet keep that latency until the input
+pauses. During a burst of fills the longest resident beat took 5 cycles
+(``fills`` run). The same run
 times every beat of a descriptor right behind one, two or three packets in a
 row that ended early or faulted, also with fills taking the banks (section
 13.1). Behind two such packets the longest beat takes 5 cycles. Behind three

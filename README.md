@@ -119,7 +119,7 @@ at SS with 5% OCV.
 |---|---|---|---|
 | Aggregate stream throughput | at least 273 GB/s | 273.07 GB/s | bench `workload` |
 | Throughput of the slowest port | at least 34 GB/s | 34.13 GB/s; with each descriptor presented with its first beat, no stall | bench `workload`, `descriptor_lag` |
-| Resident-beat latency, ports included | at most 9 cycles | 5 cycles with the descriptor accepted at least 8 + k cycles ahead on port k (9 cycles at 4 + k); up to 13 + k cycles for a beat that arrives with its descriptor; 13 cycles behind two early ends in a row (open) | bench `workload`, `descriptor_lag`, `make early-end-pairs` |
+| Resident-beat latency, ports included | at most 9 cycles | 5 cycles (`workload`); every beat behind two packets in a row that end early or fault 5 cycles, behind three 7 cycles, with and without fills (`fills`); by the descriptor's lead L, max(5, 13 + k - L) cycles on port k, so 9 cycles at a lead of 4 + k (`descriptor_lag` leads, on the RTL of 722255d) | bench on the RTL of 150970b, the lead figure on that of 722255d |
 | Setup at SS, partition, placed, ideal clocks | WNS within 5% of 937.5 ps | +22.0 ps, TNS 0 | P21 placement |
 | Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +81.2 ps, TNS 0 | T15 placement |
 | Placed cells, partition | about 24,000 | P26: 38,536 placed, 47,695 routed (with clock and hold buffers); P21: 37,769 and 44,712 | P26 placement and signoff, P21 |
@@ -130,8 +130,8 @@ at SS with 5% OCV.
 | Partition aspect | 1:2.4 | 84.510 x 202.770 um (2.40, P26); 84.132 x 201.960 um (P21 to P24e) | P26, P21 |
 | Top aspect | 3.5:1 | 850.554 x 243.000 um (3.50, T20 on P26's views); 847.692 x 242.190 um (T15 to T18) | T20, T15 |
 | Channels between partitions | at most 12 um | 10.098 um (T20), 10.044 um (T15 to T18) | T20 and T15 placement |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `make mutants` at 3133ff6 and 722255d |
-| RTL coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | `make coverage` at 3133ff6 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants` at 150970b |
+| RTL coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | `signoff run --only coverage` at 150970b |
 | Protocol models | no error, under 5 minutes each | pass, 90 s and 111 s | `make model` |
 | Global-route overflow, partition | none | none (32.5% of all resources used) | P21 |
 | Detailed routing, partition | no violation | P26: 0 after 25 passes and 3 h 49 min on 14 threads, 0 DRC violations at sign-off; 0 after 7 passes and 1 h 30 min (P21), 1 h 47 min (P23b), 1 h 42 min (P24); 0 DRC violations at sign-off | P21, P23b, P24, their signoffs |

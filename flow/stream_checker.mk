@@ -46,7 +46,8 @@ STREAM_CHECKER_ROUTE_SCRIPTS := flow/stream_checker/route.mk \
                                 $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_stitch.tcl macro_clock_detach.tcl \
                                     macro_clock_attach.tcl port_buffers.tcl clock_ndr.tcl fastroute.tcl pre_grt.tcl \
                                     grt_hold.tcl pre_drt.tcl)
-STREAM_CHECKER_FINAL_SCRIPTS := flow/common/eco.tcl flow/common/eco_swaps.py flow/common/port_net_names.py
+STREAM_CHECKER_FINAL_SCRIPTS := flow/common/eco.tcl flow/common/eco_swaps.py flow/common/port_net_names.py \
+                                flow/common/register_names.py flow/stream_checker/register_names.txt
 STREAM_CHECKER_VIEW_SCRIPTS  := flow/common/write_views.tcl
 
 # Each stage's hash covers the previous stage's and its own inputs.
@@ -149,7 +150,9 @@ stream_checker-route: stream_checker-place
 	fi
 
 # The ECO works on a copy of the routed database, so that it can be redone
-# without routing again.
+# without routing again. The flops that synthesis named by memory row then
+# take the RTL's entry names, in the database and in a copy of the
+# synthesized netlist that sign-off compares it with (register_names.py).
 stream_checker-final: stream_checker-route
 	@if $(call stream_checker_current,final,$(STREAM_CHECKER_FINAL_HASH)); then \
 	    echo "stream_checker: final database is current"; \
@@ -162,6 +165,10 @@ stream_checker-final: stream_checker-route
 	    openroad -python -exit flow/common/eco_swaps.py $(STREAM_CHECKER_RESULTS)/5_route.odb \
 	        $(STREAM_CHECKER_RESULTS)/5_4_eco_swaps.txt && \
 	    openroad -python -exit flow/common/port_net_names.py $(STREAM_CHECKER_RESULTS)/5_route.odb && \
+	    openroad -python -exit flow/common/register_names.py flow/stream_checker/register_names.txt \
+	        odb $(STREAM_CHECKER_RESULTS)/5_route.odb && \
+	    openroad -python -exit flow/common/register_names.py flow/stream_checker/register_names.txt \
+	        verilog $(STREAM_CHECKER_RESULTS)/1_2_yosys.v $(STREAM_CHECKER_WORK)/synth_named.v && \
 	    $(STREAM_CHECKER_ROUTE_ORFS) do-finish && \
 	    $(STREAM_CHECKER_ROUTE_ORFS) do-gds && \
 	    echo $(STREAM_CHECKER_FINAL_HASH) > $(STREAM_CHECKER_WORK)/final.stamp; \

@@ -1,22 +1,22 @@
 name,figure,value
 stream_checker,bench_aggregate_gbps,273.07
-stream_checker,bench_cold_miss_cycles,101
+stream_checker,bench_cold_miss_cycles,102
 stream_checker,bench_port_gbps,34.13
 stream_checker,bench_resident_latency_cycles,5
 stream_checker,bench_steady_end_ns,5475.5
 stream_checker,bench_steady_start_ns,1635.5
-stream_checker,cell_area_um2,7429.33
-stream_checker,core_area_um2,16520.2
-stream_checker,die_area_um2,17136.1
+stream_checker,cell_area_um2,7900
+stream_checker,core_area_um2,17567.7
+stream_checker,die_area_um2,18202.6
 stream_checker,excepted_endpoints,0
 stream_checker,exceptions,2
-stream_checker,hold_slack_ns,-0.002444
+stream_checker,hold_slack_ns,-0.013958
 stream_checker,period_ns,0.9375
-stream_checker,power_mw,63.8238
-stream_checker,setup_slack_ns,-0.029784
-stream_checker,synth_cells,38288
-stream_checker,timed_endpoints,55180
-stream_checker,wire_length_um,346988
+stream_checker,power_mw,64.8451
+stream_checker,setup_slack_ns,-0.001521
+stream_checker,synth_cells,41664
+stream_checker,timed_endpoints,58475
+stream_checker,wire_length_um,369905
 tag_checker,bench_aggregate_gbps,273.07
 tag_checker,bench_cold_miss_cycles,101
 tag_checker,bench_port_gbps,34.13

@@ -7,7 +7,10 @@ include = "signoff/stream_checker.limits.toml"
 design  = "designs/stream_checker.json"
 
 [files]
-synth = "build/stream_checker/results/asap7/stream_checker/base/1_2_yosys.v"
+# The synthesized netlist with the flops of the word store named by entry, as
+# in the final database (flow/common/register_names.py): synthesis names them
+# by memory row, and the rtl and equiv checks pair registers by name.
+synth = "build/stream_checker/synth_named.v"
 odb   = "build/stream_checker/results/asap7/stream_checker/base/6_final.odb"
 gds   = "build/stream_checker/results/asap7/stream_checker/base/6_final.gds"
 

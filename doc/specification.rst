@@ -53,16 +53,17 @@ Retire buffer              64 beats of 256 bits per partition
 Stream contexts            ``NUM_CONTEXTS`` = 4 per partition (legal 4 to 8)
 Macros                     4 ``fakeram7_128x64`` and 4 ``fakeregfile_64x64``
                            per partition, 64 in all
-Placed cells, partition    38,536 (run P26), 24,000 (estimate)
-Placed cells, top          32,758 (run T20), 13,000 (estimate)
-Placed cells, total        341,046 (8 partitions of run P26 and the top of
-                           run T20), 205,000 (estimate)
-Outline, partition         84.510 x 202.770 um (run P26, RTL of commit
-                           3cde18d)
-Outline, top               850.554 x 243.000 um (run T20, on P26's views)
+Placed cells, partition    42,045 (run P28), 24,000 (estimate)
+Placed cells, top          32,901 (run T23, on P28's views), 13,000
+                           (estimate)
+Placed cells, total        369,261 (8 partitions of run P28 and the top of
+                           run T23), 205,000 (estimate)
+Outline, partition         87.102 x 208.980 um (run P28, RTL of commit
+                           150970b)
+Outline, top               872.262 x 249.210 um (run T23, on P28's views)
 =========================  ====================================================
 
-Placed-cell counts exclude tap cells and macros. The partition is about 38,500
+Placed-cell counts exclude tap cells and macros. The partition is about 42,000
 placed cells at ``NUM_CONTEXTS`` = 4, well above the 24,000 of the
 requirement. Section 11 gives the breakdown.
 
@@ -901,24 +902,24 @@ at least 36 um along the north edge, rounded up to whole rows. The width is 3.5
 times the height, on whole sites. The partitions are placed at a step of their
 width plus 10 um, rounded up to a multiple of 0.432 um (the M3, M5 and site
 pitches), and the end regions take what the row leaves. The figures built in
-run T20 are given below.
+run T23, on the views of partition run P28, are given below.
 
 =============================================  =====================
 Item                                           Value
 =============================================  =====================
-Partition abstract                             84.510 x 202.770 um
-Die                                            850.554 x 243.000 um
+Partition abstract                             87.102 x 208.980 um
+Die                                            872.262 x 249.210 um
                                                (3.50:1)
-Core                                           206,015.8 um2
+Core                                           216,690.5 um2
 Band                                           36.198 um
 Channels between partitions (7)                10.098 um
-End regions                                    51.840 um (west),
-                                               51.948 um (east)
+End regions                                    52.272 um (west),
+                                               52.488 um (east)
 =============================================  =====================
 
-The height is 4.032 + 202.770 + 36.198 = 243.000 um. Of the 850.554 um width,
-the eight partitions take 676.080 um, the seven channels 70.686 um and the two
-end regions 103.788 um. The channels stay within the 12 um limit. The
+The height is 4.032 + 208.980 + 36.198 = 249.210 um. Of the 872.262 um width,
+the eight partitions take 696.816 um, the seven channels 70.686 um and the two
+end regions 104.760 um. The channels stay within the 12 um limit. The
 placed-design check confirms the row in port order, the channels, the band
 and the end regions.
 
@@ -1031,28 +1032,29 @@ buffers, about 1,500 cells or 4%, which the table leaves out.
 ===============  ==========================  ================
 Level            Placed cells                Plan (estimate)
 ===============  ==========================  ================
-partition        37,908 (placement run P9)   24,000
-top              32,722 (placement run T6)   13,000
-total (8 + top)  335,986                     205,000
+partition        42,045 (placement run P28)  24,000
+top              32,901 (placement run T23)  13,000
+total (8 + top)  369,261                     205,000
 ===============  ==========================  ================
 
-The placed partition holds 40,202 instances, made up as listed below.
+The placed partition of run P28 holds 44,432 instances, made up as listed
+below.
 
 =========================  ========
 Kind                       Count
 =========================  ========
-flops (all scan)           10,468
-clock gates                146
-buffers                    2,849
-inverters                  4,641
-other logic                19,804
-tap cells                  2,286
+flops (all scan)           11,163
+clock gates                222
+buffers                    3,304
+inverters                  3,983
+other logic                23,373
+tap cells                  2,379
 macros                     8
 =========================  ========
 
-The placed top holds 50,286 instances: 9,402 flops, 132 clock gates, 8,278
-buffers, 6,758 inverters, 8,463 other cells, 17,245 tap cells and the eight
-partitions. Its synthesis gave 25,748 cells.
+The placed top of run T23 holds 51,220 instances: 9,302 flops, 132 clock
+gates, 8,462 buffers, 6,660 inverters, 8,345 other cells, 18,311 tap cells and
+the eight partitions. Its synthesis gave 25,428 cells.
 
 The partition synthesizes to 41,672 cells and 8,408.4 um2 including the macros
 (ORFS Yosys with the slang frontend, ``NUM_CONTEXTS`` = 4, RTL of commit

@@ -535,6 +535,16 @@ and fix of each step.
      - 0
      - 6,532
      - 38,536 (placed, as P26)
+   * - P28
+     - stream_checker
+     - the frozen RTL of commit 150970b (word store, per-context cancel hold), fanout limit 64 at placement, from an empty build folder; the final stage names the word store's flops by entry
+     - routed, 0 violations after seven passes (1 h 19 min on 14 threads), ECO stage (549 swaps), GDS and views; sign-off: rtl failed on the flops' row names, then passed once they were named by entry; output and hold open
+     - +12.6 (extracted, SS); scan_out[22] -1.5
+     - 0 (extracted, SS)
+     - -5.0 (FF, extracted); -14.0 (SS)
+     - 0
+     - 7,108 (placed)
+     - 42,045 (placed)
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -559,4 +569,4 @@ P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
 section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16, and T11, P16 and T12 in its
 section 17, and T13, P17 and P17b in its section 18, and T13's final database,
-P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20, and T15's sign-off, P23, P23b, T16 and E1 in its section 21, and T16's sign-off and P24 in its section 22, and P24e, T17 and T18 in its section 23, and the shift SDC's test_mode bound, T18's detailed route and sign-off, P25 and T19 in its section 24, and P26 and T20 in its section 25, and P26's m_axis_tready, T21 and T22 in its section 26, and P26g, T22g and P27 in its section 27.
+P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20, and T15's sign-off, P23, P23b, T16 and E1 in its section 21, and T16's sign-off and P24 in its section 22, and P24e, T17 and T18 in its section 23, and the shift SDC's test_mode bound, T18's detailed route and sign-off, P25 and T19 in its section 24, and P26 and T20 in its section 25, and P26's m_axis_tready, T21 and T22 in its section 26, and P26g, T22g and P27 in its section 27, and P28 in its section 28.

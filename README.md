@@ -42,8 +42,9 @@ sign-off times it in the shift mode.
   response register into a tag-store bank's write data).
 - **tag_checker on P28's views (T23): not yet signed off.** T23 is the top by `make tag_checker-route` on P28's
   views at commit 0bbec50's top flow, which is this commit's: placed on 872.262 x 249.210 um (32,901 cells, setup
-  +7.6 ps at SS with ideal clocks, the placed-design check passing), and routed from there. Until its sign-off, the
-  top's last sign-off is T22g, of the RTL of 3cde18d (below).
+  +7.6 ps at SS with ideal clocks, the placed-design check passing) and routed to 0 violations after eight passes
+  (1 h 31 min on 14 threads, peak 17.5 GB). Until its sign-off, the top's last sign-off is T22g, of the RTL of
+  3cde18d (below).
 - **Own checks on P28** (`make scan-shift-partition reset-sim-gates flat-timing-partition clock-tree-partition` and
   `checks/layout/rule_report.py --partition` at commit 6b33142): scan shift (24 chains, 445 to 485 flops) and the gate-level reset
   simulation pass; flat timing fails as sign-off does (setup -1.5 ps at `scan_out[22]`, hold -13.9 ps at SS), the clock

@@ -334,21 +334,23 @@ All fixes are part of the design and the RTL. A finding counts as closed only
 when every covering run has passed. R2 to R6, R8, S1, S2, S4, S5 and M1 to M3
 are closed by the bench and the models. R1 and S3 still need sign-off runs.
 R7 is measured and its fix restated with the built loop. The RTL is frozen
-at commit 150970b. Its partition, P28, is signed off OPEN: setup between
-registers is met at every corner, slew and clocks pass, and ``scan_out[22]``
-(-1.5 ps at SS) and hold (-14.0 ps at SS, -5.0 ps at FF) are open. The top
-on P28's views (T23) has no sign-off yet, so the latest sign-off of the top
-is of the RTL of commit 3cde18d: T22g on P26g (SIGNOFF OPEN: setup -17.9 ps,
-hold -0.9 ps, clock-pin slew and two slew pins open). R9 (scan shift) passes
-at both levels; R10 is met, with 1.875% and 1.761% over both levels on P26g
-and T22g and P28's 0.28% within its 0.3% share; R12 stays open: the
-reserved tracks, spacing, wide wires, padding and clock-net double spacing
-read 0 exceptions at both levels, and the clock-net layers 613 of 646 nets
-in P28 and 776 of 913 at the top of T22g; R11 (P28 alone: insertion 402.8
-ps and skew 120.4 ps; over both levels on T22g: 639.1 ps and 145.6 ps), R13
-(42,045 placed cells a partition, 369,261 in all with T23's top) and R14
-(the top not yet signed off on P28) stay open. T1 is met at placement at
-both levels; in the shift mode sign-off reads scan_en's paths into the pclk
-registers as crossings that miss their one-period bound by 2,288.4 ps
-(T22g), since the pin's shift budget counts inside it. Later changes
+at commit 150970b. On it a resident beat behind one, two or three packets in
+a row that end early or fault, with and without fills, takes 5 to 7 cycles
+against the limit of 9 (``fills`` run). Both levels are laid out on it and
+signed off OPEN, with every miss listed (SUMMARY PASS): P28, the partition,
+meets setup between registers at every corner and misses ``scan_out[22]``
+by 1.5 ps and hold by 14.0 ps at SS and 5.0 ps at FF; T23, the top on its
+views, meets functional setup at every corner and its clocks (clock-pin
+slew 52.4 ps) and misses hold by 0.4 ps at FF at one input and the slew
+limit at nine pins (362.6 ps). R9 (scan shift) passes at both levels; R10
+is met, with 1.601% and 1.749% over both levels and P28's 0.28% within its
+0.3% share; R12 stays open: the reserved tracks, spacing, wide wires,
+padding and clock-net double spacing read 0 exceptions at both levels, and
+the clock-net layers 613 of 646 nets in P28 and 757 of 905 at the top; R11
+(insertion 627.3 ps and skew 131.1 ps over both levels, 120.4 ps of it
+inside each partition), R13 (42,045 placed cells a partition, 434,881 routed
+in all) and R14 (routed, with the misses above) stay open. T1 is met at
+placement at both levels; in the shift mode sign-off reads scan_en's paths
+into the pclk registers as crossings that miss their one-period bound by
+2,323.7 ps, since the pin's shift budget counts inside it. Later changes
 to the architecture get the same review and are added to this table.

@@ -545,6 +545,16 @@ and fix of each step.
      - 0
      - 7,108 (placed)
      - 42,045 (placed)
+   * - T23
+     - tag_checker
+     - the top on P28's views (commit 0bbec50's top flow; the fanout limit of 64 at placement), its final stage on P28's GDS of commit 6b33142
+     - routed, 0 violations after eight passes (1 h 31 min on 14 threads), ECO stage (30 swaps) and GDS; recorded sign-off at commit 3e96720: SIGNOFF OPEN, hold at one input, 9 slew pins and the shift-mode scan_en crossings open; SUMMARY PASS
+     - +11.5 (extracted, SS)
+     - 0 (extracted, SS)
+     - -0.4 (FF, extracted)
+     - 0
+     - 5,852 (routed)
+     - 32,901 (placed)
 
 Cells count placed standard cells without taps and macros; cell area includes
 the taps. The partition's runs are recorded in ``partition_placement.rst``,
@@ -569,4 +579,4 @@ P11c ran from placement to global routing in a separate working tree and are
 recorded in section 12 of ``clock_tree_routing.rst``, and P13 and P13b in its
 section 15, and P14, P15, P15b, T9, T9c and T10 in its section 16, and T11, P16 and T12 in its
 section 17, and T13, P17 and P17b in its section 18, and T13's final database,
-P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20, and T15's sign-off, P23, P23b, T16 and E1 in its section 21, and T16's sign-off and P24 in its section 22, and P24e, T17 and T18 in its section 23, and the shift SDC's test_mode bound, T18's detailed route and sign-off, P25 and T19 in its section 24, and P26 and T20 in its section 25, and P26's m_axis_tready, T21 and T22 in its section 26, and P26g, T22g and P27 in its section 27, and P28 in its section 28.
+P19 and P19b in its section 19, and P20, P21, P22, T14 and T15 in its section 20, and T15's sign-off, P23, P23b, T16 and E1 in its section 21, and T16's sign-off and P24 in its section 22, and P24e, T17 and T18 in its section 23, and the shift SDC's test_mode bound, T18's detailed route and sign-off, P25 and T19 in its section 24, and P26 and T20 in its section 25, and P26's m_axis_tready, T21 and T22 in its section 26, and P26g, T22g and P27 in its section 27, and P28 in its section 28, and T23 in its section 29.

@@ -9,10 +9,9 @@ at 937.5 ps (1.066 GHz) with OpenROAD-flow-scripts and the project's own Tcl scr
 
 ![Placed top level: eight partitions in one row, the band along the north edge](runs/tag_checker_placed.png)
 
-The routed partition of the frozen RTL, P28, is shown in `runs/stream_checker_p28_routed.png` (M3 to M6, drawn from
-its GDS by `flow/common/gds_picture.py`), and the routed top of the RTL of 3cde18d, T22, in
-`runs/tag_checker_t22_routed.png` (M5 to M7; T22g has the same routing). The other pictures under `runs/` are of
-earlier runs, P26, T18 and P23b among them.
+The routed top of the frozen RTL, T23, is shown in `runs/tag_checker_t23_routed.png` (M5 to M7) and its routed
+partition, P28, in `runs/stream_checker_p28_routed.png` (M3 to M6), both drawn from their GDS by
+`flow/common/gds_picture.py`. The other pictures under `runs/` are of earlier runs, T22, P26, T18 and P23b among them.
 
 **Status: not signed off.** The RTL is frozen at commit 150970b. Since the sign-off before its repairs (RTL of
 91ae5c8), it has these repairs, each with a bench run that failed before it and passes after it
@@ -27,34 +26,44 @@ flow sets the clock layers where the global router reads them and gives double s
 leaf drivers, the rule report has a clock-net row at each level, and the shift SDCs leave `scan_en` free, so that
 sign-off times it in the shift mode.
 
-**Layout and sign-off of the frozen RTL (150970b).**
+**Layout and sign-off of the frozen RTL (150970b).** Both levels are laid out on it, P28 and T23, and each is
+signed off OPEN by a recorded `signoff run`; neither is signed off (SIGNOFF PASS).
 
 - **stream_checker (P28): SIGNOFF OPEN.** P28 is made by `make stream_checker-views` from an empty build folder with
   the partition flow of commit 150970b, whose fanout repair splits every net to at most 64 loads before placement
   sizes it; its final stage ran again at commit 6b33142, which names the flops of the granule check's word store by
   entry (`flow/common/register_names.py`): synthesis names them by memory row, and the first sign-off of P28 failed
   `rtl` on those names alone (section 28 of `runs/clock_tree_routing.rst`). Recorded by `make signoff-stream_checker
-  SIGNOFF_FLAGS=--record` at commit 6b33142: 27 checks pass, rtl, equivalence, slew, clocks (clock-pin slew
-  51.8 ps at TT), IR (0.28%), DRC (0 markers in 38 of 189 windows), LVS, gate-level simulation and the shift mode
-  with `scan_en` timed (+1,957 ps at SS) among them. Register-to-register setup is met at every corner (+12.6 ps at
-  SS; P26 missed by 29.8 ps at `m_axis_tready`). Open: `scan_out[22]` -1.5 ps at SS, and hold -14.0 ps at SS (4
+  SIGNOFF_FLAGS=--record` at commit 6b33142: 27 checks pass, rtl, equivalence, slew, clocks (clock-pin slew 51.8 ps
+  at TT), IR (0.28%), DRC (0 markers in 38 of 189 windows), LVS, gate-level simulation and the shift mode with
+  `scan_en` timed (+1,957 ps at SS) among them. Register-to-register setup is met at every corner (+12.6 ps at SS;
+  P26 missed by 29.8 ps at `m_axis_tready`). Open: `scan_out[22]` -1.5 ps at SS, and hold -14.0 ps at SS (4
   endpoints, `scan_in[21]` into a tag-line scan input), -0.3 ps at TT and -5.0 ps at FF (7 endpoints, the tag
   response register into a tag-store bank's write data).
-- **tag_checker on P28's views (T23): not yet signed off.** T23 is the top by `make tag_checker-route` on P28's
-  views at commit 0bbec50's top flow, which is this commit's: placed on 872.262 x 249.210 um (32,901 cells, setup
-  +7.6 ps at SS with ideal clocks, the placed-design check passing) and routed to 0 violations after eight passes
-  (1 h 31 min on 14 threads, peak 17.5 GB). Until its sign-off, the top's last sign-off is T22g, of the RTL of
-  3cde18d (below).
-- **Own checks on P28** (`make scan-shift-partition reset-sim-gates flat-timing-partition clock-tree-partition` and
-  `checks/layout/rule_report.py --partition` at commit 6b33142): scan shift (24 chains, 445 to 485 flops) and the gate-level reset
-  simulation pass; flat timing fails as sign-off does (setup -1.5 ps at `scan_out[22]`, hold -13.9 ps at SS), the clock
-  tree reads insertion 402.8 ps and skew 120.4 ps at SS (limit 100 ps; P26: 415.1 ps and 133.8 ps), and the rule report
-  lists 613 of the 646 clock nets above the leaf drivers with wire off M5 and M6 (8,915 shapes, 1,258 of them over 5 um
-  from a pin of their net), with clock-net double spacing, reserved tracks, spacing and padding at 0.
+- **tag_checker (T23): SIGNOFF OPEN.** T23 is the top by `make tag_checker-route` on P28's views (commit 0bbec50's
+  top flow, this commit's), placed on 872.262 x 249.210 um (32,901 cells) and routed to 0 violations after eight
+  passes (1 h 31 min on 14 threads); its final stage ran on P28's GDS of commit 6b33142. Recorded by `make -o
+  signoff-stream_checker signoff-tag_checker SIGNOFF_FLAGS=--record` at commit 3e96720: 26 checks pass, DRC (0
+  markers in 440 of 2,200 windows), LVS, rtl, equivalence, gate-level simulation, crossings, clocks (clock-pin slew
+  52.4 ps at TT, port-register skew 34.9 ps at SS), IR (1.32% and 1.48% against 1.7%), power (527.3 mW) and mutants
+  among them. Functional setup is met at every corner (+11.5 ps at SS; T22 missed by 17.9 ps). Open: hold -0.4 ps at
+  FF (1 endpoint, `desc_data[94]` into the distributor), 9 pins over the slew limit at SS (362.6 ps), the shift
+  mode's `scan_en` paths into the `pclk` registers (-2,323.7 ps at SS, crossings under the one-core-period bound,
+  below), and the partition's OPEN verdict.
+- **Own checks** (`make signoff-layout-checks`, `make ir-sum` and `make signoff-summary` on P28 and T23): scan shift
+  at both levels (24 chains of 445 to 485 flops in the partition; 27 chains, 98,602 flops, up to 4,603 a chain at the
+  top), the reset simulations, the bump feed points (258 pads) and the IR sum (1.601% and 1.749% against 2% per rail)
+  pass. They fail, each listed in `signoff/pending` with its figure: flat timing (functional setup met; hold -4.7 ps
+  at FF inside the partitions; shift -2,320.9 ps at `scan_en` into the `pclk` registers), clock insertion and skew
+  (627.3 ps and 131.1 ps at SS, of which 120.4 ps inside each partition), the rule report's clock-net layers (613 of
+  646 nets in the partition, 757 of 905 at the top; every other row 0) and the layout figures (434,881 cells against
+  205,000). **SUMMARY PASS** (`make signoff-summary` at commit 3e96720): both recorded verdicts are OPEN and every
+  miss is listed in `signoff/pending`.
+- Excerpts are in `runs/signoff_excerpts.txt`, the record in sections 28 and 29 of `runs/clock_tree_routing.rst`.
 
-**The last sign-off of both levels is of the RTL of 3cde18d**, before the word store: P26g and T22g, each SIGNOFF
-OPEN, recorded at commits d7f0faa and 3952cba (`make -o stream_checker-route -j2 signoff SIGNOFF_FLAGS=--record`, then
-the top again after its DRC row was dropped), with SUMMARY PASS at 3952cba. P26g missed setup by 29.8 ps at SS
+**The sign-off before, of the RTL of 3cde18d** (before the word store): P26g and T22g, each SIGNOFF OPEN, recorded
+at commits d7f0faa and 3952cba (`make -o stream_checker-route -j2 signoff SIGNOFF_FLAGS=--record`, then the top again
+after its DRC row was dropped), with SUMMARY PASS at 3952cba. P26g missed setup by 29.8 ps at SS
 (`m_axis_tready` into the output register, behind three hold buffers), `scan_out[21]` by 4.2 ps and hold by 2.4 ps at
 FF. T22g, the top on P26's views (commit eea22d6's flow, a trunk buffer above each partition's clock pin), passed 25
 checks, DRC (0 markers in 430 of 2,150 windows), crossings, IR (1.60% and 1.50%), power (519.2 mW), LVS,
@@ -81,7 +90,9 @@ The table gives each target of the specification against the measured figure and
 partition of the frozen RTL (150970b), made by `make stream_checker-views` with the flow of commit 150970b and its
 final stage run again at commit 6b33142; "P28 signoff" is `make signoff-stream_checker SIGNOFF_FLAGS=--record` at
 6b33142, and the own checks marked P28 ran on it there. T23 is the top by `make tag_checker-route` on P28's views
-with the top flow of this commit. P26 is the partition of the RTL of 3cde18d (flow of commit
+with the top flow of this commit; "T23 signoff" is `make -o signoff-stream_checker signoff-tag_checker
+SIGNOFF_FLAGS=--record` at commit 3e96720, and the own checks marked T23 come from `make signoff-layout-checks`,
+`make ir-sum` and `make signoff-summary` there. P26 is the partition of the RTL of 3cde18d (flow of commit
 cd23ebc), and P26g is P26 with the metal ECO of commit d7f0faa, whose sign-off read P26's figures again in every
 digit; "P26 signoff" and the own checks marked P26 come from `make -o stream_checker-route -j2 signoff
 SIGNOFF_FLAGS=--record` at commit d7f0faa. T22 is the top by `make -o stream_checker-views tag_checker-route` on
@@ -103,8 +114,8 @@ with 5% OCV.
 | Setup at SS, top, placed, ideal clocks | WNS within 5% of 937.5 ps | +7.6 ps (T23), +81.2 ps (T15) | T23 and T15 placement |
 | Placed cells, partition | about 24,000 | P28: 42,045 placed, 49,590 routed (with clock and hold buffers); P26: 38,536 and 47,695 | P28 placement and signoff, P26 |
 | Placed cells, top | about 13,000 | 32,901 (T23), 32,758 (T20, whose placement T22 keeps) | T23 and T20 placement |
-| Placed cells, all | about 205,000 | 369,261 placed (T23 with P28's partition); 420,177 routed (T22 with P26's) | T23 and P28 placement, `layout-figures` on T22 |
-| SLVT share | at most 25% of cells a level | 4.2% (partition, placed, P28), 4.1% (partition, routed, P26), 0.0% (top, T22) | P28 placement, `layout-figures` on T22 with P26 |
+| Placed cells, all | about 205,000 | 434,881 routed, 369,261 placed (T23 with P28's partition); 420,177 routed (T22 with P26's) | `layout-figures` on T23 and on T22, T23 and P28 placement |
+| SLVT share | at most 25% of cells a level | 5.6% (partition, routed, P28), 4.2% (partition, placed, P28), 0.0% (top, T23) | `layout-figures` on T23 with P28, P28 placement |
 | Partition starting utilization | 53% | 54.0% placed, 58.9% routed (P28); 54.0% placed (P26) | P28 placement and signoff, P26 placement |
 | Partition aspect | 1:2.4 | 87.102 x 208.980 um (2.40, P28); 84.510 x 202.770 um (2.40, P26) | P28, P26 |
 | Top aspect | 3.5:1 | 872.262 x 249.210 um (3.50, T23 on P28's views); 850.554 x 243.000 um (T20 on P26's) | T23, T20 |
@@ -122,21 +133,21 @@ with 5% OCV.
 | Partition static IR drop | 0.3% of the 2% | P28: 0.28% (VDD), 0.26% (VSS); P26: 0.28% | P28 signoff, P26 signoff |
 | Partition power | | 64.8 mW (P28), 63.8 mW (P26) | P28 signoff, P26 signoff |
 | Scan shift simulation, partition | every chain returns its sequence | pass, 24 chains, 445 to 485 flops (P28), 425 to 447 (P26) | `scan-shift-partition` on P28 and P26 |
-| Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 93,330 flops (T22), 93,042 (T15 to T18) | `scan-shift-top` on T22, T18, T17, T16 and T15 |
-| Scan chains | about 2,000 flops | 445 to 485 (partition, P28), 73 to 4,606 (top, 27 chains, 93,330 flops, T22 with P26) | `scan-shift-partition` on P28, `scan-shift-top` on T22 |
+| Scan shift simulation, top | every chain returns its sequence | pass, 27 chains through the partitions, 98,602 flops (T23), 93,330 (T22) | `scan-shift-top` on T23 and T22 |
+| Scan chains | about 2,000 flops | 445 to 485 (partition, P28), 73 to 4,603 (top, 27 chains, 98,602 flops, T23 with P28) | `scan-shift-partition` on P28, `scan-shift-top` on T23 |
 | Four-state reset simulation | no control output unknown after reset | pass on the top's RTL and on the netlists of P28 and P26 (no `scan_out` bit unknown) | `make reset-sim`, `reset-sim-gates` on P28 and P26 |
-| Manufacturability rule report | zero exceptions | P28: clock-net layers 613 of 646 nets; T22 with P26: 776 of 913 at the top, 607 of 649 in P26; clock-net double spacing, reserved tracks, spacing, wide wires and padding 0 at both levels | `rule_report.py` on P28, `rule-report` on T22 with P26 |
+| Manufacturability rule report | zero exceptions | clock-net layers: 613 of 646 nets in P28, 757 of 905 at the top (T23); clock-net double spacing, reserved tracks, spacing, wide wires and padding 0 at both levels | `rule-report` on T23 with P28 |
 | Port budgets (610, 420, 375 ps, APB 5 ns) | met at SS and FF with parasitics | partition P28: setup met, `scan_out[22]` -1.5 ps, hold misses at `scan_in[21]` (SS) and the tag response register (FF) | P28 signoff |
-| Top setup, extracted | not negative | T22: -17.9 ps (SS, 8 endpoints, `m3_axis_tready` into `u_port3`), `scan_out` met; shift mode -2,288.4 ps (`scan_en` into the `pclk` registers, a crossing whose bound counts the pin's budget); T18: -37.3 ps, `scan_out[18]` -369.5 ps, shift -2,094.4 ps (`test_mode`) | T22 signoff, T18 signoff |
-| Top hold, extracted | not negative | T22: met at SS and TT, -0.9 ps (FF, 2 endpoints, `tr_req_ready`); T18: -1.4 ps (SS, 4 endpoints), -0.7 ps (TT, 1), -8.4 ps (FF, 25) | T22 signoff, T18 signoff |
-| Detailed routing, top | no violation | T22: 0 after 7 passes (1 h 18 min on 14 threads); T18: 0 after 7 passes (2 h 11 min on 8 threads); sign-off DRC: T22g passes (0 markers in 430 of 2,150 windows), T22 failed M5.AUX.3 inside the partitions (96 markers, P26's grid), T18 and T17 pass | T22, T18 and their signoffs, T22g signoff |
-| Top static IR drop | 1.7% of the 2% | T22: 1.60% (VDD), 1.50% (VSS), with the bump map of the new outline; T18: 1.36% and 1.47% | T22 signoff, T18 signoff |
-| IR drop of both levels | at most 2% per rail | 1.875% (VDD), 1.761% (VSS) on P26 and T22; 1.63% and 1.73% on P24e and T18 | `ir-sum` on P26 and T22, in the sign-off at 99ea461 |
-| Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | T22: skew met at every corner, pin slew 79.2 ps (8 of 9,302 pins, at `u_tag_response_router.stage[6]`); T18: skew met, 69.5 ps (3 pins) | T22 signoff, T18 signoff |
-| Clock insertion and skew, both levels | 595 ps, 100 ps | 639.1 ps, 145.6 ps (clk, SS, 93,355 sinks) on P26 and T22: 133.8 ps inside each partition, the partitions' clock pins 11.7 ps apart, the top's registers at 529.1 to 591.6 ps; 691.9 ps, 129.1 ps on P24e and T18 | `clock-tree` on T22 with P26, in the sign-off at 99ea461 |
-| Flat timing, both levels | not negative | P26 and T22: setup -56.0 ps (func SS, 3,375 endpoints, `m3_axis_tready` into `u_port3`'s output register), -2,287.9 ps (shift SS, `scan_en` into `pclk` registers); hold -2.4 ps (func FF, 24 endpoints inside the partitions). P24e and T18: -387.4, -2,090.7, -15.3 ps | `flat-timing` on T22 with P26, in the sign-off at 99ea461 |
+| Top setup, extracted | not negative | T23: +11.5 ps (SS), met at every corner, `scan_out` met; shift mode -2,323.7 ps (`scan_en` into the `pclk` registers, a crossing whose bound counts the pin's budget); T22: -17.9 ps (SS, `m3_axis_tready` into `u_port3`), shift -2,288.4 ps | T23 signoff, T22 signoff |
+| Top hold, extracted | not negative | T23: met at SS and TT, -0.4 ps (FF, 1 endpoint, `desc_data[94]` into the distributor); T22: -0.9 ps (FF, 2 endpoints, `tr_req_ready`) | T23 signoff, T22 signoff |
+| Detailed routing, top | no violation | T23: 0 after 8 passes (1 h 31 min on 14 threads); T22: 0 after 7 passes (1 h 18 min); sign-off DRC: T23 0 markers in 440 of 2,200 windows, T22g 0 in 430 of 2,150 | T23, T22 and their signoffs |
+| Top static IR drop | 1.7% of the 2% | T23: 1.32% (VDD), 1.48% (VSS), with the bump map of its outline; T22: 1.60% and 1.50% | T23 signoff, T22 signoff |
+| IR drop of both levels | at most 2% per rail | 1.601% (VDD), 1.749% (VSS) on P28 and T23; 1.875% and 1.761% on P26 and T22 | `ir-sum` on P28 and T23, on P26 and T22 |
+| Top clocks | skew at port registers at most 46.9 ps, pin slew at TT at most 60 ps | T23: skew 34.9 ps (SS), pin slew 52.4 ps (TT), met at every corner; T22: skew met, pin slew 79.2 ps (8 pins) | T23 signoff, T22 signoff |
+| Clock insertion and skew, both levels | 595 ps, 100 ps | 627.3 ps, 131.1 ps (clk, SS, 98,627 sinks) on T23 with P28: 120.4 ps inside each partition, the partitions' latest registers within 10.7 ps of each other, the top's registers at 528.9 to 589.2 ps; 639.1 ps, 145.6 ps on T22 with P26 | `clock-tree` on T23 with P28, on T22 with P26 |
+| Flat timing, both levels | not negative | T23 with P28: functional setup met, hold -4.7 ps (func FF, 59 endpoints inside the partitions), shift setup -2,320.9 ps (`scan_en` into `pclk` registers); T22 with P26: setup -56.0 ps (func SS), hold -2.4 ps | `flat-timing` on T23 with P28, on T22 with P26 |
 | Flat timing, partition alone | not negative | P28: setup -1.5 ps (func SS, `scan_out[22]`), hold -13.9 ps (func SS, 4 endpoints); P26: setup -29.3 ps, hold -2.4 ps | `flat-timing-partition` on P28 and P26 |
-| Top power | | 519.2 mW (T22), 513.7 mW (T18) | T22 signoff, T18 signoff |
+| Top power | | 527.3 mW (T23), 519.2 mW (T22) | T23 signoff, T22 signoff |
 
 ## Closed and open
 
@@ -210,55 +221,56 @@ Closed by this state for the repaired design:
 - the partition of the frozen RTL laid out (P28) and signed off by a recorded `signoff run`: SIGNOFF OPEN, with its
   own checks measured; register-to-register setup met at every corner and slew met, by the fanout limit of 64 loads
   at placement (commits a425471 and 150970b)
+- the top of the frozen RTL laid out on P28's views (T23) and signed off by a recorded `signoff run`: SIGNOFF OPEN,
+  with functional setup met at every corner, clocks passing (clock-pin slew 52.4 ps at TT, where T22 read 79.2 ps),
+  IR 1.32% and 1.48%, DRC 0 markers in its 440 of 2,200 windows; the own checks measured and SUMMARY PASS (commit
+  3e96720)
 - the rtl check on the partition: the final stage names the word store's flops by entry, as the RTL does
   (`flow/common/register_names.py`), so the check pairs them rightly and passes on P28
-- the last sign-off of both levels of the RTL of 3cde18d (P26g, T22g), each by a recorded `signoff run` under `make
-  -o stream_checker-route -j2 signoff`, with every own check measured
+- the sign-off before, of both levels of the RTL of 3cde18d (P26g, T22g), each by a recorded `signoff run` under
+  `make -o stream_checker-route -j2 signoff`, with every own check measured
 - DRC at both levels: the partition's grid draws no VIA56 whose M5 box leaves its strap (commit 634076b); P28's deck
-  found 0 markers in its 38 of 189 windows, T22g's 0 in its 430 of 2,150
-- `scan_en` timed at sign-off in the shift mode at both levels (P28: +1,957 ps at SS; T22: met everywhere but into the
+  found 0 markers in its 38 of 189 windows, T23's in its 440 of 2,200 and T22g's in its 430 of 2,150
+- `scan_en` timed at sign-off in the shift mode at both levels (P28: +1,957 ps at SS; T23: met everywhere but into the
   `pclk` registers, below)
 - the top's clock trunk: each partition's clock pin has its own buffer (commit eea22d6), so the trunk's nets route on
   M6 and M7 and the partitions' clock pins arrive within 12 ps of each other (T22, SS)
 - the chains' return through the top's registers: `scan_out` meets its budget at every corner (T22 signoff)
-- the top's drop with the bump map of the outline of its time: 1.60% and 1.50% against 1.7%, 1.875% and 1.761% over
-  both levels against 2% (T22 signoff, `ir-sum`); the bump feed points are generated again from the top placed on
-  P28's views (872.262 x 249.210 um, 258 pads; `bumps-check` passes on that placement)
+- the top's drop with the bump map of its outline (872.262 x 249.210 um, 258 pads, generated from T23's placement):
+  1.32% and 1.48% against 1.7%, and 1.601% and 1.749% over both levels against 2% (T23 signoff, `ir-sum`)
 
 Open, each listed in `signoff/pending` with its figure unless said:
-- both levels of the frozen RTL laid out and signed off together: the top on P28's views has no sign-off yet, so
-  `signoff/pending` holds T22g's rows for the top and its own checks
 - the partition's timing (P28): `scan_out[22]` -1.5 ps at SS; hold -14.0 ps at SS (4 endpoints, `scan_in[21]` into a
   tag-line scan input), -0.3 ps at TT and -5.0 ps at FF (7 endpoints, the tag response register into a tag-store
   bank's write data). The ECO stage only swaps threshold voltages, and found no slower swap for the 19 endpoints under
   its 3 ps hold target
-- the top's misses at its last sign-off (T22g, on P26g): setup -17.9 ps at SS at `m3_axis_tready` (P26's own miss,
-  which P28 no longer has); hold -0.9 ps at FF (`tr_req_ready`, 2 endpoints); clock-pin slew 79.2 ps at TT (8 pins); 2
-  pins over the slew limit at SS (344.0 ps)
-- the shift mode's `scan_en` paths into the `pclk` registers (T22g: -2,288.4 ps at SS, 113 endpoints), as `test_mode`'s
+- the top's misses (T23): hold -0.4 ps at FF (`desc_data[94]` into `u_descriptor_distributor.pin_port[2]`, 1
+  endpoint); 9 pins over the slew limit at SS (362.6 ps at `place12344/A`)
+- the shift mode's `scan_en` paths into the `pclk` registers (T23: -2,323.7 ps at SS, 113 endpoints), as `test_mode`'s
   were on T18: they are crossings, whose bound may be at most one core period (`max_delay_ns`), and the pin's shift
   budget of 2,000 ps counts inside it. The two limits cannot both hold for a `clk`-timed pin that reaches `pclk`
   registers, so the miss is listed rather than removed by an exception
 - the clock-net rule (clock nets above the leaf drivers on M5 and M6 in the partition and M6 and M7 at the top, at
   double spacing): 613 of P28's 646 such nets have wire off their two layers beyond 0.2 um of their pins (8,915
-  shapes on M2 to M4, 1,258 of them over 5 um from a pin), and 776 of T22's 913 (6,458 shapes on M2 to M5); double
+  shapes on M2 to M4, 1,258 of them over 5 um from a pin), and 757 of T23's 905 (6,424 shapes, 273 over 5 um); double
   spacing holds at both levels (0 exceptions). The detailed router takes the lower layers inside and beyond the pins'
   gcells, which the global route's layer range does not stop. The rule report's clock-net rows are seen to fail on
   their fault case (`make rule-report-fault` on P26)
-- clock insertion and skew: P28 alone reads 402.8 ps and 120.4 ps at SS against 595 and 100 ps (P26: 415.1 ps and
-  133.8 ps); over both levels, T22g with P26g, 639.1 ps and 145.6 ps
-- flat timing across both levels (T22g with P26g): setup -56.0 ps (func SS), -2,287.9 ps (shift SS, `scan_en`), hold
-  -2.4 ps (FF, inside the partitions); P28 alone: setup -1.5 ps, hold -13.9 ps (SS)
+- clock insertion and skew over both levels (T23 with P28): 627.3 ps and 131.1 ps at SS against 595 and 100 ps, of
+  which 120.4 ps inside each partition (P28 alone: 402.8 ps and 120.4 ps)
+- flat timing across both levels (T23 with P28): functional setup met; hold -4.7 ps (func FF, 59 endpoints inside the
+  partitions); -2,320.9 ps (shift SS, `scan_en`); P28 alone: setup -1.5 ps, hold -13.9 ps (SS)
 - the cell counts: 42,045 placed cells a partition in P28 at 4 contexts against the plan's 24,000 (38,536 in P26; the
-  word store added about 9%), both levels together 420,177 on T22g with P26g against 205,000, and the top's chains hold
-  up to 4,606 flops against 2,000
+  word store added about 9%), both levels together 434,881 routed on T23 with P28 against 205,000, and the top's
+  chains hold up to 4,603 flops against 2,000
 - an ECO stage that adds cells on the routed partition: the detailed route of the changed nets stops on DRT-1231 at an
   untouched retire-buffer pin (run E1), so the stage still only swaps threshold voltages
-- `make` at this commit keeps P28 (its stamps are current: its final and view stages were run again at 6b33142) and
-  lays out the top on P28's views. The partition takes about 2 h with its views from an empty build folder (P28:
-  synthesis to global route 24 min, detailed route 1 h 19 min, ECO stage and views about 10 min), the top about 2 h 30 min
-  from synthesis to GDS and the sign-off steps about 1 h 30 min after them. No `make signoff` has run from an empty
-  build folder in one go; the stage stamps let a later run resume
+- `make` at this commit keeps P28 and T23 (their stamps are current: P28's final and view stages were run again at
+  6b33142, and T23's final stage ran on that GDS). From an empty build folder the partition takes about 2 h with its
+  views (P28: synthesis to global route 24 min, detailed route 1 h 19 min, ECO stage and views about 10 min), the top
+  about 2 h 10 min from synthesis to GDS (T23: synthesis and placement 15 min, tree and global route 15 min, detailed
+  route 1 h 31 min, final stage 9 min) and the sign-off steps about 1 h 30 min after them. No `make signoff` has run
+  from an empty build folder in one go; the stage stamps let a later run resume
 - weaknesses found and not mended: `flow/tag_checker/clock_balance.tcl` names the second and later cells of a delay
   chain by a label that `insert_buffer` does not keep, so those calls insert nothing (STA-0363, RSZ-3015) and each
   group gets one cell a round (section 26 of `runs/clock_tree_routing.rst`; a trial that built the whole chains left
@@ -296,7 +308,7 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
 checkout of commit d5745ff, with an empty HOME, it passed in 25 minutes (1,520 s), slowed by the top's detailed route
 on 14 threads beside it (on commit 0bbec50, on a new machine beside the partition's placement, 16 minutes); the later
-commits change the README and the run records under `runs/` only. The figures of the layout runs above come from the commits named with them, not from CI.
+commits change the documents, the run records under `runs/`, the layout picture and `signoff/pending` only. The figures of the layout runs above come from the commits named with them, not from CI.
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
 with. `flow/tag_checker/leaf_split_trial.tcl` is a trial outside the build, read on the tree database of commit

@@ -306,9 +306,8 @@ Verilog, KLayout and, for `make model` only, rumur from Debian.
 | `make first-edge-partition` | the partition driven alone with a transfer at the first edge after its reset |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls `make check`, two targets at a time. On a clean
-checkout of commit d5745ff, with an empty HOME, it passed in 25 minutes (1,520 s), slowed by the top's detailed route
-on 14 threads beside it (on commit 0bbec50, on a new machine beside the partition's placement, 16 minutes); the later
-commits change the documents, the run records under `runs/`, the layout picture and `signoff/pending` only. The figures of the layout runs above come from the commits named with them, not from CI.
+checkout of commit 4f37712, with an empty HOME and nothing else running, it passed in 15 minutes (880 s); the later
+commits change the README only. The figures of the layout runs above come from the commits named with them, not from CI.
 `build/` is a scratch folder that every run fills from the committed files. `runs/signoff.csv` is written by
 `signoff run signoff/stream_checker.toml --record` and holds the figures that the `record` check compares later runs
 with. `flow/tag_checker/leaf_split_trial.tcl` is a trial outside the build, read on the tree database of commit
